@@ -1,0 +1,758 @@
+Megapode-RMP interface
+======================
+
+Megapode-RMP takes memory requests from two ingress ports, decodes each to one of four DDR5 channels, maps it to a
+DRAM location, applies the row and device repair tables and sends a 64-bit command to that channel's scheduler. It
+also copies a failing rank to a spare rank while traffic runs. This page specifies what is seen at the ports and
+registers of the top level ``rmp_top`` and of the channel partition ``rmp_chan``, fully enough to verify from.
+
+All bit fields are little-endian (bit 0 is the least significant). Reserved fields read as 0 and must be written as 0.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``clk``
+     - Main clock, 888.89 ps (1.125 GHz) in mode ``func``, 10 ns in mode ``shift``. Every port except the APB
+       interface is sampled and driven on its rising edge.
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``. Only the top has it.
+   * - ``rst_n``
+     - Active-low reset of the ``clk`` domain at both levels. It is synchronized inside the block by a plain
+       two-stage synchronizer, so it acts on the second rising edge of ``clk`` after it changes. It must be held low
+       for at least 8 ``clk`` cycles with ``clk`` running.
+   * - ``presetn``
+     - Active-low reset of the ``pclk`` domain, synchronized the same way on ``pclk``. It must be held low for at least
+       4 ``pclk`` cycles with ``pclk`` running.
+   * - ``scan_en``, ``test_mode``
+     - Both 0 in mode ``func``, both 1 in mode ``shift``. ``test_mode`` takes the reset synchronizers out of the
+       reset path so that the reset pins control the registers directly during test. ``scan_en`` selects the scan path
+       of every scan flip-flop and enables every clock gate.
+
+No flip-flop has an asynchronous reset. Both edges of each reset pass through plain two-stage synchronizers, and
+their outputs are timed as ordinary synchronous paths, so an asynchronous assertion never reaches the data inputs of
+the block's registers directly. The partition receives the top's synchronized ``clk``-domain reset on its ``rst_n``
+pin and synchronizes it again, so the partition leaves reset two ``clk`` cycles after the top.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``pclk``
+     - in
+     - 1
+     - Clocks.
+   * - ``rst_n``, ``presetn``
+     - in
+     - 1
+     - Resets.
+   * - ``ing0_valid``, ``ing1_valid``
+     - in
+     - 1
+     - Request valid of ingress port 0 and 1.
+   * - ``ing0_req``, ``ing1_req``
+     - in
+     - 80
+     - Request payload (see Ingress request format).
+   * - ``ing0_ready``, ``ing1_ready``
+     - out
+     - 1
+     - The port is enabled and out of reset.
+   * - ``ing0_credit``, ``ing1_credit``
+     - out
+     - 1
+     - One pulse returns one ingress credit.
+   * - ``sch0_ready`` to ``sch3_ready``
+     - out
+     - 1
+     - Partition ``k`` is out of reset and enabled.
+   * - ``sch0_cmd_valid`` to ``sch3_cmd_valid``
+     - out
+     - 1
+     - Command valid to scheduler ``k``.
+   * - ``sch0_cmd`` to ``sch3_cmd``
+     - out
+     - 64
+     - Command (see Command format).
+   * - ``sch0_crd_valid`` to ``sch3_crd_valid``
+     - in
+     - 1
+     - One pulse returns one command credit.
+   * - ``sch0_crd_copy`` to ``sch3_crd_copy``
+     - in
+     - 1
+     - With ``crd_valid``: copy command ``crd_id`` has finished.
+   * - ``sch0_crd_fail`` to ``sch3_crd_fail``
+     - in
+     - 1
+     - With ``crd_valid`` and ``crd_copy``: that copy command failed (an uncorrectable copy-read).
+   * - ``sch0_crd_id`` to ``sch3_crd_id``
+     - in
+     - 6
+     - Copy tracker entry of the finished copy command.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control, on ``pclk``.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid while ``apb_pready`` is high in the access phase of a read.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - Transfer done, and error (an unmapped address).
+   * - ``apb_irq``
+     - out
+     - 1
+     - Level interrupt, on ``pclk``.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21
+     - Scan chains. Bits 3:0 are the top's ``clk`` chains, bit 4 its ``pclk`` chain, and bit 5 + 4k + j chain j of
+       partition k. They hold no function in mode ``func``, and ``scan_out`` is 0 in the RTL.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Clock and the top's synchronized reset.
+   * - ``req_valid``
+     - in
+     - 1
+     - Request valid, from the top's dispatch stage.
+   * - ``req_data``
+     - in
+     - 63
+     - Request (see Request bus format).
+   * - ``req_credit``
+     - out
+     - 1
+     - One pulse returns one request-bus credit to the top.
+   * - ``cpl``
+     - out
+     - 24
+     - Completion (see Completion bus format).
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Configuration beat valid, one for each partition.
+   * - ``cfg_data``
+     - in
+     - 39
+     - Configuration beat, shared by all four partitions.
+   * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd``
+     - out
+     - 1, 1, 64
+     - As ``sch{k}_*`` at the top.
+   * - ``sch_crd_valid``, ``sch_crd_copy``, ``sch_crd_fail``, ``sch_crd_id``
+     - in
+     - 1, 1, 1, 6
+     - As ``sch{k}_*`` at the top.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains. ``scan_out`` is 0 in the RTL.
+
+At the top, ``u_chan{k}`` has its ``sch_*`` pins on the ports ``sch{k}_*`` and its scan pins on ``scan_in[5+4k+j]``
+and ``scan_out[5+4k+j]``, with no logic between.
+
+Ingress request format
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 51:0
+     - ``address``
+     - Physical byte address. Bits 5:0 (the offset in a 64-byte line) are carried nowhere.
+   * - 71:52
+     - ``tag``
+     - Requester's tag, returned unchanged in the command.
+   * - 75:72
+     - ``opcode``
+     - 0 read, 1 write. Any other value is an opcode error.
+   * - 79:76
+     - ``qos``
+     - Quality of service. Bits 3:2 become the command's priority.
+
+Ingress flow control
+--------------------
+
+A request is taken on a rising edge of ``clk`` at which ``ing{p}_valid`` and ``ing{p}_ready`` are both high. Each
+port has an ingress queue of 8 entries and its own credit pool of 8.
+
+``ing{p}_ready`` is low while the ``clk`` domain is in reset, after reset until software sets the port's enable bit
+in ``CTRL``, and whenever that bit is clear. It rises only when the enable bit is set and the port's ingress queue is
+empty. In the cycle after ``ready`` rises, the top starts returning exactly 8 credits on ``ing{p}_credit``, one per
+cycle. After that, one more credit is returned for each request that leaves the ingress queue. A credit pulse lasts one
+cycle. No credit is returned while ``ready`` is low, and credits that were owed when ``ready`` fell are discarded.
+
+The sender keeps a credit count, clears it while ``ready`` is low, adds one for each credit pulse, and drives
+``valid`` only while the count is above zero, subtracting one for each request taken. A request taken when the
+ingress queue is full breaks this rule: it is dropped and ``STATUS.ING_OVERFLOW`` of its port is set. A request is
+never taken while ``ready`` is low, whatever ``valid`` does, and no error is flagged then.
+
+Each request that is taken leaves its ingress queue in order. A request with an opcode other than 0 or 1 sets
+``STATUS.OPCODE_ERR``, and one whose address hits no valid range sets ``STATUS.DECODE_ERR``. Both are dropped without
+a command, and their ingress credit is returned as for any other request.
+
+Address decode
+--------------
+
+Software programs eight address ranges. A request hits range n when ``RANGE_CTRL[n].valid`` is set and
+``RANGE_BASE[n] <= address[51:21] < RANGE_LIMIT[n]``. When several ranges hit, the lowest index wins. The hit range
+gives the interleave and the channel-local address as follows, with ``g = 8 + RANGE_CTRL[n].gran`` (interleave
+granularity from 256 bytes to 32 KB) and ``w`` = 0, 1 or 2 for 1, 2 or 4 ways (``RANGE_CTRL[n].ways`` = 0, 1, 2; the
+code 3 acts as 0).
+
+- ``hash = address[g+1:g] ^ address[g+9:g+8] ^ address[g+17:g+16]``, and ``way = hash & ((1 << w) - 1)``.
+- The channel is ``RANGE_CTRL[n].chan_map[2*way+1:2*way]``.
+- ``offset = address - (RANGE_BASE[n] << 21)``.
+- ``squeezed = ((offset >> (g + w)) << g) | (offset & ((1 << g) - 1))``, that is, the ``w`` interleave bits at ``g``
+  are removed.
+- ``local = squeezed + (RANGE_LOCAL[n] << 21)``, taken modulo 2^40.
+- The channel-local line address is ``local[39:6]`` (34 bits).
+
+Software must give each range a local base so that no two ranges on one channel overlap in local addresses, and
+must keep every local address below 2^40. With the hash taken from the physical address bits above the removed ones,
+two different lines of one range never reach the same local line on one channel.
+
+Channel-local line address
+--------------------------
+
+The partition splits the 34-bit line address ``line`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of ``line``
+   * - sub-channel
+     - 0
+   * - column, bits 1:0
+     - 2:1
+   * - bank group, before hashing
+     - 5:3
+   * - column, bits 6:2
+     - 10:6
+   * - bank, before hashing
+     - 12:11
+   * - row (18 bits)
+     - 30:13
+   * - rank (3 bits)
+     - 33:31
+
+The bank hash is ``bank_group = line[5:3] ^ row[2:0]`` and ``bank = line[12:11] ^ row[4:3]``. For a request whose
+spare-rank flag is set, the rank is replaced by the partition's ``SPARE_RANK`` register before anything else uses it.
+
+For migration, the lines of one rank are divided into 65,536 regions of 2 MB (32,768 lines). The region index is
+``line[30:15]`` and the line index within the region is ``line[14:0]``.
+
+Request bus format
+------------------
+
+``req_data`` on ``req_valid``, from the top to a partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3:0
+     - ``opcode``
+     - 0 read, 1 write, 2 copy.
+   * - 37:4
+     - ``line``
+     - Channel-local line address.
+   * - 57:38
+     - ``tag``
+     - Request tag. For a copy, bits 14:0 hold the line index within the region and bits 19:15 are 0.
+   * - 61:58
+     - ``qos``
+     - Request QoS, 0 for a copy.
+   * - 62
+     - ``spare``
+     - Send the request to the spare rank.
+
+The top holds one credit for each entry of the partition's 8-entry input queue. It sends a request only while it
+holds a credit. After the partition leaves reset it returns 8 credits on ``req_credit``, one per cycle, and then one
+for each request that leaves its input queue. A request that arrives with the input queue full is dropped; this can
+only happen if the credit rule is broken.
+
+Completion bus format
+---------------------
+
+``cpl``, from a partition to the top, at most one per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 23
+     - ``valid``
+     - A completion is present.
+   * - 22:21
+     - ``kind``
+     - 0 copy done, 1 copy failed, 2 table clear done, 3 configuration write done.
+   * - 20:6
+     - ``line``
+     - Line index within the region, for kinds 0 and 1.
+   * - 5:0
+     - ``entry``
+     - Copy tracker entry, for kinds 0 and 1.
+
+Configuration bus format
+------------------------
+
+The top's configuration master writes partition registers and tables by an address beat followed by data beats.
+``cfg_valid`` is separate for each partition and ``cfg_data`` is shared, so the master addresses several partitions
+at once by raising several ``cfg_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Address beat (bit 38 = 1)
+     - Data beat (bit 38 = 0)
+   * - 37:36
+     - ``space``: 0 registers, 1 row remap table, 2 device remap table
+     - 0
+   * - 35:32
+     - 0
+     - 0
+   * - 31:10
+     - 0
+     - data, bits 31:10
+   * - 9:0
+     - ``index``
+     - data, bits 9:0
+
+Each data beat writes its data at the current space and index and then adds 1 to the index. The partition answers each
+data beat with a completion of kind 3 once the write has taken effect. The master sends no beat to a partition while a
+data beat to it is unanswered, so a partition never holds more than one waiting write. Address beats are not
+answered, and take effect in the cycle after they arrive.
+
+Partition registers (space 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0
+     - ``CHAN_CTRL``
+     - 0
+     - 0
+     - ``enable``. Drives ``sch_ready`` (with reset).
+   * - 1
+     - ``SPARE_RANK``
+     - 2:0
+     - 0
+     - Rank that replaces the rank of a request with the spare flag set.
+   * - 2
+     - ``SPARE_ROW_BASE``
+     - 4:0
+     - 0
+     - Row bits 17:13 of every remapped row.
+
+Writes to other register indexes have no effect, and are answered.
+
+Row remap table (space 1): index bits 9:8 select the way, bits 7:0 the set. Each entry is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - ``valid``
+   * - 30:13
+     - ``tag``: rank (3), bank group (3), bank (2), row bits 17:8 (10), from the most significant end
+   * - 12:0
+     - replacement row, bits 12:0
+
+The set of a command is ``row[7:0] ^ {rank, bank, bank_group}``, using the final rank and the hashed bank group and
+bank. A valid entry of that set whose tag equals the command's rank, bank group, bank and row bits 17:8 replaces the
+row with ``{SPARE_ROW_BASE, replacement}``. If several ways match, the lowest way wins.
+
+Device remap table (space 2): index bits 5:0 are ``{rank, bank_group}``, with the final rank and the hashed bank
+group. Each entry is 28 bits, one 7-bit field for each bank b at bits 7b+6:7b: bit 0 ``valid``, bit 1 sub-channel,
+bits 5:2 failed device, bit 6 spare select. The field of the command's hashed bank applies when it is valid and its
+sub-channel equals the command's.
+
+Both tables are cleared (every entry written to 0) by hardware after the partition leaves reset, which takes 256
+cycles. The partition then sends one completion of kind 2. Table lookups and configuration writes wait for the clear
+to finish.
+
+A table write takes one slot of the address-map stage. A request that takes an earlier slot sees the old entry, and
+one that takes a later slot sees the new one. Which requests in flight at the time of the APB write come before it is
+free.
+
+Command format
+--------------
+
+``sch_cmd`` on ``sch_cmd_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - ``op``
+     - 0 read, 1 write, 2 copy-read, 3 copy-write.
+   * - 2
+     - ``subch``
+     - Sub-channel.
+   * - 5:3
+     - ``rank``
+     - Final rank.
+   * - 8:6
+     - ``bank_group``
+     - Hashed bank group.
+   * - 10:9
+     - ``bank``
+     - Hashed bank.
+   * - 28:11
+     - ``row``
+     - Row, after the row remap.
+   * - 35:29
+     - ``column``
+     - Column (line within the row).
+   * - 55:36
+     - ``tag``
+     - Request tag. For copy commands bits 5:0 hold the tracker entry, bit 6 is the poison flag of a copy-write whose
+       copy-read failed, and bits 19:7 are 0.
+   * - 57:56
+     - ``priority``
+     - QoS bits 3:2, 0 for copy commands.
+   * - 58
+     - ``dev_remap``
+     - The device remap applies.
+   * - 62:59
+     - ``failed_device``
+     - Failed device, when ``dev_remap`` is set, else 0.
+   * - 63
+     - ``spare_select``
+     - Spare select, when ``dev_remap`` is set, else 0.
+
+Scheduler flow control
+----------------------
+
+``sch_ready`` is high when the partition is out of reset and ``CHAN_CTRL.enable`` is set. The scheduler grants
+credits only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts
+them (up to 64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for
+each command. While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must
+grant its initial credits again after ``sch_ready`` rises. Copy reports (``crd_copy``) are taken whatever
+``sch_ready`` is. The scheduler shares ``rst_n`` and keeps the order of commands to one address.
+
+Pipeline and latency
+--------------------
+
+A request passes 12 register stages, so that, with no contention, the scheduler samples its command exactly 12
+rising edges after the edge that took the request at the ingress port, on every channel. One cycle of the 13 allowed is
+kept as margin for the bus plan. Contention is anything that delays a request: a queue that is not empty ahead of it,
+a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Work
+   * - T1
+     - top
+     - Ingress register and queue, credits and ready.
+   * - T2
+     - top
+     - Range compare, select the hit range's settings.
+   * - T3
+     - top
+     - XOR interleave to a channel, channel-local address.
+   * - T4
+     - top
+     - Migration compare, bitmap SRAM address.
+   * - T5
+     - top
+     - Read the migrated bit, merge pending completions, decide source, spare or hold.
+   * - T6
+     - top
+     - Write the channel queue (two writes, one read per cycle), inject copy requests.
+   * - T7
+     - top
+     - Read the channel queue, launch on the request bus.
+   * - T8
+     - partition
+     - Input register and queue, credit back to the top.
+   * - T9
+     - partition
+     - Arbitrate requests against copy-writes and table writes, address map, remap table index.
+   * - T10
+     - partition
+     - Read four ways, compare tags, select the way, read the device remap.
+   * - T11
+     - partition
+     - Apply both remaps, format the command, copy tracker, credit check.
+   * - T12
+     - partition
+     - Output register driving ``sch_cmd``.
+
+Ordering
+--------
+
+The block keeps the order of the requests of one port to one line. Requests to different lines, and requests of
+different ports, may be reordered by holds and bank conflicts. Where requests meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both ports send a request for one channel in one cycle
+     - Both are taken. Port 0's request enters the channel queue first and leaves a cycle before port 1's.
+   * - Both ports send a request for one line in one cycle
+     - As above: port 0's command comes first.
+   * - A request and a copy of its line
+     - A request checked at T5 before the line was injected goes to the source rank ahead of the copy-read. One checked
+       after is held until that copy is done, then sent to the spare rank.
+   * - A copy completion and a lookup of its line in one cycle
+     - The lookup sees the line as migrated.
+   * - Two lookups to one bitmap bank in one cycle
+     - For the same word, both are served. For different words, port 0's lookup is served and port 1's request is held
+       and replayed.
+   * - A table write and a lookup of its set
+     - See Configuration bus format. The order against requests in flight is free.
+   * - An APB write to a range register during traffic
+     - It takes effect at one cycle. Requests that reach T2 after that see the new value. Because a range spans four
+       registers, software must clear ``RANGE_CTRL[n].valid`` before changing the others.
+   * - Credits at zero
+     - A request waits in its queue (the top's channel queue or the partition's command stage). Nothing is lost.
+   * - Credits at their limits
+     - Grants beyond the pool (8 for the ingress and request-bus credits, 64 for command credits) are ignored.
+   * - A sender that breaks the credit rule
+     - See Ingress flow control. A scheduler grant while ``sch_ready`` is low is ignored.
+
+Migration
+---------
+
+Software starts a migration of source rank r of channel c by programming the partition's ``SPARE_RANK`` over the
+configuration bus and then writing ``MIG_CTRL`` with ``enable`` set. The top walks the regions of the rank in order,
+from region 0 to region ``MIG_LAST``. Only requests to channel c with rank r (before any spare substitution) take
+part. Every other request goes to its own rank.
+
+For each region the walker passes through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Work
+     - Lines of the active region go to
+   * - CLEAR
+     - Clears both bitmap SRAMs (256 cycles, both banks at once), with the issue pointer at 0.
+     - The source rank.
+   * - WALK
+     - Injects a copy request for the line at the issue pointer into channel c's queue, then adds 1 to the pointer,
+       while fewer than 32 copies are outstanding. It stops when the pointer reaches 32,768.
+     - The spare rank if the line's migrated bit is set, held if the bit is clear below the pointer, the source rank
+       at or above the pointer.
+   * - DRAIN
+     - Waits until no copy is outstanding.
+     - As in WALK.
+   * - DONE
+     - Lasts one cycle. The region index moves on and the pointer returns to 0 in the same cycle, and the walker
+       enters CLEAR for the next region, or FINISHED after region ``MIG_LAST``.
+     - The spare rank, whatever the bitmap holds.
+
+Regions below the active one go to the spare rank, and regions above it to the source rank. In FINISHED every line
+of the rank goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block. Clearing
+``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding, and
+from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale data
+from the source rank, so software should abort only with the ports disabled.
+
+A copy is a copy-read of the line on the source rank and, once the scheduler reports it, a copy-write of the same line
+on the spare rank. When the scheduler reports the copy-write, the partition sends a completion of kind 0. A copy-read
+reported with ``crd_fail`` is still followed by the copy-write, with the poison flag set, and a copy-write reported
+with ``crd_fail`` is not retried. Either failure ends the copy with a completion of kind 1. The top then counts it in
+``MIG_FAILS``, sets ``STATUS.COPY_FAIL``, and sets the line's migrated bit as for a good copy, so that requests to the
+line are released to the spare rank, which holds the poisoned data.
+
+The decision for each request is made once, at T4 and T5, from the walker's state, region and pointer of that cycle.
+A request keeps its decision if the region moves on while it is in flight. A copy is injected at T6 only after every
+request compared at T5 with the old pointer has entered its channel queue, and a copy never takes a queue write that a
+request needs (it waits for a cycle with at most one request for channel c at T6).
+
+The bitmap has one bit for each line of the active region, in two SRAMs of 256 words of 64 bits. Bank ``line[6]``,
+word ``line[14:7]``, bit ``line[5:0]``. Completions are merged into a word buffer of 4 entries as they arrive, and
+every lookup ORs that buffer into the word it reads, so a completion is visible from the cycle it arrives. The buffer
+writes back to its bank in cycles when the bank is not looked up. When the buffer holds 2 entries or more, its write
+takes priority and a lookup of that bank is held and replayed.
+
+A held request parks in its port's hold queue (8 entries) and replays from the head of that queue through T2 to T5,
+taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived
+since it parked, when it parked because of a bank conflict, or when 64 cycles have passed since its last try. It is
+released by the outcome of its new lookup, never by the completion alone, and parks again at the head if the bit is
+still clear. A later request of the same port to a line that is parked also parks behind it. A port admits a request
+at T1 only if its hold queue has room for every request of that port already between T2 and T5.
+
+Registers
+---------
+
+The APB slave decodes ``apb_paddr[11:2]``. Every access crosses into the ``clk`` domain by a four-phase handshake and
+takes effect there, so an access waits while the ``clk`` domain is in reset. An unmapped address completes with
+``apb_pslverr`` high and no effect. Writes to read-only bits are ignored. All registers below are in the ``clk``
+domain and are reset by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D5001
+     - Block identifier.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ingress port 0 enable, bit 1 ingress port 1 enable.
+   * - 0x008
+     - ``STATUS``
+     - W1C, RO
+     - 0x001
+     - Bit 0 ``RESET`` (set by ``rst_n``), bit 1 ``DECODE_ERR``, bit 2 ``OPCODE_ERR``, bit 3 ``ING_OVERFLOW`` of port 0,
+       bit 4 ``ING_OVERFLOW`` of port 1, bit 5 ``COPY_FAIL``, bit 6 ``MIG_DONE``; bits 11:8 ``CLEAR_DONE`` of each
+       partition (read-only).
+   * - 0x00C
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - Interrupt enable for ``STATUS`` bits 6:1.
+   * - 0x020
+     - ``MIG_CTRL``
+     - RW
+     - 0
+     - Bit 0 ``enable``, bits 2:1 channel, bits 5:3 source rank. Channel and rank are taken when ``enable`` rises and
+       ignored while a walk is in progress.
+   * - 0x024
+     - ``MIG_LAST``
+     - RW
+     - 0
+     - Bits 15:0, the last region of the walk.
+   * - 0x028
+     - ``MIG_STATUS``
+     - RO
+     - 0
+     - Bits 15:0 active region, bits 30:16 issue pointer (bits 14:0 of it; 32,768 reads as 0 with DRAIN set).
+   * - 0x02C
+     - ``MIG_STATE``
+     - RO
+     - 0
+     - Bits 2:0 state (0 IDLE, 1 CLEAR, 2 WALK, 3 DRAIN, 4 DONE, 5 FINISHED, 6 ABORT), bits 13:8 outstanding copies.
+   * - 0x030
+     - ``MIG_FAILS``
+     - RO
+     - 0
+     - Bits 15:0, failed copies since reset (saturating).
+   * - 0x040
+     - ``CFG_TARGET``
+     - RW
+     - 0
+     - Bits 3:0 partition mask, bits 5:4 space, bits 25:16 index. A write sends an address beat to every partition in
+       the mask.
+   * - 0x044
+     - ``CFG_DATA``
+     - RW
+     - 0
+     - A write sends a data beat to every partition in the mask. The write completes (``apb_pready``) only once each of
+       them has answered with a completion of kind 3, and it waits until each has reported its table clear. Reads
+       return the last data written.
+   * - 0x100 + 16n
+     - ``RANGE_BASE[n]``
+     - RW
+     - 0
+     - Bits 30:0, address bits 51:21 of the first byte of range n.
+   * - 0x104 + 16n
+     - ``RANGE_LIMIT[n]``
+     - RW
+     - 0
+     - Bits 30:0, address bits 51:21 of the first byte above range n.
+   * - 0x108 + 16n
+     - ``RANGE_CTRL[n]``
+     - RW
+     - 0
+     - Bit 0 ``valid``, bits 2:1 ``ways``, bits 5:3 ``gran``, bits 13:6 ``chan_map``.
+   * - 0x10C + 16n
+     - ``RANGE_LOCAL[n]``
+     - RW
+     - 0
+     - Bits 18:0, channel-local address bits 39:21 of the range's first byte.
+
+``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set. It is computed
+in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
+
+Resets
+------
+
+``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
+``apb_pready``. On the ``clk`` side the access is either finished or discarded, never done twice. The ``clk`` domain,
+its ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect
+completes normally.
+
+``rst_n`` is a cold reset of the ``clk`` domain at both levels. It clears every register, queue and credit, aborts a
+migration, clears the remap tables (the partitions report the end of the clear on ``cpl``) and sets
+``STATUS.RESET``. The ingress ports and ``sch_ready`` stay low until software has programmed the block again and set
+the enables, so a request in the first cycle after ``rst_n`` is released is not taken. An APB access in flight when
+``rst_n`` is asserted waits and completes after the reset. A write that reaches the ``clk`` side then takes effect
+once, in the freshly reset block.

@@ -1,0 +1,32 @@
+# Megapode-RMP channel partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned size, doubled: 24,000 cells estimated
+cells = 48000
+
+[timing]
+max_delay_ns = 0.889
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# a partition's share of the 3% static drop
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw = { fakeram7_256x32 = 1.5, fakeram7_64x28 = 0.6 }

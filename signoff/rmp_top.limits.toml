@@ -1,0 +1,80 @@
+# Megapode-RMP top level: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned size of the top's own logic, doubled: 15,000 cells estimated
+cells = 30000
+
+[timing]
+max_delay_ns = 0.889
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# ingress: the mesh stop is far away
+[[timing.port]]
+name = "ing*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# scheduler: adjacent neighbour
+[[timing.port]]
+name = "sch*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# the top's share of the 3% static drop
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x64 = 2.5 }
+
+# sustained workload with no migration active
+[[goal]]
+figure = "bench_requests_per_cycle"
+min = 1.9
+
+# contention-free latency, ingress sample to scheduler sample, worst channel
+[[goal]]
+figure = "bench_latency_cycles"
+max = 13
+
+# the same latency on all four channels
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
