@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only the requirements and the plan, in three directions:
+ordinary operation, limits and mode changes, and budgets. A second round worked further cases through the plan, and
+the design work added its own findings. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it. Runs are named by their plusargs in the
+top-level testbench (see Verification).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R1
+     - Migration active, both lanes at T4 with lines 5 and 133, both in bitmap bank 0 but in different words. A
+       single-port bank reads one word, a completion needs a read-modify-write, and T2 to T7 may not stall, so one lane
+       gets no bit and may go to the source after its line was migrated.
+     - high
+     - One lookup per bank per cycle. The loser parks in its port's hold queue and replays. Completions merge into a
+       word buffer that every lookup ORs in, and the buffer writes back in free bank cycles.
+     - ``test=migration`` (both ports streaming into one bank), pipeline model of migration ordering
+   * - R2
+     - A completion for line L registers while a request for L is at T3. The read-modify-write takes the edge the
+       lookup needs, the request reads a clear bit below the pointer and is held, and the completion event has passed,
+       so it waits forever.
+     - high
+     - Completions are visible from the cycle they arrive (word buffer). Held requests are released by the outcome of a
+       new lookup, never by the completion event, and the hold-queue head retries at least every 64 cycles.
+     - ``test=migration`` (completion placed one cycle before each of T2 to T6), pipeline model
+   * - R3
+     - ``rst_n`` alone mid-migration clears the SRAMs and reopens the ports after about 258 cycles, so requests go to
+       the source for migrated lines and to failed rows. An APB table write in the first cycle after release reaches a
+       set that the clear then erases.
+     - high
+     - ``rst_n`` is a cold reset of the ``clk`` domain that aborts a migration. The ports and ``sch_ready`` stay low until
+       software enables them, ``STATUS.RESET`` raises ``apb_irq``, and table writes wait for each partition's clear-done
+       report.
+     - ``test=reset_clk``, ``test=reset_apb``
+   * - R4
+     - Channel 2 migrating while its scheduler returns one credit in two cycles. T8 is never empty, so copy-writes and
+       table writes never find a T9 slot, the tracker fills, the walker stops and held requests block a port.
+     - high
+     - A copy-write or table write that has waited 4 cycles takes the next T9 slot.
+     - ``test=starved``
+   * - R5
+     - The scheduler leaves reset two cycles before the partition's synchronized reset, and its first credit grants hit
+       a counter still in reset and are lost.
+     - medium
+     - ``sch_ready`` output. The scheduler grants credits only after seeing it, and grants while it is low are ignored.
+     - ``test=reset_clk`` (granted against used credits on all four channels)
+   * - R6
+     - The region base moves with no clear, so a write to line 0 of the next region reads a stale set bit and goes to the
+       spare rank. Copies still in flight at the boundary set bits of the new region.
+     - high
+     - At a region's end the walker waits for zero outstanding copies. Base and pointer then move together, and the
+       bitmap is cleared while the pointer is 0, so no lookup reads it during the clear.
+     - ``test=migration`` (region boundary with traffic to both regions), message model of migration ordering
+   * - R7
+     - Ranges [0, 2 GB) and [4 TB, 4 TB + 2 GB), both 4-way. Removing the interleave bits alone gives local addresses
+       that alias after truncation to 34 bits.
+     - medium
+     - Each range has a channel-local base added after the interleave bits are removed.
+     - ``test=decode``, reference model
+   * - R8
+     - The top's west end was sized for 1,650 um2 of cells but holds about 5,600 flip-flops, and the partitions were
+       below the area that 52% utilization needs.
+     - medium
+     - The west end is sized from its flip-flop count, and both outlines are set from the first synthesis.
+     - First synthesis cell and area report, placement utilization check (see Floorplan)
+   * - R9
+     - Two mirrored pairs of 42 um SRAMs stacked over one logic column are 84 um high, but only 57.75 um lie south of
+       the band.
+     - medium
+     - The pairs sit side by side, each with its own logic column, all south of the band.
+     - Partition floorplan picture and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - S1
+     - Every line of a region is copied and the clear of the bitmap starts while the base still points at the region,
+       so a read of line 5 finds a clear bit below the pointer and parks with no copy outstanding. Resetting the pointer
+       first sends it to the stale source rank instead.
+     - high
+     - DONE sends the whole region to the spare rank whatever the bitmap holds. The base and pointer move together, and
+       the clear runs at the start of the next region with the pointer at 0, where no lookup reads the bitmap. A request
+       keeps the decision made at T4 and T5.
+     - ``test=migration`` (region boundary), message model
+   * - S2
+     - A failing source rank returns an uncorrectable copy-read, which the scheduler interface cannot report. Bad data
+       reaches the spare rank as good, and a failure reaching the top has no outcome, so requests to the line park
+       forever.
+     - high
+     - New input ``sch{k}_crd_fail``. A failed copy-read is still followed by a copy-write with the poison flag. The copy
+       ends with a completion of kind 1, the top sets the migrated bit, counts it in ``MIG_FAILS`` and sets
+       ``STATUS.COPY_FAIL``.
+     - ``test=migration`` (failed copy-read and copy-write)
+   * - S3
+     - A walk that starts at line 100 holds requests to line 5 forever and later reads lines 0 to 99 from a spare rank
+       that never received them.
+     - high
+     - There is no start-line setting. Every region is walked from line 0.
+     - ``test=migration``
+   * - S4
+     - A mesh stop that keeps running through ``rst_n`` keeps its old credits, and the top grants 8 more, so the sender
+       holds 13 for an 8-entry queue.
+     - high
+     - The sender clears its count while ``ready`` is low, and no credit is returned then. ``ready`` rises only with an
+       empty ingress queue and is followed by exactly 8 credits.
+     - ``test=reset_clk``, ``test=errors``
+   * - S5
+     - The configuration bus has no backpressure. While the scheduler withholds credits for a refresh, T9 to T11 stop,
+       and table writes arriving over APB overwrite or drop waiting ones while software sees every write succeed.
+     - high
+     - Completion kind 3 answers every data beat. The configuration master sends nothing more to that partition until
+       the answer arrives, and holds ``apb_pready`` low meanwhile.
+     - ``test=starved``, ``test=tables``
+   * - S6
+     - A reset synchronizer that asserts asynchronously drives the data inputs of synchronously reset flip-flops, so
+       assertion is an untimed crossing and one register can see the reset an edge before another.
+     - high
+     - Both edges of each reset pass through plain two-stage synchronizers, timed as ordinary synchronous paths. The
+       minimum widths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``.
+     - ``test=reset_apb``, ``test=reset_clk``, crossing check of sign-off
+
+Design work
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D1
+     - The bitmap SRAM has no bit mask, so each write-back of the word buffer is a read and a write of its bank. With
+       both ports looking up both banks in every cycle during a migration, no bank is ever free, the buffer fills and
+       further completions have nowhere to go.
+     - high
+     - With 2 or more entries in the buffer its write-back takes priority, and a lookup of that bank parks and replays.
+     - ``test=migration`` (both ports streaming into one bank), pipeline model
+   * - D2
+     - Admission at T1 counted the requests in flight to each channel queue but not the copy that the walker may inject
+       in the same cycle, so a full queue could receive a third write.
+     - medium
+     - The admission rule keeps room for one injection, and an injection waits for a cycle with at most one request for
+       the migrating channel at T6.
+     - ``test=starved``, queue-overflow assertions in the RTL
