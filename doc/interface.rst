@@ -623,8 +623,11 @@ with ``crd_fail`` is not retried. Either failure ends the copy with a completion
 ``MIG_FAILS``, sets ``STATUS.COPY_FAIL``, and sets the line's migrated bit as for a good copy, so that requests to the
 line are released to the spare rank, which holds the poisoned data.
 
-The decision for each request is made once, at T4 and T5, from the walker's state, region and pointer of that cycle.
-A request keeps its decision if the region moves on while it is in flight. A copy is injected at T6 only after every
+The decision for each request is made once, in its T5 cycle, from the walker's state, region and pointer of that
+cycle. T4 only presents the bitmap address. A request keeps its decision if the region moves on while it is in flight.
+The pointer advances in the cycle that T5 compares against it, and the copy of that line is written at T6 in a later
+cycle, after the requests compared in that cycle, in the order port 0, port 1, copy. Only a request to the active
+region in WALK or DRAIN reads the bitmap. The word buffer is emptied when the walker leaves DONE. A copy is injected at T6 only after every
 request compared at T5 with the old pointer has entered its channel queue, and a copy never takes a queue write that a
 request needs (it waits for a cycle with at most one request for channel c at T6).
 
@@ -638,8 +641,16 @@ A held request parks in its port's hold queue (8 entries) and replays from the h
 taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived
 since it parked, when it parked because of a bank conflict, or when 64 cycles have passed since its last try. It is
 released by the outcome of its new lookup, never by the completion alone, and parks again at the head if the bit is
-still clear. A later request of the same port to a line that is parked also parks behind it. A port admits a request
-at T1 only if its hold queue has room for every request of that port already between T2 and T5.
+still clear. An entry stays in its hold queue until its replay passes T5, and a port has at most one replay in
+flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also parks
+behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
+64-cycle time-out restarts when an entry becomes the head. A replay wins a bank conflict against a new request, so
+that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
+of that port between T1 and T5 plus the one admitted.
+
+A failed copy counts against the outstanding copies and sets the migrated bit exactly like a good copy. Because the
+bitmap SRAM has no bit mask, a write-back is a read of the word followed by a write of the word ORed with the entry's
+bits, and the entry stays in the buffer, ORed into every lookup, until its write is done.
 
 Registers
 ---------
