@@ -166,3 +166,24 @@ Design work
      - The admission rule keeps room for one injection, and an injection waits for a cycle with at most one request for
        the migrating channel at T6.
      - ``test=starved``, queue-overflow assertions in the RTL
+   * - D3
+     - Port 1 read A of a line whose copy is in flight parks, and read C of the same line follows 4 cycles later. The
+       completion arrives while A replays, so C finds the bit set at T5 before A gets there and reaches the spare rank
+       first, against the order of one port's requests to one line.
+     - high
+     - A line counts as parked while its port's replay of it is between T2 and T5, because the entry leaves the hold
+       queue only when its replay passes T5.
+     - Pipeline model of migration ordering (counterexample), ``test=migration``
+   * - D4
+     - A port with one free hold-queue entry and a request at T5 that will be held admits a third request, which then
+       parks into a full queue, because admission counted only T2 to T5.
+     - medium
+     - Admission counts every request of the port between T1 and T5 plus the one admitted.
+     - Hold-queue overflow assertion in the RTL (the models are too small to reach it)
+   * - D5
+     - Port 0 streams new requests into one bitmap bank, and port 1's replays of other words in that bank lose every
+       conflict, so port 1 never makes progress.
+     - medium
+     - A replay wins a bank conflict against a new request.
+     - ``test=migration`` (both ports streaming into one bank); not reachable in the models, whose liveness check has
+       no fairness
