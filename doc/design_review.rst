@@ -184,6 +184,6 @@ Design work
      - Port 0 streams new requests into one bitmap bank, and port 1's replays of other words in that bank lose every
        conflict, so port 1 never makes progress.
      - medium
-     - A replay wins a bank conflict against a new request.
+     - The winner of a bank conflict alternates between the ports.
      - ``test=migration`` (both ports streaming into one bank); not reachable in the models, whose liveness check has
        no fairness

@@ -564,8 +564,8 @@ different ports, may be reordered by holds and bank conflicts. Where requests me
    * - A copy completion and a lookup of its line in one cycle
      - The lookup sees the line as migrated.
    * - Two lookups to one bitmap bank in one cycle
-     - For the same word, both are served. For different words, port 0's lookup is served and port 1's request is held
-       and replayed.
+     - For the same word, both are served. For different words, one lookup is served and the other request is held
+       and replayed. The winner alternates from one conflict to the next, starting with port 0 after reset.
    * - A table write and a lookup of its set
      - See Configuration bus format. The order against requests in flight is free.
    * - An APB write to a range register during traffic
@@ -644,8 +644,8 @@ released by the outcome of its new lookup, never by the completion alone, and pa
 still clear. An entry stays in its hold queue until its replay passes T5, and a port has at most one replay in
 flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also parks
 behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
-64-cycle time-out restarts when an entry becomes the head. A replay wins a bank conflict against a new request, so
-that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
+64-cycle time-out restarts when an entry becomes the head. The winner of a bank conflict alternates between the
+ports, so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
 of that port between T1 and T5 plus the one admitted.
 
 A failed copy counts against the outstanding copies and sets the migrated bit exactly like a good copy. Because the

@@ -1,0 +1,209 @@
+// Address decode, T2 and T3
+module top_decode (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // T1 issue
+  input  logic        issue_ingress,
+  input  logic        issue_replay,
+  input  logic [45:0] ingress_address,
+  input  logic [19:0] ingress_tag,
+  input  logic [3:0]  ingress_qos,
+  input  logic        ingress_write,
+  input  logic        ingress_opcode_error,
+  input  logic [1:0]  hold_chan,
+  input  logic [33:0] hold_line,
+  input  logic [19:0] hold_tag,
+  input  logic [3:0]  hold_qos,
+  input  logic        hold_write,
+
+  // range registers
+  input  logic [30:0] range_base [8],
+  input  logic [30:0] range_limit [8],
+  input  logic [13:0] range_ctrl [8],
+  input  logic [18:0] range_local [8],
+
+  // stage contents for admission
+  output logic        t2_valid,
+  output logic        t2_replay,
+  output logic        t3_valid,
+  output logic        t3_replay,
+
+  // T3 result toward T4
+  output logic        out_valid,
+  output logic [1:0]  out_chan,
+  output logic [33:0] out_line,
+  output logic [19:0] out_tag,
+  output logic [3:0]  out_qos,
+  output logic        out_write,
+
+  output logic        decode_error,
+  output logic        opcode_error
+);
+
+  // T2 registers
+  logic        t2_valid_q;
+  logic        t2_replay_q;
+  logic        t2_write_q;
+  logic        t2_opcode_error_q;
+  logic [19:0] t2_tag_q;
+  logic [3:0]  t2_qos_q;
+  logic [45:0] t2_address_q;
+
+  // T3 registers
+  logic        t3_valid_q;
+  logic        t3_replay_q;
+  logic        t3_write_q;
+  logic        t3_opcode_error_q;
+  logic        t3_hit_q;
+  logic [19:0] t3_tag_q;
+  logic [3:0]  t3_qos_q;
+  logic [20:0] t3_upper_q;
+  logic [14:0] t3_lower_q;
+  logic [18:0] t3_local_q;
+  logic [1:0]  t3_ways_q;
+  logic [2:0]  t3_gran_q;
+  logic [7:0]  t3_chan_map_q;
+  logic [1:0]  t3_hash_q;
+
+  logic [51:6] address;
+  logic [30:0] upper;
+  logic [31:0] difference [8];
+  logic [7:0]  hit;
+  logic [1:0]  gran_hash [8];
+  logic [1:0]  range_hash [8];
+  logic        any_hit;
+  logic [20:0] sel_difference;
+  logic [18:0] sel_local;
+  logic [1:0]  sel_ways;
+  logic [2:0]  sel_gran;
+  logic [7:0]  sel_chan_map;
+  logic [1:0]  sel_hash;
+  logic [41:6] offset;
+  logic [39:6] squeezed;
+  logic [39:6] local_line;
+  logic [1:0]  way;
+  logic [4:0]  boundary;
+
+  // load T2; a replay carries its decoded channel and line in the address field
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t2_valid_q <= 1'b0;
+    end else begin
+      t2_valid_q <= issue_ingress || issue_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t2_replay_q <= issue_replay;
+    if (issue_replay) begin
+      t2_write_q <= hold_write;
+      t2_opcode_error_q <= 1'b0;
+      t2_tag_q <= hold_tag;
+      t2_qos_q <= hold_qos;
+      t2_address_q <= {10'd0, hold_chan, hold_line};
+    end else begin
+      t2_write_q <= ingress_write;
+      t2_opcode_error_q <= ingress_opcode_error;
+      t2_tag_q <= ingress_tag;
+      t2_qos_q <= ingress_qos;
+      t2_address_q <= ingress_address;
+    end
+  end
+
+  assign address = t2_address_q;
+  assign upper = address[51:21];
+
+  // hash for each granularity
+  for (genvar k = 0; k < 8; k++) begin : g_hash
+    assign gran_hash[k] = address[k+9:k+8] ^ address[k+17:k+16] ^ address[k+25:k+24];
+  end
+
+  // compare the eight ranges
+  for (genvar n = 0; n < 8; n++) begin : g_range
+    assign difference[n] = {1'b0, upper} - {1'b0, range_base[n]};
+    assign hit[n] = range_ctrl[n][0] && !difference[n][31] && (upper < range_limit[n]);
+    assign range_hash[n] = gran_hash[range_ctrl[n][5:3]];
+  end
+
+  // select the lowest hit
+  always_comb begin
+    sel_difference = difference[7][20:0];
+    sel_local = range_local[7];
+    sel_ways = range_ctrl[7][2:1];
+    sel_gran = range_ctrl[7][5:3];
+    sel_chan_map = range_ctrl[7][13:6];
+    sel_hash = range_hash[7];
+    for (int n = 6; n >= 0; n--) begin
+      if (hit[n]) begin
+        sel_difference = difference[n][20:0];
+        sel_local = range_local[n];
+        sel_ways = range_ctrl[n][2:1];
+        sel_gran = range_ctrl[n][5:3];
+        sel_chan_map = range_ctrl[n][13:6];
+        sel_hash = range_hash[n];
+      end
+    end
+  end
+
+  assign any_hit = |hit;
+
+  // load T3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t3_valid_q <= 1'b0;
+    end else begin
+      t3_valid_q <= t2_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t3_replay_q <= t2_replay_q;
+    t3_write_q <= t2_write_q;
+    t3_opcode_error_q <= t2_opcode_error_q;
+    t3_hit_q <= any_hit;
+    t3_tag_q <= t2_tag_q;
+    t3_qos_q <= t2_qos_q;
+    t3_upper_q <= t2_replay_q ? upper[20:0] : sel_difference[20:0];
+    t3_lower_q <= address[20:6];
+    t3_local_q <= sel_local;
+    t3_ways_q <= (sel_ways == 2'd3) ? 2'd0 : sel_ways;
+    t3_gran_q <= sel_gran;
+    t3_chan_map_q <= sel_chan_map;
+    t3_hash_q <= sel_hash;
+  end
+
+  // pick the channel, squeeze out the interleave bits, add the local base
+  assign offset = {t3_upper_q, t3_lower_q};
+  assign boundary = 5'd8 + 5'(t3_gran_q);
+  assign way = t3_hash_q & {t3_ways_q[1], t3_ways_q != 2'd0};
+
+  always_comb begin
+    for (int i = 6; i < 40; i++) begin
+      if (i < int'(boundary)) begin
+        squeezed[i] = offset[i];
+      end else begin
+        squeezed[i] = offset[i + int'(t3_ways_q)];
+      end
+    end
+  end
+
+  assign local_line = {squeezed[39:21] + t3_local_q, squeezed[20:6]};
+
+  // drop requests with an error
+  assign out_valid = t3_valid_q && (t3_replay_q || (t3_hit_q && !t3_opcode_error_q));
+  assign out_chan = t3_replay_q ? offset[41:40] : t3_chan_map_q[2*way +: 2];
+  assign out_line = t3_replay_q ? offset[39:6] : local_line;
+  assign out_tag = t3_tag_q;
+  assign out_qos = t3_qos_q;
+  assign out_write = t3_write_q;
+
+  assign decode_error = t3_valid_q && !t3_replay_q && !t3_hit_q;
+  assign opcode_error = t3_valid_q && !t3_replay_q && t3_opcode_error_q;
+
+  assign t2_valid = t2_valid_q;
+  assign t2_replay = t2_replay_q;
+  assign t3_valid = t3_valid_q;
+  assign t3_replay = t3_replay_q;
+
+endmodule
