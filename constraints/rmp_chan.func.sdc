@@ -1,0 +1,58 @@
+# Channel partition, mode func
+# Units: ps and fF.
+
+# clocks
+create_clock -name clk -period 888.89 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls
+# Both are held at 0 in this mode, which selects the functional data pins and the reset synchronizer.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Bus outputs drive up to 290 um of M6 to the top's east register column.
+set_load 52 [get_ports {req_credit cpl*}]
+set_load 6 [get_ports {sch_ready sch_cmd_valid sch_cmd* scan_out*}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# request and configuration buses from the top
+set_input_delay {*}$outside -max 300 [get_ports {req_valid req_data* cfg_valid cfg_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data* cfg_valid cfg_data*}]
+
+# credit and completion bus to the top
+set_output_delay {*}$outside -max 300 [get_ports {req_credit cpl*}]
+set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl*}]
+
+# scheduler
+# The top joins these pins straight to its ports, whose data may change at the top's mean register clock. That is
+# where the top's tree delivers this partition's clock pin, about 100 ps ahead of the registers here, so the partition
+# holds its south inputs for those 100 ps itself.
+set_input_delay {*}$outside -max 400 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
+set_input_delay {*}$outside -min -100 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
+set_output_delay {*}$outside -max 370 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
+set_output_delay {*}$outside -min 0 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
+
+# scan chains
+# The scan inputs come straight from the top's south ports as well.
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min -100 [get_ports scan_in*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# reset
+# rst_n only enters the first stage of the reset synchronizer here, so it is treated as asynchronous.
+# Its delay is bounded to one period so that the second stage sees it in time, and hold is not checked.
+set_max_delay 888.89 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,381 @@
+Megapode-RMP floorplan
+======================
+
+Megapode-RMP is laid out in two levels. The channel partition ``rmp_chan`` is hardened once and placed four times, as
+``u_chan0`` to ``u_chan3`` from west to east, in a row along the south edge of the top level ``rmp_top``. The top's
+own logic and its two bitmap SRAMs fill the west end. The buses between the levels run east over the partitions on
+M6, in a band that every partition keeps free of M6. This page gives the sizes, places and budgets of both levels and
+shows where each number comes from. The flow that builds them is described in ``flow/``, and the tools that run it in
+``tools/README.rst``.
+
+Every figure below names the run that produced it. The runs are listed in ``runs/table.rst``.
+
+Channel partition
+-----------------
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis of the real RTL at 52% utilization, counted as cells, taps and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - Cells after synthesis
+     - 1,399.6
+     - run chan-s3: 2,891.9 in all, less the SRAMs
+   * - Scan flops in place of plain ones
+     - 236.1
+     - 3,239 flops at 0.0729 each (SDFHx1 against DFFHQNx1)
+   * - Taps and end caps
+     - 35.2
+     - 1,208 cells of 0.0292 (run chan-p5 floorplan)
+   * - SRAMs
+     - 1,492.3
+     - 4 x fakeram7_256x32 (8.36 x 42) and 1 x fakeram7_64x28 (14.63 x 6)
+   * - Sum
+     - 3,163.3
+     -
+   * - Core at 52%
+     - 6,083
+     -
+
+The height is set by the SRAMs, which must all lie south of the band. The device remap SRAM sits on the core's south
+edge at y = 2.16 um, and the four remap SRAMs stand on it at y = 8.64 um, so their tops are at 50.64 um. With the 2 um
+row keep-out above them, the band cannot start below 52.64 um, and since it starts at 55% of the height, the height
+must be at least 95.7 um. The die is 96.12 um high: 348 rows of 0.27 um and a margin of 1.08 um above and below. The
+width is then 6,083 / 93.96 = 64.74 um of core, rounded up to 64.8 um, a multiple of 0.432 um so that the edges fall on
+both the placement site (0.054 um) and the M5 track pitch (0.048 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 66.528 x 96.12 um
+   * - Core
+     - (0.864, 1.08) to (65.664, 95.04) um, 6,088.6 um2
+   * - Planned utilization
+     - 52.0% (run chan-s3 and the table above)
+   * - Utilization after placement
+     - 53.8% (run chan-p5, with port buffers, the scan enable tree and repairs)
+   * - Reserved M6 band
+     - y = 52.866 to 84.906 um (55% of the height, one third of it high)
+
+The first estimate of about 82 x 105 um assumed 2,900 um2 of cells. The RTL has about half of that, and a partition
+of that size was only 31.5% full (run chan-p1), so the outline was replaced. It was derived again when the copy
+tracker grew from 32 to 48 entries (run chan-s3), which took the partition on its earlier outline to 60.2% (run
+chan-p4).
+
+SRAMs
+~~~~~
+
+The remap SRAMs have all their pins on one edge, on M4. They stand as two mirrored pairs side by side, each pair with
+its pin edges facing the logic column between them. The two pairs stand back to back in the middle. Each logic
+column is (64.8 - 4 x 8.36) / 2 = 15.68 um wide, and its rows keep 1 um from the SRAMs on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Lower left (um)
+     - Orientation
+     - Pin edge
+   * - ``u_row_remap.g_way[0].u_mem.u_ram``
+     - fakeram7_256x32
+     - 0.864, 8.64
+     - MY
+     - east, column A
+   * - ``u_row_remap.g_way[1].u_mem.u_ram``
+     - fakeram7_256x32
+     - 24.904, 8.64
+     - R0
+     - west, column A
+   * - ``u_row_remap.g_way[2].u_mem.u_ram``
+     - fakeram7_256x32
+     - 33.264, 8.64
+     - MY
+     - east, column B
+   * - ``u_row_remap.g_way[3].u_mem.u_ram``
+     - fakeram7_256x32
+     - 57.304, 8.64
+     - R0
+     - west, column B
+   * - ``u_device_remap.u_mem.u_ram``
+     - fakeram7_64x28
+     - 51.034, 2.16
+     - R0
+     - west, toward the command formatter and the south pins
+
+The SRAMs' y positions are multiples of 2.16 um, which puts their M4 pins on the M4 tracks (0.048 um pitch) and their
+edges on the rows. The strip under the remap SRAMs and the device remap SRAM holds the command formatter, which
+drives the south pins.
+
+Pins
+~~~~
+
+The west pins lie on M4 in the band's rows, from y = 82.476 um downwards at 0.192 um (four tracks), in this order from
+north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+   * - 1 to 65
+     - ``req_valid``, ``req_data[0]`` to ``req_data[62]``, ``req_credit``
+   * - 66 to 69
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - 70 to 109
+     - ``cfg_valid``, ``cfg_data[0]`` to ``cfg_data[38]``
+   * - 110 to 133
+     - ``cpl[0]`` to ``cpl[23]``
+
+The south pins lie on M5 on the south edge, from x = 2.028 um eastwards at 0.432 um (nine tracks), in this order from
+west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+   * - 1 to 4
+     - ``scan_in[0]`` to ``scan_in[3]``
+   * - 5 to 13
+     - ``sch_crd_valid``, ``sch_crd_copy``, ``sch_crd_fail``, ``sch_crd_id[0]`` to ``sch_crd_id[5]``
+   * - 14 to 79
+     - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd[0]`` to ``sch_cmd[63]``
+   * - 80 to 83
+     - ``scan_out[0]`` to ``scan_out[3]``
+
+The top places its own south ports straight below these pins, in the same order.
+
+Power grid
+~~~~~~~~~~
+
+The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 5.4 um pitch) run north over
+the whole core and over the SRAMs, whose M4 supply pins they join. M6 straps (0.288 um wide, 5.4 um pitch) run east in
+two sets: ten pairs south of the band, from y = 1.45 to 50.72 um, and two pairs north of it, from y = 85.29 to 91.36 um.
+No M6 strap, via or pin lies in the band. The M6 straps are the partition's supply pins, which the top's M7 straps
+join.
+
+Clock plan
+~~~~~~~~~~
+
+The partition has one clock, ``clk``, entering on the west edge in the band. Its tree is built of LVT buffers (BUFx4
+to BUFx12f) with a skew limit of 30 ps, its wires estimated on M5. In run chan-c3 it reaches the 3,265 sinks in 174 to
+203 ps (skew 28.7 ps). The timing views that the top reads are written after the tree is built, so they carry its
+latency and one clock pin load.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Partitions
+     - 4 x 66.528 + 3 x 10.08 = 296.35 um wide, 96.12 um high
+     - the partition's outline
+   * - West end logic
+     - 4,788.9 um2 of cells, 659.4 um2 more for scan, 1,404.5 um2 of SRAM
+     - run top-s4 (28,010 cells, 6,193.3 um2 with the SRAMs), 9,045 scan flops
+   * - West end core
+     - 130.896 x 99.36 um (x = 0.864 to 131.76)
+     - sized for about 55% utilization
+   * - Die
+     - 431.136 x 101.52 um, an aspect of 4.25 to 1
+     -
+   * - West end utilization after placement
+     - 56.4%
+     - run top-p6: 5,892.3 um2 of cells, 38.8 um2 of taps, 1,404.5 um2 of SRAM
+
+The first estimate of 72 x 105 um for the west end was for 15,000 cells. Synthesis gives nearly twice that (28,010
+cells in run top-s4), so the west end is 131 um wide.
+
+The partitions stand at y = 4.32 um, a multiple of 2.16 um, which keeps their M4 and M5 pins on the top's tracks. Their
+x positions are 133.92, 210.528, 287.136 and 363.744 um: a pitch of 76.608 um, which leaves channels of 10.08 um
+(210 M5 tracks). A gap of 2.16 um separates the west end's last row from ``u_chan0``.
+
+Keep-outs
+~~~~~~~~~
+
+The top places no cell over, between or under the partitions. Its rows are cut at x = 131.76 um and a hard placement
+blockage covers everything east of that line, channels included. The channels carry only the top's wires and its M7,
+M8 and M9 straps. The nets from the top's south ports to the partitions' pins are left unbuffered, and the bus nets to
+the partitions' west pins are routed on M6 and M7.
+
+SRAMs
+~~~~~
+
+The two bitmap SRAMs (fakeram_256x64, 16.72 x 42 um) stand one above the other at x = 40.176 um, at y = 4.32 and
+51.84 um, both in orientation MY, so that their pins face east to the migration logic. The ingress and decode logic
+fills the 39 um between them and the west edge.
+
+Pins
+~~~~
+
+The west pins lie on M4, from y = 96.012 um downwards at 0.336 um: the APB port, ``pclk``, ``presetn``, ``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``, then ingress port 0 and ingress port 1.
+Each scheduler's ports ``sch{k}_*`` and partition k's scan ports ``scan_in[5+4k+j]`` and ``scan_out[5+4k+j]`` lie on
+M5 on the south edge, each straight below the partition pin that it joins.
+
+Power grid
+~~~~~~~~~~
+
+The west end has M1 and M2 rails and M5 and M6 straps as in the partition. M7 straps (0.544 um wide, 10.8 um pitch)
+run north over the whole die and join the partitions' M6 supply pins. M8 and M9 straps (1.6 um wide, 21.6 um pitch)
+form the mesh above, and the M9 straps are the top's supply pins. The vias between M6 and M7 are spaced at 0.078 um and
+those between M8 and M9 at 0.114 um, as the kit's rules require. The feed points on M9 that model the chip's grid are
+not yet given to sign-off.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` and ``pclk`` enter on the west edge. The top's tree for ``clk`` serves the west end's registers and SRAMs and
+the four partitions' clock pins, which it balances against the latency in the partitions' views. Its buffers can only
+stand in the west end, so the wires to the partitions run unrepeated, like the buses. In run top-c4 the tree reaches
+its sinks in 251 to 469 ps (skew 218.5 ps, the partitions' pins included), and ``pclk``'s tree in 60 ps.
+
+Port budgets
+------------
+
+Each bus between the levels is one stage: from a register at the east side of the top's logic to the partition's
+input register, or back, unrepeated over the partitions and driven by strong buffers at both ends. The budgets were
+set for 290 um of M6 to the farthest partition. At the kit's M6 values (0.0119 kohm and 0.176 fF per um) that wire has
+0.5 x 0.0119 x 0.176 x 290^2 = 88 ps of delay and 51 fF. In the floorplan above the farthest partition's west edge is
+232 um from the west end, so the budgets keep some room.
+
+The partition's budgets count from the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (max, min)
+     - Derivation
+   * - ``req_valid``, ``req_data``, ``cfg_valid``, ``cfg_data`` in
+     - 300 ps, 0
+     - top register clock to output 60 ps, top end buffer 30 ps, wire 90 ps, and 120 ps for the skew between the two
+       levels' clock trees and the wire estimate
+   * - ``req_credit``, ``cpl`` out
+     - 300 ps, 0, 52 fF
+     - wire 90 ps, top end buffer 30 ps, top register setup 25 ps, and the same 120 ps reserve; the load is the wire's
+       51 fF and the buffer's pin
+   * - ``sch_crd_*`` in
+     - 400 ps, -100 ps
+     - the top's locked 360 ps at its port, the short wire to the partition pin, and 30 ps for the skew between the
+       levels' clock trees; the minimum as for ``scan_in`` below
+   * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd`` out
+     - 370 ps, 0, 6 fF
+     - the top's locked 330 ps at its port, plus the same allowances
+   * - ``scan_in``
+     - 300 ps in ``func``, 4 ns in ``shift``; -100 ps
+     - see below
+   * - ``scan_out``
+     - 300 ps in ``func``, 4 ns in ``shift``; 0
+     -
+   * - ``rst_n``
+     - at most 888.89 ps
+     - asynchronous, bounded by set_max_delay
+
+The south inputs (``sch_crd_*`` and ``scan_in``) are wired straight to the top's ports, whose data may change as early
+as the top's mean register clock. The top's tree delivers the partition's clock pin at about that time, and the
+partition's own tree adds 174 to 203 ps (run chan-c3) before its registers. Without a minimum budget below zero the
+top missed hold on these pins by up to 83 ps (run top-c2), with no room for a buffer of its own under the partitions.
+A minimum of -100 ps has the partition pad these inputs itself.
+
+All inputs are driven by BUFx4_ASAP7_75t_L. The budgets stand as ``[[timing.port]]`` entries in
+``signoff/rmp_chan.toml``.
+
+Bus plan
+--------
+
+Slacks are at placement, at the slow corner with ideal clocks, 5% derates and 25 ps of setup uncertainty. The top's
+slacks are of run top-p6, worst of the four partitions (always ``u_chan3`` for the buses); the partition's are of run
+chan-p5, against the budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Layer
+     - Stations
+     - Repeaters
+     - Feedthroughs
+     - Slack, top (ps)
+     - Slack, partition (ps)
+   * - ``req_valid``, ``req_data``
+     - M6
+     - 1
+     - none; end buffers only
+     - none
+     - 416.1
+     - 461.7
+   * - ``cfg_valid``, ``cfg_data``
+     - M6
+     - 1
+     - none; end buffers only
+     - none
+     - 118.8
+     - 163.4
+   * - ``req_credit``
+     - M6
+     - 1
+     - none; end buffers only
+     - none
+     - 201.7
+     - 366.1
+   * - ``cpl``
+     - M6
+     - 1
+     - none; end buffers only
+     - none
+     - 106.6
+     - 343.1
+   * - ``sch{k}_*`` to the scheduler
+     - M5
+     - 0
+     - none
+     - none
+     - 337.5
+     - 313.4
+   * - ``sch{k}_crd_*`` from the scheduler
+     - M5
+     - 0
+     - none
+     - none
+     - 156.5
+     - 347.7
+
+The layer is the one the nets are held to (``set_net_routing``), since nothing is routed yet. At the top, ``cpl`` is
+not registered where it arrives: in run top-p6 its worst path runs from ``u_chan3/cpl[22]`` through the walker's count
+of outstanding copies (15 cells, five of them full adders) to ``u_migrate.u_walker.outstanding_q[4]``, and in run
+top-p2 it ran to the bitmap SRAM's write data. The bus plan asks for a register there.
+
+Checks
+------
+
+``checks/floorplan_check.tcl`` holds a placed level and the flow's settings to the targets above: utilization
+(52% within 2 points, partition only), the M6 band (no wire, via, pin or obstruction on M6 between its edges, and its
+place and height), routing layers, SRAM and partition orientations, keep-outs, pin sides, layers and order, channel
+widths (10 to 12 um) with no cell in them or over a partition, and the scan chains. It walks each chain from its
+``scan_in`` port to its ``scan_out`` port through buffers and checks that every flop but the synchronizers' first
+stages is on exactly one chain of its own clock, and that no chain ends on a first stage. ``make floorplan-check``
+runs it on both placed levels. To run it on another saved stage, give the level and the stage as in
+``flow/flow.mk``.
+
+To see it fail, mirror one remap SRAM and put an M6 obstruction into the band of a copy of the database, then run the
+check on that copy. It then reports the SRAM's orientation, the cells in its keep-out and the shape in the band, and
+exits with an error (record ``runs/floorplan-check-bad-input.rst``).

@@ -1,0 +1,136 @@
+# Layout flow, included from the repository's root
+# Every stage is redone when the content of its inputs changes: a stage's .sum file lists the inputs' hashes and is
+# rewritten only when one of them changes, so its date moves only then. Each recipe starts with set -e, so that it
+# also stops at the first failure when the including Makefile runs recipes in one shell.
+
+include tools/tools.mk
+
+CHAN := build/rmp_chan
+TOP := build/rmp_top
+
+CHAN_RTL := rtl/rmp_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/mem_256x32.sv rtl/mem_64x28.sv \
+  $(sort $(wildcard rtl/chan_*.sv)) rtl/rmp_chan.sv
+TOP_RTL := rtl/rmp_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/mem_256x64.sv \
+  $(sort $(wildcard rtl/top_*.sv)) rtl/rmp_chan.sv rtl/rmp_top.sv
+
+FLOW_COMMON := flow/flow.mk flow/stage.tcl flow/libs.tcl tools/tools.mk
+
+.PHONY: synth-chan place-chan cts-chan views-chan synth-top place-top cts-top ci-flow floorplan-check pictures flow-clean FORCE
+FORCE:
+
+# rewrite a stamp only when its inputs' content changes
+define content_stamp
+	@set -e; mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+# synthesis
+$(CHAN)/synth.sum: FORCE
+	$(call content_stamp,$(CHAN_RTL) constraints/rmp_chan.func.sdc tools/synth.tcl tools/tools.mk)
+
+$(CHAN)/synth.v: $(CHAN)/synth.sum
+	@set -e
+	@printf '%s\n' $(CHAN_RTL) > $(CHAN)/rtl.f
+	@echo "flow: synthesizing rmp_chan"
+	$(call synth_cmd,rmp_chan,$(CHAN),constraints/rmp_chan.func.sdc,$(CHAN)/rtl.f) > $(CHAN)/synth.log 2>&1 \
+	  || (tail -20 $(CHAN)/synth.log; exit 1)
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(CHAN)/results.txt
+
+$(TOP)/synth.sum: FORCE
+	$(call content_stamp,$(TOP_RTL) constraints/rmp_top.func.sdc tools/synth.tcl tools/tools.mk)
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	@set -e
+	@printf '%s\n' $(TOP_RTL) > $(TOP)/rtl.f
+	@echo "flow: synthesizing rmp_top with rmp_chan as a black box"
+	$(call synth_cmd,rmp_top,$(TOP),constraints/rmp_top.func.sdc,$(TOP)/rtl.f,rmp_chan) > $(TOP)/synth.log 2>&1 \
+	  || (tail -20 $(TOP)/synth.log; exit 1)
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(TOP)/results.txt
+
+# layout stages: $(call stage_rules,LEVEL,STAGE,PREVIOUS,SCRIPT,MORE_INPUTS,CORNERS)
+# Stages up to detailed placement time the slow corner alone; the clock tree stage repairs hold at the fast one too.
+define stage_rules
+build/$(1)/$(2).sum: FORCE $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth.v) $(5)
+	$$(call content_stamp,$(if $(3),build/$(1)/$(3).odb,build/$(1)/synth.v) $(4) $(5) $(FLOW_COMMON) \
+	  flow/$(1)/settings.tcl constraints/$(1).func.sdc)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@set -e
+	@echo "flow: $(1) $(2)"
+	CORNERS="$(or $(6),SS)" $$(call pnr_cmd,$(1),$(3),$(4)) > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
+	@grep -h "^stage:\|^scan \|^detail place:" build/$(1)/$(2).log || true
+endef
+
+$(eval $(call stage_rules,rmp_chan,floorplan,,flow/rmp_chan/floorplan.tcl))
+$(eval $(call stage_rules,rmp_chan,power,floorplan,flow/rmp_chan/power.tcl))
+$(eval $(call stage_rules,rmp_chan,scan_swap,power,flow/scan_swap.tcl))
+$(eval $(call stage_rules,rmp_chan,global_place,scan_swap,flow/global_place.tcl))
+$(eval $(call stage_rules,rmp_chan,scan_stitch,global_place,flow/scan_stitch.tcl))
+$(eval $(call stage_rules,rmp_chan,detail_place,scan_stitch,flow/detail_place.tcl))
+$(eval $(call stage_rules,rmp_chan,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
+
+CHAN_VIEWS := $(CHAN)/rmp_chan.lef $(CHAN)/rmp_chan_ss.lib $(CHAN)/rmp_chan_tt.lib $(CHAN)/rmp_chan_ff.lib
+# The views come from the partition with its clock tree built, so that the top sees one clock pin load and the tree's
+# latency rather than every register's clock pin.
+$(CHAN)/views.sum: FORCE $(CHAN)/clock_tree.odb
+	$(call content_stamp,$(CHAN)/clock_tree.odb flow/abstract.tcl $(FLOW_COMMON) flow/rmp_chan/settings.tcl \
+	  constraints/rmp_chan.func.sdc)
+
+$(CHAN_VIEWS) &: $(CHAN)/views.sum
+	@set -e
+	@echo "flow: rmp_chan views"
+	for corner in SS TT FF; do \
+	  CORNERS=$$corner $(call pnr_cmd,rmp_chan,clock_tree,flow/abstract.tcl) > $(CHAN)/views_$$corner.log 2>&1 \
+	    || (tail -20 $(CHAN)/views_$$corner.log; exit 1) || exit 1; \
+	done
+
+$(eval $(call stage_rules,rmp_top,floorplan,,flow/rmp_top/floorplan.tcl,$(CHAN_VIEWS)))
+$(eval $(call stage_rules,rmp_top,power,floorplan,flow/rmp_top/power.tcl))
+$(eval $(call stage_rules,rmp_top,scan_swap,power,flow/scan_swap.tcl))
+$(eval $(call stage_rules,rmp_top,global_place,scan_swap,flow/global_place.tcl))
+$(eval $(call stage_rules,rmp_top,scan_stitch,global_place,flow/scan_stitch.tcl))
+$(eval $(call stage_rules,rmp_top,detail_place,scan_stitch,flow/detail_place.tcl))
+$(eval $(call stage_rules,rmp_top,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
+
+synth-chan: $(CHAN)/synth.v
+place-chan: $(CHAN)/detail_place.odb
+cts-chan: $(CHAN)/clock_tree.odb
+views-chan: $(CHAN_VIEWS)
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/detail_place.odb
+cts-top: $(TOP)/clock_tree.odb
+
+# partition through global placement, its checks, then equivalence of its netlist with the RTL
+ci-flow: $(CHAN)/global_place.odb
+	@set -e
+	@echo "flow: checking rmp_chan at global placement"
+	$(call pnr_cmd,rmp_chan,global_place,flow/ci_check.tcl) > $(CHAN)/ci_check.log 2>&1 || (cat $(CHAN)/ci_check.log | grep -v "^read"; exit 1)
+	@grep "^ci check" $(CHAN)/ci_check.log
+	@if grep "WARNING STA-" $(CHAN)/ci_check.log | grep "not found\|does nothing"; then \
+	  echo "flow: a constraint matches nothing"; exit 1; fi
+	@echo "flow: proving rmp_chan's netlist equal to its RTL"
+	@printf '%s\n' $(CHAN_RTL) > $(CHAN)/rtl.f
+	($(call equiv_cmd,rmp_chan,$(CHAN),$(abspath $(CHAN)/rtl.f),clk,on)) > $(abspath $(CHAN))/equiv.log 2>&1 \
+	  || (tail -30 $(CHAN)/equiv.log; exit 1)
+	@tail -3 $(CHAN)/equiv.log
+
+# floorplan and scan targets of both placed levels
+floorplan-check: $(CHAN)/detail_place.odb $(TOP)/detail_place.odb
+	@set -e
+	for level in rmp_chan rmp_top; do \
+	  $(call pnr_cmd,$$level,detail_place,checks/floorplan_check.tcl) > build/$$level/floorplan_check.log 2>&1 \
+	    || (grep "floorplan check" build/$$level/floorplan_check.log; exit 1) || exit 1; \
+	  grep "floorplan check: pass" build/$$level/floorplan_check.log; \
+	done
+
+# pictures of the placed levels, committed under runs/
+pictures: $(CHAN)/detail_place.odb $(TOP)/detail_place.odb
+	@set -e
+	$(call picture_cmd,rmp_chan,$(CHAN)/detail_place.def,runs/rmp_chan_placed.png,0.2) > $(CHAN)/picture.log 2>&1
+	$(call picture_cmd,rmp_top,$(TOP)/detail_place.def,runs/rmp_top_placed.png,0.45) > $(TOP)/picture.log 2>&1
+	@ls -l runs/*.png
+
+flow-clean:
+	@set -e
+	rm -rf $(CHAN) $(TOP)

@@ -1,0 +1,91 @@
+# Top floorplan
+source flow/stage.tcl
+
+# read the netlist
+read_verilog $build_dir/synth.v
+link_design $level
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+# outline and rows
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# place the partitions west to east in orientation R0
+set partitions [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rmp_chan"} continue
+  $inst getName
+}]]
+if {$partitions ne {u_chan0 u_chan1 u_chan2 u_chan3}} { error "floorplan: partitions are $partitions" }
+set x $block_west
+foreach name $partitions {
+  place_macro -macro_name $name -location [list $x $block_bottom] -orientation R0 -exact
+  puts "floorplan: $name at $x $block_bottom R0"
+  set x [expr {$x + $block_pitch}]
+}
+
+# place the bitmap SRAMs
+set bitmap [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  $inst getName
+}]]
+if {[llength $bitmap] != 2} { error "floorplan: expected 2 bitmap SRAMs, found [llength $bitmap]" }
+foreach name $bitmap spot $bitmap_srams {
+  lassign $spot x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts "floorplan: $name at $x $y $orient"
+}
+
+# place the west pins
+set y $west_pin_top
+foreach pin $west_pins {
+  place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y - $west_pin_step}]
+}
+if {$y < $core_margin_y} { error "floorplan: west pins run off the edge at $y" }
+
+# place each partition's south pins on the south edge straight below, in the partition's order
+set placed 0
+foreach name $partitions {
+  set inst [$block findInst $name]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [[lindex [[$term getMTerm] getMPins] 0] getBBox]
+    if {[$box yMin] > 0} continue
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} { error "floorplan: $name/[[$term getMTerm] getName] reaches [llength $ports] ports" }
+    lassign [$term getAvgXY] found x_dbu y_dbu
+    set x [expr {$x_dbu / double([$block getDbUnitsPerMicron])}]
+    place_pin -pin_name [[lindex $ports 0] getName] -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
+    incr placed
+  }
+}
+puts "floorplan: $placed south pins placed under the partitions"
+
+# clear the row of partitions and its channels of rows and cells, down to the south edge
+# The top places no cell over, between or under the partitions, because the buses to them run unrepeated. A placement
+# blockage alone would leave the rows, and taps would land there, so the rows are cut as well.
+create_blockage -region [list $west_end_east 0 $die_width $die_height]
+set dbu [$block getDbUnitsPerMicron]
+set cut [expr {round($west_end_east * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $cut} continue
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x0 y0
+  odb::dbRow_destroy $row
+  set sites [expr {($cut - $x0) / $width}]
+  if {$sites > 0} { odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites $width }
+}
+
+# keep rows clear of the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
+
+save_stage floorplan

@@ -1,0 +1,48 @@
+# Top power grid
+source flow/stage.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# connect every supply pin
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# keep M5 and M6 straps to the west end
+# The grid has no region of its own, so temporary obstructions over the partitions and channels stop these two layers
+# there. They are removed once the grid is built.
+set fences {}
+foreach layer {M5 M6} {
+  lappend fences [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($west_end_east * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+}
+
+# rails, west-end straps, M7 over the whole die, M8 and M9 mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign [set [string tolower $layer]_strap] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's rules want wider spacing between these vias than the default arrays give.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# join the partitions' M6 straps from M7 and the SRAMs' M4 pins from M5
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rmp_chan -halo {0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo [list $macro_halo_x $macro_halo_x]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+foreach fence $fences { odb::dbObstruction_destroy $fence }
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage power

@@ -1,0 +1,75 @@
+# Top level settings
+
+# synthesis and constraints
+set sdc_file constraints/rmp_top.func.sdc
+set hard_blocks {rmp_chan}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFLQN* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# floorplan: outline
+set site asap7sc7p5t
+set die_width 431.136
+set die_height 101.52
+set core_margin_x 0.864
+set core_margin_y 1.08
+
+# floorplan: partitions in a row along the south edge, west to east
+set block_bottom 4.32
+set block_west 133.92
+set block_pitch 76.608
+set channel_width 10.08
+
+# floorplan: the top's own logic at the west end, SRAMs stacked and facing east to the migration logic
+set west_end_east 131.76
+set bitmap_srams {
+  {40.176 4.32  MY}
+  {40.176 51.84 MY}
+}
+set macro_halo 2.0
+set macro_halo_x 1.0
+
+# floorplan: west pins from north to south
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+set west_pins [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] [bus apb_prdata 32] \
+  apb_pready apb_pslverr apb_irq pclk presetn clk rst_n scan_en test_mode \
+  [lrange [bus scan_in 21] 0 4] [lrange [bus scan_out 21] 0 4] \
+  ing0_valid [bus ing0_req 80] ing0_ready ing0_credit ing1_valid [bus ing1_req 80] ing1_ready ing1_credit]
+set west_pin_layer M4
+set west_pin_top 96.012
+set west_pin_step 0.336
+set south_pin_layer M5
+
+# floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.192 10.8 2.0}
+set m8_strap {1.6 0.8 21.6 4.0}
+set m9_strap {1.6 0.8 21.6 4.0}
+
+# scan
+set scan_exclude {*meta_q*}
+set scan_domains {{clk {0 1 2 3}} {pclk {4}}}
+set scan_stripe 5.0
+
+# placement: the buses to the partitions run on the request spine's layers
+set bus_layers M6-M7
+set place_density 0.70
+set max_fanout 24
+
+# clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set hold_margin 0
+
+# floorplan check
+set top_routing_layer M7
+set macro_rules {{fakeram_256x64 {MY MY}} {rmp_chan {R0 R0 R0 R0}}}

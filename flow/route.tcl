@@ -1,0 +1,52 @@
+# Global and detailed routing
+source flow/stage.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# time the built tree, with budgets from its mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# route signals on M2 up to the level's top layer, clocks from M4
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+# keep the router off M6 in the band
+# The obstruction is removed again before the database is saved, so that the abstract shows nothing there either.
+set band_fence {}
+if {[info exists band_bottom]} {
+  set band_fence [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    0 [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]]
+}
+
+# route globally and repair on the global routes
+global_route -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# route in detail
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -verbose 0
+if {$band_fence ne ""} { odb::dbObstruction_destroy $band_fence }
+
+# fill the rows and connect the supplies
+filler_placement $fill_cells
+check_placement -verbose
+
+# time on the routed wires
+estimate_parasitics -global_routing
+report_stage route
+report_worst_slack -min -digits 1 >> $build_dir/route.timing.rpt
+puts "stage: route worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+set violations 0
+if {[file exists $build_dir/route_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type} [read [open $build_dir/route_drc.rpt]]]]
+}
+puts "stage: route $violations router violations"
+
+save_stage route
