@@ -599,7 +599,8 @@ For each region the walker passes through these states:
      - The source rank.
    * - WALK
      - Injects a copy request for the line at the issue pointer into channel c's queue, then adds 1 to the pointer,
-       while fewer than 32 copies are outstanding. It stops when the pointer reaches 32,768.
+       while fewer than N copies are outstanding (N = 48, the size of
+       each partition's copy tracker). It stops when the pointer reaches 32,768.
      - The spare rank if the line's migrated bit is set, held if the bit is clear below the pointer, the source rank
        at or above the pointer.
    * - DRAIN

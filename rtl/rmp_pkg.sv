@@ -2,7 +2,7 @@
 package rmp_pkg;
 
   // copy tracker, set by trial synthesis within 16 to 48
-  localparam int COPY_ENTRIES = 32;
+  localparam int COPY_ENTRIES = 48;
   localparam int COPY_ID_WIDTH = 6;
 
   // buses between the levels
