@@ -81,7 +81,8 @@
       "+test=decode",
       "+test=tables",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,567 @@
+`timescale 1ns/1ps
+
+// Megapode-RMP scoreboard
+module rmp_scoreboard
+  import rmp_model::*;
+(
+  input logic         clk,
+  input longint       cycle,
+  input logic [1:0]   ing_valid,
+  input logic [1:0]   ing_ready,
+  input logic [79:0]  ing_req [2],
+  input logic [3:0]   sch_ready,
+  input logic [3:0]   cmd_valid,
+  input logic [63:0]  cmd [4],
+  input logic [3:0]   crd_valid,
+  input logic [3:0]   crd_copy,
+  input logic [3:0]   crd_fail,
+  input logic [5:0]   crd_id [4]
+);
+
+  localparam int REGION_LINES = 32768;
+  localparam int MAX_OUTSTANDING = rmp_pkg::COPY_ENTRIES;
+
+  typedef struct {
+    int          port;
+    logic [51:0] address;
+    logic [1:0]  op;
+    logic [1:0]  prio;
+    longint      t_taken;
+    int          chan;
+    logic [33:0] line;
+    longint      order;
+    bit          custom;
+  } request_t;
+
+  typedef struct {
+    int          state;
+    int          entry;
+    logic [33:0] line;
+    bit          read_fail;
+    bit          write_fail;
+    longint      t_low;
+    longint      t_read;
+    longint      t_read_done;
+    longint      t_write;
+    longint      t_done;
+  } copy_t;
+
+  typedef struct {
+    int     tag;
+    int     port;
+    int     chan;
+    longint latency;
+    longint t_taken;
+    longint t_command;
+  } latency_t;
+
+  localparam int COPY_READ_SEEN = 1;
+  localparam int COPY_READ_DONE = 2;
+  localparam int COPY_WRITE_SEEN = 3;
+  localparam int COPY_DONE = 4;
+
+  // error count and message limit
+  bit checking;
+  int errors;
+  int messages;
+
+  // requests in flight, by tag
+  request_t pending [int];
+  bit       expect_drop [int];
+  bit       custom_tag [int];
+  logic [63:0] custom_cmd [int];
+  longint   custom_time [int];
+  longint   order_issue [longint];
+  longint   order_next [longint];
+
+  // statistics
+  longint taken [2];
+  longint commands [4];
+  longint copy_reads [4];
+  longint copy_writes [4];
+  longint copy_reports [4];
+  longint dropped;
+  longint routed_source;
+  longint routed_spare;
+  longint released;
+  bit     log_latency;
+  latency_t latency_log [$];
+
+  // sticky STATUS events seen at the ports, bits 6:1
+  logic [6:0] status_events;
+
+  // ready levels that must be low
+  bit ing_must_low [2];
+  bit sch_must_low [4];
+
+  // migration pass
+  bit       mig_on;
+  int       mig_chan;
+  logic [2:0] mig_rank;
+  int       mig_last;
+  longint   mig_enable_time;
+  longint   mig_disable_start;
+  longint   mig_disable_done;
+  longint   walk_done_time;
+  longint   finished_seen;
+  int       next_region;
+  int       next_index;
+  int       read_ordinal;
+  copy_t    copies [int];
+  int       entry_key [64];
+  int       outstanding;
+  int       max_outstanding;
+  longint   done_times [$];
+  int       copy_failures;
+  longint   copies_done;
+
+  initial begin
+    checking = 0;
+    errors = 0;
+    messages = 0;
+    dropped = 0;
+    routed_source = 0;
+    routed_spare = 0;
+    released = 0;
+    log_latency = 0;
+    status_events = '0;
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = 0;
+      ing_must_low[p] = 1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      commands[k] = 0;
+      copy_reads[k] = 0;
+      copy_writes[k] = 0;
+      copy_reports[k] = 0;
+      sch_must_low[k] = 1;
+    end
+    mig_reset();
+  end
+
+  // Report one mismatch
+  function automatic void error(string text);
+    errors++;
+    if (messages < 40)
+      $display("ERROR %0t cycle %0d: %s", $time, cycle, text);
+    else if (messages == 40)
+      $display("ERROR further messages suppressed");
+    messages++;
+  endfunction
+
+  // Forget the migration pass
+  function automatic void mig_reset();
+    mig_on = 0;
+    mig_chan = -1;
+    mig_rank = '0;
+    mig_last = 0;
+    mig_enable_time = NEVER;
+    mig_disable_start = NEVER;
+    mig_disable_done = NEVER;
+    walk_done_time = NEVER;
+    finished_seen = NEVER;
+    next_region = 0;
+    next_index = 0;
+    read_ordinal = 0;
+    copies.delete();
+    for (int e = 0; e < 64; e++)
+      entry_key[e] = -1;
+    outstanding = 0;
+    max_outstanding = 0;
+    done_times.delete();
+    copy_failures = 0;
+    copies_done = 0;
+  endfunction
+
+  // Start a migration pass as MIG_CTRL.enable is written
+  function automatic void mig_start(int chan, int rank, int last, longint t_start);
+    mig_reset();
+    mig_on = 1;
+    mig_chan = chan;
+    mig_rank = 3'(rank);
+    mig_last = last;
+    mig_enable_time = t_start;
+  endfunction
+
+  // Mark the write that clears MIG_CTRL.enable
+  function automatic void mig_stop(longint t_start, longint t_done);
+    if (mig_disable_start == NEVER)
+      mig_disable_start = t_start;
+    mig_disable_done = t_done;
+  endfunction
+
+  // Forget every request in flight (rst_n)
+  function automatic void clk_reset();
+    pending.delete();
+    expect_drop.delete();
+    order_issue.delete();
+    order_next.delete();
+    mig_reset();
+  endfunction
+
+  // Copies expected in the whole walk
+  function automatic longint walk_copies();
+    return longint'(mig_last + 1) * REGION_LINES;
+  endfunction
+
+  // Take one ingress request
+  function automatic void take(int port, logic [79:0] req);
+    request_t    r;
+    bit          hit;
+    int          range;
+    logic [1:0]  chan;
+    logic [33:0] line;
+    int          tag;
+    longint      key;
+
+    tag = int'(req[71:52]);
+    taken[port]++;
+    if (pending.exists(tag)) begin
+      error($sformatf("port %0d reuses tag %05h still in flight", port, tag));
+      return;
+    end
+    if (expect_drop.exists(tag)) begin
+      expect_drop.delete(tag);
+      status_events[3 + port] = 1'b1;
+      dropped++;
+      return;
+    end
+    if (req[75:72] > 4'd1) begin
+      status_events[2] = 1'b1;
+      dropped++;
+      return;
+    end
+    decode(req[51:0], hit, range, chan, line);
+    if (!hit) begin
+      status_events[1] = 1'b1;
+      dropped++;
+      return;
+    end
+
+    r.port = port;
+    r.address = req[51:0];
+    r.op = req[73:72];
+    r.prio = req[79:78];
+    r.t_taken = cycle;
+    r.chan = int'(chan);
+    r.line = line;
+    r.custom = custom_tag.exists(tag);
+    key = (longint'(port) << 40) | (longint'(chan) << 36) | longint'(line);
+    if (!order_issue.exists(key)) begin
+      order_issue[key] = 0;
+      order_next[key] = 0;
+    end
+    r.order = order_issue[key];
+    order_issue[key] = order_issue[key] + 1;
+    pending[tag] = r;
+  endfunction
+
+  // Key of one port's requests to one line
+  function automatic longint key_of(request_t r);
+    return (longint'(r.port) << 40) | (longint'(r.chan) << 36) | longint'(r.line);
+  endfunction
+
+  // Whether a command matches the model under any allowed table state
+  function automatic bit match_any(int chan, logic [1:0] op, logic [33:0] line, bit spare, logic [19:0] tag,
+                                   logic [1:0] prio, longint t_low, logic [63:0] seen, output logic [63:0] expected);
+    int prefixes [$];
+    cfg_prefixes(chan, t_low, cycle, prefixes);
+    expected = make_cmd(chan, op, line, spare, tag, prio, cfg_seq);
+    foreach (prefixes[i]) begin
+      logic [63:0] candidate;
+      candidate = make_cmd(chan, op, line, spare, tag, prio, prefixes[i]);
+      if (candidate == seen) begin
+        expected = candidate;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Check the rank choice of a request to the migrating rank
+  function automatic void check_route(request_t r, bit spare, int tag);
+    int     key;
+    int     region;
+
+    region = int'(r.line[30:15]);
+    key = region * REGION_LINES + int'(r.line[14:0]);
+    if (spare)
+      routed_spare++;
+    else
+      routed_source++;
+    if (spare && copies.exists(key))
+      if (r.t_taken <= copies[key].t_done)
+        released++;
+    if (!spare) begin
+      if (mig_disable_start <= cycle || !mig_on)
+        return;
+      if (copies.exists(key))
+        error($sformatf("tag %05h line %09h sent to source rank after its copy-read", tag, r.line));
+      else if (region > mig_last && r.t_taken > finished_seen)
+        error($sformatf("tag %05h line %09h sent to source rank after the walk finished", tag, r.line));
+      return;
+    end
+    if (!mig_on || cycle <= mig_enable_time) begin
+      error($sformatf("tag %05h line %09h sent to spare rank with no migration", tag, r.line));
+      return;
+    end
+    if (r.t_taken > mig_disable_done) begin
+      error($sformatf("tag %05h line %09h sent to spare rank after the walk was disabled", tag, r.line));
+      return;
+    end
+    if (copies.exists(key)) begin
+      if (copies[key].state != COPY_DONE || copies[key].t_done >= cycle)
+        error($sformatf("tag %05h line %09h sent to spare rank before its copy completed", tag, r.line));
+    end else if (region > mig_last) begin
+      if (walk_done_time >= cycle)
+        error($sformatf("tag %05h line %09h above the last region sent to spare rank before the walk ended",
+                        tag, r.line));
+    end else begin
+      error($sformatf("tag %05h line %09h sent to spare rank with no copy", tag, r.line));
+    end
+  endfunction
+
+  // Check one read or write command
+  function automatic void check_request(int chan, logic [63:0] seen);
+    request_t    r;
+    int          tag;
+    logic [63:0] expected_source;
+    logic [63:0] expected_spare;
+    bit          source_ok;
+    bit          spare_ok;
+    bit          migrating;
+    longint      key;
+
+    tag = int'(seen[55:36]);
+    if (!pending.exists(tag)) begin
+      error($sformatf("channel %0d command with no request: %s", chan, cmd_text(seen)));
+      return;
+    end
+    r = pending[tag];
+    pending.delete(tag);
+
+    if (r.chan != chan) begin
+      error($sformatf("tag %05h address %013h on channel %0d, expected %0d", tag, r.address, chan, r.chan));
+      return;
+    end
+    if (r.custom) begin
+      custom_cmd[tag] = seen;
+      custom_time[tag] = cycle;
+      custom_tag.delete(tag);
+      order_next.delete(key_of(r));
+      order_issue.delete(key_of(r));
+      return;
+    end
+
+    migrating = mig_on && chan == mig_chan && r.line[33:31] == mig_rank;
+    source_ok = match_any(chan, r.op, r.line, 0, 20'(tag), r.prio, r.t_taken, seen, expected_source);
+    spare_ok = migrating && match_any(chan, r.op, r.line, 1, 20'(tag), r.prio, r.t_taken, seen, expected_spare);
+    if (!source_ok && !spare_ok)
+      error($sformatf("tag %05h channel %0d line %09h\n    seen     %s\n    expected %s", tag, chan, r.line,
+                      cmd_text(seen), cmd_text(expected_source)));
+    else if (migrating)
+      check_route(r, spare_ok && !source_ok, tag);
+
+    // one port's requests to one line keep their order
+    key = (longint'(r.port) << 40) | (longint'(chan) << 36) | longint'(r.line);
+    if (order_next[key] != r.order)
+      error($sformatf("tag %05h port %0d line %09h left out of order (%0d of the line, %0d expected)", tag, r.port,
+                      r.line, r.order, order_next[key]));
+    order_next[key] = r.order + 1;
+    if (order_next[key] == order_issue[key]) begin
+      order_next.delete(key);
+      order_issue.delete(key);
+    end
+
+    if (log_latency) begin
+      latency_t l;
+      l.tag = tag;
+      l.port = r.port;
+      l.chan = chan;
+      l.latency = cycle - r.t_taken;
+      l.t_taken = r.t_taken;
+      l.t_command = cycle;
+      latency_log.push_back(l);
+    end
+  endfunction
+
+  // Check one copy-read
+  function automatic void check_copy_read(int chan, logic [63:0] seen);
+    copy_t       c;
+    int          entry;
+    int          key;
+    longint      t_low;
+    logic [63:0] expected;
+
+    copy_reads[chan]++;
+    if (!mig_on || chan != mig_chan) begin
+      error($sformatf("channel %0d copy-read with no migration: %s", chan, cmd_text(seen)));
+      return;
+    end
+    if (next_region > mig_last) begin
+      error($sformatf("copy-read beyond the last region: %s", cmd_text(seen)));
+      return;
+    end
+    entry = int'(seen[41:36]);
+    if (seen[55:42] != 0)
+      error($sformatf("copy-read tag bits 19:6 not zero: %s", cmd_text(seen)));
+    if (entry_key[entry] >= 0)
+      error($sformatf("copy-read reuses tracker entry %0d still in flight", entry));
+    if (outstanding >= MAX_OUTSTANDING)
+      error($sformatf("copy-read with %0d copies outstanding", outstanding));
+
+    // the copy was injected once the copy 32 places earlier had completed
+    t_low = mig_enable_time;
+    if (read_ordinal >= MAX_OUTSTANDING && done_times.size() > read_ordinal - MAX_OUTSTANDING)
+      t_low = done_times[read_ordinal - MAX_OUTSTANDING];
+
+    key = next_region * REGION_LINES + next_index;
+    c.state = COPY_READ_SEEN;
+    c.entry = entry;
+    c.line = {mig_rank, 16'(next_region), 15'(next_index)};
+    c.read_fail = 0;
+    c.write_fail = 0;
+    c.t_low = t_low;
+    c.t_read = cycle;
+    c.t_read_done = NEVER;
+    c.t_write = NEVER;
+    c.t_done = NEVER;
+    if (!match_any(chan, 2'd2, c.line, 0, 20'(entry), 2'd0, t_low, seen, expected))
+      error($sformatf("copy-read %0d of region %0d\n    seen     %s\n    expected %s", next_index, next_region,
+                      cmd_text(seen), cmd_text(expected)));
+    copies[key] = c;
+    entry_key[entry] = key;
+    outstanding++;
+    if (outstanding > max_outstanding)
+      max_outstanding = outstanding;
+    read_ordinal++;
+    next_index++;
+    if (next_index == REGION_LINES) begin
+      next_index = 0;
+      next_region++;
+    end
+  endfunction
+
+  // Check one copy-write
+  function automatic void check_copy_write(int chan, logic [63:0] seen);
+    int          entry;
+    int          key;
+    logic [63:0] expected;
+
+    copy_writes[chan]++;
+    entry = int'(seen[41:36]);
+    if (!mig_on || chan != mig_chan || entry_key[entry] < 0) begin
+      error($sformatf("channel %0d copy-write with no copy in flight: %s", chan, cmd_text(seen)));
+      return;
+    end
+    key = entry_key[entry];
+    if (copies[key].state != COPY_READ_DONE) begin
+      error($sformatf("copy-write of entry %0d before its copy-read was reported: %s", entry, cmd_text(seen)));
+      return;
+    end
+    if (!match_any(chan, 2'd3, copies[key].line, 1, 20'({copies[key].read_fail, 6'(entry)}), 2'd0,
+                   copies[key].t_read_done, seen, expected))
+      error($sformatf("copy-write of line %09h\n    seen     %s\n    expected %s", copies[key].line,
+                      cmd_text(seen), cmd_text(expected)));
+    copies[key].state = COPY_WRITE_SEEN;
+    copies[key].t_write = cycle;
+  endfunction
+
+  // Take one copy report of the scheduler
+  function automatic void copy_report(int chan, int entry, bit fail);
+    int key;
+
+    copy_reports[chan]++;
+    if (!mig_on || chan != mig_chan || entry_key[entry] < 0) begin
+      error($sformatf("channel %0d copy report for idle entry %0d", chan, entry));
+      return;
+    end
+    key = entry_key[entry];
+    case (copies[key].state)
+      COPY_READ_SEEN: begin
+        copies[key].state = COPY_READ_DONE;
+        copies[key].read_fail = fail;
+        copies[key].t_read_done = cycle;
+      end
+      COPY_WRITE_SEEN: begin
+        copies[key].state = COPY_DONE;
+        copies[key].write_fail = fail;
+        copies[key].t_done = cycle;
+        entry_key[entry] = -1;
+        outstanding--;
+        copies_done++;
+        done_times.push_back(cycle);
+        if (fail || copies[key].read_fail) begin
+          copy_failures++;
+          status_events[5] = 1'b1;
+        end
+        if (copies_done == walk_copies())
+          walk_done_time = cycle;
+      end
+      default:
+        error($sformatf("channel %0d copy report for entry %0d with no command outstanding", chan, entry));
+    endcase
+  endfunction
+
+  // Count requests still owed a command
+  function automatic int open_requests();
+    return pending.size();
+  endfunction
+
+  // Oldest request still in flight
+  function automatic longint oldest_taken();
+    longint oldest;
+    oldest = cycle;
+    foreach (pending[tag])
+      if (pending[tag].t_taken < oldest)
+        oldest = pending[tag].t_taken;
+    return oldest;
+  endfunction
+
+  // Report the requests still in flight
+  function automatic void list_open();
+    int shown;
+    shown = 0;
+    foreach (pending[tag]) begin
+      if (shown < 8)
+        error($sformatf("tag %05h port %0d channel %0d line %09h taken at cycle %0d has no command", tag,
+                        pending[tag].port, pending[tag].chan, pending[tag].line, pending[tag].t_taken));
+      shown++;
+    end
+  endfunction
+
+  // Check every port at one rising edge
+  function automatic void sample();
+    for (int k = 0; k < 4; k++) begin
+      if (cmd_valid[k]) begin
+        commands[k]++;
+        case (cmd[k][1:0])
+          2'd2: check_copy_read(k, cmd[k]);
+          2'd3: check_copy_write(k, cmd[k]);
+          default: check_request(k, cmd[k]);
+        endcase
+      end
+      if (sch_must_low[k] && sch_ready[k])
+        error($sformatf("sch%0d_ready high while the channel is disabled or in reset", k));
+    end
+
+    for (int k = 0; k < 4; k++)
+      if (crd_valid[k] && crd_copy[k])
+        copy_report(k, int'(crd_id[k]), crd_fail[k]);
+
+    for (int p = 0; p < 2; p++) begin
+      if (ing_valid[p] && ing_ready[p])
+        take(p, ing_req[p]);
+      if (ing_must_low[p] && ing_ready[p])
+        error($sformatf("ing%0d_ready high while the port is disabled or in reset", p));
+    end
+
+    if (cfg_log.size() > 4000)
+      cfg_log_trim(oldest_taken() - 200000);
+  endfunction
+
+  always @(posedge clk)
+    if (checking)
+      sample();
+
+endmodule

@@ -1,0 +1,2072 @@
+`timescale 1ns/1ps
+
+// Megapode-RMP top-level testbench
+module rmp_tb;
+  import rmp_model::*;
+  import rmp_cases::*;
+
+  localparam int P_BALANCED = 0;
+  localparam int P_POOL = 1;
+  localparam int P_MIGRATION = 2;
+  localparam int P_STARVED = 3;
+  localparam int P_RANDOM = 4;
+  localparam int P_REGION_END = 5;
+  localparam int POOL_LINES = 32;
+  localparam int WAY_PAIRS [6][2] = '{'{0, 1}, '{1, 2}, '{0, 2}, '{2, 3}, '{0, 3}, '{1, 3}};
+
+  // clocks, resets and time
+  real    period_ns;
+  logic   clk;
+  logic   pclk;
+  logic   rst_n;
+  logic   presetn;
+  longint cycle;
+  string  test;
+  int     seed;
+  bit     started;
+  int     tb_errors;
+
+  // ingress ports
+  logic        ing0_valid;
+  logic [79:0] ing0_req;
+  logic        ing0_ready;
+  logic        ing0_credit;
+  logic        ing1_valid;
+  logic [79:0] ing1_req;
+  logic        ing1_ready;
+  logic        ing1_credit;
+
+  // scheduler ports
+  logic        sch0_ready;
+  logic        sch1_ready;
+  logic        sch2_ready;
+  logic        sch3_ready;
+  logic        sch0_cmd_valid;
+  logic        sch1_cmd_valid;
+  logic        sch2_cmd_valid;
+  logic        sch3_cmd_valid;
+  logic [63:0] sch0_cmd;
+  logic [63:0] sch1_cmd;
+  logic [63:0] sch2_cmd;
+  logic [63:0] sch3_cmd;
+  logic        sch0_crd_valid;
+  logic        sch1_crd_valid;
+  logic        sch2_crd_valid;
+  logic        sch3_crd_valid;
+  logic        sch0_crd_copy;
+  logic        sch1_crd_copy;
+  logic        sch2_crd_copy;
+  logic        sch3_crd_copy;
+  logic        sch0_crd_fail;
+  logic        sch1_crd_fail;
+  logic        sch2_crd_fail;
+  logic        sch3_crd_fail;
+  logic [5:0]  sch0_crd_id;
+  logic [5:0]  sch1_crd_id;
+  logic [5:0]  sch2_crd_id;
+  logic [5:0]  sch3_crd_id;
+
+  // APB and test ports
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+  logic        scan_en;
+  logic        test_mode;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  // port groups for the scoreboard
+  logic [1:0]  ing_valid;
+  logic [1:0]  ing_ready;
+  logic [79:0] ing_req [2];
+  logic [3:0]  sch_ready;
+  logic [3:0]  cmd_valid;
+  logic [63:0] cmd [4];
+  logic [3:0]  crd_valid;
+  logic [3:0]  crd_copy;
+  logic [3:0]  crd_fail;
+  logic [5:0]  crd_id [4];
+
+  assign ing_valid = {ing1_valid, ing0_valid};
+  assign ing_ready = {ing1_ready, ing0_ready};
+  assign ing_req[0] = ing0_req;
+  assign ing_req[1] = ing1_req;
+  assign sch_ready = {sch3_ready, sch2_ready, sch1_ready, sch0_ready};
+  assign cmd_valid = {sch3_cmd_valid, sch2_cmd_valid, sch1_cmd_valid, sch0_cmd_valid};
+  assign cmd[0] = sch0_cmd;
+  assign cmd[1] = sch1_cmd;
+  assign cmd[2] = sch2_cmd;
+  assign cmd[3] = sch3_cmd;
+  assign crd_valid = {sch3_crd_valid, sch2_crd_valid, sch1_crd_valid, sch0_crd_valid};
+  assign crd_copy = {sch3_crd_copy, sch2_crd_copy, sch1_crd_copy, sch0_crd_copy};
+  assign crd_fail = {sch3_crd_fail, sch2_crd_fail, sch1_crd_fail, sch0_crd_fail};
+  assign crd_id[0] = sch0_crd_id;
+  assign crd_id[1] = sch1_crd_id;
+  assign crd_id[2] = sch2_crd_id;
+  assign crd_id[3] = sch3_crd_id;
+
+  rmp_top dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .ing0_valid(ing0_valid),
+    .ing0_req(ing0_req),
+    .ing0_ready(ing0_ready),
+    .ing0_credit(ing0_credit),
+    .ing1_valid(ing1_valid),
+    .ing1_req(ing1_req),
+    .ing1_ready(ing1_ready),
+    .ing1_credit(ing1_credit),
+    .sch0_ready(sch0_ready),
+    .sch0_cmd_valid(sch0_cmd_valid),
+    .sch0_cmd(sch0_cmd),
+    .sch0_crd_valid(sch0_crd_valid),
+    .sch0_crd_copy(sch0_crd_copy),
+    .sch0_crd_fail(sch0_crd_fail),
+    .sch0_crd_id(sch0_crd_id),
+    .sch1_ready(sch1_ready),
+    .sch1_cmd_valid(sch1_cmd_valid),
+    .sch1_cmd(sch1_cmd),
+    .sch1_crd_valid(sch1_crd_valid),
+    .sch1_crd_copy(sch1_crd_copy),
+    .sch1_crd_fail(sch1_crd_fail),
+    .sch1_crd_id(sch1_crd_id),
+    .sch2_ready(sch2_ready),
+    .sch2_cmd_valid(sch2_cmd_valid),
+    .sch2_cmd(sch2_cmd),
+    .sch2_crd_valid(sch2_crd_valid),
+    .sch2_crd_copy(sch2_crd_copy),
+    .sch2_crd_fail(sch2_crd_fail),
+    .sch2_crd_id(sch2_crd_id),
+    .sch3_ready(sch3_ready),
+    .sch3_cmd_valid(sch3_cmd_valid),
+    .sch3_cmd(sch3_cmd),
+    .sch3_crd_valid(sch3_crd_valid),
+    .sch3_crd_copy(sch3_crd_copy),
+    .sch3_crd_fail(sch3_crd_fail),
+    .sch3_crd_id(sch3_crd_id),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rmp_ing_bfm #(.PORT(0)) u_ing0 (
+    .clk(clk), .cycle(cycle), .ready(ing0_ready), .credit(ing0_credit), .valid(ing0_valid), .req(ing0_req)
+  );
+
+  rmp_ing_bfm #(.PORT(1)) u_ing1 (
+    .clk(clk), .cycle(cycle), .ready(ing1_ready), .credit(ing1_credit), .valid(ing1_valid), .req(ing1_req)
+  );
+
+  rmp_sch_bfm #(.CHAN(0)) u_sch0 (
+    .clk(clk), .rst_n(rst_n), .cycle(cycle), .sch_ready(sch0_ready), .cmd_valid(sch0_cmd_valid), .cmd(sch0_cmd),
+    .crd_valid(sch0_crd_valid), .crd_copy(sch0_crd_copy), .crd_fail(sch0_crd_fail), .crd_id(sch0_crd_id)
+  );
+
+  rmp_sch_bfm #(.CHAN(1)) u_sch1 (
+    .clk(clk), .rst_n(rst_n), .cycle(cycle), .sch_ready(sch1_ready), .cmd_valid(sch1_cmd_valid), .cmd(sch1_cmd),
+    .crd_valid(sch1_crd_valid), .crd_copy(sch1_crd_copy), .crd_fail(sch1_crd_fail), .crd_id(sch1_crd_id)
+  );
+
+  rmp_sch_bfm #(.CHAN(2)) u_sch2 (
+    .clk(clk), .rst_n(rst_n), .cycle(cycle), .sch_ready(sch2_ready), .cmd_valid(sch2_cmd_valid), .cmd(sch2_cmd),
+    .crd_valid(sch2_crd_valid), .crd_copy(sch2_crd_copy), .crd_fail(sch2_crd_fail), .crd_id(sch2_crd_id)
+  );
+
+  rmp_sch_bfm #(.CHAN(3)) u_sch3 (
+    .clk(clk), .rst_n(rst_n), .cycle(cycle), .sch_ready(sch3_ready), .cmd_valid(sch3_cmd_valid), .cmd(sch3_cmd),
+    .crd_valid(sch3_crd_valid), .crd_copy(sch3_crd_copy), .crd_fail(sch3_crd_fail), .crd_id(sch3_crd_id)
+  );
+
+  rmp_apb_bfm u_apb (
+    .pclk(pclk), .presetn(presetn), .cycle(cycle), .psel(apb_psel), .penable(apb_penable), .pwrite(apb_pwrite),
+    .paddr(apb_paddr), .pwdata(apb_pwdata), .prdata(apb_prdata), .pready(apb_pready), .pslverr(apb_pslverr)
+  );
+
+  rmp_scoreboard u_sb (
+    .clk(clk), .cycle(cycle), .ing_valid(ing_valid), .ing_ready(ing_ready), .ing_req(ing_req),
+    .sch_ready(sch_ready), .cmd_valid(cmd_valid), .cmd(cmd), .crd_valid(crd_valid), .crd_copy(crd_copy),
+    .crd_fail(crd_fail), .crd_id(crd_id)
+  );
+
+  // software view of the registers
+  range_t      ranges_cfg [8];
+  logic [2:0]  spare_rank_cfg [4];
+  logic [4:0]  spare_row_base_cfg [4];
+  logic [31:0] ctrl_value;
+  logic [31:0] irq_en_value;
+  logic [31:0] mig_ctrl_value;
+  logic [31:0] mig_last_value;
+  int          mig_chan;
+  int          mig_rank;
+
+  // register accesses, run one at a time
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          expect_error;
+    bit          side;
+  } apb_op_t;
+
+  apb_op_t     apb_ops [$];
+  int          apb_issued;
+  int          apb_completed;
+  logic [31:0] apb_results [int];
+  int          side_id;
+  bit          side_dropped;
+
+  // Loop bounds are variables so that the simulator's compiler does not unroll the sequences.
+  int          channel_count;
+  int          port_count;
+  int          range_count;
+  int          pool_count;
+  int          latency_rounds;
+  int          race_reach;
+  int          probe_count;
+  int          starve_writes;
+  int          decode_vectors;
+  int          unmapped_count;
+  int          random_steps;
+  int          opcode_count;
+
+  int          checked_status;
+
+  // traffic
+  bit          traffic_on [2];
+  int          rate_pct [2];
+  int          profile;
+  int          next_tag;
+  int          hot_chan;
+  logic [33:0] pool [4][POOL_LINES];
+  longint      taken_mark [2];
+
+  // Report a fault found by the test sequence
+  function automatic void tb_error(string text);
+    tb_errors++;
+    $display("ERROR %0t cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  // clocks
+  initial begin
+    period_ns = 0.88889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk runs at an odd phase against clk
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Keep the traffic queues topped up
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (traffic_on[p] && ing_backlog(p) < 3 && int'($urandom % 100) < rate_pct[p])
+        ing_push(p, next_request(p), 0);
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // BFM access
+
+  // Queue a request on a port
+  function automatic void ing_push(int port, logic [79:0] request, longint not_before);
+    if (port == 0)
+      u_ing0.push(request, not_before);
+    else
+      u_ing1.push(request, not_before);
+  endfunction
+
+  // Requests queued on a port
+  function automatic int ing_backlog(int port);
+    return port == 0 ? u_ing0.backlog() : u_ing1.backlog();
+  endfunction
+
+  // Credits the sender of a port holds
+  function automatic int ing_count(int port);
+    return port == 0 ? u_ing0.count : u_ing1.count;
+  endfunction
+
+  // Drop the requests not yet sent
+  function automatic void ing_flush();
+    u_ing0.queue.delete();
+    u_ing1.queue.delete();
+  endfunction
+
+  // Set the grant policy of one scheduler
+  function automatic void sch_policy(int k, int every, int delay_min, int delay_max, bit withhold);
+    case (k)
+      0: begin u_sch0.every = every; u_sch0.delay_min = delay_min; u_sch0.delay_max = delay_max; u_sch0.withhold = withhold; end
+      1: begin u_sch1.every = every; u_sch1.delay_min = delay_min; u_sch1.delay_max = delay_max; u_sch1.withhold = withhold; end
+      2: begin u_sch2.every = every; u_sch2.delay_min = delay_min; u_sch2.delay_max = delay_max; u_sch2.withhold = withhold; end
+      default: begin u_sch3.every = every; u_sch3.delay_min = delay_min; u_sch3.delay_max = delay_max; u_sch3.withhold = withhold; end
+    endcase
+  endfunction
+
+  // Set the copy report delay of one scheduler
+  function automatic void sch_copy_delay(int k, int low, int high);
+    case (k)
+      0: begin u_sch0.copy_delay_min = low; u_sch0.copy_delay_max = high; end
+      1: begin u_sch1.copy_delay_min = low; u_sch1.copy_delay_max = high; end
+      2: begin u_sch2.copy_delay_min = low; u_sch2.copy_delay_max = high; end
+      default: begin u_sch3.copy_delay_min = low; u_sch3.copy_delay_max = high; end
+    endcase
+  endfunction
+
+  // Stop one scheduler's pulses for a while
+  function automatic void sch_pause(int k, longint first, longint last);
+    case (k)
+      0: begin u_sch0.pause_from = first; u_sch0.pause_until = last; end
+      1: begin u_sch1.pause_from = first; u_sch1.pause_until = last; end
+      2: begin u_sch2.pause_from = first; u_sch2.pause_until = last; end
+      default: begin u_sch3.pause_from = first; u_sch3.pause_until = last; end
+    endcase
+  endfunction
+
+  // Send grants whatever sch_ready does
+  function automatic void sch_extra(int k, int count);
+    case (k)
+      0: u_sch0.extra_grants = count;
+      1: u_sch1.extra_grants = count;
+      2: u_sch2.extra_grants = count;
+      default: u_sch3.extra_grants = count;
+    endcase
+  endfunction
+
+  // Grants still to be sent whatever sch_ready does
+  function automatic int sch_extra_left(int k);
+    case (k)
+      0: return u_sch0.extra_grants;
+      1: return u_sch1.extra_grants;
+      2: return u_sch2.extra_grants;
+      default: return u_sch3.extra_grants;
+    endcase
+  endfunction
+
+  // Report the copy command at this address as failed
+  function automatic void sch_fail_key(int k, longint key);
+    case (k)
+      0: u_sch0.fail_keys[key] = 1;
+      1: u_sch1.fail_keys[key] = 1;
+      2: u_sch2.fail_keys[key] = 1;
+      default: u_sch3.fail_keys[key] = 1;
+    endcase
+  endfunction
+
+  // Hold back the report of the copy-write at this address
+  function automatic void sch_hold_key(int k, longint key);
+    case (k)
+      0: u_sch0.hold_keys[key] = 1;
+      1: u_sch1.hold_keys[key] = 1;
+      2: u_sch2.hold_keys[key] = 1;
+      default: u_sch3.hold_keys[key] = 1;
+    endcase
+  endfunction
+
+  // Whether the held copy-write has arrived
+  function automatic bit sch_held(int k, longint key);
+    case (k)
+      0: return u_sch0.held_at.exists(key);
+      1: return u_sch1.held_at.exists(key);
+      2: return u_sch2.held_at.exists(key);
+      default: return u_sch3.held_at.exists(key);
+    endcase
+  endfunction
+
+  // Send a held report now
+  function automatic void sch_release(int k, longint key);
+    case (k)
+      0: u_sch0.release_key(key);
+      1: u_sch1.release_key(key);
+      2: u_sch2.release_key(key);
+      default: u_sch3.release_key(key);
+    endcase
+  endfunction
+
+  // Commands one scheduler has received
+  function automatic longint sch_received(int k);
+    case (k)
+      0: return u_sch0.received;
+      1: return u_sch1.received;
+      2: return u_sch2.received;
+      default: return u_sch3.received;
+    endcase
+  endfunction
+
+  // Turn the port checks on once reset has acted
+  function automatic void checks_on(bit on);
+    u_sb.checking = on;
+    u_ing0.checking = on;
+    u_ing1.checking = on;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Register access
+
+  // Queue a register access and wait for it
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, bit expect_error,
+                            output logic [31:0] read_data);
+    apb_op_t op;
+    int      id;
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    op.expect_error = expect_error;
+    op.side = 0;
+    apb_ops.push_back(op);
+    apb_issued++;
+    id = apb_issued;
+    while (apb_completed < id)
+      @(posedge pclk);
+    read_data = apb_results[id];
+    apb_results.delete(id);
+  endtask
+
+  // Write a register and mirror its effect
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    apb_access(1, address, data, expect_error, unused);
+  endtask
+
+  // Read a register
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    apb_access(0, address, 32'h0, expect_error, data);
+  endtask
+
+  // Start a write that runs beside the sequence
+  function automatic void side_transfer(logic [11:0] address, logic [31:0] data);
+    apb_op_t op;
+    op.write = 1;
+    op.address = address;
+    op.data = data;
+    op.expect_error = 0;
+    op.side = 1;
+    apb_ops.push_back(op);
+    apb_issued++;
+    side_id = apb_issued;
+  endfunction
+
+  // Whether the write beside the sequence has finished
+  function automatic bit side_done();
+    return apb_completed >= side_id;
+  endfunction
+
+  // Mirror a register write as it starts
+  function automatic void mirror_before(logic [11:0] address, logic [31:0] data, longint t_start,
+                                        output logic [3:0] disabling);
+    disabling = '0;
+    case (address)
+      CTRL_ADDR: begin
+        for (int p = 0; p < 2; p++)
+          if (data[p])
+            u_sb.ing_must_low[p] = 0;
+      end
+      MIG_CTRL_ADDR: begin
+        if (data[0] && !mig_ctrl_value[0]) begin
+          mig_chan = int'(data[2:1]);
+          mig_rank = int'(data[5:3]);
+          u_sb.mig_start(mig_chan, mig_rank, int'(mig_last_value[15:0]), t_start);
+        end
+      end
+      CFG_TARGET_ADDR:
+        cfg_target_write(data);
+      CFG_DATA_ADDR: begin
+        for (int k = 0; k < 4; k++)
+          if (cfg_mask[k] && cfg_space == 0 && cfg_index[k] == 0) begin
+            if (data[0])
+              u_sb.sch_must_low[k] = 0;
+            else
+              disabling[k] = 1'b1;
+          end
+        cfg_data_write(data, t_start);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Mirror a register write once it has completed
+  function automatic void mirror_after(logic [11:0] address, logic [31:0] data, longint t_start,
+                                       logic [3:0] disabling);
+    case (address)
+      CTRL_ADDR: begin
+        ctrl_value = data & 32'h3;
+        for (int p = 0; p < 2; p++)
+          if (!data[p])
+            u_sb.ing_must_low[p] = 1;
+      end
+      STATUS_ADDR:
+        u_sb.status_events = u_sb.status_events & ~data[6:0];
+      IRQ_EN_ADDR:
+        irq_en_value = data & 32'h7e;
+      MIG_CTRL_ADDR: begin
+        if (!data[0] && mig_ctrl_value[0])
+          u_sb.mig_stop(t_start, cycle);
+        mig_ctrl_value = data & 32'h3f;
+      end
+      MIG_LAST_ADDR:
+        mig_last_value = data & 32'hffff;
+      CFG_DATA_ADDR: begin
+        cfg_data_done(cycle);
+        for (int k = 0; k < 4; k++)
+          if (disabling[k])
+            u_sb.sch_must_low[k] = 1;
+      end
+      default:
+        if (address >= RANGE_ADDR && address < RANGE_ADDR + 12'h80)
+          range_write(int'((address - RANGE_ADDR) >> 4), int'(address[3:2]), data);
+    endcase
+  endfunction
+
+  // Run the queued register accesses one at a time
+  initial begin
+    apb_op_t     op;
+    logic [31:0] read_data;
+    bit          slverr;
+    bit          dropped;
+    longint      t_start;
+    logic [3:0]  disabling;
+
+    apb_issued = 0;
+    apb_completed = 0;
+    side_id = 0;
+    forever begin
+      while (apb_ops.size() == 0)
+        @(posedge pclk);
+      op = apb_ops.pop_front();
+      t_start = cycle;
+      disabling = '0;
+      if (op.write && !op.expect_error && !op.side)
+        mirror_before(op.address, op.data, t_start, disabling);
+      u_apb.transfer(op.write, op.address, op.data, read_data, slverr, dropped);
+      if (op.side) begin
+        side_dropped = dropped;
+      end else begin
+        if (dropped)
+          tb_error($sformatf("APB %s of %03h dropped", op.write ? "write" : "read", op.address));
+        if (slverr != op.expect_error)
+          tb_error($sformatf("APB %s of %03h pslverr %0d", op.write ? "write" : "read", op.address, slverr));
+        if (op.write && !op.expect_error)
+          mirror_after(op.address, op.data, t_start, disabling);
+      end
+      apb_results[apb_completed + 1] = read_data;
+      apb_completed++;
+    end
+  end
+
+  // Read a register and compare the bits under a mask
+  task automatic reg_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      tb_error($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  // Send an address beat
+  task automatic cfg_target(logic [3:0] mask, int space, int index);
+    reg_write(CFG_TARGET_ADDR, {6'd0, 10'(index), 10'd0, 2'(space), mask});
+  endtask
+
+  // Send a data beat and check the time it took
+  task automatic cfg_data(logic [31:0] data, longint bound = 0);
+    longint t_start;
+    t_start = cycle;
+    reg_write(CFG_DATA_ADDR, data);
+    if (bound > 0 && cycle - t_start > bound)
+      tb_error($sformatf("table write took %0d cycles, bound %0d", cycle - t_start, bound));
+  endtask
+
+  // Program one address range, valid bit last
+  task automatic program_range(int n, range_t r);
+    reg_write(RANGE_ADDR + 12'(16 * n) + 12'h8, 32'(r.ctrl & 14'h3ffe));
+    reg_write(RANGE_ADDR + 12'(16 * n), 32'(r.base));
+    reg_write(RANGE_ADDR + 12'(16 * n) + 12'h4, 32'(r.limit));
+    reg_write(RANGE_ADDR + 12'(16 * n) + 12'hc, 32'(r.local_base));
+    reg_write(RANGE_ADDR + 12'(16 * n) + 12'h8, 32'(r.ctrl));
+  endtask
+
+  // Read STATUS and compare its sticky bits with the events seen
+  task automatic check_status(string where);
+    logic [31:0] data;
+    reg_read(STATUS_ADDR, data);
+    if (data[6:1] != u_sb.status_events[6:1])
+      tb_error($sformatf("%s: STATUS %03h, expected bits 6:1 = %02h", where, data, u_sb.status_events[6:1]));
+  endtask
+
+  // Poll MIG_STATE until it reaches a state
+  task automatic wait_mig_state(int state, int timeout_cycles, int poll_cycles = 500);
+    logic [31:0] data;
+    longint      t_start;
+    t_start = cycle;
+    forever begin
+      reg_read(MIG_STATE_ADDR, data);
+      if (int'(data[2:0]) == state)
+        break;
+      if (int'(data[13:8]) > rmp_pkg::COPY_ENTRIES)
+        tb_error($sformatf("MIG_STATE shows %0d copies outstanding", data[13:8]));
+      if (cycle - t_start > timeout_cycles) begin
+        tb_error($sformatf("walker still in state %0d after %0d cycles, waiting for %0d (%0d copies done)",
+                           data[2:0], cycle - t_start, state, u_sb.copies_done));
+        break;
+      end
+      repeat (poll_cycles) @(posedge clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Requests
+
+  // Build a request with a fresh tag
+  function automatic logic [79:0] make_request(logic [51:0] address, int op, int qos);
+    int tag;
+    tag = next_tag;
+    while (u_sb.pending.exists(tag) || u_sb.custom_tag.exists(tag))
+      tag = (tag + 1) & 20'hfffff;
+    next_tag = (tag + 1) & 20'hfffff;
+    return {4'(qos), 4'(op), 20'(tag), address};
+  endfunction
+
+  // Ingress address of a channel-local line through a range
+  function automatic logic [51:0] line_address(int range, int chan, logic [33:0] line);
+    logic [51:0] address;
+    bit          ok;
+    address = encode(range, 2'(chan), line, 6'($urandom), int'($urandom % 4), ok);
+    if (!ok)
+      tb_error($sformatf("no address of range %0d reaches channel %0d line %09h", range, chan, line));
+    return address;
+  endfunction
+
+  // Random address inside a range
+  function automatic logic [51:0] range_address(int n);
+    logic [63:0] span;
+    logic [63:0] pick;
+    span = (64'(ranges_cfg[n].limit) - 64'(ranges_cfg[n].base)) << 21;
+    pick = {$urandom, $urandom} % span;
+    return 52'((64'(ranges_cfg[n].base) << 21) + pick);
+  endfunction
+
+  // Line of a channel from hashed fields
+  function automatic logic [33:0] line_of(int rank, int bank_group, int bank, int row, int column, int subch);
+    logic [33:0] line;
+    logic [17:0] r;
+    r = 18'(row);
+    line = '0;
+    line[0] = 1'(subch);
+    line[2:1] = 2'(column);
+    line[5:3] = 3'(bank_group) ^ r[2:0];
+    line[10:6] = 5'(column >> 2);
+    line[12:11] = 2'(bank) ^ r[4:3];
+    line[30:13] = r;
+    line[33:31] = 3'(rank);
+    return line;
+  endfunction
+
+  // Fill the line pool of each channel from a few rows of range 0
+  function automatic void make_pool();
+    for (int k = 0; k < channel_count; k++)
+      for (int i = 0; i < pool_count; i++)
+        pool[k][i] = line_of(0, int'($urandom % 8), int'($urandom % 4), int'(($urandom % 6) * 37 + k),
+                             int'($urandom % 128), int'($urandom % 2));
+  endfunction
+
+  // Request to a random line near the walker's pointer or elsewhere on the migrating rank
+  function automatic logic [79:0] migration_request();
+    int          pick;
+    int          region;
+    int          index;
+    logic [33:0] line;
+    pick = int'($urandom % 100);
+    if (pick < 45) begin
+      region = u_sb.next_region;
+      index = u_sb.next_index + int'($urandom % 160) - 96;
+      if (index < 0) begin
+        if (region > 0) begin
+          region--;
+          index += 32768;
+        end else begin
+          index = int'($urandom % 64);
+        end
+      end
+      if (region > int'(mig_last_value) + 1)
+        region = int'(mig_last_value) + 1;
+      line = {3'(mig_rank), 16'(region), 15'(index)};
+      return make_request(line_address(1, mig_chan, line), int'($urandom % 2), int'($urandom % 16));
+    end
+    if (pick < 58) begin
+      line = {3'(mig_rank), 16'($urandom % 16), 15'($urandom)};
+      return make_request(line_address(1, mig_chan, line), int'($urandom % 2), int'($urandom % 16));
+    end
+    if (pick < 70)
+      return make_request(range_address(2), int'($urandom % 2), int'($urandom % 16));
+    return make_request(range_address(0), int'($urandom % 2), int'($urandom % 16));
+  endfunction
+
+  // Request to the lines that the walker has just passed, or to the next region
+  function automatic logic [79:0] region_end_request();
+    int          region;
+    int          index;
+    region = u_sb.next_region;
+    index = u_sb.next_index - 1 - int'($urandom % 256);
+    if (index < 0) begin
+      region--;
+      index += 32768;
+    end
+    if ($urandom % 4 == 0) begin
+      region = u_sb.next_region + 1;
+      index = int'($urandom % 64);
+    end
+    if (region < 0)
+      region = 0;
+    return make_request(line_address(1, mig_chan, {3'(mig_rank), 16'(region), 15'(index)}), int'($urandom % 2),
+                        int'($urandom % 16));
+  endfunction
+
+  // Compare MIG_STATUS with the copy-reads seen so far, during a walk
+  task automatic check_mig_status();
+    logic [31:0] state;
+    logic [31:0] data;
+    int          region;
+    int          index;
+    reg_read(MIG_STATE_ADDR, state);
+    region = u_sb.next_region;
+    index = u_sb.next_index;
+    reg_read(MIG_STATUS_ADDR, data);
+    if (state[2:0] != MIG_WALK || u_sb.next_region != region || int'(data[15:0]) != region)
+      return;
+    if (int'(data[30:16]) < index || int'(data[30:16]) > u_sb.next_index + rmp_pkg::COPY_ENTRIES + 64)
+      tb_error($sformatf("MIG_STATUS pointer %0d in region %0d, copy-reads seen up to %0d", data[30:16], region,
+                         index));
+    checked_status++;
+  endtask
+
+  // Stream into the active region while the walker finishes it
+  task automatic region_end(int region);
+    while (u_sb.next_region == region && u_sb.next_index < 32768 - 400)
+      repeat (50) @(posedge clk);
+    $display("migration: end of region %0d at cycle %0d", region, cycle);
+    profile = P_REGION_END;
+    traffic(1, 100);
+    while (u_sb.next_region == region || u_sb.outstanding > 0)
+      @(posedge clk);
+    repeat (600) @(posedge clk);
+    profile = P_MIGRATION;
+    traffic(1, 30);
+  endtask
+
+  // Next background request of a port
+  function automatic logic [79:0] next_request(int port);
+    int n;
+    int k;
+    case (profile)
+      P_POOL: begin
+        k = int'($urandom % 4);
+        return make_request(line_address(0, k, pool[k][$urandom % POOL_LINES]), int'($urandom % 2),
+                            int'($urandom % 16));
+      end
+      P_MIGRATION:
+        return migration_request();
+      P_REGION_END:
+        return region_end_request();
+      P_STARVED: begin
+        n = int'($urandom % 100);
+        if (n < 25)
+          return migration_request();
+        k = n < 65 ? hot_chan : int'($urandom % 4);
+        return make_request(line_address(0, k, pool[k][$urandom % POOL_LINES]), int'($urandom % 2),
+                            int'($urandom % 16));
+      end
+      P_RANDOM: begin
+        n = int'($urandom % 100);
+        if (n < 2)
+          return make_request(52'h0f0_0000_0000 | 52'($urandom), 0, 0);
+        if (n < 4)
+          return make_request(range_address(0), 2 + int'($urandom % 14), 0);
+        do
+          n = int'($urandom % 8);
+        while (!ranges_cfg[n].ctrl[0]);
+        return make_request(range_address(n), int'($urandom % 2), int'($urandom % 16));
+      end
+      default:
+        return make_request(52'({$urandom, $urandom} % (64'd8 << 30)), int'($urandom % 2), int'($urandom % 16));
+    endcase
+  endfunction
+
+  // Start or stop background traffic on both ports
+  function automatic void traffic(bit on, int rate = 100);
+    for (int p = 0; p < port_count; p++) begin
+      traffic_on[p] = on;
+      rate_pct[p] = rate;
+    end
+  endfunction
+
+  // Wait until every request has produced its command
+  task automatic drain(int timeout_cycles = 20000);
+    longint t_start;
+    t_start = cycle;
+    traffic(0);
+    while (ing_backlog(0) > 0 || ing_backlog(1) > 0 || u_sb.open_requests() > 0) begin
+      @(posedge clk);
+      if (cycle - t_start > timeout_cycles) begin
+        tb_error($sformatf("%0d requests still without a command after %0d cycles (backlog %0d, %0d)",
+                           u_sb.open_requests(), timeout_cycles, ing_backlog(0), ing_backlog(1)));
+        u_sb.list_open();
+        ing_flush();
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Check that each open port holds its full credit pool again
+  task automatic check_credits_home(string where);
+    for (int p = 0; p < port_count; p++)
+      if (ctrl_value[p] && ing_count(p) != 8)
+        tb_error($sformatf("%s: port %0d sender holds %0d credits, expected 8", where, p, ing_count(p)));
+  endtask
+
+  // Wait for the open ports' ready, and for their full credit pools when nothing is queued
+  task automatic wait_ports_ready(int timeout_cycles = 2000);
+    longint t_start;
+    bit     waiting;
+    t_start = cycle;
+    forever begin
+      waiting = 0;
+      for (int p = 0; p < port_count; p++)
+        if (ctrl_value[p] && ((p == 0 ? !ing0_ready : !ing1_ready) || (ing_backlog(p) == 0 && ing_count(p) != 8)))
+          waiting = 1;
+      if (!waiting)
+        break;
+      @(posedge clk);
+      if (cycle - t_start > timeout_cycles) begin
+        tb_error("ingress ports not ready with 8 credits");
+        break;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Resets and bring-up
+
+  // Power-on reset of both domains
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(posedge pclk);
+    presetn <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    checks_on(1);
+  endtask
+
+  // Pulse rst_n alone
+  task automatic clk_reset(int low_cycles = 12);
+    traffic(0);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8) @(posedge clk);
+
+    // the block is in reset now, so nothing in flight can still arrive
+    u_sb.clk_reset();
+    for (int p = 0; p < port_count; p++)
+      u_sb.ing_must_low[p] = 1;
+    for (int k = 0; k < channel_count; k++)
+      u_sb.sch_must_low[k] = 1;
+    u_sb.status_events = '0;
+    ing_flush();
+    reset_all();
+    ctrl_value = 0;
+    irq_en_value = 0;
+    mig_ctrl_value = 0;
+    mig_last_value = 0;
+    repeat (low_cycles - 8) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  // Wait for the table clear and program the block
+  task automatic bring_up(bit ports = 1);
+    logic [31:0] data;
+    longint      t_start;
+
+    // every partition reports its table clear
+    t_start = cycle;
+    forever begin
+      reg_read(STATUS_ADDR, data);
+      if (data[11:8] == 4'hf)
+        break;
+      if (cycle - t_start > 3000) begin
+        tb_error($sformatf("CLEAR_DONE still %01h", data[11:8]));
+        break;
+      end
+    end
+    if (!data[0])
+      tb_error("STATUS.RESET clear after rst_n");
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== 1'b1)
+      tb_error("apb_irq low while STATUS.RESET is set");
+    reg_expect(ID_ADDR, ID_VALUE);
+    reg_write(STATUS_ADDR, 32'h7f);
+    reg_expect(STATUS_ADDR, 32'hf00, 32'hf7f);
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      tb_error("apb_irq high with STATUS clear");
+
+    // ranges, then partition registers
+    for (int n = 0; n < range_count; n++)
+      if (ranges_cfg[n].ctrl != 0 || ranges_cfg[n].limit != 0)
+        program_range(n, ranges_cfg[n]);
+    for (int k = 0; k < channel_count; k++) begin
+      cfg_target(4'(1 << k), 0, 0);
+      cfg_data(32'h1);
+      cfg_data(32'(spare_rank_cfg[k]));
+      cfg_data(32'(spare_row_base_cfg[k]));
+    end
+
+    if (ports) begin
+      reg_write(CTRL_ADDR, 32'h3);
+      wait_ports_ready();
+    end
+  endtask
+
+  // Ranges used by most runs
+  function automatic void standard_ranges(int chan, int rank);
+    for (int n = 0; n < range_count; n++)
+      ranges_cfg[n] = '{31'h0, 31'h0, 14'h0, 19'h0};
+    ranges_cfg[0] = '{31'd0, 31'd4096, range_control(1, 2, 0, 8'he4), 19'd0};
+    ranges_cfg[1] = '{31'd8192, 31'd8208, range_control(1, 0, 0, 8'(chan)), 19'(rank << 16)};
+    ranges_cfg[2] = '{31'd12288, 31'd12320, range_control(1, 2, 3, 8'he4), 19'((rank << 16) + 64)};
+    mig_chan = chan;
+    mig_rank = rank;
+  endfunction
+
+  // Start a walk of one rank
+  task automatic start_migration(int chan, int rank, int last);
+    reg_write(MIG_LAST_ADDR, 32'(last));
+    reg_write(MIG_CTRL_ADDR, 32'(1 | (chan << 1) | (rank << 3)));
+  endtask
+
+  // Address bits 35:2 of a command, the key of the scheduler's copy policy
+  function automatic longint copy_key(int chan, int op, logic [33:0] line);
+    logic [63:0] c;
+    c = make_cmd(chan, 2'(op), line, op == 3, 20'd0, 2'd0, cfg_seq);
+    return longint'(c[35:2]);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Runs
+
+  // Sustained balanced traffic and the accepted rate
+  task automatic run_workload();
+    longint t_start;
+    longint taken_start;
+    real    rate;
+
+    standard_ranges(1, 2);
+    bring_up();
+    for (int k = 0; k < channel_count; k++)
+      sch_policy(k, 1, 1, 2, 0);
+    profile = P_BALANCED;
+    traffic(1);
+    repeat (500) @(posedge clk);
+
+    t_start = cycle;
+    taken_start = u_sb.taken[0] + u_sb.taken[1];
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    repeat (8000) @(posedge clk);
+    rate = real'(u_sb.taken[0] + u_sb.taken[1] - taken_start) / real'(cycle - t_start);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    for (int k = 0; k < channel_count; k++)
+      $display("workload: channel %0d took %0d commands", k, u_sb.commands[k]);
+
+    drain();
+    check_credits_home("workload");
+    check_status("workload");
+  endtask
+
+  // Contention-free latency on every channel and port
+  task automatic run_latency();
+    longint      low;
+    longint      high;
+    int          count;
+    logic [33:0] line;
+    logic [79:0] first;
+    logic [79:0] second;
+    int          tag_first;
+    int          tag_second;
+
+    standard_ranges(1, 2);
+    bring_up();
+    u_sb.log_latency = 1;
+    for (int round = 0; round < latency_rounds; round++)
+      for (int k = 0; k < channel_count; k++)
+        for (int p = 0; p < port_count; p++) begin
+          line = {3'd0, 31'($urandom % (1 << 25))};
+          ing_push(p, make_request(line_address(0, k, line), int'($urandom % 2), int'($urandom % 16)), cycle + 2);
+          repeat (24) @(posedge clk);
+        end
+    drain();
+
+    low = 1000;
+    high = 0;
+    count = 0;
+    foreach (u_sb.latency_log[i]) begin
+      if (u_sb.latency_log[i].latency != 12)
+        tb_error($sformatf("port %0d channel %0d tag %05h latency %0d cycles, expected 12",
+                           u_sb.latency_log[i].port, u_sb.latency_log[i].chan, u_sb.latency_log[i].tag,
+                           u_sb.latency_log[i].latency));
+      if (u_sb.latency_log[i].latency < low)
+        low = u_sb.latency_log[i].latency;
+      if (u_sb.latency_log[i].latency > high)
+        high = u_sb.latency_log[i].latency;
+      count++;
+    end
+    if (count != 48)
+      tb_error($sformatf("%0d latency samples, expected 48", count));
+    $display("FIGURE latency_cycles %0d", high);
+    $display("FIGURE latency_spread_cycles %0d", high - low);
+    u_sb.latency_log.delete();
+
+    // both ports to one channel in one cycle, to different lines and then to one line
+    for (int k = 0; k < channel_count; k++)
+      for (int same = 0; same < port_count; same++) begin
+        line = {3'd0, 31'($urandom % (1 << 25))};
+        first = make_request(line_address(0, k, line), 1, 0);
+        if (!same)
+          line = {3'd0, 31'($urandom % (1 << 25))};
+        second = make_request(line_address(0, k, line), 0, 0);
+        tag_first = int'(first[71:52]);
+        tag_second = int'(second[71:52]);
+        ing_push(0, first, cycle + 2);
+        ing_push(1, second, cycle + 2);
+        repeat (30) @(posedge clk);
+        if (u_sb.latency_log.size() != 2)
+          tb_error($sformatf("channel %0d pair gave %0d commands", k, u_sb.latency_log.size()));
+        else if (u_sb.latency_log[0].t_taken != u_sb.latency_log[1].t_taken)
+          tb_error("pair not taken in one cycle");
+        else if (u_sb.latency_log[0].tag != tag_first || u_sb.latency_log[1].tag != tag_second ||
+                 u_sb.latency_log[1].t_command != u_sb.latency_log[0].t_command + 1)
+          tb_error($sformatf("channel %0d pair: port 0 command at %0d, port 1 command at %0d", k,
+                             u_sb.latency_log[0].tag == tag_first ? u_sb.latency_log[0].t_command : u_sb.latency_log[1].t_command,
+                             u_sb.latency_log[0].tag == tag_first ? u_sb.latency_log[1].t_command : u_sb.latency_log[0].t_command));
+        u_sb.latency_log.delete();
+      end
+    u_sb.log_latency = 0;
+    check_credits_home("latency");
+    check_status("latency");
+  endtask
+
+  // Place the copy-write report of a line at an offset from a request to it
+  task automatic completion_race(int offset, int port);
+    int          region;
+    int          index;
+    logic [33:0] line;
+    longint      key;
+    longint      t_request;
+    longint      t_wait;
+
+    region = u_sb.next_region;
+    index = u_sb.next_index + 48;
+    if (region > int'(mig_last_value) || index >= 32768 - 64)
+      return;
+    line = {3'(mig_rank), 16'(region), 15'(index)};
+    key = copy_key(mig_chan, 3, line);
+    sch_hold_key(mig_chan, key);
+
+    // wait for the copy-write, then send the request at a known edge
+    t_wait = cycle;
+    while (!sch_held(mig_chan, key)) begin
+      @(posedge clk);
+      if (cycle - t_wait > 5000) begin
+        tb_error($sformatf("copy-write of line %09h never arrived", line));
+        sch_release(mig_chan, key);
+        return;
+      end
+    end
+    traffic_on[port] = 0;
+    while (ing_backlog(port) > 0)
+      @(posedge clk);
+    t_request = cycle + 14;
+    ing_push(port, make_request(line_address(1, mig_chan, line), int'($urandom % 2), 15), t_request);
+    while (cycle < t_request + offset)
+      @(posedge clk);
+    sch_release(mig_chan, key);
+    traffic_on[port] = 1;
+    repeat (30) @(posedge clk);
+  endtask
+
+  // Pairs from both ports into one bitmap bank
+  task automatic bank_pairs(int count, bit same_word);
+    int          region;
+    int          base;
+    int          index;
+    int          other;
+    longint      t_next;
+
+    traffic(0);
+    while (ing_backlog(0) > 0 || ing_backlog(1) > 0)
+      @(posedge clk);
+    t_next = cycle + 2;
+    for (int i = 0; i < count; i++) begin
+      region = u_sb.next_region;
+      if (region > int'(mig_last_value))
+        region = int'(mig_last_value);
+      base = u_sb.next_index + int'($urandom % 256) - 192;
+      if (base < 0)
+        base = int'($urandom % 128);
+      if (base > 32768 - 512)
+        base = 32768 - 512;
+      index = base;
+      other = same_word ? (index ^ int'($urandom % 64)) : (index ^ (128 * (1 + int'($urandom % 3))));
+      ing_push(0, make_request(line_address(1, mig_chan, {3'(mig_rank), 16'(region), 15'(index)}), 1, 4), t_next);
+      ing_push(1, make_request(line_address(1, mig_chan, {3'(mig_rank), 16'(region), 15'(other)}), 0, 8), t_next);
+      t_next++;
+    end
+    while (ing_backlog(0) > 0 || ing_backlog(1) > 0)
+      @(posedge clk);
+  endtask
+
+  // Walk of two regions with traffic, races, conflicts and failed copies
+  task automatic run_migration();
+    logic [33:0] line;
+    logic [31:0] data;
+    int          failures;
+
+    standard_ranges(1, 2);
+    spare_rank_cfg[1] = 3'd6;
+    bring_up();
+    for (int k = 0; k < channel_count; k++) begin
+      sch_policy(k, 1, 1, 3, 0);
+      sch_copy_delay(k, 2, 6);
+    end
+
+    // failed copies: a copy-read and a copy-write in each region
+    failures = 0;
+    for (int region = 0; region < port_count; region++) begin
+      line = {3'd2, 16'(region), 15'(1000 + 7000 * region)};
+      sch_fail_key(1, copy_key(1, 2, line));
+      line = {3'd2, 16'(region), 15'(3000 + 7000 * region)};
+      sch_fail_key(1, copy_key(1, 3, line));
+      failures += 2;
+    end
+
+    profile = P_MIGRATION;
+    traffic(1, 30);
+    start_migration(1, 2, 1);
+    repeat (1500) @(posedge clk);
+
+    // completion against T2 to T6 of a request to its line
+    $display("migration: completion races at cycle %0d", cycle);
+    for (int offset = -race_reach; offset <= race_reach; offset++)
+      completion_race(offset, (offset + 10) % 2);
+
+    // both ports into one bitmap bank
+    $display("migration: bank conflicts at cycle %0d", cycle);
+    bank_pairs(200, 0);
+    bank_pairs(100, 1);
+    traffic(1, 30);
+
+    // region boundary with traffic to both regions
+    checked_status = 0;
+    for (int i = 0; i < probe_count; i++) begin
+      check_mig_status();
+      repeat (2000) @(posedge clk);
+    end
+    if (checked_status == 0)
+      tb_error("MIG_STATUS never read during WALK");
+    region_end(0);
+    for (int offset = -race_reach / 2; offset <= race_reach / 2; offset++)
+      completion_race(offset, (offset + 6) % 2);
+    bank_pairs(100, 0);
+    traffic(1, 30);
+    region_end(1);
+
+    $display("migration: waiting for FINISHED at cycle %0d", cycle);
+    wait_mig_state(MIG_FINISHED, 400000, 2000);
+    u_sb.finished_seen = cycle;
+    u_sb.status_events[6] = 1'b1;
+    repeat (3000) @(posedge clk);
+    drain();
+
+    reg_expect(MIG_FAILS_ADDR, 32'(failures), 32'hffff);
+    if (u_sb.copy_failures != failures)
+      tb_error($sformatf("%0d failed copies seen, %0d injected", u_sb.copy_failures, failures));
+    if (u_sb.copies_done != 2 * 32768)
+      tb_error($sformatf("%0d copies completed, expected %0d", u_sb.copies_done, 2 * 32768));
+    $display("migration: %0d copies, at most %0d outstanding", u_sb.copies_done, u_sb.max_outstanding);
+    check_status("migration");
+    reg_read(IRQ_EN_ADDR, data);
+
+    // clearing enable returns every line to the source rank
+    reg_write(CTRL_ADDR, 32'h0);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 2000, 20);
+    reg_write(CTRL_ADDR, 32'h3);
+    wait_ports_ready();
+    traffic(1, 50);
+    repeat (2000) @(posedge clk);
+    drain();
+    check_credits_home("migration");
+  endtask
+
+  // rst_n alone during traffic and during a walk
+  task automatic run_reset_clk();
+    logic [31:0] data;
+    logic [33:0] line;
+    logic [79:0] probe;
+    logic [79:0] probes [4];
+    longint      t_release;
+    longint      count_before [4];
+
+    standard_ranges(0, 1);
+    spare_rank_cfg[0] = 3'd4;
+    bring_up();
+    profile = P_BALANCED;
+    traffic(1, 80);
+    repeat (3000) @(posedge clk);
+
+    // an APB write in flight as rst_n asserts
+    $display("reset_clk: rst_n in mid-traffic at cycle %0d", cycle);
+    side_transfer(IRQ_EN_ADDR, 32'h7e);
+    while (!(apb_psel && apb_penable))
+      @(posedge clk);
+    clk_reset();
+    while (!side_done())
+      @(posedge clk);
+    if (side_dropped)
+      tb_error("APB write in flight at rst_n never completed");
+    reg_read(IRQ_EN_ADDR, data);
+    if (data != 0 && data != 32'h7e)
+      tb_error($sformatf("IRQ_EN reads %08h after a write across rst_n", data));
+    irq_en_value = data;
+
+    // nothing may move before software opens the block
+    for (int k = 0; k < channel_count; k++)
+      count_before[k] = sch_received(k);
+    repeat (400) @(posedge clk);
+    for (int k = 0; k < channel_count; k++)
+      if (sch_received(k) != count_before[k])
+        tb_error($sformatf("channel %0d sent a command count_before it was enabled again", k));
+    bring_up();
+    reg_write(IRQ_EN_ADDR, 32'h0);
+    traffic(1, 100);
+    for (int k = 0; k < channel_count; k++)
+      count_before[k] = sch_received(k);
+    repeat (3000) @(posedge clk);
+    for (int k = 0; k < channel_count; k++)
+      if (sch_received(k) == count_before[k])
+        tb_error($sformatf("channel %0d received no command after rst_n", k));
+
+    // rst_n in the middle of a walk
+    profile = P_MIGRATION;
+    traffic(1, 40);
+    start_migration(0, 1, 0);
+    repeat (4000) @(posedge clk);
+    if (u_sb.copies_done == 0)
+      tb_error("no copy completed count_before the second rst_n");
+    $display("reset_clk: rst_n in mid-migration at cycle %0d, %0d copies done", cycle, u_sb.copies_done);
+    line = line_of(0, 5, 2, 77, 9, 1);
+    probe = make_request(line_address(0, 3, line), 0, 0);
+    for (int k = 0; k < channel_count; k++)
+      probes[k] = make_request(line_address(0, k, line), 0, 0);
+    clk_reset();
+    t_release = cycle;
+
+    // a request and a table write in the first cycle after release
+    u_ing0.force_valid(probe);
+    cfg_target(4'hf, 1, 2 * 256 + int'(8'(77) ^ {3'd0, 2'd2, 3'd5}));
+    cfg_data({1'b1, 3'd0, 3'd5, 2'd2, 10'(77 >> 8), 13'h1abc});
+    if (cycle - t_release < 256)
+      tb_error($sformatf("table write done %0d cycles after rst_n, count_before the table clear", cycle - t_release));
+    if (u_ing0.force_taken)
+      tb_error("request taken in the first cycle after rst_n");
+    reg_expect(MIG_STATE_ADDR, 32'h0, 32'h3f07);
+    reg_expect(MIG_FAILS_ADDR, 32'h0);
+    bring_up();
+
+    // the table write survived the clear
+    for (int k = 0; k < channel_count; k++)
+      ing_push(k % 2, probes[k], 0);
+    profile = P_BALANCED;
+    traffic(1, 100);
+    repeat (2000) @(posedge clk);
+    drain();
+    check_credits_home("reset_clk");
+    check_status("reset_clk");
+  endtask
+
+  // presetn alone during a transfer and during traffic
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic [33:0] line_a;
+    logic [33:0] line_b1;
+    logic [33:0] line_b2;
+    logic [31:0] entry_a;
+    logic [31:0] entry_b;
+    logic [79:0] probe [3];
+    bit          remapped [3];
+    int          set;
+    int          index;
+
+    standard_ranges(1, 1);
+    ranges_cfg[3] = '{31'd20480, 31'd24576, range_control(1, 0, 0, 8'd1), 19'((1 << 16) + 4096)};
+    bring_up();
+    profile = P_BALANCED;
+    traffic(1, 80);
+    repeat (1000) @(posedge clk);
+
+    // entries A and B, and lines whose sets sit at index, index + 1
+    set = 40;
+    index = 256 + set;
+    line_a = line_of(1, 3, 1, (set ^ {3'd1, 2'd1, 3'd3}) | (69 << 8), 4, 0);
+    entry_a = {1'b1, 3'd1, 3'd3, 2'd1, 10'd69, 13'h0a0a};
+    line_b1 = line_of(1, 6, 2, (set ^ {3'd1, 2'd2, 3'd6}) | (73 << 8), 8, 1);
+    line_b2 = line_of(1, 6, 2, ((set + 1) ^ {3'd1, 2'd2, 3'd6}) | (73 << 8), 8, 1);
+    entry_b = {1'b1, 3'd1, 3'd6, 2'd2, 10'd73, 13'h0b0b};
+
+    // presetn during the data beat for entry A
+    $display("reset_apb: presetn during a transfer at cycle %0d", cycle);
+    cfg_target(4'h2, 1, index);
+    side_transfer(CFG_DATA_ADDR, entry_a);
+    repeat (3) @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (5) @(posedge pclk);
+    presetn <= 1'b1;
+    while (!side_done())
+      @(posedge pclk);
+    if (!side_dropped)
+      $display("reset_apb: the transfer finished count_before presetn");
+    @(posedge pclk);
+
+    // the first access after presetn: the beat for entry B
+    reg_write(CFG_DATA_ADDR, entry_b);
+
+    // probe both outcomes; the beat for A is done at most once
+    repeat (200) @(posedge clk);
+    probe[0] = make_request(line_address(3, 1, line_a), 0, 0);
+    probe[1] = make_request(line_address(3, 1, line_b1), 0, 0);
+    probe[2] = make_request(line_address(3, 1, line_b2), 0, 0);
+    for (int i = 0; i < probe_count; i++) begin
+      u_sb.custom_tag[int'(probe[i][71:52])] = 1;
+      ing_push(i % 2, probe[i], 0);
+    end
+    repeat (100) @(posedge clk);
+    for (int i = 0; i < probe_count; i++) begin
+      logic [33:0] line;
+      int          tag;
+      line = i == 0 ? line_a : (i == 1 ? line_b1 : line_b2);
+      tag = int'(probe[i][71:52]);
+      if (!u_sb.custom_cmd.exists(tag)) begin
+        tb_error($sformatf("probe %0d has no command", i));
+        remapped[i] = 0;
+      end else begin
+        remapped[i] = u_sb.custom_cmd[tag][23:11] != line[25:13];
+      end
+    end
+    if (remapped[0] && !remapped[1] && remapped[2])
+      $display("reset_apb: the interrupted beat took effect once");
+    else if (!remapped[0] && remapped[1] && !remapped[2])
+      $display("reset_apb: the interrupted beat was discarded");
+    else
+      tb_error($sformatf("beats across presetn: entry A %0d, B at set %0d %0d", remapped[0], remapped[1],
+                         remapped[2]));
+
+    // presetn while idle, then a write in its first cycle
+    $display("reset_apb: presetn while idle at cycle %0d", cycle);
+    @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (6) @(posedge pclk);
+    presetn <= 1'b1;
+    @(posedge pclk);
+    reg_write(IRQ_EN_ADDR, 32'h40);
+    reg_expect(IRQ_EN_ADDR, 32'h40);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1);
+    reg_write(IRQ_EN_ADDR, 32'h0);
+    drain();
+    check_status("reset_apb");
+
+    // presetn while the clk side still waits for the table clear
+    $display("reset_apb: presetn during a beat held by the table clear at cycle %0d", cycle);
+    clk_reset();
+    cfg_target(4'hf, 0, 5);
+    side_transfer(CFG_DATA_ADDR, 32'h1);
+    repeat (4) @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (5) @(posedge pclk);
+    presetn <= 1'b1;
+    while (!side_done())
+      @(posedge pclk);
+    @(posedge pclk);
+    bring_up();
+    traffic(1, 80);
+    repeat (1500) @(posedge clk);
+    drain();
+    check_credits_home("reset_apb");
+    check_status("reset_apb");
+  endtask
+
+  // A credit-starved channel under a walk and table writes
+  task automatic run_starved();
+    longint      window_start;
+    longint      commands_start;
+    longint      copies_start;
+    longint      taken_start [2];
+    longint      t_end;
+    logic [33:0] line;
+    logic [2:0]  rank;
+    logic [2:0]  bank_group;
+    logic [1:0]  bank;
+    logic [17:0] row;
+    int          writes;
+
+    standard_ranges(2, 3);
+    spare_rank_cfg[2] = 3'd6;
+    bring_up();
+    make_pool();
+    hot_chan = 2;
+    sch_policy(2, 2, 1, 4, 0);
+    for (int k = 0; k < channel_count; k++)
+      if (k != 2)
+        sch_policy(k, 1, 1, 3, 0);
+    profile = P_STARVED;
+    traffic(1, 100);
+    start_migration(2, 3, 0);
+
+    // starve channel 2 with a refresh-like pause every 3000 cycles
+    writes = 0;
+    t_end = cycle + 24000;
+    while (cycle < t_end) begin
+      window_start = cycle;
+      commands_start = sch_received(2);
+      copies_start = u_sb.copies_done;
+      taken_start[0] = u_sb.taken[0];
+      taken_start[1] = u_sb.taken[1];
+      sch_pause(2, cycle + 1000, cycle + 1450);
+
+      // table writes to the pool's rows while the channel starves
+      for (int i = 0; i < starve_writes; i++) begin
+        line = pool[i % 2 == 0 ? 2 : i % 4][$urandom % POOL_LINES];
+        row = line[30:13];
+        rank = line[33:31];
+        bank_group = line[5:3] ^ row[2:0];
+        bank = line[12:11] ^ row[4:3];
+        if (i % 3 == 2) begin
+          cfg_target(4'(1 << (i % 2 == 0 ? 2 : i % 4)), 2, int'({rank, bank_group}));
+          cfg_data(32'($urandom) & 32'h0fff_ffff, 3000);
+        end else begin
+          cfg_target(4'(1 << (i % 2 == 0 ? 2 : i % 4)), 1,
+                     int'($urandom % 4) * 256 + int'(row[7:0] ^ {rank, bank, bank_group}));
+          cfg_data({1'b1, rank, bank_group, bank, row[17:8], 13'($urandom)}, 3000);
+        end
+        writes++;
+        repeat (200) @(posedge clk);
+      end
+      while (cycle < window_start + 3000)
+        @(posedge clk);
+
+      // progress in every window
+      if (sch_received(2) == commands_start)
+        tb_error("channel 2 took no command in a window of 3000 cycles");
+      if (u_sb.copies_done == copies_start)
+        tb_error("no copy completed in a window of 3000 cycles");
+      for (int p = 0; p < port_count; p++)
+        if (u_sb.taken[p] == taken_start[p])
+          tb_error($sformatf("port %0d took no request in a window of 3000 cycles", p));
+      $display("starved: cycle %0d, %0d copies done, %0d table writes", cycle, u_sb.copies_done, writes);
+    end
+
+    // let the walk finish at full rate
+    sch_policy(2, 1, 1, 3, 0);
+    traffic(1, 30);
+    wait_mig_state(MIG_FINISHED, 200000, 2000);
+    u_sb.finished_seen = cycle;
+    u_sb.status_events[6] = 1'b1;
+    drain();
+    if (u_sb.copies_done != 32768)
+      tb_error($sformatf("%0d copies completed, expected 32768", u_sb.copies_done));
+    check_credits_home("starved");
+    check_status("starved");
+  endtask
+
+  // Ranges, ways, granularities, priority and decode errors
+  task automatic run_decode();
+    bit          hit;
+    int          range;
+    logic [1:0]  chan;
+    logic [33:0] line;
+    logic [63:0] span;
+
+    // known answers of the model first
+    for (int n = 0; n < range_count; n++)
+      ranges_cfg[n] = decode_ranges[n];
+    bring_up();
+    for (int i = 0; i < decode_vectors; i++) begin
+      decode(decode_answers[i].address, hit, range, chan, line);
+      if (hit != decode_answers[i].hit || (hit && (chan != decode_answers[i].chan || line != decode_answers[i].line)))
+        tb_error($sformatf("model decodes %013h to %0d/%0d/%09h, expected %0d/%0d/%09h", decode_answers[i].address,
+                           hit, chan, line, decode_answers[i].hit, decode_answers[i].chan, decode_answers[i].line));
+    end
+
+    // known answers through the block, then the range edges
+    for (int i = 0; i < decode_vectors; i++) begin
+      ing_push(i % 2, make_request(decode_answers[i].address, i % 2, i), 0);
+      repeat (3) @(posedge clk);
+    end
+    for (int n = 0; n < range_count - 2; n++) begin
+      span = 64'(decode_ranges[n].limit) << 21;
+      ing_push(0, make_request(52'(64'(decode_ranges[n].base) << 21), 0, 0), 0);
+      ing_push(1, make_request(52'(span - 64), 1, 0), 0);
+      ing_push(0, make_request(52'(span), 0, 0), 0);
+      ing_push(1, make_request(52'((64'(decode_ranges[n].base) << 21) - 64), 1, 0), 0);
+    end
+    for (int i = 0; i < 2000; i++) begin
+      range = int'($urandom % 6);
+      ing_push(i % 2, make_request(52'((64'(decode_ranges[range].base) << 21) +
+                                       ({$urandom, $urandom} % ((64'(decode_ranges[range].limit) -
+                                                                64'(decode_ranges[range].base)) << 21))),
+                                   int'($urandom % 2), int'($urandom % 16)), 0);
+    end
+    for (int op = 2; op < opcode_count; op++)
+      ing_push(op % 2, make_request(decode_answers[0].address, op, 0), 0);
+    drain();
+    check_status("decode known answers");
+    check_credits_home("decode known answers");
+    reg_write(STATUS_ADDR, 32'h7e);
+    check_status("decode after clear");
+
+    // every way count and granularity, two ranges per channel set
+    for (int config_index = 0; config_index < range_count; config_index++) begin
+      reg_write(CTRL_ADDR, 32'h0);
+      for (int n = 0; n < range_count; n++) begin
+        ranges_cfg[n].base = 31'(n * 4096 + int'($urandom % 64) * 16);
+        ranges_cfg[n].limit = ranges_cfg[n].base + 31'(32 + $urandom % 512);
+        ranges_cfg[n].ctrl = range_control(n != 7 || config_index % 2 == 0, (n + config_index) % 4,
+                                         (n + 3 * config_index) % 8, 8'($urandom));
+        ranges_cfg[n].local_base = 19'(n * 1024 + (config_index % 4) * 65536);
+      end
+      // overlap for priority: range 6 covers range 5's start
+      ranges_cfg[6].base = ranges_cfg[5].base;
+      for (int n = 0; n < range_count; n++)
+        program_range(n, ranges_cfg[n]);
+      reg_write(CTRL_ADDR, 32'h3);
+      wait_ports_ready();
+      for (int i = 0; i < 600; i++) begin
+        range = int'($urandom % 8);
+        span = (64'(ranges_cfg[range].limit) - 64'(ranges_cfg[range].base)) << 21;
+        ing_push(i % 2, make_request(52'((64'(ranges_cfg[range].base) << 21) + ({$urandom, $urandom} % (span + 4096))),
+                                     int'($urandom % 2), int'($urandom % 16)), 0);
+      end
+      drain();
+      $display("decode: configuration %0d done at cycle %0d", config_index, cycle);
+    end
+    check_credits_home("decode");
+    check_status("decode");
+  endtask
+
+  // Row and device remap, partition registers and channel enable
+  task automatic run_tables();
+    int          pair;
+    logic [33:0] line;
+    logic [2:0]  rank;
+    logic [2:0]  bank_group;
+    logic [1:0]  bank;
+    logic [17:0] row;
+    logic [7:0]  set;
+    longint      count_before;
+
+    standard_ranges(3, 1);
+    for (int k = 0; k < channel_count; k++) begin
+      spare_rank_cfg[k] = 3'(4 + k);
+      spare_row_base_cfg[k] = 5'(3 * k + 1);
+    end
+    bring_up();
+    make_pool();
+    profile = P_POOL;
+    traffic(1, 60);
+
+    for (int round = 0; round < channel_count; round++)
+      for (int k = 0; k < channel_count; k++)
+        for (int i = 0; i < range_count; i++) begin
+          line = pool[k][(round * 8 + i) % POOL_LINES];
+          row = line[30:13];
+          rank = line[33:31];
+          bank_group = line[5:3] ^ row[2:0];
+          bank = line[12:11] ^ row[4:3];
+          set = row[7:0] ^ {rank, bank, bank_group};
+          case (i % 4)
+            // hit in the way of this round
+            0: begin
+              cfg_target(4'(1 << k), 1, round * 256 + int'(set));
+              cfg_data({1'b1, rank, bank_group, bank, row[17:8], 13'($urandom)});
+            end
+            // matches in two ways, the lower one wins
+            1: begin
+              pair = (round * 4 + k) % 6;
+              cfg_target(4'(1 << k), 1, WAY_PAIRS[pair][1] * 256 + int'(set));
+              cfg_data({1'b1, rank, bank_group, bank, row[17:8], 13'($urandom)});
+              cfg_target(4'(1 << k), 1, WAY_PAIRS[pair][0] * 256 + int'(set));
+              cfg_data({1'b1, rank, bank_group, bank, row[17:8], 13'($urandom)});
+            end
+            // misses: another tag in the set, and a matching tag that is not valid
+            2: begin
+              cfg_target(4'(1 << k), 1, 2 * 256 + int'(set));
+              cfg_data({1'b1, rank, bank_group, bank ^ 2'd1, row[17:8], 13'($urandom)});
+              cfg_target(4'(1 << k), 1, 0 * 256 + int'(set));
+              cfg_data({1'b0, rank, bank_group, bank, row[17:8], 13'($urandom)});
+            end
+            // device remap of this bank, both sub-channels
+            default: begin
+              cfg_target(4'(1 << k), 2, int'({rank, bank_group}));
+              cfg_data(32'($urandom) & 32'h0fff_ffff | (32'h1 << (7 * bank)));
+            end
+          endcase
+          repeat (40) @(posedge clk);
+        end
+
+    // spare row base, unused register indexes, a write to all four at once
+    $display("tables: partition registers at cycle %0d", cycle);
+    for (int k = 0; k < channel_count; k++) begin
+      cfg_target(4'(1 << k), 0, 2);
+      cfg_data(32'(5'(7 * k + 2)));
+      cfg_data(32'hffff_ffff);
+      cfg_data(32'hffff_ffff);
+      cfg_data(32'hffff_ffff);
+    end
+    cfg_target(4'hf, 2, 6);
+    cfg_data(32'h0aaa_aaaa);
+    cfg_data(32'h0555_5555);
+    repeat (1000) @(posedge clk);
+
+    // channel 1 off and on during traffic
+    $display("tables: channel 1 disabled at cycle %0d", cycle);
+    cfg_target(4'h2, 0, 0);
+    cfg_data(32'h0);
+    count_before = sch_received(1);
+    repeat (800) @(posedge clk);
+    if (sch_received(1) - count_before > 100)
+      tb_error($sformatf("channel 1 took %0d commands while disabled", sch_received(1) - count_before));
+    cfg_target(4'h2, 0, 0);
+    cfg_data(32'h1);
+    repeat (1000) @(posedge clk);
+    drain();
+
+    // a short walk on channel 3 shows SPARE_RANK, then an abort with the ports closed
+    $display("tables: walk and abort on channel 3 at cycle %0d", cycle);
+    profile = P_MIGRATION;
+    traffic(1, 40);
+    start_migration(3, 1, 3);
+    repeat (3000) @(posedge clk);
+
+    // copy reports while sch3_ready is low, and a second enable that must not move the walk
+    cfg_target(4'h8, 0, 0);
+    cfg_data(32'h0);
+    repeat (300) @(posedge clk);
+    cfg_target(4'h8, 0, 0);
+    cfg_data(32'h1);
+    reg_write(MIG_CTRL_ADDR, 32'(1 | (0 << 1) | (2 << 3)));
+    repeat (2000) @(posedge clk);
+    if (u_sb.copy_reads[0] != 0)
+      tb_error("a second MIG_CTRL write moved the walk to channel 0");
+    drain();
+    reg_write(CTRL_ADDR, 32'h0);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 10);
+
+    // an abort while the walker clears the bitmap
+    start_migration(3, 1, 0);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 10);
+    reg_write(CTRL_ADDR, 32'h3);
+    wait_ports_ready();
+    traffic(1, 60);
+    repeat (1500) @(posedge clk);
+    drain();
+    check_credits_home("tables");
+    check_status("tables");
+  endtask
+
+  // Fill one port's ingress queue behind a disabled channel and break the credit rule
+  task automatic overflow(int port, int chan);
+    logic [79:0] extra;
+    longint      t_wait;
+
+    cfg_target(4'(1 << chan), 0, 0);
+    cfg_data(32'h0);
+    for (int i = 0; i < 120; i++)
+      ing_push(port, make_request(line_address(0, chan, {3'd0, 31'($urandom % (1 << 25))}), 0, 0), 0);
+    t_wait = cycle;
+    while (!(ing_count(port) == 0 && ing_backlog(port) > 0 &&
+             (port == 0 ? u_ing0.stall_cycles : u_ing1.stall_cycles) > 0)) begin
+      @(posedge clk);
+      if (cycle - t_wait > 20000)
+        break;
+    end
+    repeat (200) @(posedge clk);
+    if (ing_count(port) != 0)
+      tb_error($sformatf("port %0d holds %0d credits behind a disabled channel", port, ing_count(port)));
+
+    // one request with no credit
+    extra = make_request(line_address(0, chan, 34'h5a5a), 1, 0);
+    u_sb.expect_drop[int'(extra[71:52])] = 1;
+    if (port == 0) begin
+      u_ing0.push_first(extra);
+      u_ing0.overdrive = 1;
+    end else begin
+      u_ing1.push_first(extra);
+      u_ing1.overdrive = 1;
+    end
+    repeat (50) @(posedge clk);
+    if (u_sb.expect_drop.exists(int'(extra[71:52])))
+      tb_error($sformatf("port %0d never took the request beyond its credits", port));
+    cfg_target(4'(1 << chan), 0, 0);
+    cfg_data(32'h1);
+    drain();
+  endtask
+
+  // Credit rule breaks, grants out of bounds, pslverr and interrupts
+  task automatic run_errors();
+    logic [31:0] data;
+    longint      count_before;
+
+    standard_ranges(1, 1);
+    bring_up();
+    reg_write(IRQ_EN_ADDR, 32'h0);
+
+    // ingress overflow on each port
+    $display("errors: ingress overflow at cycle %0d", cycle);
+    overflow(0, 1);
+    overflow(1, 2);
+    check_status("overflow");
+    check_credits_home("overflow");
+
+    // grants while sch_ready is low, then none
+    $display("errors: grants while sch_ready is low at cycle %0d", cycle);
+    cfg_target(4'h4, 0, 0);
+    cfg_data(32'h0);
+    repeat (20) @(posedge clk);
+    sch_policy(2, 1, 1, 1, 1);
+    sch_extra(2, 12);
+    repeat (40) @(posedge clk);
+    cfg_target(4'h4, 0, 0);
+    cfg_data(32'h1);
+    count_before = sch_received(2);
+    for (int i = 0; i < channel_count; i++)
+      ing_push(i % 2, make_request(line_address(0, 2, {3'd0, 31'($urandom % (1 << 25))}), 0, 0), 0);
+    repeat (400) @(posedge clk);
+    if (sch_received(2) != count_before)
+      tb_error("channel 2 sent commands on grants given while sch_ready was low");
+    sch_policy(2, 1, 1, 1, 0);
+    drain();
+
+    // grants beyond 64
+    $display("errors: grants beyond the pool at cycle %0d", cycle);
+    cfg_target(4'h8, 0, 0);
+    cfg_data(32'h0);
+    repeat (20) @(posedge clk);
+    sch_policy(3, 1, 1, 1, 1);
+    cfg_target(4'h8, 0, 0);
+    cfg_data(32'h1);
+    sch_extra(3, 90);
+    while (sch_extra_left(3) > 0)
+      @(posedge clk);
+    count_before = sch_received(3);
+    for (int i = 0; i < 80; i++)
+      ing_push(i % 2, make_request(line_address(0, 3, {3'd0, 31'($urandom % (1 << 25))}), 0, 0), 0);
+    repeat (600) @(posedge clk);
+    if (sch_received(3) - count_before != 64)
+      tb_error($sformatf("channel 3 sent %0d commands on 90 grants, expected 64", sch_received(3) - count_before));
+    sch_policy(3, 1, 1, 1, 0);
+    drain();
+
+    // unmapped addresses and read-only registers
+    $display("errors: register map at cycle %0d", cycle);
+    for (int i = 0; i < unmapped_count; i++) begin
+      reg_write(UNMAPPED[i], 32'hffff_ffff, 1);
+      reg_read(UNMAPPED[i], data, 1);
+    end
+    reg_write(ID_ADDR, 32'h0);
+    reg_expect(ID_ADDR, ID_VALUE);
+    reg_write(MIG_STATUS_ADDR, 32'h7fff_ffff);
+    reg_write(MIG_STATE_ADDR, 32'h0000_3f07);
+    reg_write(MIG_FAILS_ADDR, 32'h0000_ffff);
+    reg_expect(MIG_STATUS_ADDR, 32'h0);
+    reg_expect(MIG_STATE_ADDR, 32'h0);
+    reg_expect(MIG_FAILS_ADDR, 32'h0);
+    reg_expect(CTRL_ADDR | 12'h3, 32'h3);
+    reg_expect(MIG_CTRL_ADDR, 32'h0);
+    reg_expect(MIG_LAST_ADDR, 32'h0);
+    reg_write(MIG_LAST_ADDR, 32'hffff);
+    reg_expect(MIG_LAST_ADDR, 32'hffff);
+    reg_write(MIG_LAST_ADDR, 32'h0);
+    reg_write(CFG_TARGET_ADDR, 32'h0);
+    reg_expect(CFG_TARGET_ADDR, 32'h0);
+    reg_write(CFG_DATA_ADDR, 32'h1234_5678);
+    reg_expect(CFG_DATA_ADDR, 32'h1234_5678);
+    for (int n = 0; n < range_count; n++) begin
+      reg_expect(RANGE_ADDR + 12'(16 * n), 32'(ranges_cfg[n].base));
+      reg_expect(RANGE_ADDR + 12'(16 * n) + 12'h4, 32'(ranges_cfg[n].limit));
+      reg_expect(RANGE_ADDR + 12'(16 * n) + 12'h8, 32'(ranges_cfg[n].ctrl));
+      reg_expect(RANGE_ADDR + 12'(16 * n) + 12'hc, 32'(ranges_cfg[n].local_base));
+    end
+
+    // interrupts: sticky bits, enable and clear
+    $display("errors: interrupts at cycle %0d", cycle);
+    reg_write(STATUS_ADDR, 32'hf7f);
+    check_status("status clear");
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      tb_error("apb_irq high with STATUS clear");
+    ing_push(0, make_request(52'h0f0_0000_0000, 0, 0), 0);
+    ing_push(1, make_request(range_address(0), 9, 0), 0);
+    drain();
+    check_status("errors flagged");
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      tb_error("apb_irq high with IRQ_EN clear");
+    reg_write(IRQ_EN_ADDR, 32'h2);
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b1)
+      tb_error("apb_irq low with DECODE_ERR enabled");
+    reg_write(STATUS_ADDR, 32'h2);
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      tb_error("apb_irq high after DECODE_ERR was cleared");
+    reg_write(IRQ_EN_ADDR, 32'h4);
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b1)
+      tb_error("apb_irq low with OPCODE_ERR enabled");
+    reg_write(IRQ_EN_ADDR, 32'h7e);
+    reg_expect(IRQ_EN_ADDR, 32'h7e);
+    reg_write(STATUS_ADDR, 32'h7f);
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      tb_error("apb_irq high after STATUS was cleared");
+    reg_write(IRQ_EN_ADDR, 32'h0);
+    check_credits_home("errors");
+    check_status("errors");
+  endtask
+
+  // Random configuration, traffic, table writes and port toggles
+  task automatic run_random();
+    logic [33:0] line;
+    logic [2:0]  rank;
+    logic [2:0]  bank_group;
+    logic [1:0]  bank;
+    logic [17:0] row;
+    int          chan;
+    int          action;
+
+    chan = int'($urandom % 4);
+    standard_ranges(chan, 1 + int'($urandom % 3));
+    for (int n = 3; n < range_count; n++)
+      ranges_cfg[n] = '{31'(16384 + n * 1024), 31'(16384 + n * 1024 + 64 + $urandom % 256),
+                        range_control(1, int'($urandom % 4), int'($urandom % 8), 8'($urandom)),
+                        19'(n * 2048 + 16384)};
+    for (int k = 0; k < channel_count; k++) begin
+      spare_rank_cfg[k] = 3'(5 + $urandom % 3);
+      spare_row_base_cfg[k] = 5'($urandom);
+      sch_policy(k, 1 + int'($urandom % 2), 1, 1 + int'($urandom % 8), 0);
+      sch_copy_delay(k, 1, 2 + int'($urandom % 12));
+    end
+    bring_up();
+    make_pool();
+    profile = P_RANDOM;
+    traffic(1, 50 + int'($urandom % 50));
+
+    for (int step = 0; step < random_steps; step++) begin
+      action = int'($urandom % 10);
+      case (action)
+        0, 1, 2: begin
+          line = pool[$urandom % 4][$urandom % POOL_LINES];
+          row = line[30:13];
+          rank = line[33:31];
+          bank_group = line[5:3] ^ row[2:0];
+          bank = line[12:11] ^ row[4:3];
+          cfg_target(4'($urandom), 1, int'($urandom % 4) * 256 + int'(row[7:0] ^ {rank, bank, bank_group}));
+          cfg_data({1'($urandom), rank, bank_group, bank, row[17:8], 13'($urandom)});
+        end
+        3: begin
+          cfg_target(4'($urandom), 2, int'($urandom % 64));
+          cfg_data(32'($urandom));
+        end
+        4: begin
+          profile = profile == P_RANDOM ? P_POOL : P_RANDOM;
+        end
+        5: begin
+          reg_write(CTRL_ADDR, 32'($urandom % 4));
+          repeat (int'($urandom % 200)) @(posedge clk);
+          reg_write(CTRL_ADDR, 32'h3);
+          wait_ports_ready(4000);
+        end
+        6: begin
+          if (!mig_ctrl_value[0]) begin
+            profile = P_MIGRATION;
+            start_migration(mig_chan, mig_rank, int'($urandom % 2));
+          end
+        end
+        7: begin
+          if (mig_ctrl_value[0]) begin
+            drain();
+            reg_write(CTRL_ADDR, 32'h0);
+            reg_write(MIG_CTRL_ADDR, 32'h0);
+            wait_mig_state(MIG_IDLE, 4000, 10);
+            reg_write(CTRL_ADDR, 32'h3);
+            wait_ports_ready();
+            profile = P_RANDOM;
+            traffic(1, 50 + int'($urandom % 50));
+          end
+        end
+        8: begin
+          chan = int'($urandom % 4);
+          cfg_target(4'(1 << chan), 0, 0);
+          cfg_data(32'h0);
+          repeat (int'($urandom % 300)) @(posedge clk);
+          cfg_target(4'(1 << chan), 0, 0);
+          cfg_data(32'h1);
+        end
+        default: begin
+          sch_policy(int'($urandom % 4), 1 + int'($urandom % 3), 1, 1 + int'($urandom % 20), 0);
+        end
+      endcase
+      repeat (200 + int'($urandom % 600)) @(posedge clk);
+    end
+    drain();
+    if (mig_ctrl_value[0]) begin
+      reg_write(CTRL_ADDR, 32'h0);
+      reg_write(MIG_CTRL_ADDR, 32'h0);
+      wait_mig_state(MIG_IDLE, 4000, 10);
+    end
+    check_credits_home("random");
+    check_status("random");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Run control
+
+  // Collect errors, print the verdict and stop
+  task automatic finish_run();
+    int total;
+    drain(4000);
+    total = tb_errors + u_sb.errors + u_ing0.errors + u_ing1.errors + u_apb.errors + u_sch0.errors + u_sch1.errors +
+            u_sch2.errors + u_sch3.errors;
+    $display("run %s: %0d cycles, requests taken %0d and %0d, commands %0d %0d %0d %0d, copies %0d", test, cycle,
+             u_sb.taken[0], u_sb.taken[1], u_sb.commands[0], u_sb.commands[1], u_sb.commands[2], u_sb.commands[3],
+             u_sb.copies_done);
+    if (u_sb.routed_source + u_sb.routed_spare > 0)
+      $display("run %s: migrating rank, %0d requests to source, %0d to spare, %0d of them released after a hold",
+               test, u_sb.routed_source, u_sb.routed_spare, u_sb.released);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    longint limit_ns;
+    limit_ns = 3_000_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    $display("ERROR watchdog expired at %0t, cycle %0d", $time, cycle);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    started = 0;
+    channel_count = 4;
+    port_count = 2;
+    range_count = 8;
+    pool_count = POOL_LINES;
+    latency_rounds = 6;
+    race_reach = 10;
+    probe_count = 3;
+    starve_writes = 6;
+    decode_vectors = DECODE_VECTORS;
+    unmapped_count = UNMAPPED_COUNT;
+    random_steps = 40;
+    opcode_count = 16;
+    tb_errors = 0;
+    next_tag = 1;
+    hot_chan = 0;
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    rate_pct[0] = 100;
+    rate_pct[1] = 100;
+    profile = P_BALANCED;
+    ctrl_value = 0;
+    irq_en_value = 0;
+    mig_ctrl_value = 0;
+    mig_last_value = 0;
+    mig_chan = 0;
+    mig_rank = 1;
+    for (int n = 0; n < range_count; n++)
+      ranges_cfg[n] = '{31'h0, 31'h0, 14'h0, 19'h0};
+    for (int k = 0; k < channel_count; k++) begin
+      spare_rank_cfg[k] = 3'd7;
+      spare_row_base_cfg[k] = 5'd0;
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed * 7919 + test.len()));
+    reset_all();
+    make_pool();
+    $display("run %s seed %0d, clk period %0.5f ns", test, seed, period_ns);
+
+    power_on();
+    started = 1;
+    case (test)
+      "workload", "latency", "migration", "reset_clk", "reset_apb", "starved", "decode", "tables", "errors", "random": ;
+      default: begin
+        tb_error($sformatf("unknown test %s", test));
+        finish_run();
+      end
+    endcase
+  end
+
+  // One process for each run keeps the compiled sequences small.
+  initial begin wait (started); if (test == "workload") begin run_workload(); finish_run(); end end
+  initial begin wait (started); if (test == "latency") begin run_latency(); finish_run(); end end
+  initial begin wait (started); if (test == "migration") begin run_migration(); finish_run(); end end
+  initial begin wait (started); if (test == "reset_clk") begin run_reset_clk(); finish_run(); end end
+  initial begin wait (started); if (test == "reset_apb") begin run_reset_apb(); finish_run(); end end
+  initial begin wait (started); if (test == "starved") begin run_starved(); finish_run(); end end
+  initial begin wait (started); if (test == "decode") begin run_decode(); finish_run(); end end
+  initial begin wait (started); if (test == "tables") begin run_tables(); finish_run(); end end
+  initial begin wait (started); if (test == "errors") begin run_errors(); finish_run(); end end
+  initial begin wait (started); if (test == "random") begin run_random(); finish_run(); end end
+
+endmodule
