@@ -4,6 +4,9 @@ SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
 SIGNOFF := signoff
+
+# four-state simulation of a file list, for the project's own checks
+SIM_CMD := poppy sim -nospecify --seed 1 -f "$$FILES" --top "$$TOP"
 PNR_THREADS := 4
 
 KIT_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
