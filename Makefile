@@ -13,6 +13,9 @@ all: ci
 # flow stages and tool command lines
 include flow/flow.mk
 
+# the project's own checks
+include checks/checks.mk
+
 # testbench runs in the simulator
 sim:
 	bash tb/run.sh

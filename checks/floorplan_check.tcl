@@ -62,13 +62,14 @@ proc check_pins {block pins side layer low high} {
   }
 }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, fill and decap cells aside
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_SPACER ENDCAP ENDCAP_PRE}} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW ENDCAP ENDCAP_PRE}} {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -312,6 +313,17 @@ foreach inst [$block getInsts] {
   if {[string match $scan_exclude $name]} {
     incr excluded
     expect {![dict exists $on_chain $name]} "$name is a synchronizer's first stage on a chain"
+
+    # the first stage must feed exactly one D pin, of a scan flop, which the test-mode hold exception rests on
+    set loads {}
+    set out [$inst findITerm QN]
+    if {$out eq "NULL"} { set out [$inst findITerm Q] }
+    if {[$out getNet] ne "NULL"} {
+      foreach iterm [[$out getNet] getITerms] {
+        if {$iterm ne $out} { lappend loads "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+    expect {[llength $loads] == 1 && [string match SDFH*/D [lindex $loads 0]]} "$name drives $loads, not one scan flop's D pin"
   } elseif {![dict exists $on_chain $name]} {
     incr missing
     if {$missing <= 5} { puts "floorplan check: $name is on no chain" }
