@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 LEVELS := rmp_chan rmp_top
 
-.PHONY: all sim model ci check-lock check-function check-early check-floorplan signoff clean
+.PHONY: all sim model ci ci-floorplan-check check-lock signoff clean
 
 all: ci
 
@@ -25,16 +25,17 @@ model:
 	bash model/murphi/run.sh
 
 # the checks that CI runs on every landing
-ci: check-function ci-flow check-early check-floorplan
+ci:
+	bash scripts/ci.sh
+
+# floorplan and scan targets of the partition as CI places it
+ci-floorplan-check: $(CHAN)/scan_stitch.odb
+	$(call pnr_cmd,rmp_chan,scan_stitch,checks/floorplan_check.tcl) > $(CHAN)/ci_floorplan_check.log 2>&1 \
+	  || (grep "floorplan check" $(CHAN)/ci_floorplan_check.log; exit 1)
+	grep "floorplan check" $(CHAN)/ci_floorplan_check.log | tail -3
 
 check-lock:
 	signoff lock
-
-check-function:
-	for level in $(LEVELS); do
-	  echo "== function checks of $$level"
-	  signoff run signoff/$$level.toml --only lock,design,bench $(SIGNOFF_FUNCTION_EXTRA) --out build/signoff/$$level.function || exit 1
-	done
 
 clean:
 	rm -rf build/*

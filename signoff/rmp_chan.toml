@@ -127,3 +127,8 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
+
+# the top's bitmap SRAM, for the testbench around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]

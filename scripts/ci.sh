@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# function checks of both levels
+for level in rmp_chan rmp_top; do
+  step "$level function" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 8 --out $out/$level.function
+done
+
+# partition through placement, with equivalence of its netlist
+step "rmp_chan flow through placement" make ci-flow
+step "rmp_chan floorplan and scan" make ci-floorplan-check
+
+# constraints of every level
+step "rmp_chan early sign-off" signoff run signoff/rmp_chan.toml --early build/rmp_chan/scan_stitch.def --out $out/rmp_chan.early
+step "rmp_top synthesis" make synth-top
+step "rmp_top early sign-off" signoff run signoff/rmp_top.toml --early build/rmp_top/synth.v --out $out/rmp_top.early
+
+# four-state reset
+step "reset four-state simulation" make check-reset-x
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
