@@ -62,6 +62,10 @@ module chan_copy_engine
   logic                     read_done;
   logic                     write_done;
   logic [INDEX_WIDTH-1:0]   head_index;
+  logic [30:0]              head_line;
+  logic                     head_poison;
+  logic                     report_poison;
+  logic [14:0]              report_line;
   logic                     offer_load;
 
   // find the lowest idle entry
@@ -95,7 +99,19 @@ module chan_copy_engine
   // A report on an idle or unknown entry is a scheduler fault and is dropped.
   assign report_index = report_id_q[INDEX_WIDTH-1:0];
   assign report_known = report_q && 32'(report_id_q) < 32'(ENTRIES);
-  assign report_state = state_q[report_index];
+  // Select by comparison, so that an index past the last entry reads a defined value.
+  always_comb begin
+    report_state = IDLE;
+    report_poison = 1'b0;
+    report_line = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (report_index == INDEX_WIDTH'(entry)) begin
+        report_state = state_q[entry];
+        report_poison = poison_q[entry];
+        report_line = line[entry][14:0];
+      end
+    end
+  end
   assign read_done = report_known && report_state == READ;
   assign write_done = report_known && report_state == WRITE;
 
@@ -118,8 +134,10 @@ module chan_copy_engine
 
   // keep the read failure for the copy-write
   always_ff @(posedge clk) begin
-    if (read_done) begin
-      poison_q[report_index] <= report_fail_q;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_done && report_index == INDEX_WIDTH'(entry)) begin
+        poison_q[entry] <= report_fail_q;
+      end
     end
   end
 
@@ -163,7 +181,25 @@ module chan_copy_engine
 
   // Move the oldest copy-write into the offer register as soon as the offer is free. This keeps the
   // two tracker multiplexers out of the slot arbiter's cycle.
-  assign head_index = queue[queue_read_q];
+  always_comb begin
+    head_index = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (queue_read_q == INDEX_WIDTH'(slot)) begin
+        head_index = queue[slot];
+      end
+    end
+  end
+
+  always_comb begin
+    head_line = '0;
+    head_poison = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (head_index == INDEX_WIDTH'(entry)) begin
+        head_line = line[entry];
+        head_poison = poison_q[entry];
+      end
+    end
+  end
   assign offer_load = queue_count_q != '0 && (!offer_valid_q || copy_write_grant);
 
   always_ff @(posedge clk) begin
@@ -195,8 +231,8 @@ module chan_copy_engine
   always_ff @(posedge clk) begin
     if (offer_load) begin
       offer_index_q <= head_index;
-      offer_line_q <= line[head_index];
-      offer_poison_q <= poison_q[head_index];
+      offer_line_q <= head_line;
+      offer_poison_q <= head_poison;
     end
   end
 
@@ -208,8 +244,8 @@ module chan_copy_engine
 
   // finish the copy on its write report
   assign done_valid = write_done;
-  assign done_failed = poison_q[report_index] || report_fail_q;
-  assign done_line = line[report_index][14:0];
+  assign done_failed = report_poison || report_fail_q;
+  assign done_line = report_line;
   assign done_entry = report_id_q;
 
   // check the tracker bounds
