@@ -29,8 +29,8 @@ ci:
 	bash scripts/ci.sh
 
 # floorplan and scan targets of the partition as CI places it
-ci-floorplan-check: $(CHAN)/scan_stitch.odb
-	$(call pnr_cmd,rmp_chan,scan_stitch,checks/floorplan_check.tcl) > $(CHAN)/ci_floorplan_check.log 2>&1 \
+ci-floorplan-check: $(CHAN)/detail_place.odb
+	$(call pnr_cmd,rmp_chan,detail_place,checks/floorplan_check.tcl) > $(CHAN)/ci_floorplan_check.log 2>&1 \
 	  || (grep "floorplan check" $(CHAN)/ci_floorplan_check.log; exit 1)
 	grep "floorplan check" $(CHAN)/ci_floorplan_check.log | tail -3
 

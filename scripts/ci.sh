@@ -31,11 +31,11 @@ for level in rmp_chan rmp_top; do
 done
 
 # partition through placement, with equivalence of its netlist
-step "rmp_chan flow through placement" make ci-flow
+step "rmp_chan flow through global placement and equivalence" make ci-flow
 step "rmp_chan floorplan and scan" make ci-floorplan-check
 
 # constraints of every level
-step "rmp_chan early sign-off" signoff run signoff/rmp_chan.toml --early build/rmp_chan/scan_stitch.def --out $out/rmp_chan.early
+step "rmp_chan early sign-off" signoff run signoff/rmp_chan.toml --early build/rmp_chan/detail_place.def --out $out/rmp_chan.early
 step "rmp_top synthesis" make synth-top
 step "rmp_top early sign-off" signoff run signoff/rmp_top.toml --early build/rmp_top/synth.v --out $out/rmp_top.early
 
