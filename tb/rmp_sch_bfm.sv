@@ -34,6 +34,7 @@ module rmp_sch_bfm #(
   longint pause_from;
   longint pause_until;
   bit     withhold;
+  bit     hold_reports;
   int     extra_grants;
 
   // copy policy, keyed by the command's address bits 35:2
@@ -55,6 +56,7 @@ module rmp_sch_bfm #(
   longint  received;
   longint  granted;
   longint  ignored_grants;
+  longint  reports_not_ready;
 
   initial begin
     depth = POOL;
@@ -66,6 +68,7 @@ module rmp_sch_bfm #(
     pause_from = -1;
     pause_until = -1;
     withhold = 0;
+    hold_reports = 0;
     extra_grants = 0;
     owed = 0;
     ready_q = 0;
@@ -77,6 +80,7 @@ module rmp_sch_bfm #(
     received = 0;
     granted = 0;
     ignored_grants = 0;
+    reports_not_ready = 0;
     crd_valid = 1'b0;
     crd_copy = 1'b0;
     crd_fail = 1'b0;
@@ -109,11 +113,6 @@ module rmp_sch_bfm #(
     held_at.delete(key);
     held_id.delete(key);
     hold_keys.delete(key);
-  endfunction
-
-  // Credits that the partition holds, as far as the scheduler knows
-  function automatic int credits_held();
-    return mirror;
   endfunction
 
   always @(posedge clk) begin
@@ -197,7 +196,7 @@ module rmp_sch_bfm #(
       copy = 0;
       if (!withhold && cycle - last_pulse >= every && !(cycle >= pause_from && cycle < pause_until)) begin
         foreach (reports[i]) begin
-          if (reports[i].due <= cycle) begin
+          if (reports[i].due <= cycle && !hold_reports) begin
             r = reports[i];
             reports.delete(i);
             pulse = 1;
@@ -217,6 +216,8 @@ module rmp_sch_bfm #(
       if (pulse) begin
         last_pulse = cycle;
         granted++;
+        if (copy && !sch_ready)
+          reports_not_ready++;
       end
 
       // keep what the partition samples at this edge for the next mirror step

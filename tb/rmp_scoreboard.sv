@@ -70,7 +70,6 @@ module rmp_scoreboard
   bit       expect_drop [int];
   bit       custom_tag [int];
   logic [63:0] custom_cmd [int];
-  longint   custom_time [int];
   longint   order_issue [longint];
   longint   order_next [longint];
 
@@ -114,6 +113,11 @@ module rmp_scoreboard
   longint   done_times [$];
   int       copy_failures;
   longint   copies_done;
+  int       copy_write_bound;
+  longint   quiet_from;
+  longint   quiet_until;
+  longint   copy_write_wait;
+  longint   last_copy_write;
 
   initial begin
     checking = 0;
@@ -136,6 +140,11 @@ module rmp_scoreboard
       copy_reports[k] = 0;
       sch_must_low[k] = 1;
     end
+    copy_write_bound = 0;
+    quiet_from = -1;
+    quiet_until = -1;
+    copy_write_wait = 0;
+    last_copy_write = 0;
     mig_reset();
   end
 
@@ -346,7 +355,6 @@ module rmp_scoreboard
     end
     if (r.custom) begin
       custom_cmd[tag] = seen;
-      custom_time[tag] = cycle;
       custom_tag.delete(tag);
       order_next.delete(key_of(r));
       order_issue.delete(key_of(r));
@@ -444,6 +452,7 @@ module rmp_scoreboard
 
   // Check one copy-write
   function automatic void check_copy_write(int chan, logic [63:0] seen);
+    longint      wait_start;
     int          entry;
     int          key;
     logic [63:0] expected;
@@ -465,6 +474,18 @@ module rmp_scoreboard
                       cmd_text(seen), cmd_text(expected)));
     copies[key].state = COPY_WRITE_SEEN;
     copies[key].t_write = cycle;
+
+    // A waiting copy-write takes a slot within a few cycles, so copy-writes keep coming while any is owed.
+    // Only a pause in the credits delays them further.
+    wait_start = copies[key].t_read_done > last_copy_write ? copies[key].t_read_done : last_copy_write;
+    if (copy_write_bound > 0 && !(wait_start <= quiet_until && cycle >= quiet_from)) begin
+      if (cycle - wait_start > copy_write_wait)
+        copy_write_wait = cycle - wait_start;
+      if (cycle - wait_start > copy_write_bound)
+        error($sformatf("copy-write of line %09h %0d cycles after its copy-read report or the previous copy-write, bound %0d",
+                        copies[key].line, cycle - wait_start, copy_write_bound));
+    end
+    last_copy_write = cycle;
   endfunction
 
   // Take one copy report of the scheduler
@@ -518,6 +539,28 @@ module rmp_scoreboard
     return oldest;
   endfunction
 
+  // Earliest time from which a command still to come may see the configuration beats
+  function automatic longint oldest_needed();
+    longint oldest;
+    oldest = oldest_taken();
+    if (!mig_on)
+      return oldest;
+    if (read_ordinal < MAX_OUTSTANDING || done_times.size() <= read_ordinal - MAX_OUTSTANDING) begin
+      if (mig_enable_time < oldest)
+        oldest = mig_enable_time;
+    end else if (done_times[read_ordinal - MAX_OUTSTANDING] < oldest) begin
+      oldest = done_times[read_ordinal - MAX_OUTSTANDING];
+    end
+    for (int e = 0; e < 64; e++)
+      if (entry_key[e] >= 0) begin
+        if (copies[entry_key[e]].t_low < oldest)
+          oldest = copies[entry_key[e]].t_low;
+        if (copies[entry_key[e]].t_read_done < oldest)
+          oldest = copies[entry_key[e]].t_read_done;
+      end
+    return oldest;
+  endfunction
+
   // Report the requests still in flight
   function automatic void list_open();
     int shown;
@@ -556,8 +599,8 @@ module rmp_scoreboard
         error($sformatf("ing%0d_ready high while the port is disabled or in reset", p));
     end
 
-    if (cfg_log.size() > 4000)
-      cfg_log_trim(oldest_taken() - 200000);
+    if (cycle % 256 == 0)
+      cfg_log_trim(oldest_needed());
   endfunction
 
   always @(posedge clk)

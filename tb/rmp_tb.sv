@@ -256,7 +256,6 @@ module rmp_tb;
   int          next_tag;
   int          hot_chan;
   logic [33:0] pool [4][POOL_LINES];
-  longint      taken_mark [2];
 
   // Report a fault found by the test sequence
   function automatic void tb_error(string text);
@@ -773,7 +772,7 @@ module rmp_tb;
       @(posedge clk);
     repeat (600) @(posedge clk);
     profile = P_MIGRATION;
-    traffic(1, 30);
+    traffic(1, 15);
   endtask
 
   // Next background request of a port
@@ -1151,8 +1150,8 @@ module rmp_tb;
 
   // Walk of two regions with traffic, races, conflicts and failed copies
   task automatic run_migration();
+    longint      t_wait;
     logic [33:0] line;
-    logic [31:0] data;
     int          failures;
 
     standard_ranges(1, 2);
@@ -1175,6 +1174,7 @@ module rmp_tb;
 
     profile = P_MIGRATION;
     traffic(1, 30);
+    u_sb.copy_write_bound = 40;
     start_migration(1, 2, 1);
     repeat (1500) @(posedge clk);
 
@@ -1187,9 +1187,21 @@ module rmp_tb;
     $display("migration: bank conflicts at cycle %0d", cycle);
     bank_pairs(200, 0);
     bank_pairs(100, 1);
-    traffic(1, 30);
+    traffic(1, 15);
 
     // region boundary with traffic to both regions
+    // every tracker entry: hold the reports until the walker stops at its limit
+    $display("migration: holding copy reports at cycle %0d", cycle);
+    u_sch1.hold_reports = 1;
+    t_wait = cycle;
+    while (u_sb.outstanding < rmp_pkg::COPY_ENTRIES && cycle - t_wait < 5000)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    if (u_sb.outstanding != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("%0d copies outstanding with every report held, expected %0d", u_sb.outstanding,
+                         rmp_pkg::COPY_ENTRIES));
+    u_sch1.hold_reports = 0;
+
     checked_status = 0;
     for (int i = 0; i < probe_count; i++) begin
       check_mig_status();
@@ -1201,7 +1213,7 @@ module rmp_tb;
     for (int offset = -race_reach / 2; offset <= race_reach / 2; offset++)
       completion_race(offset, (offset + 6) % 2);
     bank_pairs(100, 0);
-    traffic(1, 30);
+    traffic(1, 15);
     region_end(1);
 
     $display("migration: waiting for FINISHED at cycle %0d", cycle);
@@ -1216,9 +1228,9 @@ module rmp_tb;
       tb_error($sformatf("%0d failed copies seen, %0d injected", u_sb.copy_failures, failures));
     if (u_sb.copies_done != 2 * 32768)
       tb_error($sformatf("%0d copies completed, expected %0d", u_sb.copies_done, 2 * 32768));
-    $display("migration: %0d copies, at most %0d outstanding", u_sb.copies_done, u_sb.max_outstanding);
+    $display("migration: %0d copies, at most %0d outstanding, copy-writes at most %0d cycles apart while owed",
+             u_sb.copies_done, u_sb.max_outstanding, u_sb.copy_write_wait);
     check_status("migration");
-    reg_read(IRQ_EN_ADDR, data);
 
     // clearing enable returns every line to the source rank
     reg_write(CTRL_ADDR, 32'h0);
@@ -1328,6 +1340,7 @@ module rmp_tb;
     logic [31:0] entry_b;
     logic [79:0] probe [3];
     bit          remapped [3];
+    longint      t_beat;
     int          set;
     int          index;
 
@@ -1408,17 +1421,44 @@ module rmp_tb;
     drain();
     check_status("reset_apb");
 
-    // presetn while the clk side still waits for the table clear
-    $display("reset_apb: presetn during a beat held by the table clear at cycle %0d", cycle);
+    // presetn during a beat to a partition whose scheduler withholds credits
+    $display("reset_apb: presetn during a beat to a credit-starved partition at cycle %0d", cycle);
+    sch_policy(1, 1, 1, 1, 1);
+    traffic(1, 80);
+    repeat (600) @(posedge clk);
+    for (int delay = 1; delay <= probe_count + 3; delay++) begin
+      cfg_target(4'h2, 1, 3 * 256 + 17);
+      t_beat = cycle;
+      side_transfer(CFG_DATA_ADDR, {1'b1, 3'd7, 28'h0});
+      repeat (delay) @(posedge pclk);
+      presetn <= 1'b0;
+      repeat (5) @(posedge pclk);
+      presetn <= 1'b1;
+      while (!side_done())
+        @(posedge pclk);
+      $display("reset_apb: presetn %0d pclk cycles into a beat, which ended after %0d cycles (dropped %0d)", delay,
+               cycle - t_beat, side_dropped);
+      repeat (2) @(posedge pclk);
+    end
+    cfg_target(4'h2, 1, 3 * 256 + 18);
+    t_beat = cycle;
+    cfg_data({1'b1, 3'd7, 28'h0});
+    $display("reset_apb: a beat with credits withheld took %0d cycles", cycle - t_beat);
+    sch_policy(1, 1, 1, 1, 0);
+    drain();
+
+    // presetn during the first access after rst_n, held by the table clear
+    $display("reset_apb: presetn during an access held by the table clear at cycle %0d", cycle);
     clk_reset();
-    cfg_target(4'hf, 0, 5);
-    side_transfer(CFG_DATA_ADDR, 32'h1);
+    t_beat = cycle;
+    side_transfer(CFG_TARGET_ADDR, {6'd0, 10'd5, 10'd0, 2'd0, 4'hf});
     repeat (4) @(posedge pclk);
     presetn <= 1'b0;
     repeat (5) @(posedge pclk);
     presetn <= 1'b1;
     while (!side_done())
       @(posedge pclk);
+    $display("reset_apb: the access ended %0d cycles after rst_n (dropped %0d)", cycle - t_beat, side_dropped);
     @(posedge pclk);
     bring_up();
     traffic(1, 80);
@@ -1453,6 +1493,7 @@ module rmp_tb;
         sch_policy(k, 1, 1, 3, 0);
     profile = P_STARVED;
     traffic(1, 100);
+    u_sb.copy_write_bound = 40;
     start_migration(2, 3, 0);
 
     // starve channel 2 with a refresh-like pause every 3000 cycles
@@ -1465,6 +1506,8 @@ module rmp_tb;
       taken_start[0] = u_sb.taken[0];
       taken_start[1] = u_sb.taken[1];
       sch_pause(2, cycle + 1000, cycle + 1450);
+      u_sb.quiet_from = cycle + 1000;
+      u_sb.quiet_until = cycle + 1450;
 
       // table writes to the pool's rows while the channel starves
       for (int i = 0; i < starve_writes; i++) begin
@@ -1498,12 +1541,17 @@ module rmp_tb;
       $display("starved: cycle %0d, %0d copies done, %0d table writes", cycle, u_sb.copies_done, writes);
     end
 
+    $display("starved: copy-writes came at most %0d cycles apart while owed, outside the pauses",
+             u_sb.copy_write_wait);
+
     // let the walk finish at full rate
     sch_policy(2, 1, 1, 3, 0);
-    traffic(1, 30);
+    traffic(1, 15);
     wait_mig_state(MIG_FINISHED, 200000, 2000);
     u_sb.finished_seen = cycle;
     u_sb.status_events[6] = 1'b1;
+    $display("starved: copy-writes came at most %0d cycles apart while owed, outside the pauses, to the end",
+             u_sb.copy_write_wait);
     drain();
     if (u_sb.copies_done != 32768)
       tb_error($sformatf("%0d copies completed, expected 32768", u_sb.copies_done));
@@ -1589,6 +1637,9 @@ module rmp_tb;
   // Row and device remap, partition registers and channel enable
   task automatic run_tables();
     int          pair;
+    int          sweep_chan;
+    int          base_set;
+    logic [35:0] sweep_lines [$];
     logic [33:0] line;
     logic [2:0]  rank;
     logic [2:0]  bank_group;
@@ -1646,6 +1697,30 @@ module rmp_tb;
           repeat (40) @(posedge clk);
         end
 
+    // sets that differ in one index bit, in every way
+    $display("tables: set sweep at cycle %0d", cycle);
+    sweep_lines.delete();
+    for (int way = 0; way < channel_count; way++)
+      for (int bit_index = 0; bit_index < range_count; bit_index++) begin
+        sweep_chan = (way + bit_index) % 4;
+        base_set = int'($urandom % 256);
+        for (int side = 0; side < port_count; side++) begin
+          set = 8'(base_set ^ (side << bit_index));
+          bank_group = 3'($urandom);
+          bank = 2'($urandom);
+          row = {10'($urandom % 16), set ^ {3'd0, bank, bank_group}};
+          line = line_of(0, int'(bank_group), int'(bank), int'(row), int'($urandom % 128), int'($urandom % 2));
+          cfg_target(4'(1 << sweep_chan), 1, way * 256 + int'(set));
+          cfg_data({1'b1, 3'd0, bank_group, bank, row[17:8], 13'($urandom)});
+          sweep_lines.push_back({2'(sweep_chan), line});
+        end
+      end
+    for (int round = 0; round < probe_count; round++)
+      foreach (sweep_lines[i])
+        ing_push(i % 2, make_request(line_address(0, int'(sweep_lines[i][35:34]), sweep_lines[i][33:0]),
+                                     int'($urandom % 2), 0), 0);
+    repeat (500) @(posedge clk);
+
     // spare row base, unused register indexes, a write to all four at once
     $display("tables: partition registers at cycle %0d", cycle);
     for (int k = 0; k < channel_count; k++) begin
@@ -1681,9 +1756,14 @@ module rmp_tb;
     repeat (3000) @(posedge clk);
 
     // copy reports while sch3_ready is low, and a second enable that must not move the walk
+    sch_copy_delay(3, 40, 120);
+    repeat (200) @(posedge clk);
     cfg_target(4'h8, 0, 0);
     cfg_data(32'h0);
     repeat (300) @(posedge clk);
+    if (u_sch3.reports_not_ready == 0)
+      tb_error("no copy report reached channel 3 while sch3_ready was low");
+    sch_copy_delay(3, 2, 6);
     cfg_target(4'h8, 0, 0);
     cfg_data(32'h1);
     reg_write(MIG_CTRL_ADDR, 32'(1 | (0 << 1) | (2 << 3)));

@@ -1,0 +1,293 @@
+Megapode-RMP verification
+=========================
+
+The block is verified at the top level by one self-checking testbench, ``rmp_tb``, which drives ``rmp_top`` through
+its ports only. The partitions are tested where they stand (``dut.u_chan0`` to ``dut.u_chan3``), and every one of
+them receives traffic, copies and table writes in some run. The bench is written from Megapode-RMP interface alone,
+and ``tb/README.rst`` tells you how to build and run it.
+
+Testbench
+---------
+
+Two ingress senders keep the credit rule of Megapode-RMP interface, section Ingress flow control. Four scheduler
+models grant command credits, return them after a programmable delay, report copy commands (with or without
+``crd_fail``) and can withhold, pause or hold back single reports. An APB master runs the register accesses one at
+a time, and a mirror of the registers and tables follows every write.
+
+The reference model (``model/rmp_model.sv``) computes, for each request, the range hit, channel and channel-local
+line, and then the whole 64-bit command: sub-channel, rank after the spare substitution, hashed bank group and bank,
+row after the row remap, column, tag, priority and the device remap fields. It keeps every configuration data beat
+with the cycles at which its APB transfer started and completed, so that a command can be checked against each
+table state it may have seen.
+
+Checks on every command
+-----------------------
+
+Each request carries a unique tag, and the scoreboard matches each command to its request by that tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Fields
+     - All 64 bits equal the model's command. The tables may be those after any prefix of the configuration beats
+       to that partition that lies between the last beat completed before the request was taken and the last beat
+       started before the command.
+   * - Channel
+     - The command appears on the decoded channel.
+   * - Exactly once
+     - Every request that is taken gives one command, unless it is an opcode error, a decode error or an ingress
+       overflow, which give none. At the end of each run every request has its command.
+   * - Order
+     - The commands of one port to one line keep the order in which the port sent the requests.
+   * - Command credits
+     - A command is sent only while the partition holds a credit. The bench keeps the partition's count from the
+       grants seen while ``sch{k}_ready`` was high, up to 64. A grant may serve a command launched at the edge that
+       samples it.
+   * - Ready levels
+     - ``ing{p}_ready`` and ``sch{k}_ready`` stay low in reset and until software sets the enable.
+   * - Ingress credits
+     - No credit pulse while ready is low, a pulse in each of the 8 cycles after ready rises, and never more
+       credits than 8 plus the requests taken since ready rose. Each sender holds 8 credits again when its traffic
+       has drained.
+   * - Copies
+     - Copy-reads appear in walk order from line 0 of region 0, on the source rank, each with a tracker entry that
+       is not in use and with at most ``COPY_ENTRIES`` (48) copies outstanding. A copy-write follows the report of
+       its copy-read, on the spare rank of the same line, with the same entry and with the poison flag when the
+       copy-read failed. In ``+test=migration`` and ``+test=starved``, while a copy-write is owed, the next one
+       appears within 40 cycles of its copy-read's report or of the previous copy-write, except across a pause of
+       the scheduler's credits. This follows from the slot that a waiting copy-write takes after 4 cycles (Megapode-RMP
+       plan, section Pipeline and latency).
+   * - Migration route
+     - A request to the migrating channel and rank goes to the source rank only if its command comes before the
+       copy-read of its line. It goes to the spare rank only after the scheduler reported the copy-write of its line,
+       or, for regions above ``MIG_LAST``, after the last copy of the walk. Once software has seen ``FINISHED``
+       every line goes to the spare rank, and after the write that clears ``MIG_CTRL.enable`` every new request goes
+       to the source rank.
+   * - STATUS
+     - After each drain, ``STATUS[6:1]`` equals the events the bench caused since it last cleared them.
+
+Runs
+----
+
+Each run is named by its plusargs. All runs take ``+period_ns``, and the clk period is 0.88889 ns unless it is
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks beyond the checks on every command
+   * - ``+test=workload``
+     - Random traffic on both ports at full rate over a 4-way range, balanced over the four channels, with
+       schedulers that return each credit one or two cycles after its command. No migration. It measures taken
+       requests per cycle over 8,000 cycles after 500 cycles of warm-up.
+     - ``FIGURE requests_per_cycle``. The window's start and end times are printed as ``workload_start_ns`` and
+       ``workload_end_ns`` for the power activity.
+   * - ``+test=latency``
+     - Single requests 24 cycles apart, six rounds of each port to each channel. Then pairs from both ports in one
+       cycle to one channel, to different lines and to one line.
+     - Every contention-free request takes exactly 12 cycles from the edge that takes it to the edge at which the
+       scheduler samples its command (``FIGURE latency_cycles`` is the largest, ``FIGURE latency_spread_cycles``
+       the largest less the smallest). In each pair port 0's command comes first and port 1's one cycle later.
+   * - ``+test=migration``
+     - A walk of rank 2 of channel 1 with ``MIG_LAST`` = 1 (two regions of 32,768 lines) under traffic from both
+       ports near the pointer, elsewhere in the rank and on the other channels. It places copy-write reports from
+       10 cycles before to 10 cycles after the edge that takes a request to the same line, sends 300 pairs from both
+       ports into one bitmap bank (different words, then one word), holds every copy report until the walker stops,
+       streams into the active region while each region ends, and fails a copy-read and a copy-write in each region.
+       It reads ``MIG_STATUS`` during the walk. After ``FINISHED`` it clears the enable.
+     - The walker stops at exactly 48 outstanding copies, so every tracker entry is used. ``MIG_STATUS`` shows a
+       pointer at or ahead of the copy-reads seen. 65,536 copies complete, ``MIG_FAILS`` = 4,
+       ``STATUS.COPY_FAIL`` and ``STATUS.MIG_DONE`` are set, the walker returns to IDLE.
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone during traffic, with an APB write to ``IRQ_EN`` in flight, and again during a walk of
+       channel 0. After the second release it drives an ingress request in the first cycle and starts a row remap
+       write on all four partitions in the first ``pclk`` cycle.
+     - The APB write completes, and ``IRQ_EN`` holds either the reset value or the written one. The request is not
+       taken. The table write completes only after the table clear (256 cycles) and then takes effect.
+       ``STATUS.RESET`` and ``apb_irq`` are set, the walker is IDLE and ``MIG_FAILS`` is 0, no command leaves while
+       the block is closed, and every channel takes commands again after software opens it.
+   * - ``+test=reset_apb``
+     - ``presetn`` alone during a configuration data beat and during traffic, then during idle, then from 1 to 6
+       ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and last during a beat that
+       follows a ``rst_n``. The first access after each release is a write.
+     - The interrupted beat takes effect once or not at all (three probe requests tell which), the first write
+       after each release completes and takes effect, a beat completes while credits are withheld,
+       ``STATUS.RESET`` stays clear, and traffic runs unharmed.
+   * - ``+test=starved``
+     - Channel 2 takes 65% of the traffic from both ports at full rate while its scheduler grants at most one credit
+       every two cycles and pauses for 450 cycles (400 ns) in every 3,000. A walk of rank 3 of channel 2 runs, and
+       row and device remap writes arrive every 200 cycles, during the pauses too. After 24,000 cycles the
+       scheduler returns to full rate and the walk finishes.
+     - In every 3,000-cycle window channel 2 takes a command, a copy completes and each port takes a request. Each
+       table write completes within 3,000 cycles and takes effect. All 32,768 copies complete.
+   * - ``+test=decode``
+     - The ranges of the plan's aliasing example (two 4-way ranges at 0 and at 4 TB on one channel set) with 2-way,
+       1-way and ``ways`` = 3 ranges, an overlapping pair, a disabled range and holes. Then eight configurations
+       with every way code and granularity, overlaps and random channel maps.
+     - The model against hand-worked answers, including line 0x800010 for 4 TB + 0x1000. The first and last line of
+       each range and the lines just outside. Opcode and decode errors give no command, set their ``STATUS`` bits
+       and return their credits.
+   * - ``+test=tables``
+     - Traffic over a pool of lines on all four channels while row remap entries are written in each way, in every
+       pair of ways at once, with another tag and with the valid bit clear, and device remap entries for both
+       sub-channels. Then, in each way, pairs of sets that differ in one index bit, for every bit. It writes
+       ``SPARE_ROW_BASE``, unused register indexes and a beat to all four partitions at once, disables channel 1 for
+       800 cycles, and runs a short walk of channel 3 to show ``SPARE_RANK``. During the walk it disables channel 3
+       while copy reports are pending and writes ``MIG_CTRL`` again with another channel and rank. It aborts the
+       walk with the ports closed, and aborts a second walk during its bitmap clear.
+     - The lowest matching way wins, the row is ``{SPARE_ROW_BASE, replacement}``, no command leaves a disabled
+       channel, and the requests held behind it all complete. Copy reports are taken while ``sch3_ready`` is low.
+       The second ``MIG_CTRL`` write does not move the walk. The walker returns to IDLE after each abort.
+   * - ``+test=errors``
+     - Fills each port's ingress queue behind a disabled channel and sends one request with no credit. Grants while
+       ``sch2_ready`` is low, and 90 grants to channel 3 before any command. Unmapped and read-only addresses.
+       Interrupt enables and clears.
+     - ``STATUS.ING_OVERFLOW`` of each port, no command for the dropped request. No command on the grants given
+       while ``sch_ready`` was low, and exactly 64 commands on the 90 grants. ``pslverr`` on the unmapped addresses,
+       read-only registers unchanged, ``apb_irq`` following ``STATUS & IRQ_EN``.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random ranges, scheduler rates and copy delays, and 40 random actions: row and device remap writes to random
+       partition masks, port disables, channel disables, walks of random length and aborts.
+     - The checks on every command.
+
+Review cases
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - R1, both ports into one bitmap bank during a walk
+     - ``+test=migration`` (pairs into one bank, different words and one word)
+   * - R2, completion one cycle before each of T2 to T6 of a request to its line
+     - ``+test=migration``. The bench cannot see the completion bus, so it sweeps the copy-write report from 10
+       cycles before to 10 cycles after the edge that takes the request, in region 0 and again in region 1.
+   * - R3, resets alone and accesses in the first cycle after release
+     - ``+test=reset_clk``, ``+test=reset_apb``
+   * - R4, saturated, credit-starved channel during a walk and table writes
+     - ``+test=starved``
+   * - R5, granted against used credits on all four channels after reset
+     - ``+test=reset_clk``
+   * - R6, walk across a region boundary with traffic to both regions
+     - ``+test=migration``
+   * - R7, two ranges on one channel at aliasing addresses
+     - ``+test=decode``
+   * - R8 and R9
+     - Not bench cases.
+   * - End of a region: no request to a migrated line misrouted or hung
+     - ``+test=migration`` (streaming into the active region while each region ends)
+   * - A failed copy has a defined outcome
+     - ``+test=migration``
+   * - The walk starts at line 0
+     - Every run with a walk (the first copy-read must be line 0 of region 0)
+   * - Ingress credits not granted twice after a reset or re-enable
+     - ``+test=reset_clk``, ``+test=tables``, ``+test=random``
+   * - Table writes not lost while the scheduler withholds credits
+     - ``+test=starved``
+   * - Reset assertion is synchronous
+     - ``+test=reset_apb`` (a beat is never done twice), ``+test=reset_clk`` (ports stay closed)
+
+Where the specification leaves a choice
+---------------------------------------
+
+The bench accepts either outcome in these cases.
+
+- A table write and the requests in flight when it is written (see Checks on every command).
+- A grant that arrives when the partition already holds 64 credits, in the cycle of a command.
+- An APB write in flight when ``rst_n`` is asserted may or may not have taken effect before the reset cleared it.
+- A configuration beat interrupted by ``presetn`` may take effect once or not at all.
+- Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
+  ``FINISHED``.
+
+The bench also takes these readings, which a different design could dispute.
+
+- A copy-write carries the tracker entry of its copy-read.
+- Both remaps apply to copy commands, with the source rank for the copy-read and the spare rank for the copy-write.
+- The first access after ``presetn`` starts its setup phase in the second ``pclk`` cycle after the pin rises, so the
+  slave samples it in its first cycle out of reset.
+- Range registers are changed only while no request is in flight.
+
+Results
+-------
+
+All eleven runs pass against the RTL in Verilator, and together take 24 to 30 s on a shared machine after a build
+of about 40 s on four cores. All eleven also pass in the project's simulator, which runs the bench from
+``build/tb/files.f``. The figures below come from the runs named, in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``requests_per_cycle``
+     - 2.000
+     - ``+test=workload``
+   * - ``latency_cycles``
+     - 12
+     - ``+test=latency``
+   * - ``latency_spread_cycles``
+     - 0
+     - ``+test=latency``
+
+The bench was seen to fail on altered copies of the RTL, one change at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - First complaint
+   * - Bank hash from row bits 3:2
+     - ``+test=workload``
+     - command fields
+   * - Row remap way priority reversed
+     - ``+test=tables``
+     - command fields
+   * - Device remap sub-channel compare inverted
+     - ``+test=tables``
+     - command fields
+   * - Pointer compare at T5 inverted
+     - ``+test=migration``
+     - source rank after the copy-read
+   * - DONE state sends the region's lines to the source
+     - ``+test=migration``
+     - source rank after the copy-read
+   * - 9 initial ingress credits
+     - ``+test=workload``
+     - credits above the pool
+   * - Command credit limit 65
+     - ``+test=errors``
+     - command with no credit, 65 commands on 90 grants
+   * - Ingress overflow never flagged
+     - ``+test=errors``
+     - STATUS
+   * - Row remap SRAM of way 1 with address bit 5 stuck at 1
+     - ``+test=tables``
+     - command fields
+   * - Waiting copy-write never takes the guaranteed slot
+     - ``+test=starved``
+     - copy-write bound
+
+Three changes went unnoticed: a lost bitmap lookup marked as served (``+test=migration``), ``sch_ready`` removed
+from the partition's send condition (``+test=errors``), and one tracker entry that never leaves the copy-read state
+(``+test=migration``). In each the rest of the logic may cover the change, so they may change nothing at the ports,
+but this was not proved.
+
+Over all eleven runs, Verilator's line coverage reaches 852 of the RTL's 856 lines and 369 of its 371 branches. The
+lines not reached are the walker's abort from DRAIN and from DONE. The branches not reached are the reset
+synchronizer's ``test_mode`` bypass and one branch of the partition's address-map arbitration. The sign-off
+coverage, which counts differently, was not run here.
+
+Not covered
+-----------
+
+- A write to a range register during traffic. The bench changes ranges only with no request in flight.
+- An abort with the ports open, which Megapode-RMP interface advises against, and an abort in DRAIN or DONE.
+- Mode ``shift`` and the scan chains.
+- A request that is both an opcode error and a decode error.
