@@ -314,16 +314,26 @@ foreach inst [$block getInsts] {
     incr excluded
     expect {![dict exists $on_chain $name]} "$name is a synchronizer's first stage on a chain"
 
-    # the first stage must feed exactly one D pin, of a scan flop, which the test-mode hold exception rests on
-    set loads {}
+    # a reset synchronizer's first stage must feed one D pin of a scan flop, through single buffers or inverters at
+    # most, which its test-mode hold exception rests on
+    if {![llength [lmap pattern $reset_first_stages { if {![string match $pattern $name]} continue; set pattern }]]} continue
     set out [$inst findITerm QN]
     if {$out eq "NULL"} { set out [$inst findITerm Q] }
-    if {[$out getNet] ne "NULL"} {
-      foreach iterm [[$out getNet] getITerms] {
-        if {$iterm ne $out} { lappend loads "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]" }
+    set net [$out getNet]
+    set sink ""
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      set master [[[$load getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set net [[[$load getInst] findITerm Y] getNet]
+        continue
       }
+      set sink "$master/[[$load getMTerm] getName]"
+      break
     }
-    expect {[llength $loads] == 1 && [string match SDFH*/D [lindex $loads 0]]} "$name drives $loads, not one scan flop's D pin"
+    expect {[string match SDFH*/D $sink]} "$name does not drive exactly one scan flop's D pin"
   } elseif {![dict exists $on_chain $name]} {
     incr missing
     if {$missing <= 5} { puts "floorplan check: $name is on no chain" }

@@ -36,16 +36,16 @@ set_output_delay {*}$outside -max 300 [get_ports {req_credit cpl*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl*}]
 
 # scheduler
-# The top joins these pins straight to its ports, whose data may change at the top's mean register clock. That is
-# where the top's tree delivers this partition's clock pin, about 100 ps ahead of the registers here, so the partition
-# holds its south inputs for those 100 ps itself.
+# The top's ports reach these pins through one buffer, and their data may change at the top's mean register clock.
+# That is where the top's tree delivers this partition's clock pin, about 100 ps (fast corner) ahead of the registers
+# here, so the partition holds its south inputs for those 100 ps itself.
 set_input_delay {*}$outside -max 400 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
 set_input_delay {*}$outside -min -100 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
 set_output_delay {*}$outside -max 370 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 
 # scan chains
-# The scan inputs come straight from the top's south ports as well.
+# The scan inputs come from the top's south ports as well.
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min -100 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]

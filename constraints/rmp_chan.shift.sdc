@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
-# The scan inputs come straight from the top's south ports, which may change 100 ps ahead of the registers here.
+# The scan inputs come from the top's south ports, which may change 100 ps ahead of the registers here.
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$outside -min -100 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
@@ -42,3 +42,9 @@ set_input_delay {*}$outside -max 4000 [get_ports sch_crd_*]
 set_input_delay {*}$outside -min -100 [get_ports sch_crd_*]
 set_output_delay {*}$outside -max 4000 [get_ports {req_credit cpl* sch_ready sch_cmd_valid sch_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl* sch_ready sch_cmd_valid sch_cmd*}]
+
+# reset synchronizer
+# test_mode takes rst_n past the synchronizer here, and meta_q drives nothing but the D pin of sync_q (through an
+# inverter), which shifts from its scan input while scan_en is 1. Nothing reads meta_q in this mode, as the floorplan
+# check confirms, so the hold of its capture of rst_n is not checked.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync/meta_q*/D]

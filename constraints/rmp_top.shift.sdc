@@ -61,3 +61,10 @@ set_max_delay 888.89 -ignore_clock_latency -from [get_clocks pclk] -to [get_cloc
 set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# reset synchronizers
+# test_mode takes rst_n and presetn past their synchronizers here, and each meta_q drives nothing but the D pin of its
+# sync_q (through an inverter at most), which shifts from its scan input while scan_en is 1. Nothing reads meta_q in
+# this mode, as the floorplan check confirms, so the hold of its capture of the reset is not checked.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_clk_reset/meta_q*/D]
+set_false_path -hold -from [get_ports presetn] -to [get_pins u_pclk_reset/meta_q*/D]

@@ -4,11 +4,9 @@ Megapode-RMP floorplan
 Megapode-RMP is laid out in two levels. The channel partition ``rmp_chan`` is hardened once and placed four times, as
 ``u_chan0`` to ``u_chan3`` from west to east, in a row along the south edge of the top level ``rmp_top``. The top's
 own logic and its two bitmap SRAMs fill the west end. The buses between the levels run east over the partitions on
-M6, in a band that every partition keeps free of M6. This page gives the sizes, places and budgets of both levels and
-shows where each number comes from. The flow that builds them is described in ``flow/``, and the tools that run it in
-``tools/README.rst``.
-
-Every figure below names the run that produced it. The runs are listed in ``runs/table.rst``.
+M6, in a band that every partition keeps free of M6. The flow that builds both levels is in ``flow/``, and the tools
+that run it are named in ``tools/README.rst``. Every figure below names the run that produced it, and the runs are
+listed in ``runs/table.rst``.
 
 Channel partition
 -----------------
@@ -16,8 +14,8 @@ Channel partition
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis of the real RTL at 52% utilization, counted as cells, taps and macros
-over the core.
+The outline follows from the synthesized partition at 52% utilization, counted as cells, taps and macros over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +31,7 @@ over the core.
      - 3,239 flops at 0.0729 each (SDFHx1 against DFFHQNx1)
    * - Taps and end caps
      - 35.2
-     - 1,208 cells of 0.0292 (run chan-p5 floorplan)
+     - 1,208 cells of 0.0292 (run chan-p7 floorplan)
    * - SRAMs
      - 1,492.3
      - 4 x fakeram7_256x32 (8.36 x 42) and 1 x fakeram7_64x28 (14.63 x 6)
@@ -44,12 +42,12 @@ over the core.
      - 6,083
      -
 
-The height is set by the SRAMs, which must all lie south of the band. The device remap SRAM sits on the core's south
-edge at y = 2.16 um, and the four remap SRAMs stand on it at y = 8.64 um, so their tops are at 50.64 um. With the 2 um
-row keep-out above them, the band cannot start below 52.64 um, and since it starts at 55% of the height, the height
-must be at least 95.7 um. The die is 96.12 um high: 348 rows of 0.27 um and a margin of 1.08 um above and below. The
-width is then 6,083 / 93.96 = 64.74 um of core, rounded up to 64.8 um, a multiple of 0.432 um so that the edges fall on
-both the placement site (0.054 um) and the M5 track pitch (0.048 um).
+The height is set by the SRAMs, which must all lie south of the band. The device remap SRAM sits near the core's south
+edge, at y = 2.16 um, and the four remap SRAMs stand above it at y = 8.64 um, so their tops are at 50.64 um. With the
+2 um row keep-out above them, the band cannot start below 52.64 um, and since it starts at 55% of the height, the
+height must be at least 95.7 um. The die is 96.12 um high: 348 rows of 0.27 um and a margin of 1.08 um above and
+below. The width is then 6,083 / 93.96 = 64.74 um of core, rounded up to 64.8 um, a multiple of 0.432 um so that the
+edges fall on both the placement site (0.054 um) and the M5 track pitch (0.048 um).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +61,7 @@ both the placement site (0.054 um) and the M5 track pitch (0.048 um).
    * - Planned utilization
      - 52.0% (run chan-s3 and the table above)
    * - Utilization after placement
-     - 53.8% (run chan-p5, with port buffers, the scan enable tree and repairs)
+     - 53.8% (run chan-p7, with port buffers, the scan enable tree and repairs)
    * - Reserved M6 band
      - y = 52.866 to 84.906 um (55% of the height, one third of it high)
 
@@ -161,17 +159,17 @@ Power grid
 
 The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 5.4 um pitch) run north over
 the whole core and over the SRAMs, whose M4 supply pins they join. M6 straps (0.288 um wide, 5.4 um pitch) run east in
-two sets: ten pairs south of the band, from y = 1.45 to 50.72 um, and two pairs north of it, from y = 85.29 to 91.36 um.
-No M6 strap, via or pin lies in the band. The M6 straps are the partition's supply pins, which the top's M7 straps
+two sets: ten pairs south of the band, from y = 1.45 to 50.72 um, and two pairs north of it, from y = 85.29 to 91.36
+um. No M6 strap, via or pin lies in the band. The M6 straps are the partition's supply pins, which the top's M7 straps
 join.
 
 Clock plan
 ~~~~~~~~~~
 
 The partition has one clock, ``clk``, entering on the west edge in the band. Its tree is built of LVT buffers (BUFx4
-to BUFx12f) with a skew limit of 30 ps, its wires estimated on M5. In run chan-c3 it reaches the 3,265 sinks in 174 to
-203 ps (skew 28.7 ps). The timing views that the top reads are written after the tree is built, so they carry its
-latency and one clock pin load.
+to BUFx12f) with a skew limit of 30 ps, its wires estimated on M5. In run chan-c5 it reaches its sinks in 185 to 195
+ps (skew 10.5 ps). The timing views that the top reads are written after the tree is built, so they carry its latency
+and one clock pin load.
 
 Top level
 ---------
@@ -198,23 +196,29 @@ Outline
      - 431.136 x 101.52 um, an aspect of 4.25 to 1
      -
    * - West end utilization after placement
-     - 56.4%
-     - run top-p6: 5,892.3 um2 of cells, 38.8 um2 of taps, 1,404.5 um2 of SRAM
+     - 58.3%
+     - run top-p10: 6,137.9 um2 of cells (the port buffers under the partitions included), 38.8 um2 of taps, 1,404.5
+       um2 of SRAM
 
 The first estimate of 72 x 105 um for the west end was for 15,000 cells. Synthesis gives nearly twice that (28,010
 cells in run top-s4), so the west end is 131 um wide.
 
-The partitions stand at y = 4.32 um, a multiple of 2.16 um, which keeps their M4 and M5 pins on the top's tracks. Their
-x positions are 133.92, 210.528, 287.136 and 363.744 um: a pitch of 76.608 um, which leaves channels of 10.08 um
+The partitions stand at y = 4.32 um, a multiple of 2.16 um, which keeps their M4 and M5 pins on the top's tracks.
+Their x positions are 133.92, 210.528, 287.136 and 363.744 um: a pitch of 76.608 um, which leaves channels of 10.08 um
 (210 M5 tracks). A gap of 2.16 um separates the west end's last row from ``u_chan0``.
 
 Keep-outs
 ~~~~~~~~~
 
-The top places no cell over, between or under the partitions. Its rows are cut at x = 131.76 um and a hard placement
-blockage covers everything east of that line, channels included. The channels carry only the top's wires and its M7,
-M8 and M9 straps. The nets from the top's south ports to the partitions' pins are left unbuffered, and the bus nets to
-the partitions' west pins are routed on M6 and M7.
+The top places no cell over or between the partitions. Its rows are cut at x = 131.76 um, and hard placement blockages
+cover everything east of that line, channels included, but for one pocket under each partition. The channels carry
+only the top's wires and its M7, M8 and M9 straps. The bus nets to the partitions' west pins are held to M6 and M7,
+and each is driven at the top's end by a BUFx16f that later repairs leave alone.
+
+Each pocket holds the buffers of the top's south ports for one partition: four rows from y = 1.08 to 2.16 um, from
+1.08 to 39.96 um east of the partition's west edge, under its south pins. An exclusive region fences each pocket, and
+the port buffers are its only members, so that no repair buffer lands there. The blockages stop at y = 3.24 um, and
+the rows between 2.16 and 3.24 um are cut by the 2 um keep-out under the partitions.
 
 SRAMs
 ~~~~~
@@ -235,8 +239,9 @@ Power grid
 ~~~~~~~~~~
 
 The west end has M1 and M2 rails and M5 and M6 straps as in the partition. M7 straps (0.544 um wide, 10.8 um pitch)
-run north over the whole die and join the partitions' M6 supply pins. M8 and M9 straps (1.6 um wide, 21.6 um pitch)
-form the mesh above, and the M9 straps are the top's supply pins. The vias between M6 and M7 are spaced at 0.078 um and
+run north over the whole die and join the partitions' M6 supply pins. M8 and M9 straps (1.6 um wide, 1.2 um apart,
+21.6 um pitch) form the mesh above, and the M9 straps are the top's supply pins. Wires this wide need 1 um of space on
+M8 and M9, and 0.8 um left 25 spacing faults in run top-r1. The vias between M6 and M7 are spaced at 0.078 um and
 those between M8 and M9 at 0.114 um, as the kit's rules require. The feed points on M9 that model the chip's grid are
 not yet given to sign-off.
 
@@ -245,8 +250,9 @@ Clock plan
 
 ``clk`` and ``pclk`` enter on the west edge. The top's tree for ``clk`` serves the west end's registers and SRAMs and
 the four partitions' clock pins, which it balances against the latency in the partitions' views. Its buffers can only
-stand in the west end, so the wires to the partitions run unrepeated, like the buses. In run top-c4 the tree reaches
-its sinks in 251 to 469 ps (skew 218.5 ps, the partitions' pins included), and ``pclk``'s tree in 60 ps.
+stand in the west end, so the wires to the partitions run unrepeated, like the buses. In run top-c7 the tree reaches
+its sinks in 284 to 496 ps (skew 212.1 ps, the partitions' pins included), and ``pclk``'s tree in 62 ps. The
+partitions' clock pins see a slew of up to 497 ps there, since no buffer can stand near them.
 
 Port budgets
 ------------
@@ -290,11 +296,12 @@ The partition's budgets count from the mean clock arrival at its registers.
      - at most 888.89 ps
      - asynchronous, bounded by set_max_delay
 
-The south inputs (``sch_crd_*`` and ``scan_in``) are wired straight to the top's ports, whose data may change as early
-as the top's mean register clock. The top's tree delivers the partition's clock pin at about that time, and the
-partition's own tree adds 174 to 203 ps (run chan-c3) before its registers. Without a minimum budget below zero the
-top missed hold on these pins by up to 83 ps (run top-c2), with no room for a buffer of its own under the partitions.
-A minimum of -100 ps has the partition pad these inputs itself.
+The south inputs (``sch_crd_*`` and ``scan_in``) reach the partition from the top's ports through one port buffer,
+and their data may change as early as the top's mean register clock. The top's tree delivers the partition's clock pin
+at about that time, and the partition's own tree adds about 100 ps at the fast corner (98 ps in run chan-r3, 168 ps
+at the slow corner) before its registers. With a minimum budget of 0 the top missed hold on these pins by up to 83 ps
+(run top-c2), and it has no room for delay cells under the partitions. A minimum of -100 ps has the partition pad
+these inputs itself.
 
 All inputs are driven by BUFx4_ASAP7_75t_L. The budgets stand as ``[[timing.port]]`` entries in
 ``signoff/rmp_chan.toml``.
@@ -303,8 +310,10 @@ Bus plan
 --------
 
 Slacks are at placement, at the slow corner with ideal clocks, 5% derates and 25 ps of setup uncertainty. The top's
-slacks are of run top-p6, worst of the four partitions (always ``u_chan3`` for the buses); the partition's are of run
-chan-p5, against the budgets above.
+slacks are of run top-p10, worst of the four partitions (always ``u_chan3`` for the buses); the partition's are of run
+chan-p7, against the budgets above. At placement the top times its own registers with an ideal clock but the
+partitions' pins with their trees' latency from the views (about 170 ps), so the top's slacks into the partitions read
+low and those out of them high, until the top's tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -321,60 +330,62 @@ chan-p5, against the budgets above.
      - 1
      - none; end buffers only
      - none
-     - 416.1
-     - 461.7
+     - 143.4
+     - 483.7
    * - ``cfg_valid``, ``cfg_data``
      - M6
      - 1
      - none; end buffers only
      - none
-     - 118.8
-     - 163.4
+     - 110.2
+     - 172.6
    * - ``req_credit``
      - M6
      - 1
      - none; end buffers only
      - none
-     - 201.7
-     - 366.1
+     - 156.7
+     - 379.8
    * - ``cpl``
      - M6
      - 1
      - none; end buffers only
      - none
-     - 106.6
-     - 343.1
+     - 39.1
+     - 349.0
    * - ``sch{k}_*`` to the scheduler
      - M5
      - 0
+     - port buffer in the pocket
      - none
-     - none
-     - 337.5
-     - 313.4
+     - 342.5
+     - 319.6
    * - ``sch{k}_crd_*`` from the scheduler
      - M5
      - 0
+     - port buffer in the pocket
      - none
-     - none
-     - 156.5
-     - 347.7
+     - 139.8
+     - 342.1
 
-The layer is the one the nets are held to (``set_net_routing``), since nothing is routed yet. At the top, ``cpl`` is
-not registered where it arrives: in run top-p6 its worst path runs from ``u_chan3/cpl[22]`` through the walker's count
-of outstanding copies (15 cells, five of them full adders) to ``u_migrate.u_walker.outstanding_q[4]``, and in run
-top-p2 it ran to the bitmap SRAM's write data. The bus plan asks for a register there.
+The layer is the one the nets are held to (``set_net_routing``); in the routed top (run top-r4) the buses lie on M6
+and M7. At the top, ``cpl`` is not registered where it arrives. In run top-p10 the top's worst path runs from
+``u_chan3/cpl[13]`` through 19 cells of the bitmap update to the write data of the bitmap SRAM
+``u_migrate.u_bitmap.g_bank[0].u_bank.u_ram`` (+39.3 ps), and in other runs to the walker's count of outstanding
+copies. The bus plan asks for a register there.
 
 Checks
 ------
 
-``checks/floorplan_check.tcl`` holds a placed level and the flow's settings to the targets above: utilization
-(52% within 2 points, partition only), the M6 band (no wire, via, pin or obstruction on M6 between its edges, and its
-place and height), routing layers, SRAM and partition orientations, keep-outs, pin sides, layers and order, channel
-widths (10 to 12 um) with no cell in them or over a partition, and the scan chains. It walks each chain from its
-``scan_in`` port to its ``scan_out`` port through buffers and checks that every flop but the synchronizers' first
-stages is on exactly one chain of its own clock, and that no chain ends on a first stage. ``make floorplan-check``
-runs it on both placed levels. To run it on another saved stage, give the level and the stage as in
-``flow/flow.mk``.
+``checks/floorplan_check.tcl`` holds a placed level and the flow's settings to the targets above: utilization (52%
+within 3 points, partition only, judged after placement since hold repair and routing add about 2 more), the M6 band
+(no wire, via, pin or obstruction on M6 between its edges, and its place and height), routing layers, SRAM and
+partition orientations, keep-outs, pin sides, layers and order, channel widths (10 to 12 um) with no cell in them or
+over a partition, and the scan chains. It walks each chain from its ``scan_in`` port to its ``scan_out`` port through
+buffers and checks that every flop but the synchronizers' first stages is on exactly one chain of its own clock, that
+no chain ends on a first stage, and that the reset synchronizers' first stages drive nothing but their second stage,
+which the hold exception of mode shift rests on. ``make floorplan-check`` runs it on both placed levels. To run it on
+another saved stage, give the level and the stage as in ``flow/flow.mk``.
 
 To see it fail, mirror one remap SRAM and put an M6 obstruction into the band of a copy of the database, then run the
 check on that copy. It then reports the SRAM's orientation, the cells in its keep-out and the shape in the band, and

@@ -15,7 +15,7 @@ TOP_RTL := rtl/rmp_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv r
 
 FLOW_COMMON := flow/flow.mk flow/stage.tcl flow/libs.tcl tools/tools.mk
 
-.PHONY: synth-chan place-chan cts-chan views-chan synth-top place-top cts-top ci-flow floorplan-check pictures flow-clean FORCE
+.PHONY: synth-chan place-chan cts-chan route-chan views-chan synth-top place-top cts-top route-top ci-flow floorplan-check pictures flow-clean FORCE
 FORCE:
 
 # rewrite a stamp only when its inputs' content changes
@@ -53,7 +53,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 define stage_rules
 build/$(1)/$(2).sum: FORCE $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth.v) $(5)
 	$$(call content_stamp,$(if $(3),build/$(1)/$(3).odb,build/$(1)/synth.v) $(4) $(5) $(FLOW_COMMON) \
-	  flow/$(1)/settings.tcl constraints/$(1).func.sdc)
+	  $(sort $(wildcard flow/$(1)/*.tcl)) constraints/$(1).func.sdc)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	@set -e
@@ -69,6 +69,7 @@ $(eval $(call stage_rules,rmp_chan,global_place,scan_swap,flow/global_place.tcl)
 $(eval $(call stage_rules,rmp_chan,scan_stitch,global_place,flow/scan_stitch.tcl))
 $(eval $(call stage_rules,rmp_chan,detail_place,scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_rules,rmp_chan,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
+$(eval $(call stage_rules,rmp_chan,route,clock_tree,flow/route.tcl,,SS FF))
 
 CHAN_VIEWS := $(CHAN)/rmp_chan.lef $(CHAN)/rmp_chan_ss.lib $(CHAN)/rmp_chan_tt.lib $(CHAN)/rmp_chan_ff.lib
 # The views come from the partition with its clock tree built, so that the top sees one clock pin load and the tree's
@@ -92,14 +93,17 @@ $(eval $(call stage_rules,rmp_top,global_place,scan_swap,flow/global_place.tcl))
 $(eval $(call stage_rules,rmp_top,scan_stitch,global_place,flow/scan_stitch.tcl))
 $(eval $(call stage_rules,rmp_top,detail_place,scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_rules,rmp_top,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
+$(eval $(call stage_rules,rmp_top,route,clock_tree,flow/route.tcl,,SS FF))
 
 synth-chan: $(CHAN)/synth.v
 place-chan: $(CHAN)/detail_place.odb
 cts-chan: $(CHAN)/clock_tree.odb
+route-chan: $(CHAN)/route.odb
 views-chan: $(CHAN_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/detail_place.odb
 cts-top: $(TOP)/clock_tree.odb
+route-top: $(TOP)/route.odb
 
 # partition through global placement, its checks, then equivalence of its netlist with the RTL
 ci-flow: $(CHAN)/global_place.odb

@@ -24,7 +24,7 @@ if {[info exists band_bottom]} {
 global_route -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -50,3 +50,6 @@ if {[file exists $build_dir/route_drc.rpt]} {
 puts "stage: route $violations router violations"
 
 save_stage route
+
+# keep the routed and filled layout as the final one for sign-off
+write_def $build_dir/final.def

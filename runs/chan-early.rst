@@ -16,7 +16,7 @@ judges::
     PASS  sdc          22 of 22 items passed, 56 s
     SIGNOFF PARTIAL rmp_chan.early (not signed off): 5 passed; ...
 
-On runs chan-p3 and chan-p5, with ``signoff/rmp_chan.toml`` and ``designs/rmp_chan.json``, the verdict is the same:
+On runs chan-p3, chan-p5 and chan-p7, with ``signoff/rmp_chan.toml`` and ``designs/rmp_chan.json``, the verdict is the same:
 SIGNOFF PARTIAL, with lock, placement (taps), constrained, exceptions and sdc passed and nothing failed.
 
 .. list-table::
@@ -35,6 +35,9 @@ SIGNOFF PARTIAL, with lock, placement (taps), constrained, exceptions and sdc pa
      - SIGNOFF PARTIAL
      - none
    * - chan-p5, south inputs held 100 ps
+     - SIGNOFF PARTIAL
+     - none
+   * - chan-p7, with the shift-mode hold exception
      - SIGNOFF PARTIAL
      - none
 

@@ -11,7 +11,8 @@ failed as it should::
     floorplan check: FAIL 1083 cells in macro keep-outs
 
 and exited with an error. On the unchanged databases of runs chan-p3 and top-p3 it passed (6,246 and 21,112 checks),
-and on those of runs chan-p5 and top-p6 it passes (7,596 and 21,114 checks). It also failed on run chan-p4, whose
+on those of runs chan-p5 and top-p6 it passed (7,596 and 21,114 checks), and on those of runs chan-p6 and top-p9 it
+passes (7,597 and 21,116 checks). It also failed on run chan-p4, whose
 utilization was 60.2% (``chan-outline.rst``).
 
 Its first run on the top (run top-p2) failed for a fault of its own: three of the five scan chains seemed to stop

@@ -58,7 +58,15 @@ budgets), at the cost of some setup slack on those inputs inside it.
      - 218.5
      - +17.9
      - -5.1
+   * - top-c6
+     - chan-c4
+     - 250 to 443
+     - 192.4
+     - +20.2
+     - +1.0
 
-Run top-c4 came after new RTL (top-s4 and chan-s3). It leaves three hold ends short by 2.3 to 2.6 ps at the fast
-corner: two inside the top's queues and one on ``sch0_cmd[43]``, a south output wired straight to ``u_chan0``. Its
-repair added 2,442 hold buffers, that of chan-c3 627. Neither level is routed, and no extraction backs these figures.
+Run top-c4 came after new RTL (top-s4 and chan-s3). It left three hold ends short by 2.3 to 2.6 ps at the fast corner:
+two inside the top's queues and one on ``sch0_cmd[43]``, then a south output wired straight to ``u_chan0``. Its repair
+added 2,442 hold buffers, that of chan-c3 627. Run top-c6, on the top with port buffers and strong bus end buffers
+(record ``top-electrical.rst``), meets hold. These figures rest on the placer's wire estimates; sign-off's extracted
+figures of the routed levels are in ``chan-route.rst`` and ``top-electrical.rst``.

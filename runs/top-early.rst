@@ -40,6 +40,9 @@ item it judges::
    * - top-p6
      - SIGNOFF PARTIAL
      - none
+   * - top-p10, with the shift-mode hold exceptions
+     - SIGNOFF PARTIAL
+     - none
 
 Crossings, slack and the electrical checks are not part of an early run, so the ``[[crossing]]`` entries of
 ``signoff/rmp_top.toml`` are unchecked.

@@ -61,8 +61,8 @@ output_ns = [0.0, 0.300]
 load_ff = 52.0
 
 # scheduler: the top's locked sch* budgets, plus the short wire and the skew between the levels' trees
-# The south inputs are wired straight to the top's ports, whose data may change 100 ps before this partition's
-# registers see the clock, so their minimum budget is below zero and the partition holds them itself.
+# The south inputs come through one buffer from the top's ports, whose data may change 100 ps before this
+# partition's registers see the clock, so their minimum budget is below zero and the partition holds them itself.
 [[timing.port]]
 name = "sch_crd_*"
 modes = ["func"]

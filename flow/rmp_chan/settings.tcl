@@ -57,6 +57,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 
 # scan
 set scan_exclude {*meta_q*}
+set reset_first_stages {u_reset_sync/meta_q*}
 set scan_domains {{clk {0 1 2 3}}}
 set scan_stripe 5.0
 
@@ -71,7 +72,9 @@ set cts_max_skew 30
 set hold_margin 0
 
 # routing
+# Sign-off's extraction read the partition's fast-corner hold up to 3 ps worse than the routing estimate (run chan-r2).
 set routing_adjustment 0.25
+set route_hold_margin 10
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }

@@ -68,9 +68,9 @@ puts "floorplan: $placed south pins placed under the partitions"
 # clear the row of partitions and its channels of rows and cells, down to the south edge
 # The top places no cell over, between or under the partitions, because the buses to them run unrepeated. A placement
 # blockage alone would leave the rows, and taps would land there, so the rows are cut as well.
-create_blockage -region [list $west_end_east 0 $die_width $die_height]
 set dbu [$block getDbUnitsPerMicron]
 set cut [expr {round($west_end_east * $dbu)}]
+set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] <= $cut} continue
@@ -79,10 +79,44 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   lassign [$row getOrigin] x0 y0
+  if {$y0 + [$site getHeight] <= round($port_strip_top * $dbu)} { lappend strip_rows [list $y0 $orient] }
   odb::dbRow_destroy $row
   set sites [expr {($cut - $x0) / $width}]
   if {$sites > 0} { odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites $width }
 }
+
+# give each partition a fenced pocket of rows under its south pins, for the buffers of the top's south ports
+# The fence admits only those buffers, so that no repair puts repeaters there.
+set site [[lindex [$block getRows] 0] getSite]
+set width [$site getWidth]
+set pockets {}
+foreach name $partitions {
+  set inst [$block findInst $name]
+  set west [expr {[[$inst getBBox] xMin] + round($port_pocket_west * $dbu)}]
+  set west [expr {($west / $width) * $width}]
+  set east [expr {[[$inst getBBox] xMin] + round($port_pocket_east * $dbu)}]
+  set sites [expr {($east - $west) / $width}]
+  foreach row $strip_rows {
+    lassign $row y0 orient
+    odb::dbRow_create $block ${name}_ports_$y0 $site $west $y0 $orient HORIZONTAL $sites $width
+  }
+  set y1 [expr {round($port_strip_top * $dbu)}]
+  set region [odb::dbRegion_create $block ${name}_ports]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $west 0 [expr {$west + $sites * $width}] $y1
+  odb::dbGroup_create $region ${name}_ports
+  lappend pockets [list [expr {$west / double($dbu)}] [expr {($west + $sites * $width) / double($dbu)}]]
+}
+
+# block placement everywhere east of the west end but in the pockets
+create_blockage -region [list $west_end_east $port_strip_top $die_width $die_height]
+set x $west_end_east
+foreach pocket $pockets {
+  lassign $pocket west east
+  create_blockage -region [list $x 0 $west $port_strip_top]
+  set x $east
+}
+create_blockage -region [list $x 0 $die_width $port_strip_top]
 
 # keep rows clear of the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -9,13 +9,13 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# keep M5 and M6 straps to the west end
+# keep M5 and M6 straps to the west end and the strip of port buffer pockets under the partitions
 # The grid has no region of its own, so temporary obstructions over the partitions and channels stop these two layers
 # there. They are removed once the grid is built.
 set fences {}
 foreach layer {M5 M6} {
   lappend fences [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [expr {round($west_end_east * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+    [expr {round($west_end_east * $dbu)}] [expr {round($port_strip_top * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 }
 
 # rails, west-end straps, M7 over the whole die, M8 and M9 mesh

@@ -16,6 +16,12 @@ set core_margin_y 1.08
 set block_bottom 4.32
 set block_west 133.92
 set block_pitch 76.608
+
+# floorplan: pockets of rows under each partition's south pins, for the top's port buffers
+set port_strip_top 3.24
+set port_pocket_west 1.08
+set port_pocket_east 39.96
+set port_pocket_y 1.08
 set channel_width 10.08
 
 # floorplan: the top's own logic at the west end, SRAMs stacked and facing east to the migration logic
@@ -51,11 +57,13 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.192 10.8 2.0}
-set m8_strap {1.6 0.8 21.6 4.0}
-set m9_strap {1.6 0.8 21.6 4.0}
+# M8 and M9 wires over 1 um wide need 1 um of space where they run side by side.
+set m8_strap {1.6 1.2 21.6 4.0}
+set m9_strap {1.6 1.2 21.6 4.0}
 
 # scan
 set scan_exclude {*meta_q*}
+set reset_first_stages {u_clk_reset/meta_q* u_pclk_reset/meta_q*}
 set scan_domains {{clk {0 1 2 3}} {pclk {4}}}
 set scan_stripe 5.0
 
@@ -69,6 +77,14 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 0
+
+# routing
+set routing_adjustment 0.25
+set route_hold_margin 0
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
 
 # floorplan check
 set top_routing_layer M7
