@@ -132,6 +132,8 @@ module rmp_top (
   logic [62:0] req_data [4];
   logic [3:0]  req_credit;
   logic [23:0] cpl [4];
+  logic [3:0]  chan_req_credit;
+  logic [23:0] chan_cpl [4];
   logic [3:0]  cfg_valid;
   logic [38:0] cfg_data;
 
@@ -378,14 +380,29 @@ module rmp_top (
     .access_error(access_error)
   );
 
+  // Register the buses from the partitions where they arrive, because they cross up to three partitions unrepeated.
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      req_credit <= '0;
+      for (int k = 0; k < 4; k++) begin
+        cpl[k] <= '0;
+      end
+    end else begin
+      req_credit <= chan_req_credit;
+      for (int k = 0; k < 4; k++) begin
+        cpl[k] <= chan_cpl[k];
+      end
+    end
+  end
+
   // channel partitions
   rmp_chan u_chan0 (
     .clk(clk),
     .rst_n(clk_rst_n),
     .req_valid(req_valid[0]),
     .req_data(req_data[0]),
-    .req_credit(req_credit[0]),
-    .cpl(cpl[0]),
+    .req_credit(chan_req_credit[0]),
+    .cpl(chan_cpl[0]),
     .cfg_valid(cfg_valid[0]),
     .cfg_data(cfg_data),
     .sch_ready(sch0_ready),
@@ -406,8 +423,8 @@ module rmp_top (
     .rst_n(clk_rst_n),
     .req_valid(req_valid[1]),
     .req_data(req_data[1]),
-    .req_credit(req_credit[1]),
-    .cpl(cpl[1]),
+    .req_credit(chan_req_credit[1]),
+    .cpl(chan_cpl[1]),
     .cfg_valid(cfg_valid[1]),
     .cfg_data(cfg_data),
     .sch_ready(sch1_ready),
@@ -428,8 +445,8 @@ module rmp_top (
     .rst_n(clk_rst_n),
     .req_valid(req_valid[2]),
     .req_data(req_data[2]),
-    .req_credit(req_credit[2]),
-    .cpl(cpl[2]),
+    .req_credit(chan_req_credit[2]),
+    .cpl(chan_cpl[2]),
     .cfg_valid(cfg_valid[2]),
     .cfg_data(cfg_data),
     .sch_ready(sch2_ready),
@@ -450,8 +467,8 @@ module rmp_top (
     .rst_n(clk_rst_n),
     .req_valid(req_valid[3]),
     .req_data(req_data[3]),
-    .req_credit(req_credit[3]),
-    .cpl(cpl[3]),
+    .req_credit(chan_req_credit[3]),
+    .cpl(chan_cpl[3]),
     .cfg_valid(cfg_valid[3]),
     .cfg_data(cfg_data),
     .sch_ready(sch3_ready),
