@@ -231,9 +231,14 @@ The sender keeps a credit count, clears it while ``ready`` is low, adds one for 
 ingress queue is full breaks this rule: it is dropped and ``STATUS.ING_OVERFLOW`` of its port is set. A request is
 never taken while ``ready`` is low, whatever ``valid`` does, and no error is flagged then.
 
+A request taken at a rising edge spends the next cycle in the port's ingress register and is then issued or queued.
+``ready`` rises only when that register and the queue are both empty, and the 8 initial credits are one pulse in each of
+the 8 cycles that follow the first cycle with ``ready`` high. A request is dropped as an overflow when it finds 8
+requests queued, and no credit is returned for it.
+
 Each request that is taken leaves its ingress queue in order. A request with an opcode other than 0 or 1 sets
 ``STATUS.OPCODE_ERR``, and one whose address hits no valid range sets ``STATUS.DECODE_ERR``. Both are dropped without
-a command, and their ingress credit is returned as for any other request.
+a command, and their ingress credit is returned as for any other request. A request with both faults sets both bits.
 
 Address decode
 --------------
@@ -316,13 +321,15 @@ Request bus format
 
 The top holds one credit for each entry of the partition's 8-entry input queue. It sends a request only while it
 holds a credit. After the partition leaves reset it returns 8 credits on ``req_credit``, one per cycle, and then one
-for each request that leaves its input queue. A request that arrives with the input queue full is dropped; this can
-only happen if the credit rule is broken.
+for each request that leaves its input queue. A request that arrives with the input queue full is dropped, which can
+only happen if the credit rule is broken. The top sends no opcode other than 0, 1 and 2. A partition's credit pulse
+comes in the cycle the request takes its T9 slot, and its first initial credit in the first cycle after its reset ends.
+The top registers ``req_credit`` and ``cpl`` where they arrive, so each reaches the top's logic one cycle later.
 
 Completion bus format
 ---------------------
 
-``cpl``, from a partition to the top, at most one per cycle:
+``cpl``, from a partition to the top, at most one per cycle, all zeros when no completion is present:
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +379,10 @@ at once by raising several ``cfg_valid``.
 Each data beat writes its data at the current space and index and then adds 1 to the index. The partition answers each
 data beat with a completion of kind 3 once the write has taken effect. The master sends no beat to a partition while a
 data beat to it is unanswered, so a partition never holds more than one waiting write. Address beats are not
-answered, and take effect in the cycle after they arrive.
+answered, and take effect in the cycle after they arrive. The index is 10 bits wide and wraps. Space 3 and register
+indexes without a register have no effect, but their data beats are answered. The device table uses index bits 5:0
+only. Register writes, like table writes, wait until the table clear has ended. A completion of kind 2 or 3 may wait
+behind copy completions, which take ``cpl`` first.
 
 Partition registers (space 0):
 
@@ -489,15 +499,24 @@ Scheduler flow control
 credits only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts
 them (up to 64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for
 each command. While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must
-grant its initial credits again after ``sch_ready`` rises. Copy reports (``crd_copy``) are taken whatever
-``sch_ready`` is. The scheduler shares ``rst_n`` and keeps the order of commands to one address.
+grant its initial credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the cycle it was given. A
+grant in the cycle of a command, with the count at 64, is counted, so the count stays at 64. Copy reports
+(``crd_copy``) are taken whatever ``sch_ready`` is. A report for a tracker entry that is not waiting for one, or with
+an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while ``sch_cmd_valid`` is low, and is
+undefined after reset until the first command. The scheduler shares ``rst_n`` and keeps the order of commands to one address.
 
 Pipeline and latency
 --------------------
 
 A request passes 12 register stages, so that, with no contention, the scheduler samples its command exactly 12
 rising edges after the edge that took the request at the ingress port, on every channel. One cycle of the 13 allowed is
-kept as margin for the bus plan. Contention is anything that delays a request: a queue that is not empty ahead of it,
+kept as margin for the bus plan. When both ports send a request for one channel in one cycle, port 1's command comes
+exactly one cycle after port 0's.
+
+The T9 slot goes, in this order of priority, to a copy-write that has waited 4 cycles, a table write that has waited 4
+cycles, the request at the head of T8, a copy-write, and a table write. Requests and copy-writes take a slot only when
+the partition's 4-deep command buffer has room for every command between T9 and T11, so nothing after T9 ever stalls.
+Copy-writes are sent in the order of their copy-read reports, and a new copy takes the lowest idle tracker entry. Contention is anything that delays a request: a queue that is not empty ahead of it,
 a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
 
 .. list-table::
@@ -649,6 +668,16 @@ behind it. A completion wakes every held entry on its word, and the wake is kept
 ports, so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
 of that port between T1 and T5 plus the one admitted.
 
+A held request keeps its first decode. Its replay carries the stored channel and line through T2 and T3 without a
+range compare, so a range change never moves a held request, and a replay is never dropped as a decode error. A
+request that loses its bitmap lookup is held only if its line is below the pointer, and goes to the source rank
+otherwise. A completion wakes every held entry of its 64-line word (``line[14:6]``).
+
+The walker takes the channel and rank from ``MIG_CTRL`` when it leaves IDLE. Clearing ``enable`` in CLEAR, WALK, DRAIN
+or DONE moves it to ABORT, which returns to IDLE once no copy is outstanding, and clearing it in FINISHED returns to
+IDLE at once. In FINISHED the region stays at ``MIG_LAST``. ``STATUS.MIG_DONE`` is set on the step from DONE to
+FINISHED. Completions from other channels are ignored by the walker.
+
 A failed copy counts against the outstanding copies and sets the migrated bit exactly like a good copy. Because the
 bitmap SRAM has no bit mask, a write-back is a read of the word followed by a write of the word ORed with the entry's
 bits, and the entry stays in the buffer, ORed into every lookup, until its write is done.
@@ -751,6 +780,11 @@ domain and are reset by ``rst_n``.
      - 0
      - Bits 18:0, channel-local address bits 39:21 of the range's first byte.
 
+A status event in the same cycle as a write-1-to-clear of its bit wins. ``IRQ_EN`` bit 0 reads 0. A ``CFG_DATA``
+write with an empty mask completes without a beat, and the address beat of a ``CFG_TARGET`` write also waits for the
+table clear of every partition in the mask. The APB slave starts the crossing in the setup phase and holds
+``apb_pready`` high for one ``pclk`` cycle.
+
 ``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set. It is computed
 in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
 
@@ -758,7 +792,7 @@ Resets
 ------
 
 ``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
-``apb_pready``. On the ``clk`` side the access is either finished or discarded, never done twice. The ``clk`` domain,
+``apb_pready``. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's acknowledge low. On the ``clk`` side the access is either finished or discarded, never done twice. The ``clk`` domain,
 its ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect
 completes normally.
 
