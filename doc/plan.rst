@@ -129,7 +129,8 @@ while the pointer is 0, so no lookup depends on a half-cleared bitmap. A failed 
 migrated and poisoned on the spare rank, and software learns of it from ``STATUS.COPY_FAIL`` and ``MIG_FAILS``.
 
 The copy tracker of each partition has N entries, and the top never has more than N copies outstanding. N is the
-design's sizing parameter (``COPY_ENTRIES``), planned at 32 and allowed from 16 to 48 after trial synthesis.
+design's sizing parameter (``COPY_ENTRIES``). It was planned at 32, allowed from 16 to 48 after trial synthesis, and
+is set to 48 (see Sizes).
 
 Resets
 ------
@@ -170,9 +171,13 @@ requirements are 1.5 mW per 256x32, 2.5 mW per 256x64 and 0.6 mW per 64x28, whic
 Sizes
 -----
 
-The estimates are 24,000 cells and five SRAMs per partition and 15,000 cells and two SRAMs at the top. The copy
-tracker moves the partition's size most, about 60 flip-flops an entry. The first synthesis sets N and the outlines,
-and Floorplan gives the figures.
+The estimates were 24,000 cells and five SRAMs per partition and 15,000 cells and two SRAMs at the top. Trial
+synthesis at 888.89 ps gave the partition 4,375 cells at N = 16, 5,892 at N = 32 and 7,622 at N = 48 (3,240
+registers, 1,399.6 um2 of cells), about 100 cells an entry, so N = 48 comes nearest the estimate and is used. The
+partition is still about a third of the estimate, and would need some 200 tracker entries to reach it. The top, with
+the partition as a black box, has 28,010 cells (9,050 registers, 4,788.9 um2 of cells), nearly twice its estimate,
+because its queues, hold queues and range registers are all flip-flops. Nothing was padded and no function was cut.
+The runs are chan-s3 and top-s4 of the run table, and Floorplan derives the outlines from them.
 
 Power
 -----
