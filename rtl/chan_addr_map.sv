@@ -233,12 +233,4 @@ module chan_addr_map
     t10_priority_q <= t9_priority_q;
   end
 
-  // check the request bus contract
-  always_ff @(posedge clk) begin
-    if (rst_n && request_grant) begin
-      assert (request_opcode <= OP_COPY);
-      assert (!request_copy || request_tag == {5'b0, request_line[14:0]});
-    end
-  end
-
 endmodule

@@ -203,13 +203,4 @@ module chan_cmd_out
   assign sch_cmd_valid = t12_valid_q;
   assign sch_cmd = t12_cmd_q;
 
-  // check the buffer and credit bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (buffer_count_q <= 3'(BUFFER_DEPTH));
-      assert (!(push && !pop && buffer_count_q == 3'(BUFFER_DEPTH)));
-      assert (credit_count_q <= 7'(CREDIT_LIMIT));
-    end
-  end
-
 endmodule

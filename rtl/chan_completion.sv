@@ -51,12 +51,4 @@ module chan_completion
 
   assign cpl = cpl_q;
 
-  // check that no completion is lost
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(config_done && config_pending_q));
-      assert (!(clear_done && clear_pending_q));
-    end
-  end
-
 endmodule

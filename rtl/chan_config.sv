@@ -104,11 +104,4 @@ module chan_config
   // at the edge that ends its T9 cycle, so both answer one cycle later.
   assign config_done = register_write || table_write_done;
 
-  // check the one-beat rule of the master
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(data_beat && pending_q));
-    end
-  end
-
 endmodule

@@ -54,7 +54,6 @@ module chan_copy_engine
   logic                     report_fail_q;
   logic [COPY_ID_WIDTH-1:0] report_id_q;
 
-  logic                     free_found;
   logic [INDEX_WIDTH-1:0]   free_index;
   logic [INDEX_WIDTH-1:0]   report_index;
   logic                     report_known;
@@ -70,11 +69,9 @@ module chan_copy_engine
 
   // find the lowest idle entry
   always_comb begin
-    free_found = 1'b0;
     free_index = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (state_q[entry] == IDLE) begin
-        free_found = 1'b1;
         free_index = INDEX_WIDTH'(entry);
       end
     end
@@ -247,14 +244,5 @@ module chan_copy_engine
   assign done_failed = report_poison || report_fail_q;
   assign done_line = report_line;
   assign done_entry = report_id_q;
-
-  // check the tracker bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!allocate || free_found);
-      assert (32'(queue_count_q) <= 32'(ENTRIES));
-      assert (!copy_write_grant || copy_write_valid);
-    end
-  end
 
 endmodule

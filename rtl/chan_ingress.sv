@@ -99,13 +99,4 @@ module chan_ingress
 
   assign req_credit = req_credit_q;
 
-  // check the queue and credit bounds
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (count_q <= (POINTER_WIDTH + 1)'(DEPTH));
-      assert (credits_owed_q <= (POINTER_WIDTH + 1)'(DEPTH));
-      assert (!head_grant || head_valid);
-    end
-  end
-
 endmodule

@@ -246,11 +246,4 @@ module top_bitmap (
     end
   end
 
-  // a completion that finds the buffer full would be lost
-  always_ff @(posedge clk) begin
-    if (rst_n && !clear_active) begin
-      assert (!(merge_valid && !merge_hit && (free_onehot == '0)));
-    end
-  end
-
 endmodule

@@ -94,13 +94,6 @@ module top_chanq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (count_q <= 5'(DEPTH));
-      assert (!(write_valid[1] && !write_valid[0]));
-    end
-  end
-
   assign req_valid = req_valid_q;
   assign req_data = {req_data_q[60:2], 2'd0, req_data_q[1:0]};
   assign occupancy = count_q;

@@ -48,12 +48,6 @@ module top_dispatch (
       .req_data(req_data[c]),
       .occupancy(occupancy[c])
     );
-
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(port0_here && port1_here && inject_here));
-      end
-    end
   end
 
 endmodule

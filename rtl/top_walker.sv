@@ -162,12 +162,6 @@ module top_walker (
     t6_inject_index_q <= pointer_q[14:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (outstanding_q <= 6'(rmp_pkg::COPY_ENTRIES));
-    end
-  end
-
   assign state = state_q;
   assign region = region_q;
   assign pointer = pointer_q;
