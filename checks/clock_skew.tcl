@@ -44,9 +44,13 @@ foreach clock_port [expr {$level eq "rmp_top" ? {clk pclk} : {clk}}] {
 if {$tree_buffers == 0} { fail "no clock tree yet: no buffer on the clock ports of $::env(PREVIOUS)" }
 if {[llength $failures]} { finish }
 
-# time the tree as built
+# time the tree as built, on the extracted wires once the level is finished
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$::env(PREVIOUS) eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # late rise arrival at each register clock pin, flops only
 proc clock_pin {inst} {

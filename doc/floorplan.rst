@@ -157,19 +157,56 @@ The top places its own south ports straight below these pins, in the same order.
 Power grid
 ~~~~~~~~~~
 
-The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 5.4 um pitch) run north over
+The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 2.7 um pitch) run north over
 the whole core and over the SRAMs, whose M4 supply pins they join. M6 straps (0.288 um wide, 5.4 um pitch) run east in
 two sets: ten pairs south of the band, from y = 1.45 to 50.72 um, and two pairs north of it, from y = 85.29 to 91.36
 um. No M6 strap, via or pin lies in the band. The M6 straps are the partition's supply pins, which the top's M7 straps
 join.
+
+The M5 pitch is half the M6 pitch because of the SRAMs. Sign-off puts an SRAM's current into its M4 pins near the
+middle of the macro, and with a 5.4 um pitch the nearest M5 via to the device remap SRAM's middle was 3 um away along
+a 0.096 um wide pin. That alone gave 2.13% of static drop on VDD (limit 1%) in run chan-f1, while no cell dropped more
+than 0.9%. At 2.7 um every SRAM has a via within 0.5 um of its middle.
+
+Sign-off feeds the partition where the top feeds it: at each crossing of a top M7 strap with an M6 pin of the same
+net, every 10.8 um along the pin, as the crossings fall over ``u_chan0``. That gives 72 points on each net. The list in
+``signoff/rmp_chan.toml`` is written by ``flow/power_sources.py``.
 
 Clock plan
 ~~~~~~~~~~
 
 The partition has one clock, ``clk``, entering on the west edge in the band. Its tree is built of LVT buffers (BUFx4
 to BUFx12f) with a skew limit of 30 ps, its wires estimated on M5. In run chan-c5 it reaches its sinks in 185 to 195
-ps (skew 10.5 ps). The timing views that the top reads are written after the tree is built, so they carry its latency
-and one clock pin load.
+ps (skew 10.5 ps).
+
+The top reads the finished partition: its abstract LEF and one Liberty view for each corner (SS, TT, FF), each written
+in a session of its own with only that corner loaded, and timed on the partition's own extracted SPEF. The views are
+timed from the partition's constraints without their driving cells, which the top supplies. With several corners
+loaded, a view takes the slow corner's clock-to-output, which hides hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/rmp_chan``
+     - Written by
+   * - Abstract
+     - ``rmp_chan.lef``
+     - ``flow/abstract.tcl``, slow corner session
+   * - Timing, by corner
+     - ``rmp_chan_ss.lib``, ``rmp_chan_tt.lib``, ``rmp_chan_ff.lib``
+     - ``flow/abstract.tcl``, one session a corner
+   * - Netlist, parasitics, constraints
+     - ``final.v``, ``final.spef``, ``final.sdc``
+     - ``flow/finish.tcl``
+   * - Layout
+     - ``final.def``, ``final.gds``
+     - ``flow/finish.tcl``, ``flow/gds_merge.py``
+
+The GDS is merged from the final DEF, read with the platform's LEFs and layer map, and the kit's cell GDS read where
+it lies. Cells stay instances, pins go to the layer map's pin datatype (251) with their labels, and the SRAMs, which
+have no layout, are empty black boxes. The top's GDS takes the partition's GDS as it is, with the partition's own vias
+renamed so that they cannot merge with the top's.
 
 Top level
 ---------
@@ -242,8 +279,17 @@ The west end has M1 and M2 rails and M5 and M6 straps as in the partition. M7 st
 run north over the whole die and join the partitions' M6 supply pins. M8 and M9 straps (1.6 um wide, 1.2 um apart,
 21.6 um pitch) form the mesh above, and the M9 straps are the top's supply pins. Wires this wide need 1 um of space on
 M8 and M9, and 0.8 um left 25 spacing faults in run top-r1. The vias between M6 and M7 are spaced at 0.078 um and
-those between M8 and M9 at 0.114 um, as the kit's rules require. The feed points on M9 that model the chip's grid are
-not yet given to sign-off.
+those between M8 and M9 at 0.114 um, as the kit's rules require.
+
+The chip feeds the top through bumps over its M9 straps. The bumps stand in two rows, at a quarter and at three
+quarters of the die's height (y = 25.38 and 76.14 um, 50.76 um apart), with one bump on every M9 strap pair, so that
+the bumps of a row are 21.6 um apart and alternate between VDD and VSS. The next row starts with the other net, so
+that each net has a bump every 43.2 um along a row and the two rows are staggered. That is 20 bumps on each net for
+the 431 x 102 um die. The pitch is the tightest that gives every bump its own strap of its net: a bump between two
+straps, or two bumps on one strap pair, would need wider M9. Each bump is modelled as a 16 um pad that lands on the
+one strap of its net under it, as five feed points 4 um apart along the strap. The list in ``signoff/rmp_top.toml``
+is written by ``flow/power_sources.py``. The top's limit is 2% of static drop, and each partition's 1% comes on top
+of what its M6 pins see.
 
 Clock plan
 ~~~~~~~~~~

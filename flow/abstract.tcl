@@ -16,7 +16,7 @@ close $out
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 set view ${level}_[string tolower $corner]
 write_timing_model -library_name $view $build_dir/$view.lib
 puts "abstract: wrote $build_dir/$view.lib"

@@ -1,8 +1,8 @@
 # Clock tree, setup and hold repair
 source flow/stage.tcl
 
-# build the tree, its wires estimated on M5 where it runs
-set_wire_rc -clock -layer M5
+# build the tree, its wires estimated as the level's settings give
+set_wire_rc -clock {*}$cts_wire_rc
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 report_clock_skew > $build_dir/clock_tree.skew.rpt
 

@@ -15,7 +15,8 @@ TOP_RTL := rtl/rmp_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv r
 
 FLOW_COMMON := flow/flow.mk flow/stage.tcl flow/libs.tcl tools/tools.mk
 
-.PHONY: synth-chan place-chan cts-chan route-chan views-chan synth-top place-top cts-top route-top ci-flow floorplan-check pictures flow-clean FORCE
+.PHONY: synth-chan place-chan cts-chan route-chan finish-chan views-chan synth-top place-top cts-top route-top finish-top \
+  ci-flow floorplan-check pictures pictures-routed check-flat-timing check-flat-timing-selftest signoff flow-clean FORCE
 FORCE:
 
 # rewrite a stamp only when its inputs' content changes
@@ -71,18 +72,39 @@ $(eval $(call stage_rules,rmp_chan,detail_place,scan_stitch,flow/detail_place.tc
 $(eval $(call stage_rules,rmp_chan,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
 $(eval $(call stage_rules,rmp_chan,route,clock_tree,flow/route.tcl,,SS FF))
 
+# finish: $(call finish_rules,LEVEL,HARDENED_BLOCKS)
+# The finish stage fills, writes the final database, DEF, netlist, SPEF and SDC, and the GDS is merged from the DEF,
+# the kit's cell GDS where it lies and each hardened block's own GDS.
+define finish_rules
+build/$(1)/finish.sum: FORCE build/$(1)/route.odb $(foreach block,$(2),build/$(block)/final.gds build/$(block)/$(block).lef)
+	$$(call content_stamp,build/$(1)/route.odb flow/finish.tcl flow/gds_merge.py $(FLOW_COMMON) \
+	  $(sort $(wildcard flow/$(1)/*.tcl)) constraints/$(1).func.sdc \
+	  $(foreach block,$(2),build/$(block)/final.gds build/$(block)/$(block).lef))
+
+build/$(1)/final.gds: build/$(1)/finish.sum
+	@set -e
+	@echo "flow: $(1) finish"
+	CORNERS=SS $$(call pnr_cmd,$(1),route,flow/finish.tcl) > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	@grep -h "^stage:" build/$(1)/finish.log
+	python3 flow/gds_merge.py --def build/$(1)/final.def --top $(1) --out build/$(1)/final.gds \
+	  $(foreach block,$(2),--block $(block) build/$(block)/$(block).lef build/$(block)/final.gds) \
+	  > build/$(1)/gds_merge.log 2>&1 || (tail -20 build/$(1)/gds_merge.log; exit 1)
+	@tail -1 build/$(1)/gds_merge.log
+endef
+
+$(eval $(call finish_rules,rmp_chan,))
+
 CHAN_VIEWS := $(CHAN)/rmp_chan.lef $(CHAN)/rmp_chan_ss.lib $(CHAN)/rmp_chan_tt.lib $(CHAN)/rmp_chan_ff.lib
-# The views come from the partition with its clock tree built, so that the top sees one clock pin load and the tree's
-# latency rather than every register's clock pin.
-$(CHAN)/views.sum: FORCE $(CHAN)/clock_tree.odb
-	$(call content_stamp,$(CHAN)/clock_tree.odb flow/abstract.tcl $(FLOW_COMMON) flow/rmp_chan/settings.tcl \
-	  constraints/rmp_chan.func.sdc)
+# The views come from the finished partition, timed on its own extracted SPEF, one corner a session.
+$(CHAN)/views.sum: FORCE $(CHAN)/final.gds
+	$(call content_stamp,$(CHAN)/final.odb $(CHAN)/final.spef flow/abstract.tcl $(FLOW_COMMON) \
+	  flow/rmp_chan/settings.tcl constraints/rmp_chan.func.sdc)
 
 $(CHAN_VIEWS) &: $(CHAN)/views.sum
 	@set -e
 	@echo "flow: rmp_chan views"
 	for corner in SS TT FF; do \
-	  CORNERS=$$corner $(call pnr_cmd,rmp_chan,clock_tree,flow/abstract.tcl) > $(CHAN)/views_$$corner.log 2>&1 \
+	  CORNERS=$$corner $(call pnr_cmd,rmp_chan,final,flow/abstract.tcl) > $(CHAN)/views_$$corner.log 2>&1 \
 	    || (tail -20 $(CHAN)/views_$$corner.log; exit 1) || exit 1; \
 	done
 
@@ -94,16 +116,19 @@ $(eval $(call stage_rules,rmp_top,scan_stitch,global_place,flow/scan_stitch.tcl)
 $(eval $(call stage_rules,rmp_top,detail_place,scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_rules,rmp_top,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
 $(eval $(call stage_rules,rmp_top,route,clock_tree,flow/route.tcl,,SS FF))
+$(eval $(call finish_rules,rmp_top,rmp_chan))
 
 synth-chan: $(CHAN)/synth.v
 place-chan: $(CHAN)/detail_place.odb
 cts-chan: $(CHAN)/clock_tree.odb
 route-chan: $(CHAN)/route.odb
+finish-chan: $(CHAN)/final.gds
 views-chan: $(CHAN_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/detail_place.odb
 cts-top: $(TOP)/clock_tree.odb
 route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.gds
 
 # partition through global placement, its checks, then equivalence of its netlist with the RTL
 ci-flow: $(CHAN)/global_place.odb
@@ -134,6 +159,49 @@ pictures: $(CHAN)/detail_place.odb $(TOP)/detail_place.odb
 	$(call picture_cmd,rmp_chan,$(CHAN)/detail_place.def,runs/rmp_chan_placed.png,0.2) > $(CHAN)/picture.log 2>&1
 	$(call picture_cmd,rmp_top,$(TOP)/detail_place.def,runs/rmp_top_placed.png,0.45) > $(TOP)/picture.log 2>&1
 	@ls -l runs/*.png
+
+# pictures of the finished levels, committed under runs/
+pictures-routed: $(TOP)/final.gds
+	@set -e
+	$(call picture_cmd,rmp_chan,$(CHAN)/final.def,runs/rmp_chan_routed.png,0.12) > $(CHAN)/picture_routed.log 2>&1
+	$(call picture_cmd,rmp_top,$(TOP)/final.def,runs/rmp_top_routed.png,0.45) > $(TOP)/picture_routed.log 2>&1
+	@ls -l runs/*_routed.png
+
+# flat timing of the finished levels, one corner and mode a session
+FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+check-flat-timing: $(TOP)/final.gds
+	@failed=0; mkdir -p build/checks/flat_timing; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=build/checks/flat_timing/$$mode.$$corner.log; \
+	  echo "flat timing: $$mode at $$corner"; \
+	  CORNERS=$$corner MODE=$$mode $(call pnr_cmd,rmp_top,,checks/flat_timing.tcl) > $$log 2>&1; \
+	  grep "^flat timing:" $$log || true; \
+	  grep -q "^flat timing: rmp_top $$mode $$corner PASS" $$log || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-flat-timing: PASS"; else echo "check-flat-timing: FAIL"; exit 1; fi
+
+# the same with an empty partition SPEF, which must fail
+check-flat-timing-selftest: $(TOP)/final.gds
+	@mkdir -p build/checks/flat_timing/selftest; : > build/checks/flat_timing/selftest/empty.spef; \
+	log=build/checks/flat_timing/selftest/func.SS.log; \
+	CHAN_SPEF=build/checks/flat_timing/selftest/empty.spef CORNERS=SS MODE=func \
+	  $(call pnr_cmd,rmp_top,,checks/flat_timing.tcl) > $$log 2>&1; \
+	grep "^flat timing:" $$log || true; \
+	if grep -q "^flat timing: rmp_top func FAIL" $$log && ! grep -q "PASS" $$log; then \
+	  echo "check-flat-timing-selftest: PASS"; else echo "check-flat-timing-selftest: FAIL"; exit 1; fi
+
+# sign-off of both levels, built from a clean checkout, then the project's own checks (outside CI)
+# Only SIGNOFF PASS signs a level off, so an open or failed level fails the target after every step has run.
+signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
+	@failed=0; \
+	for level in rmp_chan rmp_top; do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out build/signoff/$$level > build/signoff_$$level.log 2>&1; \
+	  tail -1 build/signoff_$$level.log; \
+	  tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
+	done; \
+	$(MAKE) -k check-scan check-skew check-slvt check-reset-x check-flat-timing floorplan-check || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: not signed off"; exit 1; fi
 
 flow-clean:
 	@set -e

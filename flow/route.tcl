@@ -50,6 +50,3 @@ if {[file exists $build_dir/route_drc.rpt]} {
 puts "stage: route $violations router violations"
 
 save_stage route
-
-# keep the routed and filled layout as the final one for sign-off
-write_def $build_dir/final.def

@@ -349,9 +349,9 @@ area (taps and macros aside) and the core's area.
      - from top-p10
    * - top-r4
      - detailed routing, fill
-     - +17.6
+     - +17.6 (sign-off +8.2)
      - 0
-     - 0.0
+     - 0.0 (sign-off +2.4)
      - 
      - 0
      - from top-c7

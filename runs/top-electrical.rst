@@ -27,10 +27,12 @@ not yet include the level's own hook scripts; they do now.
 Run top-r3 then passed ``port_buffers`` but still failed slew on the same eight pins: lifting case analysis during
 repair did not reach ``test_mode``, and one BUFx12f next to the tie was not enough for all four partitions. Each
 constant net into a partition, the test controls' included, now gets a BUFx16f of its own for each partition, at the
-west end's east edge (run top-p10). The routed top of that run passed::
+west end's east edge (run top-p10). The routed top of that run passed all three groups::
 
     PASS  electrical   13 of 13 items passed, 276 s
     PASS  slack        36 of 36 items passed, 278 s
+    PASS  clocks       16 of 16 items passed, 986 s
+    figures: period_ns=0.88889 setup_slack_ns=0.00825 hold_slack_ns=0.002387
 
 .. list-table::
    :header-rows: 1
@@ -60,5 +62,6 @@ west end's east edge (run top-p10). The routed top of that run passed::
      - 13 of 13
      - 36 of 36
 
-The run on top-r3 was stopped before its clock checks ended, since top-r4 replaced that layout. The top is timed by
+On top-r4 sign-off read a worst setup slack of +8.2 ps (func, SS) and a worst hold slack of +2.4 ps (FF). The run on
+top-r3 was stopped before its clock checks ended, since top-r4 replaced that layout. The top is timed by
 the partition's views from its clock tree stage, not flat and not from the routed partition.

@@ -1,9 +1,12 @@
 include = "signoff/rmp_top.limits.toml"
 design = "designs/rmp_top.json"
+# four partitions and 29,000 cells of its own: the tools get twice the usual time
+patience = 2
 
 [files]
 synth = "build/rmp_top/synth.v"
 def = "build/rmp_top/final.def"
+gds = "build/rmp_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -91,3 +94,63 @@ name = "rmp_chan"
 lef = "build/rmp_chan/rmp_chan.lef"
 gds = "build/rmp_chan/final.gds"
 lib = { slow = "build/rmp_chan/rmp_chan_ss.lib", typical = "build/rmp_chan/rmp_chan_tt.lib", fast = "build/rmp_chan/rmp_chan_ff.lib" }
+report = "build/signoff/rmp_chan/report.json"
+
+# supply: the chip's bumps, in two rows at a quarter and three quarters of the height, VDD and VSS alternating on
+# the M9 straps (Megapode-RMP floorplan, Power grid); each bump is five points along its strap under a 16 um pad
+# Written by: python3 flow/power_sources.py rmp_top
+[power]
+sources.VDD = [
+  ["M9", 5.664, 17.380], ["M9", 5.664, 21.380], ["M9", 5.664, 25.380], ["M9", 5.664, 29.380],
+  ["M9", 5.664, 33.380], ["M9", 48.864, 17.380], ["M9", 48.864, 21.380], ["M9", 48.864, 25.380],
+  ["M9", 48.864, 29.380], ["M9", 48.864, 33.380], ["M9", 92.064, 17.380], ["M9", 92.064, 21.380],
+  ["M9", 92.064, 25.380], ["M9", 92.064, 29.380], ["M9", 92.064, 33.380], ["M9", 135.264, 17.380],
+  ["M9", 135.264, 21.380], ["M9", 135.264, 25.380], ["M9", 135.264, 29.380], ["M9", 135.264, 33.380],
+  ["M9", 178.464, 17.380], ["M9", 178.464, 21.380], ["M9", 178.464, 25.380], ["M9", 178.464, 29.380],
+  ["M9", 178.464, 33.380], ["M9", 221.664, 17.380], ["M9", 221.664, 21.380], ["M9", 221.664, 25.380],
+  ["M9", 221.664, 29.380], ["M9", 221.664, 33.380], ["M9", 264.864, 17.380], ["M9", 264.864, 21.380],
+  ["M9", 264.864, 25.380], ["M9", 264.864, 29.380], ["M9", 264.864, 33.380], ["M9", 308.064, 17.380],
+  ["M9", 308.064, 21.380], ["M9", 308.064, 25.380], ["M9", 308.064, 29.380], ["M9", 308.064, 33.380],
+  ["M9", 351.264, 17.380], ["M9", 351.264, 21.380], ["M9", 351.264, 25.380], ["M9", 351.264, 29.380],
+  ["M9", 351.264, 33.380], ["M9", 394.464, 17.380], ["M9", 394.464, 21.380], ["M9", 394.464, 25.380],
+  ["M9", 394.464, 29.380], ["M9", 394.464, 33.380], ["M9", 27.264, 68.140], ["M9", 27.264, 72.140],
+  ["M9", 27.264, 76.140], ["M9", 27.264, 80.140], ["M9", 27.264, 84.140], ["M9", 70.464, 68.140],
+  ["M9", 70.464, 72.140], ["M9", 70.464, 76.140], ["M9", 70.464, 80.140], ["M9", 70.464, 84.140],
+  ["M9", 113.664, 68.140], ["M9", 113.664, 72.140], ["M9", 113.664, 76.140], ["M9", 113.664, 80.140],
+  ["M9", 113.664, 84.140], ["M9", 156.864, 68.140], ["M9", 156.864, 72.140], ["M9", 156.864, 76.140],
+  ["M9", 156.864, 80.140], ["M9", 156.864, 84.140], ["M9", 200.064, 68.140], ["M9", 200.064, 72.140],
+  ["M9", 200.064, 76.140], ["M9", 200.064, 80.140], ["M9", 200.064, 84.140], ["M9", 243.264, 68.140],
+  ["M9", 243.264, 72.140], ["M9", 243.264, 76.140], ["M9", 243.264, 80.140], ["M9", 243.264, 84.140],
+  ["M9", 286.464, 68.140], ["M9", 286.464, 72.140], ["M9", 286.464, 76.140], ["M9", 286.464, 80.140],
+  ["M9", 286.464, 84.140], ["M9", 329.664, 68.140], ["M9", 329.664, 72.140], ["M9", 329.664, 76.140],
+  ["M9", 329.664, 80.140], ["M9", 329.664, 84.140], ["M9", 372.864, 68.140], ["M9", 372.864, 72.140],
+  ["M9", 372.864, 76.140], ["M9", 372.864, 80.140], ["M9", 372.864, 84.140], ["M9", 416.064, 68.140],
+  ["M9", 416.064, 72.140], ["M9", 416.064, 76.140], ["M9", 416.064, 80.140], ["M9", 416.064, 84.140],
+]
+sources.VSS = [
+  ["M9", 30.064, 17.380], ["M9", 30.064, 21.380], ["M9", 30.064, 25.380], ["M9", 30.064, 29.380],
+  ["M9", 30.064, 33.380], ["M9", 73.264, 17.380], ["M9", 73.264, 21.380], ["M9", 73.264, 25.380],
+  ["M9", 73.264, 29.380], ["M9", 73.264, 33.380], ["M9", 116.464, 17.380], ["M9", 116.464, 21.380],
+  ["M9", 116.464, 25.380], ["M9", 116.464, 29.380], ["M9", 116.464, 33.380], ["M9", 159.664, 17.380],
+  ["M9", 159.664, 21.380], ["M9", 159.664, 25.380], ["M9", 159.664, 29.380], ["M9", 159.664, 33.380],
+  ["M9", 202.864, 17.380], ["M9", 202.864, 21.380], ["M9", 202.864, 25.380], ["M9", 202.864, 29.380],
+  ["M9", 202.864, 33.380], ["M9", 246.064, 17.380], ["M9", 246.064, 21.380], ["M9", 246.064, 25.380],
+  ["M9", 246.064, 29.380], ["M9", 246.064, 33.380], ["M9", 289.264, 17.380], ["M9", 289.264, 21.380],
+  ["M9", 289.264, 25.380], ["M9", 289.264, 29.380], ["M9", 289.264, 33.380], ["M9", 332.464, 17.380],
+  ["M9", 332.464, 21.380], ["M9", 332.464, 25.380], ["M9", 332.464, 29.380], ["M9", 332.464, 33.380],
+  ["M9", 375.664, 17.380], ["M9", 375.664, 21.380], ["M9", 375.664, 25.380], ["M9", 375.664, 29.380],
+  ["M9", 375.664, 33.380], ["M9", 418.864, 17.380], ["M9", 418.864, 21.380], ["M9", 418.864, 25.380],
+  ["M9", 418.864, 29.380], ["M9", 418.864, 33.380], ["M9", 8.464, 68.140], ["M9", 8.464, 72.140],
+  ["M9", 8.464, 76.140], ["M9", 8.464, 80.140], ["M9", 8.464, 84.140], ["M9", 51.664, 68.140],
+  ["M9", 51.664, 72.140], ["M9", 51.664, 76.140], ["M9", 51.664, 80.140], ["M9", 51.664, 84.140],
+  ["M9", 94.864, 68.140], ["M9", 94.864, 72.140], ["M9", 94.864, 76.140], ["M9", 94.864, 80.140],
+  ["M9", 94.864, 84.140], ["M9", 138.064, 68.140], ["M9", 138.064, 72.140], ["M9", 138.064, 76.140],
+  ["M9", 138.064, 80.140], ["M9", 138.064, 84.140], ["M9", 181.264, 68.140], ["M9", 181.264, 72.140],
+  ["M9", 181.264, 76.140], ["M9", 181.264, 80.140], ["M9", 181.264, 84.140], ["M9", 224.464, 68.140],
+  ["M9", 224.464, 72.140], ["M9", 224.464, 76.140], ["M9", 224.464, 80.140], ["M9", 224.464, 84.140],
+  ["M9", 267.664, 68.140], ["M9", 267.664, 72.140], ["M9", 267.664, 76.140], ["M9", 267.664, 80.140],
+  ["M9", 267.664, 84.140], ["M9", 310.864, 68.140], ["M9", 310.864, 72.140], ["M9", 310.864, 76.140],
+  ["M9", 310.864, 80.140], ["M9", 310.864, 84.140], ["M9", 354.064, 68.140], ["M9", 354.064, 72.140],
+  ["M9", 354.064, 76.140], ["M9", 354.064, 80.140], ["M9", 354.064, 84.140], ["M9", 397.264, 68.140],
+  ["M9", 397.264, 72.140], ["M9", 397.264, 76.140], ["M9", 397.264, 80.140], ["M9", 397.264, 84.140],
+]

@@ -76,6 +76,10 @@ set max_fanout 24
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
+# The tree is estimated with the clock wires' extracted values, 12.6 ohm and 0.109 fF per um on the 233 um net to
+# u_chan3 (run top-r5), not M5's 19.3 and 0.172. With M5's, the unrepeated wires to the partitions read twice as slow
+# as routed, and the builder clocked u_chan3's registers 91 ps ahead of the top's in flat timing.
+set cts_wire_rc {-resistance 0.0126 -capacitance 0.109}
 set hold_margin 0
 
 # routing

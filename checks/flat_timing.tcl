@@ -1,0 +1,164 @@
+# Flat timing across both levels
+# Run from the repository's root, one corner and mode a session:
+# CORNERS=SS MODE=func <layout tool> -exit checks/flat_timing.tcl
+set mode $::env(MODE)
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
+set report_dir build/checks/flat_timing
+file mkdir $report_dir
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "flat timing: FAIL $message"
+}
+
+# refuse to start without every netlist and SPEF
+# CHAN_SPEF can name another partition SPEF, which the self-test uses.
+set chan_spef [expr {[info exists ::env(CHAN_SPEF)] ? $::env(CHAN_SPEF) : "build/rmp_chan/final.spef"}]
+set inputs [list build/rmp_chan/final.v $chan_spef build/rmp_top/final.v build/rmp_top/final.spef \
+  constraints/rmp_top.$mode.sdc]
+foreach file $inputs {
+  if {![file readable $file] || [file size $file] == 0} {
+    puts "flat timing: FAIL missing or empty $file"
+    puts "flat timing: rmp_top $mode FAIL"
+    exit 1
+  }
+}
+
+# read the kit and both netlists, keeping the hierarchy so that the partitions' pins stay visible
+source flow/libs.tcl
+puts "flat timing: corner $corner, mode $mode"
+read_verilog build/rmp_chan/final.v
+read_verilog build/rmp_top/final.v
+link_design -hier rmp_top
+
+# read the constraints with the trees built, so that port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc constraints/rmp_top.$mode.sdc
+
+# The partitions' SRAMs have a typical view only and get the same doubled derate as they do at their own level.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_propagated_clock [all_clocks]
+
+# annotate the top's wires, then each partition's under its instance
+read_spef build/rmp_top/final.spef
+foreach partition $partitions {
+  read_spef -path $partition $chan_spef
+}
+
+# every driver with a load must carry parasitics
+# Some adder outputs (CON) drive nothing, and need none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  fail "unparsed annotation report"
+} else {
+  set bare {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} {
+      fail "unparsed annotation line: $name"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { lappend bare $name }
+  }
+  puts "flat timing: [llength $bare] drivers of loaded nets without parasitics"
+  if {[llength $bare]} { fail "[llength $bare] drivers have no parasitics, such as [lrange $bare 0 4]" }
+}
+
+# whole design
+set setup [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "flat timing: %s %s setup WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $corner $mode $setup $tns $hold]
+if {$setup < 0} { fail [format "setup misses by %.1f ps" $setup] }
+if {$hold < 0} { fail [format "hold misses by %.1f ps" $hold] }
+set report $report_dir/$mode.[string tolower $corner].rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+
+# worst slack of the paths through a set of pins, or "none"
+proc worst_through {pins delay} {
+  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} { return none }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# each bus between the levels, for each partition
+set buses {
+  {request {req_valid req_data*}}
+  {credit req_credit}
+  {completion cpl*}
+  {configuration {cfg_valid cfg_data*}}
+}
+set bus_file [open $report_dir/buses.$mode.[string tolower $corner].txt w]
+foreach partition $partitions {
+  foreach bus $buses {
+    lassign $bus name patterns
+    set pins [get_pins [lmap pattern $patterns { string cat $partition / $pattern }]]
+    if {![llength $pins]} {
+      fail "$partition has no $name pins"
+      continue
+    }
+    set late [worst_through $pins max]
+    set early [worst_through $pins min]
+    puts "flat timing: bus $partition $name setup $late ps, hold $early ps"
+    puts $bus_file "$partition $name $late $early"
+    if {$mode eq "func" && ($late eq "none" || $early eq "none")} { fail "$partition $name has no timed path" }
+  }
+}
+close $bus_file
+
+# mean clock arrival at the registers of each level
+proc mean_arrival {pins} {
+  set times {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e9} continue
+    lappend times $arrival
+  }
+  if {![llength $times]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set top_pins {}
+set partition_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  set owner [lindex [split $name /] 0]
+  if {$owner in $partitions} {
+    dict lappend partition_pins $owner $pin
+  } else {
+    lappend top_pins $pin
+  }
+}
+set top_mean [mean_arrival $top_pins]
+if {$top_mean eq ""} {
+  fail "no clocked registers at the top"
+} else {
+  puts [format "flat timing: top registers %d, mean clock arrival %.1f ps" [llength $top_pins] $top_mean]
+
+  # The partitions' port budgets allow 30 ps between the two levels' trees (Megapode-RMP floorplan, Port budgets).
+  foreach partition $partitions {
+    set mean [mean_arrival [expr {[dict exists $partition_pins $partition] ? [dict get $partition_pins $partition] : {}}]]
+    if {$mean eq ""} {
+      fail "no clocked registers in $partition"
+      continue
+    }
+    set offset [expr {$mean - $top_mean}]
+    puts [format "flat timing: skew %s registers %d, mean clock arrival %.1f ps, %+.1f ps from the top's" \
+      $partition [llength [dict get $partition_pins $partition]] $mean $offset]
+    if {abs($offset) > 30.0} { fail [format "%s is clocked %+.1f ps from the top" $partition $offset] }
+  }
+}
+
+if {[llength $failures]} {
+  puts "flat timing: rmp_top $mode $corner FAIL"
+  exit 1
+}
+puts "flat timing: rmp_top $mode $corner PASS"
