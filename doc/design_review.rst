@@ -188,3 +188,13 @@ Design work
      - The winner of a bank conflict alternates between the ports.
      - ``test=migration`` (both ports streaming into one bank); not reachable in the models, whose liveness check has
        no fairness
+   * - D6
+     - During a walk the scheduler holds the copy-write reports of lines 400 + 64w for w = 0 to 6, one line in each of
+       seven bitmap words, and releases them in seven consecutive cycles. The word buffer frees an entry only by a
+       read and a write of its bank, so the fifth report finds all four entries taken and is lost, and requests to
+       that line stay parked until the region ends.
+     - high
+     - Every outstanding copy lies in the pointer's 64-line group or the one below it, and the pointer leaves a group
+       only when the group below has no copy outstanding and no entry in the buffer, so at most four entries are ever
+       needed.
+     - ``test=migration`` (reports held by address and released together)

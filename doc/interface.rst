@@ -618,8 +618,9 @@ For each region the walker passes through these states:
      - The source rank.
    * - WALK
      - Injects a copy request for the line at the issue pointer into channel c's queue, then adds 1 to the pointer,
-       while fewer than N copies are outstanding (N = 48, the size of
-       each partition's copy tracker). It stops when the pointer reaches 32,768.
+       while fewer than N copies are outstanding (N = 48, the size of each partition's copy tracker) and every
+       outstanding copy lies in the pointer's 64-line group or the group below it. It stops when the pointer
+       reaches 32,768.
      - The spare rank if the line's migrated bit is set, held if the bit is clear below the pointer, the source rank
        at or above the pointer.
    * - DRAIN
@@ -655,7 +656,10 @@ The bitmap has one bit for each line of the active region, in two SRAMs of 256 w
 word ``line[14:7]``, bit ``line[5:0]``. Completions are merged into a word buffer of 4 entries as they arrive, and
 every lookup ORs that buffer into the word it reads, so a completion is visible from the cycle it arrives. The buffer
 writes back to its bank in cycles when the bank is not looked up. When the buffer holds 2 entries or more, its write
-takes priority and a lookup of that bank is held and replayed.
+takes priority and a lookup of that bank is held and replayed. The pointer leaves a 64-line group (``line[14:6]``,
+one bitmap word) only when the group below it has no copy outstanding and no entry left in the buffer. Completions
+therefore touch at most two words at a time, each with at most two entries (one being written back and one merging),
+so the buffer never overflows, however the scheduler orders its reports.
 
 A held request parks in its port's hold queue (8 entries) and replays from the head of that queue through T2 to T5,
 taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived

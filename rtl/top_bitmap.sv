@@ -18,7 +18,11 @@ module top_bitmap (
 
   // bit read at T5
   input  logic [14:0] read_line [2],
-  output logic [1:0]  read_bit
+  output logic [1:0]  read_bit,
+
+  // any entry of one 64-line group
+  input  logic [8:0]  query_group,
+  output logic        query_buffered
 );
 
   localparam int ENTRIES = 4;
@@ -226,6 +230,16 @@ module top_bitmap (
         buf_bank_q[e] <= merge_bank;
         buf_word_q[e] <= merge_word;
         buf_mask_q[e] <= merge_mask;
+      end
+    end
+  end
+
+  // look for a group in the buffer
+  always_comb begin
+    query_buffered = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (buf_valid_q[e] && (buf_word_q[e] == query_group[8:1]) && (buf_bank_q[e] == query_group[0])) begin
+        query_buffered = 1'b1;
       end
     end
   end

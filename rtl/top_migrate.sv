@@ -225,6 +225,9 @@ module top_migrate (
                      && (t5_chan_q[1] == walker_channel);
 
   // walker and bitmap
+  logic [8:0]  trailing_group;
+  logic        trailing_buffered;
+
   top_walker u_walker (
     .clk(clk),
     .rst_n(rst_n),
@@ -235,6 +238,8 @@ module top_migrate (
     .cpl(cpl),
     .queue_room(queue_room[walker_channel]),
     .lane_busy(lane_busy),
+    .trailing_group(trailing_group),
+    .trailing_buffered(trailing_buffered),
     .state(walker_state),
     .region(walker_region),
     .pointer(walker_pointer),
@@ -264,7 +269,9 @@ module top_migrate (
     .lookup_line(lookup_line),
     .lookup_lost(lookup_lost),
     .read_line(read_line),
-    .read_bit(read_bit)
+    .read_bit(read_bit),
+    .query_group(trailing_group),
+    .query_buffered(trailing_buffered)
   );
 
   // hold queues

@@ -16,6 +16,10 @@ module top_walker (
   input  logic        queue_room,
   input  logic        lane_busy,
 
+  // word buffer of the group that leaves the window
+  output logic [8:0]  trailing_group,
+  input  logic        trailing_buffered,
+
   output logic [2:0]  state,
   output logic [15:0] region,
   output logic [15:0] pointer,
@@ -61,6 +65,15 @@ module top_walker (
   logic [23:0] cpl_selected;
   logic        copy_retire;
 
+  // copies outstanding in the pointer's 64-line group and the one below it
+  logic [6:0]  group_count_q;
+  logic [6:0]  trailing_count_q;
+  logic [8:0]  group;
+  logic        retire_group;
+  logic        retire_trailing;
+  logic        group_end;
+  logic        window_open;
+
   // completions of the migrating channel
   assign cpl_selected = cpl[channel_q];
   assign copy_cpl_valid = cpl_selected[23] && !cpl_selected[22];
@@ -69,9 +82,19 @@ module top_walker (
   assign copy_fail = copy_cpl_valid && (cpl_selected[22:21] == rmp_pkg::CPL_COPY_FAILED);
   assign merge_valid = copy_cpl_valid && ((state_q == S_WALK) || (state_q == S_DRAIN));
 
+  // Keep every outstanding copy within the pointer's 64-line group and the one below it, so that completions
+  // touch at most two bitmap words. The pointer leaves a group only when the group below has no copy outstanding
+  // and no word left in the buffer, which bounds the word buffer at two entries for each of those two words.
+  assign group = pointer_q[14:6];
+  assign trailing_group = group - 9'd1;
+  assign retire_group = copy_retire && (copy_cpl_line[14:6] == group);
+  assign retire_trailing = copy_retire && (copy_cpl_line[14:6] == trailing_group);
+  assign group_end = pointer_q[5:0] == 6'h3f;
+  assign window_open = !group_end || ((trailing_count_q == 7'd0) && !trailing_buffered);
+
   // decide the injection
   assign inject = (state_q == S_WALK) && mig_enable && (outstanding_q < 6'(rmp_pkg::COPY_ENTRIES))
-                  && !pointer_q[15] && queue_room && !lane_busy;
+                  && !pointer_q[15] && queue_room && !lane_busy && window_open;
 
   assign mig_done = (state_q == S_DONE) && mig_enable && (region_q == mig_last);
 
@@ -160,6 +183,20 @@ module top_walker (
 
   always_ff @(posedge clk) begin
     t6_inject_index_q <= pointer_q[14:0];
+  end
+
+  // outstanding copies by group
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state_q == S_CLEAR)) begin
+      group_count_q <= '0;
+      trailing_count_q <= '0;
+    end else if (inject && group_end) begin
+      group_count_q <= '0;
+      trailing_count_q <= group_count_q + 7'd1 - 7'(retire_group);
+    end else begin
+      group_count_q <= group_count_q + 7'(inject) - 7'(retire_group);
+      trailing_count_q <= trailing_count_q - 7'(retire_trailing);
+    end
   end
 
   assign state = state_q;
