@@ -14,14 +14,15 @@ proc fail {message} {
 }
 
 # refuse to start without every netlist and SPEF
-# CHAN_SPEF can name another partition SPEF, which the self-test uses.
+# CHAN_SPEF and TOP_DIR can name another partition SPEF or top build, for the self-test and trials.
 set chan_spef [expr {[info exists ::env(CHAN_SPEF)] ? $::env(CHAN_SPEF) : "build/rmp_chan/final.spef"}]
-set inputs [list build/rmp_chan/final.v $chan_spef build/rmp_top/final.v build/rmp_top/final.spef \
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_top"}]
+set inputs [list build/rmp_chan/final.v $chan_spef $top_dir/final.v $top_dir/final.spef \
   constraints/rmp_top.$mode.sdc]
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     puts "flat timing: FAIL missing or empty $file"
-    puts "flat timing: rmp_top $mode FAIL"
+    puts "flat timing: rmp_top $mode $::env(CORNERS) FAIL"
     exit 1
   }
 }
@@ -30,7 +31,7 @@ foreach file $inputs {
 source flow/libs.tcl
 puts "flat timing: corner $corner, mode $mode"
 read_verilog build/rmp_chan/final.v
-read_verilog build/rmp_top/final.v
+read_verilog $top_dir/final.v
 link_design -hier rmp_top
 
 # read the constraints with the trees built, so that port budgets count from the registers' mean clock arrival
@@ -43,7 +44,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 set_propagated_clock [all_clocks]
 
 # annotate the top's wires, then each partition's under its instance
-read_spef build/rmp_top/final.spef
+read_spef $top_dir/final.spef
 foreach partition $partitions {
   read_spef -path $partition $chan_spef
 }

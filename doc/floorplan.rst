@@ -157,16 +157,17 @@ The top places its own south ports straight below these pins, in the same order.
 Power grid
 ~~~~~~~~~~
 
-The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 2.7 um pitch) run north over
+The cells take their supply from M1 and M2 rails on every row. M5 straps (0.12 um wide, 1.35 um pitch) run north over
 the whole core and over the SRAMs, whose M4 supply pins they join. M6 straps (0.288 um wide, 5.4 um pitch) run east in
 two sets: ten pairs south of the band, from y = 1.45 to 50.72 um, and two pairs north of it, from y = 85.29 to 91.36
 um. No M6 strap, via or pin lies in the band. The M6 straps are the partition's supply pins, which the top's M7 straps
 join.
 
-The M5 pitch is half the M6 pitch because of the SRAMs. Sign-off puts an SRAM's current into its M4 pins near the
-middle of the macro, and with a 5.4 um pitch the nearest M5 via to the device remap SRAM's middle was 3 um away along
-a 0.096 um wide pin. That alone gave 2.13% of static drop on VDD (limit 1%) in run chan-f1, while no cell dropped more
-than 0.9%. At 2.7 um every SRAM has a via within 0.5 um of its middle.
+The M5 pitch is a quarter of the M6 pitch because of the SRAMs. Sign-off puts an SRAM's current into its 0.096 um wide
+M4 supply pins at the middle of the macro, and from there it flows along the pins to the nearest M5 vias. The device
+remap SRAM dropped 2.13% of the supply with a 5.4 um pitch (run chan-f1) and 1.17% with 2.7 um (run chan-f2), against
+the 1% allowed, while no cell dropped more than 0.9%. At 1.35 um each pin meets a via of its net every 1.35 um, and the straps take
+23% of the M5 tracks.
 
 Sign-off feeds the partition where the top feeds it: at each crossing of a top M7 strap with an M6 pin of the same
 net, every 10.8 um along the pin, as the crossings fall over ``u_chan0``. That gives 72 points on each net. The list in
@@ -295,10 +296,18 @@ Clock plan
 ~~~~~~~~~~
 
 ``clk`` and ``pclk`` enter on the west edge. The top's tree for ``clk`` serves the west end's registers and SRAMs and
-the four partitions' clock pins, which it balances against the latency in the partitions' views. Its buffers can only
-stand in the west end, so the wires to the partitions run unrepeated, like the buses. In run top-c7 the tree reaches
-its sinks in 284 to 496 ps (skew 212.1 ps, the partitions' pins included), and ``pclk``'s tree in 62 ps. The
-partitions' clock pins see a slew of up to 497 ps there, since no buffer can stand near them.
+the four partitions' clock pins. Its buffers can only stand in the west end, so the wires to the partitions run
+unrepeated, like the buses, over 4 to 233 um.
+
+The tree builder estimates those wires at M5's placement values (19.3 ohm and 0.172 fF per um), while the routed and
+extracted wire to ``u_chan3`` has 12.6 ohm and 0.109 fF per um. It therefore taps the far partitions too early in the
+tree: flat timing of run top-f1 put ``u_chan3``'s registers 91 ps and ``u_chan2``'s 39 ps ahead of the top's at SS.
+Estimating the tree with the extracted values made it worse (run top-f2, 130 ps). After the tree is built, the clock
+stage therefore moves each partition's clock pin onto a new BUFx12f at the tree's old driver, fed from the tree net
+whose arrival puts the partition's registers at the top's mean (``flow/rmp_top/clock_taps.tcl``). The delay from the
+tap to the partition's registers comes from flat timing: 200, 215, 240 and 270 ps at SS for ``u_chan0`` to
+``u_chan3`` (``partition_tap_delays`` in ``flow/rmp_top/settings.tcl``). The flat timing section below gives the
+result. If the partition's tree or the top's floorplan changes, you must measure these delays again.
 
 Port budgets
 ------------
@@ -355,11 +364,12 @@ All inputs are driven by BUFx4_ASAP7_75t_L. The budgets stand as ``[[timing.port
 Bus plan
 --------
 
-Slacks are at placement, at the slow corner with ideal clocks, 5% derates and 25 ps of setup uncertainty. The top's
-slacks are of run top-p10, worst of the four partitions (always ``u_chan3`` for the buses); the partition's are of run
-chan-p7, against the budgets above. At placement the top times its own registers with an ideal clock but the
-partitions' pins with their trees' latency from the views (about 170 ps), so the top's slacks into the partitions read
-low and those out of them high, until the top's tree is built.
+Every bus between the levels is one stage, from a register on one level to a register on the other, unrepeated over
+the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and ``req_credit`` where they
+arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run top-f4
+(``make check-flat-timing``): both levels' final netlists with their extracted SPEF, in mode ``func``, with 5%
+derates, 25 ps of setup and 8 ps of hold uncertainty. Each is the worst path through the bus's pins of any of the four
+partitions, setup at SS and hold at SS or FF, whichever is less.
 
 .. list-table::
    :header-rows: 1
@@ -369,56 +379,94 @@ low and those out of them high, until the top's tree is built.
      - Stations
      - Repeaters
      - Feedthroughs
-     - Slack, top (ps)
-     - Slack, partition (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
    * - ``req_valid``, ``req_data``
-     - M6
+     - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 143.4
-     - 483.7
+     - 159.2 (``u_chan3``)
+     - 67.5 (``u_chan0``, FF)
    * - ``cfg_valid``, ``cfg_data``
-     - M6
+     - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 110.2
-     - 172.6
+     - 135.8 (``u_chan3``)
+     - 97.4 (``u_chan0``, FF)
    * - ``req_credit``
-     - M6
+     - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 156.7
-     - 379.8
+     - 537.9 (``u_chan2``)
+     - 17.0 (``u_chan0``, SS)
    * - ``cpl``
-     - M6
+     - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 39.1
-     - 349.0
+     - 532.8 (``u_chan2``)
+     - 2.8 (``u_chan0``, SS)
    * - ``sch{k}_*`` to the scheduler
      - M5
      - 0
      - port buffer in the pocket
      - none
-     - 342.5
-     - 319.6
+     - see the top's sign-off
+     - see the top's sign-off
    * - ``sch{k}_crd_*`` from the scheduler
      - M5
      - 0
      - port buffer in the pocket
      - none
-     - 139.8
-     - 342.1
+     - see the top's sign-off
+     - see the top's sign-off
 
-The layer is the one the nets are held to (``set_net_routing``); in the routed top (run top-r4) the buses lie on M6
-and M7. At the top, ``cpl`` is not registered where it arrives. In run top-p10 the top's worst path runs from
-``u_chan3/cpl[13]`` through 19 cells of the bitmap update to the write data of the bitmap SRAM
-``u_migrate.u_bitmap.g_bank[0].u_bank.u_ram`` (+39.3 ps), and in other runs to the walker's count of outstanding
-copies. The bus plan asks for a register there.
+The layer is the one the nets are held to (``set_net_routing``). The scheduler buses run from the partitions' south
+pins straight down to the top's ports and are timed against the ports' budgets by each level's own sign-off.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` reads both levels' final netlists, links ``rmp_top`` with its hierarchy, reads the top's
+constraints with the trees built, and annotates the top's SPEF and the partition's SPEF under each ``u_chanK``. It
+runs in one session for each mode and corner. It fails if a file is missing or empty, if any driver of a loaded net
+has no parasitics, on a setup or hold miss, or if a partition's registers are clocked more than 30 ps from the top's
+(the allowance of the port budgets above). The results of run top-f4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Partition registers against the top's, ``u_chan0`` to ``u_chan3`` (ps)
+   * - func, SS
+     - +60.9
+     - 0
+     - +17.8
+     - -18.6, +4.4, -9.3, -12.7
+   * - func, FF
+     - +256.6
+     - 0
+     - +3.1
+     - -8.6, +8.3, +4.3, +9.7
+   * - shift, SS
+     - +692.3
+     - 0
+     - +10.4
+     - as in func
+   * - shift, FF
+     - +788.5
+     - 0
+     - +3.1
+     - as in func
+
+In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
+not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
 
 Checks
 ------

@@ -1,8 +1,8 @@
 # Clock tree, setup and hold repair
 source flow/stage.tcl
 
-# build the tree, its wires estimated as the level's settings give
-set_wire_rc -clock {*}$cts_wire_rc
+# build the tree, its wires estimated on M5 where it runs
+set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 report_clock_skew > $build_dir/clock_tree.skew.rpt
 
@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# move the level's own clock taps
+if {[file exists flow/$level/clock_taps.tcl]} {
+  source flow/$level/clock_taps.tcl
+  estimate_parasitics -placement
+}
 
 # repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 0

@@ -163,7 +163,7 @@ pictures: $(CHAN)/detail_place.odb $(TOP)/detail_place.odb
 # pictures of the finished levels, committed under runs/
 pictures-routed: $(TOP)/final.gds
 	@set -e
-	$(call picture_cmd,rmp_chan,$(CHAN)/final.def,runs/rmp_chan_routed.png,0.12) > $(CHAN)/picture_routed.log 2>&1
+	$(call picture_cmd,rmp_chan,$(CHAN)/final.def,runs/rmp_chan_routed.png,0.2) > $(CHAN)/picture_routed.log 2>&1
 	$(call picture_cmd,rmp_top,$(TOP)/final.def,runs/rmp_top_routed.png,0.45) > $(TOP)/picture_routed.log 2>&1
 	@ls -l runs/*_routed.png
 
@@ -187,7 +187,7 @@ check-flat-timing-selftest: $(TOP)/final.gds
 	CHAN_SPEF=build/checks/flat_timing/selftest/empty.spef CORNERS=SS MODE=func \
 	  $(call pnr_cmd,rmp_top,,checks/flat_timing.tcl) > $$log 2>&1; \
 	grep "^flat timing:" $$log || true; \
-	if grep -q "^flat timing: rmp_top func FAIL" $$log && ! grep -q "PASS" $$log; then \
+	if grep -q "^flat timing: rmp_top func SS FAIL" $$log && ! grep -q "PASS" $$log; then \
 	  echo "check-flat-timing-selftest: PASS"; else echo "check-flat-timing-selftest: FAIL"; exit 1; fi
 
 # sign-off of both levels, built from a clean checkout, then the project's own checks (outside CI)

@@ -105,7 +105,10 @@ def main():
     if renamed:
         sys.exit(f"gds merge: cells were renamed in the merge, such as {renamed[:5]}")
 
-    final.write(args.out)
+    # write without timestamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    final.write(args.out, options)
     progress(f"wrote {args.out}, {final.cells()} cells")
 
 

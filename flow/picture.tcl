@@ -11,5 +11,11 @@ foreach sram {fakeram7_256x32 fakeram7_64x28 fakeram_256x64} { read_lef $platfor
 if {$::env(LEVEL) eq "rmp_top"} { read_lef build/rmp_chan/rmp_chan.lef }
 read_def $::env(DEF)
 
-# draw
-save_image -resolution $::env(RESOLUTION) $::env(PNG)
+# draw, coarser until the picture is small enough to commit
+set resolution $::env(RESOLUTION)
+save_image -resolution $resolution $::env(PNG)
+while {[file size $::env(PNG)] > 300000} {
+  set resolution [expr {$resolution * 1.1}]
+  save_image -resolution $resolution $::env(PNG)
+}
+puts [format "picture: %s at %.3f um a pixel, %d bytes" $::env(PNG) $resolution [file size $::env(PNG)]]

@@ -40,6 +40,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
+# inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ing0_req[0]", "ing0_req[1]", "ing0_req[2]", "ing0_req[3]", "ing0_req[4]", "ing0_req[5]",
+         "ing1_req[0]", "ing1_req[1]", "ing1_req[2]", "ing1_req[3]", "ing1_req[4]", "ing1_req[5]"]
+reason = "bits 5:0 of a request's byte address are the offset in a 64-byte line, which is carried nowhere"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB slave decodes apb_paddr[11:2]; bits 1:0 of the byte address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts its handshake into the clk domain when apb_psel rises and raises apb_pready only after the acknowledge has crossed back, several pclk cycles later, so the access phase is never shorter than penable would make it"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -52,9 +52,9 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-# M5 straps at half the M6 pitch, so that a via stands within 0.5 um of every SRAM's middle, where sign-off feeds its
-# current into its M4 pins (2.13% of drop at the device remap SRAM with a 5.4 um pitch, run chan-f1).
-set m5_strap {0.12 0.072 2.7 0.3}
+# M5 straps at a quarter of the M6 pitch, for the SRAMs' M4 supply pins, which sign-off feeds from their middle. At
+# 5.4 um the device remap SRAM dropped 2.13% (run chan-f1), at 2.7 um 1.17% (run chan-f2), against 1% allowed.
+set m5_strap {0.12 0.072 1.35 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 
 # scan
@@ -71,7 +71,6 @@ set max_fanout 24
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
-set cts_wire_rc {-layer M5}
 set hold_margin 0
 
 # routing

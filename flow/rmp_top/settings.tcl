@@ -76,10 +76,11 @@ set max_fanout 24
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
-# The tree is estimated with the clock wires' extracted values, 12.6 ohm and 0.109 fF per um on the 233 um net to
-# u_chan3 (run top-r5), not M5's 19.3 and 0.172. With M5's, the unrepeated wires to the partitions read twice as slow
-# as routed, and the builder clocked u_chan3's registers 91 ps ahead of the top's in flat timing.
-set cts_wire_rc {-resistance 0.0126 -capacitance 0.109}
+# Delay from a partition's clock tap to the mean clock arrival at its registers, at SS: flat timing of run top-f1 gave
+# 171, 187, 211 and 240 ps from the tree's driver, and the new BUFx12f adds about 30 ps. The taps are searched within
+# 40 um of the tree's own driver, at the east edge of the west end.
+set partition_tap_delays {u_chan0 200 u_chan1 215 u_chan2 240 u_chan3 270}
+set tap_reach 40
 set hold_margin 0
 
 # routing

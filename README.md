@@ -7,10 +7,11 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Placed top level: the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge](runs/rmp_top_placed.png)
+![Finished top level (run top-f4): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size with the clock tree built, and the
-partition is routed. No level has had a complete sign-off run yet. The open items are listed below and in
+**Status: not signed off.** Both levels are laid out to GDS. The partition has had complete sign-off runs (the
+latest is chan-f4), and the top has had its first sign-off runs on the layout of run top-f4. Flat timing across both
+levels with extracted parasitics passes at SS and FF in both modes. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -20,16 +21,17 @@ last change, unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.89 ps, WNS >= 0 | partition +92.0 ps routed (sign-off timer); top +17.9 ps after clock tree | chan-r1, top-c4 |
-| Hold at SS and FF | >= 0 | partition +1.1 ps routed; top -5.1 ps after clock tree | chan-r1, top-c4 |
+| Main clock at SS, 0.63 V, 100 C | 888.89 ps, WNS >= 0 | partition +100.2 ps (sign-off); top +50.6 ps (finish stage); flat +60.9 ps | chan-f3, top-f4 |
+| Hold at SS and FF | >= 0 | partition +5.9 ps (sign-off); flat +3.1 ps at FF | chan-f3, top-f4 |
+| Clock skew between the levels | 30 ps | -18.6 to +9.7 ps (flat, SS and FF) | top-f4 |
 | Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | bench `test=workload` |
 | Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | bench `test=latency` |
 | Partition utilization | 52% | 52.0% planned, 53.9% placed | chan-p5 |
 | Channels between partitions | <= 12 um | 10 um | top-p6, floorplan check |
-| SLVT share | <= 25% of cells | partition 1.4%, top 5.4% | own check `check-slvt` |
-| Partition cells | about 24,000 (estimate) | 7,622 at 48 tracker entries | chan-s3 |
-| Top cells | about 15,000 (estimate) | 28,010 | top-s4 |
-| Static IR drop | top 2%, partition 1% | not measured | none |
+| SLVT share | <= 25% of cells | partition 1.3%, top 1.1% after placement | chan-f3, top-f4 |
+| Partition cells | about 24,000 (estimate) | 7,598 at 48 tracker entries | chan-f3 (sign-off's count) |
+| Top cells | about 15,000 (estimate) | 28,952 | top-s5 |
+| Static IR drop | top 2%, partition 1% | partition 0.91% | chan-f3 |
 | Partition routes on reserved M6 tracks | none | none in the partition's routed layout | chan-r1, floorplan check |
 
 ## Using it
@@ -44,8 +46,13 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 | `make sim` | The testbench's runs in the simulator |
 | `make model` | The migration ordering models (outside CI, about four minutes) |
 | `make place-chan`, `make place-top` | Synthesis and placement of a level |
-| `make cts-chan`, `make route-chan` | Later layout stages of the partition |
+| `make cts-chan`, `make route-chan`, `make route-top` | Later layout stages |
+| `make finish-chan`, `make finish-top` | Fill, final database, DEF, netlist, SPEF, SDC and the merged GDS of a level |
+| `make views-chan` | The partition's abstract and its Liberty views, one corner a session, from its finished layout |
 | `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage |
+| `make check-flat-timing` | Flat timing of both levels with extracted parasitics, SS and FF, both modes |
+| `make signoff` | Both levels from a clean checkout to GDS, sign-off of each, then the project's own checks (outside CI, over an hour) |
+| `make pictures`, `make pictures-routed` | Pictures of the placed and the finished levels, under `runs/` |
 
 `build/` holds every result and can be a link to a cache folder. Each stage is redone when the content of its inputs
 changes.
