@@ -9,10 +9,13 @@ and ``tb/README.rst`` tells you how to build and run it.
 Testbench
 ---------
 
-Two ingress senders keep the credit rule of Megapode-RMP interface, section Ingress flow control. Four scheduler
-models grant command credits, return them after a programmable delay, report copy commands (with or without
-``crd_fail``) and can withhold, pause or hold back single reports. An APB master runs the register accesses one at
-a time, and a mirror of the registers and tables follows every write.
+Two ingress senders keep the credit rule of Megapode-RMP interface, section Ingress flow control. A third source
+can queue single requests on either port at a fixed spacing, with or without one cycle of random jitter. Four
+scheduler models grant command credits, return them after a programmable delay, report copy commands (with or
+without ``crd_fail``) and can withhold or pause their pulses. They can also hold back every copy report, only the
+reports of copy-writes, or the report of one address until the bench releases it, and can space copy reports a
+fixed number of cycles apart. An APB master runs the register accesses one at a time, and a mirror of the
+registers and tables follows every write.
 
 The reference model (``model/rmp_model.sv``) computes, for each request, the range hit, channel and channel-local
 line, and then the whole 64-bit command: sub-channel, rank after the spare substitution, hashed bank group and bank,
@@ -47,6 +50,8 @@ Each request carries a unique tag, and the scoreboard matches each command to it
        samples it.
    * - Ready levels
      - ``ing{p}_ready`` and ``sch{k}_ready`` stay low in reset and until software sets the enable.
+       ``sch{k}_ready`` is high from the completion of the write that sets ``CHAN_CTRL.enable`` until a write
+       clears it or ``rst_n`` asserts, whatever other register of the partition is written.
    * - Ingress credits
      - No credit pulse while ready is low, a pulse in each of the 8 cycles after ready rises, and never more
        credits than 8 plus the requests taken since ready rose. Each sender holds 8 credits again when its traffic
@@ -55,10 +60,11 @@ Each request carries a unique tag, and the scoreboard matches each command to it
      - Copy-reads appear in walk order from line 0 of region 0, on the source rank, each with a tracker entry that
        is not in use and with at most ``COPY_ENTRIES`` (48) copies outstanding. A copy-write follows the report of
        its copy-read, on the spare rank of the same line, with the same entry and with the poison flag when the
-       copy-read failed. In ``+test=migration`` and ``+test=starved``, while a copy-write is owed, the next one
-       appears within 40 cycles of its copy-read's report or of the previous copy-write, except across a pause of
-       the scheduler's credits. This follows from the slot that a waiting copy-write takes after 4 cycles (Megapode-RMP
-       plan, section Pipeline and latency).
+       copy-read failed. In ``+test=migration``, ``+test=starved`` and ``+test=reset_clk``, while a copy-write is
+       owed, the next one appears within 40 cycles of its copy-read's report or of the previous copy-write, except
+       across a pause of the scheduler's credits. A copy-write that is still missing after that time is flagged
+       too, whether or not it comes later. This follows from the slot that a waiting copy-write takes after 4
+       cycles (Megapode-RMP plan, section Pipeline and latency).
    * - Migration route
      - A request to the migrating channel and rank goes to the source rank only if its command comes before the
        copy-read of its line. It goes to the spare rank only after the scheduler reported the copy-write of its line,
@@ -88,28 +94,47 @@ given.
        ``workload_end_ns`` for the power activity.
    * - ``+test=latency``
      - Single requests 24 cycles apart, six rounds of each port to each channel. Then pairs from both ports in one
-       cycle to one channel, to different lines and to one line.
+       cycle to one channel, to different lines and to one line. Last, 12 table writes to all four partitions at
+       once while each port sends a request every cycle, port 0 to channels 0 and 1 in turn and port 1 to
+       channels 2 and 3.
      - Every contention-free request takes exactly 12 cycles from the edge that takes it to the edge at which the
        scheduler samples its command (``FIGURE latency_cycles`` is the largest, ``FIGURE latency_spread_cycles``
        the largest less the smallest). In each pair port 0's command comes first and port 1's one cycle later.
+       Every request sent beside the table writes also takes exactly 12 cycles.
    * - ``+test=migration``
-     - A walk of rank 2 of channel 1 with ``MIG_LAST`` = 1 (two regions of 32,768 lines) under traffic from both
-       ports near the pointer, elsewhere in the rank and on the other channels. It places copy-write reports from
-       10 cycles before to 10 cycles after the edge that takes a request to the same line, sends 300 pairs from both
-       ports into one bitmap bank (different words, then one word), holds every copy report until the walker stops,
-       streams into the active region while each region ends, and fails a copy-read and a copy-write in each region.
-       It reads ``MIG_STATUS`` during the walk. After ``FINISHED`` it clears the enable.
-     - The walker stops at exactly 48 outstanding copies, so every tracker entry is used. ``MIG_STATUS`` shows a
-       pointer at or ahead of the copy-reads seen. 65,536 copies complete, ``MIG_FAILS`` = 4,
-       ``STATUS.COPY_FAIL`` and ``STATUS.MIG_DONE`` are set, the walker returns to IDLE.
+     - A walk of rank 2 of channel 1 with ``MIG_LAST`` = 1 (two regions of 32,768 lines). It starts by holding the
+       copy-write reports of lines in the two bitmap words of the walker's window, one in each bank, releases them
+       in pairs in consecutive cycles, one for each word, and sends four lines still in flight in the second word
+       of each pair, from port 0 and port 1 in turn. Then it runs under traffic from both ports near the pointer,
+       elsewhere in the rank and on the other channels. It places copy-write reports from 10 cycles before to 10
+       cycles after the edge that takes a request to the same line (with both ports' traffic stopped while the
+       copy is held, because the walker waits for it at the next group boundary), sends 300 pairs from both ports
+       into one bitmap bank (different words, then one word), holds every copy report until the walker stops,
+       streams into the active region while each region ends, and fails a copy-read and a copy-write in each
+       region. It reads ``MIG_STATUS`` during the walk. After ``FINISHED`` it clears the enable.
+     - The lines in flight are held until their own copy-write report. The walker stops at exactly 48 outstanding
+       copies, so every tracker entry is used. ``MIG_STATUS`` shows a pointer at or ahead of the copy-reads seen.
+       65,536 copies complete, ``MIG_FAILS`` = 4, ``STATUS.COPY_FAIL`` and ``STATUS.MIG_DONE`` are set, the walker
+       returns to IDLE.
    * - ``+test=reset_clk``
-     - ``rst_n`` alone during traffic, with an APB write to ``IRQ_EN`` in flight, and again during a walk of
-       channel 0. After the second release it drives an ingress request in the first cycle and starts a row remap
-       write on all four partitions in the first ``pclk`` cycle.
-     - The APB write completes, and ``IRQ_EN`` holds either the reset value or the written one. The request is not
-       taken. The table write completes only after the table clear (256 cycles) and then takes effect.
-       ``STATUS.RESET`` and ``apb_irq`` are set, the walker is IDLE and ``MIG_FAILS`` is 0, no command leaves while
-       the block is closed, and every channel takes commands again after software opens it.
+     - ``rst_n`` alone during traffic, with an APB write to ``IRQ_EN`` in flight. Then, on each channel in turn, a
+       walk of rank 1 in these steps: every copy report held until the walker stops (every copy-read of this
+       first fill fails), copy-read reports released 9 cycles apart while port 1 sends single requests to that
+       channel 2 or 3 cycles apart, a line in flight parked in each of the 8 hold queue slots of one port in turn
+       (port 0 on channel 0, port 1 on channel 1) while that port sends single requests to the other channels,
+       completions released one every 12 cycles while both ports look up lines of the word in flight, about 900
+       cycles in which the channel's scheduler grants every second cycle and both ports flood the channel, with
+       two table writes, and every report held again. Then ``rst_n`` with
+       48 copies in flight, an ingress request in the first cycle after release, a row remap write on all four
+       partitions in the first ``pclk`` cycle, and a walk of the same channel with every report held.
+     - The APB write completes, and ``IRQ_EN`` holds either the reset value or the written one. The walker stops at
+       exactly 48 outstanding copies in each of the three fills, with no tracker entry used twice. Every single
+       request beside the copy-writes takes exactly 12 cycles. Behind a parked head, at most 3 of the port's single
+       requests in each window of 160 cycles take longer, because the head replays only on its 64-cycle time-out.
+       With the channel flooded, the copy-write bound holds and each table write completes within 400 cycles.
+       After ``rst_n`` the request is not taken, the table write completes only after the table clear (256 cycles)
+       and then takes effect, ``STATUS.RESET`` and ``apb_irq`` are set, the walker is IDLE, ``MIG_FAILS`` is 0, no
+       command leaves while the block is closed, and every channel takes commands again after software opens it.
    * - ``+test=reset_apb``
      - ``presetn`` alone during a configuration data beat and during traffic, then during idle, then from 1 to 6
        ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and last during a beat that
@@ -134,17 +159,22 @@ given.
    * - ``+test=tables``
      - Traffic over a pool of lines on all four channels while row remap entries are written in each way, in every
        pair of ways at once, with another tag and with the valid bit clear, and device remap entries for both
-       sub-channels. Then, in each way, pairs of sets that differ in one index bit, for every bit. It writes
+       sub-channels. Then, on all four partitions at once, an entry at set 0 and at each set with one index bit
+       set, in every way and each with its own tag, and device remap entries for bank groups 0 to 7 of rank 0,
+       each line sent to every channel three times. It writes
        ``SPARE_ROW_BASE``, unused register indexes and a beat to all four partitions at once, disables channel 1 for
        800 cycles, and runs a short walk of channel 3 to show ``SPARE_RANK``. During the walk it disables channel 3
        while copy reports are pending and writes ``MIG_CTRL`` again with another channel and rank. It aborts the
-       walk with the ports closed, and aborts a second walk during its bitmap clear.
+       walk with the ports closed, and aborts a second walk during its bitmap clear. Last, ``rst_n`` and the lines
+       of set 0 and the one-bit sets again.
      - The lowest matching way wins, the row is ``{SPARE_ROW_BASE, replacement}``, no command leaves a disabled
        channel, and the requests held behind it all complete. Copy reports are taken while ``sch3_ready`` is low.
-       The second ``MIG_CTRL`` write does not move the walk. The walker returns to IDLE after each abort.
+       The second ``MIG_CTRL`` write does not move the walk. The walker returns to IDLE after each abort. After
+       ``rst_n`` every line misses both tables, because the clear empties every set, set 0 included.
    * - ``+test=errors``
      - Fills each port's ingress queue behind a disabled channel and sends one request with no credit. Grants while
-       ``sch2_ready`` is low, and 90 grants to channel 3 before any command. Unmapped and read-only addresses.
+       ``sch2_ready`` is low, and 90 grants to channel 3 before any command. Unmapped addresses, among them each
+       address bit from 7 up alone and on top of a register's address, and read-only addresses.
        Interrupt enables and clears.
      - ``STATUS.ING_OVERFLOW`` of each port, no command for the dropped request. No command on the grants given
        while ``sch_ready`` was low, and exactly 64 commands on the 90 grants. ``pslverr`` on the unmapped addresses,
@@ -211,13 +241,21 @@ The bench also takes these readings, which a different design could dispute.
 - The first access after ``presetn`` starts its setup phase in the second ``pclk`` cycle after the pin rises, so the
   slave samples it in its first cycle out of reset.
 - Range registers are changed only while no request is in flight.
+- A copy-write or a table write takes the address-map slot ahead of a waiting request only once it has waited 4
+  cycles (Megapode-RMP plan, section Pipeline and latency). Single requests 2 or 3 cycles apart therefore leave it a
+  free slot in time, and are never delayed by it.
+- The head of a hold queue replays only on the three events listed in Megapode-RMP interface, section Migration.
+  With no completion and no bank conflict it replays once in each 64-cycle time-out, and each replay takes its
+  port's slot at T1 for one cycle.
+- The read data of an access to an unmapped address is not checked, because the specification gives none.
 
 Results
 -------
 
-All eleven runs pass against the RTL in Verilator, and together take 24 to 30 s on a shared machine after a build
-of about 40 s on four cores. All eleven also pass in the project's simulator, which runs the bench from
-``build/tb/files.f``. The figures below come from the runs named, in Verilator.
+All eleven runs pass against the RTL with the walker's two-group window in Verilator (``tb/run.sh``). Together
+they took 27 s on a machine with a load average of about 19 on 15 cores, after a build of about 40 s on four
+cores. All eleven also pass in the project's simulator from ``build/tb/files.f``. The figures below come from the
+runs named, in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +272,83 @@ of about 40 s on four cores. All eleven also pass in the project's simulator, wh
    * - ``latency_spread_cycles``
      - 0
      - ``+test=latency``
+
+The sign-off mutant check was run on both levels (``--only mutants``), the partition where it stands as
+``dut.u_chan0``. The figures of the previous bench come from the RTL before the walker's two-group window, as does
+the partition's figure for this bench (the window changed only the top's files), which was taken before the last
+change to ``+test=migration`` (bursts to the two words of the window, both ports stopped during the completion
+races). The ``rmp_top`` figures of this bench come from the final bench on the RTL with the window. On the RTL
+before the window, the bench before that last change caught 28 of 30 and 19 of 20 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bar
+     - Previous bench
+     - This bench
+   * - ``rmp_top``
+     - all modules
+     - 26 of 30
+     - 25 of 30
+     - 27 of 30
+   * - ``rmp_top``
+     - control logic
+     - 14 of 20
+     - 16 of 20
+     - 19 of 20
+   * - ``rmp_chan``
+     - all modules
+     - 26 of 30
+     - 26 of 30
+     - 29 of 30
+   * - ``rmp_chan``
+     - control logic
+     - 14 of 20
+     - 17 of 20
+     - 19 of 20
+
+The draw moved a little between the runs, so a few mutants of each list differ. These survivors of the previous
+bench are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Check
+   * - Word buffer entry 2 matched without its mask bit, lane 0 (RTL before the two-group window, with bursts
+       to three and four words)
+     - ``+test=migration``
+     - spare rank before the copy completed (word buffer bursts)
+   * - APB address bit 9 stuck at 0
+     - ``+test=errors``
+     - ``pslverr`` on 0x200 and the other new unmapped addresses
+   * - Retry hint of hold queue slot 7 of port 0 always valid
+     - ``+test=reset_clk``
+     - late single requests behind a parked head in slot 7
+   * - Row remap way 3 SRAM address bit 6 stuck at 1, channel 0
+     - ``+test=tables``
+     - command fields (set sweep on every channel)
+   * - Table clear starting at set 1, channel 1
+     - ``+test=tables``
+     - command fields after ``rst_n``
+   * - Table write wait counter never cleared, channel 0
+     - ``+test=latency``
+     - late single requests beside table writes
+   * - Copy-write aging inverted, channel 3, and the partition's aging counter and compare
+     - ``+test=reset_clk``
+     - late single requests beside copy-writes, copy-write bound with the channel flooded
+   * - Partition's row remap way 1 SRAM address bit 5 stuck at 1
+     - ``+test=tables``
+     - command fields
+   * - Partition's ``CHAN_CTRL.enable`` toggled by writes to other register indexes
+     - every run
+     - ``sch0_ready`` low while the channel is enabled
+   * - Partition's poison flag of one tracker entry never loaded
+     - ``+test=reset_clk``
+     - copy-write fields (every copy-read of the first fill fails)
 
 The bench was seen to fail on altered copies of the RTL, one change at a time:
 
@@ -274,15 +389,71 @@ The bench was seen to fail on altered copies of the RTL, one change at a time:
      - ``+test=starved``
      - copy-write bound
 
-Three changes went unnoticed: a lost bitmap lookup marked as served (``+test=migration``), ``sch_ready`` removed
-from the partition's send condition (``+test=errors``), and one tracker entry that never leaves the copy-read state
-(``+test=migration``). In each the rest of the logic may cover the change, so they may change nothing at the ports,
-but this was not proved.
+With the previous bench three changes went unnoticed: a lost bitmap lookup marked as served (``+test=migration``),
+``sch_ready`` removed from the partition's send condition (``+test=errors``), and one tracker entry that never
+leaves the copy-read state (``+test=migration``). In each the rest of the logic may cover the change, so they may
+change nothing at the ports, but this was not proved. These three were not tried again with this bench.
 
-Over all eleven runs, Verilator's line coverage reaches 852 of the RTL's 856 lines and 369 of its 371 branches. The
-lines not reached are the walker's abort from DRAIN and from DONE. The branches not reached are the reset
-synchronizer's ``test_mode`` bypass and one branch of the partition's address-map arbitration. The sign-off
-coverage, which counts differently, was not run here.
+With the previous bench, over all eleven runs, Verilator's line coverage reached 852 of the RTL's 856 lines and 369
+of its 371 branches. The lines not reached were the walker's abort from DRAIN and from DONE. The branches not
+reached were the reset synchronizer's ``test_mode`` bypass and one branch of the partition's address-map
+arbitration. With this bench the sign-off coverage of ``rmp_top`` (``--only coverage``) reaches 842 of 846 lines
+and 364 of 367 branches. It misses the same walker aborts from DRAIN and from DONE, and the reset synchronizer's
+``test_mode`` bypass. The sign-off coverage of ``rmp_chan`` was not run with this bench.
+
+Mutants that survive
+--------------------
+
+These survivors of the sign-off check are judged out of reach of any test that keeps the interface rules. None of
+them was proved equivalent by the check itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - ``rmp_top``
+     - ``u_chan3.u_copy_engine``, the write report of one tracker entry stuck at 0 as the condition that returns the
+       entry to IDLE
+     - The mutant only removes the priority of the write report over a copy-write grant of the same entry in the
+       same cycle. The entry is offered once for each copy, and its write report can only follow that grant, so
+       the two never meet.
+   * - ``rmp_top``
+     - ``u_chan1.u_copy_engine``, the move of one entry from READ to WRITE_WAIT on its read report (listed as
+       ``rst_n`` stuck at 0)
+     - The copy-write is still queued and offered, and the entry moves to WRITE at its grant. Only a second report
+       of the same copy-read, which a scheduler that keeps the protocol never sends, would find the entry in the
+       wrong state.
+   * - ``rmp_top``
+     - ``u_migrate.u_bitmap``, word buffer entry 2 matched without its mask bit, lane 0
+     - With the two-group window the buffer holds at most one entry for each of two words, and a free entry is
+       taken from the lowest index, so entries 2 and 3 are never used. It was caught on the RTL before the window.
+   * - ``rmp_top``
+     - Reset value of the registered request-bus credit of channel 0 inverted
+     - The extra credit seen in the first cycle after reset is dropped when the partition returns its 8, because
+       the pool saturates at 8 and nothing is launched before software opens the ports.
+   * - ``rmp_chan``
+     - ``u_copy_engine``, the same READ to WRITE_WAIT move of one entry (``read_done`` stuck at 0)
+     - As for the top.
+   * - ``rmp_chan``
+     - ``u_addr_map.copy_wait_q[1]`` stuck at 0 in the compare with 4
+     - The counter stops at 4, so the compare differs only at 6, which the counter never holds.
+   * - ``rmp_chan``
+     - ``u_copy_engine.g_entry[38].line_q[21]`` stuck at 0 (drawn only in the run with the previous bench)
+     - This is bit 6 of the region, set only in regions 64 and above. A walk reaches region 64 after 64 times
+       32,768 copies, about 4 million cycles, far beyond the time allowed for the runs.
+
+Word buffer overflow
+--------------------
+
+A probe, which is not one of the runs, held the copy-write reports of lines 400 + 64w for w = 0 to N - 1 during
+``+test=migration``, one line in each of N bitmap words, until all had arrived, and released them in N
+consecutive cycles. With N = 5 and 6 every request to those lines was released to the spare rank within 300
+cycles. With N = 7, 8, 10 and 16 the RTL's own assertion on the 4-entry word buffer fired, so a completion was
+lost. The walker now keeps every outstanding copy within two 64-line groups (Megapode-RMP interface, section
+Migration), so completions touch at most two words and the probe's case no longer arises. The word buffer bursts
+of ``+test=migration`` cover the two words that remain.
 
 Not covered
 -----------
@@ -291,3 +462,4 @@ Not covered
 - An abort with the ports open, which Megapode-RMP interface advises against, and an abort in DRAIN or DONE.
 - Mode ``shift`` and the scan chains.
 - A request that is both an opcode error and a decode error.
+- A scheduler that reports one copy command twice, which Megapode-RMP interface does not define.

@@ -22,6 +22,8 @@ module rmp_sch_bfm #(
     longint     due;
     logic [5:0] id;
     bit         fail;
+    bit         write;
+    bit         released;
   } report_t;
 
   // grant policy
@@ -35,6 +37,8 @@ module rmp_sch_bfm #(
   longint pause_until;
   bit     withhold;
   bit     hold_reports;
+  bit     hold_writes;
+  int     copy_gap;
   int     extra_grants;
 
   // copy policy, keyed by the command's address bits 35:2
@@ -52,6 +56,7 @@ module rmp_sch_bfm #(
   int      mirror;
   int      mirror_low;
   longint  last_pulse;
+  longint  last_report;
   int      errors;
   longint  received;
   longint  granted;
@@ -69,6 +74,8 @@ module rmp_sch_bfm #(
     pause_until = -1;
     withhold = 0;
     hold_reports = 0;
+    hold_writes = 0;
+    copy_gap = 0;
     extra_grants = 0;
     owed = 0;
     ready_q = 0;
@@ -76,6 +83,7 @@ module rmp_sch_bfm #(
     mirror = 0;
     mirror_low = 0;
     last_pulse = -100;
+    last_report = -100;
     errors = 0;
     received = 0;
     granted = 0;
@@ -109,6 +117,8 @@ module rmp_sch_bfm #(
     r.due = cycle;
     r.id = held_id[key];
     r.fail = fail_keys.exists(key);
+    r.write = 1;
+    r.released = 1;
     reports.push_front(r);
     held_at.delete(key);
     held_id.delete(key);
@@ -172,6 +182,8 @@ module rmp_sch_bfm #(
             r.due = cycle + longint'(draw(copy_delay_min, copy_delay_max));
             r.id = cmd[41:36];
             r.fail = fail_keys.exists(key);
+            r.write = cmd[0];
+            r.released = 0;
             reports.push_back(r);
           end
         end else begin
@@ -196,7 +208,10 @@ module rmp_sch_bfm #(
       copy = 0;
       if (!withhold && cycle - last_pulse >= every && !(cycle >= pause_from && cycle < pause_until)) begin
         foreach (reports[i]) begin
-          if (reports[i].due <= cycle && !hold_reports) begin
+          if (cycle - last_report < copy_gap)
+            break;
+          if (reports[i].due <= cycle && (reports[i].released || !(hold_reports || (hold_writes && reports[i].write))))
+          begin
             r = reports[i];
             reports.delete(i);
             pulse = 1;
@@ -213,6 +228,8 @@ module rmp_sch_bfm #(
         extra_grants--;
         pulse = 1;
       end
+      if (copy)
+        last_report = cycle;
       if (pulse) begin
         last_pulse = cycle;
         granted++;

@@ -39,6 +39,7 @@ module rmp_scoreboard
     logic [33:0] line;
     bit          read_fail;
     bit          write_fail;
+    bit          late;
     longint      t_low;
     longint      t_read;
     longint      t_read_done;
@@ -89,9 +90,10 @@ module rmp_scoreboard
   // sticky STATUS events seen at the ports, bits 6:1
   logic [6:0] status_events;
 
-  // ready levels that must be low
+  // ready levels that must be low, or high
   bit ing_must_low [2];
   bit sch_must_low [4];
+  bit sch_must_high [4];
 
   // migration pass
   bit       mig_on;
@@ -139,6 +141,7 @@ module rmp_scoreboard
       copy_writes[k] = 0;
       copy_reports[k] = 0;
       sch_must_low[k] = 1;
+      sch_must_high[k] = 0;
     end
     copy_write_bound = 0;
     quiet_from = -1;
@@ -429,6 +432,7 @@ module rmp_scoreboard
     c.line = {mig_rank, 16'(next_region), 15'(next_index)};
     c.read_fail = 0;
     c.write_fail = 0;
+    c.late = 0;
     c.t_low = t_low;
     c.t_read = cycle;
     c.t_read_done = NEVER;
@@ -488,6 +492,25 @@ module rmp_scoreboard
     last_copy_write = cycle;
   endfunction
 
+  // Flag a copy-write owed for longer than the bound
+  function automatic void check_owed();
+    int     key;
+    longint wait_start;
+    for (int e = 0; e < 64; e++) begin
+      if (entry_key[e] < 0)
+        continue;
+      key = entry_key[e];
+      if (copies[key].state != COPY_READ_DONE || copies[key].late)
+        continue;
+      wait_start = copies[key].t_read_done > last_copy_write ? copies[key].t_read_done : last_copy_write;
+      if (!(wait_start <= quiet_until && cycle >= quiet_from) && cycle - wait_start > copy_write_bound) begin
+        error($sformatf("copy-write of line %09h still missing %0d cycles after its copy-read report or the previous copy-write, bound %0d",
+                        copies[key].line, cycle - wait_start, copy_write_bound));
+        copies[key].late = 1;
+      end
+    end
+  endfunction
+
   // Take one copy report of the scheduler
   function automatic void copy_report(int chan, int entry, bit fail);
     int key;
@@ -522,6 +545,13 @@ module rmp_scoreboard
       default:
         error($sformatf("channel %0d copy report for entry %0d with no command outstanding", chan, entry));
     endcase
+  endfunction
+
+  // Whether the copy of a line of the walk has completed
+  function automatic bit copy_complete(int key);
+    if (!copies.exists(key))
+      return 0;
+    return copies[key].state == COPY_DONE;
   endfunction
 
   // Count requests still owed a command
@@ -586,6 +616,8 @@ module rmp_scoreboard
       end
       if (sch_must_low[k] && sch_ready[k])
         error($sformatf("sch%0d_ready high while the channel is disabled or in reset", k));
+      if (sch_must_high[k] && !sch_ready[k])
+        error($sformatf("sch%0d_ready low while the channel is enabled", k));
     end
 
     for (int k = 0; k < 4; k++)
@@ -599,6 +631,8 @@ module rmp_scoreboard
         error($sformatf("ing%0d_ready high while the port is disabled or in reset", p));
     end
 
+    if (copy_write_bound > 0 && mig_on && cycle % 16 == 0)
+      check_owed();
     if (cycle % 256 == 0)
       cfg_log_trim(oldest_needed());
   endfunction

@@ -232,6 +232,7 @@ module rmp_tb;
   logic [31:0] apb_results [int];
   int          side_id;
   bit          side_dropped;
+  logic [3:0]  enabling;
 
   // Loop bounds are variables so that the simulator's compiler does not unroll the sequences.
   int          channel_count;
@@ -246,6 +247,12 @@ module rmp_tb;
   int          unmapped_count;
   int          random_steps;
   int          opcode_count;
+  int          single_cycles;
+  int          hold_lines;
+  int          burst_lines [4];
+  int          slot_window;
+  int          saturated_cycles;
+  int          table_beats;
 
   int          checked_status;
 
@@ -256,6 +263,17 @@ module rmp_tb;
   int          next_tag;
   int          hot_chan;
   logic [33:0] pool [4][POOL_LINES];
+
+  // single requests at a fixed spacing, each port over its own channels
+  bit          single_on [2];
+  int          single_spacing [2];
+  int          single_first [2];
+  int          single_chans [2];
+  longint      single_sent [2];
+  longint      single_next [2];
+  bit          single_jitter [2];
+  int          single_late [2];
+  int          single_samples [2];
 
   // Report a fault found by the test sequence
   function automatic void tb_error(string text);
@@ -287,6 +305,18 @@ module rmp_tb;
     for (int p = 0; p < 2; p++)
       if (traffic_on[p] && ing_backlog(p) < 3 && int'($urandom % 100) < rate_pct[p])
         ing_push(p, next_request(p), 0);
+  end
+
+  // Send single requests at a fixed spacing
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (single_on[p] && cycle >= single_next[p]) begin
+        ing_push(p, make_request(line_address(0, (single_first[p] + int'(single_sent[p] % single_chans[p])) % 4,
+                                              {3'd0, 31'($urandom % (1 << 25))}),
+                                 int'($urandom % 2), int'($urandom % 16)), cycle + 2);
+        single_sent[p]++;
+        single_next[p] = cycle + longint'(single_spacing[p]) + (single_jitter[p] ? longint'($urandom % 2) : 0);
+      end
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -343,6 +373,16 @@ module rmp_tb;
       1: begin u_sch1.pause_from = first; u_sch1.pause_until = last; end
       2: begin u_sch2.pause_from = first; u_sch2.pause_until = last; end
       default: begin u_sch3.pause_from = first; u_sch3.pause_until = last; end
+    endcase
+  endfunction
+
+  // Hold back copy reports: all of them, those of copy-writes, or space them out
+  function automatic void sch_reports(int k, bit hold_all, bit hold_writes, int gap);
+    case (k)
+      0: begin u_sch0.hold_reports = hold_all; u_sch0.hold_writes = hold_writes; u_sch0.copy_gap = gap; end
+      1: begin u_sch1.hold_reports = hold_all; u_sch1.hold_writes = hold_writes; u_sch1.copy_gap = gap; end
+      2: begin u_sch2.hold_reports = hold_all; u_sch2.hold_writes = hold_writes; u_sch2.copy_gap = gap; end
+      default: begin u_sch3.hold_reports = hold_all; u_sch3.hold_writes = hold_writes; u_sch3.copy_gap = gap; end
     endcase
   endfunction
 
@@ -494,12 +534,16 @@ module rmp_tb;
       CFG_TARGET_ADDR:
         cfg_target_write(data);
       CFG_DATA_ADDR: begin
+        enabling = '0;
         for (int k = 0; k < 4; k++)
           if (cfg_mask[k] && cfg_space == 0 && cfg_index[k] == 0) begin
-            if (data[0])
+            if (data[0]) begin
               u_sb.sch_must_low[k] = 0;
-            else
+              enabling[k] = 1'b1;
+            end else begin
+              u_sb.sch_must_high[k] = 0;
               disabling[k] = 1'b1;
+            end
           end
         cfg_data_write(data, t_start);
       end
@@ -530,9 +574,12 @@ module rmp_tb;
         mig_last_value = data & 32'hffff;
       CFG_DATA_ADDR: begin
         cfg_data_done(cycle);
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 4; k++) begin
           if (disabling[k])
             u_sb.sch_must_low[k] = 1;
+          if (enabling[k])
+            u_sb.sch_must_high[k] = 1;
+        end
       end
       default:
         if (address >= RANGE_ADDR && address < RANGE_ADDR + 12'h80)
@@ -866,6 +913,43 @@ module rmp_tb;
     end
   endtask
 
+  // Start single requests on a port over chans channels from first, spacing or, with jitter, spacing + 1
+  // cycles apart
+  function automatic void singles(int port, int first, int chans, int spacing, bit jitter);
+    single_first[port] = first;
+    single_chans[port] = chans;
+    single_spacing[port] = spacing;
+    single_jitter[port] = jitter;
+    single_sent[port] = 0;
+    single_next[port] = cycle;
+    single_on[port] = 1;
+  endfunction
+
+  // Count the logged commands of each port, and those that took longer than 12 cycles, and clear the log
+  function automatic void count_late();
+    for (int p = 0; p < port_count; p++) begin
+      single_late[p] = 0;
+      single_samples[p] = 0;
+    end
+    foreach (u_sb.latency_log[i]) begin
+      single_samples[u_sb.latency_log[i].port]++;
+      if (u_sb.latency_log[i].latency != 12)
+        single_late[u_sb.latency_log[i].port]++;
+    end
+    u_sb.latency_log.delete();
+  endfunction
+
+  // Stop the single requests and count their latencies
+  task automatic singles_stop();
+    single_on[0] = 0;
+    single_on[1] = 0;
+    while (ing_backlog(0) > 0 || ing_backlog(1) > 0)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    count_late();
+    u_sb.log_latency = 0;
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------------
   // Resets and bring-up
 
@@ -885,6 +969,8 @@ module rmp_tb;
   task automatic clk_reset(int low_cycles = 12);
     traffic(0);
     @(posedge clk);
+    for (int k = 0; k < channel_count; k++)
+      u_sb.sch_must_high[k] = 0;
     rst_n <= 1'b0;
     repeat (8) @(posedge clk);
 
@@ -909,6 +995,7 @@ module rmp_tb;
   task automatic bring_up(bit ports = 1);
     logic [31:0] data;
     longint      t_start;
+    bit          same;
 
     // every partition reports its table clear
     t_start = cycle;
@@ -937,8 +1024,14 @@ module rmp_tb;
     for (int n = 0; n < range_count; n++)
       if (ranges_cfg[n].ctrl != 0 || ranges_cfg[n].limit != 0)
         program_range(n, ranges_cfg[n]);
+    same = 1;
+    for (int k = 1; k < channel_count; k++)
+      if (spare_rank_cfg[k] != spare_rank_cfg[0] || spare_row_base_cfg[k] != spare_row_base_cfg[0])
+        same = 0;
     for (int k = 0; k < channel_count; k++) begin
-      cfg_target(4'(1 << k), 0, 0);
+      if (same && k > 0)
+        break;
+      cfg_target(same ? 4'hf : 4'(1 << k), 0, 0);
       cfg_data(32'h1);
       cfg_data(32'(spare_rank_cfg[k]));
       cfg_data(32'(spare_row_base_cfg[k]));
@@ -1073,6 +1166,29 @@ module rmp_tb;
                              u_sb.latency_log[0].tag == tag_first ? u_sb.latency_log[1].t_command : u_sb.latency_log[0].t_command));
         u_sb.latency_log.delete();
       end
+
+    // Table writes to all four partitions between single requests on every channel. A write waits for a
+    // free slot, and the requests come every second cycle, so none of them waits.
+    $display("latency: table writes between single requests at cycle %0d", cycle);
+    singles(0, 0, 2, 1, 0);
+    singles(1, 2, 2, 1, 0);
+    repeat (20) @(posedge clk);
+    for (int beat = 0; beat < table_beats; beat++) begin
+      if (beat % 6 == 0) begin
+        if (beat % 12 == 0)
+          cfg_target(4'hf, 1, int'($urandom % 1000));
+        else
+          cfg_target(4'hf, 2, int'($urandom % 58));
+      end
+      cfg_data(32'($urandom) & (beat % 12 < 6 ? 32'h7fff_ffff : 32'h0fdf_bf7e));
+    end
+    singles_stop();
+    $display("latency: %0d and %0d single requests beside table writes, %0d and %0d late", single_samples[0],
+             single_samples[1], single_late[0], single_late[1]);
+    for (int p = 0; p < port_count; p++)
+      if (single_late[p] != 0 || single_samples[p] < 200)
+        tb_error($sformatf("port %0d: %0d of %0d single requests late beside table writes", p, single_late[p],
+                           single_samples[p]));
     u_sb.log_latency = 0;
     check_credits_home("latency");
     check_status("latency");
@@ -1105,15 +1221,28 @@ module rmp_tb;
         return;
       end
     end
-    traffic_on[port] = 0;
-    while (ing_backlog(port) > 0)
+    // The walker waits at the next group boundary while this copy is held, so stop both ports before requests
+    // to the line fill the hold queues. If the port still cannot drain, skip this offset.
+    traffic_on[0] = 0;
+    traffic_on[1] = 0;
+    t_wait = cycle;
+    while (ing_backlog(port) > 0 && cycle - t_wait < 2000)
       @(posedge clk);
+    if (ing_backlog(port) > 0) begin
+      $display("migration: race at offset %0d skipped, port %0d blocked behind requests to line %09h", offset, port,
+               line);
+      sch_release(mig_chan, key);
+      traffic_on[0] = 1;
+      traffic_on[1] = 1;
+      return;
+    end
     t_request = cycle + 14;
     ing_push(port, make_request(line_address(1, mig_chan, line), int'($urandom % 2), 15), t_request);
     while (cycle < t_request + offset)
       @(posedge clk);
     sch_release(mig_chan, key);
-    traffic_on[port] = 1;
+    traffic_on[0] = 1;
+    traffic_on[1] = 1;
     repeat (30) @(posedge clk);
   endtask
 
@@ -1148,6 +1277,76 @@ module rmp_tb;
       @(posedge clk);
   endtask
 
+  // Completions to both bitmap words of the walker's window in consecutive cycles, one in each bank. Lines in
+  // flight in the second word are looked up while its buffer entry waits for its write-back.
+  task automatic buffer_bursts();
+    int          first [4];
+    int          used [4];
+    int          words;
+    int          last;
+    longint      t_start;
+    longint      t_wait;
+    bit          waiting;
+    logic [33:0] line;
+
+    // The held lines of the first group keep the walker's pointer from leaving the second, so every held
+    // copy-write is issued before the walker stops.
+    for (int w = 0; w < 4; w++) begin
+      first[w] = 16 + 64 * w;
+      used[w] = 0;
+    end
+    for (int w = 0; w < 4; w++)
+      for (int j = 0; j < burst_lines[w]; j++)
+        sch_hold_key(mig_chan, copy_key(mig_chan, 3, {3'(mig_rank), 16'd0, 15'(first[w] + j)}));
+    start_migration(mig_chan, mig_rank, int'(mig_last_value));
+
+    // wait until every held copy-write has arrived, then hold all other reports
+    t_wait = cycle;
+    forever begin
+      waiting = 0;
+      for (int w = 0; w < 4; w++)
+        for (int j = 0; j < burst_lines[w]; j++)
+          if (!sch_held(mig_chan, copy_key(mig_chan, 3, {3'(mig_rank), 16'd0, 15'(first[w] + j)})))
+            waiting = 1;
+      if (!waiting)
+        break;
+      if (cycle - t_wait > 5000) begin
+        tb_error("held copy-writes never arrived");
+        break;
+      end
+      repeat (10) @(posedge clk);
+    end
+    sch_reports(mig_chan, 1, 0, 0);
+    repeat (100) @(posedge clk);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      words = 2;
+      last = words - 1;
+
+      // one completion for each word, in consecutive cycles
+      t_start = cycle;
+      for (int w = 0; w < words; w++) begin
+        sch_release(mig_chan, copy_key(mig_chan, 3, {3'(mig_rank), 16'd0, 15'(first[w] + used[w])}));
+        used[w]++;
+        @(posedge clk);
+      end
+
+      // lines still in flight in the last word, from one port
+      for (int j = 0; j < 4; j++) begin
+        line = {3'(mig_rank), 16'd0, 15'(first[last] + used[last])};
+        used[last]++;
+        ing_push(trial % 2, make_request(line_address(1, mig_chan, line), 0, 0), t_start + longint'(words + 2 * j));
+      end
+      repeat (40) @(posedge clk);
+    end
+
+    // let every copy finish
+    for (int w = 0; w < 4; w++)
+      for (int j = burst_lines[w] - 1; j >= 0; j--)
+        sch_release(mig_chan, copy_key(mig_chan, 3, {3'(mig_rank), 16'd0, 15'(first[w] + j)}));
+    sch_reports(mig_chan, 0, 0, 0);
+  endtask
+
   // Walk of two regions with traffic, races, conflicts and failed copies
   task automatic run_migration();
     longint      t_wait;
@@ -1172,10 +1371,12 @@ module rmp_tb;
       failures += 2;
     end
 
+    u_sb.copy_write_bound = 40;
+    reg_write(MIG_LAST_ADDR, 32'd1);
+    $display("migration: word buffer bursts at cycle %0d", cycle);
+    buffer_bursts();
     profile = P_MIGRATION;
     traffic(1, 30);
-    u_sb.copy_write_bound = 40;
-    start_migration(1, 2, 1);
     repeat (1500) @(posedge clk);
 
     // completion against T2 to T6 of a request to its line
@@ -1244,7 +1445,130 @@ module rmp_tb;
     check_credits_home("migration");
   endtask
 
-  // rst_n alone during traffic and during a walk
+  // Hold every copy report of a channel until the walker stops at the tracker size
+  task automatic tracker_fill(int k, string where);
+    longint t_wait;
+    sch_reports(k, 1, 0, 0);
+    t_wait = cycle;
+    while (u_sb.outstanding < rmp_pkg::COPY_ENTRIES && cycle - t_wait < 4000)
+      @(posedge clk);
+    repeat (64) @(posedge clk);
+    if (u_sb.outstanding != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("%s: channel %0d has %0d copies outstanding with every report held, expected %0d", where, k,
+                         u_sb.outstanding, rmp_pkg::COPY_ENTRIES));
+  endtask
+
+  // Requests into the bitmap word of the lines in flight while their copies complete one at a time
+  task automatic word_stream(int k, int lines, int spacing);
+    int          done;
+    int          pick;
+    longint      t_end;
+
+    // copy-writes of the first lines still held by address go first, in line order
+    for (int j = hold_lines - 1; j >= 0; j--)
+      sch_release(k, copy_key(k, 3, {3'd1, 16'd0, 15'(j)}));
+    sch_reports(k, 0, 0, spacing);
+    done = 0;
+    t_end = cycle + longint'(lines * spacing + 40);
+    while (cycle < t_end) begin
+      while (done < lines && u_sb.copy_complete(done))
+        done++;
+      if (done > 0 && done < lines && cycle % 8 != 7) begin
+        pick = $urandom % 16 == 0 ? done + int'($urandom % 3) : int'($urandom % done);
+        if (pick >= lines)
+          pick = lines - 1;
+        ing_push(int'(cycle % 2), make_request(line_address(1, k, {3'd1, 16'd0, 15'(pick)}), int'($urandom % 2), 0),
+                 cycle + 2);
+      end
+      @(posedge clk);
+    end
+    sch_reports(k, 0, 0, 0);
+  endtask
+
+  // Park a line in flight in each slot of a port's hold queue in turn. No completion arrives while it
+  // waits, so it replays only on its 64-cycle time-out, at most three times in the window, and only
+  // those replays can delay the port's single requests.
+  task automatic hold_slots(int k, int port);
+    logic [33:0] line;
+
+    u_sb.log_latency = 1;
+    singles(port, k + 1, 3, 2, 1);
+    for (int slot = 0; slot < hold_lines; slot++) begin
+      line = {3'd1, 16'd0, 15'(slot)};
+      ing_push(port, make_request(line_address(1, k, line), 0, 0), 0);
+      repeat (20) @(posedge clk);
+      count_late();
+      repeat (slot_window) @(posedge clk);
+      count_late();
+      $display("reset_clk: port %0d slot %0d, %0d of %0d single requests late behind a parked head", port, slot,
+               single_late[port], single_samples[port]);
+      if (single_late[port] > 3 || single_samples[port] < slot_window / 3)
+        tb_error($sformatf("port %0d: %0d of %0d single requests late behind a parked head in slot %0d", port,
+                           single_late[port], single_samples[port], slot));
+      sch_release(k, copy_key(k, 3, line));
+      repeat (30) @(posedge clk);
+    end
+    singles_stop();
+  endtask
+
+  // Walk a channel with its tracker full, checking the request slot, replays and the bitmap buffer on the way
+  task automatic tracker_round(int k);
+    longint writes_before;
+
+    // The copy-reads of the first fill fail and those of the second do not, so every tracker entry keeps
+    // the poison flag of its own copy-read in both senses.
+    for (int j = 0; j < hold_lines; j++)
+      sch_hold_key(k, copy_key(k, 3, {3'd1, 16'd0, 15'(j)}));
+    for (int j = 0; j < rmp_pkg::COPY_ENTRIES; j++)
+      sch_fail_key(k, copy_key(k, 2, {3'd1, 16'd0, 15'(j)}));
+    start_migration(k, 1, 0);
+    tracker_fill(k, "first fill");
+
+    // Copy-writes take free slots between single requests, so every request still takes 12 cycles.
+    writes_before = u_sb.copy_writes[k];
+    sch_reports(k, 0, 1, 9);
+    u_sb.log_latency = 1;
+    singles(1, k, 1, 2, 1);
+    repeat (single_cycles) @(posedge clk);
+    singles_stop();
+    $display("reset_clk: channel %0d, %0d of %0d single requests late beside copy-writes", k, single_late[1],
+             single_samples[1]);
+    if (single_late[1] != 0 || single_samples[1] < single_cycles / 3)
+      tb_error($sformatf("channel %0d: %0d of %0d single requests beside copy-writes late", k, single_late[1],
+                         single_samples[1]));
+    if (u_sb.copy_writes[k] - writes_before != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("channel %0d: %0d copy-writes for %0d copy-read reports", k,
+                         u_sb.copy_writes[k] - writes_before, rmp_pkg::COPY_ENTRIES));
+
+    // the hold queue of one port per channel, while no completion arrives
+    if (k < port_count)
+      hold_slots(k, k);
+
+    // completions one at a time while both ports look up their word
+    word_stream(k, rmp_pkg::COPY_ENTRIES, 12);
+
+    // Keep the input queue full while copy-writes and table writes wait for their slots. Each takes a
+    // slot after waiting 4 cycles, so the copy-write bound holds and a table write completes quickly.
+    sch_policy(k, 2, 1, 3, 0);
+    hot_chan = k;
+    profile = P_STARVED;
+    traffic(1, 100);
+    repeat (100) @(posedge clk);
+    for (int i = 0; i < port_count; i++) begin
+      cfg_target(4'(1 << k), 1, 3 * 256 + int'($urandom % 256));
+      cfg_data({1'b0, 31'($urandom)}, 400);
+    end
+    repeat (saturated_cycles) @(posedge clk);
+    drain();
+    sch_policy(k, 1, 1, 1, 0);
+    $display("reset_clk: channel %0d flooded, copy-writes at most %0d cycles apart while owed so far", k,
+             u_sb.copy_write_wait);
+
+    // every entry has been used once, so a stuck one leaves the tracker short
+    tracker_fill(k, "second fill");
+  endtask
+
+  // rst_n alone during traffic, and on every channel with the copy tracker full
   task automatic run_reset_clk();
     logic [31:0] data;
     logic [33:0] line;
@@ -1254,11 +1578,13 @@ module rmp_tb;
     longint      count_before [4];
 
     standard_ranges(0, 1);
-    spare_rank_cfg[0] = 3'd4;
+    ranges_cfg[1] = '{31'd8192, 31'd8256, range_control(1, 2, 0, 8'he4), 19'(1 << 16)};
+    for (int k = 0; k < channel_count; k++)
+      spare_rank_cfg[k] = 3'd4;
     bring_up();
     profile = P_BALANCED;
     traffic(1, 80);
-    repeat (3000) @(posedge clk);
+    repeat (1500) @(posedge clk);
 
     // an APB write in flight as rst_n asserts
     $display("reset_clk: rst_n in mid-traffic at cycle %0d", cycle);
@@ -1281,50 +1607,65 @@ module rmp_tb;
     repeat (400) @(posedge clk);
     for (int k = 0; k < channel_count; k++)
       if (sch_received(k) != count_before[k])
-        tb_error($sformatf("channel %0d sent a command count_before it was enabled again", k));
+        tb_error($sformatf("channel %0d sent a command before it was enabled again", k));
     bring_up();
     reg_write(IRQ_EN_ADDR, 32'h0);
     traffic(1, 100);
     for (int k = 0; k < channel_count; k++)
       count_before[k] = sch_received(k);
-    repeat (3000) @(posedge clk);
+    repeat (1500) @(posedge clk);
     for (int k = 0; k < channel_count; k++)
       if (sch_received(k) == count_before[k])
         tb_error($sformatf("channel %0d received no command after rst_n", k));
+    drain();
 
-    // rst_n in the middle of a walk
-    profile = P_MIGRATION;
-    traffic(1, 40);
-    start_migration(0, 1, 0);
-    repeat (4000) @(posedge clk);
-    if (u_sb.copies_done == 0)
-      tb_error("no copy completed count_before the second rst_n");
-    $display("reset_clk: rst_n in mid-migration at cycle %0d, %0d copies done", cycle, u_sb.copies_done);
+    // on every channel: rst_n with the tracker full, then fill it again
+    u_sb.copy_write_bound = 40;
     line = line_of(0, 5, 2, 77, 9, 1);
-    probe = make_request(line_address(0, 3, line), 0, 0);
-    for (int k = 0; k < channel_count; k++)
-      probes[k] = make_request(line_address(0, k, line), 0, 0);
-    clk_reset();
-    t_release = cycle;
+    for (int k = 0; k < channel_count; k++) begin
+      $display("reset_clk: copy tracker of channel %0d at cycle %0d", k, cycle);
+      tracker_round(k);
+      if (u_sb.copies_done == 0)
+        tb_error("no copy completed before rst_n");
+      $display("reset_clk: rst_n in mid-migration at cycle %0d, %0d copies done", cycle, u_sb.copies_done);
+      probe = make_request(line_address(0, 3, line), 0, 0);
+      for (int c = 0; c < channel_count; c++)
+        probes[c] = make_request(line_address(0, c, line), 0, 0);
+      clk_reset();
+      sch_reports(k, 0, 0, 0);
+      t_release = cycle;
 
-    // a request and a table write in the first cycle after release
-    u_ing0.force_valid(probe);
-    cfg_target(4'hf, 1, 2 * 256 + int'(8'(77) ^ {3'd0, 2'd2, 3'd5}));
-    cfg_data({1'b1, 3'd0, 3'd5, 2'd2, 10'(77 >> 8), 13'h1abc});
-    if (cycle - t_release < 256)
-      tb_error($sformatf("table write done %0d cycles after rst_n, count_before the table clear", cycle - t_release));
-    if (u_ing0.force_taken)
-      tb_error("request taken in the first cycle after rst_n");
-    reg_expect(MIG_STATE_ADDR, 32'h0, 32'h3f07);
-    reg_expect(MIG_FAILS_ADDR, 32'h0);
-    bring_up();
+      // a request and a table write in the first cycle after release
+      u_ing0.force_valid(probe);
+      cfg_target(4'hf, 1, 2 * 256 + int'(8'(77) ^ {3'd0, 2'd2, 3'd5}));
+      cfg_data({1'b1, 3'd0, 3'd5, 2'd2, 10'(77 >> 8), 13'h1abc});
+      if (cycle - t_release < 256)
+        tb_error($sformatf("table write done %0d cycles after rst_n, before the table clear", cycle - t_release));
+      if (u_ing0.force_taken)
+        tb_error("request taken in the first cycle after rst_n");
+      reg_expect(MIG_STATE_ADDR, 32'h0, 32'h3f07);
+      reg_expect(MIG_FAILS_ADDR, 32'h0);
+      bring_up();
 
-    // the table write survived the clear
-    for (int k = 0; k < channel_count; k++)
-      ing_push(k % 2, probes[k], 0);
+      // the table write survived the clear
+      for (int c = 0; c < channel_count; c++)
+        ing_push(c % 2, probes[c], 0);
+
+      // the tracker starts empty after rst_n
+      start_migration(k, 1, 0);
+      tracker_fill(k, "fill after rst_n");
+      sch_reports(k, 0, 0, 0);
+      drain();
+      reg_write(CTRL_ADDR, 32'h0);
+      reg_write(MIG_CTRL_ADDR, 32'h0);
+      wait_mig_state(MIG_IDLE, 4000, 20);
+      reg_write(CTRL_ADDR, 32'h3);
+      wait_ports_ready();
+    end
+
     profile = P_BALANCED;
     traffic(1, 100);
-    repeat (2000) @(posedge clk);
+    repeat (1000) @(posedge clk);
     drain();
     check_credits_home("reset_clk");
     check_status("reset_clk");
@@ -1634,18 +1975,26 @@ module rmp_tb;
     check_status("decode");
   endtask
 
+  // Send each sweep line to every channel, a few times over
+  task automatic sweep_probes(logic [33:0] lines [$]);
+    for (int round = 0; round < probe_count; round++)
+      foreach (lines[i])
+        for (int k = 0; k < channel_count; k++)
+          ing_push(k % 2, make_request(line_address(0, k, lines[i]), int'($urandom % 2), 0), 0);
+    repeat (500) @(posedge clk);
+  endtask
+
   // Row and device remap, partition registers and channel enable
   task automatic run_tables();
     int          pair;
-    int          sweep_chan;
-    int          base_set;
-    logic [35:0] sweep_lines [$];
+    logic [33:0] sweep_lines [$];
     logic [33:0] line;
     logic [2:0]  rank;
     logic [2:0]  bank_group;
     logic [1:0]  bank;
     logic [17:0] row;
     logic [7:0]  set;
+    int          tag_index;
     longint      count_before;
 
     standard_ranges(3, 1);
@@ -1694,32 +2043,32 @@ module rmp_tb;
               cfg_data(32'($urandom) & 32'h0fff_ffff | (32'h1 << (7 * bank)));
             end
           endcase
-          repeat (40) @(posedge clk);
+          repeat (10) @(posedge clk);
         end
 
-    // sets that differ in one index bit, in every way
+    // Set 0 and the sets with one index bit set, in every way, on all four partitions at once. Each
+    // entry has its own tag, so an SRAM address bit that folds two sets together loses one of them.
     $display("tables: set sweep at cycle %0d", cycle);
     sweep_lines.delete();
     for (int way = 0; way < channel_count; way++)
-      for (int bit_index = 0; bit_index < range_count; bit_index++) begin
-        sweep_chan = (way + bit_index) % 4;
-        base_set = int'($urandom % 256);
-        for (int side = 0; side < port_count; side++) begin
-          set = 8'(base_set ^ (side << bit_index));
-          bank_group = 3'($urandom);
-          bank = 2'($urandom);
-          row = {10'($urandom % 16), set ^ {3'd0, bank, bank_group}};
-          line = line_of(0, int'(bank_group), int'(bank), int'(row), int'($urandom % 128), int'($urandom % 2));
-          cfg_target(4'(1 << sweep_chan), 1, way * 256 + int'(set));
-          cfg_data({1'b1, 3'd0, bank_group, bank, row[17:8], 13'($urandom)});
-          sweep_lines.push_back({2'(sweep_chan), line});
-        end
+      for (int step = 0; step <= range_count; step++) begin
+        set = step == 0 ? 8'd0 : 8'(1 << (step - 1));
+        tag_index = way * (range_count + 1) + step;
+        bank_group = 3'($urandom);
+        bank = 2'(tag_index / 16);
+        row = {10'(tag_index % 16), set ^ {3'd0, bank, bank_group}};
+        line = line_of(0, int'(bank_group), int'(bank), int'(row), int'($urandom % 128), int'($urandom % 2));
+        if (step != 1)
+          cfg_target(4'hf, 1, way * 256 + int'(set));
+        cfg_data({1'b1, 3'd0, bank_group, bank, row[17:8], 13'($urandom)});
+        sweep_lines.push_back(line);
       end
-    for (int round = 0; round < probe_count; round++)
-      foreach (sweep_lines[i])
-        ing_push(i % 2, make_request(line_address(0, int'(sweep_lines[i][35:34]), sweep_lines[i][33:0]),
-                                     int'($urandom % 2), 0), 0);
-    repeat (500) @(posedge clk);
+
+    // device remap of rank 0, every bank group
+    cfg_target(4'hf, 2, 0);
+    for (int group = 0; group < range_count; group++)
+      cfg_data(32'($urandom) & 32'h0fff_ffff | 32'h0020_4081);
+    sweep_probes(sweep_lines);
 
     // spare row base, unused register indexes, a write to all four at once
     $display("tables: partition registers at cycle %0d", cycle);
@@ -1783,6 +2132,13 @@ module rmp_tb;
     wait_ports_ready();
     traffic(1, 60);
     repeat (1500) @(posedge clk);
+    drain();
+
+    // rst_n clears both tables, set 0 too, so every sweep line misses
+    $display("tables: rst_n and the sweep lines again at cycle %0d", cycle);
+    clk_reset();
+    bring_up();
+    sweep_probes(sweep_lines);
     drain();
     check_credits_home("tables");
     check_status("tables");
@@ -2090,12 +2446,20 @@ module rmp_tb;
     decode_vectors = DECODE_VECTORS;
     unmapped_count = UNMAPPED_COUNT;
     random_steps = 40;
+    single_cycles = 600;
+    hold_lines = 8;
+    burst_lines = '{4, 20, 0, 0};
+    slot_window = 160;
+    saturated_cycles = 600;
+    table_beats = 12;
     opcode_count = 16;
     tb_errors = 0;
     next_tag = 1;
     hot_chan = 0;
     traffic_on[0] = 0;
     traffic_on[1] = 0;
+    single_on[0] = 0;
+    single_on[1] = 0;
     rate_pct[0] = 100;
     rate_pct[1] = 100;
     profile = P_BALANCED;

@@ -66,10 +66,12 @@ package rmp_cases;
   localparam logic [11:0] RANGE_ADDR = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h524d_5001;
 
-  // Addresses that no register decodes
-  localparam int UNMAPPED_COUNT = 12;
+  // Addresses that no register decodes. Each address bit from 7 up appears alone and on top of a
+  // register's address, so that such a bit stuck at 0 lands on a mapped register.
+  localparam int UNMAPPED_COUNT = 22;
   localparam logic [11:0] UNMAPPED [UNMAPPED_COUNT] = '{
-    12'h010, 12'h014, 12'h018, 12'h01c, 12'h034, 12'h038, 12'h03c, 12'h048, 12'h0fc, 12'h180, 12'h7fc, 12'hffc
+    12'h010, 12'h014, 12'h018, 12'h01c, 12'h034, 12'h038, 12'h03c, 12'h048, 12'h080, 12'h0a4, 12'h0fc, 12'h180,
+    12'h200, 12'h204, 12'h300, 12'h400, 12'h408, 12'h500, 12'h7fc, 12'h800, 12'h840, 12'hffc
   };
 
   // Migration states
