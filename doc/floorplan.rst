@@ -282,15 +282,18 @@ run north over the whole die and join the partitions' M6 supply pins. M8 and M9 
 M8 and M9, and 0.8 um left 25 spacing faults in run top-r1. The vias between M6 and M7 are spaced at 0.078 um and
 those between M8 and M9 at 0.114 um, as the kit's rules require.
 
-The chip feeds the top through bumps over its M9 straps. The bumps stand in two rows, at a quarter and at three
-quarters of the die's height (y = 25.38 and 76.14 um, 50.76 um apart), with one bump on every M9 strap pair, so that
-the bumps of a row are 21.6 um apart and alternate between VDD and VSS. The next row starts with the other net, so
-that each net has a bump every 43.2 um along a row and the two rows are staggered. That is 20 bumps on each net for
-the 431 x 102 um die. The pitch is the tightest that gives every bump its own strap of its net: a bump between two
-straps, or two bumps on one strap pair, would need wider M9. Each bump is modelled as a 16 um pad that lands on the
-one strap of its net under it, as five feed points 4 um apart along the strap. The list in ``signoff/rmp_top.toml``
-is written by ``flow/power_sources.py``. The top's limit is 2% of static drop, and each partition's 1% comes on top
-of what its M6 pins see.
+The chip feeds the top through bumps over its M9 straps. The bumps stand in four rows, at an eighth, three, five and
+seven eighths of the die's height (y = 12.69, 38.07, 63.45 and 88.83 um, 25.38 um apart), with one bump on every M9
+strap pair, so that the bumps of a row are 21.6 um apart and alternate between VDD and VSS. Each row starts with the
+other net than the row below, so that each net has a bump every 43.2 um along a row and the rows are staggered. That
+is 40 bumps on each net for the 431 x 102 um die. The x pitch is the tightest that gives every bump its own strap of
+its net. Each bump is modelled as a 16 um pad that lands on the one strap of its net under it, as five feed points 4 um
+apart along the strap. The list in ``signoff/rmp_top.toml`` is written by ``flow/power_sources.py`` from the top's
+DEF. The top's limit is 2% of static drop, and each partition's 1% comes on top of what its M6 pins see.
+
+With two rows (y = 25.38 and 76.14 um) the top dropped 3.81% in run top-f5, at the points where sign-off puts each
+partition's 25 mW, midway between the rows. The top's own cells dropped up to 2.4%, in the port buffer pocket under
+``u_chan3``, and 1.4% in the west end.
 
 Clock plan
 ~~~~~~~~~~
@@ -366,7 +369,7 @@ Bus plan
 
 Every bus between the levels is one stage, from a register on one level to a register on the other, unrepeated over
 the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and ``req_credit`` where they
-arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run top-f4
+arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run top-f5
 (``make check-flat-timing``): both levels' final netlists with their extracted SPEF, in mode ``func``, with 5%
 derates, 25 ps of setup and 8 ps of hold uncertainty. Each is the worst path through the bus's pins of any of the four
 partitions, setup at SS and hold at SS or FF, whichever is less.
@@ -386,29 +389,29 @@ partitions, setup at SS and hold at SS or FF, whichever is less.
      - 1
      - none; end buffers only
      - none
-     - 159.2 (``u_chan3``)
-     - 67.5 (``u_chan0``, FF)
+     - 209.4 (``u_chan3``)
+     - 65.2 (``u_chan0``, FF)
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 135.8 (``u_chan3``)
-     - 97.4 (``u_chan0``, FF)
+     - 162.0 (``u_chan3``)
+     - 76.4 (``u_chan0``, FF)
    * - ``req_credit``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 537.9 (``u_chan2``)
-     - 17.0 (``u_chan0``, SS)
+     - 499.9 (``u_chan3``)
+     - 47.4 (``u_chan0``, FF)
    * - ``cpl``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 532.8 (``u_chan2``)
-     - 2.8 (``u_chan0``, SS)
+     - 459.3 (``u_chan3``)
+     - 38.5 (``u_chan0``, FF)
    * - ``sch{k}_*`` to the scheduler
      - M5
      - 0
@@ -434,7 +437,9 @@ Flat timing
 constraints with the trees built, and annotates the top's SPEF and the partition's SPEF under each ``u_chanK``. It
 runs in one session for each mode and corner. It fails if a file is missing or empty, if any driver of a loaded net
 has no parasitics, on a setup or hold miss, or if a partition's registers are clocked more than 30 ps from the top's
-(the allowance of the port budgets above). The results of run top-f4:
+(the allowance of the port budgets above). You run it with ``make check-flat-timing`` once both levels are finished,
+and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run top-f5, which
+fail on ``u_chan2``'s clock only:
 
 .. list-table::
    :header-rows: 1
@@ -445,28 +450,33 @@ has no parasitics, on a setup or hold miss, or if a partition's registers are cl
      - Hold (ps)
      - Partition registers against the top's, ``u_chan0`` to ``u_chan3`` (ps)
    * - func, SS
-     - +60.9
+     - +31.6
      - 0
-     - +17.8
-     - -18.6, +4.4, -9.3, -12.7
+     - +14.0
+     - +11.7, +18.7, +40.5, +18.0
    * - func, FF
-     - +256.6
+     - +261.5
      - 0
-     - +3.1
-     - -8.6, +8.3, +4.3, +9.7
+     - +1.0
+     - +5.4, +18.8, +37.7, +29.0
    * - shift, SS
-     - +692.3
+     - +711.2
      - 0
-     - +10.4
+     - +14.0
      - as in func
    * - shift, FF
-     - +788.5
+     - +798.1
      - 0
-     - +3.1
+     - +1.0
      - as in func
 
 In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
 not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
+
+The taps are chosen among existing tree nets, whose arrivals lie 10 to 40 ps apart, and against the top's mean as the
+clock stage estimates it (471.7 ps in run top-f5, where flat timing found 429.8 ps). In run top-f4 every partition
+came within 19 ps of the top. After the RTL change of run top-s7 the same delays put ``u_chan2`` 40.5 ps late at SS,
+on the same tap as ``u_chan1`` and 12 ps later than its target, and the check fails there while setup and hold are met.
 
 Checks
 ------

@@ -9,16 +9,26 @@ if {[file exists flow/$level/port_buffers.tcl]} { source flow/$level/port_buffer
 # drive constants into hardened blocks through a strong buffer for each block
 # Repair leaves alone the nets of tie cells and of the test controls, which case analysis holds constant, and one such
 # net may reach pins of all four partitions.
+# Synthesis may already have buffered the test controls, so their nets are followed back through buffers to the port.
+proc test_control {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[$net getName] in {test_mode scan_en}}] }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set tied 0
 foreach net [$block getNets] {
   if {![llength $hard_blocks] || [$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    if {![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-  } elseif {[lsearch -exact {test_mode scan_en} [$net getName]] < 0} {
-    continue
-  }
+  set tie [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+  if {!$tie && ![test_control $net]} continue
   set pins [dict create]
   foreach term [$net getITerms] {
     set inst [$term getInst]
@@ -31,6 +41,7 @@ foreach net [$block getNets] {
     set cell [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -location [dict get $places $name] \
       -buffer_name constant_drive -net_name constant_drive]
     [$block findInst [get_full_name $cell]] setDoNotTouch 1
+    [[[$block findInst [get_full_name $cell]] findITerm Y] getNet] setDoNotTouch 1
     incr tied
   }
 }

@@ -3,16 +3,21 @@
 import re
 import sys
 
-# top grid, as flow/rmp_top/settings.tcl builds it
-CORE_X = 0.864
-M7_PITCH, M7_OFFSET, M7_WIDTH, M7_SPACING = 10.8, 2.0, 0.544, 0.192
-M9_PITCH, M9_OFFSET, M9_WIDTH, M9_SPACING = 21.6, 4.0, 1.6, 1.2
-DIE_WIDTH, DIE_HEIGHT = 431.136, 101.52
-PARTITION_X = 133.92
-
-# bumps: two rows, VDD and VSS alternating along each row and from row to row, a 16 um pad on each
-BUMP_ROWS = [DIE_HEIGHT / 4, 3 * DIE_HEIGHT / 4]
+# bumps: four rows, VDD and VSS alternating along each row and from row to row, a 16 um pad on each
+BUMP_ROWS = [0.125, 0.375, 0.625, 0.875]
 PAD_POINTS = [-8.0, -4.0, 0.0, 4.0, 8.0]
+
+
+def stripes(def_text, layer):
+    # centre lines of the supply stripes on one layer, by net, in um
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    section = def_text[def_text.index("\nSPECIALNETS"):def_text.index("END SPECIALNETS")]
+    found = {}
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        net = block.split()[0]
+        for x, _ in re.findall(rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \1 \d+ \)", block):
+            found.setdefault(net, set()).add(int(x) / units)
+    return {net: sorted(xs) for net, xs in found.items()}
 
 
 def table(points, layer):
@@ -26,40 +31,45 @@ def table(points, layer):
     return "\n".join(lines)
 
 
-def partition(lef_path):
+def partition(lef_path, top_def_path):
     # feed each M6 pin where a top M7 strap of its net crosses it over u_chan0
-    text = open(lef_path).read()
+    text, top = open(lef_path).read(), open(top_def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", top).group(1))
+    origin = int(re.search(r"- u_chan0 rmp_chan \+ \w+ \( (\d+) \d+ \)", top).group(1)) / units
+    m7 = stripes(top, "M7")
     points = {}
-    for net, first in (("VDD", CORE_X + M7_OFFSET + M7_WIDTH / 2),
-                       ("VSS", CORE_X + M7_OFFSET + 1.5 * M7_WIDTH + M7_SPACING)):
+    for net in ("VDD", "VSS"):
         body = re.search(rf"PIN {net}\b(.*?)END {net}", text, re.S).group(1)
         rects = [[float(value) for value in rect.split()] for rect in re.findall(r"RECT ([-\d. ]+);", body)]
         west, east = min(rect[0] for rect in rects), max(rect[2] for rect in rects)
-        crossings = [first + index * M7_PITCH - PARTITION_X for index in range(int(DIE_WIDTH / M7_PITCH) + 1)]
-        xs = [x for x in crossings if west < x < east]
+        xs = [x - origin for x in m7[net] if west < x - origin < east]
         ys = sorted({(rect[1] + rect[3]) / 2 for rect in rects})
         points[net] = [(x, y) for y in ys for x in xs]
     return table(points, "M6")
 
 
-def top():
-    # each bump lands on the M9 strap of its net under it
-    vdd = CORE_X + M9_OFFSET + M9_WIDTH / 2
-    vss = vdd + M9_WIDTH + M9_SPACING
-    straps = int((DIE_WIDTH - CORE_X - vss - M9_WIDTH / 2) / M9_PITCH) + 1
+def top(def_path):
+    # each bump lands on the M9 strap of its net under it, the straps taken in pairs from the west
+    text = open(def_path).read()
+    die = [int(value) for value in re.search(r"DIEAREA \( \d+ \d+ \) \( (\d+) (\d+) \)", text).groups()]
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    height = die[1] / units
+    m9 = stripes(text, "M9")
+    pairs = list(zip(m9["VDD"], m9["VSS"]))
     points = {"VDD": [], "VSS": []}
-    for row, y in enumerate(BUMP_ROWS):
-        for index in range(straps):
+    for row, share in enumerate(BUMP_ROWS):
+        y = height * share
+        for index, (vdd, vss) in enumerate(pairs):
             net = "VDD" if (index + row) % 2 == 0 else "VSS"
-            x = (vdd if net == "VDD" else vss) + index * M9_PITCH
+            x = vdd if net == "VDD" else vss
             points[net] += [(x, y + step) for step in PAD_POINTS]
     return table(points, "M9")
 
 
 if __name__ == "__main__":
-    if sys.argv[1:2] == ["rmp_chan"]:
-        print(partition(sys.argv[2]))
-    elif sys.argv[1:2] == ["rmp_top"]:
-        print(top())
+    if sys.argv[1:2] == ["rmp_chan"] and len(sys.argv) == 4:
+        print(partition(sys.argv[2], sys.argv[3]))
+    elif sys.argv[1:2] == ["rmp_top"] and len(sys.argv) == 3:
+        print(top(sys.argv[2]))
     else:
-        sys.exit("usage: power_sources.py rmp_chan LEF | rmp_top")
+        sys.exit("usage: power_sources.py rmp_chan PARTITION_LEF TOP_DEF | rmp_top TOP_DEF")

@@ -56,6 +56,16 @@ which passed at 0.91%. The feed points are the top's M7 crossings over the M6 pi
      - 0
      - 0
 
-The record check failed in both because ``runs/signoff.csv`` had no row for the partition yet. The kept run (chan-f4,
-the layout of chan-f3 written again with a GDS without timestamps) was run with ``--record``; its result is in
-``runs/table.rst``. DRC ran on 36 of the die's 70 windows, as sign-off draws them.
+The record check failed in both because ``runs/signoff.csv`` had no row for the partition yet. The kept layout is
+chan-f4, the layout of chan-f3 written again with a GDS without timestamps. Its first run with ``--record`` failed
+gate-level simulation of ``test=migration`` on the final netlist and the mutant check's run with no mutant, at cycle
+8487 ("held copy-writes never arrived"). The testbench file changed while that run was building it. The same check
+run again alone (``--only gatesim``, chan_only_3) passed 22 of 22 on the same layout, RTL and bench, and a second
+complete run with ``--record`` passed::
+
+    PASS  gatesim      22 of 22 items passed, 560 s
+    PASS  ir           2 of 2 items passed, 628 s
+    SIGNOFF PASS rmp_chan: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of chan-f3 above, but for the drop (0.92%), since the feed points now come from the top's DEF
+(``runs/top-signoff.rst``). DRC ran on 36 of the die's 70 windows, as sign-off draws them.

@@ -146,45 +146,45 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # supply: the top's M7 straps feed the partition's M6 pins where they cross them over u_chan0, every 10.8 um
-# Written by: python3 flow/power_sources.py rmp_chan build/rmp_chan/rmp_chan.lef
+# Written by: python3 flow/power_sources.py rmp_chan build/rmp_chan/rmp_chan.lef build/rmp_top/final.def
 [power]
 sources.VDD = [
-  ["M6", 9.616, 1.977], ["M6", 20.416, 1.977], ["M6", 31.216, 1.977], ["M6", 42.016, 1.977],
-  ["M6", 52.816, 1.977], ["M6", 63.616, 1.977], ["M6", 9.616, 7.377], ["M6", 20.416, 7.377],
-  ["M6", 31.216, 7.377], ["M6", 42.016, 7.377], ["M6", 52.816, 7.377], ["M6", 63.616, 7.377],
-  ["M6", 9.616, 12.777], ["M6", 20.416, 12.777], ["M6", 31.216, 12.777], ["M6", 42.016, 12.777],
-  ["M6", 52.816, 12.777], ["M6", 63.616, 12.777], ["M6", 9.616, 18.177], ["M6", 20.416, 18.177],
-  ["M6", 31.216, 18.177], ["M6", 42.016, 18.177], ["M6", 52.816, 18.177], ["M6", 63.616, 18.177],
-  ["M6", 9.616, 23.577], ["M6", 20.416, 23.577], ["M6", 31.216, 23.577], ["M6", 42.016, 23.577],
-  ["M6", 52.816, 23.577], ["M6", 63.616, 23.577], ["M6", 9.616, 28.977], ["M6", 20.416, 28.977],
-  ["M6", 31.216, 28.977], ["M6", 42.016, 28.977], ["M6", 52.816, 28.977], ["M6", 63.616, 28.977],
-  ["M6", 9.616, 34.377], ["M6", 20.416, 34.377], ["M6", 31.216, 34.377], ["M6", 42.016, 34.377],
-  ["M6", 52.816, 34.377], ["M6", 63.616, 34.377], ["M6", 9.616, 39.777], ["M6", 20.416, 39.777],
-  ["M6", 31.216, 39.777], ["M6", 42.016, 39.777], ["M6", 52.816, 39.777], ["M6", 63.616, 39.777],
-  ["M6", 9.616, 45.177], ["M6", 20.416, 45.177], ["M6", 31.216, 45.177], ["M6", 42.016, 45.177],
-  ["M6", 52.816, 45.177], ["M6", 63.616, 45.177], ["M6", 9.616, 50.577], ["M6", 20.416, 50.577],
-  ["M6", 31.216, 50.577], ["M6", 42.016, 50.577], ["M6", 52.816, 50.577], ["M6", 63.616, 50.577],
-  ["M6", 9.616, 85.816], ["M6", 20.416, 85.816], ["M6", 31.216, 85.816], ["M6", 42.016, 85.816],
-  ["M6", 52.816, 85.816], ["M6", 63.616, 85.816], ["M6", 9.616, 91.216], ["M6", 20.416, 91.216],
-  ["M6", 31.216, 91.216], ["M6", 42.016, 91.216], ["M6", 52.816, 91.216], ["M6", 63.616, 91.216],
+  ["M6", 10.080, 1.977], ["M6", 20.880, 1.977], ["M6", 31.680, 1.977], ["M6", 42.480, 1.977],
+  ["M6", 53.280, 1.977], ["M6", 64.080, 1.977], ["M6", 10.080, 7.377], ["M6", 20.880, 7.377],
+  ["M6", 31.680, 7.377], ["M6", 42.480, 7.377], ["M6", 53.280, 7.377], ["M6", 64.080, 7.377],
+  ["M6", 10.080, 12.777], ["M6", 20.880, 12.777], ["M6", 31.680, 12.777], ["M6", 42.480, 12.777],
+  ["M6", 53.280, 12.777], ["M6", 64.080, 12.777], ["M6", 10.080, 18.177], ["M6", 20.880, 18.177],
+  ["M6", 31.680, 18.177], ["M6", 42.480, 18.177], ["M6", 53.280, 18.177], ["M6", 64.080, 18.177],
+  ["M6", 10.080, 23.577], ["M6", 20.880, 23.577], ["M6", 31.680, 23.577], ["M6", 42.480, 23.577],
+  ["M6", 53.280, 23.577], ["M6", 64.080, 23.577], ["M6", 10.080, 28.977], ["M6", 20.880, 28.977],
+  ["M6", 31.680, 28.977], ["M6", 42.480, 28.977], ["M6", 53.280, 28.977], ["M6", 64.080, 28.977],
+  ["M6", 10.080, 34.377], ["M6", 20.880, 34.377], ["M6", 31.680, 34.377], ["M6", 42.480, 34.377],
+  ["M6", 53.280, 34.377], ["M6", 64.080, 34.377], ["M6", 10.080, 39.777], ["M6", 20.880, 39.777],
+  ["M6", 31.680, 39.777], ["M6", 42.480, 39.777], ["M6", 53.280, 39.777], ["M6", 64.080, 39.777],
+  ["M6", 10.080, 45.177], ["M6", 20.880, 45.177], ["M6", 31.680, 45.177], ["M6", 42.480, 45.177],
+  ["M6", 53.280, 45.177], ["M6", 64.080, 45.177], ["M6", 10.080, 50.577], ["M6", 20.880, 50.577],
+  ["M6", 31.680, 50.577], ["M6", 42.480, 50.577], ["M6", 53.280, 50.577], ["M6", 64.080, 50.577],
+  ["M6", 10.080, 85.816], ["M6", 20.880, 85.816], ["M6", 31.680, 85.816], ["M6", 42.480, 85.816],
+  ["M6", 53.280, 85.816], ["M6", 64.080, 85.816], ["M6", 10.080, 91.216], ["M6", 20.880, 91.216],
+  ["M6", 31.680, 91.216], ["M6", 42.480, 91.216], ["M6", 53.280, 91.216], ["M6", 64.080, 91.216],
 ]
 sources.VSS = [
-  ["M6", 10.352, 1.593], ["M6", 21.152, 1.593], ["M6", 31.952, 1.593], ["M6", 42.752, 1.593],
-  ["M6", 53.552, 1.593], ["M6", 64.352, 1.593], ["M6", 10.352, 6.993], ["M6", 21.152, 6.993],
-  ["M6", 31.952, 6.993], ["M6", 42.752, 6.993], ["M6", 53.552, 6.993], ["M6", 64.352, 6.993],
-  ["M6", 10.352, 12.393], ["M6", 21.152, 12.393], ["M6", 31.952, 12.393], ["M6", 42.752, 12.393],
-  ["M6", 53.552, 12.393], ["M6", 64.352, 12.393], ["M6", 10.352, 17.793], ["M6", 21.152, 17.793],
-  ["M6", 31.952, 17.793], ["M6", 42.752, 17.793], ["M6", 53.552, 17.793], ["M6", 64.352, 17.793],
-  ["M6", 10.352, 23.193], ["M6", 21.152, 23.193], ["M6", 31.952, 23.193], ["M6", 42.752, 23.193],
-  ["M6", 53.552, 23.193], ["M6", 64.352, 23.193], ["M6", 10.352, 28.593], ["M6", 21.152, 28.593],
-  ["M6", 31.952, 28.593], ["M6", 42.752, 28.593], ["M6", 53.552, 28.593], ["M6", 64.352, 28.593],
-  ["M6", 10.352, 33.993], ["M6", 21.152, 33.993], ["M6", 31.952, 33.993], ["M6", 42.752, 33.993],
-  ["M6", 53.552, 33.993], ["M6", 64.352, 33.993], ["M6", 10.352, 39.393], ["M6", 21.152, 39.393],
-  ["M6", 31.952, 39.393], ["M6", 42.752, 39.393], ["M6", 53.552, 39.393], ["M6", 64.352, 39.393],
-  ["M6", 10.352, 44.793], ["M6", 21.152, 44.793], ["M6", 31.952, 44.793], ["M6", 42.752, 44.793],
-  ["M6", 53.552, 44.793], ["M6", 64.352, 44.793], ["M6", 10.352, 50.193], ["M6", 21.152, 50.193],
-  ["M6", 31.952, 50.193], ["M6", 42.752, 50.193], ["M6", 53.552, 50.193], ["M6", 64.352, 50.193],
-  ["M6", 10.352, 85.432], ["M6", 21.152, 85.432], ["M6", 31.952, 85.432], ["M6", 42.752, 85.432],
-  ["M6", 53.552, 85.432], ["M6", 64.352, 85.432], ["M6", 10.352, 90.832], ["M6", 21.152, 90.832],
-  ["M6", 31.952, 90.832], ["M6", 42.752, 90.832], ["M6", 53.552, 90.832], ["M6", 64.352, 90.832],
+  ["M6", 9.344, 1.593], ["M6", 20.144, 1.593], ["M6", 30.944, 1.593], ["M6", 41.744, 1.593],
+  ["M6", 52.544, 1.593], ["M6", 63.344, 1.593], ["M6", 9.344, 6.993], ["M6", 20.144, 6.993],
+  ["M6", 30.944, 6.993], ["M6", 41.744, 6.993], ["M6", 52.544, 6.993], ["M6", 63.344, 6.993],
+  ["M6", 9.344, 12.393], ["M6", 20.144, 12.393], ["M6", 30.944, 12.393], ["M6", 41.744, 12.393],
+  ["M6", 52.544, 12.393], ["M6", 63.344, 12.393], ["M6", 9.344, 17.793], ["M6", 20.144, 17.793],
+  ["M6", 30.944, 17.793], ["M6", 41.744, 17.793], ["M6", 52.544, 17.793], ["M6", 63.344, 17.793],
+  ["M6", 9.344, 23.193], ["M6", 20.144, 23.193], ["M6", 30.944, 23.193], ["M6", 41.744, 23.193],
+  ["M6", 52.544, 23.193], ["M6", 63.344, 23.193], ["M6", 9.344, 28.593], ["M6", 20.144, 28.593],
+  ["M6", 30.944, 28.593], ["M6", 41.744, 28.593], ["M6", 52.544, 28.593], ["M6", 63.344, 28.593],
+  ["M6", 9.344, 33.993], ["M6", 20.144, 33.993], ["M6", 30.944, 33.993], ["M6", 41.744, 33.993],
+  ["M6", 52.544, 33.993], ["M6", 63.344, 33.993], ["M6", 9.344, 39.393], ["M6", 20.144, 39.393],
+  ["M6", 30.944, 39.393], ["M6", 41.744, 39.393], ["M6", 52.544, 39.393], ["M6", 63.344, 39.393],
+  ["M6", 9.344, 44.793], ["M6", 20.144, 44.793], ["M6", 30.944, 44.793], ["M6", 41.744, 44.793],
+  ["M6", 52.544, 44.793], ["M6", 63.344, 44.793], ["M6", 9.344, 50.193], ["M6", 20.144, 50.193],
+  ["M6", 30.944, 50.193], ["M6", 41.744, 50.193], ["M6", 52.544, 50.193], ["M6", 63.344, 50.193],
+  ["M6", 9.344, 85.432], ["M6", 20.144, 85.432], ["M6", 30.944, 85.432], ["M6", 41.744, 85.432],
+  ["M6", 52.544, 85.432], ["M6", 63.344, 85.432], ["M6", 9.344, 90.832], ["M6", 20.144, 90.832],
+  ["M6", 30.944, 90.832], ["M6", 41.744, 90.832], ["M6", 52.544, 90.832], ["M6", 63.344, 90.832],
 ]
