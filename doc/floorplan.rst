@@ -293,7 +293,9 @@ DEF. The top's limit is 2% of static drop, and each partition's 1% comes on top 
 
 With two rows (y = 25.38 and 76.14 um) the top dropped 3.81% in run top-f5, at the points where sign-off puts each
 partition's 25 mW, midway between the rows. The top's own cells dropped up to 2.4%, in the port buffer pocket under
-``u_chan3``, and 1.4% in the west end.
+``u_chan3``, and 1.4% in the west end. With four rows the drop fell to 3.08% on VDD and 3.13% on VSS (run
+top_only_4 on the same layout), still at the partitions. The rest of the drop therefore lies in the path from the M7
+straps into the partitions' M6 pins, and the top misses its limit until the grid over the partitions is made denser.
 
 Clock plan
 ~~~~~~~~~~

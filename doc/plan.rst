@@ -193,3 +193,9 @@ Each level is judged by the installed ``signoff`` command against the specificat
 then the top with the partition's views. The project's own scripts cover what the command does not measure: a scan
 shift simulation through every chain, a four-state reset simulation, flat timing across both levels, and the floorplan
 targets (utilization, channel widths, the reserved band, the SLVT share, pin sides and macro orientation).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ab44237``. A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with its run.
