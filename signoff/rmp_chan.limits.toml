@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, doubled: 24,000 cells estimated
-cells = 48000
+# planned size, doubled: 7,600 cells at 48 copy tracker entries (first estimate 24,000)
+cells = 16000
 
 [timing]
 max_delay_ns = 0.889
@@ -30,3 +30,8 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_256x32 = 1.5, fakeram7_64x28 = 0.6 }
+
+# outline at RTL freeze: 66.528 x 96.12 um, which 52% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 6400

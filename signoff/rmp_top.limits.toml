@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic, doubled: 15,000 cells estimated
-cells = 30000
+# planned size of the top's own logic, doubled: 28,300 cells (first estimate 15,000)
+cells = 57000
 
 [timing]
 max_delay_ns = 0.889
@@ -78,3 +78,8 @@ max = 13
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 431.136 x 101.52 um, four partitions at 52% utilization and the west end
+[[goal]]
+figure = "die_area_um2"
+max = 43800
