@@ -18,14 +18,20 @@ foreach layer {M5 M6} {
     [expr {round($west_end_east * $dbu)}] [expr {round($port_strip_top * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 }
 
-# rails, west-end straps, M7 over the whole die, M8 and M9 mesh
+# rails, west-end straps, M8 and M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+foreach layer {M5 M6 M8 M9} {
   lassign [set [string tolower $layer]_strap] width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# stop the core's M7 straps at the west end, since the partitions carry their own
+lassign $m7_strap width spacing pitch offset
+set west_count [expr {int(($west_end_east - $core_margin_x - $offset - 2 * $width - $spacing) / $pitch) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -number_of_straps $west_count
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,9 +40,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# join the partitions' M6 straps from M7 and the SRAMs' M4 pins from M5
+# M7 straps over each partition, joined to its M6 pins and to the M8 mesh
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rmp_chan -halo {0 0}
+lassign $partition_m7_strap width spacing pitch offset
+add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# join the SRAMs' M4 pins from M5
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo [list $macro_halo_x $macro_halo_x]
 add_pdn_connect -grid sram -layers {M4 M5}
 

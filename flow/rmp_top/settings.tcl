@@ -57,8 +57,11 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.192 10.8 2.0}
+# Over each partition the M7 pairs repeat with the partition, offset from its west edge, so that every copy is fed
+# alike and a pair crosses its M6 pins at their middle, where sign-off puts the partition's current.
+set partition_m7_strap {0.544 0.192 5.4 0.224}
 # M8 and M9 wires over 1 um wide need 1 um of space where they run side by side.
-set m8_strap {1.6 1.2 21.6 4.0}
+set m8_strap {1.6 1.2 7.2 2.0}
 set m9_strap {1.6 1.2 21.6 4.0}
 
 # scan
