@@ -2,7 +2,13 @@
 source flow/stage.tcl
 
 # build the tree, its wires estimated on M5 where it runs
-set_wire_rc -clock -layer M5
+# A level with hardened blocks estimates every wire from the extraction rules instead. The unrepeated wires into the
+# blocks take much of their clock's delay, and M5's values made the tree feed the far blocks 40 to 90 ps early.
+if {[llength $hard_blocks]} {
+  set_extraction_rules_file -flow $platform/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 report_clock_skew > $build_dir/clock_tree.skew.rpt
 
@@ -12,10 +18,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# move the level's own clock taps
-if {[file exists flow/$level/clock_taps.tcl]} {
-  source flow/$level/clock_taps.tcl
-  estimate_parasitics -placement
+# report the clock offsets of the level's hardened blocks
+if {[file exists flow/$level/clock_offsets.tcl]} {
+  source flow/$level/clock_offsets.tcl
 }
 
 # repair setup, then hold at the fast corner

@@ -79,11 +79,6 @@ set max_fanout 24
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
-# Delay from a partition's clock tap to the mean clock arrival at its registers, at SS: flat timing of run top-f1 gave
-# 171, 187, 211 and 240 ps from the tree's driver, and the new BUFx12f adds about 30 ps. The taps are searched within
-# 40 um of the tree's own driver, at the east edge of the west end.
-set partition_tap_delays {u_chan0 200 u_chan1 215 u_chan2 240 u_chan3 270}
-set tap_reach 40
 set hold_margin 0
 
 # routing
