@@ -145,46 +145,82 @@ model = ["tb/models/fakeram7_64x28.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# supply: the top's M7 straps feed the partition's M6 pins where they cross them over u_chan0, every 10.8 um
+# supply: the top's M7 straps over each partition feed its M6 pins where they cross them, every 5.4 um
 # Written by: python3 flow/power_sources.py rmp_chan build/rmp_chan/rmp_chan.lef build/rmp_top/final.def
 [power]
 sources.VDD = [
-  ["M6", 10.080, 1.977], ["M6", 20.880, 1.977], ["M6", 31.680, 1.977], ["M6", 42.480, 1.977],
-  ["M6", 53.280, 1.977], ["M6", 64.080, 1.977], ["M6", 10.080, 7.377], ["M6", 20.880, 7.377],
-  ["M6", 31.680, 7.377], ["M6", 42.480, 7.377], ["M6", 53.280, 7.377], ["M6", 64.080, 7.377],
-  ["M6", 10.080, 12.777], ["M6", 20.880, 12.777], ["M6", 31.680, 12.777], ["M6", 42.480, 12.777],
-  ["M6", 53.280, 12.777], ["M6", 64.080, 12.777], ["M6", 10.080, 18.177], ["M6", 20.880, 18.177],
-  ["M6", 31.680, 18.177], ["M6", 42.480, 18.177], ["M6", 53.280, 18.177], ["M6", 64.080, 18.177],
-  ["M6", 10.080, 23.577], ["M6", 20.880, 23.577], ["M6", 31.680, 23.577], ["M6", 42.480, 23.577],
-  ["M6", 53.280, 23.577], ["M6", 64.080, 23.577], ["M6", 10.080, 28.977], ["M6", 20.880, 28.977],
-  ["M6", 31.680, 28.977], ["M6", 42.480, 28.977], ["M6", 53.280, 28.977], ["M6", 64.080, 28.977],
-  ["M6", 10.080, 34.377], ["M6", 20.880, 34.377], ["M6", 31.680, 34.377], ["M6", 42.480, 34.377],
-  ["M6", 53.280, 34.377], ["M6", 64.080, 34.377], ["M6", 10.080, 39.777], ["M6", 20.880, 39.777],
-  ["M6", 31.680, 39.777], ["M6", 42.480, 39.777], ["M6", 53.280, 39.777], ["M6", 64.080, 39.777],
-  ["M6", 10.080, 45.177], ["M6", 20.880, 45.177], ["M6", 31.680, 45.177], ["M6", 42.480, 45.177],
-  ["M6", 53.280, 45.177], ["M6", 64.080, 45.177], ["M6", 10.080, 50.577], ["M6", 20.880, 50.577],
-  ["M6", 31.680, 50.577], ["M6", 42.480, 50.577], ["M6", 53.280, 50.577], ["M6", 64.080, 50.577],
-  ["M6", 10.080, 85.816], ["M6", 20.880, 85.816], ["M6", 31.680, 85.816], ["M6", 42.480, 85.816],
-  ["M6", 53.280, 85.816], ["M6", 64.080, 85.816], ["M6", 10.080, 91.216], ["M6", 20.880, 91.216],
-  ["M6", 31.680, 91.216], ["M6", 42.480, 91.216], ["M6", 53.280, 91.216], ["M6", 64.080, 91.216],
+  ["M6", 0.960, 1.977], ["M6", 6.360, 1.977], ["M6", 11.760, 1.977], ["M6", 17.160, 1.977],
+  ["M6", 22.560, 1.977], ["M6", 27.960, 1.977], ["M6", 33.360, 1.977], ["M6", 38.760, 1.977],
+  ["M6", 44.160, 1.977], ["M6", 49.560, 1.977], ["M6", 54.960, 1.977], ["M6", 60.360, 1.977],
+  ["M6", 0.960, 7.377], ["M6", 6.360, 7.377], ["M6", 11.760, 7.377], ["M6", 17.160, 7.377],
+  ["M6", 22.560, 7.377], ["M6", 27.960, 7.377], ["M6", 33.360, 7.377], ["M6", 38.760, 7.377],
+  ["M6", 44.160, 7.377], ["M6", 49.560, 7.377], ["M6", 54.960, 7.377], ["M6", 60.360, 7.377],
+  ["M6", 0.960, 12.777], ["M6", 6.360, 12.777], ["M6", 11.760, 12.777], ["M6", 17.160, 12.777],
+  ["M6", 22.560, 12.777], ["M6", 27.960, 12.777], ["M6", 33.360, 12.777], ["M6", 38.760, 12.777],
+  ["M6", 44.160, 12.777], ["M6", 49.560, 12.777], ["M6", 54.960, 12.777], ["M6", 60.360, 12.777],
+  ["M6", 0.960, 18.177], ["M6", 6.360, 18.177], ["M6", 11.760, 18.177], ["M6", 17.160, 18.177],
+  ["M6", 22.560, 18.177], ["M6", 27.960, 18.177], ["M6", 33.360, 18.177], ["M6", 38.760, 18.177],
+  ["M6", 44.160, 18.177], ["M6", 49.560, 18.177], ["M6", 54.960, 18.177], ["M6", 60.360, 18.177],
+  ["M6", 0.960, 23.577], ["M6", 6.360, 23.577], ["M6", 11.760, 23.577], ["M6", 17.160, 23.577],
+  ["M6", 22.560, 23.577], ["M6", 27.960, 23.577], ["M6", 33.360, 23.577], ["M6", 38.760, 23.577],
+  ["M6", 44.160, 23.577], ["M6", 49.560, 23.577], ["M6", 54.960, 23.577], ["M6", 60.360, 23.577],
+  ["M6", 0.960, 28.977], ["M6", 6.360, 28.977], ["M6", 11.760, 28.977], ["M6", 17.160, 28.977],
+  ["M6", 22.560, 28.977], ["M6", 27.960, 28.977], ["M6", 33.360, 28.977], ["M6", 38.760, 28.977],
+  ["M6", 44.160, 28.977], ["M6", 49.560, 28.977], ["M6", 54.960, 28.977], ["M6", 60.360, 28.977],
+  ["M6", 0.960, 34.377], ["M6", 6.360, 34.377], ["M6", 11.760, 34.377], ["M6", 17.160, 34.377],
+  ["M6", 22.560, 34.377], ["M6", 27.960, 34.377], ["M6", 33.360, 34.377], ["M6", 38.760, 34.377],
+  ["M6", 44.160, 34.377], ["M6", 49.560, 34.377], ["M6", 54.960, 34.377], ["M6", 60.360, 34.377],
+  ["M6", 0.960, 39.777], ["M6", 6.360, 39.777], ["M6", 11.760, 39.777], ["M6", 17.160, 39.777],
+  ["M6", 22.560, 39.777], ["M6", 27.960, 39.777], ["M6", 33.360, 39.777], ["M6", 38.760, 39.777],
+  ["M6", 44.160, 39.777], ["M6", 49.560, 39.777], ["M6", 54.960, 39.777], ["M6", 60.360, 39.777],
+  ["M6", 0.960, 45.177], ["M6", 6.360, 45.177], ["M6", 11.760, 45.177], ["M6", 17.160, 45.177],
+  ["M6", 22.560, 45.177], ["M6", 27.960, 45.177], ["M6", 33.360, 45.177], ["M6", 38.760, 45.177],
+  ["M6", 44.160, 45.177], ["M6", 49.560, 45.177], ["M6", 54.960, 45.177], ["M6", 60.360, 45.177],
+  ["M6", 0.960, 50.577], ["M6", 6.360, 50.577], ["M6", 11.760, 50.577], ["M6", 17.160, 50.577],
+  ["M6", 22.560, 50.577], ["M6", 27.960, 50.577], ["M6", 33.360, 50.577], ["M6", 38.760, 50.577],
+  ["M6", 44.160, 50.577], ["M6", 49.560, 50.577], ["M6", 54.960, 50.577], ["M6", 60.360, 50.577],
+  ["M6", 0.960, 85.816], ["M6", 6.360, 85.816], ["M6", 11.760, 85.816], ["M6", 17.160, 85.816],
+  ["M6", 22.560, 85.816], ["M6", 27.960, 85.816], ["M6", 33.360, 85.816], ["M6", 38.760, 85.816],
+  ["M6", 44.160, 85.816], ["M6", 49.560, 85.816], ["M6", 54.960, 85.816], ["M6", 60.360, 85.816],
+  ["M6", 0.960, 91.216], ["M6", 6.360, 91.216], ["M6", 11.760, 91.216], ["M6", 17.160, 91.216],
+  ["M6", 22.560, 91.216], ["M6", 27.960, 91.216], ["M6", 33.360, 91.216], ["M6", 38.760, 91.216],
+  ["M6", 44.160, 91.216], ["M6", 49.560, 91.216], ["M6", 54.960, 91.216], ["M6", 60.360, 91.216],
 ]
 sources.VSS = [
-  ["M6", 9.344, 1.593], ["M6", 20.144, 1.593], ["M6", 30.944, 1.593], ["M6", 41.744, 1.593],
-  ["M6", 52.544, 1.593], ["M6", 63.344, 1.593], ["M6", 9.344, 6.993], ["M6", 20.144, 6.993],
-  ["M6", 30.944, 6.993], ["M6", 41.744, 6.993], ["M6", 52.544, 6.993], ["M6", 63.344, 6.993],
-  ["M6", 9.344, 12.393], ["M6", 20.144, 12.393], ["M6", 30.944, 12.393], ["M6", 41.744, 12.393],
-  ["M6", 52.544, 12.393], ["M6", 63.344, 12.393], ["M6", 9.344, 17.793], ["M6", 20.144, 17.793],
-  ["M6", 30.944, 17.793], ["M6", 41.744, 17.793], ["M6", 52.544, 17.793], ["M6", 63.344, 17.793],
-  ["M6", 9.344, 23.193], ["M6", 20.144, 23.193], ["M6", 30.944, 23.193], ["M6", 41.744, 23.193],
-  ["M6", 52.544, 23.193], ["M6", 63.344, 23.193], ["M6", 9.344, 28.593], ["M6", 20.144, 28.593],
-  ["M6", 30.944, 28.593], ["M6", 41.744, 28.593], ["M6", 52.544, 28.593], ["M6", 63.344, 28.593],
-  ["M6", 9.344, 33.993], ["M6", 20.144, 33.993], ["M6", 30.944, 33.993], ["M6", 41.744, 33.993],
-  ["M6", 52.544, 33.993], ["M6", 63.344, 33.993], ["M6", 9.344, 39.393], ["M6", 20.144, 39.393],
-  ["M6", 30.944, 39.393], ["M6", 41.744, 39.393], ["M6", 52.544, 39.393], ["M6", 63.344, 39.393],
-  ["M6", 9.344, 44.793], ["M6", 20.144, 44.793], ["M6", 30.944, 44.793], ["M6", 41.744, 44.793],
-  ["M6", 52.544, 44.793], ["M6", 63.344, 44.793], ["M6", 9.344, 50.193], ["M6", 20.144, 50.193],
-  ["M6", 30.944, 50.193], ["M6", 41.744, 50.193], ["M6", 52.544, 50.193], ["M6", 63.344, 50.193],
-  ["M6", 9.344, 85.432], ["M6", 20.144, 85.432], ["M6", 30.944, 85.432], ["M6", 41.744, 85.432],
-  ["M6", 52.544, 85.432], ["M6", 63.344, 85.432], ["M6", 9.344, 90.832], ["M6", 20.144, 90.832],
-  ["M6", 30.944, 90.832], ["M6", 41.744, 90.832], ["M6", 52.544, 90.832], ["M6", 63.344, 90.832],
+  ["M6", 5.624, 1.593], ["M6", 11.024, 1.593], ["M6", 16.424, 1.593], ["M6", 21.824, 1.593],
+  ["M6", 27.224, 1.593], ["M6", 32.624, 1.593], ["M6", 38.024, 1.593], ["M6", 43.424, 1.593],
+  ["M6", 48.824, 1.593], ["M6", 54.224, 1.593], ["M6", 59.624, 1.593], ["M6", 65.024, 1.593],
+  ["M6", 5.624, 6.993], ["M6", 11.024, 6.993], ["M6", 16.424, 6.993], ["M6", 21.824, 6.993],
+  ["M6", 27.224, 6.993], ["M6", 32.624, 6.993], ["M6", 38.024, 6.993], ["M6", 43.424, 6.993],
+  ["M6", 48.824, 6.993], ["M6", 54.224, 6.993], ["M6", 59.624, 6.993], ["M6", 65.024, 6.993],
+  ["M6", 5.624, 12.393], ["M6", 11.024, 12.393], ["M6", 16.424, 12.393], ["M6", 21.824, 12.393],
+  ["M6", 27.224, 12.393], ["M6", 32.624, 12.393], ["M6", 38.024, 12.393], ["M6", 43.424, 12.393],
+  ["M6", 48.824, 12.393], ["M6", 54.224, 12.393], ["M6", 59.624, 12.393], ["M6", 65.024, 12.393],
+  ["M6", 5.624, 17.793], ["M6", 11.024, 17.793], ["M6", 16.424, 17.793], ["M6", 21.824, 17.793],
+  ["M6", 27.224, 17.793], ["M6", 32.624, 17.793], ["M6", 38.024, 17.793], ["M6", 43.424, 17.793],
+  ["M6", 48.824, 17.793], ["M6", 54.224, 17.793], ["M6", 59.624, 17.793], ["M6", 65.024, 17.793],
+  ["M6", 5.624, 23.193], ["M6", 11.024, 23.193], ["M6", 16.424, 23.193], ["M6", 21.824, 23.193],
+  ["M6", 27.224, 23.193], ["M6", 32.624, 23.193], ["M6", 38.024, 23.193], ["M6", 43.424, 23.193],
+  ["M6", 48.824, 23.193], ["M6", 54.224, 23.193], ["M6", 59.624, 23.193], ["M6", 65.024, 23.193],
+  ["M6", 5.624, 28.593], ["M6", 11.024, 28.593], ["M6", 16.424, 28.593], ["M6", 21.824, 28.593],
+  ["M6", 27.224, 28.593], ["M6", 32.624, 28.593], ["M6", 38.024, 28.593], ["M6", 43.424, 28.593],
+  ["M6", 48.824, 28.593], ["M6", 54.224, 28.593], ["M6", 59.624, 28.593], ["M6", 65.024, 28.593],
+  ["M6", 5.624, 33.993], ["M6", 11.024, 33.993], ["M6", 16.424, 33.993], ["M6", 21.824, 33.993],
+  ["M6", 27.224, 33.993], ["M6", 32.624, 33.993], ["M6", 38.024, 33.993], ["M6", 43.424, 33.993],
+  ["M6", 48.824, 33.993], ["M6", 54.224, 33.993], ["M6", 59.624, 33.993], ["M6", 65.024, 33.993],
+  ["M6", 5.624, 39.393], ["M6", 11.024, 39.393], ["M6", 16.424, 39.393], ["M6", 21.824, 39.393],
+  ["M6", 27.224, 39.393], ["M6", 32.624, 39.393], ["M6", 38.024, 39.393], ["M6", 43.424, 39.393],
+  ["M6", 48.824, 39.393], ["M6", 54.224, 39.393], ["M6", 59.624, 39.393], ["M6", 65.024, 39.393],
+  ["M6", 5.624, 44.793], ["M6", 11.024, 44.793], ["M6", 16.424, 44.793], ["M6", 21.824, 44.793],
+  ["M6", 27.224, 44.793], ["M6", 32.624, 44.793], ["M6", 38.024, 44.793], ["M6", 43.424, 44.793],
+  ["M6", 48.824, 44.793], ["M6", 54.224, 44.793], ["M6", 59.624, 44.793], ["M6", 65.024, 44.793],
+  ["M6", 5.624, 50.193], ["M6", 11.024, 50.193], ["M6", 16.424, 50.193], ["M6", 21.824, 50.193],
+  ["M6", 27.224, 50.193], ["M6", 32.624, 50.193], ["M6", 38.024, 50.193], ["M6", 43.424, 50.193],
+  ["M6", 48.824, 50.193], ["M6", 54.224, 50.193], ["M6", 59.624, 50.193], ["M6", 65.024, 50.193],
+  ["M6", 5.624, 85.432], ["M6", 11.024, 85.432], ["M6", 16.424, 85.432], ["M6", 21.824, 85.432],
+  ["M6", 27.224, 85.432], ["M6", 32.624, 85.432], ["M6", 38.024, 85.432], ["M6", 43.424, 85.432],
+  ["M6", 48.824, 85.432], ["M6", 54.224, 85.432], ["M6", 59.624, 85.432], ["M6", 65.024, 85.432],
+  ["M6", 5.624, 90.832], ["M6", 11.024, 90.832], ["M6", 16.424, 90.832], ["M6", 21.824, 90.832],
+  ["M6", 27.224, 90.832], ["M6", 32.624, 90.832], ["M6", 38.024, 90.832], ["M6", 43.424, 90.832],
+  ["M6", 48.824, 90.832], ["M6", 54.224, 90.832], ["M6", 59.624, 90.832], ["M6", 65.024, 90.832],
 ]
