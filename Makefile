@@ -13,6 +13,9 @@ all: ci
 # flow stages and tool command lines
 include flow/flow.mk
 
+# views of both finished levels for the chip
+include flow/handoff.mk
+
 # the project's own checks
 include checks/checks.mk
 

@@ -1,0 +1,7 @@
+# Hand-off abstract, as the layout tool writes it
+source flow/stage.tcl
+set out_dir build/handoff/$level
+file mkdir $out_dir/work
+read_db $build_dir/final.odb
+write_abstract_lef $out_dir/work/$level.abstract.lef
+puts "handoff lef: wrote $out_dir/work/$level.abstract.lef"
