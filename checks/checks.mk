@@ -93,3 +93,55 @@ check-skew-selftest:
 	grep "^clock skew:" $$log || true; \
 	if grep -q "^clock skew: FAIL no clock tree yet" $$log && ! grep -q "^clock skew: $$level PASS" $$log; then \
 	  echo "check-skew-selftest: PASS"; else echo "check-skew-selftest: FAIL"; exit 1; fi
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest check-views check-views-selftest
+
+# hand-off constraints against the project's, port slack for port slack, each level, mode and corner
+HANDOFF_SDC_RUNS := $(foreach level,rmp_chan rmp_top,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(level):$(mode):$(corner))))
+check-handoff-sdc: handoff
+	@failed=0; mkdir -p build/checks/handoff_sdc; \
+	for run in $(HANDOFF_SDC_RUNS); do \
+	  IFS=: read level mode corner <<< "$$run"; log=build/checks/handoff_sdc/$$level.$$mode.$$corner; \
+	  SIDE=project CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
+	  SIDE=handoff CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
+	  grep "^handoff sdc check:" $$log.log | grep -v "^handoff sdc check: timing" || true; \
+	  grep -q "^handoff sdc check: $$level $$mode $$corner PASS" $$log.log || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-handoff-sdc: PASS"; else echo "check-handoff-sdc: FAIL"; exit 1; fi
+
+# the same with one input delay of the top made 20 ps longer, which must fail
+check-handoff-sdc-selftest: handoff
+	@mkdir -p build/checks/handoff_sdc/selftest; bad=build/checks/handoff_sdc/selftest/rmp_top.func.ss.sdc; \
+	log=build/checks/handoff_sdc/selftest/rmp_top.func.ss; \
+	awk '!done && /^set_input_delay .* -max .*\{ing0_valid\}/ { $$2 = sprintf("%.3f", $$2 + 20); done = 1 } { print }' \
+	  build/handoff/rmp_top/rmp_top.func.ss.sdc > $$bad; \
+	if cmp -s $$bad build/handoff/rmp_top/rmp_top.func.ss.sdc; then echo "check-handoff-sdc-selftest: no delay changed"; \
+	  echo "check-handoff-sdc-selftest: FAIL"; exit 1; fi; \
+	SIDE=project CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
+	HANDOFF_SDC=$$bad SIDE=handoff CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
+	grep "^handoff sdc check:" $$log.log || true; \
+	if grep -q "^handoff sdc check: rmp_top func SS FAIL" $$log.log && grep -q "differs: ing0_valid max" $$log.log; then \
+	  echo "check-handoff-sdc-selftest: PASS"; else echo "check-handoff-sdc-selftest: FAIL"; exit 1; fi
+
+# the top's timing view against flat timing of both levels, at SS and FF
+check-views: handoff
+	@failed=0; mkdir -p build/checks/views; \
+	for corner in SS FF; do \
+	  log=build/checks/views/$$corner; \
+	  SIDE=flat CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	  SIDE=view CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
+	  grep "^view check:" $$log.log | grep -v "^view check: timing" || true; \
+	  grep -q "^view check: rmp_top $$(echo $$corner | tr A-Z a-z) PASS" $$log.log || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
+
+# the same on an SS view whose clock-to-output tables of sch0_cmd_valid are 20 ps longer, which must fail
+check-views-selftest: handoff
+	@mkdir -p build/checks/views/selftest; bad=build/checks/views/selftest/rmp_top_ss.lib; log=build/checks/views/selftest/SS; \
+	python3 checks/view_selftest.py build/handoff/rmp_top/rmp_top_ss.lib $$bad sch0_cmd_valid 20 || \
+	  { echo "check-views-selftest: FAIL"; exit 1; }; \
+	SIDE=flat CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	VIEW=$$bad SIDE=view CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
+	grep "^view check:" $$log.log | grep -v "not judged" || true; \
+	if grep -q "^view check: rmp_top ss FAIL" $$log.log && grep -q "differs: sch0_cmd_valid" $$log.log; then \
+	  echo "check-views-selftest: PASS"; else echo "check-views-selftest: FAIL"; exit 1; fi
