@@ -56,7 +56,7 @@ def main():
     if args.band:
         bottom, top = args.band
         blocked = [rect for rect in shapes.get("M6", []) if crosses(rect, bottom, top)]
-        for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1\n", text, re.S):
+        for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)", text, re.S):
             blocked += [rect for rect in parse_rects(body).get("M6", []) if crosses(rect, bottom, top)]
         if blocked:
             failures.append(f"{len(blocked)} M6 shapes lie in the band from {bottom} to {top} um, such as {blocked[0]}")
