@@ -1,0 +1,452 @@
+Megapode-RMP integration
+========================
+
+Megapode-RMP is the interleave, rank and bank remap and sparing front end of four DDR5 channels. You place it as the
+hard block ``rmp_top``, three times on the chip. Inside it, four copies of the channel partition ``rmp_chan`` stand in
+a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
+clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
+
+The figures come from the finished layouts of run top-f5 (``rmp_top``) and run chan-f4 (``rmp_chan``), unless a row
+names another run. The closure rebuild of the top will change the figures marked with top-f5, and this guide will be
+updated from its views.
+
+Views
+-----
+
+``make handoff`` writes every view of both levels under ``build/handoff/rmp_top`` and ``build/handoff/rmp_chan`` from
+the finished databases. A view is rewritten only when the content of its inputs changes, and the target fails when any
+view cannot be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rmp_top.gds``
+     - Layout, merged with the partitions' GDS. The SRAMs are empty black boxes, as the kit gives no layout for them.
+   * - ``rmp_top.lef``
+     - Abstract: outline, pins and obstructions (see Layers)
+   * - ``rmp_top_ss.lib``, ``rmp_top_tt.lib``, ``rmp_top_ff.lib``
+     - Timing views of mode ``func``, one corner each
+   * - ``rmp_top.v``
+     - Final netlist, with ``u_chan0`` to ``u_chan3`` as instances of ``rmp_chan``
+   * - ``rmp_top.spef``
+     - Extracted parasitics of the top's wires
+   * - ``rmp_top.MODE.CORNER.sdc``
+     - Constraints of modes ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+
+The same set exists for ``rmp_chan``, which you need only for flat timing of the whole block.
+
+The timing views are made from flat timing of both levels: the top's and the partition's final netlists are linked
+with their hierarchy, the top's SPEF is read, and the partition's SPEF is read once under each ``u_chanK``. Every
+loaded net must be annotated or the view is not written. Each corner is timed in a session of its own, and the
+constraints of mode ``func`` are used without their driving cells, which you supply. There is no view of mode
+``shift``.
+
+The kit has one set of extraction rules, so one SPEF serves every corner. There are no minimum or maximum RC files.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 431.136 x 101.52 um
+   * - Placement grid
+     - Place the block's origin on a multiple of 0.048 um in x and 2.16 um in y, as the block places its own
+       partitions, so that its M4 and M5 pins fall on your tracks.
+   * - Orientation
+     - R0 is the orientation that was laid out and checked. MX, MY and R180 keep every layer's direction and can be
+       used, but they move the pins to the mirrored edges and the M9 straps to mirrored x positions. R90 and R270 must
+       not be used, because they turn the routing directions.
+   * - Halo
+     - Keep your cells 2 um above and below the block and 1 um beside it, the halo that the block keeps around its
+       own macros.
+
+The block has no cell within 0.864 um of its west and east edges or 1.08 um of its north and south edges.
+
+Pins
+----
+
+Every signal pin is on the west or the south edge. The west pins lie on M4, from y = 96.012 um downwards every 0.336
+um, in this order from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+   * - 1 to 3
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+   * - 4 to 79
+     - ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``
+   * - 80 to 82
+     - ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+   * - 83 to 88
+     - ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - 89 to 98
+     - ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
+   * - 99 to 181
+     - ``ing0_valid``, ``ing0_req[0]`` to ``[79]``, ``ing0_ready``, ``ing0_credit``
+   * - 182 to 264
+     - ``ing1_valid``, ``ing1_req[0]`` to ``[79]``, ``ing1_ready``, ``ing1_credit`` (the last at y = 7.644 um)
+
+The south pins lie on M5 in four groups, one under each partition, each straight below the partition pin that it
+joins. Pin n of group k (n from 1, k from 0 to 3) is at x = 135.948 + 76.608 k + 0.432 (n - 1) um, in this order from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order n
+     - Pins of group k
+   * - 1 to 4
+     - ``scan_in[5+4k]`` to ``scan_in[8+4k]``
+   * - 5 to 13
+     - ``sch{k}_crd_valid``, ``sch{k}_crd_copy``, ``sch{k}_crd_fail``, ``sch{k}_crd_id[0]`` to ``[5]``
+   * - 14 to 79
+     - ``sch{k}_ready``, ``sch{k}_cmd_valid``, ``sch{k}_cmd[0]`` to ``[63]``
+   * - 80 to 83
+     - ``scan_out[5+4k]`` to ``scan_out[8+4k]``
+
+``VDD`` and ``VSS`` are the M9 straps (see Power).
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the block
+     - In the abstract
+     - Left to you
+   * - M1 to M5
+     - Rails, cells, signal routing, M5 straps, pins (M4 west, M5 south)
+     - Blocked over the whole outline
+     - Nothing
+   * - M6
+     - Straps, the partitions' supply pins, and the buses from the west end to the partitions, which run east over
+       the partitions in a band from y = 57.186 to 89.226 um
+     - Blocked over the whole outline
+     - Nothing
+   * - M7
+     - Straps (0.544 um, 10.8 um pitch) over the whole die, and the buses to the partitions
+     - Blocked over the whole outline
+     - Nothing
+   * - M8
+     - Supply straps only, running east: VDD and VSS 1.6 um wide and 1.2 um apart, one pair every 21.6 um
+     - The strap pairs, as 4.4 um wide shapes at y = 4.28, 25.88, 47.48, 69.08 and 90.68 um
+     - The 17.2 um between the pairs
+   * - M9
+     - Supply straps only, running north, as the block's ``VDD`` and ``VSS`` pins
+     - The pins, and each pair as one 4.4 um wide obstruction
+     - The 17.2 um between the pairs
+
+You can route over the block on M8 and M9 between the strap pairs, and nowhere else. The kit asks for 1 um of space
+beside wires over 1 um wide, so keep your wires 1 um from the straps. The abstract leaves out the implant layers of
+the cells.
+
+The abstract of ``rmp_chan`` blocks M1 to M5 over its outline, keeps its M6 straps and wires as shapes, and leaves
+the band from y = 52.866 to 84.906 um free of M6, which the top's buses use.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V nominal, and one ground, ``VSS``. Both are pins on M9, 20 straps each,
+1.6 um wide and the full height of the die (y = 1.071 to 100.449 um). The VSS straps start at x = 4.064 um and the VDD
+straps at x = 6.864 um, each every 21.6 um.
+
+The block's static drop was computed with your bumps modelled as follows, and your bump plan must match it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump rows
+     - Four, at y = 12.69, 38.07, 63.45 and 88.83 um (an eighth, three, five and seven eighths of the height)
+   * - Bumps in a row
+     - One on every M9 strap pair, 21.6 um apart, alternating VDD and VSS, each row starting with the other net than
+       the row below
+   * - Bumps per net
+     - 40
+   * - Feed model
+     - Each bump is a 16 um pad on the one strap of its net under it, fed as five points 4 um apart along the strap
+
+The figures in this section will be updated by the closure run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Result
+     - Run
+   * - Static drop of the top
+     - 2%
+     - 3.08% (VDD), 3.13% (VSS), at ``u_chan3``, over the limit
+     - sign-off run top_only_4 on layout top-f5
+   * - Static drop of the partition, from its M6 pins
+     - 1%
+     - 0.92% (VDD), 0.91% (VSS)
+     - sign-off of chan-f4
+   * - Power of the block, sustained workload (``test=workload``), TT
+     -
+     - 122.5 mW, of which 112.2 mW in the partitions and SRAMs
+     - sign-off of the top on layout top-f5
+   * - Power of one partition, same workload, TT
+     -
+     - 25.2 mW
+     - sign-off of chan-f4
+
+The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
+sign-off report gives the power at SS. Leakage there is several times that at TT, so you must not take the TT figure
+for the SS power. The top's drop is over its share until the grid over the partitions is made denser.
+
+Clocks and resets
+-----------------
+
+``clk`` (888.89 ps in ``func``, 10 ns in ``shift``) clocks everything but the APB slave, which runs on ``pclk``
+(10 ns). The two are asynchronous. The insertion delay below runs from the clock pin, driven with an ideal edge, to
+the clock pins of the registers and SRAMs, from flat timing of both levels (top-f5 with chan-f4) with extracted
+parasitics and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - SS, late (ps)
+     - SS, early (ps)
+     - FF, late (ps)
+     - FF, early (ps)
+   * - ``clk``, top (9,056)
+     - 393.3 to 408.7, mean 400.8
+     - 339.3 to 353.8
+     - 233.6 to 248.2, mean 240.5
+     - 203.6 to 215.5
+   * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
+     - 395.8 to 452.3, means 412.5, 419.5, 441.3, 418.8
+     - 340.4 to 387.0
+     - 235.2 to 285.9, means 245.9, 259.3, 278.2, 269.5
+     - 204.6 to 247.5
+   * - ``pclk`` (86)
+     - 49.1 to 50.6
+     - 40.9 to 42.2
+     - 30.1 to 31.7
+     - 25.6 to 26.9
+
+The skew of ``clk`` across the whole block is 59.0 ps at SS and 52.3 ps at FF (late arrivals). Within the top's own
+sinks it is 15.4 ps at SS. ``u_chan2``'s registers are clocked 40.5 ps after the top's at SS, over the 30 ps that the
+partitions' port budgets allow, which is an open item of run top-f5.
+
+Each reset passes a plain two-stage synchronizer in every domain it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizers
+     - Minimum width
+     - Effect when asserted alone
+     - First access after release
+   * - ``rst_n``
+     - ``u_clk_reset`` at the top, ``u_reset_sync`` in each partition
+     - 8 ``clk`` cycles, with ``clk`` running
+     - Cold reset of the ``clk`` domain at both levels: every register, queue and credit is cleared, a migration is
+       aborted, the remap tables are cleared and ``STATUS.RESET`` is set. The ``pclk`` side keeps running.
+     - APB accesses complete once the ``clk`` domain is out of reset, and one in flight waits for that. Requests are
+       taken only after software has programmed the block and set the port enables in ``CTRL``, when ``ing{p}_ready``
+       rises. Table writes wait until each partition has reported its table clear (256 cycles).
+   * - ``presetn``
+     - ``u_pclk_reset``
+     - 4 ``pclk`` cycles, with ``pclk`` running
+     - Resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
+       ``apb_pready``. The ``clk`` domain and its traffic keep running.
+     - An APB access in the first ``pclk`` cycle after ``presetn`` has taken effect completes normally.
+
+``rst_n`` acts on the top two ``clk`` cycles after the pin and on the partitions two cycles later. Both resets are
+timed as asynchronous inputs, bounded to 888.89 ps from the pin to the first synchronizer stage, with no hold check.
+The timing views cannot express that bound (it ignores the clock's insertion delay), so you must keep your reset
+paths to the block within it yourself.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was signed off with these budgets, counted from the mean clock arrival at its registers. Inputs are driven
+by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``ing{p}_valid``, ``ing{p}_req``
+     - ``clk``
+     - 470, 0
+     -
+   * - ``ing{p}_ready``, ``ing{p}_credit``
+     - ``clk``
+     -
+     - 450, 0
+   * - ``sch{k}_crd_*``
+     - ``clk``
+     - 360, 0
+     -
+   * - ``sch{k}_ready``, ``sch{k}_cmd_valid``, ``sch{k}_cmd``
+     - ``clk``
+     -
+     - 330, 0
+   * - APB inputs and outputs, ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 4,000, 0
+     - 4,000, 0
+   * - ``scan_in``, ``scan_out`` other than bit 4
+     - ``clk``
+     - 300, 0 in ``func``, 4,000, 0 in ``shift``
+     - the same
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 888.89 to the first synchronizer stage
+     -
+
+Paths between ``clk`` and ``pclk`` are bounded to 888.89 ps without hold checks, because every word that crosses is
+held stable for two cycles of the receiving clock behind a synchronized handshake.
+
+The hand-off SDC gives the same budgets as plain numbers from the ideal clock edge at the clock pin, so it needs no
+script of the sign-off installation. Each input delay is the budget plus the clock arrival at the register nearest the
+mean (``clk`` at SS: 431.2 ps late and 375.7 ps early, so ``ing0_valid`` gets 901.2 and 375.7 ps). Each output delay
+is the budget less that arrival, moved further by the clock reconvergence credit that the timer gives an output
+against a register's clock, port by port. The numbers therefore differ from corner to corner. ``make
+check-handoff-sdc`` shows that every port's setup and hold slack under the hand-off SDC is within 0.5 ps of the
+project's SDC, in both modes and at all three corners.
+
+Timing views
+~~~~~~~~~~~~
+
+Time the views with the 5% early and late cell derates that you set on every cell. Their setup and hold arcs already
+hold the block's derates, and their clock-to-output arcs take yours. ``make check-views`` puts the SS and FF views in
+a netlist of their own and compares every data port's setup and hold slack with flat timing of the finished layout,
+with the same constraints. The largest difference was 0.85 ps at SS and 0.49 ps at FF (limit 2 ps), over 1,150 port
+slacks. ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets.
+
+The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
+have a typical view only, so every figure that runs through them is an estimate. They carry a 10% derate at every
+corner.
+
+Bus plan and partitions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus between the top and a partition is one stage, from a register on one level to a register on the other,
+unrepeated over the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and
+``req_credit`` where they arrive. Slacks are from flat timing of run top-f5 in mode ``func``, setup at SS and the
+lesser hold slack of SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Layers
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - ``req_valid``, ``req_data``
+     - M6, M7
+     - 209.4
+     - 65.2
+   * - ``cfg_valid``, ``cfg_data``
+     - M6, M7
+     - 162.0
+     - 76.4
+   * - ``req_credit``
+     - M6, M7
+     - 499.9
+     - 47.4
+   * - ``cpl``
+     - M6, M7
+     - 459.3
+     - 38.5
+   * - ``sch{k}_*``
+     - M5, from the partition's south pins straight down to the block's ports through one port buffer
+     - in the block's sign-off
+     - in the block's sign-off
+
+The partition's budgets count from the mean clock arrival at its own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Max, min (ps)
+   * - ``req_valid``, ``req_data``, ``cfg_valid``, ``cfg_data`` in
+     - 300, 0
+   * - ``req_credit``, ``cpl`` out (52 fF)
+     - 300, 0
+   * - ``sch_crd_*`` in
+     - 400, -100
+   * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd`` out (6 fF)
+     - 370, 0
+   * - ``scan_in``
+     - 300 in ``func``, 4,000 in ``shift``; -100
+   * - ``scan_out``
+     - 300 in ``func``, 4,000 in ``shift``; 0
+
+The partition's west pins lie on M4 from y = 82.476 um downwards every 0.192 um: ``req_valid``, ``req_data[0]`` to
+``[62]``, ``req_credit``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``cfg_valid``, ``cfg_data[0]`` to ``[38]``,
+``cpl[0]`` to ``[23]``. Its south pins lie on M5 from x = 2.028 um eastwards every 0.432 um, in the order of the
+block's south groups above.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are both 0 in function and both 1 during shift. ``test_mode`` takes the reset
+synchronizers out of the reset path so that ``rst_n`` and ``presetn`` reach the registers directly. ``scan_en``
+selects the scan input of every scan flop and opens every clock gate. Shift runs at 100 MHz (10 ns) on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops per chain
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]`` (west)
+     - 2,263 each
+   * - 4
+     - ``pclk``
+     - ``scan_in[4]``, ``scan_out[4]`` (west)
+     - 83
+   * - 5 + 4k + j, through chain j of ``u_chan{k}``
+     - ``clk``
+     - ``scan_in[20:5]``, ``scan_out[20:5]`` (south)
+     - 810, 810, 810, 809 in each partition
+
+That is 21 chains and 22,091 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
+odd. The reset synchronizers' first stages are on no chain.
+
+``make check-scan`` traced every chain of both finished netlists (run top-f5, chan-f4) and simulated a pseudo-random
+sequence through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
+many cycles as it has flops, and the 128 bits after that equalled its input.
+
+Caveats
+-------
+
+* The top is not signed off. Its sign-off run on layout top-f5 failed the electrical check (``scan_en`` reached
+  ``u_chan3`` with a 405 ps slew) and its static drop is over its share. The fixes are made in the flow, and the
+  closure rebuild will replace every top-f5 figure here.
+* ``u_chan2``'s registers are clocked 40.5 ps after the top's at SS (limit 30 ps), although flat timing meets setup
+  and hold.
+* Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
+* The power figures are at TT. None is given at SS.
+* The hand-off views were not read by a chip-level placement, route or timing run, and no LVS of the merged GDS was
+  run, because the flow's LVS does not run as installed.
+* There is no timing view of mode ``shift``. Time shift with the hand-off SDC and the netlists.

@@ -50,8 +50,10 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 | `make cts-chan`, `make route-chan`, `make route-top` | Later layout stages |
 | `make finish-chan`, `make finish-top` | Fill, final database, DEF, netlist, SPEF, SDC and the merged GDS of a level |
 | `make views-chan` | The partition's abstract and its Liberty views, one corner a session, from its finished layout |
+| `make handoff` | The chip's views of both finished levels under `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
 | `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage |
 | `make check-flat-timing` | Flat timing of both levels with extracted parasitics, SS and FF, both modes |
+| `make check-handoff-sdc`, `make check-views` | The hand-off SDC against the project's, port slack for port slack, and the top's Liberty view against flat timing |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off of each, then the project's own checks (outside CI, over an hour) |
 | `make pictures`, `make pictures-routed` | Pictures of the placed and the finished levels, under `runs/` |
 
@@ -63,6 +65,7 @@ changes.
 - `doc/plan.rst`: the plan, with the pipeline, latency count, sizes and power split.
 - `doc/interface.rst`: every port, bus format, register and ordering outcome, fully enough to verify from.
 - `doc/floorplan.rst`: outlines, SRAM and pin placement, port budgets, grids, clocks and the bus plan.
+- `doc/integration.rst`: the block as the chip places, powers, clocks, times and tests it, with the hand-off views.
 - `doc/migration_model.rst`: the two model-checking models of migration ordering and what they decided.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the testbench's runs and what each covers.
