@@ -47,7 +47,44 @@ foreach line [split [read [open $resolved]] "\n"] {
   incr moved
 }
 
+# give each exception its reason, as the project's constraints do
+# The writer drops comments, and an exception of the hand-off SDC must carry its reason as well.
+proc reason {statement} {
+  if {[string match "set_case_analysis*" $statement]} {
+    return "Mode func holds the test controls at 0 and mode shift at 1."
+  }
+  if {[string match "*meta_q*" $statement]} {
+    return "In mode shift test_mode takes the reset past its synchronizer, and meta_q drives only sync_q, which\n#\
+      shifts from its scan input, so the hold of this capture is not checked."
+  }
+  if {[regexp {rst_n|presetn} $statement]} {
+    return "The resets enter only the first synchronizer stage, so they are asynchronous. Their delay is bounded\n#\
+      to one clk period so that the second stage sees them in time, and hold is not checked."
+  }
+  if {[string match "*get_clocks {clk}*" $statement] && [string match "*get_clocks {pclk}*" $statement]} {
+    return "Every word between clk and pclk is held for two cycles of the receiving clock behind a synchronized\n#\
+      handshake, so each path is bounded to one clk period and hold is not checked across."
+  }
+  error "handoff sdc: no reason known for: $statement"
+}
+
+set commented {}
+set statement {}
+set explained 0
+foreach line $text {
+  if {$statement eq "" && ![regexp {^(set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_disable_timing)} $line]} {
+    lappend commented $line
+    continue
+  }
+  lappend statement $line
+  if {[string index $line end] eq "\\"} continue
+  lappend commented "# [reason [join $statement { }]]"
+  lappend commented {*}$statement
+  set statement {}
+  incr explained
+}
+
 set out [open $out_dir/$stem.sdc w]
-puts $out [join $text "\n"]
+puts $out [join $commented "\n"]
 close $out
-puts "handoff sdc: wrote $out_dir/$stem.sdc, $moved output delays moved by their clock reconvergence credit"
+puts "handoff sdc: wrote $out_dir/$stem.sdc, $moved output delays moved by their clock reconvergence credit, $explained exceptions explained"
