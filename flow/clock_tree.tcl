@@ -21,6 +21,7 @@ estimate_parasitics -placement
 # report the clock offsets of the level's hardened blocks
 if {[file exists flow/$level/clock_offsets.tcl]} {
   source flow/$level/clock_offsets.tcl
+  partition_offsets
 }
 
 # repair setup, then hold at the fast corner

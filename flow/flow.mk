@@ -60,7 +60,7 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	@set -e
 	@echo "flow: $(1) $(2)"
 	CORNERS="$(or $(6),SS)" $$(call pnr_cmd,$(1),$(3),$(4)) > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
-	@grep -h "^stage:\|^scan \|^detail place:" build/$(1)/$(2).log || true
+	@grep -h "^stage:\|^scan \|^detail place:\|^clock balance:\|^clock offsets:" build/$(1)/$(2).log || true
 endef
 
 $(eval $(call stage_rules,rmp_chan,floorplan,,flow/rmp_chan/floorplan.tcl))
@@ -72,19 +72,19 @@ $(eval $(call stage_rules,rmp_chan,detail_place,scan_stitch,flow/detail_place.tc
 $(eval $(call stage_rules,rmp_chan,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
 $(eval $(call stage_rules,rmp_chan,route,clock_tree,flow/route.tcl,,SS FF))
 
-# finish: $(call finish_rules,LEVEL,HARDENED_BLOCKS)
+# finish: $(call finish_rules,LEVEL,HARDENED_BLOCKS,LAST_STAGE)
 # The finish stage fills, writes the final database, DEF, netlist, SPEF and SDC, and the GDS is merged from the DEF,
 # the kit's cell GDS where it lies and each hardened block's own GDS.
 define finish_rules
-build/$(1)/finish.sum: FORCE build/$(1)/route.odb $(foreach block,$(2),build/$(block)/final.gds build/$(block)/$(block).lef)
-	$$(call content_stamp,build/$(1)/route.odb flow/finish.tcl flow/gds_merge.py $(FLOW_COMMON) \
+build/$(1)/finish.sum: FORCE build/$(1)/$(3).odb $(foreach block,$(2),build/$(block)/final.gds build/$(block)/$(block).lef)
+	$$(call content_stamp,build/$(1)/$(3).odb flow/finish.tcl flow/gds_merge.py $(FLOW_COMMON) \
 	  $(sort $(wildcard flow/$(1)/*.tcl)) constraints/$(1).func.sdc \
 	  $(foreach block,$(2),build/$(block)/final.gds build/$(block)/$(block).lef))
 
 build/$(1)/final.gds: build/$(1)/finish.sum
 	@set -e
 	@echo "flow: $(1) finish"
-	CORNERS=SS $$(call pnr_cmd,$(1),route,flow/finish.tcl) > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	CORNERS=SS $$(call pnr_cmd,$(1),$(3),flow/finish.tcl) > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
 	@grep -h "^stage:" build/$(1)/finish.log
 	python3 flow/gds_merge.py --def build/$(1)/final.def --top $(1) --out build/$(1)/final.gds \
 	  $(foreach block,$(2),--block $(block) build/$(block)/$(block).lef build/$(block)/final.gds) \
@@ -92,7 +92,7 @@ build/$(1)/final.gds: build/$(1)/finish.sum
 	@tail -1 build/$(1)/gds_merge.log
 endef
 
-$(eval $(call finish_rules,rmp_chan,))
+$(eval $(call finish_rules,rmp_chan,,route))
 
 CHAN_VIEWS := $(CHAN)/rmp_chan.lef $(CHAN)/rmp_chan_ss.lib $(CHAN)/rmp_chan_tt.lib $(CHAN)/rmp_chan_ff.lib
 # The views come from the finished partition, timed on its own extracted SPEF, one corner a session.
@@ -116,7 +116,9 @@ $(eval $(call stage_rules,rmp_top,scan_stitch,global_place,flow/scan_stitch.tcl)
 $(eval $(call stage_rules,rmp_top,detail_place,scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_rules,rmp_top,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
 $(eval $(call stage_rules,rmp_top,route,clock_tree,flow/route.tcl,,SS FF))
-$(eval $(call finish_rules,rmp_top,rmp_chan))
+# The top delays each partition's clock pin on the routed, extracted layout until its registers meet the top's mean.
+$(eval $(call stage_rules,rmp_top,clock_balance,route,flow/rmp_top/clock_balance.tcl))
+$(eval $(call finish_rules,rmp_top,rmp_chan,clock_balance))
 
 synth-chan: $(CHAN)/synth.v
 place-chan: $(CHAN)/detail_place.odb

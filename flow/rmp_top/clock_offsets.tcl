@@ -21,21 +21,27 @@ proc view_insertion {view slew} {
   return [expr {$delay0 + ($delay1 - $delay0) * ($slew - $slew0) / ($slew1 - $slew0)}]
 }
 
-# mean clock arrival at the top's own registers
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {$cell eq "rmp_chan" || [string match fakeram* $cell]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "clock offsets: %d top registers, mean arrival %.1f ps" [llength $arrivals] $top_mean]
+# offset of each partition's registers from the mean clock arrival at the top's own registers
+proc partition_offsets {} {
+  global corner
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell eq "rmp_chan" || [string match fakeram* $cell]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clock offsets: %d top registers, mean arrival %.1f ps" [llength $arrivals] $top_mean]
 
-# report each partition's registers against that mean
-foreach pin [get_pins u_chan*/clk] {
-  set arrival [get_property $pin arrival_max_rise]
-  set slew [get_property $pin slew_max_rise]
-  set insertion [view_insertion build/rmp_chan/rmp_chan_[string tolower $corner].lib $slew]
-  puts [format "clock offsets: %s pin %.1f ps, slew %.1f ps, insertion %.1f ps, registers %+.1f ps from the top" \
-    [get_full_name $pin] $arrival $slew $insertion [expr {$arrival + $insertion - $top_mean}]]
+  set offsets {}
+  foreach pin [get_pins u_chan*/clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    set insertion [view_insertion build/rmp_chan/rmp_chan_[string tolower $corner].lib $slew]
+    set offset [expr {$arrival + $insertion - $top_mean}]
+    puts [format "clock offsets: %s pin %.1f ps, slew %.1f ps, insertion %.1f ps, registers %+.1f ps from the top" \
+      [get_full_name $pin] $arrival $slew $insertion $offset]
+    dict set offsets [get_name [get_cells -of_objects $pin]] $offset
+  }
+  return $offsets
 }

@@ -92,3 +92,9 @@ foreach flavour {L SL} {
 # floorplan check
 set top_routing_layer M7
 set macro_rules {{fakeram_256x64 {MY MY}} {rmp_chan {R0 R0 R0 R0}}}
+
+# partition clock balance on the routed layout
+set balance_rounds 3
+set balance_window 12
+set balance_driver BUFx12f_ASAP7_75t_L
+set balance_buffer BUFx2_ASAP7_75t_L
