@@ -653,13 +653,14 @@ request compared at T5 with the old pointer has entered its channel queue, and a
 request needs (it waits for a cycle with at most one request for channel c at T6).
 
 The bitmap has one bit for each line of the active region, in two SRAMs of 256 words of 64 bits. Bank ``line[6]``,
-word ``line[14:7]``, bit ``line[5:0]``. Completions are merged into a word buffer of 4 entries as they arrive, and
+word ``line[14:7]``, bit ``line[5:0]``. Completions are merged into a word buffer of 2 entries as they arrive, and
 every lookup ORs that buffer into the word it reads, so a completion is visible from the cycle it arrives. The buffer
-writes back to its bank in cycles when the bank is not looked up. When the buffer holds 2 entries or more, its write
+writes back to its bank in cycles when the bank is not looked up. When the buffer holds 2 entries, its write
 takes priority and a lookup of that bank is held and replayed. The pointer leaves a 64-line group (``line[14:6]``,
 one bitmap word) only when the group below it has no copy outstanding and no entry left in the buffer. Completions
-therefore touch at most two words at a time, each with at most two entries (one being written back and one merging),
-so the buffer never overflows, however the scheduler orders its reports.
+therefore touch at most two words at a time, each with one entry: a completion for a word whose write-back is in
+flight merges into that word's entry and is written with it. The buffer never overflows, however the scheduler orders
+its reports.
 
 A held request parks in its port's hold queue (8 entries) and replays from the head of that queue through T2 to T5,
 taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived

@@ -25,7 +25,9 @@ module top_bitmap (
   output logic        query_buffered
 );
 
-  localparam int ENTRIES = 4;
+  // The walker's two-group window leaves at most one entry for each of two words (a completion for a word whose
+  // write-back is in flight merges into that entry and is written with it), so two entries are enough.
+  localparam int ENTRIES = 2;
 
   typedef enum logic [1:0] {
     WB_IDLE,
@@ -41,7 +43,7 @@ module top_bitmap (
 
   // write-back per bank
   wb_phase_t          wb_phase_q [2];
-  logic [1:0]         wb_entry_q [2];
+  logic               wb_entry_q [2];
   logic [63:0]        wb_word_q [2];
 
   // bank ports
@@ -58,11 +60,11 @@ module top_bitmap (
   logic               merge_hit;
   logic [ENTRIES-1:0] free_onehot;
   logic [ENTRIES-1:0] buf_valid_next;
-  logic [2:0]         buf_count;
+  logic [1:0]         buf_count;
   logic               buf_busy;
 
   logic [1:0]         candidate_found;
-  logic [1:0]         candidate_entry [2];
+  logic               candidate_entry [2];
   logic [1:0]         wb_pending;
   logic [1:0]         wb_priority;
   logic [1:0]         wb_go;
@@ -83,7 +85,7 @@ module top_bitmap (
     buf_count = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       merge_match[e] = buf_valid_q[e] && (buf_bank_q[e] == merge_bank) && (buf_word_q[e] == merge_word);
-      buf_count = buf_count + 3'(buf_valid_q[e]);
+      buf_count = buf_count + 2'(buf_valid_q[e]);
     end
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!buf_valid_q[e]) begin
@@ -94,7 +96,7 @@ module top_bitmap (
   end
 
   assign merge_hit = |merge_match;
-  assign buf_busy = buf_count >= 3'd2;
+  assign buf_busy = buf_count >= 2'd2;
 
   // pick a write-back entry for each bank
   always_comb begin
@@ -104,7 +106,7 @@ module top_bitmap (
       for (int e = ENTRIES - 1; e >= 0; e--) begin
         if (buf_valid_q[e] && (buf_bank_q[e] == 1'(b))) begin
           candidate_found[b] = 1'b1;
-          candidate_entry[b] = 2'(e);
+          candidate_entry[b] = 1'(e);
         end
       end
       wb_pending[b] = ((wb_phase_q[b] == WB_IDLE) && candidate_found[b]) || (wb_phase_q[b] == WB_WRITE);
