@@ -588,8 +588,15 @@ different ports, may be reordered by holds and bank conflicts. Where requests me
    * - A table write and a lookup of its set
      - See Configuration bus format. The order against requests in flight is free.
    * - An APB write to a range register during traffic
-     - It takes effect at one cycle. Requests that reach T2 after that see the new value. Because a range spans four
-       registers, software must clear ``RANGE_CTRL[n].valid`` before changing the others.
+     - It takes effect at one cycle, after its transfer starts and before ``apb_pready``. A request that reaches T2
+       after that cycle sees the new value, one that reached T2 before it the old, and each request is decoded
+       from all eight ranges as they stood in its one T2 cycle. At the ports: a request sees every range write
+       completed before the edge that took it and none started after its command, and a request sees every range
+       write that an earlier request of its port saw. A held request keeps its first decode. Because a range spans
+       four registers, software must clear ``RANGE_CTRL[n].valid`` before changing the others. A request that then
+       hits no range is a decode error, and one that hits a range of higher index is decoded by that range. A
+       write of ``RANGE_CTRL[n]`` alone changes ``ways``, ``gran`` and ``chan_map`` together and may be made with
+       ``valid`` set.
    * - Credits at zero
      - A request waits in its queue (the top's channel queue or the partition's command stage). Nothing is lost.
    * - Credits at their limits
@@ -635,7 +642,21 @@ Regions below the active one go to the spare rank, and regions above it to the s
 of the rank goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block. Clearing
 ``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding, and
 from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale data
-from the source rank, so software should abort only with the ports disabled.
+from the source rank, so software should abort only with the ports disabled. With the ports open the outcome is
+still defined:
+
+- The write takes effect after its transfer starts and before ``apb_pready``. A request decided at T5 before that
+  keeps its decision. A request taken after ``apb_pready`` goes to the source rank, and a request goes to the spare
+  rank only if the copy-write of its line was reported before ``apb_pready``.
+- A request held when the abort takes effect stays in its hold queue until its next replay, which sends it to the
+  source rank without a lookup. It does not wait for the copy of its line. Each head replays within 64 cycles, so
+  with the scheduler granting credits every request held at the abort has its command within 612 cycles of
+  ``apb_pready`` (eight time-outs of 64 cycles, and 100 for the replays and the pipeline). Order among one port's requests to one line is kept as in a walk.
+- Copies in flight finish: their copy-writes are sent, and their completions count against the outstanding copies,
+  wake held entries and, when failed, count in ``MIG_FAILS`` and set ``STATUS.COPY_FAIL``. No completion is merged
+  into the bitmap once the abort has taken effect, and no request reads the bitmap again.
+- The next walk starts at line 0 of region 0 with a cleared bitmap, so no line goes to the spare rank in it before
+  its copy in that walk has completed, whatever the aborted walk copied.
 
 A copy is a copy-read of the line on the source rank and, once the scheduler reports it, a copy-write of the same line
 on the spare rank. When the scheduler reports the copy-write, the partition sends a completion of kind 0. A copy-read

@@ -32,6 +32,19 @@ package rmp_model;
   cfg_write_t cfg_log [$];
   int         cfg_seq;
 
+  // every range register write, oldest first
+  typedef struct {
+    int          seq;
+    int          range;
+    int          field;
+    logic [31:0] old_value;
+    longint      t_start;
+    longint      t_done;
+  } range_log_t;
+
+  range_log_t range_log [$];
+  int         range_seq;
+
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // Clear the model to the state after rst_n
@@ -52,6 +65,8 @@ package rmp_model;
     cfg_space = '0;
     cfg_log.delete();
     cfg_seq = 0;
+    range_log.delete();
+    range_seq = 0;
   endfunction
 
   // Keep the bits that a configuration write stores
@@ -76,6 +91,60 @@ package rmp_model;
       2: range_ctrl[n] = data[13:0];
       default: range_local[n] = data[18:0];
     endcase
+  endfunction
+
+  // Value of a range register field
+  function automatic logic [31:0] range_field(int n, int field);
+    case (field)
+      0: return 32'(range_base[n]);
+      1: return 32'(range_limit[n]);
+      2: return 32'(range_ctrl[n]);
+      default: return 32'(range_local[n]);
+    endcase
+  endfunction
+
+  // Mirror a range register write as its APB transfer starts, and log it
+  function automatic void range_write_start(int n, int field, logic [31:0] data, longint t_start);
+    range_log_t entry;
+    entry.seq = range_seq;
+    entry.range = n;
+    entry.field = field;
+    entry.old_value = range_field(n, field);
+    entry.t_start = t_start;
+    entry.t_done = NEVER;
+    range_log.push_back(entry);
+    range_seq++;
+    range_write(n, field, data);
+  endfunction
+
+  // Stamp the completion time of the range writes still open
+  function automatic void range_write_done(longint t_done);
+    for (int i = range_log.size() - 1; i >= 0; i--) begin
+      if (range_log[i].t_done != NEVER)
+        break;
+      range_log[i].t_done = t_done;
+    end
+  endfunction
+
+  // Forget the range writes that no request can still see
+  function automatic void range_log_trim(longint t_oldest);
+    while (range_log.size() > 0 && range_log[0].t_done < t_oldest)
+      void'(range_log.pop_front());
+  endfunction
+
+  // Prefixes of the range write sequence that a request taken at t_taken may have seen by t_command: every write
+  // completed before it was taken, and any number of those started since
+  function automatic void range_prefixes(longint t_taken, longint t_command, ref int prefixes [$]);
+    int low;
+    prefixes.delete();
+    low = range_seq - range_log.size();
+    foreach (range_log[i])
+      if (range_log[i].t_done < t_taken)
+        low = range_log[i].seq + 1;
+    prefixes.push_back(low);
+    foreach (range_log[i])
+      if (range_log[i].seq >= low && range_log[i].t_start <= t_command)
+        prefixes.push_back(range_log[i].seq + 1);
   endfunction
 
   // Mirror a CFG_TARGET write (address beat to every partition in the mask)
@@ -157,6 +226,38 @@ package rmp_model;
   // Range hit, channel and channel-local line of an ingress address
   function automatic void decode(input logic [51:0] address, output bit hit, output int range,
                                  output logic [1:0] chan, output logic [33:0] line);
+    decode_with(address, range_base, range_limit, range_ctrl, range_local, hit, range, chan, line);
+  endfunction
+
+  // As decode, with the range registers after the writes with seq below the prefix
+  function automatic void decode_at(input logic [51:0] address, input int prefix, output bit hit, output int range,
+                                    output logic [1:0] chan, output logic [33:0] line);
+    logic [30:0] base [8];
+    logic [30:0] limit [8];
+    logic [13:0] ctrl [8];
+    logic [18:0] local_base [8];
+    base = range_base;
+    limit = range_limit;
+    ctrl = range_ctrl;
+    local_base = range_local;
+    for (int i = range_log.size() - 1; i >= 0; i--) begin
+      if (range_log[i].seq < prefix)
+        break;
+      case (range_log[i].field)
+        0: base[range_log[i].range] = range_log[i].old_value[30:0];
+        1: limit[range_log[i].range] = range_log[i].old_value[30:0];
+        2: ctrl[range_log[i].range] = range_log[i].old_value[13:0];
+        default: local_base[range_log[i].range] = range_log[i].old_value[18:0];
+      endcase
+    end
+    decode_with(address, base, limit, ctrl, local_base, hit, range, chan, line);
+  endfunction
+
+  // Range hit, channel and channel-local line of an ingress address under given range registers
+  function automatic void decode_with(input logic [51:0] address, input logic [30:0] base [8],
+                                      input logic [30:0] limit [8], input logic [13:0] ctrl [8],
+                                      input logic [18:0] local_base [8], output bit hit, output int range,
+                                      output logic [1:0] chan, output logic [33:0] line);
     logic [63:0] full;
     logic [63:0] offset;
     logic [63:0] squeezed;
@@ -171,7 +272,7 @@ package rmp_model;
     chan = '0;
     line = '0;
     for (int n = 0; n < 8; n++) begin
-      if (range_ctrl[n][0] && range_base[n] <= address[51:21] && address[51:21] < range_limit[n]) begin
+      if (ctrl[n][0] && base[n] <= address[51:21] && address[51:21] < limit[n]) begin
         hit = 1;
         range = n;
         break;
@@ -181,15 +282,15 @@ package rmp_model;
       return;
 
     full = 64'(address);
-    g = 8 + int'(range_ctrl[range][5:3]);
-    w = (range_ctrl[range][2:1] == 2'd3) ? 0 : int'(range_ctrl[range][2:1]);
+    g = 8 + int'(ctrl[range][5:3]);
+    w = (ctrl[range][2:1] == 2'd3) ? 0 : int'(ctrl[range][2:1]);
     hash = full[g +: 2] ^ full[g + 8 +: 2] ^ full[g + 16 +: 2];
     way = hash & 2'((1 << w) - 1);
-    chan = range_ctrl[range][6 + 2 * way +: 2];
+    chan = ctrl[range][6 + 2 * way +: 2];
 
-    offset = full - (64'(range_base[range]) << 21);
+    offset = full - (64'(base[range]) << 21);
     squeezed = ((offset >> (g + w)) << g) | (offset & ((64'd1 << g) - 64'd1));
-    local_address = (squeezed + (64'(range_local[range]) << 21)) & ((64'd1 << 40) - 64'd1);
+    local_address = (squeezed + (64'(local_base[range]) << 21)) & ((64'd1 << 40) - 64'd1);
     line = local_address[39:6];
   endfunction
 
