@@ -82,7 +82,8 @@
       "+test=tables",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=open_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -56,6 +56,14 @@ module rmp_scoreboard
     longint t_command;
   } latency_t;
 
+  typedef struct {
+    int port;
+    int seq;
+    int low;
+    int high;
+    int tag;
+  } seen_range_t;
+
   localparam int COPY_READ_SEEN = 1;
   localparam int COPY_READ_DONE = 2;
   localparam int COPY_WRITE_SEEN = 3;
@@ -73,6 +81,16 @@ module rmp_scoreboard
   logic [63:0] custom_cmd [int];
   longint   order_issue [longint];
   longint   order_next [longint];
+
+  // range writes during traffic: each request is decoded at its command from the range states it may have seen
+  bit          range_moves;
+  int          take_seq [2];
+  int          last_seq [longint];
+  seen_range_t seen_ranges [$];
+  longint      moved_checked;
+  longint      moved_ambiguous;
+  longint      moved_old;
+  longint      moved_new;
 
   // statistics
   longint taken [2];
@@ -143,6 +161,13 @@ module rmp_scoreboard
       sch_must_low[k] = 1;
       sch_must_high[k] = 0;
     end
+    range_moves = 0;
+    take_seq[0] = 0;
+    take_seq[1] = 0;
+    moved_checked = 0;
+    moved_ambiguous = 0;
+    moved_old = 0;
+    moved_new = 0;
     copy_write_bound = 0;
     quiet_from = -1;
     quiet_until = -1;
@@ -243,6 +268,10 @@ module rmp_scoreboard
       dropped++;
       return;
     end
+    if (range_moves) begin
+      take_moved(port, req, tag);
+      return;
+    end
     decode(req[51:0], hit, range, chan, line);
     if (!hit) begin
       status_events[1] = 1'b1;
@@ -266,6 +295,134 @@ module rmp_scoreboard
     r.order = order_issue[key];
     order_issue[key] = order_issue[key] + 1;
     pending[tag] = r;
+  endfunction
+
+  // Take a request while range writes may be in flight: it is dropped if no range state it may see hits
+  function automatic void take_moved(int port, logic [79:0] req, int tag);
+    request_t    r;
+    int          prefixes [$];
+    int          hits;
+    bit          hit;
+    int          range;
+    logic [1:0]  chan;
+    logic [33:0] line;
+
+    range_prefixes(cycle, cycle, prefixes);
+    hits = 0;
+    foreach (prefixes[i]) begin
+      decode_at(req[51:0], prefixes[i], hit, range, chan, line);
+      hits += int'(hit);
+    end
+    if (hits == 0) begin
+      status_events[1] = 1'b1;
+      dropped++;
+      return;
+    end
+    if (hits != prefixes.size())
+      error($sformatf("tag %05h address %013h hits a range only in some range states (the bench keeps a fallback range)",
+                      tag, req[51:0]));
+    r.port = port;
+    r.address = req[51:0];
+    r.op = req[73:72];
+    r.prio = req[79:78];
+    r.t_taken = cycle;
+    r.chan = -1;
+    r.line = '0;
+    r.order = take_seq[port];
+    r.custom = 0;
+    take_seq[port]++;
+    pending[tag] = r;
+  endfunction
+
+  // Check a command of a request taken while range writes may be in flight. The command must equal the model's
+  // under one range state the request may have seen, one port's requests to one line keep their order, and the
+  // range states that explain the commands must be in the order the port sent the requests.
+  function automatic void check_moved(int chan, logic [63:0] seen, request_t r, int tag);
+    int          prefixes [$];
+    int          low;
+    int          high;
+    int          routes;
+    bit          hit;
+    int          range;
+    logic [1:0]  hit_chan;
+    logic [33:0] hit_line;
+    logic [33:0] line;
+    logic [33:0] newest_line;
+    int          newest_chan;
+    logic [63:0] expected;
+    longint      key;
+    seen_range_t s;
+
+    range_prefixes(r.t_taken, cycle, prefixes);
+    low = -1;
+    high = -1;
+    routes = 0;
+    newest_chan = -1;
+    newest_line = '0;
+    foreach (prefixes[i]) begin
+      decode_at(r.address, prefixes[i], hit, range, hit_chan, hit_line);
+      if (!hit)
+        continue;
+      newest_chan = int'(hit_chan);
+      newest_line = hit_line;
+      if (int'(hit_chan) != chan)
+        continue;
+      if (!match_any(chan, r.op, hit_line, 0, 20'(tag), r.prio, r.t_taken, seen, expected))
+        continue;
+      if (low < 0)
+        low = prefixes[i];
+      high = prefixes[i];
+      line = hit_line;
+      routes++;
+    end
+    moved_checked++;
+    if (prefixes.size() > 1)
+      moved_ambiguous++;
+    if (low >= 0 && high < prefixes[prefixes.size() - 1])
+      moved_old++;
+    if (low > prefixes[0])
+      moved_new++;
+    if (low < 0) begin
+      error($sformatf("tag %05h address %013h on channel %0d fits none of the %0d range states it may have seen (newest: channel %0d line %09h)\n    seen     %s",
+                      tag, r.address, chan, prefixes.size(), newest_chan, newest_line, cmd_text(seen)));
+      return;
+    end
+
+    // one port's requests to one line keep their order
+    key = (longint'(r.port) << 40) | (longint'(chan) << 36) | longint'(line);
+    if (last_seq.exists(key))
+      if (last_seq[key] > int'(r.order))
+        error($sformatf("tag %05h port %0d line %09h left after a later request of its port to the line", tag, r.port,
+                        line));
+    if (!last_seq.exists(key) || last_seq[key] < int'(r.order))
+      last_seq[key] = int'(r.order);
+
+    s.port = r.port;
+    s.seq = int'(r.order);
+    s.low = low;
+    s.high = high;
+    s.tag = tag;
+    seen_ranges.push_back(s);
+  endfunction
+
+  // Check that each port's requests saw the range writes in the order the port sent them, and forget them
+  function automatic void check_range_order();
+    seen_range_t by_port [$];
+    int          floor;
+    for (int p = 0; p < 2; p++) begin
+      by_port = seen_ranges.find(x) with (x.port == p);
+      by_port.sort(x) with (x.seq);
+      floor = 0;
+      foreach (by_port[i]) begin
+        if (by_port[i].high < floor)
+          error($sformatf("port %0d tag %05h decoded with range writes before %0d, after an earlier request saw %0d",
+                          p, by_port[i].tag, by_port[i].high, floor));
+        if (by_port[i].low > floor)
+          floor = by_port[i].low;
+      end
+    end
+    seen_ranges.delete();
+    last_seq.delete();
   endfunction
 
   // Key of one port's requests to one line
@@ -324,6 +481,8 @@ module rmp_scoreboard
     if (copies.exists(key)) begin
       if (copies[key].state != COPY_DONE || copies[key].t_done >= cycle)
         error($sformatf("tag %05h line %09h sent to spare rank before its copy completed", tag, r.line));
+      else if (copies[key].t_done >= mig_disable_done)
+        error($sformatf("tag %05h line %09h sent to spare rank by a copy that completed after the abort", tag, r.line));
     end else if (region > mig_last) begin
       if (walk_done_time >= cycle)
         error($sformatf("tag %05h line %09h above the last region sent to spare rank before the walk ended",
@@ -352,6 +511,10 @@ module rmp_scoreboard
     r = pending[tag];
     pending.delete(tag);
 
+    if (r.chan < 0) begin
+      check_moved(chan, seen, r, tag);
+      return;
+    end
     if (r.chan != chan) begin
       error($sformatf("tag %05h address %013h on channel %0d, expected %0d", tag, r.address, chan, r.chan));
       return;
@@ -633,8 +796,10 @@ module rmp_scoreboard
 
     if (copy_write_bound > 0 && mig_on && cycle % 16 == 0)
       check_owed();
-    if (cycle % 256 == 0)
+    if (cycle % 256 == 0) begin
       cfg_log_trim(oldest_needed());
+      range_log_trim(oldest_taken());
+    end
   endfunction
 
   always @(posedge clk)

@@ -11,6 +11,7 @@ module rmp_tb;
   localparam int P_STARVED = 3;
   localparam int P_RANDOM = 4;
   localparam int P_REGION_END = 5;
+  localparam int P_RANGE = 6;
   localparam int POOL_LINES = 32;
   localparam int WAY_PAIRS [6][2] = '{'{0, 1}, '{1, 2}, '{0, 2}, '{2, 3}, '{0, 3}, '{1, 3}};
 
@@ -253,6 +254,9 @@ module rmp_tb;
   int          slot_window;
   int          saturated_cycles;
   int          table_beats;
+  int          range_span;
+  int          range_rounds;
+  int          abort_lines;
 
   int          checked_status;
 
@@ -529,6 +533,9 @@ module rmp_tb;
           mig_chan = int'(data[2:1]);
           mig_rank = int'(data[5:3]);
           u_sb.mig_start(mig_chan, mig_rank, int'(mig_last_value[15:0]), t_start);
+        end else if (!data[0] && mig_ctrl_value[0]) begin
+          // the abort takes effect before the transfer completes
+          u_sb.mig_stop(t_start, NEVER);
         end
       end
       CFG_TARGET_ADDR:
@@ -547,7 +554,9 @@ module rmp_tb;
           end
         cfg_data_write(data, t_start);
       end
-      default: ;
+      default:
+        if (address >= RANGE_ADDR && address < RANGE_ADDR + 12'h80)
+          range_write_start(int'((address - RANGE_ADDR) >> 4), int'(address[3:2]), data, t_start);
     endcase
   endfunction
 
@@ -583,7 +592,7 @@ module rmp_tb;
       end
       default:
         if (address >= RANGE_ADDR && address < RANGE_ADDR + 12'h80)
-          range_write(int'((address - RANGE_ADDR) >> 4), int'(address[3:2]), data);
+          range_write_done(cycle);
     endcase
   endfunction
 
@@ -836,6 +845,13 @@ module rmp_tb;
         return migration_request();
       P_REGION_END:
         return region_end_request();
+      P_RANGE: begin
+        // mostly the span of range 0, which moves, the rest in range 1 behind it
+        if ($urandom % 100 < 75)
+          return make_request(52'({$urandom, $urandom} % (64'(range_span) << 21)), int'($urandom % 2),
+                              int'($urandom % 16));
+        return make_request(52'({$urandom, $urandom} % (64'd256 << 21)), int'($urandom % 2), int'($urandom % 16));
+      end
       P_STARVED: begin
         n = int'($urandom % 100);
         if (n < 25)
@@ -2399,6 +2415,195 @@ module rmp_tb;
     check_status("random");
   endtask
 
+  // Write one field of a range register: 0 base, 1 limit, 2 control, 3 local base
+  task automatic range_field_write(int n, int field, logic [31:0] data);
+    reg_write(RANGE_ADDR + 12'(16 * n) + 12'(4 * field), data);
+  endtask
+
+  // Range writes while both ports send to the range at full rate. Range 0 moves; range 1 behind it covers the
+  // same addresses and more, so every request hits a range in each state it may see and none is a decode error.
+  task automatic run_range_write();
+    logic [13:0] maps [4];
+    int          gap;
+
+    for (int n = 0; n < range_count; n++)
+      ranges_cfg[n] = '{31'h0, 31'h0, 14'h0, 19'h0};
+    ranges_cfg[0] = '{31'd0, 31'(range_span), range_control(1, 2, 0, 8'he4), 19'd0};
+    ranges_cfg[1] = '{31'd0, 31'd256, range_control(1, 1, 2, 8'h0e), 19'(1 << 16)};
+    maps[0] = range_control(1, 2, 0, 8'h1b);
+    maps[1] = range_control(1, 1, 3, 8'h0d);
+    maps[2] = range_control(1, 2, 1, 8'h9c);
+    maps[3] = range_control(1, 0, 0, 8'h03);
+    for (int k = 0; k < channel_count; k++) begin
+      sch_policy(k, 1 + k % 2, 1, 2 + 6 * (k % 2), 0);
+      sch_copy_delay(k, 2, 6);
+    end
+    u_sb.range_moves = 1;
+    bring_up();
+    profile = P_RANGE;
+    traffic(1, 100);
+    repeat (300) @(posedge clk);
+
+    for (int round = 0; round < range_rounds; round++) begin
+      gap = 20 + int'($urandom % 200);
+
+      // one register: another channel map, ways and granularity in one write, valid kept
+      $display("range_write: round %0d, RANGE_CTRL[0] rewritten at cycle %0d", round, cycle);
+      range_field_write(0, 2, 32'(maps[round % 4]));
+      repeat (gap) @(posedge clk);
+      range_field_write(0, 2, 32'(ranges_cfg[0].ctrl));
+      repeat (gap) @(posedge clk);
+
+      // the software rule: valid cleared, base, limit and local base changed, valid set
+      $display("range_write: round %0d, range 0 moved at cycle %0d", round, cycle);
+      range_field_write(0, 2, 32'(ranges_cfg[0].ctrl & 14'h3ffe));
+      repeat (gap) @(posedge clk);
+      range_field_write(0, 0, 32'(8 + 8 * (round % 3)));
+      range_field_write(0, 1, 32'(range_span - 8 * (round % 2)));
+      range_field_write(0, 3, 32'(512 + 64 * round));
+      range_field_write(0, 2, 32'(maps[(round + 1) % 4]));
+      repeat (gap) @(posedge clk);
+
+      // and back
+      range_field_write(0, 2, 32'(maps[(round + 1) % 4] & 14'h3ffe));
+      range_field_write(0, 0, 32'(ranges_cfg[0].base));
+      range_field_write(0, 1, 32'(ranges_cfg[0].limit));
+      range_field_write(0, 3, 32'(ranges_cfg[0].local_base));
+      repeat (gap) @(posedge clk);
+      range_field_write(0, 2, 32'(ranges_cfg[0].ctrl));
+      repeat (gap) @(posedge clk);
+    end
+    drain();
+    u_sb.check_range_order();
+    $display("range_write: %0d requests checked, %0d of them in flight across a range write, %0d decoded with an older state, %0d with a newer one",
+             u_sb.moved_checked, u_sb.moved_ambiguous, u_sb.moved_old, u_sb.moved_new);
+    if (u_sb.moved_old == 0 || u_sb.moved_new == 0)
+      tb_error("no request in flight across a range write saw the older state, or none the newer");
+    check_status("range_write");
+    check_credits_home("range_write");
+    u_sb.range_moves = 0;
+  endtask
+
+  // Abort a walk with the ports open while requests to the lines being migrated are held, then start a new walk of
+  // the same rank and abort it in DRAIN
+  task automatic run_abort_open();
+    logic [33:0] line;
+    logic [79:0] request;
+    longint      keys [$];
+    int          tags [$];
+    int          first;
+    longint      t_wait;
+    logic [31:0] data;
+
+    standard_ranges(2, 1);
+    spare_rank_cfg[2] = 3'd5;
+    bring_up();
+    for (int k = 0; k < channel_count; k++) begin
+      sch_policy(k, 1, 1, 3, 0);
+      sch_copy_delay(k, 2, 6);
+    end
+    start_migration(2, 1, 1);
+    profile = P_MIGRATION;
+    traffic(1, 40);
+    t_wait = cycle;
+    while (u_sb.next_index < 3000 && cycle - t_wait < 20000)
+      @(posedge clk);
+
+    // hold the copy-writes of a few lines ahead of the pointer, then park requests to them on both ports
+    first = (u_sb.next_index / 64 + 2) * 64 + 5;
+    for (int i = 0; i < abort_lines; i++) begin
+      line = {3'd1, 16'd0, 15'(first + 9 * i)};
+      keys.push_back(copy_key(2, 3, line));
+      sch_hold_key(2, keys[i]);
+    end
+    sch_fail_key(2, keys[0]);
+    t_wait = cycle;
+    while (!sch_held(2, keys[abort_lines - 1]) && cycle - t_wait < 5000)
+      @(posedge clk);
+    if (!sch_held(2, keys[abort_lines - 1]))
+      tb_error("held copy-writes never arrived");
+    for (int i = 0; i < abort_lines; i++) begin
+      line = {3'd1, 16'd0, 15'(first + 9 * i)};
+      for (int p = 0; p < port_count; p++) begin
+        request = make_request(line_address(1, 2, line), p, 3);
+        tags.push_back(int'(request[71:52]));
+        ing_push(p, request, 0);
+      end
+    end
+    repeat (200) @(posedge clk);
+    foreach (tags[i])
+      if (!u_sb.pending.exists(tags[i]))
+        tb_error($sformatf("tag %05h to a line whose copy is held was not held", tags[i]));
+
+    // the abort, with both ports streaming into the region
+    $display("abort_open: abort in WALK with %0d requests held at cycle %0d", tags.size(), cycle);
+    traffic(1, 100);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    t_wait = cycle;
+    while (cycle - t_wait < 8 * 64 + 100) begin
+      @(posedge clk);
+      if (tags.size() > 0 && !u_sb.pending.exists(tags[0]))
+        void'(tags.pop_front());
+    end
+    foreach (tags[i])
+      if (u_sb.pending.exists(tags[i]))
+        tb_error($sformatf("tag %05h held at the abort has no command %0d cycles after it", tags[i], 8 * 64 + 100));
+    reg_expect(MIG_STATE_ADDR, 32'(MIG_ABORT | (abort_lines << 8)), 32'h3f07);
+
+    // the held copies finish in ABORT, one of them failed
+    for (int i = 0; i < abort_lines; i++) begin
+      sch_release(2, keys[i]);
+      @(posedge clk);
+    end
+    u_sch2.fail_keys.delete(keys[0]);
+    wait_mig_state(MIG_IDLE, 2000, 20);
+    reg_expect(MIG_FAILS_ADDR, 32'd1, 32'hffff);
+    traffic(1, 40);
+    repeat (500) @(posedge clk);
+
+    // a new walk of the same rank: lines copied in the aborted walk wait for their new copies
+    $display("abort_open: second walk at cycle %0d", cycle);
+    sch_copy_delay(2, 1, 2);
+    start_migration(2, 1, 0);
+    for (int i = 0; i < 200; i++) begin
+      line = {3'd1, 16'd0, 15'($urandom % 3000)};
+      ing_push(i % 2, make_request(line_address(1, 2, line), int'($urandom % 2), 0), cycle + 300 + i);
+    end
+
+    // hold the copy-writes of the region's last lines, so that the walker waits in DRAIN
+    keys.delete();
+    for (int i = 0; i < abort_lines; i++) begin
+      keys.push_back(copy_key(2, 3, {3'd1, 16'd0, 15'(32768 - abort_lines + i)}));
+      sch_hold_key(2, keys[i]);
+    end
+    repeat (1000) @(posedge clk);
+    traffic(1, 10);
+    t_wait = cycle;
+    while (!sch_held(2, keys[abort_lines - 1]) && cycle - t_wait < 200000)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    reg_read(MIG_STATE_ADDR, data);
+    if (data[2:0] != 3'(MIG_DRAIN) || int'(data[13:8]) != abort_lines)
+      tb_error($sformatf("MIG_STATE %08h with the last copies of the region held, expected DRAIN with %0d outstanding",
+                         data, abort_lines));
+    $display("abort_open: abort in DRAIN with %0d copies outstanding at cycle %0d", data[13:8], cycle);
+    profile = P_REGION_END;
+    traffic(1, 100);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    repeat (300) @(posedge clk);
+    reg_expect(MIG_STATE_ADDR, 32'(MIG_ABORT | (abort_lines << 8)), 32'h3f07);
+    for (int i = 0; i < abort_lines; i++)
+      sch_release(2, keys[i]);
+    wait_mig_state(MIG_IDLE, 2000, 20);
+    profile = P_MIGRATION;
+    traffic(1, 60);
+    repeat (1000) @(posedge clk);
+    drain();
+    reg_expect(MIG_FAILS_ADDR, 32'd1, 32'hffff);
+    check_status("abort_open");
+    check_credits_home("abort_open");
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------------
   // Run control
 
@@ -2452,6 +2657,9 @@ module rmp_tb;
     slot_window = 160;
     saturated_cycles = 600;
     table_beats = 12;
+    range_span = 64;
+    range_rounds = 6;
+    abort_lines = 4;
     opcode_count = 16;
     tb_errors = 0;
     next_tag = 1;
@@ -2493,7 +2701,8 @@ module rmp_tb;
     power_on();
     started = 1;
     case (test)
-      "workload", "latency", "migration", "reset_clk", "reset_apb", "starved", "decode", "tables", "errors", "random": ;
+      "workload", "latency", "migration", "reset_clk", "reset_apb", "starved", "decode", "tables", "errors", "random",
+      "range_write", "abort_open", "open_writes": ;
       default: begin
         tb_error($sformatf("unknown test %s", test));
         finish_run();
@@ -2512,5 +2721,16 @@ module rmp_tb;
   initial begin wait (started); if (test == "tables") begin run_tables(); finish_run(); end end
   initial begin wait (started); if (test == "errors") begin run_errors(); finish_run(); end end
   initial begin wait (started); if (test == "random") begin run_random(); finish_run(); end end
+  initial begin wait (started); if (test == "range_write") begin run_range_write(); finish_run(); end end
+  initial begin wait (started); if (test == "abort_open") begin run_abort_open(); finish_run(); end end
+  initial begin
+    wait (started);
+    if (test == "open_writes") begin
+      run_range_write();
+      clk_reset();
+      run_abort_open();
+      finish_run();
+    end
+  end
 
 endmodule

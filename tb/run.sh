@@ -37,6 +37,7 @@ else
 +test=errors
 +test=random +seed=1
 +test=random +seed=2
++test=open_writes
 RUNS
 fi
 
