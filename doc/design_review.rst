@@ -196,5 +196,63 @@ Design work
      - high
      - Every outstanding copy lies in the pointer's 64-line group or the one below it, and the pointer leaves a group
        only when the group below has no copy outstanding and no entry in the buffer, so at most four entries are ever
-       needed.
+       needed (two, one for each word, once merges into a word in write-back are counted; see V3).
      - ``test=migration`` (reports held by address and released together)
+
+Verification findings
+---------------------
+
+Cases worked through the specification and the RTL while the bench was extended. None of them found the RTL in
+breach of a rule that users would expect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - V1
+     - Software rewrites ``RANGE_CTRL[0]``, or moves range 0 by clearing ``valid``, while both ports send to it at
+       full rate. The specification said only that requests reaching T2 after the write see the new value, which no
+       port shows, and the bench assumed that ranges never change with requests in flight, so a misroute of a
+       request in flight, or a request decoded from a mix of old and new registers, went unchecked.
+     - medium
+     - The rule is now stated at the ports (Megapode-RMP interface, section Ordering): each request is decoded from
+       the ranges of its one T2 cycle, sees every write completed before it was taken and none started after its
+       command, and sees every write an earlier request of its port saw. The model keeps every range write, and
+       the scoreboard checks every command against the states its request may have seen. The RTL decodes from
+       the ranges of the T2 cycle and passes.
+     - ``test=open_writes`` (``test=range_write``)
+   * - V2
+     - ``MIG_CTRL.enable`` cleared in WALK with the ports open, while requests to lines whose copy-write reports
+       are held sit in both hold queues, and again in DRAIN. The specification left open what happens to the held
+       requests (they wait for a copy that no longer matters), to completions that arrive in ABORT and to the
+       bitmap for the next walk.
+     - medium
+     - Settled (Megapode-RMP interface, section Migration): a held request is released to the source rank at its
+       next replay, within 612 cycles of the write's completion; copies in flight finish and count, failed ones
+       too, but are not merged; the next walk clears the bitmap and spares no line before its new copy. The RTL
+       keeps this and passes.
+     - ``test=open_writes`` (``test=abort_open``)
+   * - V3
+     - The bitmap word buffer had 4 entries. Under the two-group window only the words of the pointer's group and
+       the group below take completions, and a completion for a word whose write-back is in flight merges into
+       that word's entry, so entries 2 and 3 were never used (a probe over five runs and three random seeds saw at
+       most two entries, never two for one word). Their cells served no function, and a mutant in them could
+       not be caught.
+     - low
+     - ``ENTRIES`` = 2 in ``top_bitmap``, with a 1-bit entry index and a 2-bit count.
+     - ``test=migration`` (word buffer bursts to both words of the window), every run with a walk
+   * - V4
+     - The specification says that a request's decision is made in its T5 cycle from the walker's state of that
+       cycle. The RTL registers the walk's channel and rank match, the walker's state and the region and pointer
+       compares at T4, so a request at T5 in the first cycle after an abort takes effect is still decided as in
+       the walk (it may be held or sent to the spare rank). No port shows the difference, because the cycle in
+       which an APB write takes effect is not visible.
+     - low
+     - None in the RTL. The wording could say that the decision uses the walker's state of the T4 cycle, with the
+       pointer moved by that cycle's injection; left open.
+     - Not a bench case

@@ -70,7 +70,14 @@ Each request carries a unique tag, and the scoreboard matches each command to it
        copy-read of its line. It goes to the spare rank only after the scheduler reported the copy-write of its line,
        or, for regions above ``MIG_LAST``, after the last copy of the walk. Once software has seen ``FINISHED``
        every line goes to the spare rank, and after the write that clears ``MIG_CTRL.enable`` every new request goes
-       to the source rank.
+       to the source rank. From the start of that write any request may go to the source rank, and none goes to the
+       spare rank on a copy-write reported after the write completed.
+   * - Range writes
+     - In ``+test=open_writes`` (and ``+test=range_write``) the model keeps every range register write with the
+       cycles at which its APB transfer started and completed. A command must equal the model's command under one
+       range state between the last write completed before its request was taken and the last started before the
+       command. One port's requests to one line keep their order, and the range states that explain one port's
+       commands, in the order the port sent the requests, never go back.
    * - STATUS
      - After each drain, ``STATUS[6:1]`` equals the events the bench caused since it last cleared them.
 
@@ -183,6 +190,24 @@ given.
      - Random ranges, scheduler rates and copy delays, and 40 random actions: row and device remap writes to random
        partition masks, port disables, channel disables, walks of random length and aborts.
      - The checks on every command.
+   * - ``+test=open_writes``
+     - Two halves with ``rst_n`` between, which also run alone as ``+test=range_write`` and ``+test=abort_open``.
+       Range writes: both ports send at full rate, three quarters into the 128 MB span of range 0 (4-way) and the
+       rest into range 1 (2-way, higher index), which lies behind range 0 over the same addresses and more. Six
+       rounds, each rewrites ``RANGE_CTRL[0]`` alone with other ways, granularity and channel map and back, then
+       moves range 0 by the software rule (valid cleared, base, limit and local base changed, valid set with
+       another control) and back, 20 to 220 cycles between writes. Channels 1 and 3 grant every second cycle with
+       delays up to 8 cycles. Aborts: a walk of rank 1 of channel 2 under traffic, with the copy-write reports of
+       4 lines ahead of the pointer held and a request from each port parked on each line, is aborted with the
+       ports open and both ports streaming into the region; the held reports are released after the abort (one
+       copy-write failed). Then a new walk of the same rank with 200 requests to lines that the aborted walk copied,
+       held at the end of the region by the copy-write reports of its last 4 lines and aborted in DRAIN with both
+       ports streaming into the end of the region.
+     - Every request is checked under the range rule (see Range writes); at least one request in flight across a
+       write is decoded with the older state and one with the newer, and none is a decode error. Every request held
+       at the abort has its command within 612 cycles of the write's completion, on the source rank.
+       ``MIG_STATE`` shows ABORT with exactly the 4 held copies outstanding, and DRAIN with 4 before the second
+       abort; the walker returns to IDLE once they complete. ``MIG_FAILS`` = 1 and ``STATUS.COPY_FAIL`` is set.
 
 Review cases
 ------------
@@ -209,6 +234,10 @@ Review cases
      - ``+test=decode``
    * - R8 and R9
      - Not bench cases.
+   * - V1, a range write during traffic to the range
+     - ``+test=open_writes`` (``+test=range_write``)
+   * - V2, an abort with the ports open and requests to the region being migrated, in WALK and in DRAIN
+     - ``+test=open_writes`` (``+test=abort_open``)
    * - End of a region: no request to a migrated line misrouted or hung
      - ``+test=migration`` (streaming into the active region while each region ends)
    * - A failed copy has a defined outcome
@@ -233,6 +262,10 @@ The bench accepts either outcome in these cases.
 - A configuration beat interrupted by ``presetn`` may take effect once or not at all.
 - Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
   ``FINISHED``.
+- A request in flight during a range write may be decoded with the range registers before or after it, within the
+  rule of Range writes.
+- A request in flight during an abort may go to the source rank from the start of the write, and to the spare rank
+  until the write completes if its copy completed before that.
 
 The bench also takes these readings, which a different design could dispute.
 
@@ -240,7 +273,6 @@ The bench also takes these readings, which a different design could dispute.
 - Both remaps apply to copy commands, with the source rank for the copy-read and the spare rank for the copy-write.
 - The first access after ``presetn`` starts its setup phase in the second ``pclk`` cycle after the pin rises, so the
   slave samples it in its first cycle out of reset.
-- Range registers are changed only while no request is in flight.
 - A copy-write or a table write takes the address-map slot ahead of a waiting request only once it has waited 4
   cycles (Megapode-RMP plan, section Pipeline and latency). Single requests 2 or 3 cycles apart therefore leave it a
   free slot in time, and are never delayed by it.
@@ -252,10 +284,11 @@ The bench also takes these readings, which a different design could dispute.
 Results
 -------
 
-All eleven runs pass against the RTL with the walker's two-group window in Verilator (``tb/run.sh``). Together
-they took 27 s on a machine with a load average of about 19 on 15 cores, after a build of about 40 s on four
-cores. All eleven also pass in the project's simulator from ``build/tb/files.f``. The figures below come from the
-runs named, in Verilator.
+All twelve runs pass against the RTL with the walker's two-group window and the 2-entry word buffer in Verilator
+(``tb/run.sh``). Together they took 29 s on a machine with a load average of about 20 on 15 cores, after a build of
+about 50 s on four cores. The first eleven also passed in the project's simulator from ``build/tb/files.f`` on the
+RTL with the 4-entry buffer; ``+test=open_writes`` and the 2-entry buffer have not been run there. The figures below
+come from the runs named, in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -288,26 +321,38 @@ before the window, the bench before that last change caught 28 of 30 and 19 of 2
      - Bar
      - Previous bench
      - This bench
+     - With ``+test=open_writes``, 2-entry buffer
    * - ``rmp_top``
      - all modules
      - 26 of 30
      - 25 of 30
      - 27 of 30
+     - 28 of 30
    * - ``rmp_top``
      - control logic
      - 14 of 20
      - 16 of 20
+     - 19 of 20
      - 19 of 20
    * - ``rmp_chan``
      - all modules
      - 26 of 30
      - 26 of 30
      - 29 of 30
+     - 29 of 30
    * - ``rmp_chan``
      - control logic
      - 14 of 20
      - 17 of 20
      - 19 of 20
+     - 19 of 20
+
+The last column comes from ``--only bench,coverage,mutants`` on each level with all twelve runs (run record
+``runs/tb-cases.rst``). At the top the three survivors are the request-bus credit's reset value and the two copy
+tracker transitions listed below; the word buffer survivor is gone with entries 2 and 3. In this draw the decode
+error flag counting replays (``!t3_replay_q`` stuck at 1) was caught in ``+test=open_writes``, where the replays of
+the requests held at the abort set ``STATUS.DECODE_ERR``. The partition's two survivors are the copy-write wait
+compare and the READ to WRITE_WAIT move, both listed below.
 
 The draw moved a little between the runs, so a few mutants of each list differ. These survivors of the previous
 bench are now caught:
@@ -399,7 +444,9 @@ of its 371 branches. The lines not reached were the walker's abort from DRAIN an
 reached were the reset synchronizer's ``test_mode`` bypass and one branch of the partition's address-map
 arbitration. With this bench the sign-off coverage of ``rmp_top`` (``--only coverage``) reaches 842 of 846 lines
 and 364 of 367 branches. It misses the same walker aborts from DRAIN and from DONE, and the reset synchronizer's
-``test_mode`` bypass. The sign-off coverage of ``rmp_chan`` was not run with this bench.
+``test_mode`` bypass. With ``+test=open_writes`` the top reaches 859 of 861 lines and 370 of 372 branches: the abort
+from DRAIN is reached, and only the abort from DONE and the ``test_mode`` bypass are not. The partition reaches 296
+of 296 lines and 126 of 127 branches, missing only the ``test_mode`` bypass.
 
 Mutants that survive
 --------------------
@@ -426,10 +473,6 @@ them was proved equivalent by the check itself.
        of the same copy-read, which a scheduler that keeps the protocol never sends, would find the entry in the
        wrong state.
    * - ``rmp_top``
-     - ``u_migrate.u_bitmap``, word buffer entry 2 matched without its mask bit, lane 0
-     - With the two-group window the buffer holds at most one entry for each of two words, and a free entry is
-       taken from the lowest index, so entries 2 and 3 are never used. It was caught on the RTL before the window.
-   * - ``rmp_top``
      - Reset value of the registered request-bus credit of channel 0 inverted
      - The extra credit seen in the first cycle after reset is dropped when the partition returns its 8, because
        the pool saturates at 8 and nothing is launched before software opens the ports.
@@ -455,11 +498,20 @@ lost. The walker now keeps every outstanding copy within two 64-line groups (Meg
 Migration), so completions touch at most two words and the probe's case no longer arises. The word buffer bursts
 of ``+test=migration`` cover the two words that remain.
 
+A second probe, also not one of the runs, counted the occupied entries of the 4-entry buffer in every cycle of
+``+test=migration``, ``+test=reset_clk``, ``+test=starved``, ``+test=tables`` and ``+test=random`` with seeds 1 to 3.
+It never saw more than two entries, never two for one word, and no completion without a free entry. A completion for
+a word whose write-back is in flight merges into that word's entry and is written with it, and only the words of the
+window's two groups take completions, so no legal case uses entries 2 and 3. The buffer now has 2 entries (design
+review V3), and the survivor that sat in entry 2 went with them.
+
 Not covered
 -----------
 
-- A write to a range register during traffic. The bench changes ranges only with no request in flight.
-- An abort with the ports open, which Megapode-RMP interface advises against, and an abort in DRAIN or DONE.
+- An abort in DONE, which lasts one cycle, and an abort in CLEAR with the ports open. ``+test=open_writes`` aborts
+  with the ports open in WALK and in DRAIN, and ``+test=tables`` aborts in CLEAR with the ports closed.
+- A range write while a request to the range is held (a held request keeps its first decode, which the range rule
+  accepts but does not single out), and the order in which the two ports see range writes against each other.
 - Mode ``shift`` and the scan chains.
 - A request that is both an opcode error and a decode error.
 - A scheduler that reports one copy command twice, which Megapode-RMP interface does not define.
