@@ -202,12 +202,13 @@ given.
        ports open and both ports streaming into the region; the held reports are released after the abort (one
        copy-write failed). Then a new walk of the same rank with 200 requests to lines that the aborted walk copied,
        held at the end of the region by the copy-write reports of its last 4 lines and aborted in DRAIN with both
-       ports streaming into the end of the region.
+       ports streaming into the end of the region. Last, a walk aborted in CLEAR with both ports at full rate.
      - Every request is checked under the range rule (see Range writes); at least one request in flight across a
        write is decoded with the older state and one with the newer, and none is a decode error. Every request held
        at the abort has its command within 612 cycles of the write's completion, on the source rank.
        ``MIG_STATE`` shows ABORT with exactly the 4 held copies outstanding, and DRAIN with 4 before the second
-       abort; the walker returns to IDLE once they complete. ``MIG_FAILS`` = 1 and ``STATUS.COPY_FAIL`` is set.
+       abort; the walker returns to IDLE once they complete. ``MIG_FAILS`` = 1 and ``STATUS.COPY_FAIL`` is set. The
+       walk aborted in CLEAR returns to IDLE and sends no copy-read.
 
 Review cases
 ------------
@@ -285,7 +286,7 @@ Results
 -------
 
 All twelve runs pass against the RTL with the walker's two-group window and the 2-entry word buffer in Verilator
-(``tb/run.sh``). Together they took 29 s on a machine with a load average of about 20 on 15 cores, after a build of
+(``tb/run.sh``). Together they took 29 to 34 s on a machine with a load average of about 20 on 15 cores, after a build of
 about 50 s on four cores. The first eleven also passed in the project's simulator from ``build/tb/files.f`` on the
 RTL with the 4-entry buffer; ``+test=open_writes`` and the 2-entry buffer have not been run there. The figures below
 come from the runs named, in Verilator.
@@ -508,8 +509,8 @@ review V3), and the survivor that sat in entry 2 went with them.
 Not covered
 -----------
 
-- An abort in DONE, which lasts one cycle, and an abort in CLEAR with the ports open. ``+test=open_writes`` aborts
-  with the ports open in WALK and in DRAIN, and ``+test=tables`` aborts in CLEAR with the ports closed.
+- An abort in DONE, which lasts one cycle. ``+test=open_writes`` aborts with the ports open in CLEAR, WALK and
+  DRAIN.
 - A range write while a request to the range is held (a held request keeps its first decode, which the range rule
   accepts but does not single out), and the order in which the two ports see range writes against each other.
 - Mode ``shift`` and the scan chains.

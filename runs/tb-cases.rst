@@ -18,7 +18,8 @@ The new run ``+test=open_writes`` (106,000 cycles with its reset; 5.3 s in Veril
 passes. Its range half checked 11,010 requests, 7,004 of them in flight across a range write, 1,281 decoded with an
 older range state and 1,751 with a newer one. Its abort half aborted a walk in WALK with 8 requests parked on 4 lines
 whose copy-write reports were held, all of which reached the source rank within 612 cycles of the write, and a second
-walk in DRAIN with 4 copies outstanding. All twelve runs pass in 29 s. Each new check failed once on a local break:
+walk in DRAIN with 4 copies outstanding, and a third in CLEAR. All twelve runs pass, in 29 to 34 s at a load
+average of about 20. Each new check failed once on a local break:
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,9 @@ walk in DRAIN with 4 copies outstanding. All twelve runs pass in 29 s. Each new 
    * - Bench input: the first walk's copies not held, or the region's last copies not held
      - ``+test=abort_open``
      - not held; ``MIG_STATE`` FINISHED where DRAIN was expected
+   * - Bench input: the walk meant to be aborted in CLEAR is not aborted
+     - ``+test=abort_open``
+     - copy-reads from a walk aborted in CLEAR
 
 Sign-off ``top-open-writes`` passed bench (12 runs), coverage and mutants: 859 of 861 lines and 370 of 372
 branches (the walker's abort from DONE and the reset synchronizer's ``test_mode`` bypass are not reached), 28 of 30
@@ -68,6 +72,5 @@ Sign-off ``chan-open-writes`` passed the same three groups for the partition, te
 296 of 296 lines, 126 of 127 branches (the ``test_mode`` bypass), 29 of 30 and 19 of 20 mutants caught, the two
 survivors being the copy-write wait compare and the copy tracker's READ to WRITE_WAIT move, both judged before.
 
-No RTL failure was found: the RTL keeps both settled rules. Unchecked: an abort in DONE and in CLEAR with the ports
-open, a range write while a request to the range is held, the cross-port order of range writes, and the twelfth run
+No RTL failure was found: the RTL keeps both settled rules. Unchecked: an abort in DONE, a range write while a request to the range is held, the cross-port order of range writes, and the twelfth run
 in the project's other simulator and at gate level.

@@ -2493,6 +2493,7 @@ module rmp_tb;
     int          tags [$];
     int          first;
     longint      t_wait;
+    longint      reads;
     logic [31:0] data;
 
     standard_ranges(2, 1);
@@ -2595,7 +2596,18 @@ module rmp_tb;
     for (int i = 0; i < abort_lines; i++)
       sch_release(2, keys[i]);
     wait_mig_state(MIG_IDLE, 2000, 20);
+
+    // a walk aborted while it clears the bitmap, with the ports streaming into its first lines
+    $display("abort_open: abort in CLEAR at cycle %0d", cycle);
     profile = P_MIGRATION;
+    traffic(1, 100);
+    reads = u_sb.copy_reads[2];
+    start_migration(2, 1, 0);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 2000, 10);
+    repeat (300) @(posedge clk);
+    if (u_sb.copy_reads[2] != reads)
+      tb_error($sformatf("%0d copy-reads from a walk aborted in CLEAR", u_sb.copy_reads[2] - reads));
     traffic(1, 60);
     repeat (1000) @(posedge clk);
     drain();
