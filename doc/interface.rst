@@ -651,7 +651,8 @@ still defined:
 - A request held when the abort takes effect stays in its hold queue until its next replay, which sends it to the
   source rank without a lookup. It does not wait for the copy of its line. Each head replays within 64 cycles, so
   with the scheduler granting credits every request held at the abort has its command within 612 cycles of
-  ``apb_pready`` (eight time-outs of 64 cycles, and 100 for the replays and the pipeline). Order among one port's requests to one line is kept as in a walk.
+  ``apb_pready`` (eight time-outs of 64 cycles, and 100 for the replays and the pipeline). Order among one port's
+  requests to one line is kept as in a walk.
 - Copies in flight finish: their copy-writes are sent, and their completions count against the outstanding copies,
   wake held entries and, when failed, count in ``MIG_FAILS`` and set ``STATUS.COPY_FAIL``. No completion is merged
   into the bitmap once the abort has taken effect, and no request reads the bitmap again.

@@ -286,10 +286,10 @@ Results
 -------
 
 All twelve runs pass against the RTL with the walker's two-group window and the 2-entry word buffer in Verilator
-(``tb/run.sh``). Together they took 29 to 34 s on a machine with a load average of about 20 on 15 cores, after a build of
-about 50 s on four cores. The first eleven also passed in the project's simulator from ``build/tb/files.f`` on the
-RTL with the 4-entry buffer; ``+test=open_writes`` and the 2-entry buffer have not been run there. The figures below
-come from the runs named, in Verilator.
+(``tb/run.sh``). Together they took 29 to 34 s on a machine with 15 cores at load averages from 3 to 20, after
+a build of about 50 s on four cores. The first eleven also passed in the project's simulator from ``build/tb/files.f``
+on the RTL with the 4-entry buffer; ``+test=open_writes`` and the 2-entry buffer have not been run there. The
+figures below come from the runs named, in Verilator.
 
 .. list-table::
    :header-rows: 1

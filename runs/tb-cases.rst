@@ -4,8 +4,9 @@ Range writes, open aborts and the word buffer
 Runs made: ``tb/run.sh`` (all twelve runs, three times during the work and once at the end), ``tb/run.sh
 "+test=range_write" "+test=abort_open" "+test=open_writes"`` while the runs were written, a probe build of the
 bench in ``build/probe`` (not committed), twelve builds with one local break each in ``build/brk`` (not committed),
-and the sign-off runs ``top-open-writes`` (``signoff/rmp_top.toml --only bench,coverage,mutants``) and
-``chan-open-writes`` (the same with ``signoff/rmp_chan.toml``).
+and the sign-off runs ``top-open-writes`` and ``top-open-writes-2`` (``signoff/rmp_top.toml --only
+bench,coverage,mutants``) and ``chan-open-writes`` and ``chan-open-writes-2`` (the same with
+``signoff/rmp_chan.toml``).
 
 The probe counted the occupied entries of the bitmap word buffer (then 4 entries) in every cycle of
 ``+test=migration``, ``+test=reset_clk``, ``+test=starved``, ``+test=tables`` and ``+test=random`` with seeds 1 to 3.
@@ -18,8 +19,8 @@ The new run ``+test=open_writes`` (106,000 cycles with its reset; 5.3 s in Veril
 passes. Its range half checked 11,010 requests, 7,004 of them in flight across a range write, 1,281 decoded with an
 older range state and 1,751 with a newer one. Its abort half aborted a walk in WALK with 8 requests parked on 4 lines
 whose copy-write reports were held, all of which reached the source rank within 612 cycles of the write, and a second
-walk in DRAIN with 4 copies outstanding, and a third in CLEAR. All twelve runs pass, in 29 to 34 s at a load
-average of about 20. Each new check failed once on a local break:
+walk in DRAIN with 4 copies outstanding, and a third in CLEAR. All twelve runs pass, in 29 to 34 s at load
+averages from 3 to 20. Each new check failed once on a local break:
 
 .. list-table::
    :header-rows: 1
@@ -72,5 +73,9 @@ Sign-off ``chan-open-writes`` passed the same three groups for the partition, te
 296 of 296 lines, 126 of 127 branches (the ``test_mode`` bypass), 29 of 30 and 19 of 20 mutants caught, the two
 survivors being the copy-write wait compare and the copy tracker's READ to WRITE_WAIT move, both judged before.
 
-No RTL failure was found: the RTL keeps both settled rules. Unchecked: an abort in DONE, a range write while a request to the range is held, the cross-port order of range writes, and the twelfth run
-in the project's other simulator and at gate level.
+After the abort in CLEAR was added, ``top-open-writes-2`` and ``chan-open-writes-2`` repeated both sign-off runs on
+the final bench with the same figures and the same survivors on each level.
+
+No RTL failure was found: the RTL keeps both settled rules. Unchecked: an abort in DONE, a range write while a
+request to the range is held, the cross-port order of range writes, and the twelfth run in the project's other
+simulator and at gate level.
