@@ -253,6 +253,55 @@ breach of a rule that users would expect.
        the walk (it may be held or sent to the spare rank). No port shows the difference, because the cycle in
        which an APB write takes effect is not visible.
      - low
-     - None in the RTL. The wording could say that the decision uses the walker's state of the T4 cycle, with the
-       pointer moved by that cycle's injection; left open.
-     - Not a bench case
+     - None in the RTL. The specification now says that the decision uses the walker's state and region of the
+       request's T4 cycle and the pointer of its T5 cycle (Megapode-RMP interface, section Migration).
+     - Not a bench case; ``test=open_writes`` and ``test=migration`` run across both edges
+
+Closure findings
+----------------
+
+Faults found while closing the layout, each with its case as the layout showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - C1
+     - Sign-off puts each partition's 25 mW into the middle of each of its M6 supply pins. The die's M7 straps ran at
+       10.8 um with no relation to the partitions and crossed those middles up to 5.3 um away, so the current ran
+       along 0.288 um of M6 first, and the top dropped 3.08% and 3.13% against its 2%.
+     - high
+     - Each partition gets M7 pairs of its own at 5.4 um, a pair straddling the middle, and M8 pairs stand at 7.2 um
+       (Floorplan, section Power grid).
+     - ``ir`` of the top's sign-off; runs top-pg0 to top-pg6
+   * - C2
+     - With the die's M7 stopped at the west end, the port buffer pockets under the partitions were fed only along
+       250 um of M6 in their strip, and their cells dropped 4.6%.
+     - high
+     - The core keeps M7 over the strip, and the partitions' M7 comes in a second pass of the grid.
+     - ``ir`` of the top's sign-off (run top-g2 failed, the release run)
+   * - C3
+     - The partitions' clock pins were tapped from delays measured on an earlier layout, and after an RTL change
+       ``u_chan2``'s registers came 40.5 ps after the top's. Balancing in the tree builder from the views' insertion
+       delays put them 47 to 74 ps early once routed, and flat hold failed by 20.6 ps.
+     - high
+     - A stage after routing balances each partition on the extracted layout with delay buffers ahead of a driver of
+       its own (Floorplan, section Clock plan).
+     - ``make check-flat-timing``, ``make check-skew``
+   * - C4
+     - The partition's ``scan_en`` fed its tree straight from the pin with 17 fF, because port buffering skips inputs
+       under case analysis, and the top's unrepeated wire reached ``u_chan3`` with 310 ps of slew against 291 ps.
+     - medium
+     - The partition buffers both test-control inputs at their pins (``flow/rmp_chan/port_buffers.tcl``).
+     - ``electrical`` of the top's sign-off
+   * - C5
+     - The partition's sign-off was fed at the crossings of the top's M7 over ``u_chan0`` only. The other three copies
+       met the straps at other points, which no sign-off run judged.
+     - low
+     - With C1 every copy meets the same straps, and the partition's feed points are theirs.
+     - ``ir`` of the partition's sign-off (run chan-g1)

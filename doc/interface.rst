@@ -666,8 +666,8 @@ with ``crd_fail`` is not retried. Either failure ends the copy with a completion
 ``MIG_FAILS``, sets ``STATUS.COPY_FAIL``, and sets the line's migrated bit as for a good copy, so that requests to the
 line are released to the spare rank, which holds the poisoned data.
 
-The decision for each request is made once, in its T5 cycle, from the walker's state, region and pointer of that
-cycle. T4 only presents the bitmap address. A request keeps its decision if the region moves on while it is in flight.
+The decision for each request is made once, in its T5 cycle, from the walker's state and region of its T4 cycle and
+the pointer of its T5 cycle. T4 also presents the bitmap address. A request keeps its decision if the region moves on while it is in flight.
 The pointer advances in the cycle that T5 compares against it, and the copy of that line is written at T6 in a later
 cycle, after the requests compared in that cycle, in the order port 0, port 1, copy. Only a request to the active
 region in WALK or DRAIN reads the bitmap. The word buffer is emptied when the walker leaves DONE. A copy is injected at T6 only after every
