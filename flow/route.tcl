@@ -20,6 +20,26 @@ if {[info exists band_bottom]} {
     0 [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]]
 }
 
+# keep the level's own wires off the tracks beside its south pins near the edge
+# The level above reaches these pins from below, and reads the level's wires only as the abstract's obstructions.
+# An inner wire on the next track left it no legal way into sch_cmd[4] (run top-g3). Each obstruction is one track
+# wide, so that it needs no more than the layer's least spacing, and they go too before the database is saved.
+set pin_fences {}
+if {[info exists south_pin_keepout]} {
+  set pin_layer [[ord::get_db_tech] findLayer $south_pin_layer]
+  set pitch [$pin_layer getPitch]
+  set width [$pin_layer getWidth]
+  foreach name $south_pins {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach side {-1 1} {
+      set track [expr {$centre + $side * $pitch}]
+      lappend pin_fences [odb::dbObstruction_create $block $pin_layer [expr {$track - $width / 2}] 0 \
+        [expr {$track + $width / 2}] [expr {round($south_pin_keepout * $dbu)}]]
+    }
+  }
+}
+
 # route globally and repair on the global routes
 global_route -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -33,6 +53,7 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -verbose 0
 if {$band_fence ne ""} { odb::dbObstruction_destroy $band_fence }
+foreach fence $pin_fences { odb::dbObstruction_destroy $fence }
 
 # fill the rows and connect the supplies
 filler_placement $fill_cells

@@ -45,6 +45,8 @@ set west_pin_step 0.192
 set south_pin_layer M5
 set south_pin_start 2.028
 set south_pin_step 0.432
+# inner wires keep off the tracks beside the south pins up to this height, in um
+set south_pin_keepout 1.2
 
 # floorplan: taps
 set tap_cell TAPCELL_ASAP7_75t_L
