@@ -59,7 +59,8 @@ build/$(1)/$(2).sum: FORCE $(if $(3),build/$(1)/$(3).odb,build/$(1)/synth.v) $(5
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	@set -e
 	@echo "flow: $(1) $(2)"
-	CORNERS="$(or $(6),SS)" $$(call pnr_cmd,$(1),$(3),$(4)) > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
+	CORNERS="$(or $(6),SS)" LAYOUT_TOOL="$(PNR) -threads $(PNR_THREADS)" $$(call pnr_cmd,$(1),$(3),$(4)) \
+	  > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
 	@grep -h "^stage:\|^scan \|^detail place:\|^clock balance:\|^clock offsets:" build/$(1)/$(2).log || true
 endef
 
@@ -198,7 +199,7 @@ signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
 	@failed=0; \
 	for level in rmp_chan rmp_top; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out build/signoff/$$level > build/signoff_$$level.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 8 --record --out build/signoff/$$level > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \
 	  tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
 	done; \

@@ -98,3 +98,5 @@ set balance_rounds 3
 set balance_window 12
 set balance_driver BUFx12f_ASAP7_75t_L
 set balance_buffer BUFx2_ASAP7_75t_L
+# layers, width and spacing of the wires from those drivers, a width of the layers' width tables, in um
+set balance_wire {M6:M7 0.16 0.072}
