@@ -83,7 +83,10 @@ set hold_margin 0
 
 # routing
 set routing_adjustment 0.25
-set route_hold_margin 0
+# Hold is repaired with 10 ps to spare after routing: the chip times the ports from the mean clock of every register,
+# the partitions' included, which the balance stage leaves up to 10 ps earlier than the top's own at SS, and input
+# ports missed hold by 1.8 ps in flat timing of run rel1.
+set route_hold_margin 10
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
