@@ -83,6 +83,15 @@ set report $report_dir/$mode.[string tolower $corner].rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
+# list the ten worst hold paths, one a line
+set hold_file [open $report_dir/hold.$mode.[string tolower $corner].txt w]
+set hold_paths [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $hold_paths 0 9] {
+  puts $hold_file [format "%7.1f ps  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $hold_file
+
 # worst slack of the paths through a set of pins, or "none"
 proc worst_through {pins delay} {
   set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
