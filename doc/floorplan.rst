@@ -170,8 +170,11 @@ the 1% allowed, while no cell dropped more than 0.9%. At 1.35 um each pin meets 
 23% of the M5 tracks.
 
 Sign-off feeds the partition where the top feeds it: at each crossing of a top M7 strap with an M6 pin of the same
-net, every 10.8 um along the pin, as the crossings fall over ``u_chan0``. That gives 72 points on each net. The list in
-``signoff/rmp_chan.toml`` is written by ``flow/power_sources.py``.
+net, every 5.4 um along the pin. The top's M7 straps repeat with the partitions (see the top's power grid below), so
+every copy is fed at the same points, 144 on each net. The list in ``signoff/rmp_chan.toml`` is written by
+``flow/power_sources.py``. With these points the partition drops 0.67% on VDD and 0.66% on VSS (run chan-g1), against
+its 1%. With the earlier top grid, which crossed the pins every 10.8 um at points that suited ``u_chan0`` alone, it
+dropped 0.92% (run chan-f4).
 
 Clock plan
 ~~~~~~~~~~
@@ -276,26 +279,91 @@ M5 on the south edge, each straight below the partition pin that it joins.
 Power grid
 ~~~~~~~~~~
 
-The west end has M1 and M2 rails and M5 and M6 straps as in the partition. M7 straps (0.544 um wide, 10.8 um pitch)
-run north over the whole die and join the partitions' M6 supply pins. M8 and M9 straps (1.6 um wide, 1.2 um apart,
-21.6 um pitch) form the mesh above, and the M9 straps are the top's supply pins. Wires this wide need 1 um of space on
-M8 and M9, and 0.8 um left 25 spacing faults in run top-r1. The vias between M6 and M7 are spaced at 0.078 um and
-those between M8 and M9 at 0.114 um, as the kit's rules require.
+The west end has M1 and M2 rails and M5 and M6 straps as in the partition. Above them the grid is built for the
+partitions, which draw 36 mA each on each net (25.2 mW at 0.7 V, run chan-g1), while the west end draws about 31 mA
+(21.5 mW of the top's 122.5 mW, run top-f5).
 
-The chip feeds the top through bumps over its M9 straps. The bumps stand in four rows, at an eighth, three, five and
-seven eighths of the die's height (y = 12.69, 38.07, 63.45 and 88.83 um, 25.38 um apart), with one bump on every M9
-strap pair, so that the bumps of a row are 21.6 um apart and alternate between VDD and VSS. Each row starts with the
-other net than the row below, so that each net has a bump every 43.2 um along a row and the rows are staggered. That
-is 40 bumps on each net for the 431 x 102 um die. The x pitch is the tightest that gives every bump its own strap of
-its net. Each bump is modelled as a 16 um pad that lands on the one strap of its net under it, as five feed points 4 um
-apart along the strap. The list in ``signoff/rmp_top.toml`` is written by ``flow/power_sources.py`` from the top's
-DEF. The top's limit is 2% of static drop, and each partition's 1% comes on top of what its M6 pins see.
+.. list-table::
+   :header-rows: 1
 
-With two rows (y = 25.38 and 76.14 um) the top dropped 3.81% in run top-f5, at the points where sign-off puts each
-partition's 25 mW, midway between the rows. The top's own cells dropped up to 2.4%, in the port buffer pocket under
-``u_chan3``, and 1.4% in the west end. With four rows the drop fell to 3.08% on VDD and 3.13% on VSS (run
-top_only_4 on the same layout), still at the partitions. The rest of the drop therefore lies in the path from the M7
-straps into the partitions' M6 pins, and the top misses its limit until the grid over the partitions is made denser.
+   * - Layer
+     - Straps
+     - Where
+   * - M7
+     - 0.544 um wide, pairs at 10.8 um
+     - west end, and the strip of port buffer pockets under the partitions
+   * - M7
+     - 0.544 um wide, pairs at 5.4 um, the first 0.224 um from the partition's west edge
+     - over each partition, from a grid of the partition's own
+   * - M8
+     - 1.6 um wide, 1.2 um apart, pairs at 7.2 um
+     - whole die
+   * - M9
+     - 1.6 um wide, 1.2 um apart, pairs at 21.6 um
+     - whole die, the top's supply pins
+
+The core grid is built first, with temporary obstructions on M5, M6 and M7 over the partitions and channels above
+the pocket strip. The partitions' M7 grid follows in a second pass, once those are gone, and joins the core's M8
+(``flow/rmp_top/power.tcl``). Run top-g2 had stopped the core's M7 at the west end, and the pockets' cells, fed only
+along 250 um of M6 in the strip, dropped 4.6%.
+
+Wires this wide need 1 um of space on M8 and M9, and 0.8 um left 25 spacing faults in run top-r1. The vias between M6
+and M7 are spaced at 0.078 um and those between M8 and M9 at 0.114 um, as the kit's rules require. A crossing of an M7
+strap with a partition's M6 pin holds 28 cuts (0.29 ohm), one of M7 and M8 147 cuts and one of M8 and M9 196 cuts.
+
+Sign-off puts a partition's current into each of its supply pins at the pin's middle, so each of the 12 M6 pins of a
+net takes about 3.0 mA at x = 33.26 um from the partition's west edge. The old grid ran the die's M7 straps at 10.8 um
+with no relation to the partitions, and on ``u_chan3`` the nearest straps crossed the pins 5.3 um either side of that
+point. M6 has 1.32 ohm per um at 0.288 um width, so the current met 7.0 ohm each way, 3.5 ohm in parallel, and dropped
+10.5 mV (1.5% of the supply) on M6 alone. The M7 straps over a partition now repeat with it, and a pair straddles the
+middle: the VDD strap's centre lies 0.10 um from it and the VSS strap's 0.64 um, so M6 adds 0.13 and 0.75 ohm (0.4 and
+2.2 mV). From the crossing the current climbs through the 28 cuts (0.9 mV), runs along M7 (0.74 ohm per um) at most
+3.6 um to an M8 strap of its net, spreads in M8 (0.25 ohm per um) to the M9 straps and reaches the bumps through M9.
+Since a partition's current enters on one line, the spread in M8 and M9 takes most of what remains. Halving the M8
+pitch from 14.4 um of free space between pairs to 2.8 um gives each M7 strap four times as many ways up.
+
+The figures below are static drops with the bump model of the next paragraph. The first four rows were taken at the
+power stage of the top with the partitions' and SRAMs' power alone, which gives the partitions' drop to within
+0.01% of sign-off (3.08% and 3.13% against 3.08% and 3.13% on top-f5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid over the partitions
+     - VDD
+     - VSS
+   * - Die's M7 at 10.8 um, M8 at 21.6 um (run top-f5)
+     - 3.08%
+     - 3.13%
+   * - Partition M7 at 10.8 um, aligned, M8 at 21.6 um
+     - 1.93%
+     - 2.33%
+   * - Partition M7 at 10.8 um, aligned, M8 at 10.8 um
+     - 1.40%
+     - 1.60%
+   * - Partition M7 at 5.4 um, aligned, M8 at 7.2 um
+     - 0.95%
+     - 1.22%
+   * - The same, with half the bumps (rows at 1/8 and 5/8 only)
+     - 1.43%
+     - 1.77%
+
+The M7 straps over a partition take 1.28 um of every 5.4 um, about 24% of its M7 tracks. The buses need little M7
+there. Their 528 nets (132 to each partition) run east on M6 in the band and turn down to the partitions' west pins in
+the channels, which carry no M7 strap at all: a channel has 157 M7 tracks for the 132 nets of its partition. Over the
+partitions M7 serves only to change M6 tracks and the top's other wires near the west end (see the routing figures of
+the run record for the counts).
+
+The chip feeds the top through bumps over its M9 straps, and the drop depends on where they stand. The block therefore
+requires this supply model of the chip. The bumps stand in four rows, at an eighth, three, five and seven eighths of
+the die's height (y = 12.69, 38.07, 63.45 and 88.83 um, 25.38 um apart), with one bump on every M9 strap pair, so that
+the bumps of a row are 21.6 um apart and alternate between VDD and VSS. Each row starts with the other net than the row
+below, so that each net has a bump every 43.2 um along a row and the rows are staggered. That is 40 bumps on each net
+for the 431 x 102 um die, each carrying about 4.4 mA (175 mA on each net at the block's 122.5 mW, run top-f5). Each bump is modelled as
+a 16 um pad that lands on the one strap of its net under it, as five feed points 4 um apart along the strap. The list
+in ``signoff/rmp_top.toml`` is written by ``flow/power_sources.py`` from the top's DEF. The top's limit is 2% of static
+drop, and each partition's 1% comes on top of what its M6 pins see. With half the bumps the partitions stay within the
+top's 2% (the last row of the table), so the margin is known.
 
 Clock plan
 ~~~~~~~~~~
@@ -304,15 +372,74 @@ Clock plan
 the four partitions' clock pins. Its buffers can only stand in the west end, so the wires to the partitions run
 unrepeated, like the buses, over 4 to 233 um.
 
-The tree builder estimates those wires at M5's placement values (19.3 ohm and 0.172 fF per um), while the routed and
-extracted wire to ``u_chan3`` has 12.6 ohm and 0.109 fF per um. It therefore taps the far partitions too early in the
-tree: flat timing of run top-f1 put ``u_chan3``'s registers 91 ps and ``u_chan2``'s 39 ps ahead of the top's at SS.
-Estimating the tree with the extracted values made it worse (run top-f2, 130 ps). After the tree is built, the clock
-stage therefore moves each partition's clock pin onto a new BUFx12f at the tree's old driver, fed from the tree net
-whose arrival puts the partition's registers at the top's mean (``flow/rmp_top/clock_taps.tcl``). The delay from the
-tap to the partition's registers comes from flat timing: 200, 215, 240 and 270 ps at SS for ``u_chan0`` to
-``u_chan3`` (``partition_tap_delays`` in ``flow/rmp_top/settings.tcl``). The flat timing section below gives the
-result. If the partition's tree or the top's floorplan changes, you must measure these delays again.
+The partitions are balanced against the top's registers in two steps, both from the partition's timing view and the
+layout, with no delay taken from an earlier run.
+
+1. The tree builder balances each partition's clock pin with the insertion delay of its timing view
+   (``max_clock_tree_path`` of ``clk``, 160 to 185 ps at SS, growing with the slew on the pin). At the top the tree
+   stage estimates every wire from the kit's extraction rules instead of M5's placement values, which misjudged the
+   long wires into the partitions by a factor of two.
+2. After routing, the ``clock_balance`` stage (``flow/rmp_top/clock_balance.tcl``) extracts the layout and computes
+   each partition's offset: the arrival at its clock pin, plus the view's insertion delay at that pin's slew, minus the
+   mean arrival at the top's own registers. It does so at SS in its own session and at FF in a second session on a
+   copy of the layout. It gives each partition a BUFx12f driver of its own, whose wire to the partition runs 0.16 um
+   wide on M6 and M7, and puts BUFx2 delay buffers ahead of that driver. The delay it adds is the one that puts the
+   partition's SS and FF offsets the same distance either side of the top's mean, and it acts only where that delay
+   is over 12 ps (half a BUFx2 at SS). It reroutes after each round, three rounds at most, and reports the offsets
+   it leaves.
+
+Step 2 is needed because the routed tree is slower than any estimate at placement. In run top-g2 the tree stage
+foretold the partitions within -16.7 to +15.6 ps of the top's mean (329.5 ps), while the extracted layout put the top's
+mean at 410.9 ps and the partitions 44 to 71 ps early. The offsets that the stage measures agree with flat timing to
+within 4 ps.
+
+Both corners count because the wire into a far partition takes the same time at SS and FF, while the top's tree,
+made of cells, is 45% faster at FF. A partition balanced at SS alone therefore comes late at FF, the more so the
+longer its wire: ``u_chan3``, 250 um from the west end, ended +39.1 ps from the top at FF in run top-g4. Centring the
+two corners leaves each partition's spread between them, 52 ps for ``u_chan3`` over a wire of the least width, which
+the 24 ps steps of the delay buffers could not fit into 30 ps either side. The wide wire cuts that spread to 41 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition registers against the top's mean (ps)
+     - ``u_chan0``
+     - ``u_chan1``
+     - ``u_chan2``
+     - ``u_chan3``
+   * - Run top-f5 (taps from measured delays), SS
+     - +11.7
+     - +18.7
+     - +40.5
+     - +18.0
+   * - Run top-f5, FF
+     - +5.4
+     - +18.8
+     - +37.7
+     - +29.0
+   * - Run top-g1 (tree from the views, no balance stage), SS
+     - -50.9
+     - -46.7
+     - -73.5
+     - -71.0
+   * - Run top-g1, FF
+     - -27.8
+     - -18.7
+     - -29.1
+     - -15.0
+   * - Run top-g4 (balanced at SS alone), SS
+     - -3.4
+     - -1.4
+     - -5.6
+     - +1.0
+   * - Run top-g4, FF
+     - +9.2
+     - +18.3
+     - +24.6
+     - +39.1
+
+The figures are from flat timing (``make check-flat-timing``) in mode ``func``; mode ``shift`` has the same clock. The
+release run's figures are in the README and its run record.
 
 Port budgets
 ------------

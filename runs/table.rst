@@ -475,6 +475,62 @@ area (taps and macros aside) and the core's area.
      - 
      - 0
      - from top-s7
+   * - chan-g1
+     - sign-off run of chan-f4's layout with the feed points of the new top grid
+     - +100.2 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 
+     - 0; drc passed
+     - as chan-f4
+   * - top-pg0 to top-pg6
+     - power stage only, static drop of the partitions (see ``top-power-grid.rst``)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top-g1
+     - layout to GDS, new grid, tree balanced from the partitions' views
+     - +28.7 routed, +34.4 extracted (flat +52.5)
+     - 0
+     - +1.4 (flat -20.6 at SS, -9.8 at FF)
+     - 0.0980
+     - 0
+     - from top-s7
+   * - top-g2
+     - top-g1 with the clock balance stage; sign-off run
+     - +28.7 routed, +34.4 extracted (flat +52.5, sign-off +57.8)
+     - 0
+     - +12.8 balanced (flat +12.8 at SS, +1.6 at FF)
+     - 0.0980
+     - 0; drc passed
+     - 6,931.7 in 40,026.2 (sign-off)
+   * - top-g3
+     - layout to GDS, two-entry word buffer, strip M7 kept, partition test-control buffers
+     - +20.8 routed, +28.4 extracted
+     - 0
+     - +14.2 balanced
+     - 
+     - 4 (partition south pin access)
+     - from the new synthesis
+   * - top-g4
+     - layout to GDS, partition keeps its wires off its south pins' neighbours
+     - +4.3 routed, +11.6 extracted (flat +11.6)
+     - 0
+     - +8.8 balanced (flat +4.2 at SS, +1.8 at FF)
+     - 
+     - 0
+     - 
+   * - top-g5a, top-g5b
+     - balance stage trials at both corners on top-g4's routed layout, then with wide wires
+     - +11.6 extracted
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
 
 The latest runs are chan-s4, chan-f3 and chan-f4 for the partition, and top-s7 and top-f5 for the top. A finish run
 (``-f``) covers detailed placement to GDS; its figures are of the routing stage's estimate, of the finish stage's own
