@@ -6,9 +6,8 @@ hard block ``rmp_top``, three times on the chip. Inside it, four copies of the c
 a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
 clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
 
-The figures come from the finished layouts of run top-f5 (``rmp_top``) and run chan-f4 (``rmp_chan``), unless a row
-names another run. The closure rebuild of the top will change the figures marked with top-f5, and this guide will be
-updated from its views.
+The figures come from the finished layouts of run rel2, both levels, unless a row names another run. The partition's
+layout in rel2 is the one that sign-off run rel1 passed.
 
 Views
 -----
@@ -134,21 +133,26 @@ Layers
      - Blocked over the whole outline
      - Nothing
    * - M7
-     - Straps (0.544 um, 10.8 um pitch) over the whole die, and the buses to the partitions
+     - Straps, 0.544 um wide and 0.192 um apart, running north: over each partition in pairs every 5.4 um, aligned
+       with the partition, and over the west end and the strip of port pockets in pairs every 10.8 um. The buses to
+       the partitions.
      - Blocked over the whole outline
      - Nothing
    * - M8
-     - Supply straps only, running east: VDD and VSS 1.6 um wide and 1.2 um apart, one pair every 21.6 um
-     - The strap pairs, as 4.4 um wide shapes at y = 4.28, 25.88, 47.48, 69.08 and 90.68 um
-     - The 17.2 um between the pairs
+     - Supply straps only, running east: VDD and VSS 1.6 um wide and 1.2 um apart, one pair every 7.2 um
+     - 14 strap pairs as 4.4 um high shapes, the lowest from y = 2.28 to 6.68 um and the highest from 95.88 to
+       100.28 um, and one shape over the strip of port pockets (y = 1.106 to 6.68 um, x = 122.128 to 418.864 um)
+     - The 2.8 um between the pairs
    * - M9
      - Supply straps only, running north, as the block's ``VDD`` and ``VSS`` pins
      - The pins, and each pair as one 4.4 um wide obstruction
      - The 17.2 um between the pairs
 
-You can route over the block on M8 and M9 between the strap pairs, and nowhere else. The kit asks for 1 um of space
-beside wires over 1 um wide, so keep your wires 1 um from the straps. The abstract leaves out the implant layers of
-the cells.
+You can route over the block on M9 between the strap pairs, and on M8 only in narrow wires between them. The kit asks
+for 1 um of space beside a wire over 1 um wide where the two run side by side for 1.8 um or more, so keep your wires
+1 um from the straps. That leaves 15.2 um in each M9 gap. It leaves 0.8 um in each of the 13 M8 gaps (y = 6.68 to
+9.48 um, then every 7.2 um up to 93.08 to 95.88 um), which is room for minimum-width wires running east and for no
+wide route. The abstract gives every shape exactly and leaves out the implant layers of the cells.
 
 The abstract of ``rmp_chan`` blocks M1 to M5 over its outline, keeps its M6 straps and wires as shapes, and leaves
 the band from y = 52.866 to 84.906 um free of M6, which the top's buses use.
@@ -176,8 +180,8 @@ The block's static drop was computed with your bumps modelled as follows, and yo
      - 40
    * - Feed model
      - Each bump is a 16 um pad on the one strap of its net under it, fed as five points 4 um apart along the strap
-
-The figures in this section will be updated by the closure run.
+   * - Current per bump
+     - About 4.4 mA on each net: 122.7 mW at 0.7 V over 40 bumps (power of sign-off run top-g2)
 
 .. list-table::
    :header-rows: 1
@@ -186,34 +190,35 @@ The figures in this section will be updated by the closure run.
      - Limit
      - Result
      - Run
-   * - Static drop of the top
+   * - Static drop of the top (pending)
      - 2%
-     - 3.08% (VDD), 3.13% (VSS), at ``u_chan3``, over the limit
-     - sign-off run top_only_4 on layout top-f5
+     - See the release record. The sign-off of rel2 had not finished when this guide was updated.
+     - release sign-off of rel2
    * - Static drop of the partition, from its M6 pins
      - 1%
-     - 0.92% (VDD), 0.91% (VSS)
-     - sign-off of chan-f4
+     - 0.67% (VDD), 0.66% (VSS), at the device remap SRAM
+     - sign-off run chan-g1, fed at the 144 points on each net where the top's M7 pairs cross its M6 pins, as in rel2
    * - Power of the block, sustained workload (``test=workload``), TT
      -
-     - 122.5 mW, of which 112.2 mW in the partitions and SRAMs
-     - sign-off of the top on layout top-f5
+     - 122.7 mW, of which 112.2 mW in the partitions and SRAMs
+     - sign-off run top-g2, on the top's layout before rel2
    * - Power of one partition, same workload, TT
      -
      - 25.2 mW
-     - sign-off of chan-f4
+     - sign-off run chan-g1
 
-The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
-sign-off report gives the power at SS. Leakage there is several times that at TT, so you must not take the TT figure
-for the SS power. The top's drop is over its share until the grid over the partitions is made denser.
+The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. Run
+chan-g1 was made on the partition's layout before its last route change, which moved signal wires beside its south
+pins and left the grid alone. No sign-off report gives the power at SS. Leakage there is several times that at TT,
+so you must not take the TT figure for the SS power.
 
 Clocks and resets
 -----------------
 
 ``clk`` (888.89 ps in ``func``, 10 ns in ``shift``) clocks everything but the APB slave, which runs on ``pclk``
 (10 ns). The two are asynchronous. The insertion delay below runs from the clock pin, driven with an ideal edge, to
-the clock pins of the registers and SRAMs, from flat timing of both levels (top-f5 with chan-f4) with extracted
-parasitics and 5% derates.
+the clock pins of the registers and SRAMs, from flat timing of both levels of rel2 with extracted parasitics and 5%
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -223,25 +228,30 @@ parasitics and 5% derates.
      - SS, early (ps)
      - FF, late (ps)
      - FF, early (ps)
-   * - ``clk``, top (9,056)
-     - 393.3 to 408.7, mean 400.8
-     - 339.3 to 353.8
-     - 233.6 to 248.2, mean 240.5
-     - 203.6 to 215.5
+   * - ``clk``, top (8,906)
+     - 421.6 to 465.5, mean 439.6
+     - 367.3 to 404.5
+     - 234.0 to 260.2, mean 242.7
+     - 204.9 to 226.5
    * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
-     - 395.8 to 452.3, means 412.5, 419.5, 441.3, 418.8
-     - 340.4 to 387.0
-     - 235.2 to 285.9, means 245.9, 259.3, 278.2, 269.5
-     - 204.6 to 247.5
+     - 408.4 to 442.5, means 436.8, 418.2, 424.8, 424.0
+     - 352.7 to 381.7
+     - 243.6 to 270.1, means 252.5, 250.9, 257.5, 262.3
+     - 212.3 to 234.4
    * - ``pclk`` (86)
-     - 49.1 to 50.6
-     - 40.9 to 42.2
-     - 30.1 to 31.7
-     - 25.6 to 26.9
+     - 64.7 to 65.8
+     - 54.9 to 55.7
+     - 37.8 to 38.9
+     - 32.5 to 33.3
 
-The skew of ``clk`` across the whole block is 59.0 ps at SS and 52.3 ps at FF (late arrivals). Within the top's own
-sinks it is 15.4 ps at SS. ``u_chan2``'s registers are clocked 40.5 ps after the top's at SS, over the 30 ps that the
-partitions' port budgets allow, which is an open item of run top-f5.
+The skew of ``clk`` across the whole block is 57.1 ps at SS and 36.1 ps at FF (late arrivals). Within the top's own
+sinks it is 43.9 ps at SS and 26.2 ps at FF. Against the top's mean, the partitions' registers are clocked 2.8 to
+21.4 ps early at SS and 8.3 to 19.6 ps late at FF, within the 30 ps that the partitions' port budgets allow.
+
+Each partition's clock pin is driven by a BUFx12f of its own over a 0.16 um wide wire on M6 and M7, with BUFx2 delay
+buffers ahead of it (two, none, one and three for ``u_chan0`` to ``u_chan3``). The unrepeated wire to a far partition
+takes the same time at both corners while the cells speed up at FF, so the delays were chosen to put each partition's
+SS and FF offsets either side of the top's mean.
 
 Each reset passes a plain two-stage synchronizer in every domain it reaches.
 
@@ -323,11 +333,11 @@ held stable for two cycles of the receiving clock behind a synchronized handshak
 
 The hand-off SDC gives the same budgets as plain numbers from the ideal clock edge at the clock pin, so it needs no
 script of the sign-off installation. Each input delay is the budget plus the clock arrival at the register nearest the
-mean (``clk`` at SS: 431.2 ps late and 375.7 ps early, so ``ing0_valid`` gets 901.2 and 375.7 ps). Each output delay
+mean (``clk`` at SS in rel2: 431.6 ps late and 375.0 ps early, so ``ing0_valid`` gets 901.6 and 375.0 ps). Each output delay
 is the budget less that arrival, moved further by the clock reconvergence credit that the timer gives an output
 against a register's clock, port by port. The numbers therefore differ from corner to corner. ``make
 check-handoff-sdc`` shows that every port's setup and hold slack under the hand-off SDC is within 0.5 ps of the
-project's SDC, in both modes and at all three corners.
+project's SDC, in both modes and at all three corners. In rel2 the largest difference was 0.001 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -335,8 +345,8 @@ Timing views
 Time the views with the 5% early and late cell derates that you set on every cell. Their setup and hold arcs already
 hold the block's derates, and their clock-to-output arcs take yours. ``make check-views`` puts the SS and FF views in
 a netlist of their own and compares every data port's setup and hold slack with flat timing of the finished layout,
-with the same constraints. The largest difference was 0.85 ps at SS and 0.49 ps at FF (limit 2 ps), over 1,150 port
-slacks. ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets.
+with the same constraints. In rel2 the largest difference was 1.20 ps at SS and 0.69 ps at FF (limit 2 ps), over
+1,150 port slacks. ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets.
 
 The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
 have a typical view only, so every figure that runs through them is an estimate. They carry a 10% derate at every
@@ -347,8 +357,9 @@ Bus plan and partitions
 
 Every bus between the top and a partition is one stage, from a register on one level to a register on the other,
 unrepeated over the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and
-``req_credit`` where they arrive. Slacks are from flat timing of run top-f5 in mode ``func``, setup at SS and the
-lesser hold slack of SS and FF.
+``req_credit`` where they arrive. Slacks are from flat timing of run rel2 in mode ``func``, setup at SS and the
+lesser hold slack of SS and FF. Over the whole block, flat timing of rel2 meets setup by 13.1 ps at SS and hold by
+2.3 ps at SS and 8.3 ps at FF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -359,20 +370,20 @@ lesser hold slack of SS and FF.
      - Hold slack (ps)
    * - ``req_valid``, ``req_data``
      - M6, M7
-     - 209.4
-     - 65.2
+     - 221.1
+     - 46.0
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
-     - 162.0
-     - 76.4
+     - 132.3
+     - 58.3
    * - ``req_credit``
      - M6, M7
-     - 499.9
-     - 47.4
+     - 323.0
+     - 58.8
    * - ``cpl``
      - M6, M7
-     - 459.3
-     - 38.5
+     - 343.9
+     - 68.6
    * - ``sch{k}_*``
      - M5, from the partition's south pins straight down to the block's ports through one port buffer
      - in the block's sign-off
@@ -409,6 +420,8 @@ Test
 ``test_mode`` and ``scan_en`` are both 0 in function and both 1 during shift. ``test_mode`` takes the reset
 synchronizers out of the reset path so that ``rst_n`` and ``presetn`` reach the registers directly. ``scan_en``
 selects the scan input of every scan flop and opens every clock gate. Shift runs at 100 MHz (10 ns) on both clocks.
+Each partition buffers both inputs next to its pins, which load the top's wires with 0.68 fF (``scan_en``) and
+2.0 fF (``test_mode``) in its SS view.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +433,7 @@ selects the scan input of every scan flop and opens every clock gate. Shift runs
    * - 0 to 3
      - ``clk``
      - ``scan_in[3:0]``, ``scan_out[3:0]`` (west)
-     - 2,263 each
+     - 2,226, 2,226, 2,226, 2,224
    * - 4
      - ``pclk``
      - ``scan_in[4]``, ``scan_out[4]`` (west)
@@ -430,21 +443,22 @@ selects the scan input of every scan flop and opens every clock gate. Shift runs
      - ``scan_in[20:5]``, ``scan_out[20:5]`` (south)
      - 810, 810, 810, 809 in each partition
 
-That is 21 chains and 22,091 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
+That is 21 chains and 21,941 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
 odd. The reset synchronizers' first stages are on no chain.
 
-``make check-scan`` traced every chain of both finished netlists (run top-f5, chan-f4) and simulated a pseudo-random
-sequence through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
+``make check-scan`` traced every chain of both finished netlists of rel2 and simulated a pseudo-random sequence
+through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
 many cycles as it has flops, and the 128 bits after that equalled its input.
 
 Caveats
 -------
 
-* The top is not signed off. Its sign-off run on layout top-f5 failed the electrical check (``scan_en`` reached
-  ``u_chan3`` with a 405 ps slew) and its static drop is over its share. The fixes are made in the flow, and the
-  closure rebuild will replace every top-f5 figure here.
-* ``u_chan2``'s registers are clocked 40.5 ps after the top's at SS (limit 30 ps), although flat timing meets setup
-  and hold.
+* The top's sign-off of rel2 had not finished when this guide was updated, so its static drop is pending (see
+  Power) and its electrical check has not been seen to pass on rel2. In flat timing of rel2, ``scan_en`` reaches
+  ``u_chan3`` with 21 ps of slew at SS, where run top-g2 failed with 310 ps.
+* The power of the block is from sign-off run top-g2 and the partition's drop and power from run chan-g1, both on
+  layouts before rel2.
+* Over the block, M8 is free only in 2.8 um gaps (see Layers).
 * Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
 * The power figures are at TT. None is given at SS.
 * The hand-off views were not read by a chip-level placement, route or timing run, and no LVS of the merged GDS was
