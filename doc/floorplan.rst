@@ -371,7 +371,7 @@ Bus plan
 
 Every bus between the levels is one stage, from a register on one level to a register on the other, unrepeated over
 the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and ``req_credit`` where they
-arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run top-f5
+arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run rel2
 (``make check-flat-timing``): both levels' final netlists with their extracted SPEF, in mode ``func``, with 5%
 derates, 25 ps of setup and 8 ps of hold uncertainty. Each is the worst path through the bus's pins of any of the four
 partitions, setup at SS and hold at SS or FF, whichever is less.
@@ -391,29 +391,29 @@ partitions, setup at SS and hold at SS or FF, whichever is less.
      - 1
      - none; end buffers only
      - none
-     - 209.4 (``u_chan3``)
-     - 65.2 (``u_chan0``, FF)
+     - 221.1 (``u_chan2``)
+     - 46.0 (``u_chan0``, FF)
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 162.0 (``u_chan3``)
-     - 76.4 (``u_chan0``, FF)
+     - 132.3 (``u_chan3``)
+     - 58.3 (``u_chan0``, FF)
    * - ``req_credit``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 499.9 (``u_chan3``)
-     - 47.4 (``u_chan0``, FF)
+     - 323.0 (``u_chan3``)
+     - 58.8 (``u_chan1``, FF)
    * - ``cpl``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 459.3 (``u_chan3``)
-     - 38.5 (``u_chan0``, FF)
+     - 343.9 (``u_chan3``)
+     - 68.6 (``u_chan1``, FF)
    * - ``sch{k}_*`` to the scheduler
      - M5
      - 0
@@ -440,8 +440,8 @@ constraints with the trees built, and annotates the top's SPEF and the partition
 runs in one session for each mode and corner. It fails if a file is missing or empty, if any driver of a loaded net
 has no parasitics, on a setup or hold miss, or if a partition's registers are clocked more than 30 ps from the top's
 (the allowance of the port budgets above). You run it with ``make check-flat-timing`` once both levels are finished,
-and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run top-f5, which
-fail on ``u_chan2``'s clock only:
+and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run rel2, which
+pass in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -452,33 +452,35 @@ fail on ``u_chan2``'s clock only:
      - Hold (ps)
      - Partition registers against the top's, ``u_chan0`` to ``u_chan3`` (ps)
    * - func, SS
-     - +31.6
+     - +13.1
      - 0
-     - +14.0
-     - +11.7, +18.7, +40.5, +18.0
+     - +2.3
+     - -2.8, -21.4, -14.8, -15.6
    * - func, FF
-     - +261.5
+     - +254.3
      - 0
-     - +1.0
-     - +5.4, +18.8, +37.7, +29.0
+     - +8.3
+     - +9.8, +8.3, +14.8, +19.6
    * - shift, SS
-     - +711.2
+     - +700.8
      - 0
-     - +14.0
+     - +2.3
      - as in func
    * - shift, FF
-     - +798.1
+     - +793.1
      - 0
-     - +1.0
+     - +8.3
      - as in func
 
 In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
 not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
 
-The taps are chosen among existing tree nets, whose arrivals lie 10 to 40 ps apart, and against the top's mean as the
-clock stage estimates it (471.7 ps in run top-f5, where flat timing found 429.8 ps). In run top-f4 every partition
-came within 19 ps of the top. After the RTL change of run top-s7 the same delays put ``u_chan2`` 40.5 ps late at SS,
-on the same tap as ``u_chan1`` and 12 ps later than its target, and the check fails there while setup and hold are met.
+The top's mean clock arrival is 439.6 ps at SS and 242.7 ps at FF in rel2. The partitions sit early at SS and late
+at FF because the balance stage centres each partition's two offsets on the top's mean. Their unrepeated clock wires
+take the same time at both corners, while the top's tree speeds up at FF with its cells.
+
+In run top-f5, before the balance stage, ``u_chan2`` was clocked 40.5 ps after the top at SS and the check failed
+there, although setup and hold were met.
 
 Checks
 ------
