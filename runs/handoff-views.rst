@@ -66,6 +66,47 @@ the SS view::
 A band of 40 to 84.906 um given to the partition's abstract, where its M6 straps lie, stopped ``make handoff`` at the
 abstract with 79 shapes in the band.
 
+Run rel2
+--------
+
+``make handoff`` was run again on the finished databases of rel2 (both levels, as built by commit 84b8ff9), followed
+by ``make check-handoff-sdc``, ``make check-views`` and their self-tests, then ``make check-flat-timing``, its
+self-test, ``make check-scan`` and ``make check-skew``. Every target passed, and each self-test saw its check fail::
+
+  handoff: 26 files under build/handoff
+  handoff lef: M8 keeps 44 obstruction shapes
+  handoff lef: M9 keeps 20 obstruction shapes
+  view check: 1150 port slacks compared, largest difference 1.20 ps (at most 2.0)
+  view check: rmp_top ss PASS
+  handoff sdc check: differs: ing0_valid max slack 155.63 ps, project's 175.63 ps
+  view check: differs: sch0_cmd_valid setup slack -119.8 ps in the view, -98.0 ps flat
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-f5 with chan-f4
+     - rel2
+   * - Hand-off SDC, largest port slack difference, 12 runs
+     - 0.001 ps
+     - 0.001 ps
+   * - Top view against flat timing, SS
+     - 0.85 ps
+     - 1.20 ps
+   * - Top view against flat timing, FF
+     - 0.49 ps
+     - 0.69 ps
+   * - M8 shapes in the top's abstract
+     - 5 strap pairs
+     - 14 strap pairs and the pocket strip, 2.8 um between pairs
+   * - ``rst_n`` and ``presetn``, view less flat slack at SS
+     - 347 ps, 42 ps
+     - 350 ps, 45 ps
+
+The insertion delays and the slews at the partitions' test control pins in the integration guide were read in a flat
+session of rel2 set up as ``checks/flat_timing.tcl`` sets it up (case analysis on ``scan_en`` and ``test_mode``
+removed for the slews). That session is not a make target. Its mean arrivals equal those of the flat timing check.
+
 Not judged or not run
 ---------------------
 
