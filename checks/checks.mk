@@ -5,9 +5,9 @@
 KIT_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 
 # layout stages in flow order: each check takes the latest one saved, or CHECK_STAGE when given
-ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance final
-CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance final
-TREE_STAGES := clock_tree route clock_balance final
+ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance bus_repair final
+CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance bus_repair final
+TREE_STAGES := clock_tree route clock_balance bus_repair final
 latest_stage = $$(if [ -n "$(CHECK_STAGE)" ]; then echo $(CHECK_STAGE); else \
   for each in $(1); do if [ -f build/$$level/$$each.odb ]; then echo $$each; fi; done | tail -n 1; fi)
 

@@ -84,7 +84,7 @@ set hold_margin 0
 # routing
 set routing_adjustment 0.25
 # Hold is repaired with 10 ps to spare after routing: the chip times the ports from the mean clock of every register,
-# the partitions' included, which the balance stage leaves up to 10 ps earlier than the top's own at SS, and input
+# the partitions' included, which the balance stage leaves up to 22 ps earlier than the top's own at SS, and input
 # ports missed hold by 1.8 ps in flat timing of run rel1.
 set route_hold_margin 10
 set fill_cells {}
@@ -103,3 +103,7 @@ set balance_driver BUFx12f_ASAP7_75t_L
 set balance_buffer BUFx2_ASAP7_75t_L
 # layers, width and spacing of the wires from those drivers, a width of the layers' width tables, in um
 set balance_wire {M6:M7 0.16 0.072}
+
+# bus slew repair: partition inputs slower than this at SS are routed again on wide wires (layers, width, spacing)
+set bus_slew_aim 290
+set bus_wire {M6:M7 0.16 0.072}
