@@ -76,6 +76,7 @@ module rmp_scoreboard
 
   // requests in flight, by tag
   request_t pending [int];
+  longint   issued [int];
   bit       expect_drop [int];
   bit       custom_tag [int];
   logic [63:0] custom_cmd [int];
@@ -230,6 +231,7 @@ module rmp_scoreboard
   // Forget every request in flight (rst_n)
   function automatic void clk_reset();
     pending.delete();
+    issued.delete();
     expect_drop.delete();
     order_issue.delete();
     order_next.delete();
@@ -510,6 +512,7 @@ module rmp_scoreboard
     end
     r = pending[tag];
     pending.delete(tag);
+    issued[tag] = cycle;
 
     if (r.chan < 0) begin
       check_moved(chan, seen, r, tag);

@@ -2493,6 +2493,8 @@ module rmp_tb;
     int          tags [$];
     int          first;
     longint      t_wait;
+    longint      t_pushed;
+    int          held;
     longint      reads;
     logic [31:0] data;
 
@@ -2523,6 +2525,7 @@ module rmp_tb;
       @(posedge clk);
     if (!sch_held(2, keys[abort_lines - 1]))
       tb_error("held copy-writes never arrived");
+    t_pushed = cycle;
     for (int i = 0; i < abort_lines; i++) begin
       line = {3'd1, 16'd0, 15'(first + 9 * i)};
       for (int p = 0; p < port_count; p++) begin
@@ -2531,13 +2534,21 @@ module rmp_tb;
         ing_push(p, request, 0);
       end
     end
+    // Each of them waits, held or not yet taken: with the hold queues full of other traffic's requests a port
+    // stops taking requests, which the netlist's trajectory of run rel2 showed.
     repeat (200) @(posedge clk);
-    foreach (tags[i])
-      if (!u_sb.pending.exists(tags[i]))
-        tb_error($sformatf("tag %05h to a line whose copy is held was not held", tags[i]));
+    held = 0;
+    foreach (tags[i]) begin
+      if (u_sb.issued.exists(tags[i]) && u_sb.issued[tags[i]] >= t_pushed)
+        tb_error($sformatf("tag %05h to a line whose copy is held was sent", tags[i]));
+      else if (u_sb.pending.exists(tags[i]))
+        held++;
+    end
+    if (held == 0)
+      tb_error("no request to a line whose copy is held was taken and held");
 
     // the abort, with both ports streaming into the region
-    $display("abort_open: abort in WALK with %0d requests held at cycle %0d", tags.size(), cycle);
+    $display("abort_open: abort in WALK with %0d of %0d requests held at cycle %0d", held, tags.size(), cycle);
     traffic(1, 100);
     reg_write(MIG_CTRL_ADDR, 32'h0);
     t_wait = cycle;
