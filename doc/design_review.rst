@@ -305,3 +305,21 @@ Faults found while closing the layout, each with its case as the layout showed i
      - low
      - With C1 every copy meets the same straps, and the partition's feed points are theirs.
      - ``ir`` of the partition's sign-off (run chan-g1)
+   * - C6
+     - The buses to the partitions run unrepeated over the crowded band. In run rel2 two nets to ``u_chan3`` were led
+       round over 114 and 125 um of M7 and reached ``cfg_data[3]`` and ``req_data[5]`` with 331 and 321 ps of slew,
+       against the 320 ps of the partition's view.
+     - medium
+     - A stage after the clock balance routes again, 0.16 um wide on M6 and M7, every bus net whose partition pin
+       sees more than 290 ps at SS (``flow/rmp_top/bus_repair.tcl``).
+     - ``electrical`` of the top's sign-off (release run)
+   * - C7
+     - The gate-level runs of ``test=open_writes`` follow another trajectory than the RTL's, because the crossings
+       from ``pclk`` resolve in other cycles. On it four requests to lines with held copies were still waiting in
+       port 1's ingress when the bench looked for them among the held requests, since the port's hold queue was full
+       of other traffic, and the bench reported them as not held.
+     - low (bench)
+     - The bench now fails a request to such a line only if it was sent, and fails if none was held. With the RTL's
+       hold of those requests forced off it reports every one of them as sent.
+     - ``test=open_writes``, ``gatesim`` of the top's sign-off
+

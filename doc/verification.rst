@@ -204,8 +204,10 @@ given.
        held at the end of the region by the copy-write reports of its last 4 lines and aborted in DRAIN with both
        ports streaming into the end of the region. Last, a walk aborted in CLEAR with both ports at full rate.
      - Every request is checked under the range rule (see Range writes); at least one request in flight across a
-       write is decoded with the older state and one with the newer, and none is a decode error. Every request held
-       at the abort has its command within 612 cycles of the write's completion, on the source rank.
+       write is decoded with the older state and one with the newer, and none is a decode error. No request to a
+       line whose copy-write report is held is sent before the abort, and at least one of them is held (a port
+       whose hold queue is full of other traffic may not have taken the rest yet). Every request held at the abort
+       has its command within 612 cycles of the write's completion, on the source rank.
        ``MIG_STATE`` shows ABORT with exactly the 4 held copies outstanding, and DRAIN with 4 before the second
        abort; the walker returns to IDLE once they complete. ``MIG_FAILS`` = 1 and ``STATUS.COPY_FAIL`` is set. The
        walk aborted in CLEAR returns to IDLE and sends no copy-read.
