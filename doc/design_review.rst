@@ -322,4 +322,18 @@ Faults found while closing the layout, each with its case as the layout showed i
      - The bench now fails a request to such a line only if it was sent, and fails if none was held. With the RTL's
        hold of those requests forced off it reports every one of them as sent.
      - ``test=open_writes``, ``gatesim`` of the top's sign-off
+   * - C8
+     - An inner M5 wire of the rebuilt partition ran on the track next to ``sch_cmd[4]``, and the top, which sees it
+       only as an obstruction of the abstract, could reach that pin on no partition without a spacing fault (4
+       router violations in run top-g3).
+     - medium
+     - While it routes, the partition holds one-track obstructions on M5 beside each south pin up to 1.2 um.
+     - Router violations of the top (0 in runs top-g4 to rel3)
+   * - C9
+     - With C8, the partition's connection to four of its south pins leaves straight up the pin's track and ends
+       0.047 um above the pin. The top's wire into the pin ends under that stub, inside the M5 end-of-line keep-out:
+       32 markers in the top's sign-off of run rel3, none in the router's own check.
+     - medium
+     - Open: the partition's south pins should reach deeper, so that its connection lands inside the pin.
+     - ``routing`` of the top's sign-off (fails, in ``signoff/pending``)
 

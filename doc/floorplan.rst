@@ -348,6 +348,9 @@ power stage of the top with the partitions' and SRAMs' power alone, which gives 
      - 1.43%
      - 1.77%
 
+The sign-off of the release layout (run rel3), with the top's own cells and the partitions' power from their runs,
+gives 0.95% on VDD (at ``u_chan2``) and 1.23% on VSS (at ``u_chan0``), against the top's 2%.
+
 The M7 straps over a partition take 1.28 um of every 5.4 um, about 24% of its M7 tracks. The buses need little M7
 there. Their 528 nets (132 to each partition) run east on M6 in the band and turn down to the partitions' west pins in
 the channels, which carry no M7 strap at all: a channel has 157 M7 tracks for the 132 nets of its partition. Over the

@@ -6,8 +6,10 @@ hard block ``rmp_top``, three times on the chip. Inside it, four copies of the c
 a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
 clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
 
-The figures come from the finished layouts of run rel2, both levels, unless a row names another run. The partition's
-layout in rel2 is the one that sign-off run rel1 passed.
+The figures come from the finished layouts of run rel2, both levels, unless a row names another run. The release
+layout of run rel3 is rel2's with two bus nets to ``u_chan3`` routed again on wide wires (``cfg_data[3]`` and
+``req_data[5]``), and its sign-off, flat timing and hand-off checks gave the same figures where this guide names
+rel3. The partition's layout is the same in rel1, rel2 and rel3, and each of them signed it off.
 
 Views
 -----
@@ -190,10 +192,10 @@ The block's static drop was computed with your bumps modelled as follows, and yo
      - Limit
      - Result
      - Run
-   * - Static drop of the top (pending)
+   * - Static drop of the top
      - 2%
-     - See the release record. The sign-off of rel2 had not finished when this guide was updated.
-     - release sign-off of rel2
+     - 0.95% (VDD, at ``u_chan2``), 1.23% (VSS, at ``u_chan0``)
+     - release sign-off of rel3
    * - Static drop of the partition, from its M6 pins
      - 1%
      - 0.67% (VDD), 0.66% (VSS), at the device remap SRAM

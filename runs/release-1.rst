@@ -1,0 +1,152 @@
+Release 1.0 (runs rel1, rel2, rel3)
+===================================
+
+Each release run is one ``make signoff`` on a fresh clone with an empty ``build/``: synthesis and layout of both
+levels to GDS, the partition's views, a full sign-off run of each level with ``--record``, then the project's own
+checks (scan shift, skew, SLVT share, four-state reset, flat timing, floorplan). ``make handoff`` and the checks of
+the hand-off views followed on the same build.
+
+Runs rel1 and rel2
+------------------
+
+Run rel1 (commit 5c591ee) built both levels in 19 minutes and gave SIGNOFF PASS on ``rmp_chan``. Flat timing of its
+layout, run beside it, failed hold at SS on two input ports::
+
+    flat timing: SS func setup WNS 11.6 ps, TNS 0.0 ps, hold -1.8 ps
+    flat timing: FAIL hold misses by -1.8 ps
+
+The chip times the top's ports from the mean clock of every register, the partitions' included, and the balance stage
+leaves the partitions up to 22 ps earlier than the top's own registers at SS. The top's route stage now repairs hold
+with 10 ps to spare, and rel1 was stopped.
+
+Run rel2 (commit 84b8ff9) gave SIGNOFF PASS on ``rmp_chan`` again and passed flat timing, with the top's static drop
+at 0.95% on VDD and 1.23% on VSS against 2%. The top's sign-off found two faults before it was stopped::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_chan3/cfg_data[3] 0.3309 ns (at most 0.3195),
+            u_chan3/req_data[5] 0.321 ns (at most 0.3198)
+    FAIL  gatesim      22 of 24 items passed
+            fail final/test=open_writes: ... tag 057a9 to a line whose copy is held was not held
+
+Both nets had been led round over 114 and 125 um of M7 in the crowded band; the new bus repair stage routes such nets
+again on wide wires (record ``top-power-grid.rst`` has the grid, ``doc/design_review.rst`` finding C6). The gate-level
+fault was the bench's: on the netlist's trajectory four requests were still waiting in port 1's ingress, none had
+been sent (finding C7). The IR drop rows and the electrical rows of ``signoff/pending`` were removed.
+
+Run rel3
+--------
+
+Run rel3 (commit f860780) took 4,252 s (71 minutes) from the clean clone to the last check: 19 minutes of
+synthesis and layout of both levels, 16 minutes of the partition's sign-off, 36 of the top's and 10 of the project's
+own checks. Its layouts equal rel2's but for the two bus nets that the bus repair stage routed again::
+
+    bus repair: u_chan3/cfg_data[3] at 319.9 ps on net1173
+    bus repair: u_chan3/cfg_data[3] now at 181.9 ps
+    bus repair: u_chan3/req_data[5] now at 159.2 ps
+    SIGNOFF PASS rmp_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rmp_top (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt,
+    faults, record
+    check-scan: PASS
+    check-skew: PASS
+    check-slvt: PASS
+    check-reset-x: PASS
+    check-flat-timing: PASS
+    floorplan check: pass, 7597 checks
+    floorplan check: pass, 20996 checks
+
+The top's one failure::
+
+    FAIL  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M5: 32 in .../signoff/rmp_top/routing/violations.txt:
+            inst:u_chan0 and net5761 at 170.496 4.428 um, ...
+
+There are two markers at each of four south pins of every partition (``sch_cmd[3]``, ``sch_cmd[9]``, ``sch_cmd[54]``,
+``scan_out[1]``). The partition's abstract shows its own wire leaving each of these pins straight up the pin's track,
+from the pin's top at 0.084 um to 0.131 um, where it ends. The top's wire into the pin ends under it, inside the M5
+end-of-line keep-out. The partition's one-track obstructions beside its south pins (added after run top-g3, finding
+C8) made its router leave these pins that way, and the top's router counts no violation there. The fix is deeper
+south pins on the partition, so that its connection lands inside the pin, and then a rebuild and sign-off of both
+levels; it was not made in this release. The item stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rmp_chan``
+     - ``rmp_top``
+   * - Sign-off
+     - SIGNOFF PASS
+     - FAIL on ``routing`` alone
+   * - Setup slack at SS (sign-off)
+     - +91.1 ps
+     - +28.0 ps
+   * - Hold slack (sign-off)
+     - +8.1 ps
+     - +8.1 ps
+   * - Static drop, VDD / VSS
+     - 0.67% / 0.66% (limit 1%)
+     - 0.95% / 1.23% (limit 2%)
+   * - Power at TT, sustained workload
+     - 25.4 mW
+     - 123.4 mW, the partitions included
+   * - Cells at synthesis
+     - 7,598 (limit 16,000)
+     - 27,865 (limit 57,000)
+   * - SLVT share (``make check-slvt``)
+     - 1.6%
+     - 4.5%
+   * - Mutants, coverage
+     - passed
+     - passed
+
+Flat timing of both levels with extracted parasitics (``make check-flat-timing``), mode ``func``; mode ``shift``
+has the same clocks and larger setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold
+     - ``u_chan0`` to ``u_chan3`` against the top's mean
+   * - SS
+     - +13.1 ps
+     - +2.1 ps
+     - -2.8, -21.4, -14.7, -15.8 ps
+   * - FF
+     - +254.3 ps
+     - +8.3 ps
+     - +9.8, +8.3, +14.9, +19.4 ps
+
+The ten worst hold paths of the flat run at SS (``build/checks/flat_timing/hold.func.ss.txt``)::
+
+        2.1 ps  ing0_req[72] -> g_port[0].u_ingress.t1_req_q[72]$_DFF_P_/D
+       15.9 ps  ing0_req[62] -> g_port[0].u_ingress.t1_req_q[62]$_DFF_P_/D
+       16.6 ps  ing0_req[77] -> g_port[0].u_ingress.t1_req_q[77]$_DFF_P_/D
+       16.6 ps  ing1_req[33] -> g_port[1].u_ingress.t1_req_q[33]$_DFF_P_/D
+       19.0 ps  scan_in[2] -> u_dispatch.g_chan[1].u_queue.g_entry[13].entry_q[45]$_DFF_P_/SI
+       19.8 ps  u_chan3/u_addr_map.t10_column_q[6]$_DFF_P_/QN -> u_chan3/u_copy_engine.g_entry[44].line_q[18]$_DFF_P_/SI
+       19.8 ps  u_chan2/u_addr_map.t10_column_q[6]$_DFF_P_/QN -> u_chan2/u_copy_engine.g_entry[44].line_q[18]$_DFF_P_/SI
+       19.9 ps  u_chan1/u_addr_map.t10_column_q[6]$_DFF_P_/QN -> u_chan1/u_copy_engine.g_entry[44].line_q[18]$_DFF_P_/SI
+       19.9 ps  u_chan0/u_addr_map.t10_column_q[6]$_DFF_P_/QN -> u_chan0/u_copy_engine.g_entry[44].line_q[18]$_DFF_P_/SI
+       20.7 ps  g_port[0].u_ingress.g_entry[6].entry_q[48]$_DFF_P_/QN -> g_port[0].u_ingress.g_entry[4].entry_q[48]$_DFF_P_/SI
+
+and at FF (``hold.func.ff.txt``), all scan paths between neighbouring registers::
+
+        8.3 ps  u_dispatch.g_chan[2].u_queue.g_entry[13].entry_q[3]$_DFF_P_/QN -> u_dispatch.g_chan[2].u_queue.g_entry[12].entry_q[58]$_DFF_P_/SI
+        8.4 ps  u_dispatch.g_chan[2].u_queue.g_entry[13].entry_q[23]$_DFF_P_/QN -> u_dispatch.g_chan[2].u_queue.g_entry[12].entry_q[23]$_DFF_P_/SI
+        8.4 ps  u_chan0/u_ingress.g_queue[3].request_q[24]$_DFF_P_/QN -> u_chan0/u_ingress.g_queue[6].request_q[35]$_DFF_P_/SI
+        8.4 ps  u_chan1/u_ingress.g_queue[3].request_q[24]$_DFF_P_/QN -> u_chan1/u_ingress.g_queue[6].request_q[35]$_DFF_P_/SI
+        8.4 ps  u_chan2/u_ingress.g_queue[3].request_q[24]$_DFF_P_/QN -> u_chan2/u_ingress.g_queue[6].request_q[35]$_DFF_P_/SI
+        8.4 ps  u_chan3/u_ingress.g_queue[3].request_q[24]$_DFF_P_/QN -> u_chan3/u_ingress.g_queue[6].request_q[35]$_DFF_P_/SI
+        8.4 ps  u_dispatch.g_chan[3].u_queue.g_entry[15].entry_q[42]$_DFF_P_/QN -> u_dispatch.g_chan[3].u_queue.g_entry[14].entry_q[39]$_DFF_P_/SI
+        8.5 ps  u_chan1/u_cmd_out.g_buffer[1].command_q[62]$_DFF_P_/QN -> u_chan1/u_cmd_out.g_buffer[2].command_q[36]$_DFF_P_/SI
+        8.5 ps  u_chan0/u_cmd_out.g_buffer[1].command_q[62]$_DFF_P_/QN -> u_chan0/u_cmd_out.g_buffer[2].command_q[36]$_DFF_P_/SI
+        8.5 ps  u_chan3/u_cmd_out.g_buffer[1].command_q[62]$_DFF_P_/QN -> u_chan3/u_cmd_out.g_buffer[2].command_q[36]$_DFF_P_/SI
+
+After the run, ``make handoff`` wrote the 26 views of both levels in 111 s, ``make check-handoff-sdc`` passed (largest
+difference 0.001 ps against 0.5 ps) and ``make check-views`` passed (1,150 port slacks, largest difference 1.20 ps
+against 2 ps). ``runs/signoff.csv`` holds the figures that both sign-off runs recorded. Not run on rel3: the
+self-tests of the project's checks (each was seen to fail on its bad input in earlier runs, named in
+``checks/README.rst``), and ``make model``.
+
