@@ -20,23 +20,30 @@ if {[info exists band_bottom]} {
     0 [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]]
 }
 
-# keep the level's own wires off the tracks beside its south pins near the edge
+# keep the level's own wires off the tracks beside its south pins near the edge, and off the pin's own track above it
 # The level above reaches these pins from below, and reads the level's wires only as the abstract's obstructions.
-# An inner wire on the next track left it no legal way into sch_cmd[4] (run top-g3). Each obstruction is one track
-# wide, so that it needs no more than the layer's least spacing, and they go too before the database is saved.
+# An inner wire on the next track left it no legal way into sch_cmd[4] (run top-g3). A wire that left the pin upwards
+# on its own track ended just above it, inside the end-of-line keep-out of the top's wire into the pin (run rel3): the
+# level's wire must take a via inside the pin. Each obstruction is one track wide, so that it needs no more than the
+# layer's least spacing, and they go too before the database is saved.
 set pin_fences {}
 if {[info exists south_pin_keepout]} {
   set pin_layer [[ord::get_db_tech] findLayer $south_pin_layer]
   set pitch [$pin_layer getPitch]
   set width [$pin_layer getWidth]
+  set height [expr {round($south_pin_keepout * $dbu)}]
   foreach name $south_pins {
     set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach side {-1 1} {
       set track [expr {$centre + $side * $pitch}]
       lappend pin_fences [odb::dbObstruction_create $block $pin_layer [expr {$track - $width / 2}] 0 \
-        [expr {$track + $width / 2}] [expr {round($south_pin_keepout * $dbu)}]]
+        [expr {$track + $width / 2}] $height]
     }
+    # The obstruction on the pin's own track starts clear of the pin's end-of-line keep-out (0.048 um on M5), so that
+    # the pin and the obstruction raise no marker against each other; the same keep-out then bars any wire end there.
+    lappend pin_fences [odb::dbObstruction_create $block $pin_layer [$box xMin] \
+      [expr {[$box yMax] + round($south_pin_gap * $dbu)}] [$box xMax] $height]
   }
 }
 

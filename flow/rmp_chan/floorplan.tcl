@@ -46,7 +46,9 @@ if {$y < $band_bottom} { error "floorplan: west pins run out of the band at $y" 
 # place the south pins
 set x $south_pin_start
 foreach pin $south_pins {
-  place_pin -pin_name $pin -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name $pin -layer $south_pin_layer -location [list $x [expr {$south_pin_length / 2}]] \
+    -pin_size [list [expr {[[[ord::get_db_tech] findLayer $south_pin_layer] getWidth] / 1000.0}] $south_pin_length] \
+    -force_to_die_boundary
   set x [expr {$x + $south_pin_step}]
 }
 

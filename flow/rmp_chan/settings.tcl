@@ -45,8 +45,14 @@ set west_pin_step 0.192
 set south_pin_layer M5
 set south_pin_start 2.028
 set south_pin_step 0.432
-# inner wires keep off the tracks beside the south pins up to this height, in um
+# South pins reach 0.3 um into the partition, so that five M4 tracks (0.060 to 0.252 um) can take a via inside the pin.
+# At 0.084 um only the track at 0.060 fitted, and where that was taken the partition's wire left the pin upwards and
+# ended 0.047 um above it, inside the end-of-line keep-out of the top's wire into the pin (run rel3).
+set south_pin_length 0.3
+# inner wires keep off the pin's own track above the pin, and the tracks beside it, up to this height, in um
 set south_pin_keepout 1.2
+# gap between a south pin's top and the obstruction on its own track, in um: over the layer's end-of-line keep-out
+set south_pin_gap 0.06
 
 # floorplan: taps
 set tap_cell TAPCELL_ASAP7_75t_L
