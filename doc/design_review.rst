@@ -334,6 +334,8 @@ Faults found while closing the layout, each with its case as the layout showed i
        0.047 um above the pin. The top's wire into the pin ends under that stub, inside the M5 end-of-line keep-out:
        32 markers in the top's sign-off of run rel3, none in the router's own check.
      - medium
-     - Open: the partition's south pins should reach deeper, so that its connection lands inside the pin.
-     - ``routing`` of the top's sign-off (fails, in ``signoff/pending``)
+     - The south pins are 0.3 um deep, so that five M4 tracks and one M6 track can take a via inside each, and while
+       the partition routes, an obstruction on the pin's own track from 0.06 um above the pin to 1.2 um bars any
+       wire from leaving it upwards.
+     - ``routing`` of the top's sign-off (run top-g8, and the release run rel4)
 

@@ -6,7 +6,7 @@ Megapode-RMP is laid out in two levels. The channel partition ``rmp_chan`` is ha
 own logic and its two bitmap SRAMs fill the west end. The buses between the levels run east over the partitions on
 M6, in a band that every partition keeps free of M6. The flow that builds both levels is in ``flow/``, and the tools
 that run it are named in ``tools/README.rst``. Every figure below names the run that produced it, and the runs are
-listed in ``runs/table.rst``.
+listed in the run table (Runs, in ``runs/``).
 
 Channel partition
 -----------------
@@ -136,7 +136,10 @@ north to south:
      - ``cpl[0]`` to ``cpl[23]``
 
 The south pins lie on M5 on the south edge, from x = 2.028 um eastwards at 0.432 um (nine tracks), in this order from
-west to east:
+west to east. Each is 0.024 um wide and reaches 0.3 um into the partition, so that the partition's own wire can take a
+via inside the pin: at 0.084 um it left some pins upwards, and the top's wire into the pin then ended within that
+wire's end-of-line keep-out (design review, finding C9). While the partition routes, its wires keep off the pin's
+track from 0.06 um above the pin and off the tracks beside it, up to 1.2 um from the edge.
 
 .. list-table::
    :header-rows: 1
@@ -627,4 +630,4 @@ another saved stage, give the level and the stage as in ``flow/flow.mk``.
 
 To see it fail, mirror one remap SRAM and put an M6 obstruction into the band of a copy of the database, then run the
 check on that copy. It then reports the SRAM's orientation, the cells in its keep-out and the shape in the band, and
-exits with an error (record ``runs/floorplan-check-bad-input.rst``).
+exits with an error (record Floorplan check on a bad input).

@@ -414,7 +414,7 @@ The partition's budgets count from the mean clock arrival at its own registers.
 The partition's west pins lie on M4 from y = 82.476 um downwards every 0.192 um: ``req_valid``, ``req_data[0]`` to
 ``[62]``, ``req_credit``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``cfg_valid``, ``cfg_data[0]`` to ``[38]``,
 ``cpl[0]`` to ``[23]``. Its south pins lie on M5 from x = 2.028 um eastwards every 0.432 um, in the order of the
-block's south groups above.
+block's south groups above; each is 0.024 um wide and 0.3 um deep.
 
 Test
 ----

@@ -351,7 +351,7 @@ before the window, the bench before that last change caught 28 of 30 and 19 of 2
      - 19 of 20
 
 The last column comes from ``--only bench,coverage,mutants`` on each level with all twelve runs (run record
-``runs/tb-cases.rst``). At the top the three survivors are the request-bus credit's reset value and the two copy
+Range writes, open aborts and the word buffer). At the top the three survivors are the request-bus credit's reset value and the two copy
 tracker transitions listed below; the word buffer survivor is gone with entries 2 and 3. In this draw the decode
 error flag counting replays (``!t3_replay_q`` stuck at 1) was caught in ``+test=open_writes``, where the replays of
 the requests held at the abort set ``STATUS.DECODE_ERR``. The partition's two survivors are the copy-write wait

@@ -10,7 +10,7 @@ assumed 2,900 um2 of cells::
     [INFO IFP-0104] Effective utilization:                0.315
 
 At 31.5% the partition was far too large for the 52% target, so the outline was derived again from the synthesized
-area (``doc/floorplan.rst``, section Channel partition). The height is now set by the SRAMs south of the band, and the
+area (Megapode-RMP floorplan, section Channel partition). The height is now set by the SRAMs south of the band, and the
 width by the area.
 
 .. list-table::

@@ -68,4 +68,4 @@ complete run with ``--record`` passed::
     SIGNOFF PASS rmp_chan: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures are those of chan-f3 above, but for the drop (0.92%), since the feed points now come from the top's DEF
-(``runs/top-signoff.rst``). DRC ran on 36 of the die's 70 windows, as sign-off draws them.
+(record Top sign-off). DRC ran on 36 of the die's 70 windows, as sign-off draws them.

@@ -13,7 +13,7 @@ failed as it should::
 and exited with an error. On the unchanged databases of runs chan-p3 and top-p3 it passed (6,246 and 21,112 checks),
 on those of runs chan-p5 and top-p6 it passed (7,596 and 21,114 checks), and on those of runs chan-p6 and top-p9 it
 passes (7,597 and 21,116 checks). It also failed on run chan-p4, whose
-utilization was 60.2% (``chan-outline.rst``).
+utilization was 60.2% (record Partition outline from the first synthesis).
 
 Its first run on the top (run top-p2) failed for a fault of its own: three of the five scan chains seemed to stop
 half way, and 2,647 flops to be on no chain. Repair had buffered some flops' outputs for their functional loads, and

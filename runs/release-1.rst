@@ -29,7 +29,7 @@ at 0.95% on VDD and 1.23% on VSS against 2%. The top's sign-off found two faults
             fail final/test=open_writes: ... tag 057a9 to a line whose copy is held was not held
 
 Both nets had been led round over 114 and 125 um of M7 in the crowded band; the new bus repair stage routes such nets
-again on wide wires (record ``top-power-grid.rst`` has the grid, ``doc/design_review.rst`` finding C6). The gate-level
+again on wide wires (design review, finding C6). The gate-level
 fault was the bench's: on the netlist's trajectory four requests were still waiting in port 1's ingress, none had
 been sent (finding C7). The IR drop rows and the electrical rows of ``signoff/pending`` were removed.
 

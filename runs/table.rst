@@ -484,7 +484,7 @@ area (taps and macros aside) and the core's area.
      - 0; drc passed
      - as chan-f4
    * - top-pg0 to top-pg6
-     - power stage only, static drop of the partitions (see ``top-power-grid.rst``)
+     - power stage only, static drop of the partitions (see the record Top power grid over the partitions)
      - 
      - 
      - 

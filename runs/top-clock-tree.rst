@@ -22,7 +22,7 @@ The second tree (run top-c2) was sound, but the top missed hold on the south por
              -82.8   slack (VIOLATED)
 
 These nets join the top's ports straight to the partitions' pins, and no cell of the top can stand there. The partition
-now holds its south inputs itself, with a minimum input budget of -100 ps (``doc/floorplan.rst``, section Port
+now holds its south inputs itself, with a minimum input budget of -100 ps (Megapode-RMP floorplan, section Port
 budgets), at the cost of some setup slack on those inputs inside it.
 
 .. list-table::
@@ -68,5 +68,6 @@ budgets), at the cost of some setup slack on those inputs inside it.
 Run top-c4 came after new RTL (top-s4 and chan-s3). It left three hold ends short by 2.3 to 2.6 ps at the fast corner:
 two inside the top's queues and one on ``sch0_cmd[43]``, then a south output wired straight to ``u_chan0``. Its repair
 added 2,442 hold buffers, that of chan-c3 627. Run top-c6, on the top with port buffers and strong bus end buffers
-(record ``top-electrical.rst``), meets hold. These figures rest on the placer's wire estimates; sign-off's extracted
-figures of the routed levels are in ``chan-route.rst`` and ``top-electrical.rst``.
+(record Electrical checks of the routed top), meets hold. These figures rest on the placer's wire estimates; sign-off's extracted
+figures of the routed levels are in the records Routed partition and its sign-off timing, and Electrical checks
+of the routed top.

@@ -16,9 +16,9 @@ Three faults lay behind it:
 * ``req_data[2]`` and ``req_data[3]`` of every partition are constant, and one tie cell drove them over 230 um. A tie
   cell's net is not repaired either.
 * The 332 south ports were wired straight to the partitions' pins, with no buffer of the top's own (record
-  ``top-bus-repeaters.rst``).
+  Repeaters on the buses to the partitions).
 
-The south ports now have buffers in fenced pockets under the partitions (``doc/floorplan.rst``, section Keep-outs).
+The south ports now have buffers in fenced pockets under the partitions (Megapode-RMP floorplan, section Keep-outs).
 The pockets first cost setup (run top-p8, -24.5 ps): repair left a BUFx2 driving the ``cfg_data`` bus to ``u_chan3``
 over 230 um. Every bus to a partition now gets a BUFx16f at the top's end, kept from later resizing (run top-p9,
 +62.0 ps). In between, a run that should have taken this change did not redo its stage, because the layout stamps did

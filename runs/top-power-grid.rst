@@ -71,7 +71,7 @@ Fix
 
 ``flow/rmp_top/power.tcl`` now stops the die's M7 straps at the west end and gives each partition a macro grid of its
 own with M7 pairs every 5.4 um, the first 0.224 um from its west edge, joined to its M6 pins and to M8. The M8 pairs
-stand every 7.2 um. M9 and the bumps are unchanged (``flow/power_sources.py``), and doc/floorplan.rst (Power grid)
+stand every 7.2 um. M9 and the bumps are unchanged (``flow/power_sources.py``), and the Megapode-RMP floorplan (section Power grid)
 gives the calculation and the supply model.
 
 The partition was not rebuilt: its layout is byte for byte that of chan-f4. Its sign-off feed points moved to the
@@ -86,7 +86,7 @@ new crossings (``signoff/rmp_chan.toml``), and its full sign-off run chan-g1 gav
      - After
    * - Top static drop, VDD / VSS
      - 3.08% / 3.13%
-     - see the sign-off run of the top in runs/table.rst
+     - see the sign-off run of the top in the run table
    * - Partition static drop, VDD / VSS
      - 0.92% / 0.91%
      - 0.67% / 0.66% (chan-g1)

@@ -83,7 +83,7 @@ changes.
 - The partition's cell count is far below the statement of work's estimate, with the copy tracker at its largest
   allowed size. Nothing was padded.
 - The SRAMs have typical-only models, so their timing carries a doubled derate and figures that rest on them are
-  estimates (see `doc/integration.rst`, Caveats).
+  estimates (see Megapode-RMP integration, section Caveats).
 
 ## Release 1.0
 
