@@ -167,6 +167,51 @@ if {$top_mean eq ""} {
   }
 }
 
+# clock insertion delay of each group of registers and SRAMs, late and early, for the integration guide
+# Each line: clock, group, sinks, late least, late most, late mean, early least, early most (ps). The last lines give
+# the skew of the late arrivals across the whole block and within the top's own sinks.
+proc arrival_range {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $min eq "" || abs($max) > 1e9 || abs($min) > 1e9} continue
+    lappend late $max
+    lappend early $min
+  }
+  if {![llength $late]} { return "" }
+  return [list [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+set insertion_file [open $report_dir/insertion.$mode.[string tolower $corner].txt w]
+set groups [list clk top $top_pins]
+foreach partition $partitions {
+  if {[dict exists $partition_pins $partition]} {
+    lappend groups clk $partition [dict get $partition_pins $partition]
+  }
+}
+foreach clock_name {pclk} {
+  if {[llength [get_clocks -quiet $clock_name]]} {
+    lappend groups $clock_name all [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  }
+}
+foreach {clock_name group pins} $groups {
+  set range [arrival_range $pins]
+  if {$range eq ""} {
+    fail "no clock arrival at the sinks of $clock_name $group"
+    continue
+  }
+  puts $insertion_file [format "%-5s %-8s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock_name $group {*}$range]
+}
+set all_clk [arrival_range [all_registers -clock [get_clocks clk] -clock_pins]]
+set top_clk [arrival_range $top_pins]
+if {$all_clk ne "" && $top_clk ne ""} {
+  puts $insertion_file [format "skew clk all %.1f ps, top %.1f ps" \
+    [expr {[lindex $all_clk 2] - [lindex $all_clk 1]}] [expr {[lindex $top_clk 2] - [lindex $top_clk 1]}]]
+}
+close $insertion_file
+
 if {[llength $failures]} {
   puts "flat timing: rmp_top $mode $corner FAIL"
   exit 1
