@@ -328,7 +328,7 @@ Faults found while closing the layout, each with its case as the layout showed i
        router violations in run top-g3).
      - medium
      - While it routes, the partition holds one-track obstructions on M5 beside each south pin up to 1.2 um.
-     - Router violations of the top (0 in runs top-g4 to rel3)
+     - Router violations of the top (0 in runs top-g4 to rel4)
    * - C9
      - With C8, the partition's connection to four of its south pins leaves straight up the pin's track and ends
        0.047 um above the pin. The top's wire into the pin ends under that stub, inside the M5 end-of-line keep-out:

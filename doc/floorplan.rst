@@ -351,7 +351,7 @@ power stage of the top with the partitions' and SRAMs' power alone, which gives 
      - 1.43%
      - 1.77%
 
-The sign-off of the release layout (run rel3), with the top's own cells and the partitions' power from their runs,
+The sign-off of the release layout (run rel4), with the top's own cells and the partitions' power from their runs,
 gives 0.95% on VDD (at ``u_chan2``) and 1.23% on VSS (at ``u_chan0``), against the top's 2%.
 
 The M7 straps over a partition take 1.28 um of every 5.4 um, about 24% of its M7 tracks. The buses need little M7
@@ -504,7 +504,7 @@ Bus plan
 
 Every bus between the levels is one stage, from a register on one level to a register on the other, unrepeated over
 the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and ``req_credit`` where they
-arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run rel2
+arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run rel4
 (``make check-flat-timing``): both levels' final netlists with their extracted SPEF, in mode ``func``, with 5%
 derates, 25 ps of setup and 8 ps of hold uncertainty. Each is the worst path through the bus's pins of any of the four
 partitions, setup at SS and hold at SS or FF, whichever is less.
@@ -524,29 +524,29 @@ partitions, setup at SS and hold at SS or FF, whichever is less.
      - 1
      - none; end buffers only
      - none
-     - 221.1 (``u_chan2``)
-     - 46.0 (``u_chan0``, FF)
+     - 210.2 (``u_chan2``)
+     - 61.4 (``u_chan0``, FF)
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 132.3 (``u_chan3``)
-     - 58.3 (``u_chan0``, FF)
+     - 130.5 (``u_chan3``)
+     - 77.1 (``u_chan0``, FF)
    * - ``req_credit``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 323.0 (``u_chan3``)
-     - 58.8 (``u_chan1``, FF)
+     - 315.4 (``u_chan3``)
+     - 100.3 (``u_chan0``, FF)
    * - ``cpl``
      - M6, M7
      - 1
      - none; end buffers only
      - none
-     - 343.9 (``u_chan3``)
-     - 68.6 (``u_chan1``, FF)
+     - 303.9 (``u_chan3``)
+     - 98.8 (``u_chan0``, FF)
    * - ``sch{k}_*`` to the scheduler
      - M5
      - 0
@@ -573,7 +573,7 @@ constraints with the trees built, and annotates the top's SPEF and the partition
 runs in one session for each mode and corner. It fails if a file is missing or empty, if any driver of a loaded net
 has no parasitics, on a setup or hold miss, or if a partition's registers are clocked more than 30 ps from the top's
 (the allowance of the port budgets above). You run it with ``make check-flat-timing`` once both levels are finished,
-and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run rel2, which
+and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run rel4, which
 pass in every mode and corner:
 
 .. list-table::
@@ -585,32 +585,33 @@ pass in every mode and corner:
      - Hold (ps)
      - Partition registers against the top's, ``u_chan0`` to ``u_chan3`` (ps)
    * - func, SS
-     - +13.1
+     - +16.7
      - 0
-     - +2.3
-     - -2.8, -21.4, -14.8, -15.6
+     - +13.7
+     - -15.3, -7.9, -17.3, -18.1
    * - func, FF
-     - +254.3
+     - +247.2
      - 0
-     - +8.3
-     - +9.8, +8.3, +14.8, +19.6
+     - +7.0
+     - -3.2, +10.2, +10.3, +16.4
    * - shift, SS
-     - +700.8
+     - +692.3
      - 0
-     - +2.3
+     - +13.7
      - as in func
    * - shift, FF
-     - +793.1
+     - +790.1
      - 0
-     - +8.3
+     - +7.0
      - as in func
 
 In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
 not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
 
-The top's mean clock arrival is 439.6 ps at SS and 242.7 ps at FF in rel2. The partitions sit early at SS and late
-at FF because the balance stage centres each partition's two offsets on the top's mean. Their unrepeated clock wires
-take the same time at both corners, while the top's tree speeds up at FF with its cells.
+The top's mean clock arrival is 431.0 ps at SS and 245.9 ps at FF in rel4. The partitions sit early at SS and, but
+for ``u_chan0``, late at FF, because the balance stage chooses each partition's delay buffers against both offsets at
+once, in steps of one BUFx2 (about 23 ps at SS). Their unrepeated clock wires take the same time at both corners,
+while the top's tree speeds up at FF with its cells.
 
 In run top-f5, before the balance stage, ``u_chan2`` was clocked 40.5 ps after the top at SS and the check failed
 there, although setup and hold were met.

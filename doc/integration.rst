@@ -6,10 +6,9 @@ hard block ``rmp_top``, three times on the chip. Inside it, four copies of the c
 a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
 clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
 
-The figures come from the finished layouts of run rel2, both levels, unless a row names another run. The release
-layout of run rel3 is rel2's with two bus nets to ``u_chan3`` routed again on wide wires (``cfg_data[3]`` and
-``req_data[5]``), and its sign-off, flat timing and hand-off checks gave the same figures where this guide names
-rel3. The partition's layout is the same in rel1, rel2 and rel3, and each of them signed it off.
+The figures come from the finished layouts of the release run rel4 (release 1.1), both levels, each signed off
+there: sign-off of each level, ``make check-flat-timing``, ``make handoff`` and the checks of the views, all on
+that one build.
 
 Views
 -----
@@ -183,7 +182,7 @@ The block's static drop was computed with your bumps modelled as follows, and yo
    * - Feed model
      - Each bump is a 16 um pad on the one strap of its net under it, fed as five points 4 um apart along the strap
    * - Current per bump
-     - About 4.4 mA on each net: 122.7 mW at 0.7 V over 40 bumps (power of sign-off run top-g2)
+     - About 4.4 mA on each net: 123.0 mW at 0.7 V over 40 bumps (power of the top's sign-off in rel4)
 
 .. list-table::
    :header-rows: 1
@@ -195,23 +194,22 @@ The block's static drop was computed with your bumps modelled as follows, and yo
    * - Static drop of the top
      - 2%
      - 0.95% (VDD, at ``u_chan2``), 1.23% (VSS, at ``u_chan0``)
-     - release sign-off of rel3
+     - sign-off of rel4
    * - Static drop of the partition, from its M6 pins
      - 1%
      - 0.67% (VDD), 0.66% (VSS), at the device remap SRAM
-     - sign-off run chan-g1, fed at the 144 points on each net where the top's M7 pairs cross its M6 pins, as in rel2
+     - sign-off of rel4, fed at the 144 points on each net where the top's M7 pairs cross its M6 pins
    * - Power of the block, sustained workload (``test=workload``), TT
      -
-     - 122.7 mW, of which 112.2 mW in the partitions and SRAMs
-     - sign-off run top-g2, on the top's layout before rel2
+     - 123.0 mW, of which 112.9 mW in the partitions and SRAMs
+     - sign-off of rel4
    * - Power of one partition, same workload, TT
      -
-     - 25.2 mW
-     - sign-off run chan-g1
+     - 25.4 mW
+     - sign-off of rel4
 
-The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. Run
-chan-g1 was made on the partition's layout before its last route change, which moved signal wires beside its south
-pins and left the grid alone. No sign-off report gives the power at SS. Leakage there is several times that at TT,
+The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
+sign-off report gives the power at SS. Leakage there is several times that at TT,
 so you must not take the TT figure for the SS power.
 
 Clocks and resets
@@ -219,8 +217,8 @@ Clocks and resets
 
 ``clk`` (888.89 ps in ``func``, 10 ns in ``shift``) clocks everything but the APB slave, which runs on ``pclk``
 (10 ns). The two are asynchronous. The insertion delay below runs from the clock pin, driven with an ideal edge, to
-the clock pins of the registers and SRAMs, from flat timing of both levels of rel2 with extracted parasitics and 5%
-derates.
+the clock pins of the registers and SRAMs, from flat timing of both levels of rel4 with extracted parasitics and 5%
+derates (``make check-flat-timing``, which writes them to ``build/checks/flat_timing/insertion.func.CORNER.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -231,29 +229,30 @@ derates.
      - FF, late (ps)
      - FF, early (ps)
    * - ``clk``, top (8,906)
-     - 421.6 to 465.5, mean 439.6
-     - 367.3 to 404.5
-     - 234.0 to 260.2, mean 242.7
-     - 204.9 to 226.5
+     - 416.5 to 458.7, mean 431.0
+     - 362.3 to 397.6
+     - 237.3 to 265.0, mean 245.9
+     - 207.3 to 231.6
    * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
-     - 408.4 to 442.5, means 436.8, 418.2, 424.8, 424.0
-     - 352.7 to 381.7
-     - 243.6 to 270.1, means 252.5, 250.9, 257.5, 262.3
-     - 212.3 to 234.4
+     - 405.1 to 432.0, means 415.7, 423.1, 413.6, 412.9
+     - 348.7 to 370.6
+     - 237.1 to 271.0, means 242.6, 256.1, 256.2, 262.3
+     - 205.9 to 236.5
    * - ``pclk`` (86)
-     - 64.7 to 65.8
-     - 54.9 to 55.7
-     - 37.8 to 38.9
-     - 32.5 to 33.3
+     - 64.4 to 65.6
+     - 54.6 to 55.4
+     - 37.2 to 39.0
+     - 32.0 to 33.3
 
-The skew of ``clk`` across the whole block is 57.1 ps at SS and 36.1 ps at FF (late arrivals). Within the top's own
-sinks it is 43.9 ps at SS and 26.2 ps at FF. Against the top's mean, the partitions' registers are clocked 2.8 to
-21.4 ps early at SS and 8.3 to 19.6 ps late at FF, within the 30 ps that the partitions' port budgets allow.
+The skew of ``clk`` across the whole block is 53.6 ps at SS and 33.9 ps at FF (late arrivals). Within the top's own
+sinks it is 42.2 ps at SS and 27.7 ps at FF. Against the top's mean, the partitions' registers are clocked 7.9 to
+18.1 ps early at SS, and from 3.2 ps early to 16.4 ps late at FF, within the 30 ps that the partitions' port budgets
+allow.
 
 Each partition's clock pin is driven by a BUFx12f of its own over a 0.16 um wide wire on M6 and M7, with BUFx2 delay
-buffers ahead of it (two, none, one and three for ``u_chan0`` to ``u_chan3``). The unrepeated wire to a far partition
-takes the same time at both corners while the cells speed up at FF, so the delays were chosen to put each partition's
-SS and FF offsets either side of the top's mean.
+buffers ahead of it (two, one, one and two for ``u_chan0`` to ``u_chan3`` in rel4). The unrepeated wire to a far
+partition takes the same time at both corners while the cells speed up at FF, so the layout's clock balance stage
+measures both corners on the extracted layout and chooses the delays against both at once.
 
 Each reset passes a plain two-stage synchronizer in every domain it reaches.
 
@@ -335,11 +334,11 @@ held stable for two cycles of the receiving clock behind a synchronized handshak
 
 The hand-off SDC gives the same budgets as plain numbers from the ideal clock edge at the clock pin, so it needs no
 script of the sign-off installation. Each input delay is the budget plus the clock arrival at the register nearest the
-mean (``clk`` at SS in rel2: 431.6 ps late and 375.0 ps early, so ``ing0_valid`` gets 901.6 and 375.0 ps). Each output delay
+mean (``clk`` at SS in rel4: 435.0 ps late and 377.9 ps early, so ``ing0_valid`` gets 905.0 and 377.9 ps). Each output delay
 is the budget less that arrival, moved further by the clock reconvergence credit that the timer gives an output
 against a register's clock, port by port. The numbers therefore differ from corner to corner. ``make
 check-handoff-sdc`` shows that every port's setup and hold slack under the hand-off SDC is within 0.5 ps of the
-project's SDC, in both modes and at all three corners. In rel2 the largest difference was 0.001 ps.
+project's SDC, in both modes and at all three corners. In rel4 the largest difference was 0.001 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -347,7 +346,7 @@ Timing views
 Time the views with the 5% early and late cell derates that you set on every cell. Their setup and hold arcs already
 hold the block's derates, and their clock-to-output arcs take yours. ``make check-views`` puts the SS and FF views in
 a netlist of their own and compares every data port's setup and hold slack with flat timing of the finished layout,
-with the same constraints. In rel2 the largest difference was 1.20 ps at SS and 0.69 ps at FF (limit 2 ps), over
+with the same constraints. In rel4 the largest difference was 0.89 ps at SS and 0.71 ps at FF (limit 2 ps), over
 1,150 port slacks. ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets.
 
 The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
@@ -359,9 +358,9 @@ Bus plan and partitions
 
 Every bus between the top and a partition is one stage, from a register on one level to a register on the other,
 unrepeated over the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and
-``req_credit`` where they arrive. Slacks are from flat timing of run rel2 in mode ``func``, setup at SS and the
-lesser hold slack of SS and FF. Over the whole block, flat timing of rel2 meets setup by 13.1 ps at SS and hold by
-2.3 ps at SS and 8.3 ps at FF, in both modes.
+``req_credit`` where they arrive. Slacks are from flat timing of run rel4 in mode ``func``, setup at SS and the
+lesser hold slack of SS and FF, the worst of the four partitions. Over the whole block, flat timing of rel4 meets
+setup by 16.7 ps at SS and hold by 13.7 ps at SS and 7.0 ps at FF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -372,20 +371,20 @@ lesser hold slack of SS and FF. Over the whole block, flat timing of rel2 meets 
      - Hold slack (ps)
    * - ``req_valid``, ``req_data``
      - M6, M7
-     - 221.1
-     - 46.0
+     - 210.2
+     - 61.4
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
-     - 132.3
-     - 58.3
+     - 130.5
+     - 77.1
    * - ``req_credit``
      - M6, M7
-     - 323.0
-     - 58.8
+     - 315.4
+     - 100.3
    * - ``cpl``
      - M6, M7
-     - 343.9
-     - 68.6
+     - 303.9
+     - 98.8
    * - ``sch{k}_*``
      - M5, from the partition's south pins straight down to the block's ports through one port buffer
      - in the block's sign-off
@@ -448,18 +447,15 @@ Each partition buffers both inputs next to its pins, which load the top's wires 
 That is 21 chains and 21,941 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
 odd. The reset synchronizers' first stages are on no chain.
 
-``make check-scan`` traced every chain of both finished netlists of rel2 and simulated a pseudo-random sequence
+``make check-scan`` traced every chain of both finished netlists of rel4 and simulated a pseudo-random sequence
 through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
 many cycles as it has flops, and the 128 bits after that equalled its input.
 
 Caveats
 -------
 
-* The top's sign-off of rel2 had not finished when this guide was updated, so its static drop is pending (see
-  Power) and its electrical check has not been seen to pass on rel2. In flat timing of rel2, ``scan_en`` reaches
-  ``u_chan3`` with 21 ps of slew at SS, where run top-g2 failed with 310 ps.
-* The power of the block is from sign-off run top-g2 and the partition's drop and power from run chan-g1, both on
-  layouts before rel2.
+* The static drop assumes the bump model under Power; with half the bumps (two rows) the top's drop was 1.43% on
+  VDD and 1.77% on VSS at its power stage (run top-pg6, before release 1.1), not re-run on rel4.
 * Over the block, M8 is free only in 2.8 um gaps (see Layers).
 * Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
 * The power figures are at TT. None is given at SS.

@@ -103,9 +103,29 @@ self-test, ``make check-scan`` and ``make check-skew``. Every target passed, and
      - 347 ps, 42 ps
      - 350 ps, 45 ps
 
-The insertion delays and the slews at the partitions' test control pins in the integration guide were read in a flat
-session of rel2 set up as ``checks/flat_timing.tcl`` sets it up (case analysis on ``scan_en`` and ``test_mode``
-removed for the slews). That session is not a make target. Its mean arrivals equal those of the flat timing check.
+For rel2, the insertion delays in the integration guide were read in a flat session set up as
+``checks/flat_timing.tcl`` sets it up, which was not a make target.
+
+Run rel4
+--------
+
+On the release build of rel4, ``make handoff`` wrote the 26 files in 104 s, and ``make check-handoff-sdc``, ``make
+check-views`` and their self-tests passed, each self-test seeing its check fail::
+
+  handoff: 26 files under build/handoff
+  view check: 1150 port slacks compared, largest difference 0.89 ps (at most 2.0)
+  view check: rmp_top ss PASS
+  view check: 1150 port slacks compared, largest difference 0.71 ps (at most 2.0)
+  view check: rmp_top ff PASS
+  handoff sdc check: 1156 slacks compared, largest difference 20.000 ps (at most 0.5)
+  handoff sdc check: rmp_top func SS FAIL
+  view check: 1150 port slacks compared, largest difference 21.82 ps (at most 2.0)
+  view check: rmp_top ss FAIL
+
+The hand-off SDC's largest port slack difference was 0.001 ps over the 12 level, mode and corner runs. In the view,
+``rst_n`` and ``presetn`` read 343 ps and 45 ps more setup slack than flat at SS. The insertion delays of the
+integration guide now come from ``make check-flat-timing``, which writes them for each mode and corner
+(``build/checks/flat_timing/insertion.MODE.CORNER.txt``, commit e731fe8), run again on the rel4 build.
 
 Not judged or not run
 ---------------------

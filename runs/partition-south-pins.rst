@@ -62,8 +62,10 @@ abstract and views. Sign-off's routing check of top-g8 alone (``signoff run --on
             fail pending/rules/Lef58EolKeepOut/M5: nothing fails under the pending row
             rmp_top:routing:rules/Lef58EolKeepOut/M5: remove the row
 
-Every rule passed; the only failure was the pending row, which was then removed. The partition's full sign-off of
-chan-f5 and the release run rel4 follow in the run table and in the release record.
+Every rule passed; the only failure was the pending row, which was then removed. The partition's own sign-off of
+chan-f5 passed all 29 checks (setup +103.3 ps, hold +7.3 ps), and the release run rel4, built from a clean checkout
+of the fix, gave SIGNOFF PASS on both levels (``PASS  routing  6 of 6 items passed`` on the top; record Release 1.0
+and 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,9 @@ chan-f5 and the release run rel4 follow in the run table and in the release reco
      - +102.9 / +25.2 (finish)
      - +16.6 / +15.3 (finish)
      - passes (all rules)
+   * - rel4 (release, clean checkout)
+     - 0.024 x 0.3
+     - 0
+     - +103.3 / +7.3 (sign-off)
+     - +26.6 / +6.9 (sign-off)
+     - passes (6 of 6 items)

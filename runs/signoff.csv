@@ -5,35 +5,35 @@ rmp_chan,bench_latency_spread_cycles,0
 rmp_chan,bench_requests_per_cycle,2
 rmp_chan,bench_workload_end_ns,9586
 rmp_chan,bench_workload_start_ns,2482
-rmp_chan,cell_area_um2,1975.28
+rmp_chan,cell_area_um2,1988.95
 rmp_chan,core_area_um2,6088.61
 rmp_chan,die_area_um2,6394.67
 rmp_chan,excepted_endpoints,5
 rmp_chan,exceptions,7
-rmp_chan,hold_slack_ns,0.00812
+rmp_chan,hold_slack_ns,0.007268
 rmp_chan,max_delays_ns,0.88889
 rmp_chan,period_ns,0.88889
-rmp_chan,power_mw,25.4095
-rmp_chan,setup_slack_ns,0.091089
+rmp_chan,power_mw,25.3846
+rmp_chan,setup_slack_ns,0.103296
 rmp_chan,synth_cells,7598
 rmp_chan,timed_endpoints,13773
-rmp_chan,wire_length_um,69587.7
+rmp_chan,wire_length_um,69365.6
 rmp_top,bench_cycles,10907
 rmp_top,bench_latency_cycles,12
 rmp_top,bench_latency_spread_cycles,0
 rmp_top,bench_requests_per_cycle,2
 rmp_top,bench_workload_end_ns,9586
 rmp_top,bench_workload_start_ns,2482
-rmp_top,cell_area_um2,6987.44
+rmp_top,cell_area_um2,7002
 rmp_top,core_area_um2,40026.2
 rmp_top,die_area_um2,43768.9
 rmp_top,excepted_endpoints,326
 rmp_top,exceptions,16
-rmp_top,hold_slack_ns,0.008072
+rmp_top,hold_slack_ns,0.006902
 rmp_top,max_delays_ns,0.88889
 rmp_top,period_ns,0.88889
-rmp_top,power_mw,123.392
-rmp_top,setup_slack_ns,0.028007
+rmp_top,power_mw,122.973
+rmp_top,setup_slack_ns,0.026577
 rmp_top,synth_cells,27865
 rmp_top,timed_endpoints,38032
-rmp_top,wire_length_um,366179
+rmp_top,wire_length_um,366936

@@ -7,34 +7,34 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level (release run rel3): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level (release run rel4): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: partition signed off, top not signed off.** The release run rel3 (one `make signoff` from a clean
-checkout) gave SIGNOFF PASS on `rmp_chan`. On `rmp_top` every check passed but `routing`, which found 32
-end-of-line keep-out markers where the top's wires meet four south pins of each partition (see Open items). Static
-drop, electrical limits, setup and hold at every corner, equivalence, the gate-level runs, DRC and LVS pass on the
-top, and the project's own checks, flat timing across both levels included, pass.
+**Status: both levels signed off.** The release run rel4, one `make signoff` from a clean checkout of commit
+`e424daf`, gave SIGNOFF PASS on `rmp_chan` (28 checks) and on `rmp_top` (29 checks), and every check of the
+project's own passed: scan shift, skew, SLVT share, four-state reset, flat timing across both levels and the
+floorplan check. Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the release run rel3: one `make signoff` from a clean checkout of commit `f860780`, which
-built both levels to GDS, signed off each and ran the project's own checks (record `runs/release-1.rst`).
+Every figure comes from the release run rel4: one `make signoff` from a clean checkout of commit `e424daf`, which
+built both levels to GDS, signed off each and ran the project's own checks in 4,460 s (record Release 1.0 and 1.1,
+in `runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888.89 ps, WNS >= 0 | partition +91.1 ps, top +28.0 ps (sign-off); flat +13.1 ps | sign-off, `make check-flat-timing` |
-| Hold at SS and FF | >= 0 | partition +8.1 ps, top +8.1 ps (sign-off); flat +2.1 ps at SS, +8.3 ps at FF | sign-off, `make check-flat-timing` |
-| Partition clocks against the top's mean | within 30 ps (port budgets) | -21.4 to -2.8 ps at SS, +8.3 to +19.4 ps at FF | `make check-flat-timing` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888.89 ps, WNS >= 0 | partition +103.3 ps, top +26.6 ps (sign-off); flat +16.7 ps | sign-off, `make check-flat-timing` |
+| Hold at SS and FF | >= 0 | partition +7.3 ps, top +6.9 ps (sign-off); flat +13.7 ps at SS, +7.0 ps at FF | sign-off, `make check-flat-timing` |
+| Partition clocks against the top's mean | within 30 ps (port budgets) | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF | `make check-flat-timing` |
 | Static IR drop | top 2%, partition 1% (3% in all) | top 0.95% VDD, 1.23% VSS, partition 0.67% VDD, 0.66% VSS | sign-off `ir` |
 | Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | bench `test=workload` |
 | Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | bench `test=latency` |
 | Partition utilization | 52% | 52.0% planned | floorplan check |
 | Channels between partitions | <= 12 um | 10.08 um | floorplan check |
-| SLVT share | <= 25% of cells | partition 1.6%, top 4.5% | `make check-slvt` |
+| SLVT share | <= 25% of cells | partition 1.7%, top 4.1% | `make check-slvt` |
 | Partition cells | about 24,000 (estimate), at most 16,000 (limit) | 7,598 at 48 tracker entries | sign-off `size` |
 | Top cells | about 15,000 (estimate), at most 57,000 (limit) | 27,865 at synthesis | sign-off `size` |
 | Outline | partition 6,400 um2, top 43,800 um2 | 6,394.7 um2 (66.528 x 96.12 um), 43,768.9 um2 (431.136 x 101.52 um) | sign-off `goals` |
-| Power at TT, sustained workload | | partition 25.4 mW, block 123.4 mW | sign-off `power` |
+| Power at TT, sustained workload | | partition 25.4 mW, block 123.0 mW | sign-off `power` |
 | Partition routes on reserved M6 tracks | none | none | floorplan check |
 
 ## Using it
@@ -75,28 +75,28 @@ changes.
 
 ## Open items
 
-- `rmp_top` sign-off, check `routing`: 32 end-of-line keep-out markers on M5 at four south pins of each partition
-  (`signoff/pending`). The partition's own wires were kept off the tracks beside its south pins (so that the top can
-  reach them after run top-g3). Its connection to four pins now leaves straight up the
-  pin's track and ends just above the pin, and the top's wire into the pin ends under it. The router's own check
-  counts none of them. The fix is deeper south pins on the partition, then a rebuild and sign-off of both levels.
+Nothing is open in sign-off. What the project leaves to the chip or could not judge:
+
 - The partition's cell count is far below the statement of work's estimate, with the copy tracker at its largest
   allowed size. Nothing was padded.
 - The SRAMs have typical-only models, so their timing carries a doubled derate and figures that rest on them are
   estimates (see Megapode-RMP integration, section Caveats).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `f860780`, on which the release run rel3 was made: `make signoff` from a clean checkout,
-then `make handoff`, `make check-handoff-sdc` and `make check-views` on the same build (all three passed). Later
-commits change documents and run records only.
+Release 1.1 is commit `e424daf`, on which the release run rel4 was made: `make signoff` from a clean checkout, then
+`make check-flat-timing`, `make handoff`, `make check-handoff-sdc` and `make check-views` on the same build, with
+the later commit `e731fe8`, which only adds a clock insertion report to the flat timing check (all passed). Later
+commits change documents, run records and pictures only.
 
-| Level | Sign-off of rel3 |
+| Level | Sign-off of rel4 |
 |---|---|
 | `rmp_chan` | SIGNOFF PASS, 28 checks |
-| `rmp_top` | not signed off: 28 checks pass, `routing` fails (32 markers, in `signoff/pending`) |
+| `rmp_top` | SIGNOFF PASS, 29 checks |
 
-Open item of `signoff/pending`: `rmp_top:routing:rules/Lef58EolKeepOut/M5`, the partitions' south pins, as above.
+Release 1.0 was commit `f860780` (run rel3): the partition signed off, the top failing `routing` alone on 32
+end-of-line keep-out markers at four south pins of each partition. Release 1.1 makes the partition's south pins
+0.3 um deep and keeps the partition's wires off each pin's track above it (design review, finding C9).
 
 ## RTL freeze
 
