@@ -100,7 +100,7 @@ end-of-line keep-out markers at four south pins of each partition. Release 1.1 m
 
 ## RTL freeze
 
-The RTL was frozen at commit `ab44237`. One change followed, with its reason in its commit and in
-`runs/tb-cases.rst`: the bitmap word buffer of `top_bitmap` went from four entries to the two that the copy window
+The RTL was frozen at commit `ab44237`. One change followed, with its reason in its commit and in the run record
+Range writes, open aborts and the word buffer: the bitmap word buffer of `top_bitmap` went from four entries to the two that the copy window
 allows, because no legal sequence used the other two (commit `f96cf40`). An RTL change needs a reason from a report,
 a review or a failing test, named in its commit message and its run record.
