@@ -266,5 +266,11 @@ all 12 level, mode and corner runs (largest difference 0.001 ps against 0.5 ps);
 port slacks, largest difference 0.89 ps at SS and 0.71 ps at FF against 2 ps); and ``make check-handoff-sdc-selftest``
 and ``make check-views-selftest`` each saw their check fail on its bad input (20.000 ps and 21.82 ps). ``make
 pictures`` and ``make pictures-routed`` drew the layout pictures in ``runs/``. ``runs/signoff.csv`` holds the figures
-that both sign-off runs of rel4 recorded. Not run on rel4: the other self-tests of the project's checks (each was
+that both sign-off runs of rel4 recorded. Last, ``signoff run --release`` of each level on the same build (the release
+bars, with nothing open and the run's figures compared with ``runs/signoff.csv``) passed::
+
+    SIGNOFF PASS rmp_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run on rel4: the other self-tests of the project's checks (each was
 seen to fail on its bad input in earlier runs, named in ``checks/README.rst``), and ``make model``.

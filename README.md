@@ -86,8 +86,9 @@ Nothing is open in sign-off. What the project leaves to the chip or could not ju
 
 Release 1.1 is commit `e424daf`, on which the release run rel4 was made: `make signoff` from a clean checkout, then
 `make check-flat-timing`, `make handoff`, `make check-handoff-sdc` and `make check-views` on the same build, with
-the later commit `e731fe8`, which only adds a clock insertion report to the flat timing check (all passed). Later
-commits change documents, run records and pictures only.
+the later commit `e731fe8`, which only adds a clock insertion report to the flat timing check (all passed). On the
+same build, `signoff run --release` (the release bars: nothing open, figures within 2% of `runs/signoff.csv`) gave
+SIGNOFF PASS on both levels. Later commits change documents, run records and pictures only.
 
 | Level | Sign-off of rel4 |
 |---|---|
