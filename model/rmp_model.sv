@@ -395,6 +395,11 @@ package rmp_model;
     return cmd;
   endfunction
 
+  // MIG_STATE.QUIET: pause set, walker in WALK (state 2) and no copy outstanding
+  function automatic bit mig_quiet(bit pause, int state, int outstanding);
+    return pause && state == 2 && outstanding == 0;
+  endfunction
+
   // Readable form of a command
   function automatic string cmd_text(logic [63:0] cmd);
     return $sformatf("op %0d sub %0d rank %0d bg %0d bank %0d row %05h col %02h tag %05h pri %0d dev %0d/%0h/%0d",

@@ -140,6 +140,12 @@ module rmp_scoreboard
   longint   copy_write_wait;
   longint   last_copy_write;
 
+  // migration pause: while set, no copy-read may reach the held pointer
+  bit       pause_hold_on;
+  int       pause_region;
+  int       pause_index;
+  longint   pause_reads;
+
   initial begin
     checking = 0;
     errors = 0;
@@ -209,6 +215,10 @@ module rmp_scoreboard
     done_times.delete();
     copy_failures = 0;
     copies_done = 0;
+    pause_hold_on = 0;
+    pause_region = 0;
+    pause_index = 0;
+    pause_reads = 0;
   endfunction
 
   // Start a migration pass as MIG_CTRL.enable is written
@@ -226,6 +236,18 @@ module rmp_scoreboard
     if (mig_disable_start == NEVER)
       mig_disable_start = t_start;
     mig_disable_done = t_done;
+  endfunction
+
+  // The walk is paused with its issue pointer at this line: every later copy-read must lie below it
+  function automatic void pause_hold(int region, int index);
+    pause_hold_on = 1;
+    pause_region = region;
+    pause_index = index;
+  endfunction
+
+  // The pause is being cleared: copy-reads may go on from the pointer
+  function automatic void pause_release();
+    pause_hold_on = 0;
   endfunction
 
   // Forget every request in flight (rst_n)
@@ -586,6 +608,11 @@ module rmp_scoreboard
       error($sformatf("copy-read reuses tracker entry %0d still in flight", entry));
     if (outstanding >= MAX_OUTSTANDING)
       error($sformatf("copy-read with %0d copies outstanding", outstanding));
+    if (pause_hold_on && (next_region > pause_region || (next_region == pause_region && next_index >= pause_index))) begin
+      pause_reads++;
+      error($sformatf("copy-read of line %0d of region %0d while the walk is paused with its pointer at line %0d of region %0d",
+                      next_index, next_region, pause_index, pause_region));
+    end
 
     // the copy was injected once the copy 32 places earlier had completed
     t_low = mig_enable_time;
@@ -718,6 +745,13 @@ module rmp_scoreboard
     if (!copies.exists(key))
       return 0;
     return copies[key].state == COPY_DONE;
+  endfunction
+
+  // Cycle of the copy-read of a line of the walk, or -1
+  function automatic longint copy_read_time(int key);
+    if (!copies.exists(key))
+      return -1;
+    return copies[key].t_read;
   endfunction
 
   // Count requests still owed a command

@@ -64,7 +64,14 @@ package rmp_cases;
   localparam logic [11:0] CFG_TARGET_ADDR = 12'h040;
   localparam logic [11:0] CFG_DATA_ADDR = 12'h044;
   localparam logic [11:0] RANGE_ADDR = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h524d_5001;
+  // release 1.2 (release 1.1 read 0x524D5001)
+  localparam logic [31:0] ID_VALUE = 32'h524d_5002;
+
+  // bits that MIG_CTRL stores (enable, channel, rank, pause) and the bits of MIG_STATE that can read 1
+  localparam logic [31:0] MIG_CTRL_BITS = 32'h0000_007f;
+  localparam logic [31:0] MIG_CTRL_PAUSE = 32'h0000_0040;
+  localparam logic [31:0] MIG_STATE_BITS = 32'h0000_3f87;
+  localparam logic [31:0] MIG_STATE_QUIET = 32'h0000_0080;
 
   // Addresses that no register decodes. Each address bit from 7 up appears alone and on top of a
   // register's address, so that such a bit stuck at 0 lands on a mapped register.
