@@ -139,6 +139,7 @@ module rmp_top (
 
   // registers
   logic        mig_enable;
+  logic        mig_pause;
   logic [1:0]  mig_channel;
   logic [2:0]  mig_rank;
   logic [15:0] mig_last;
@@ -269,6 +270,7 @@ module rmp_top (
     .t3_qos(t3_out_qos),
     .t3_write(t3_out_write),
     .mig_enable(mig_enable),
+    .mig_pause(mig_pause),
     .mig_channel(mig_channel),
     .mig_rank(mig_rank),
     .mig_last(mig_last),
@@ -343,6 +345,7 @@ module rmp_top (
     .cpl(cpl),
     .port_enable(port_enable),
     .mig_enable(mig_enable),
+    .mig_pause(mig_pause),
     .mig_channel(mig_channel),
     .mig_rank(mig_rank),
     .mig_last(mig_last),

@@ -15,6 +15,7 @@ module top_migrate (
 
   // migration registers
   input  logic        mig_enable,
+  input  logic        mig_pause,
   input  logic [1:0]  mig_channel,
   input  logic [2:0]  mig_rank,
   input  logic [15:0] mig_last,
@@ -232,6 +233,7 @@ module top_migrate (
     .clk(clk),
     .rst_n(rst_n),
     .mig_enable(mig_enable),
+    .mig_pause(mig_pause),
     .mig_channel(mig_channel),
     .mig_rank(mig_rank),
     .mig_last(mig_last),

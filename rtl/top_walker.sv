@@ -5,6 +5,7 @@ module top_walker (
 
   // MIG_CTRL and MIG_LAST
   input  logic        mig_enable,
+  input  logic        mig_pause,
   input  logic [1:0]  mig_channel,
   input  logic [2:0]  mig_rank,
   input  logic [15:0] mig_last,
@@ -93,8 +94,9 @@ module top_walker (
   assign window_open = !group_end || ((trailing_count_q == 7'd0) && !trailing_buffered);
 
   // decide the injection
-  assign inject = (state_q == S_WALK) && mig_enable && (outstanding_q < 6'(rmp_pkg::COPY_ENTRIES))
-                  && !pointer_q[15] && queue_room && !lane_busy && window_open;
+  assign inject = (state_q == S_WALK) && mig_enable && !mig_pause
+                  && (outstanding_q < 6'(rmp_pkg::COPY_ENTRIES)) && !pointer_q[15] && queue_room && !lane_busy
+                  && window_open;
 
   assign mig_done = (state_q == S_DONE) && mig_enable && (region_q == mig_last);
 
