@@ -6,10 +6,6 @@ SHELL := /bin/bash
 
 LEVELS := rmp_chan rmp_top
 
-# the release's top: rmp_top_eco, release 1.1's finished top with the ECOs of release 1.2; rmp_top for release 1.1
-TOP_LEVEL ?= rmp_top_eco
-ECO := build/rmp_top_eco
-
 .PHONY: all sim model ci ci-floorplan-check check-lock signoff clean
 
 all: ci
@@ -19,9 +15,6 @@ include flow/flow.mk
 
 # views of both finished levels for the chip
 include flow/handoff.mk
-
-# the migration pause of release 1.2, an ECO on the finished top
-include eco/pause/eco.mk
 
 # the project's own checks
 include checks/checks.mk

@@ -4,13 +4,10 @@
 # list) and TOP before they run it.
 KIT_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 
-# RTL of the checked top
-CHECK_RTL := $(if $(filter rmp_top_eco,$(TOP_LEVEL)),build/eco/pause/rtl,rtl)
-
 # layout stages in flow order: each check takes the latest one saved, or CHECK_STAGE when given
-ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance bus_repair eco final
-CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance bus_repair eco final
-TREE_STAGES := clock_tree route clock_balance bus_repair eco final
+ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance bus_repair final
+CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance bus_repair final
+TREE_STAGES := clock_tree route clock_balance bus_repair final
 latest_stage = $$(if [ -n "$(CHECK_STAGE)" ]; then echo $(CHECK_STAGE); else \
   for each in $(1); do if [ -f build/$$level/$$each.odb ]; then echo $$each; fi; done | tail -n 1; fi)
 
@@ -18,8 +15,8 @@ latest_stage = $$(if [ -n "$(CHECK_STAGE)" ]; then echo $(CHECK_STAGE); else \
   check-skew check-skew-selftest
 
 # four-state reset simulation of the RTL
-check-reset-x: $(if $(filter rmp_top_eco,$(TOP_LEVEL)),$(ECO_SOURCE)/applied)
-	@if RTL_DIR=$(CHECK_RTL) SIM_CMD='$(SIM_CMD)' bash checks/reset_x/run.sh; then echo "check-reset-x: PASS"; \
+check-reset-x:
+	@if RTL_DIR=rtl SIM_CMD='$(SIM_CMD)' bash checks/reset_x/run.sh; then echo "check-reset-x: PASS"; \
 	  else echo "check-reset-x: FAIL"; exit 1; fi
 
 check-reset-x-selftest:
@@ -29,7 +26,7 @@ check-reset-x-selftest:
 # scan shift through every chain of the latest stitched netlist of each level, the partition first
 check-scan:
 	@failed=0; rm -rf build/checks/scan_shift/rmp_chan build/checks/scan_shift/rmp_top; mkdir -p build/checks/scan_shift; \
-	for level in rmp_chan $(TOP_LEVEL); do \
+	for level in rmp_chan rmp_top; do \
 	  stage=$(call latest_stage,$(CHECK_STAGES)); \
 	  if [ -z "$$stage" ]; then echo "scan shift: no stitched database of $$level"; failed=1; continue; fi; \
 	  netlist=build/checks/scan_shift/$$level.$$stage.v; \
@@ -37,9 +34,8 @@ check-scan:
 	  if ! NETLIST=$$netlist $(call pnr_cmd,$$level,$$stage,checks/scan_shift/write_netlist.tcl) \
 	      > build/checks/scan_shift/$$level.netlist.log 2>&1; then \
 	    tail -5 build/checks/scan_shift/$$level.netlist.log; echo "scan shift: $$level FAIL"; failed=1; continue; fi; \
-	  stitch_log=build/$$level/scan_stitch.log; if [ $$level = rmp_top_eco ]; then stitch_log=build/$$level/eco.log; fi; \
-	  SIM_CMD='$(SIM_CMD)' KIT_VERILOG="$(KIT_VERILOG)" bash checks/scan_shift/run.sh --level $${level%_eco} \
-	    --netlist $$netlist --stitch-log $$stitch_log --partition build/checks/scan_shift/rmp_chan || failed=1; \
+	  SIM_CMD='$(SIM_CMD)' KIT_VERILOG="$(KIT_VERILOG)" bash checks/scan_shift/run.sh --level $$level \
+	    --netlist $$netlist --stitch-log build/$$level/scan_stitch.log --partition build/checks/scan_shift/rmp_chan || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
 
@@ -60,7 +56,7 @@ check-scan-selftest:
 # SLVT share of the latest saved stage of each level
 check-slvt:
 	@databases=""; failed=0; \
-	for level in rmp_chan $(TOP_LEVEL); do \
+	for level in rmp_chan rmp_top; do \
 	  stage=$(call latest_stage,$(ALL_STAGES)); \
 	  if [ -z "$$stage" ] || [ ! -f build/$$level/$$stage.def ]; then \
 	    echo "slvt share: no saved DEF of $$level"; failed=1; continue; fi; \
@@ -76,7 +72,7 @@ check-slvt-selftest:
 # insertion delay and skew of each level with a clock tree, the partition first
 check-skew:
 	@failed=0; mkdir -p build/checks/skew; rm -f build/checks/skew/*.rpt; \
-	for level in rmp_chan $(TOP_LEVEL); do \
+	for level in rmp_chan rmp_top; do \
 	  stage=$(call latest_stage,$(TREE_STAGES)); \
 	  if [ -z "$$stage" ]; then echo "clock skew: no clock tree yet in build/$$level"; \
 	    echo "clock skew: $$level FAIL"; failed=1; continue; fi; \
@@ -106,8 +102,8 @@ check-handoff-sdc: handoff
 	@failed=0; mkdir -p build/checks/handoff_sdc; \
 	for run in $(HANDOFF_SDC_RUNS); do \
 	  IFS=: read level mode corner <<< "$$run"; log=build/checks/handoff_sdc/$$level.$$mode.$$corner; \
-	  TOP_DIR=build/$(TOP_LEVEL) SIDE=project CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
-	  TOP_DIR=build/$(TOP_LEVEL) SIDE=handoff CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
+	  SIDE=project CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
+	  SIDE=handoff CORNERS=$$corner MODE=$$mode $(call pnr_cmd,$$level,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
 	  grep "^handoff sdc check:" $$log.log | grep -v "^handoff sdc check: timing" || true; \
 	  grep -q "^handoff sdc check: $$level $$mode $$corner PASS" $$log.log || failed=1; \
 	done; \
@@ -121,8 +117,8 @@ check-handoff-sdc-selftest: handoff
 	  build/handoff/rmp_top/rmp_top.func.ss.sdc > $$bad; \
 	if cmp -s $$bad build/handoff/rmp_top/rmp_top.func.ss.sdc; then echo "check-handoff-sdc-selftest: no delay changed"; \
 	  echo "check-handoff-sdc-selftest: FAIL"; exit 1; fi; \
-	TOP_DIR=build/$(TOP_LEVEL) SIDE=project CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
-	HANDOFF_SDC=$$bad TOP_DIR=build/$(TOP_LEVEL) SIDE=handoff CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
+	SIDE=project CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.project.log 2>&1; \
+	HANDOFF_SDC=$$bad SIDE=handoff CORNERS=SS MODE=func $(call pnr_cmd,rmp_top,,checks/handoff_sdc.tcl) > $$log.log 2>&1; \
 	grep "^handoff sdc check:" $$log.log || true; \
 	if grep -q "^handoff sdc check: rmp_top func SS FAIL" $$log.log && grep -q "differs: ing0_valid max" $$log.log; then \
 	  echo "check-handoff-sdc-selftest: PASS"; else echo "check-handoff-sdc-selftest: FAIL"; exit 1; fi
@@ -132,8 +128,8 @@ check-views: handoff
 	@failed=0; mkdir -p build/checks/views; \
 	for corner in SS FF; do \
 	  log=build/checks/views/$$corner; \
-	  TOP_DIR=build/$(TOP_LEVEL) SIDE=flat CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
-	  TOP_DIR=build/$(TOP_LEVEL) SIDE=view CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
+	  SIDE=flat CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	  SIDE=view CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
 	  grep "^view check:" $$log.log | grep -v "^view check: timing" || true; \
 	  grep -q "^view check: rmp_top $$(echo $$corner | tr A-Z a-z) PASS" $$log.log || failed=1; \
 	done; \
@@ -144,8 +140,8 @@ check-views-selftest: handoff
 	@mkdir -p build/checks/views/selftest; bad=build/checks/views/selftest/rmp_top_ss.lib; log=build/checks/views/selftest/SS; \
 	python3 checks/view_selftest.py build/handoff/rmp_top/rmp_top_ss.lib $$bad sch0_cmd_valid 20 || \
 	  { echo "check-views-selftest: FAIL"; exit 1; }; \
-	TOP_DIR=build/$(TOP_LEVEL) SIDE=flat CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
-	VIEW=$$bad TOP_DIR=build/$(TOP_LEVEL) SIDE=view CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
+	SIDE=flat CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	VIEW=$$bad SIDE=view CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
 	grep "^view check:" $$log.log | grep -v "not judged" || true; \
 	if grep -q "^view check: rmp_top ss FAIL" $$log.log && grep -q "differs: sch0_cmd_valid" $$log.log; then \
 	  echo "check-views-selftest: PASS"; else echo "check-views-selftest: FAIL"; exit 1; fi
@@ -153,11 +149,11 @@ check-views-selftest: handoff
 .PHONY: check-clock-pin-slew check-clock-pin-slew-selftest
 
 # transition at each partition's clock pin of the finished top, at SS and FF, within the partition views' tables
-check-clock-pin-slew: build/$(TOP_LEVEL)/final.gds $(CHAN_VIEWS)
+check-clock-pin-slew: $(TOP)/final.gds $(CHAN_VIEWS)
 	@failed=0; mkdir -p build/checks/clock_pin_slew; \
 	for corner in SS FF; do \
 	  log=build/checks/clock_pin_slew/$$corner.log; \
-	  CORNERS=$$corner $(call pnr_cmd,$(TOP_LEVEL),final,checks/clock_pin_slew/measure.tcl) > $$log 2>&1 \
+	  CORNERS=$$corner $(call pnr_cmd,rmp_top,final,checks/clock_pin_slew/measure.tcl) > $$log 2>&1 \
 	    || { tail -5 $$log; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ] && python3 checks/clock_pin_slew/compare.py build/checks/clock_pin_slew/ss.txt $(CHAN)/rmp_chan_ss.lib \

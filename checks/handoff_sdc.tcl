@@ -10,7 +10,7 @@ set reference $check_dir/$stem.project.slacks
 set tolerance 0.5
 set side $::env(SIDE)
 
-# the finished top: release 1.1's, or the top with its release's ECOs (TOP_DIR)
+# the finished top, or another top build named by TOP_DIR
 set level_dir build/$level
 if {$level eq "rmp_top" && [info exists ::env(TOP_DIR)]} { set level_dir $::env(TOP_DIR) }
 

@@ -7,7 +7,7 @@ set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "build/handoff/rmp_to
 set flat_slacks $check_dir/flat.$corner_name.slacks
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set tolerance 2.0
-# the finished top: release 1.1's, or the top with its release's ECOs (TOP_DIR)
+# the finished top, or another top build named by TOP_DIR
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_top"}]
 # The clock ports carry no port timing of their own. The resets are bounded by set_max_delay -ignore_clock_latency,
 # which a view's arc against clk cannot express, so they are reported and not judged.

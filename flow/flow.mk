@@ -149,13 +149,11 @@ ci-flow: $(CHAN)/global_place.odb
 	  || (tail -30 $(CHAN)/equiv.log; exit 1)
 	@tail -3 $(CHAN)/equiv.log
 
-# floorplan and scan targets of both placed levels, and of the finished top with its release's ECOs
-FLOORPLAN_RUNS := rmp_chan:detail_place rmp_top:detail_place $(if $(filter rmp_top_eco,$(TOP_LEVEL)),rmp_top_eco:final)
-floorplan-check: $(foreach run,$(FLOORPLAN_RUNS),build/$(subst :,/,$(run)).odb)
+# floorplan and scan targets of both placed levels
+floorplan-check: $(CHAN)/detail_place.odb $(TOP)/detail_place.odb
 	@set -e
-	for run in $(FLOORPLAN_RUNS); do \
-	  level=$${run%%:*}; stage=$${run##*:}; \
-	  $(call pnr_cmd,$$level,$$stage,checks/floorplan_check.tcl) > build/$$level/floorplan_check.log 2>&1 \
+	for level in rmp_chan rmp_top; do \
+	  $(call pnr_cmd,$$level,detail_place,checks/floorplan_check.tcl) > build/$$level/floorplan_check.log 2>&1 \
 	    || (grep "floorplan check" build/$$level/floorplan_check.log; exit 1) || exit 1; \
 	  grep "floorplan check: pass" build/$$level/floorplan_check.log; \
 	done
@@ -176,12 +174,12 @@ pictures-routed: $(TOP)/final.gds
 
 # flat timing of the finished levels, one corner and mode a session
 FLAT_RUNS := func:SS func:FF shift:SS shift:FF
-check-flat-timing: build/$(TOP_LEVEL)/final.gds
+check-flat-timing: $(TOP)/final.gds
 	@failed=0; mkdir -p build/checks/flat_timing; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; log=build/checks/flat_timing/$$mode.$$corner.log; \
 	  echo "flat timing: $$mode at $$corner"; \
-	  TOP_DIR=build/$(TOP_LEVEL) CORNERS=$$corner MODE=$$mode $(call pnr_cmd,rmp_top,,checks/flat_timing.tcl) > $$log 2>&1; \
+	  CORNERS=$$corner MODE=$$mode $(call pnr_cmd,rmp_top,,checks/flat_timing.tcl) > $$log 2>&1; \
 	  grep "^flat timing:" $$log || true; \
 	  grep -q "^flat timing: rmp_top $$mode $$corner PASS" $$log || failed=1; \
 	done; \
@@ -197,13 +195,11 @@ check-flat-timing-selftest: $(TOP)/final.gds
 	if grep -q "^flat timing: rmp_top func SS FAIL" $$log && ! grep -q "PASS" $$log; then \
 	  echo "check-flat-timing-selftest: PASS"; else echo "check-flat-timing-selftest: FAIL"; exit 1; fi
 
-# sign-off of the partition and the release's top, built from a clean checkout, then the project's own checks
-# (outside CI). With TOP_LEVEL = rmp_top_eco the top is release 1.1's finished top with the ECOs of its release, and
-# release 1.1's own top is built on the way but signed off only by hand (signoff run signoff/rmp_top.toml).
+# sign-off of both levels, built from a clean checkout, then the project's own checks (outside CI)
 # Only SIGNOFF PASS signs a level off, so an open or failed level fails the target after every step has run.
-signoff: $(CHAN)/final.gds $(CHAN_VIEWS) build/$(TOP_LEVEL)/final.gds $(if $(filter rmp_top_eco,$(TOP_LEVEL)),$(ECO)/synth.v)
+signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
 	@failed=0; \
-	for level in rmp_chan $(TOP_LEVEL); do \
+	for level in rmp_chan rmp_top; do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j 8 --record --out build/signoff/$$level > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \

@@ -6,10 +6,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := rmp_chan rmp_top
 
-# each level's finished layout: the top's is release 1.1's, or with its release's ECOs when TOP_LEVEL is rmp_top_eco
+# each level's finished layout
 HANDOFF_DIR_rmp_chan := $(CHAN)
-HANDOFF_DIR_rmp_top := build/$(TOP_LEVEL)
-HANDOFF_ENV := TOP_DIR=build/$(TOP_LEVEL)
+HANDOFF_DIR_rmp_top := $(TOP)
 
 # what each level's timing sessions read besides its own finished layout
 HANDOFF_BLOCKS_rmp_chan :=
@@ -44,7 +43,7 @@ $(HANDOFF)/$(1)/lef.sum: FORCE
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/lef.sum
 	@set -e
 	@echo "handoff: $(1) abstract"
-	$(HANDOFF_ENV) $$(call pnr_cmd,$(1),,flow/handoff_lef.tcl) > $(HANDOFF)/$(1)/lef.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/lef.log; exit 1)
+	$$(call pnr_cmd,$(1),,flow/handoff_lef.tcl) > $(HANDOFF)/$(1)/lef.log 2>&1 || (tail -20 $(HANDOFF)/$(1)/lef.log; exit 1)
 	python3 flow/handoff_lef.py $(HANDOFF)/$(1)/work/$(1).abstract.lef $$@ $(HANDOFF_LEF_$(1)) >> $(HANDOFF)/$(1)/lef.log 2>&1 \
 	  || (tail -20 $(HANDOFF)/$(1)/lef.log; exit 1)
 	@grep "^handoff lef:" $(HANDOFF)/$(1)/lef.log | tail -3
@@ -59,7 +58,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lc,$(corner)).li
 	for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(1) timing view at $$$$corner"; \
 	  log=$(HANDOFF)/$(1)/view_$$$$corner.log; \
-	  $(HANDOFF_ENV) CORNERS=$$$$corner $(call pnr_cmd,$(1),,flow/handoff_view.tcl) > $$$$log 2>&1 \
+	  CORNERS=$$$$corner $(call pnr_cmd,$(1),,flow/handoff_view.tcl) > $$$$log 2>&1 \
 	    || (tail -20 $$$$log; exit 1) || exit 1; \
 	  grep "^handoff view:" $$$$log; \
 	done
@@ -77,7 +76,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$
 	  echo "handoff: $(1) constraints of mode $$$$mode at $$$$corner"; \
 	  log=$(HANDOFF)/$(1)/sdc_$$$$mode.$$$$corner.log; rm -f $$$$log.new; \
 	  for script in flow/handoff_sdc.tcl flow/handoff_sdc_crpr.tcl; do \
-	    $(HANDOFF_ENV) CORNERS=$$$$corner MODE=$$$$mode $(call pnr_cmd,$(1),,$$$$script) >> $$$$log.new 2>&1 \
+	    CORNERS=$$$$corner MODE=$$$$mode $(call pnr_cmd,$(1),,$$$$script) >> $$$$log.new 2>&1 \
 	      || (tail -20 $$$$log.new; exit 1) || exit 1; \
 	  done; \
 	  mv $$$$log.new $$$$log; grep "^handoff sdc:" $$$$log; \
@@ -94,7 +93,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # each level's views start from its finished layout
 $(foreach stamp,copies lef views sdc,$(HANDOFF)/rmp_chan/$(stamp).sum): $(CHAN)/final.gds $(CHAN_VIEWS)
-$(foreach stamp,copies lef views sdc,$(HANDOFF)/rmp_top/$(stamp).sum): build/$(TOP_LEVEL)/final.gds $(CHAN_VIEWS)
+$(foreach stamp,copies lef views sdc,$(HANDOFF)/rmp_top/$(stamp).sum): $(TOP)/final.gds $(CHAN_VIEWS)
 
 # every view of both levels, each file checked for content
 handoff: $(HANDOFF_FILES_rmp_chan) $(HANDOFF_FILES_rmp_top)

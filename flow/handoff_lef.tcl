@@ -1,6 +1,6 @@
 # Hand-off abstract, as the layout tool writes it
 source flow/stage.tcl
-# the finished top: release 1.1's, or the top with its release's ECOs (TOP_DIR)
+# the finished top, or another top build named by TOP_DIR
 if {$level eq "rmp_top" && [info exists ::env(TOP_DIR)]} { set build_dir $::env(TOP_DIR) }
 set out_dir build/handoff/$level
 file mkdir $out_dir/work

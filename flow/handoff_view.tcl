@@ -5,7 +5,7 @@ set out_dir build/handoff/$level
 file mkdir $out_dir/work
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 
-# the finished top: release 1.1's, or the top with its release's ECOs (TOP_DIR)
+# the finished top, or another top build named by TOP_DIR
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_top"}]
 set level_dir [expr {$level eq "rmp_top" ? $top_dir : "build/$level"}]
 

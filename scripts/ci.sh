@@ -25,10 +25,8 @@ step() {
   fi
 }
 
-# function checks of the partition and of the release's top, whose RTL and bench are release 1.1's with the
-# patches of its ECO applied to a copy
-step "rmp_top_eco sources" make eco-source
-for config in rmp_chan rmp_top_eco; do
+# function checks of both levels
+for config in rmp_chan rmp_top; do
   step "$config function" signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 8 --out $out/$config.function
 done
 
@@ -40,8 +38,6 @@ step "rmp_chan floorplan and scan" make ci-floorplan-check
 step "rmp_chan early sign-off" signoff run signoff/rmp_chan.toml --early build/rmp_chan/detail_place.def --out $out/rmp_chan.early
 step "rmp_top synthesis" make synth-top
 step "rmp_top early sign-off" signoff run signoff/rmp_top.toml --early build/rmp_top/synth.v --out $out/rmp_top.early
-step "rmp_top_eco synthesis" make synth-eco
-step "rmp_top_eco early sign-off" signoff run signoff/rmp_top_eco.toml --early build/rmp_top_eco/synth.v --out $out/rmp_top_eco.early
 
 # four-state reset
 step "reset four-state simulation" make check-reset-x

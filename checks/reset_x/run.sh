@@ -17,7 +17,7 @@ work=build/checks/reset_x/$mode
 rm -rf "$work"
 mkdir -p "$work"
 
-# list the sources, package first, from rtl/ or the patched copy in RTL_DIR
+# list the sources, package first, from rtl/ or from RTL_DIR
 rtl_dir=${RTL_DIR:-rtl}
 rtl="$rtl_dir/rmp_pkg.sv $(ls $rtl_dir/*.sv | grep -v "^$rtl_dir/rmp_pkg.sv\$")"
 

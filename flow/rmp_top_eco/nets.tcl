@@ -1,2 +1,0 @@
-# ECO top nets
-source flow/rmp_top/nets.tcl
