@@ -9,12 +9,12 @@ as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
 ![Finished top level (release run rel4, which the ECO of release 1.2 changes only in 27 cells at the west end): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: release 1.2 signed off.** Release 1.2 adds the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`,
-`ID` 0x524D5002) to release 1.1's finished top as an ECO of 27 cells, with the partitions unchanged. The release
-run rel6, one `make signoff` from a clean checkout of commit `803bdc7`, built release 1.1's levels, then the ECO,
-and gave SIGNOFF PASS (28 checks) on `rmp_chan` and SIGNOFF PASS (30 checks) on the ECO'd top (`signoff/rmp_top_eco.toml`, frozen against
-release 1.1's top), and every check of the project's own passed on the ECO'd top: scan shift, skew, SLVT share,
-four-state reset, flat timing across both levels and the floorplan check. Nothing stands in `signoff/pending`.
+**Status: release 1.2 signed off at 1.125 GHz; release 2.0, the 1.2 GHz speed grade, is being built.** Release 1.2
+(commit `803bdc7`, release run rel6) added the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`, `ID`
+0x524D5002) to release 1.1's finished top as an ECO of 27 cells and gave SIGNOFF PASS on both levels. For release 2.0
+the pause is part of `rtl/`, and both levels are laid out again from the RTL. The figures below are release 1.2's
+until the release run of 2.0 replaces them. Release 2.0 adds the sign-off configurations of the 1.2 GHz grade
+(`signoff/rmp_chan_1200.limits.toml`, `signoff/rmp_top_1200.limits.toml`) beside those of the 1.125 GHz part.
 
 ## Targets and results
 
@@ -49,12 +49,9 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that run on every landing (function checks with coverage and mutants of the partition and of the release's top, the partition through placement with equivalence, early sign-off of the partition, release 1.1's top and the ECO'd top, the floorplan check, the four-state reset simulation) |
-| `make signoff` | Both levels of release 1.1 from a clean checkout to GDS, the ECO of release 1.2 on the finished top, sign-off of the partition and of the ECO'd top, then the project's own checks on the ECO'd top (outside CI, about 90 minutes). Release 1.1's own top is built on the way and signed off only by hand: `signoff run signoff/rmp_top.toml` |
-| `make handoff` | The chip's views of both finished levels under `build/handoff/` (the top's from the ECO'd top): GDS, abstract, Liberty at SS, TT and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
-| `make eco-source`, `make synth-eco` | The copy of the RTL and bench with the ECO's patches (`eco/pause/`) under `build/eco/pause`, and the synthesis of the patched top, the reference of the ECO's equivalence |
-| `make eco-top`, `make finish-eco` | The ECO stage on the finished top (`eco/pause/layout.tcl`), then fill, database, DEF, netlist, SPEF, SDC and the merged GDS under `build/rmp_top_eco` |
-| `make picture-eco` | The ECO's new cells as placed, before routing (`runs/rmp_top_eco_placed.png`) |
+| `make ci` | The test command: the checks that run on every landing (function checks with coverage and mutants of both levels, the partition through placement with equivalence, early sign-off of both levels, the floorplan check, the four-state reset simulation) |
+| `make signoff` | Both levels from a clean checkout to GDS, sign-off of both, then the project's own checks (outside CI) |
+| `make handoff` | The chip's views of both finished levels under `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
 | `make check-clock-pin-slew` | The transition at each partition's clock pin of the finished top at SS and FF, against the partition views' tables |
 | `make sim` | The testbench's runs in the simulator |
 | `make model` | The migration ordering models (outside CI, about four minutes) |
@@ -62,7 +59,7 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 | `make cts-chan`, `make route-chan`, `make route-top` | Later layout stages |
 | `make finish-chan`, `make finish-top` | Fill, final database, DEF, netlist, SPEF, SDC and the merged GDS of a level (the top's after its clock balance stage) |
 | `make views-chan` | The partition's abstract and its Liberty views, one corner a session, from its finished layout |
-| `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage, on the ECO'd top (`TOP_LEVEL=rmp_top` for release 1.1's) |
+| `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage of each level |
 | `make check-flat-timing` | Flat timing of both levels with extracted parasitics, SS and FF, both modes, with the partitions' clock offsets |
 | `make check-handoff-sdc`, `make check-views` | The hand-off SDC against the project's, port slack for port slack, and the top's Liberty view against flat timing |
 | `make pictures`, `make pictures-routed` | Pictures of the placed and the finished levels, under `runs/` |
@@ -80,9 +77,6 @@ changes.
 - `doc/design_review.rst`: the review table, with the findings of verification and layout closure.
 - `doc/verification.rst`: the testbench's runs and what each covers.
 - `runs/`: the run table and a record of each run that decided something.
-- `eco/pause/`: the ECO of release 1.2, the migration pause: its RTL and test patches, which `make` applies to a copy
-  under `build/eco/pause`, the layout stage on the finished top and its make include. Its sign-off configuration is
-  `signoff/rmp_top_eco.toml`.
 
 ## Open items
 
@@ -115,7 +109,10 @@ documents, run records and one comment of the ECO script.
 | `rmp_chan` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
 | ECO'd top (`signoff/rmp_top_eco.toml`) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 
-What stays open in release 1.2 is listed under Open items.
+What stays open in release 1.2 is listed under Open items. To rebuild release 1.2, check out its commit and run
+`make signoff` there: its Makefile builds release 1.1's levels, applies the ECO's patches from its `eco/pause/` to a
+copy under `build/eco/pause`, makes the ECO on the finished top and signs off `signoff/rmp_top_eco.toml`. The main
+branch has taken the pause into `rtl/` and no longer carries the ECO's folder, patches or configuration.
 
 Release 1.1 is commit `e424daf`, on which the release run rel4 was made: `make signoff` from a clean checkout, then
 `make check-flat-timing`, `make handoff`, `make check-handoff-sdc` and `make check-views` on the same build, with
@@ -138,5 +135,5 @@ The RTL was frozen at commit `ab44237`. One change followed, with its reason in 
 Range writes, open aborts and the word buffer: the bitmap word buffer of `top_bitmap` went from four entries to the two that the copy window
 allows, because no legal sequence used the other two (commit `f96cf40`). An RTL change needs a reason from a report,
 a review or a failing test, named in its commit message and its run record. The functional change of release 1.2,
-the migration pause, is not an edit of `rtl/` but the patch `eco/pause/rtl.patch`, reviewed against the interface
-before it was written (design review, Release 1.2 review).
+the migration pause, was made as the ECO patch `eco/pause/rtl.patch` of commit `803bdc7`, reviewed against the
+interface before it was written (design review, Release 1.2 review), and is taken into `rtl/` for release 2.0.
