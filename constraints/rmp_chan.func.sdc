@@ -2,7 +2,10 @@
 # Units: ps and fF.
 
 # clocks
-create_clock -name clk -period 888.89 [get_ports clk]
+# The main clock runs at the 1.2 GHz grade's 833.33 ps, at which the layout is built. Sign-off of the 1.125 GHz part
+# times the same layout with CLK_PERIOD = 888.89, and every bounded delay below follows the period.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 833.33}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -54,5 +57,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # reset
 # rst_n only enters the first stage of the reset synchronizer here, so it is treated as asynchronous.
 # Its delay is bounded to one period so that the second stage sees it in time, and hold is not checked.
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -2,7 +2,10 @@
 # Units: ps and fF.
 
 # clocks
-create_clock -name clk -period 888.89 [get_ports clk]
+# The main clock runs at the 1.2 GHz grade's 833.33 ps, at which the layout is built. Sign-off of the 1.125 GHz part
+# times the same layout with CLK_PERIOD = 888.89, and every bounded delay below follows the period.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 833.33}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -63,7 +66,7 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
 # rst_n and presetn only enter the first stages of their reset synchronizers here, so both are treated as
 # asynchronous. Their delay is bounded to one clk period so that the second stage sees them in time, and hold is not
 # checked.
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB crossing
@@ -71,7 +74,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # and response words they qualify are held stable for at least two cycles of the receiving clock. Every path between
 # clk and pclk is bounded to one clk period so that a held word settles before its qualifier is seen, and hold is not
 # checked across.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

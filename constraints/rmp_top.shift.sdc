@@ -2,6 +2,9 @@
 # Units: ps and fF.
 
 # clocks
+# Scan shifts at 100 MHz. The bounded delays below follow the func period of the grade being timed: 833.33 ps, or
+# CLK_PERIOD for the 1.125 GHz part.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 833.33}]
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
@@ -57,8 +60,8 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
 # and response words they qualify are held stable for at least two cycles of the receiving clock. Every path between
 # clk and pclk is bounded to one clk period so that a held word settles before its qualifier is seen, and hold is not
 # checked across.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
