@@ -25,8 +25,13 @@ step() {
   fi
 }
 
-# function checks of both levels
+# locked limits of the 1.125 GHz part, whose configurations time the same layouts
 for config in rmp_chan rmp_top; do
+  step "$config lock" signoff run signoff/$config.toml --only lock --out $out/$config.lock
+done
+
+# function checks of both levels, with the bench at the 1.2 GHz grade's period
+for config in rmp_chan_1200 rmp_top_1200; do
   step "$config function" signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 8 --out $out/$config.function
 done
 
@@ -34,10 +39,10 @@ done
 step "rmp_chan flow through global placement and equivalence" make ci-flow
 step "rmp_chan floorplan and scan" make ci-floorplan-check
 
-# constraints of every level
-step "rmp_chan early sign-off" signoff run signoff/rmp_chan.toml --early build/rmp_chan/detail_place.def --out $out/rmp_chan.early
+# constraints of every level at the 1.2 GHz grade
+step "rmp_chan_1200 early sign-off" signoff run signoff/rmp_chan_1200.toml --early build/rmp_chan/detail_place.def --out $out/rmp_chan_1200.early
 step "rmp_top synthesis" make synth-top
-step "rmp_top early sign-off" signoff run signoff/rmp_top.toml --early build/rmp_top/synth.v --out $out/rmp_top.early
+step "rmp_top_1200 early sign-off" signoff run signoff/rmp_top_1200.toml --early build/rmp_top/synth.v --out $out/rmp_top_1200.early
 
 # four-state reset
 step "reset four-state simulation" make check-reset-x
