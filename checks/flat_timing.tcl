@@ -99,6 +99,26 @@ proc worst_through {pins delay} {
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
+# worst transition at the far end of a set of partition pins: at an input pin itself, at the top's loads of an output
+proc far_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set ends $pin
+    if {[get_property $pin direction] eq "output"} {
+      set ends [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    }
+    foreach end $ends {
+      set slew [get_property $end slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# A bus net must reach its far pin at least 20% inside the 320 ps transition limit of a partition pin or a top
+# register at SS (Megapode-RMP floorplan, Bus plan).
+set bus_slew_limit 256.0
+
 # each bus between the levels, for each partition
 set buses {
   {request {req_valid req_data*}}
@@ -117,9 +137,11 @@ foreach partition $partitions {
     }
     set late [worst_through $pins max]
     set early [worst_through $pins min]
-    puts "flat timing: bus $partition $name setup $late ps, hold $early ps"
-    puts $bus_file "$partition $name $late $early"
+    set slew [format %.1f [far_slew $pins]]
+    puts "flat timing: bus $partition $name setup $late ps, hold $early ps, transition $slew ps"
+    puts $bus_file "$partition $name $late $early $slew"
     if {$mode eq "func" && ($late eq "none" || $early eq "none")} { fail "$partition $name has no timed path" }
+    if {$corner eq "SS" && $slew > $bus_slew_limit} { fail "$partition $name reaches its far pin in $slew ps" }
   }
 }
 close $bus_file
@@ -153,7 +175,10 @@ if {$top_mean eq ""} {
 } else {
   puts [format "flat timing: top registers %d, mean clock arrival %.1f ps" [llength $top_pins] $top_mean]
 
-  # The partitions' port budgets allow 30 ps between the two levels' trees (Megapode-RMP floorplan, Port budgets).
+  # Each partition's registers must be clocked within the window of the clock feed, which the port budgets carry:
+  # -15 to +15 ps from the top's mean at SS, and never early at FF, where an early partition eats the ports' hold
+  # (Megapode-RMP floorplan, Clock plan).
+  set window [expr {$corner eq "FF" ? {0.0 15.0} : {-15.0 15.0}}]
   foreach partition $partitions {
     set mean [mean_arrival [expr {[dict exists $partition_pins $partition] ? [dict get $partition_pins $partition] : {}}]]
     if {$mean eq ""} {
@@ -163,7 +188,9 @@ if {$top_mean eq ""} {
     set offset [expr {$mean - $top_mean}]
     puts [format "flat timing: skew %s registers %d, mean clock arrival %.1f ps, %+.1f ps from the top's" \
       $partition [llength [dict get $partition_pins $partition]] $mean $offset]
-    if {abs($offset) > 30.0} { fail [format "%s is clocked %+.1f ps from the top" $partition $offset] }
+    if {$offset < [lindex $window 0] || $offset > [lindex $window 1]} {
+      fail [format "%s is clocked %+.1f ps from the top, outside %+.0f to %+.0f ps" $partition $offset {*}$window]
+    }
   }
 }
 
