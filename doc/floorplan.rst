@@ -254,15 +254,44 @@ Their x positions are 133.92, 210.528, 287.136 and 363.744 um: a pitch of 76.608
 Keep-outs
 ~~~~~~~~~
 
-The top places no cell over or between the partitions. Its rows are cut at x = 131.76 um, and hard placement blockages
-cover everything east of that line, channels included, but for one pocket under each partition. The channels carry
-only the top's wires and its M7, M8 and M9 straps. The bus nets to the partitions' west pins are held to M6 and M7,
-and each is driven at the top's end by a BUFx16f that later repairs leave alone.
+The top places no cell over a partition. Its rows are cut at x = 131.76 um, and hard placement blockages cover
+everything east of that line, channels included, but for one pocket under each partition and one island in each
+channel between two partitions. Outside the islands the channels carry only the top's wires and its M8 and M9
+straps. The bus nets to the partitions' west pins are held to M6 and M7, and each is driven at the top's end by a
+BUFx16f that later repairs leave alone.
 
 Each pocket holds the buffers of the top's south ports for one partition: four rows from y = 1.08 to 2.16 um, from
 1.08 to 39.96 um east of the partition's west edge, under its south pins. An exclusive region fences each pocket, and
 the port buffers are its only members, so that no repair buffer lands there. The blockages stop at y = 3.24 um, and
 the rows between 2.16 and 3.24 um are cut by the 2 um keep-out under the partitions.
+
+Repeater islands
+~~~~~~~~~~~~~~~~
+
+Each of the three channels between partitions holds one island of rows at the band's height, for the partitions'
+clock feed and the repeaters of the far buses. Island k lies in the channel west of ``u_chan{k}``, 0.54 um clear of
+both partitions, from y = 57.24 to 89.10 um (118 rows, the band's height less its part-rows). Its rows are made by
+the floorplan script, with a tap cell at the west end of every row, since the tap command leaves rows this short
+without taps. An exclusive region fences each island, and only the feed's cells and the bus repeaters join its
+group, so that no repair buffer lands there. The islands take their supply from M1 and M2 rails on their rows, M5
+straps over the island and stacked vias from M5 up to the M8 mesh that crosses it. They carry no M6 or M7 strap,
+which would cut the band's tracks through the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - x (um)
+     - Holds
+   * - 1
+     - 200.988 to 209.988
+     - feed trunk 1 and leaf 1, repeaters of ``u_chan2``'s ``req_credit`` and ``cpl``
+   * - 2
+     - 277.596 to 286.596
+     - feed trunk 2 and leaf 2, repeaters of ``u_chan3``'s ``req_credit`` and ``cpl``
+   * - 3
+     - 354.204 to 363.204
+     - feed trunk 3 and leaf 3
 
 SRAMs
 ~~~~~
@@ -374,247 +403,256 @@ top's 2% (the last row of the table), so the margin is known.
 Clock plan
 ~~~~~~~~~~
 
-``clk`` and ``pclk`` enter on the west edge. The top's tree for ``clk`` serves the west end's registers and SRAMs and
-the four partitions' clock pins. Its buffers can only stand in the west end, so the wires to the partitions run
-unrepeated, like the buses, over 4 to 233 um.
-
-The partitions are balanced against the top's registers in two steps, both from the partition's timing view and the
-layout, with no delay taken from an earlier run.
-
-1. The tree builder balances each partition's clock pin with the insertion delay of its timing view
-   (``max_clock_tree_path`` of ``clk``, 160 to 185 ps at SS, growing with the slew on the pin). At the top the tree
-   stage estimates every wire from the kit's extraction rules instead of M5's placement values, which misjudged the
-   long wires into the partitions by a factor of two.
-2. After routing, the ``clock_balance`` stage (``flow/rmp_top/clock_balance.tcl``) extracts the layout and computes
-   each partition's offset: the arrival at its clock pin, plus the view's insertion delay at that pin's slew, minus the
-   mean arrival at the top's own registers. It does so at SS in its own session and at FF in a second session on a
-   copy of the layout. It gives each partition a BUFx12f driver of its own, whose wire to the partition runs 0.16 um
-   wide on M6 and M7, and puts BUFx2 delay buffers ahead of that driver. The delay it adds is the one that puts the
-   partition's SS and FF offsets the same distance either side of the top's mean, and it acts only where that delay
-   is over 12 ps (half a BUFx2 at SS). It reroutes after each round, three rounds at most, and reports the offsets
-   it leaves.
-
-Step 2 is needed because the routed tree is slower than any estimate at placement. In run top-g2 the tree stage
-foretold the partitions within -16.7 to +15.6 ps of the top's mean (329.5 ps), while the extracted layout put the top's
-mean at 410.9 ps and the partitions 44 to 71 ps early. The offsets that the stage measures agree with flat timing to
-within 4 ps.
-
-Both corners count because the wire into a far partition takes the same time at SS and FF, while the top's tree,
-made of cells, is 45% faster at FF. A partition balanced at SS alone therefore comes late at FF, the more so the
-longer its wire: ``u_chan3``, 250 um from the west end, ended +39.1 ps from the top at FF in run top-g4. Centring the
-two corners leaves each partition's spread between them, 52 ps for ``u_chan3`` over a wire of the least width, which
-the 24 ps steps of the delay buffers could not fit into 30 ps either side. The wide wire cuts that spread to 41 ps.
+``clk`` and ``pclk`` enter on the west edge. The top's tree for ``clk`` serves the west end's registers, clock gates
+and SRAMs, and is built by the tree builder with a skew limit of 30 ps. The four partitions do not hang on that tree.
+Each partition's clock pin is driven by a feed of its own, made of buffers placed by
+``flow/rmp_top/clock_feed.tcl``, which finds every object by query. The feed is built in the clock tree stage, after
+the tree builder has built the top's tree without the partitions.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition registers against the top's mean (ps)
-     - ``u_chan0``
-     - ``u_chan1``
-     - ``u_chan2``
-     - ``u_chan3``
-   * - Run top-f5 (taps from measured delays), SS
-     - +11.7
-     - +18.7
-     - +40.5
-     - +18.0
-   * - Run top-f5, FF
-     - +5.4
-     - +18.8
-     - +37.7
-     - +29.0
-   * - Run top-g1 (tree from the views, no balance stage), SS
-     - -50.9
-     - -46.7
-     - -73.5
-     - -71.0
-   * - Run top-g1, FF
-     - -27.8
-     - -18.7
-     - -29.1
-     - -15.0
-   * - Run top-g4 (balanced at SS alone), SS
-     - -3.4
-     - -1.4
-     - -5.6
-     - +1.0
-   * - Run top-g4, FF
-     - +9.2
-     - +18.3
-     - +24.6
-     - +39.1
+   * - Cell
+     - Where
+     - Drives
+   * - ``clock_feed_root``
+     - west end, next to the ``clk`` port
+     - ``clock_feed_west``
+   * - ``clock_feed_west``
+     - west end, halfway east
+     - ``clock_feed_junction``
+   * - ``clock_feed_junction``
+     - west end, at its east edge, at the height of the partitions' clock pins
+     - the leaf of ``u_chan0`` and the trunk buffer of island 1
+   * - ``clock_feed_trunk1`` to ``clock_feed_trunk3``
+     - islands 1 to 3
+     - the leaf of its island and the trunk buffer of the next island
+   * - ``clock_feed_leaf0`` to ``clock_feed_leaf3``
+     - at the east edge of the west end for ``u_chan0``, in island k for ``u_chan{k}``
+     - the partition's ``clk`` pin, within 3.5 um, on the NDR below
+   * - ``clock_feed_delay{k}_{i}``
+     - ahead of each leaf, in its island or in the west end
+     - delay steps that balance the partitions
 
-The figures are from flat timing (``make check-flat-timing``) in mode ``func``; mode ``shift`` has the same clock. The
-release run's figures are in the README and its run record.
+The root's input joins the ``clk`` port's net beside the root buffer of the top's tree, so both start at the port. Every
+stage is a BUFx12f_ASAP7_75t_L (LVT) but the delay steps, which are BUFx4_ASAP7_75t_L. No wire between two feed
+cells is longer than 78 um, and the feed's nets are routed on M6 and M7 (the trunk) or M4 to M7 (the leaves) with
+the double width and spacing of the tree's non-default rule. The feed is therefore made of cells that speed up at FF
+as the top's tree does, and the wire's share of its delay, which does not scale with the corner, is small.
+
+The delays are derived, not trimmed. The path to ``u_chan3`` passes seven buffers (root, west, junction, three
+trunk buffers, leaf) and the path to ``u_chan0`` four. Right after the tree is built, the feed script times the layout
+at SS with the wires estimated from the extraction rules, as the tree stage already does, and computes for each
+partition the arrival at its registers: the arrival at its clock pin plus the insertion delay of its timing view at
+that pin's slew. It then places as many delay steps ahead of each leaf as bring those arrivals to the top's mean
+clock arrival plus 5 ps, and as many ahead of the junction as the partition with the fewest steps needs, so that
+every partition ends within half a step (about 9 ps at SS) of that aim. The aim of +5 ps sits in the window below
+and keeps the partitions slightly late, which the ports' hold prefers (see the table). The step count is printed
+for each partition, and the same count is used at every corner, because the feed's delay scales with the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition registers against the top's mean clock arrival
+     - SS
+     - FF
+     - Why
+   * - Window, before any trim
+     - -15 to +15 ps
+     - 0 to +15 ps
+     - Port budgets carry 15 ps for the clock offset. At FF a partition clocked early moves every port's hold the
+       wrong way: flat timing counts the ports from the mean of all 21,887 registers, of which the partitions hold
+       12,980, so a partition offset of d moves the ports' hold by about 0.59 d. Release 1.1's worst FF hold, +7.0 ps
+       on ``ing0_req[64]``, came with the partitions 8.4 ps late, and with them 15 ps early it would be about -6.9
+       ps. No partition may therefore be early at FF.
+   * - Aim of the feed
+     - +5 ps
+     - +3 ps (the SS aim scaled by the corner)
+     -
+
+After routing, the clock balance stage (``flow/rmp_top/clock_balance.tcl``) measures the offsets on the extracted
+layout at SS and FF, each in its own session. It is kept only as a trim for a partition that ends outside the window,
+because the routed tree can differ from the estimate the feed was sized on. It may add or remove at most two delay
+steps on one partition (about 36 ps at SS), and it reports the offsets that it leaves, whether it changed anything or
+not. A trim larger than that points to a fault in the feed or its estimate and must be mended there.
+
+Each partition's clock pin must see a transition of at most 60 ps at TT (the kit's rule for register clock pins),
+which the leaf within 3.5 um gives with a wide margin. ``make check-clock-pin-slew`` measures it at SS, TT and FF on
+the finished top and fails above 60 ps at TT or outside the range of the partition view's tables at SS and FF.
+
+The top's own tree reaches its registers in 390.7 to 412.1 ps at SS (mean 400.4 ps) and in 224.4 to 247.7 ps at FF
+(run grade-base). The 5% derates make a register's clock up to 5% later when it launches and 5% earlier when it captures,
+except on the part of the tree that both share, which the timer credits back. Between two of the top's registers whose
+branches part near the root, that costs about 0.1 x 400 = 40 ps of each SS cycle, 4.8% of 833.33 ps, and between the
+top and a partition, whose clocks share only the port, about the same. The feed keeps a partition's insertion, its own
+tree included, equal to the top's, so the partitions pay no more than the top's own far registers, and a shorter
+top tree would give back about a tenth of what it saves.
 
 Port budgets
 ------------
 
-Each bus between the levels is one stage: from a register at the east side of the top's logic to the partition's
-input register, or back, unrepeated over the partitions and driven by strong buffers at both ends. The budgets were
-set for 290 um of M6 to the farthest partition. At the kit's M6 values (0.0119 kohm and 0.176 fF per um) that wire has
-0.5 x 0.0119 x 0.176 x 290^2 = 88 ps of delay and 51 fF. In the floorplan above the farthest partition's west edge is
-232 um from the west end, so the budgets keep some room.
-
-The partition's budgets count from the mean clock arrival at its registers.
+The partition's budgets count from the mean clock arrival at its registers, and are derived for the 1.2 GHz grade's
+833.33 ps. The 1.125 GHz part is signed off with the same budgets, which leaves it 55.6 ps more inside each level.
+Every bus is one stage: from a register at the east side of the top's logic to the partition's input register, or
+back. Each partition's registers are clocked within 15 ps of the top's mean (Clock plan), and that window is carried
+in every budget below.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget (max, min)
-     - Derivation
+     - Derivation at SS
    * - ``req_valid``, ``req_data``, ``cfg_valid``, ``cfg_data`` in
      - 300 ps, 0
-     - top register clock to output 60 ps, top end buffer 30 ps, wire 90 ps, and 120 ps for the skew between the two
-       levels' clock trees and the wire estimate
+     - top register clock to output 60 ps, end buffer 30 ps, up to 300 um of unrepeated wire 110 ps, the 15 ps
+       clock window, and 85 ps for wire and tree estimates; the partition keeps 533 ps for its input stage
    * - ``req_credit``, ``cpl`` out
-     - 300 ps, 0, 52 fF
-     - wire 90 ps, top end buffer 30 ps, top register setup 25 ps, and the same 120 ps reserve; the load is the wire's
-       51 fF and the buffer's pin
+     - 300 ps, 0, 20 fF
+     - up to 82 um of wire 15 ps, one island repeater 35 ps, up to 160 um of wire 45 ps, top register setup 25 ps, the
+       15 ps window and the same 100 ps reserve; the load is 82 um of M6 (14.4 fF) and a repeater's input
    * - ``sch_crd_*`` in
-     - 400 ps, -100 ps
-     - the top's locked 360 ps at its port, the short wire to the partition pin, and 30 ps for the skew between the
-       levels' clock trees; the minimum as for ``scan_in`` below
+     - 400 ps, -40 ps
+     - the top's locked 360 ps at its port, the port buffer and 5 um of wire 25 ps, and the 15 ps window; the minimum
+       below
    * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd`` out
      - 370 ps, 0, 6 fF
      - the top's locked 330 ps at its port, plus the same allowances
    * - ``scan_in``
-     - 300 ps in ``func``, 4 ns in ``shift``; -100 ps
-     - see below
+     - 300 ps in ``func``, 4 ns in ``shift``; -40 ps
+     - as ``sch_crd_*``
    * - ``scan_out``
      - 300 ps in ``func``, 4 ns in ``shift``; 0
      -
    * - ``rst_n``
-     - at most 888.89 ps
+     - at most one period
      - asynchronous, bounded by set_max_delay
 
 The south inputs (``sch_crd_*`` and ``scan_in``) reach the partition from the top's ports through one port buffer,
-and their data may change as early as the top's mean register clock. The top's tree delivers the partition's clock pin
-at about that time, and the partition's own tree adds about 100 ps at the fast corner (98 ps in run chan-r3, 168 ps
-at the slow corner) before its registers. With a minimum budget of 0 the top missed hold on these pins by up to 83 ps
-(run top-c2), and it has no room for delay cells under the partitions. A minimum of -100 ps has the partition pad
-these inputs itself.
+and their data may change as early as the top's mean register clock. The partition's registers may be clocked up to
+15 ps after that mean at FF (the window of the clock plan), and the port buffer and its wire give at least 8 ps at FF,
+so the partition must hold these inputs for about 7 ps beyond its own clock, plus its register's hold time and the 8
+ps of hold uncertainty that its own sign-off adds. A minimum budget of -40 ps covers that with 25 ps to spare for the
+spread of the partition's own registers and for wire estimates. Releases 1.1 and 1.2 used -100 ps, set when the
+partitions' clocks were balanced only after routing and sat up to 83 ps off the top's (run top-c2). The padding that
+-100 ps cost came to about 250 ps at SS on ``sch_crd_valid`` into the copy engine, which made them the partition's worst paths
+(+49.3 ps at its own finish stage) and the top's worst against the partition's views (-1.0 ps at the route stage) in
+the baseline (run grade-base).
 
-All inputs are driven by BUFx4_ASAP7_75t_L. The budgets stand as ``[[timing.port]]`` entries in
-``signoff/rmp_chan.toml``.
+The budgets stand as ``[[timing.port]]`` entries in ``signoff/rmp_chan.common.toml``, which both grades' partition
+configurations include, and in the partition's constraints.
 
 Bus plan
 --------
 
-Every bus between the levels is one stage, from a register on one level to a register on the other, unrepeated over
-the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and ``req_credit`` where they
-arrive, so no bus runs into the top's logic before a register. Slacks are from flat timing of run rel4
-(``make check-flat-timing``): both levels' final netlists with their extracted SPEF, in mode ``func``, with 5%
-derates, 25 ps of setup and 8 ps of hold uncertainty. Each is the worst path through the bus's pins of any of the four
-partitions, setup at SS and hold at SS or FF, whichever is less.
+Every bus between the levels is one pipeline stage, from a register at the east side of the top's logic to the
+partition's input register, or back. A net's transition at its far pin must be at least 20% below the limit of that
+pin (320 ps at SS for a partition pin or a top register), so at most 256 ps, by construction rather than by repair
+after routing. The baseline (run grade-base) measured every bus at its far pins at SS: the buses towards the partitions,
+driven by a BUFx16f end buffer at the top, reach even ``u_chan3`` in at most 125 ps, but the partitions' own output
+buffers reach the top's registers from ``u_chan3`` in 271 ps (``cpl``) and 241 ps (``req_credit``), and from
+``u_chan2`` in 213 ps. The return buses of the two far partitions are therefore repeated once, in the island about
+halfway along, and every other bus stays unrepeated.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
+     - Nets for each partition
      - Layer
      - Stations
      - Repeaters
      - Feedthroughs
-     - Setup slack (ps)
-     - Hold slack (ps)
+     - Longest wire
    * - ``req_valid``, ``req_data``
-     - M6, M7
+     - 64
+     - M6 in the band, M7
      - 1
-     - none; end buffers only
+     - end buffer BUFx16f at the top
      - none
-     - 210.2 (``u_chan2``)
-     - 61.4 (``u_chan0``, FF)
-   * - ``cfg_valid``, ``cfg_data``
-     - M6, M7
+     - 300 um (to ``u_chan3``)
+   * - ``cfg_valid`` (one each), ``cfg_data`` (shared by all four)
+     - 1 + 39
+     - M6 in the band, M7
      - 1
-     - none; end buffers only
+     - end buffer BUFx16f at the top
      - none
-     - 130.5 (``u_chan3``)
-     - 77.1 (``u_chan0``, FF)
-   * - ``req_credit``
-     - M6, M7
+     - 300 um
+   * - ``req_credit``, ``cpl`` from ``u_chan0``, ``u_chan1``
+     - 25
+     - M6 in the band, M7
      - 1
-     - none; end buffers only
      - none
-     - 315.4 (``u_chan3``)
-     - 100.3 (``u_chan0``, FF)
-   * - ``cpl``
-     - M6, M7
+     - none
+     - 80 um
+   * - ``req_credit``, ``cpl`` from ``u_chan2``
+     - 25
+     - M6 in the band, M7
      - 1
-     - none; end buffers only
+     - BUFx8 in island 1
      - none
-     - 303.9 (``u_chan3``)
-     - 98.8 (``u_chan0``, FF)
-   * - ``sch{k}_*`` to the scheduler
+     - 82 um
+   * - ``req_credit``, ``cpl`` from ``u_chan3``
+     - 25
+     - M6 in the band, M7
+     - 1
+     - BUFx8 in island 2
+     - none
+     - 151 um (island 2 to the west end)
+   * - ``sch{k}_*`` to and from the scheduler
+     - 82
      - M5
      - 0
      - port buffer in the pocket
      - none
-     - see the top's sign-off
-     - see the top's sign-off
-   * - ``sch{k}_crd_*`` from the scheduler
-     - M5
-     - 0
-     - port buffer in the pocket
-     - none
-     - see the top's sign-off
-     - see the top's sign-off
+     - 5 um
 
-The layer is the one the nets are held to (``set_net_routing``). The scheduler buses run from the partitions' south
-pins straight down to the top's ports and are timed against the ports' budgets by each level's own sign-off.
+A repeater is placed at the height of the partition pin that its net serves, so that the net drops into the island
+and leaves it on nearly the same track. The bus repeaters are inserted by ``flow/rmp_top/bus_repeaters.tcl`` at the
+detailed placement stage and kept from later repairs, and every bus net is held to M6 and M7. The wide-wire repair
+stage of releases 1.1 and 1.2 is retired: in the baseline it found no net above its 290 ps aim, and the measured
+transitions are now checked by ``make check-flat-timing`` against 256 ps.
 
 Flat timing
 -----------
 
 ``checks/flat_timing.tcl`` reads both levels' final netlists, links ``rmp_top`` with its hierarchy, reads the top's
 constraints with the trees built, and annotates the top's SPEF and the partition's SPEF under each ``u_chanK``. It
-runs in one session for each mode and corner. It fails if a file is missing or empty, if any driver of a loaded net
-has no parasitics, on a setup or hold miss, or if a partition's registers are clocked more than 30 ps from the top's
-(the allowance of the port budgets above). You run it with ``make check-flat-timing`` once both levels are finished,
-and ``make check-flat-timing-selftest`` shows it failing on an empty partition SPEF. The results of run rel4, which
-pass in every mode and corner:
+runs in one session for each mode and corner, at 833.33 ps. It fails if a file is missing or empty, if any driver of a
+loaded net has no parasitics, on a setup or hold miss, if a partition's registers are clocked outside the window of
+the clock plan (-15 to +15 ps at SS, 0 to +15 ps at FF), or if a bus net reaches its far pin in more than 256 ps at
+SS. You run it with ``make check-flat-timing`` once both levels are finished, and ``make check-flat-timing-selftest``
+shows it failing on an empty partition SPEF. The baseline (run grade-base) met setup and hold, but failed the check on the
+transition of ``u_chan3``'s ``cpl`` (271.2 ps), on ``u_chan3`` at SS (-19.1 ps) and on ``u_chan0`` and ``u_chan2`` at FF
+(-3.1 and +16.7 ps):
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
      - Setup WNS (ps)
-     - TNS (ps)
      - Hold (ps)
      - Partition registers against the top's, ``u_chan0`` to ``u_chan3`` (ps)
    * - func, SS
-     - +16.7
-     - 0
-     - +13.7
-     - -15.3, -7.9, -17.3, -18.1
+     - +8.4
+     - +20.8
+     - -7.2, -4.2, -7.1, -19.1
    * - func, FF
-     - +247.2
-     - 0
-     - +7.0
-     - -3.2, +10.2, +10.3, +16.4
+     - +192.1
+     - +8.3
+     - -3.1, +8.2, +16.7, +14.0
    * - shift, SS
-     - +692.3
-     - 0
-     - +13.7
+     - +644.2
+     - +20.8
      - as in func
    * - shift, FF
-     - +790.1
-     - 0
-     - +7.0
+     - +736.3
+     - +8.3
      - as in func
 
 In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
 not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
-
-The top's mean clock arrival is 431.0 ps at SS and 245.9 ps at FF in rel4. The partitions sit early at SS and, but
-for ``u_chan0``, late at FF, because the balance stage chooses each partition's delay buffers against both offsets at
-once, in steps of one BUFx2 (about 23 ps at SS). Their unrepeated clock wires take the same time at both corners,
-while the top's tree speeds up at FF with its cells.
-
-In run top-f5, before the balance stage, ``u_chan2`` was clocked 40.5 ps after the top at SS and the check failed
-there, although setup and hold were met.
+The results of release 2.0 are in the README and its run record.
 
 Checks
 ------

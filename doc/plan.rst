@@ -8,9 +8,9 @@ channel's DRAM scheduler. While traffic runs it can copy a failing rank to a spa
 request to whichever rank holds the newest data of its line. The die carries three instances, one per four of its
 twelve channels.
 
-The block is built in ASAP7 at 1.125 GHz as a top level ``rmp_top`` and four identical hardened partitions
-``rmp_chan``. The ports, registers and formats are specified in Interface, the floorplan, budgets and bus plan in
-Floorplan, and the tests in Verification.
+The block is built in ASAP7 as a top level ``rmp_top`` and four identical hardened partitions ``rmp_chan``, in two
+speed grades from one layout: 1.2 GHz, at which the layout is built, and 1.125 GHz. The ports, registers and formats
+are specified in Interface, the floorplan, budgets and bus plan in Floorplan, and the tests in Verification.
 
 Levels, clocks and modes
 ------------------------
@@ -29,7 +29,8 @@ Levels, clocks and modes
      - Instances ``u_chan0`` to ``u_chan3``, west to east, one per channel, no parameter override. Five SRAMs each.
    * - Main clock
      - ``clk``
-     - 888.89 ps in ``func``, 10 ns in ``shift``. Uncertainty 25 ps for setup, 8 ps for hold.
+     - 833.33 ps in ``func`` (1.2 GHz grade) or 888.89 ps (1.125 GHz part), 10 ns in ``shift``. Uncertainty 25 ps
+       for setup, 8 ps for hold.
    * - APB clock
      - ``pclk``
      - 10 ns in both modes, asynchronous to ``clk``. Top only.
@@ -42,6 +43,35 @@ Levels, clocks and modes
    * - Corners
      - SS, TT, FF
      - Setup at SS (0.63 V, 100 C), hold at SS and FF, 5% derate on cells and nets, 10% on the SRAMs.
+
+Speed grades
+------------
+
+The 1.2 GHz grade serves DDR5 at 4800 MT/s, as the 1.125 GHz part serves 4500 MT/s. Both have the same function, the
+same 12-cycle latency and the same outline, and both are signed off on one layout, built at 833.33 ps. The
+constraints take the main clock's period from the variable ``CLK_PERIOD`` (833.33 ps unless a run gives another),
+and every ``set_max_delay`` bound of both modes follows it, so that each grade's slack is its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Sign-off configurations
+     - Design descriptions
+   * - 1.2 GHz
+     - 833.33 ps
+     - ``signoff/rmp_chan_1200.toml``, ``signoff/rmp_top_1200.toml``
+     - ``designs/rmp_chan_1200.json``, ``designs/rmp_top_1200.json``
+   * - 1.125 GHz
+     - 888.89 ps
+     - ``signoff/rmp_chan.toml``, ``signoff/rmp_top.toml`` (``CLK_PERIOD`` = 888.89)
+     - ``designs/rmp_chan.json``, ``designs/rmp_top.json``
+
+Each grade has its own design description, because sign-off runs the testbench and the power workload at the
+description's period, which must be within 1% of the constraints'. The SRAMs' power of each grade scales with its
+clock (1.6, 2.667 and 0.64 mW at 1.2 GHz). Each top configuration reads the partition's sign-off report of its own
+grade.
 
 Pipeline and latency
 --------------------
@@ -107,6 +137,56 @@ Throughput follows from this structure. The top accepts two requests per cycle a
 balanced traffic over four channels is limited by the ingress side, and the measured figure is reported by the
 testbench's workload run. The credit loops are short against their pools: the ingress credit returns about 3 cycles
 after a request is taken and the request-bus credit about 4 cycles after a launch, against 8 credits each.
+
+Timing at 833.33 ps
+-------------------
+
+No work moves between stages for the 1.2 GHz grade, and the latency stays 12 cycles on every channel. The baseline
+(run grade-base: release 1.2's design, with the pause in the RTL, built with release 1.2's flow at 833.33 ps) showed where
+the grade is short, by kind of path, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of path
+     - Worst in the baseline
+     - Where
+     - What changes
+   * - Crossing into a partition's south inputs
+     - +49.3 ps in the partition, -1.0 ps at the top against the partition's view
+     - ``sch_crd_valid`` into the copy engine and the command stage
+     - The partition pads these inputs for hold against a minimum budget of -100 ps, which costs about 250 ps at
+       SS. With the partitions' clocks fed within a known window, -40 ps serves (Floorplan, Port budgets).
+   * - Register to register at the top, decode
+     - +8.4 ps (flat)
+     - range base register, range compare, selection of the hit range, into ``t3_hash_q`` and ``t3_chan_map_q``
+     - T2 is restructured inside its cycle, below.
+   * - Crossing buses to and from the far partitions
+     - +109.8 ps, and a transition of 271.2 ps at the far end of ``cpl`` from ``u_chan3``
+     - ``cfg_data`` to ``u_chan3`` (setup); ``cpl`` and ``req_credit`` from ``u_chan3`` and ``u_chan2`` (transition)
+     - Repeaters on the return buses of the far partitions, in the channels halfway along (Floorplan, Bus plan).
+   * - Partition clocks
+     - -19.1 to -4.2 ps at SS, -3.1 to +16.7 ps at FF, after the balance stage; clock pin transitions up to 225 ps at SS
+     - the unrepeated wires into the far partitions, balanced after routing
+     - A repeated clock feed with derived delays (Floorplan, Clock plan).
+   * - Register to register in the partition
+     - +78.0 ps
+     - copy engine
+     - Nothing: the partition meets the grade with margin.
+
+T2 of the decode compares the address with all eight ranges and selects the settings of the lowest range that hits,
+which T3 registers. Each range's hit comes from its own two magnitude comparators, ``address[51:21] >= RANGE_BASE``
+and ``address[51:21] < RANGE_LIMIT``, not from the sign of a full subtraction. The lowest hit is found as a one-hot
+vector, and every setting that T3 registers (the hash at the range's granularity, the channel map, the ways, the
+granularity, the local base and the 21 low bits of the offset) is selected from all eight ranges by that vector at
+once, each range's value formed beside its compare. When no range hits, T3 takes range 7's settings as before, which
+no output uses because the request is then dropped as a decode error. Every T3 register takes the same value in every
+cycle as before, so the equivalence checker proves the new logic against the old, and the behaviour that Interface
+gives for overlapping ranges (the lowest index wins) and for a range written while traffic runs (each request is
+decoded from all eight ranges as they stood in its one T2 cycle) is unchanged.
+
+The clock itself costs each cycle about 40 ps at SS through the 5% derates on the top's 400 ps tree (Floorplan,
+Clock plan).
 
 Address decode
 --------------
