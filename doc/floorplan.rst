@@ -169,12 +169,12 @@ join.
 The M5 pitch is a quarter of the M6 pitch because of the SRAMs. Sign-off puts an SRAM's current into its 0.096 um wide
 M4 supply pins at the middle of the macro, and from there it flows along the pins to the nearest M5 vias. The device
 remap SRAM dropped 2.13% of the supply with a 5.4 um pitch (run chan-f1) and 1.17% with 2.7 um (run chan-f2), against
-the 1% allowed, while no cell dropped more than 0.9%. At 1.35 um each pin meets a via of its net every 1.35 um, and the straps take
-23% of the M5 tracks.
+the 1% allowed, while no cell dropped more than 0.9%. At 1.35 um each pin meets a via of its net every 1.35 um, and the
+straps take 23% of the M5 tracks.
 
 Sign-off feeds the partition where the top feeds it: at each crossing of a top M7 strap with an M6 pin of the same
 net, every 5.4 um along the pin. The top's M7 straps repeat with the partitions (see the top's power grid below), so
-every copy is fed at the same points, 144 on each net. The list in ``signoff/rmp_chan.toml`` is written by
+every copy is fed at the same points, 144 on each net. The list in ``signoff/rmp_chan.common.toml`` is written by
 ``flow/power_sources.py``. With these points the partition drops 0.67% on VDD and 0.66% on VSS (run chan-g1), against
 its 1%. With the earlier top grid, which crossed the pins every 10.8 um at points that suited ``u_chan0`` alone, it
 dropped 0.92% (run chan-f4).
@@ -390,15 +390,15 @@ partitions M7 serves only to change M6 tracks and the top's other wires near the
 the run record for the counts).
 
 The chip feeds the top through bumps over its M9 straps, and the drop depends on where they stand. The block therefore
-requires this supply model of the chip. The bumps stand in four rows, at an eighth, three, five and seven eighths of
-the die's height (y = 12.69, 38.07, 63.45 and 88.83 um, 25.38 um apart), with one bump on every M9 strap pair, so that
-the bumps of a row are 21.6 um apart and alternate between VDD and VSS. Each row starts with the other net than the row
+requires this supply model of the chip. The bumps stand in four rows, at an eighth, three, five and seven eighths of the
+die's height (y = 12.69, 38.07, 63.45 and 88.83 um, 25.38 um apart), with one bump on every M9 strap pair, so that the
+bumps of a row are 21.6 um apart and alternate between VDD and VSS. Each row starts with the other net than the row
 below, so that each net has a bump every 43.2 um along a row and the rows are staggered. That is 40 bumps on each net
-for the 431 x 102 um die, each carrying about 4.4 mA (175 mA on each net at the block's 122.5 mW, run top-f5). Each bump is modelled as
-a 16 um pad that lands on the one strap of its net under it, as five feed points 4 um apart along the strap. The list
-in ``signoff/rmp_top.toml`` is written by ``flow/power_sources.py`` from the top's DEF. The top's limit is 2% of static
-drop, and each partition's 1% comes on top of what its M6 pins see. With half the bumps the partitions stay within the
-top's 2% (the last row of the table), so the margin is known.
+for the 431 x 102 um die, each carrying about 4.4 mA (175 mA on each net at the block's 122.5 mW, run top-f5). Each bump
+is modelled as a 16 um pad that lands on the one strap of its net under it, as five feed points 4 um apart along the
+strap. The list in ``signoff/rmp_top.common.toml`` is written by ``flow/power_sources.py`` from the top's DEF. The top's
+limit is 2% of static drop, and each partition's 1% comes on top of what its M6 pins see. With half the bumps the
+partitions stay within the top's 2% (the last row of the table), so the margin is known.
 
 Clock plan
 ~~~~~~~~~~
@@ -480,13 +480,13 @@ Each partition's clock pin must see a transition of at most 60 ps at TT (the kit
 which the leaf within 3.5 um gives with a wide margin. ``make check-clock-pin-slew`` measures it at SS, TT and FF on
 the finished top and fails above 60 ps at TT or outside the range of the partition view's tables at SS and FF.
 
-The top's own tree reaches its registers in 390.7 to 412.1 ps at SS (mean 400.4 ps) and in 224.4 to 247.7 ps at FF
-(run grade-base). The 5% derates make a register's clock up to 5% later when it launches and 5% earlier when it captures,
+The top's own tree reaches its registers in 390.7 to 412.1 ps at SS (mean 400.4 ps) and in 224.4 to 247.7 ps at FF (run
+grade-base). The 5% derates make a register's clock up to 5% later when it launches and 5% earlier when it captures,
 except on the part of the tree that both share, which the timer credits back. Between two of the top's registers whose
-branches part near the root, that costs about 0.1 x 400 = 40 ps of each SS cycle, 4.8% of 833.33 ps, and between the
-top and a partition, whose clocks share only the port, about the same. The feed keeps a partition's insertion, its own
-tree included, equal to the top's, so the partitions pay no more than the top's own far registers, and a shorter
-top tree would give back about a tenth of what it saves.
+branches part near the root, that costs about 0.1 x 400 = 40 ps of each SS cycle, 4.8% of 833.33 ps, and between the top
+and a partition, whose clocks share only the port, about the same. The feed keeps a partition's insertion, its own tree
+included, equal to the top's, so the partitions pay no more than the top's own far registers, and a shorter top tree
+would give back about a tenth of what it saves.
 
 Port budgets
 ------------
@@ -528,16 +528,16 @@ in every budget below.
      - at most one period
      - asynchronous, bounded by set_max_delay
 
-The south inputs (``sch_crd_*`` and ``scan_in``) reach the partition from the top's ports through one port buffer,
-and their data may change as early as the top's mean register clock. The partition's registers may be clocked up to
-15 ps after that mean at FF (the window of the clock plan), and the port buffer and its wire give at least 8 ps at FF,
-so the partition must hold these inputs for about 7 ps beyond its own clock, plus its register's hold time and the 8
-ps of hold uncertainty that its own sign-off adds. A minimum budget of -40 ps covers that with 25 ps to spare for the
-spread of the partition's own registers and for wire estimates. Releases 1.1 and 1.2 used -100 ps, set when the
-partitions' clocks were balanced only after routing and sat up to 83 ps off the top's (run top-c2). The padding that
--100 ps cost came to about 250 ps at SS on ``sch_crd_valid`` into the copy engine, which made them the partition's worst paths
-(+49.3 ps at its own finish stage) and the top's worst against the partition's views (-1.0 ps at the route stage) in
-the baseline (run grade-base).
+The south inputs (``sch_crd_*`` and ``scan_in``) reach the partition from the top's ports through one port buffer, and
+their data may change as early as the top's mean register clock. The partition's registers may be clocked up to 15 ps
+after that mean at FF (the window of the clock plan), and the port buffer and its wire give at least 8 ps at FF, so the
+partition must hold these inputs for about 7 ps beyond its own clock, plus its register's hold time and the 8 ps of hold
+uncertainty that its own sign-off adds. A minimum budget of -40 ps covers that with 25 ps to spare for the spread of the
+partition's own registers and for wire estimates. Releases 1.1 and 1.2 used -100 ps, set when the partitions' clocks
+were balanced only after routing and sat up to 83 ps off the top's (run top-c2). The padding that -100 ps cost came to
+about 250 ps at SS on ``sch_crd_valid`` into the copy engine, which made them the partition's worst paths (+49.3 ps at
+its own finish stage) and the top's worst against the partition's views (-1.0 ps at the route stage) in the baseline
+(run grade-base).
 
 The budgets stand as ``[[timing.port]]`` entries in ``signoff/rmp_chan.common.toml``, which both grades' partition
 configurations include, and in the partition's constraints.
@@ -617,14 +617,14 @@ Flat timing
 -----------
 
 ``checks/flat_timing.tcl`` reads both levels' final netlists, links ``rmp_top`` with its hierarchy, reads the top's
-constraints with the trees built, and annotates the top's SPEF and the partition's SPEF under each ``u_chanK``. It
-runs in one session for each mode and corner, at 833.33 ps. It fails if a file is missing or empty, if any driver of a
-loaded net has no parasitics, on a setup or hold miss, if a partition's registers are clocked outside the window of
-the clock plan (-15 to +15 ps at SS, 0 to +15 ps at FF), or if a bus net reaches its far pin in more than 256 ps at
-SS. You run it with ``make check-flat-timing`` once both levels are finished, and ``make check-flat-timing-selftest``
-shows it failing on an empty partition SPEF. The baseline (run grade-base) met setup and hold, but failed the check on the
-transition of ``u_chan3``'s ``cpl`` (271.2 ps), on ``u_chan3`` at SS (-19.1 ps) and on ``u_chan0`` and ``u_chan2`` at FF
-(-3.1 and +16.7 ps):
+constraints with the trees built, and annotates the top's SPEF and the partition's SPEF under each ``u_chanK``. It runs
+in one session for each mode and corner, at 833.33 ps. It fails if a file is missing or empty, if any driver of a loaded
+net has no parasitics, on a setup or hold miss, if a partition's registers are clocked outside the window of the clock
+plan (-15 to +15 ps at SS, 0 to +15 ps at FF), or if a bus net reaches its far pin in more than 256 ps at SS. You run it
+with ``make check-flat-timing`` once both levels are finished, and ``make check-flat-timing-selftest`` shows it failing
+on an empty partition SPEF. The baseline (run grade-base) met setup and hold, but failed the check on the transition of
+``u_chan3``'s ``cpl`` (271.2 ps), on ``u_chan3`` at SS (-19.1 ps) and on ``u_chan0`` and ``u_chan2`` at FF (-3.1 and
++16.7 ps):
 
 .. list-table::
    :header-rows: 1

@@ -141,8 +141,8 @@ after a request is taken and the request-bus credit about 4 cycles after a launc
 Timing at 833.33 ps
 -------------------
 
-No work moves between stages for the 1.2 GHz grade, and the latency stays 12 cycles on every channel. The baseline
-(run grade-base: release 1.2's design, with the pause in the RTL, built with release 1.2's flow at 833.33 ps) showed where
+No work moves between stages for the 1.2 GHz grade, and the latency stays 12 cycles on every channel. The baseline (run
+grade-base: release 1.2's design, with the pause in the RTL, built with release 1.2's flow at 833.33 ps) showed where
 the grade is short, by kind of path, at SS.
 
 .. list-table::
