@@ -195,11 +195,13 @@ check-flat-timing-selftest: $(TOP)/final.gds
 	if grep -q "^flat timing: rmp_top func SS FAIL" $$log && ! grep -q "PASS" $$log; then \
 	  echo "check-flat-timing-selftest: PASS"; else echo "check-flat-timing-selftest: FAIL"; exit 1; fi
 
-# sign-off of both levels, built from a clean checkout, then the project's own checks (outside CI)
-# Only SIGNOFF PASS signs a level off, so an open or failed level fails the target after every step has run.
+# sign-off of both levels at both grades, built from a clean checkout, then the project's own checks (outside CI)
+# Each grade's top reads the partition's report of its own grade, so the partition goes first. Only SIGNOFF PASS signs
+# a level off, so an open or failed level fails the target after every step has run.
+SIGNOFF_CONFIGS := rmp_chan_1200 rmp_top_1200 rmp_chan rmp_top
 signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
 	@failed=0; \
-	for level in rmp_chan rmp_top; do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j 8 --record --out build/signoff/$$level > build/signoff_$$level.log 2>&1; \
 	  tail -1 build/signoff_$$level.log; \
