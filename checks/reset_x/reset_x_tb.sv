@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD = 0.88889;
+  localparam real CLK_PERIOD = 0.83333;
   localparam real PCLK_PERIOD = 10.0;
   localparam int RST_CYCLES = 8;
   localparam int PRESET_CYCLES = 4;
