@@ -4,6 +4,8 @@
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_VIEW_CORNERS_func := SS TT FF
+HANDOFF_VIEW_CORNERS_shift := SS FF
 HANDOFF_LEVELS := rmp_chan rmp_top
 
 # each level's finished layout
@@ -48,21 +50,6 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/lef.sum
 	  || (tail -20 $(HANDOFF)/$(1)/lef.log; exit 1)
 	@grep "^handoff lef:" $(HANDOFF)/$(1)/lef.log | tail -3
 
-# timing views, one corner a session
-$(HANDOFF)/$(1)/views.sum: FORCE
-	$$(call content_stamp,$(HANDOFF_FLAT_$(1)) flow/handoff_view.tcl flow/libs.tcl flow/handoff.mk \
-	  tools/tools.mk constraints/$(1).func.sdc /opt/signoff/sdc.tcl)
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lc,$(corner)).lib) &: $(HANDOFF)/$(1)/views.sum
-	@set -e
-	for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: $(1) timing view at $$$$corner"; \
-	  log=$(HANDOFF)/$(1)/view_$$$$corner.log; \
-	  CORNERS=$$$$corner $(call pnr_cmd,$(1),,flow/handoff_view.tcl) > $$$$log 2>&1 \
-	    || (tail -20 $$$$log; exit 1) || exit 1; \
-	  grep "^handoff view:" $$$$log; \
-	done
-
 # constraints of each mode and corner, port delays written out as numbers
 $(HANDOFF)/$(1)/sdc.sum: FORCE
 	$$(call content_stamp,$(HANDOFF_DIR_$(1))/final.odb $(HANDOFF_DIR_$(1))/final.spef flow/handoff_sdc.tcl flow/handoff_sdc_crpr.tcl \
@@ -83,17 +70,40 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$
 	done; done
 
 HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lc,$(corner)).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(call view_files,$(1),$(mode))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(call lc,$(corner)).sdc))
 endef
 
 lc = $(shell echo $(1) | tr A-Z a-z)
 
+# timing views of a level and mode: $(call view_files,LEVEL,MODE)
+# func views are named LEVEL_CORNER, those of other modes LEVEL.MODE_CORNER.
+view_files = $(foreach corner,$(HANDOFF_VIEW_CORNERS_$(2)),$(HANDOFF)/$(1)/$(if $(filter func,$(2)),$(1)_,$(1).$(2)_)$(call lc,$(corner)).lib)
+
+# timing views of one mode, one corner a session: $(call handoff_view_rules,LEVEL,MODE)
+define handoff_view_rules
+$(HANDOFF)/$(1)/views.$(2).sum: FORCE
+	$$(call content_stamp,$(HANDOFF_FLAT_$(1)) flow/handoff_view.tcl flow/libs.tcl flow/handoff.mk \
+	  tools/tools.mk constraints/$(1).$(2).sdc /opt/signoff/sdc.tcl)
+
+$(call view_files,$(1),$(2)) &: $(HANDOFF)/$(1)/views.$(2).sum
+	@set -e
+	for corner in $(HANDOFF_VIEW_CORNERS_$(2)); do \
+	  echo "handoff: $(1) timing view of mode $(2) at $$$$corner"; \
+	  log=$(HANDOFF)/$(1)/view_$(2).$$$$corner.log; \
+	  CORNERS=$$$$corner MODE=$(2) $(call pnr_cmd,$(1),,flow/handoff_view.tcl) > $$$$log 2>&1 \
+	    || (tail -20 $$$$log; exit 1) || exit 1; \
+	  grep "^handoff view:" $$$$log; \
+	done
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view_rules,$(level),$(mode)))))
 
 # each level's views start from its finished layout
-$(foreach stamp,copies lef views sdc,$(HANDOFF)/rmp_chan/$(stamp).sum): $(CHAN)/final.gds $(CHAN_VIEWS)
-$(foreach stamp,copies lef views sdc,$(HANDOFF)/rmp_top/$(stamp).sum): $(TOP)/final.gds $(CHAN_VIEWS)
+HANDOFF_STAMPS := copies lef sdc $(foreach mode,$(HANDOFF_MODES),views.$(mode))
+$(foreach stamp,$(HANDOFF_STAMPS),$(HANDOFF)/rmp_chan/$(stamp).sum): $(CHAN)/final.gds $(CHAN_VIEWS)
+$(foreach stamp,$(HANDOFF_STAMPS),$(HANDOFF)/rmp_top/$(stamp).sum): $(TOP)/final.gds $(CHAN_VIEWS)
 
 # every view of both levels, each file checked for content
 handoff: $(HANDOFF_FILES_rmp_chan) $(HANDOFF_FILES_rmp_top)

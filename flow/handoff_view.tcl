@@ -1,6 +1,7 @@
 # Hand-off timing view
 # One corner a session, so that no view takes another corner's delays.
 set level $::env(LEVEL)
+set mode $::env(MODE)
 set out_dir build/handoff/$level
 file mkdir $out_dir/work
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
@@ -10,16 +11,17 @@ set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_t
 set level_dir [expr {$level eq "rmp_top" ? $top_dir : "build/$level"}]
 
 # time the view without the ports' driving cells, which the chip supplies itself
-set views_sdc $out_dir/work/views.sdc
+set views_sdc $out_dir/work/views.$mode.sdc
 set out [open $views_sdc w]
-foreach line [split [read [open constraints/$level.func.sdc]] "\n"] {
+foreach line [split [read [open constraints/$level.$mode.sdc]] "\n"] {
   if {![string match "set_driving_cell*" $line]} { puts $out $line }
 }
 close $out
 
 # read the finished partition alone, or both levels' netlists with the hierarchy kept
 source flow/libs.tcl
-set view ${level}_[string tolower $corner]
+# func views are named LEVEL_CORNER, those of other modes LEVEL.MODE_CORNER
+set view [expr {$mode eq "func" ? "${level}_[string tolower $corner]" : "$level.${mode}_[string tolower $corner]"}]
 if {$level eq "rmp_chan"} {
   read_db build/rmp_chan/final.odb
 } else {
@@ -58,10 +60,10 @@ foreach line [split $annotation "\n"] {
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
 }
 if {$bare} { error "handoff view: $bare drivers of loaded nets have no parasitics" }
-puts "handoff view: every loaded net of $level annotated"
+puts "handoff view: every loaded net of $level annotated, mode $mode at $corner"
 
 # record the clock insertion delay to the registers
-set out [open $out_dir/work/clocks.[string tolower $corner].txt w]
+set out [open $out_dir/work/clocks.$mode.[string tolower $corner].txt w]
 foreach clock [all_clocks] {
   set groups [dict create]
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
@@ -80,5 +82,5 @@ foreach clock [all_clocks] {
 }
 close $out
 
-write_timing_model -library_name $view $out_dir/$view.lib
+write_timing_model -library_name [string map {. _} $view] $out_dir/$view.lib
 puts "handoff view: wrote $out_dir/$view.lib"
