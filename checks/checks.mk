@@ -123,28 +123,48 @@ check-handoff-sdc-selftest: handoff
 	if grep -q "^handoff sdc check: rmp_top func SS FAIL" $$log.log && grep -q "differs: ing0_valid max" $$log.log; then \
 	  echo "check-handoff-sdc-selftest: PASS"; else echo "check-handoff-sdc-selftest: FAIL"; exit 1; fi
 
-# the top's timing view against flat timing of both levels, at SS and FF
+# each level's timing views against flat timing, in both modes at SS and FF
+# The top is timed flat with each partition copy's netlist and SPEF, so the partition's own views need runs of their own.
+VIEW_RUNS := $(foreach level,rmp_top rmp_chan,$(foreach mode,func shift,$(foreach corner,SS FF,$(level):$(mode):$(corner))))
 check-views: handoff
 	@failed=0; mkdir -p build/checks/views; \
-	for corner in SS FF; do \
-	  log=build/checks/views/$$corner; \
-	  SIDE=flat CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
-	  SIDE=view CORNERS=$$corner $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
-	  grep "^view check:" $$log.log | grep -v "^view check: timing" || true; \
-	  grep -q "^view check: rmp_top $$(echo $$corner | tr A-Z a-z) PASS" $$log.log || failed=1; \
+	for run in $(VIEW_RUNS); do \
+	  IFS=: read level mode corner <<< "$$run"; log=build/checks/views/$$level.$$mode.$$corner; \
+	  SIDE=flat MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	  SIDE=view MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.log 2>&1; \
+	  grep "^view check:" $$log.log | grep -v "^view check: timing\|^view check: left out" || true; \
+	  grep -q "^view check: $$level $$mode $$(echo $$corner | tr A-Z a-z) PASS" $$log.log || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
 
-# the same on an SS view whose clock-to-output tables of sch0_cmd_valid are 20 ps longer, which must fail
+# the same on broken views, each of which must fail on the port named
+# A view is broken either by making the port's clock-to-output tables 20 ps longer, or by giving the func view of the
+# same corner in place of the shift view.
+VIEW_SELFTESTS := rmp_top:func:SS:sch0_cmd_valid:longer rmp_top:shift:FF:scan_out[0]:longer \
+  rmp_chan:shift:SS:scan_out[0]:longer rmp_top:shift:SS:rst_n:func
 check-views-selftest: handoff
-	@mkdir -p build/checks/views/selftest; bad=build/checks/views/selftest/rmp_top_ss.lib; log=build/checks/views/selftest/SS; \
-	python3 checks/view_selftest.py build/handoff/rmp_top/rmp_top_ss.lib $$bad sch0_cmd_valid 20 || \
-	  { echo "check-views-selftest: FAIL"; exit 1; }; \
-	SIDE=flat CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
-	VIEW=$$bad SIDE=view CORNERS=SS $(call pnr_cmd,rmp_top,,checks/view_check.tcl) > $$log.log 2>&1; \
-	grep "^view check:" $$log.log | grep -v "not judged" || true; \
-	if grep -q "^view check: rmp_top ss FAIL" $$log.log && grep -q "differs: sch0_cmd_valid" $$log.log; then \
-	  echo "check-views-selftest: PASS"; else echo "check-views-selftest: FAIL"; exit 1; fi
+	@failed=0; mkdir -p build/checks/views/selftest; \
+	for case in $(VIEW_SELFTESTS); do \
+	  IFS=: read level mode corner port fault <<< "$$case"; corner_name=$$(echo $$corner | tr A-Z a-z); \
+	  log=build/checks/views/selftest/$$level.$$mode.$$corner; \
+	  if [ $$fault = func ]; then \
+	    bad=build/handoff/$$level/$${level}_$$corner_name.lib; \
+	    echo "view selftest: $$bad in place of the $$mode view"; \
+	  else \
+	    if [ $$mode = func ]; then view=build/handoff/$$level/$${level}_$$corner_name.lib; \
+	    else view=build/handoff/$$level/$$level.$${mode}_$$corner_name.lib; fi; \
+	    bad=build/checks/views/selftest/$$(basename $$view); \
+	    python3 checks/view_selftest.py $$view $$bad "$$port" 20 || { failed=1; continue; }; \
+	  fi; \
+	  SIDE=flat MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
+	  VIEW=$$bad SIDE=view MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.log 2>&1; \
+	  grep -F "view check: differs: $$port " $$log.log | head -2 || true; \
+	  grep "^view check: $$level $$mode $$corner_name " $$log.log || true; \
+	  if grep -q "^view check: $$level $$mode $$corner_name FAIL" $$log.log && grep -qF "differs: $$port " $$log.log; then \
+	    echo "view selftest: $$level $$mode $$corner_name failed as expected"; \
+	  else echo "view selftest: $$level $$mode $$corner_name did not fail on $$port"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-views-selftest: PASS"; else echo "check-views-selftest: FAIL"; exit 1; fi
 
 .PHONY: check-clock-pin-slew check-clock-pin-slew-selftest
 

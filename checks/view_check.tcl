@@ -1,21 +1,33 @@
-# Top's timing view against flat timing
+# Timing view against flat timing
 set side $::env(SIDE)
+set level $::env(LEVEL)
+set mode $::env(MODE)
 set corner_name [string tolower $::env(CORNERS)]
 set check_dir build/checks/views
 file mkdir $check_dir
-set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "build/handoff/rmp_top/rmp_top_$corner_name.lib"}]
-set flat_slacks $check_dir/flat.$corner_name.slacks
+set stem $level.$mode.$corner_name
+set view_name [expr {$mode eq "func" ? "${level}_$corner_name" : "$level.${mode}_$corner_name"}]
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "build/handoff/$level/$view_name.lib"}]
+set flat_slacks $check_dir/$stem.flat.slacks
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set tolerance 2.0
 # the finished top, or another top build named by TOP_DIR
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_top"}]
-# The clock ports carry no port timing of their own. The resets are bounded by set_max_delay -ignore_clock_latency,
-# which a view's arc against clk cannot express, so they are reported and not judged.
-set unjudged {clk pclk rst_n presetn}
+set level_dir [expr {$level eq "rmp_top" ? $top_dir : "build/$level"}]
+
+# ports left out of the comparison, or judged on one side
+# The clock ports carry no port timing of their own. In func the resets are bounded by set_max_delay
+# -ignore_clock_latency, which a view's arc against the clock cannot express, so they are left out. In shift they are
+# plain inputs, but the view keeps the hold check of the first synchronizer stage, whose exception names an inner
+# pin. Their hold slack may therefore only be smaller in the view than flat.
+set unjudged {clk pclk}
+set resets [expr {$level eq "rmp_top" ? {rst_n presetn} : {rst_n}}]
+set hold_bound {}
+if {$mode eq "func"} { lappend unjudged {*}$resets } else { set hold_bound $resets }
 
 proc finish {verdict} {
-  global corner_name
-  puts "view check: rmp_top $corner_name $verdict"
+  global level mode corner_name
+  puts "view check: $level $mode $corner_name $verdict"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
@@ -28,7 +40,8 @@ proc port_slacks {} {
 }
 
 # refuse to start without every input
-set inputs [list $top_dir/final.v build/rmp_chan/final.v $top_dir/final.spef build/rmp_chan/final.spef]
+set inputs [list constraints/$level.$mode.sdc build/rmp_chan/final.v build/rmp_chan/final.spef]
+if {$level eq "rmp_top"} { lappend inputs $top_dir/final.v $top_dir/final.spef }
 if {$side eq "view"} { lappend inputs $view $flat_slacks }
 foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
@@ -37,43 +50,55 @@ foreach file $inputs {
   }
 }
 
-# constraints of mode func, every port delay counted from the clock port's ideal edge and no driving cells
+# the level's constraints of this mode, every port delay counted from the clock port's ideal edge, no driving cells
 # The view's delay arcs take the global derates as a cell does, and its check arcs hold them already. The SRAMs'
-# own derates name cells that only the flat session has.
-set check_sdc $check_dir/$side.$corner_name.sdc
+# own derates and the exceptions to inner pins name objects that only the flat session has.
+set check_sdc $check_dir/$stem.$side.sdc
 set out [open $check_sdc w]
 puts $out "proc at_mean_arrival {clock} { list -clock \$clock }"
-foreach line [split [read [open constraints/rmp_top.func.sdc]] "\n"] {
+foreach line [split [read [open constraints/$level.$mode.sdc]] "\n"] {
   if {[string match "set_driving_cell*" $line] || [string match "source *" $line]} continue
-  if {$side eq "view" && [string match "set_timing_derate -cell_delay*" $line]} continue
+  if {$side eq "view" && ([string match "set_timing_derate -cell_delay*" $line] || [string match "*get_pins*" $line])} {
+    puts "view check: left out of the view's session: $line"
+    continue
+  }
   puts $out $line
 }
 close $out
 
 if {$side eq "flat"} {
-  # time both levels flat on their extracted wires
+  # time the level flat on its extracted wires, and the top with each partition copy's
   source flow/libs.tcl
   read_verilog build/rmp_chan/final.v
-  read_verilog $top_dir/final.v
-  link_design -hier rmp_top
+  if {$level eq "rmp_chan"} {
+    link_design rmp_chan
+  } else {
+    read_verilog $top_dir/final.v
+    link_design -hier rmp_top
+  }
   read_sdc $check_sdc
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
   set_propagated_clock [all_clocks]
-  read_spef $top_dir/final.spef
-  foreach partition $partitions { read_spef -path $partition build/rmp_chan/final.spef }
+  read_spef $level_dir/final.spef
+  if {$level eq "rmp_top"} {
+    foreach partition $partitions { read_spef -path $partition build/rmp_chan/final.spef }
+  }
   set out [open $flat_slacks w]
   puts $out [join [port_slacks] "\n"]
   close $out
-  puts "view check: wrote $flat_slacks from flat timing at $corner_name"
+  puts "view check: wrote $flat_slacks from flat timing of $level, mode $mode at $corner_name"
   exit 0
 }
 
 # wrap the view in a netlist of its own, port for port
-set wrapper $check_dir/wrapper.v
+set wrapper $check_dir/$level.wrapper.v
 set ports {}
 set header {}
-foreach line [split [read [open $top_dir/final.v]] "\n"] {
+set in_module 0
+foreach line [split [read [open $level_dir/final.v]] "\n"] {
+  if {[regexp "^module $level\\M" $line]} { set in_module 1 }
+  if {!$in_module} continue
   if {[regexp {^\s*(input|output|inout)\s+(\[[^\]]+\]\s+)?(\S+);} $line -> direction range name]} {
     lappend ports $name
     lappend header $line
@@ -81,16 +106,20 @@ foreach line [split [read [open $top_dir/final.v]] "\n"] {
     break
   }
 }
+if {![llength $ports]} {
+  puts "view check: no ports of $level in $level_dir/final.v"
+  finish FAIL
+}
 set out [open $wrapper w]
-puts $out "module rmp_top_check ([join $ports {, }]);"
+puts $out "module ${level}_check ([join $ports {, }]);"
 puts $out [join $header "\n"]
-puts $out "  rmp_top u_top ([join [lmap port $ports { string cat . $port ( $port ) }] {, }]);"
+puts $out "  $level u_level ([join [lmap port $ports { string cat . $port ( $port ) }] {, }]);"
 puts $out "endmodule"
 close $out
 
 read_liberty $view
 read_verilog $wrapper
-link_design rmp_top_check
+link_design ${level}_check
 read_sdc $check_sdc
 set_propagated_clock [all_clocks]
 puts "view check: timing $view in $wrapper"
@@ -106,7 +135,7 @@ foreach line [split [string trim [read [open $flat_slacks]]] "\n"] {
 set compared 0
 set worst 0.0
 set misses {}
-set table [open $check_dir/ports.$corner_name.txt w]
+set table [open $check_dir/$stem.ports.txt w]
 foreach line [port_slacks] {
   lassign $line port late early
   if {![dict exists $expected $port]} {
@@ -122,6 +151,11 @@ foreach line [port_slacks] {
   foreach got [list $late $early] want [list $flat_late $flat_early] name {setup hold} {
     if {$got eq "INF" || $want eq "INF"} {
       if {$got ne $want} { lappend misses "$port $name slack $got in the view, $want flat" }
+      continue
+    }
+    if {$name eq "hold" && $port in $hold_bound} {
+      puts [format "view check: hold judged one-sided: %s %.1f ps in the view, %.1f ps flat" $port $got $want]
+      if {$got > $want + $tolerance} { lappend misses [format "%s hold slack %.1f ps in the view, over %.1f ps flat" $port $got $want] }
       continue
     }
     set gap [expr {abs($got - $want)}]
