@@ -17,9 +17,8 @@ Views
 -----
 
 ``make handoff`` writes every view of both levels under ``build/handoff/rmp_top`` and ``build/handoff/rmp_chan`` from
-the finished databases. The top's views come from the top of release 1.2 (``build/rmp_top_eco``), or from release
-1.1's top with ``make handoff TOP_LEVEL=rmp_top``. A view is rewritten only when the content of its inputs changes, and the target fails when any
-view cannot be made.
+the finished databases in ``build/rmp_top`` and ``build/rmp_chan``. A view is rewritten only when the content of its
+inputs changes, and the target fails when any view cannot be made.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +31,8 @@ view cannot be made.
      - Abstract: outline, pins and obstructions (see Layers)
    * - ``rmp_top_ss.lib``, ``rmp_top_tt.lib``, ``rmp_top_ff.lib``
      - Timing views of mode ``func``, one corner each
+   * - ``rmp_top.shift_ss.lib``, ``rmp_top.shift_ff.lib``
+     - Timing views of mode ``shift`` at SS and FF
    * - ``rmp_top.v``
      - Final netlist, with ``u_chan0`` to ``u_chan3`` as instances of ``rmp_chan``
    * - ``rmp_top.spef``
@@ -43,9 +44,9 @@ The same set exists for ``rmp_chan``, which you need only for flat timing of the
 
 The timing views are made from flat timing of both levels: the top's and the partition's final netlists are linked
 with their hierarchy, the top's SPEF is read, and the partition's SPEF is read once under each ``u_chanK``. Every
-loaded net must be annotated or the view is not written. Each corner is timed in a session of its own, and the
-constraints of mode ``func`` are used without their driving cells, which you supply. There is no view of mode
-``shift``.
+loaded net must be annotated or the view is not written. Each mode and corner is timed in a session of its own,
+with that mode's constraints without their driving cells, which you supply. Mode ``shift`` has views at SS and FF
+only, for setup and hold.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. There are no minimum or maximum RC files.
 
@@ -380,10 +381,67 @@ Timing views
 ~~~~~~~~~~~~
 
 Time the views with the 5% early and late cell derates that you set on every cell. Their setup and hold arcs already
-hold the block's derates, and their clock-to-output arcs take yours. ``make check-views`` puts the SS and FF views in
-a netlist of their own and compares every data port's setup and hold slack with flat timing of the finished layout,
-with the same constraints. In rel6 the largest difference was 0.89 ps at SS and 0.71 ps at FF (limit 2 ps), over
-1,150 port slacks. ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets.
+hold the block's derates, and their clock-to-output arcs take yours. Load the ``func`` views for function and the
+``shift`` views for scan shift, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns.
+
+``make check-views`` puts each level's SS and FF views of both modes in a netlist of their own and compares every data
+port's setup and hold slack with flat timing of the finished layout, with the same constraints. The limit is 2 ps.
+In rel6 the top's ``func`` views were checked alone, and the largest difference was 0.89 ps at SS and 0.71 ps at FF,
+over 1,150 port slacks. The build of commit ``167f3c1`` at 833.33 ps gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Port slacks compared
+     - Largest difference, SS (ps)
+     - Largest difference, FF (ps)
+   * - ``rmp_top``, ``func``
+     - 1,150
+     - 0.90
+     - 0.71
+   * - ``rmp_top``, ``shift``
+     - 1,152
+     - 0.90
+     - 0.71
+   * - ``rmp_chan``, ``func``
+     - 412
+     - 0.52
+     - 0.28
+   * - ``rmp_chan``, ``shift``
+     - 413
+     - 0.52
+     - 0.28
+
+In ``func``, ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets. In ``shift``
+they are plain inputs timed like the scan data, and their setup slack is compared. The two kinds of view differ only
+at these ports: timed in mode ``shift``, the top's ``func`` view at SS agreed with flat timing within 0.90 ps at every
+other data port.
+
+The shift views give ``rst_n`` and ``presetn`` a hold check at the first stage of their synchronizers (``meta_q``),
+which the shift constraints exclude because nothing reads that stage during shift. A Liberty view cannot carry an
+exception to an inner pin, so its hold slack at these ports is smaller than the block's. In the build of commit
+``167f3c1`` the differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SS (ps)
+     - FF (ps)
+   * - ``rst_n`` of ``rmp_top``
+     - 97.5
+     - 47.2
+   * - ``presetn`` of ``rmp_top``
+     - 38.1
+     - 21.1
+   * - ``rst_n`` of ``rmp_chan``
+     - 146.8
+     - 76.7
+
+The error is on the safe side, and ``make check-views`` only requires that the view's hold slack of a reset does not
+exceed flat timing's by more than 2 ps. If meeting it would cost you delay on the reset in shift, time that path with the hand-off
+SDC of mode ``shift`` and the netlists, which keep the exception.
 
 The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
 have a typical view only, so every figure that runs through them is an estimate. They carry a 10% derate at every
@@ -501,4 +559,4 @@ Caveats
 * The power figures are at TT. None is given at SS.
 * The hand-off views were not read by a chip-level placement, route or timing run, and no LVS of the merged GDS was
   run, because the flow's LVS does not run as installed.
-* There is no timing view of mode ``shift``. Time shift with the hand-off SDC and the netlists.
+* The shift views' hold checks of ``rst_n`` and ``presetn`` are tighter than the block needs (see Timing views).

@@ -51,7 +51,7 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 |---|---|
 | `make ci` | The test command: the checks that run on every landing (function checks with coverage and mutants of both levels, the partition through placement with equivalence, early sign-off of both levels, the floorplan check, the four-state reset simulation) |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off of both, then the project's own checks (outside CI) |
-| `make handoff` | The chip's views of both finished levels under `build/handoff/`: GDS, abstract, Liberty at SS, TT and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
+| `make handoff` | The chip's views of both finished levels under `build/handoff/`: GDS, abstract, Liberty of mode `func` at SS, TT and FF and of mode `shift` at SS and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
 | `make check-clock-pin-slew` | The transition at each partition's clock pin of the finished top at SS and FF, against the partition views' tables |
 | `make sim` | The testbench's runs in the simulator |
 | `make model` | The migration ordering models (outside CI, about four minutes) |
@@ -61,7 +61,7 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 | `make views-chan` | The partition's abstract and its Liberty views, one corner a session, from its finished layout |
 | `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage of each level |
 | `make check-flat-timing` | Flat timing of both levels with extracted parasitics, SS and FF, both modes, with the partitions' clock offsets |
-| `make check-handoff-sdc`, `make check-views` | The hand-off SDC against the project's, port slack for port slack, and the top's Liberty view against flat timing |
+| `make check-handoff-sdc`, `make check-views` | The hand-off SDC against the project's, port slack for port slack, and each level's Liberty views of both modes against flat timing |
 | `make pictures`, `make pictures-routed` | Pictures of the placed and the finished levels, under `runs/` |
 
 `build/` holds every result and can be a link to a cache folder. Each stage is redone when the content of its inputs
