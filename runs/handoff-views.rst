@@ -127,10 +127,77 @@ The hand-off SDC's largest port slack difference was 0.001 ps over the 12 level,
 integration guide now come from ``make check-flat-timing``, which writes them for each mode and corner
 (``build/checks/flat_timing/insertion.MODE.CORNER.txt``, commit e731fe8), run again on the rel4 build.
 
+Shift views
+-----------
+
+``make handoff`` now also writes a view of each level in mode ``shift`` at SS and FF, and ``make check-views`` compares
+the views of both modes and both levels with flat timing. Both were run on the build of commit ``167f3c1`` at
+833.33 ps, both levels laid out from that commit and finished. ``make handoff`` wrote the 30 files in 210 s, and only
+its own stamps changed. The ``func`` views come from the same session as before, and on rel6's layouts the new script
+wrote the top's SS ``func`` view byte for byte as the old one did.
+
+The first trial of the shift check, on rel6's layouts, failed at the resets alone::
+
+  view check: differs: rst_n hold slack -177.7 ps in the view, -40.9 ps flat
+  view check: rmp_chan shift ss FAIL
+
+The view writer leaves out exceptions that end at an inner pin, and the shift SDC excludes the hold of each reset at
+its synchronizer's first stage (``meta_q*/D``). Flat timing without that exception gave the view's figure exactly
+(-177.70 ps on rel6's partition, -348.39 ps for ``rst_n`` of the top of ``167f3c1``). The view is pessimistic there,
+so the check now compares the resets' setup slack in mode ``shift`` and requires only that their hold slack in the
+view is not larger than flat. The partition gained runs of its own, because the top's flat session reads it by its
+netlist and SPEF and nothing else reads its views. ``make check-views`` took 45 s and its self-test 27 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Port slacks compared
+     - Largest difference, SS (ps)
+     - Largest difference, FF (ps)
+     - Resets' hold, view less flat, SS and FF (ps)
+   * - ``rmp_top``, ``func``
+     - 1,150
+     - 0.90
+     - 0.71
+     - not judged
+   * - ``rmp_top``, ``shift``
+     - 1,152
+     - 0.90
+     - 0.71
+     - ``rst_n`` -97.5, -47.2, ``presetn`` -38.1, -21.1
+   * - ``rmp_chan``, ``func``
+     - 412
+     - 0.52
+     - 0.28
+     - not judged
+   * - ``rmp_chan``, ``shift``
+     - 413
+     - 0.52
+     - 0.28
+     - ``rst_n`` -146.8, -76.7
+
+The self-test now breaks four views. Each failed on the port expected::
+
+  view check: differs: sch0_cmd_valid setup slack -146.9 ps in the view, -125.0 ps flat
+  view check: rmp_top func ss FAIL
+  view check: differs: scan_out[0] setup slack 5626.9 ps in the view, 5648.1 ps flat
+  view check: rmp_top shift ff FAIL
+  view check: differs: scan_out[0] setup slack 5598.8 ps in the view, 5620.1 ps flat
+  view check: rmp_chan shift ss FAIL
+  view check: differs: rst_n setup slack 6225.8 ps in the view, 5360.9 ps flat
+  view check: differs: rst_n hold slack INF in the view, -250.934631 flat
+  view check: rmp_top shift ss FAIL
+
+The last is the top's SS ``func`` view given as its shift view. It fails only at the resets: every other data port
+agreed within 0.90 ps, so apart from ``rst_n`` and ``presetn`` the two modes give the same arcs on this block.
+
 Not judged or not run
 ---------------------
 
-``rst_n`` and ``presetn`` are not compared by the view check, because their ``set_max_delay -ignore_clock_latency``
-bound has no counterpart in an arc against ``clk``. In the view they read 347 ps (``rst_n``) and 42 ps (``presetn``)
-more slack than flat at SS. The clock ports carry no port timing of their own. No view of mode ``shift`` was made,
-and the views were not read by a chip-level run.
+``rst_n`` and ``presetn`` are not compared by the view check in mode ``func``, because their ``set_max_delay
+-ignore_clock_latency`` bound has no counterpart in an arc against ``clk``. On the build of ``167f3c1`` they read
+314.8 ps (``rst_n``) and 43.7 ps (``presetn``) more setup slack in the SS view than flat. In mode ``shift`` their hold is judged on one side
+only. The clock ports carry no port timing of their own. No shift view was made at TT. ``make check-handoff-sdc`` was
+not run on the build of ``167f3c1``, whose hand-off SDC rules did not change. The views were not read by a chip-level
+run.
