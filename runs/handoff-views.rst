@@ -146,7 +146,7 @@ its synchronizer's first stage (``meta_q*/D``). Flat timing without that excepti
 (-177.70 ps on rel6's partition, -348.39 ps for ``rst_n`` of the top of ``167f3c1``). The view is pessimistic there,
 so the check now compares the resets' setup slack in mode ``shift`` and requires only that their hold slack in the
 view is not larger than flat. The partition gained runs of its own, because the top's flat session reads it by its
-netlist and SPEF and nothing else reads its views. ``make check-views`` took 45 s and its self-test 27 s.
+netlist and SPEF and nothing else reads its views. ``make check-views`` took 45 s and its self-test 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ netlist and SPEF and nothing else reads its views. ``make check-views`` took 45 
      - 0.28
      - ``rst_n`` -146.8, -76.7
 
-The self-test now breaks four views. Each failed on the port expected::
+The self-test now breaks five views. Each failed on the port expected::
 
   view check: differs: sch0_cmd_valid setup slack -146.9 ps in the view, -125.0 ps flat
   view check: rmp_top func ss FAIL
@@ -185,11 +185,14 @@ The self-test now breaks four views. Each failed on the port expected::
   view check: rmp_top shift ff FAIL
   view check: differs: scan_out[0] setup slack 5598.8 ps in the view, 5620.1 ps flat
   view check: rmp_chan shift ss FAIL
+  view check: differs: rst_n hold slack -198.4 ps in the view, over -250.9 ps flat
+  view check: rmp_top shift ss FAIL
   view check: differs: rst_n setup slack 6225.8 ps in the view, 5360.9 ps flat
   view check: differs: rst_n hold slack INF in the view, -250.934631 flat
   view check: rmp_top shift ss FAIL
 
-The last is the top's SS ``func`` view given as its shift view. It fails only at the resets: every other data port
+The fourth has the hold tables of ``rst_n`` made 150 ps shorter, which the one-sided bound must catch. The last is
+the top's SS ``func`` view given as its shift view. It fails only at the resets: every other data port
 agreed within 0.90 ps, so apart from ``rst_n`` and ``presetn`` the two modes give the same arcs on this block.
 
 Not judged or not run
