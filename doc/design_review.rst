@@ -410,3 +410,118 @@ interface before the patch was written.
      - low
      - Added.
      - none (wording)
+
+Release 2.0 review
+------------------
+
+The plan of the 1.2 GHz grade (Megapode-RMP plan, Speed grades and Timing at 833.33 ps, and the top's sections of
+Megapode-RMP floorplan) was reviewed before its RTL and flow changes, by reading only the requirements, the plan, the
+interface and the grade's limits and working cases through them at 833.33 ps, at SS and FF. Rows G1 to G4 were found
+on the first outline of the grade, rows H1 to H10 on the plan as written. Each fix below is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - G1
+     - Flat timing counts the top's port budgets from the mean clock arrival of all 21,887 registers, 12,980 of them
+       the partitions'. A window of 15 ps either side lets the partitions be 15 ps early at FF, which moves the
+       ingress inputs' hold by about 0.59 ps per ps: release 1.1's worst FF hold, +7.0 ps on ``ing0_req[64]`` with the
+       partitions 8.4 ps late, falls to about -6.9 ps.
+     - high
+     - The window at FF is 0 to +15 ps, so that no partition is early at FF (Floorplan, Clock plan), and flat timing
+       fails outside it. The baseline's flat FF hold is +8.3 ps (run grade-base).
+     - ``make check-flat-timing`` at FF (window and hold)
+   * - G2
+     - A wide wire rule for every far bus does not fit: about 101 M6 tracks are free in the band over ``u_chan0``, the
+       wide rule takes about 3.6 tracks a net, and ``u_chan3``'s 132 turndowns have 25 spare M7 tracks in channel 3.
+     - medium
+     - No bus net gets a wide rule. The baseline measured the forward buses at 125 ps at most, and the return buses
+       of the far partitions, up to 271 ps, are repeated once in an island (Floorplan, Bus plan).
+     - ``make check-flat-timing`` (bus transitions at SS against 256 ps, bus slacks)
+   * - G3
+     - A grade's configuration that reads the 1.125 GHz design description runs the bench and the power workload at
+       888.89 ps, 6.7% off its constraints, so power and drop are stated at the wrong clock.
+     - medium
+     - Each grade has its own design description with its own period (``designs/*_1200.json``).
+     - sign-off ``power`` and ``ir`` of ``rmp_chan_1200`` and ``rmp_top_1200``
+   * - G4
+     - Six ``set_max_delay 888.89`` bounds (three in the top's ``func`` constraints, two in its ``shift`` ones, one
+       in the partition's) exceed the grade's longest bound of 0.83333 ns.
+     - low
+     - Every bound in both modes follows ``CLK_PERIOD``, the period of the grade being timed.
+     - sign-off ``sdc`` of both grades (``--early`` in CI)
+   * - H1
+     - The feed rounds each partition to whole steps of about 18 ps around an aim of +5 ps at SS, so a partition can
+       land at -4 ps at SS and, scaled, -2.4 ps at FF, outside the FF window. Since the feed and the top's tree scale
+       alike, FF at or above 0 needs SS at or above 0, which leaves 0 to +15 ps at SS, narrower than one step: a
+       routed +16.5 ps at SS cannot be mended by whole steps without going early at FF.
+     - high
+     - The aim is +7.5 ps at SS, the middle of what both corners leave, and the feed picks the leaf's size (about 4
+       ps apart) as well as the step count, so that each partition ends within 4.5 ps of the aim. The feed prints the
+       predicted offset at SS and FF.
+     - clock tree stage log (steps, leaf, predicted offsets), ``make check-flat-timing`` window at SS and FF
+   * - H2
+     - The steps shared by all partitions stood ahead of the junction, as many as the partition with the fewest
+       needed, so that partition had none of its own. A trim limited to adding or removing steps on one partition
+       cannot then bring it earlier: ``u_chan3`` routed at +17 ps at SS stays outside the window.
+     - medium
+     - The shared steps are two fewer than the fewest any partition needs, so every partition keeps at least two
+       steps of its own. The trim may act on every partition, by up to two steps and the leaf's size each.
+     - clock balance stage log (offsets before and after, steps changed)
+   * - H3
+     - Stacked vias from the islands' M5 straps to M8 inside the band would fill each M5 and M8 crossing on M6 and M7.
+       M8 pairs cover 3.2 um of every 7.2 um, so about 221 of the band's 500 M6 tracks would be closed across the
+       channel, where the far partitions' buses cross and the near one's turn down.
+     - medium
+     - The islands' M5 straps run south down the channel, and their vias to M8 stand below the band. No M6 or M7
+       power shape stands in a channel within the band's height.
+     - ``make floorplan-check`` (power shapes in the channels), router overflow at the route stage
+   * - H4
+     - The floorplan check fails on any cell in a channel, and the requirements ask for plain channels of at most 12
+       um, which islands of cells might be read to break.
+     - medium
+     - The channels stay 10.08 um wide, which is what the requirement bounds, and the islands are fenced: the check
+       accepts only the feed's cells, the bus repeaters and the islands' taps, and only inside the fences.
+     - ``make floorplan-check``, and its self-test with a cell outside a fence
+   * - H5
+     - With a one-hot lowest hit, no hit selects nothing, so T3 would take zeros where the priority chain gave range
+       7's settings, and equivalence with the old logic fails. Forcing range 7 in instead, and taking the decode
+       error from the selection, would send a request that hits nothing as range 7.
+     - medium
+     - Range 7 is selected whenever no lower range hits, and the decode error still comes from the hit vector with
+       each range's valid bit in its hit. The selected settings include bits 41:21 of the offset.
+     - equivalence of the new T2 and T3 with the old, ``test=decode`` and ``test=errors``
+   * - H6
+     - The partition's scheduler budgets (400 and 370 ps) leave no room for the derate on the partition's feed, which
+       the top's sign-off and flat timing count and the partition's own does not: 5% of about 210 ps, 10.5 ps.
+     - low
+     - The budgets are 415 and 385 ps.
+     - the top's sign-off of ``sch*`` against the partition's view
+   * - H7
+     - In flat timing the ingress ports count from the mean of all registers, which the partitions' offset moves: with
+       them 15 ps late at SS, the top's ingress setup loses about 9 ps against its own sign-off.
+     - low
+     - The plan asks the top's own sign-off to leave at least 9 ps on its ingress ports; flat timing checks the
+       result.
+     - ``make check-flat-timing``
+   * - H8
+     - The return buses' budget of 300 ps added up to 235 ps and named a 100 ps reserve where the row above had 85.
+     - low
+     - The derivation now names the setup uncertainty and the derate on the top's clock.
+     - none (wording)
+   * - H9
+     - The bus plan gave 82 nets to each scheduler, where the pins are 75, and 8 scan ports.
+     - low
+     - Corrected.
+     - none (wording)
+   * - H10
+     - Interface gave ``clk`` as 888.89 ps only.
+     - low
+     - Both grades' periods are given.
+     - none (wording)

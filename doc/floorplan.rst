@@ -268,14 +268,18 @@ the rows between 2.16 and 3.24 um are cut by the 2 um keep-out under the partiti
 Repeater islands
 ~~~~~~~~~~~~~~~~
 
-Each of the three channels between partitions holds one island of rows at the band's height, for the partitions'
-clock feed and the repeaters of the far buses. Island k lies in the channel west of ``u_chan{k}``, 0.54 um clear of
-both partitions, from y = 57.24 to 89.10 um (118 rows, the band's height less its part-rows). Its rows are made by
-the floorplan script, with a tap cell at the west end of every row, since the tap command leaves rows this short
-without taps. An exclusive region fences each island, and only the feed's cells and the bus repeaters join its
-group, so that no repair buffer lands there. The islands take their supply from M1 and M2 rails on their rows, M5
-straps over the island and stacked vias from M5 up to the M8 mesh that crosses it. They carry no M6 or M7 strap,
-which would cut the band's tracks through the channel.
+Each of the three channels between partitions holds one island of rows at the band's height, for the partitions' clock
+feed and the repeaters of the far buses. The channels stay 10.08 um wide, within the 12 um that the requirements allow
+for the plain channels between partitions. The islands are the only cells in them, and the floorplan check fails on any
+other cell in a channel. Island k lies in the channel west of ``u_chan{k}``, 0.54 um clear of both partitions, from y =
+57.24 to 89.10 um (118 rows, the band's height less its part-rows). Its rows are made by the floorplan script, with a
+tap cell at the west end of every row, since the tap command leaves rows this short without taps. An exclusive region
+fences each island, and only the feed's cells and the bus repeaters join its group, so that no repair buffer lands
+there. The islands take their supply from M1 and M2 rails on their rows and M5 straps that run from the island south
+down the channel to y = 3.24 um, where stacked vias join them to the M8 mesh below the band. No M6 or M7 power shape
+stands in a channel within the band's height, where the buses cross the channel on M6 and turn down to the partition's
+west pins on M7: a via stack at every crossing of an M5 strap with an M8 strap there would close about 221 of the band's
+500 M6 tracks across the channel.
 
 .. list-table::
    :header-rows: 1
@@ -430,25 +434,32 @@ the tree builder has built the top's tree without the partitions.
    * - ``clock_feed_leaf0`` to ``clock_feed_leaf3``
      - at the east edge of the west end for ``u_chan0``, in island k for ``u_chan{k}``
      - the partition's ``clk`` pin, within 3.5 um, on the NDR below
+   * - ``clock_feed_common{i}``
+     - west end, ahead of the junction
+     - delay steps that all four partitions share
    * - ``clock_feed_delay{k}_{i}``
      - ahead of each leaf, in its island or in the west end
-     - delay steps that balance the partitions
+     - delay steps of one partition
 
 The root's input joins the ``clk`` port's net beside the root buffer of the top's tree, so both start at the port. Every
-stage is a BUFx12f_ASAP7_75t_L (LVT) but the delay steps, which are BUFx4_ASAP7_75t_L. No wire between two feed
-cells is longer than 78 um, and the feed's nets are routed on M6 and M7 (the trunk) or M4 to M7 (the leaves) with
-the double width and spacing of the tree's non-default rule. The feed is therefore made of cells that speed up at FF
-as the top's tree does, and the wire's share of its delay, which does not scale with the corner, is small.
+stage is LVT: the root, the west buffer, the junction and the trunk buffers are BUFx12f_ASAP7_75t_L, the delay steps
+BUFx4_ASAP7_75t_L, and each leaf is one of BUFx12f, BUFx8, BUFx6f or BUFx4, which the feed script picks. No wire between
+two feed cells is longer than 78 um, and the feed's nets are routed on M6 and M7 (the trunk) or M4 to M7 (the leaves)
+with the double width and spacing of the tree's non-default rule. The feed is therefore made of cells that speed up at
+FF as the top's tree does, and the wire's share of its delay, which does not scale with the corner, is small.
 
 The delays are derived, not trimmed. The path to ``u_chan3`` passes seven buffers (root, west, junction, three
 trunk buffers, leaf) and the path to ``u_chan0`` four. Right after the tree is built, the feed script times the layout
 at SS with the wires estimated from the extraction rules, as the tree stage already does, and computes for each
 partition the arrival at its registers: the arrival at its clock pin plus the insertion delay of its timing view at
-that pin's slew. It then places as many delay steps ahead of each leaf as bring those arrivals to the top's mean
-clock arrival plus 5 ps, and as many ahead of the junction as the partition with the fewest steps needs, so that
-every partition ends within half a step (about 9 ps at SS) of that aim. The aim of +5 ps sits in the window below
-and keeps the partitions slightly late, which the ports' hold prefers (see the table). The step count is printed
-for each partition, and the same count is used at every corner, because the feed's delay scales with the corner.
+that pin's slew. It then places as many delay steps ahead of each leaf as bring those arrivals nearest to the top's
+mean clock arrival plus 7.5 ps, and chooses the leaf's size, whose steps are about 4 ps apart at SS, to come nearer
+still, so that every partition ends within 4.5 ps of that aim. Whole steps (about 18 ps at SS) alone would leave up
+to 9 ps either side, which the window below cannot take. The steps that all four partitions need, less two, stand
+ahead of the junction, so that every partition keeps at least two steps of its own that the trim below can take out.
+The script prints each partition's step count, leaf size and predicted offset at SS and, scaled by the ratio of the
+top's mean at FF to that at SS, at FF. The same cells serve every corner, because the feed's delay scales with the
+corner as the top's tree does.
 
 .. list-table::
    :header-rows: 1
@@ -466,15 +477,17 @@ for each partition, and the same count is used at every corner, because the feed
        on ``ing0_req[64]``, came with the partitions 8.4 ps late, and with them 15 ps early it would be about -6.9
        ps. No partition may therefore be early at FF.
    * - Aim of the feed
-     - +5 ps
-     - +3 ps (the SS aim scaled by the corner)
-     -
+     - +7.5 ps, within 4.5 ps
+     - +4.4 ps (the SS aim scaled by the corner), within 2.6 ps
+     - A partition is early at FF only where it is early at SS, since the feed and the top's tree scale alike, so
+       the window that both corners leave at SS is 0 to +15 ps, and the aim is its middle.
 
 After routing, the clock balance stage (``flow/rmp_top/clock_balance.tcl``) measures the offsets on the extracted
 layout at SS and FF, each in its own session. It is kept only as a trim for a partition that ends outside the window,
-because the routed tree can differ from the estimate the feed was sized on. It may add or remove at most two delay
-steps on one partition (about 36 ps at SS), and it reports the offsets that it leaves, whether it changed anything or
-not. A trim larger than that points to a fault in the feed or its estimate and must be mended there.
+because the routed tree can differ from the estimate the feed was sized on. On each partition it may add or remove at
+most two delay steps (about 36 ps at SS) and change the leaf's size, and it reports the offsets that it leaves,
+whether it changed anything or not. A trim larger than that points to a fault in the feed or its estimate and must be
+mended there.
 
 Each partition's clock pin must see a transition of at most 60 ps at TT (the kit's rule for register clock pins),
 which the leaf within 3.5 um gives with a wide margin. ``make check-clock-pin-slew`` measures it at SS, TT and FF on
@@ -510,17 +523,19 @@ in every budget below.
    * - ``req_credit``, ``cpl`` out
      - 300 ps, 0, 20 fF
      - up to 82 um of wire 15 ps, one island repeater 35 ps, up to 160 um of wire 45 ps, top register setup 25 ps, the
-       15 ps window and the same 100 ps reserve; the load is 82 um of M6 (14.4 fF) and a repeater's input
+       15 ps window, the 25 ps setup uncertainty and 40 ps for the derate on the top's clock, and 100 ps for wire and
+       tree estimates; the load is 82 um of M6 (14.4 fF) and a repeater's input
    * - ``sch_crd_*`` in
-     - 400 ps, -40 ps
-     - the top's locked 360 ps at its port, the port buffer and 5 um of wire 25 ps, and the 15 ps window; the minimum
-       below
+     - 415 ps, -40 ps
+     - the top's locked 360 ps at its port, the port buffer and 5 um of wire 25 ps, the 15 ps window, and 15 ps for
+       the derate on the partition's feed, which the top's sign-off and flat timing count and the partition's own does
+       not (5% of about 210 ps); the minimum below
    * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd`` out
-     - 370 ps, 0, 6 fF
+     - 385 ps, 0, 6 fF
      - the top's locked 330 ps at its port, plus the same allowances
    * - ``scan_in``
      - 300 ps in ``func``, 4 ns in ``shift``; -40 ps
-     - as ``sch_crd_*``
+     - the minimum as ``sch_crd_*``
    * - ``scan_out``
      - 300 ps in ``func``, 4 ns in ``shift``; 0
      -
@@ -600,7 +615,7 @@ halfway along, and every other bus stays unrepeated.
      - none
      - 151 um (island 2 to the west end)
    * - ``sch{k}_*`` to and from the scheduler
-     - 82
+     - 75, and 8 scan ports
      - M5
      - 0
      - port buffer in the pocket
@@ -651,8 +666,11 @@ on an empty partition SPEF. The baseline (run grade-base) met setup and hold, bu
      - as in func
 
 In a flat run, the top's port budgets count from the mean clock arrival of every register, the partitions' included,
-not of the top's alone as in the top's own sign-off. Port paths can therefore read a few ps apart between the two.
-The results of release 2.0 are in the README and its run record.
+not of the top's alone as in the top's own sign-off. That reference moves by 0.59 ps for each ps of the partitions'
+offset, so with the partitions at the top of the window (+15 ps at SS) the top's ingress inputs lose about 9 ps of
+setup in flat timing against its own sign-off, and with them early they lose as much hold. The top's own sign-off
+must therefore leave at least 9 ps on its ingress ports, which flat timing checks (the baseline had +74.4 ps of setup
+there). The results of release 2.0 are in the README and its run record.
 
 Checks
 ------

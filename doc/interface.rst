@@ -17,8 +17,9 @@ Clocks, resets and modes
    * - Name
      - Description
    * - ``clk``
-     - Main clock, 888.89 ps (1.125 GHz) in mode ``func``, 10 ns in mode ``shift``. Every port except the APB
-       interface is sampled and driven on its rising edge.
+     - Main clock, 833.33 ps (1.2 GHz grade) or 888.89 ps (1.125 GHz part) in mode ``func``, 10 ns in mode
+       ``shift``. Every port except the APB interface is sampled and driven on its rising edge. Both grades behave
+       alike cycle for cycle.
    * - ``pclk``
      - APB clock, 10 ns, asynchronous to ``clk``. Only the top has it.
    * - ``rst_n``

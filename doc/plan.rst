@@ -175,15 +175,17 @@ the grade is short, by kind of path, at SS.
      - Nothing: the partition meets the grade with margin.
 
 T2 of the decode compares the address with all eight ranges and selects the settings of the lowest range that hits,
-which T3 registers. Each range's hit comes from its own two magnitude comparators, ``address[51:21] >= RANGE_BASE``
-and ``address[51:21] < RANGE_LIMIT``, not from the sign of a full subtraction. The lowest hit is found as a one-hot
-vector, and every setting that T3 registers (the hash at the range's granularity, the channel map, the ways, the
-granularity, the local base and the 21 low bits of the offset) is selected from all eight ranges by that vector at
-once, each range's value formed beside its compare. When no range hits, T3 takes range 7's settings as before, which
-no output uses because the request is then dropped as a decode error. Every T3 register takes the same value in every
-cycle as before, so the equivalence checker proves the new logic against the old, and the behaviour that Interface
-gives for overlapping ranges (the lowest index wins) and for a range written while traffic runs (each request is
-decoded from all eight ranges as they stood in its one T2 cycle) is unchanged.
+which T3 registers. Each range's hit comes from its own two magnitude comparators, ``address[51:21] >= RANGE_BASE`` and
+``address[51:21] < RANGE_LIMIT``, not from the sign of a full subtraction. The lowest hit is found as a one-hot vector,
+and every setting that T3 registers (the hash at the range's granularity, the channel map, the ways, the granularity,
+the local base, and bits 41:21 of the offset, which are the low 21 bits of address bits 51:21 less the range base) is
+selected from all eight ranges by that vector at once, each range's value formed beside its compare. Range 7 is selected
+whenever no lower range hits, whether it hits or not, as the priority chain did, and the decode error still comes from
+the hit vector (no valid range hits), so a request that hits nothing is dropped as before and no output uses the
+settings it carries. Address bits 20:6 of the offset need no selection. Every T3 register takes the same value in every
+cycle as before, so the equivalence checker proves the new logic against the old, and the behaviour that Interface gives
+for overlapping ranges (the lowest index wins) and for a range written while traffic runs (each request is decoded from
+all eight ranges as they stood in its one T2 cycle) is unchanged.
 
 The clock itself costs each cycle about 40 ps at SS through the 5% derates on the top's 400 ps tree (Floorplan,
 Clock plan).
