@@ -68,9 +68,13 @@ module top_decode (
 
   logic [51:6] address;
   logic [30:0] upper;
-  logic [31:0] difference [8];
+  logic [7:0]  above_base;
+  logic [7:0]  below_limit;
   logic [7:0]  hit;
+  logic [7:0]  first;
   logic [1:0]  gran_hash [8];
+  logic [20:0] range_difference [8];
+  logic [1:0]  range_ways [8];
   logic [1:0]  range_hash [8];
   logic        any_hit;
   logic [20:0] sel_difference;
@@ -119,30 +123,54 @@ module top_decode (
     assign gran_hash[k] = address[k+9:k+8] ^ address[k+17:k+16] ^ address[k+25:k+24];
   end
 
+  // Compare through a tree of (less, equal) pairs, five levels deep. Synthesis sizes a plain compare to its own
+  // slack estimate, and the layout lost 60 ps on that estimate in the range compare.
+  function automatic logic below(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
+    less = {1'b0, ~a & b};
+    equal = {1'b1, ~(a ^ b)};
+    for (int width = 32; width > 1; width /= 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        less[i] = less[2*i+1] | (equal[2*i+1] & less[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return less[0];
+  endfunction
+
   // compare the eight ranges
   for (genvar n = 0; n < 8; n++) begin : g_range
-    assign difference[n] = {1'b0, upper} - {1'b0, range_base[n]};
-    assign hit[n] = range_ctrl[n][0] && !difference[n][31] && (upper < range_limit[n]);
+    assign above_base[n] = !below(upper, range_base[n]);
+    assign below_limit[n] = below(upper, range_limit[n]);
+    assign hit[n] = range_ctrl[n][0] && above_base[n] && below_limit[n];
+    assign range_difference[n] = upper[20:0] - range_base[n][20:0];
+    assign range_ways[n] = (range_ctrl[n][2:1] == 2'd3) ? 2'd0 : range_ctrl[n][2:1];
     assign range_hash[n] = gran_hash[range_ctrl[n][5:3]];
   end
 
-  // select the lowest hit
+  // mark the lowest hit; range 7 also stands when no range hits
+  assign first[0] = hit[0];
+  for (genvar n = 1; n < 7; n++) begin : g_first
+    assign first[n] = hit[n] && !(|hit[n-1:0]);
+  end
+  assign first[7] = !(|hit[6:0]);
+
+  // select the marked range's settings
   always_comb begin
-    sel_difference = difference[7][20:0];
-    sel_local = range_local[7];
-    sel_ways = range_ctrl[7][2:1];
-    sel_gran = range_ctrl[7][5:3];
-    sel_chan_map = range_ctrl[7][13:6];
-    sel_hash = range_hash[7];
-    for (int n = 6; n >= 0; n--) begin
-      if (hit[n]) begin
-        sel_difference = difference[n][20:0];
-        sel_local = range_local[n];
-        sel_ways = range_ctrl[n][2:1];
-        sel_gran = range_ctrl[n][5:3];
-        sel_chan_map = range_ctrl[n][13:6];
-        sel_hash = range_hash[n];
-      end
+    sel_difference = '0;
+    sel_local = '0;
+    sel_ways = '0;
+    sel_gran = '0;
+    sel_chan_map = '0;
+    sel_hash = '0;
+    for (int n = 0; n < 8; n++) begin
+      sel_difference |= {21{first[n]}} & range_difference[n];
+      sel_local |= {19{first[n]}} & range_local[n];
+      sel_ways |= {2{first[n]}} & range_ways[n];
+      sel_gran |= {3{first[n]}} & range_ctrl[n][5:3];
+      sel_chan_map |= {8{first[n]}} & range_ctrl[n][13:6];
+      sel_hash |= {2{first[n]}} & range_hash[n];
     end
   end
 
@@ -164,10 +192,10 @@ module top_decode (
     t3_hit_q <= any_hit;
     t3_tag_q <= t2_tag_q;
     t3_qos_q <= t2_qos_q;
-    t3_upper_q <= t2_replay_q ? upper[20:0] : sel_difference[20:0];
+    t3_upper_q <= t2_replay_q ? upper[20:0] : sel_difference;
     t3_lower_q <= address[20:6];
     t3_local_q <= sel_local;
-    t3_ways_q <= (sel_ways == 2'd3) ? 2'd0 : sel_ways;
+    t3_ways_q <= sel_ways;
     t3_gran_q <= sel_gran;
     t3_chan_map_q <= sel_chan_map;
     t3_hash_q <= sel_hash;
