@@ -84,7 +84,10 @@ module top_decode (
   logic [7:0]  sel_chan_map;
   logic [1:0]  sel_hash;
   logic [41:6] offset;
-  logic [39:6] squeezed;
+  logic [20:6] squeezed;
+  logic [42:21] shifted;
+  logic [18:0] local_sum [4];
+  logic [18:0] local_upper;
   logic [39:6] local_line;
   logic [1:0]  way;
   logic [4:0]  boundary;
@@ -207,7 +210,7 @@ module top_decode (
   assign way = t3_hash_q & {t3_ways_q[1], t3_ways_q != 2'd0};
 
   always_comb begin
-    for (int i = 6; i < 40; i++) begin
+    for (int i = 6; i < 21; i++) begin
       if (i < int'(boundary)) begin
         squeezed[i] = offset[i];
       end else begin
@@ -216,7 +219,25 @@ module top_decode (
     end
   end
 
-  assign local_line = {squeezed[39:21] + t3_local_q, squeezed[20:6]};
+  // Above bit 20 every bit is squeezed, so the local base is added to each shift of the upper bits and the ways pick
+  // a sum afterwards, out of the carry chain. t3_ways_q never holds 3, but its sum is kept, with the bit above the
+  // offset read as 0, so that the stage computes what it did before in every state.
+  assign shifted = {1'b0, offset[41:21]};
+
+  for (genvar w = 0; w < 4; w++) begin : g_shift
+    assign local_sum[w] = shifted[21+w +: 19] + t3_local_q;
+  end
+
+  // Pick the sum by AND-OR, because synthesis folds a choice between sums of one addend into a single sum behind
+  // a multiplexer.
+  always_comb begin
+    local_upper = '0;
+    for (int w = 0; w < 4; w++) begin
+      local_upper |= {19{t3_ways_q == 2'(w)}} & local_sum[w];
+    end
+  end
+
+  assign local_line = {local_upper, squeezed[20:6]};
 
   // drop requests with an error
   assign out_valid = t3_valid_q && (t3_replay_q || (t3_hit_q && !t3_opcode_error_q));
