@@ -38,8 +38,13 @@ module top_ingress (
 
   logic [ENTRY_WIDTH-1:0] t1_entry;
   logic                   queue_empty;
+  logic                   arrive;
   logic                   push;
   logic                   ready_next;
+  logic [3:0]             count_stay;
+  logic [3:0]             count_issue;
+  logic [3:0]             owed_stay;
+  logic [3:0]             owed_issue;
 
   // T1 register straight from the port
   always_ff @(posedge clk) begin
@@ -56,7 +61,8 @@ module top_ingress (
 
   assign t1_entry = {|t1_req_q[75:73], t1_req_q[72], t1_req_q[79:76], t1_req_q[71:52], t1_req_q[51:6]};
   assign queue_empty = count_q == 4'd0;
-  assign push = t1_valid_q && !(queue_empty && issue) && (count_q != 4'(DEPTH));
+  assign arrive = t1_valid_q && (count_q != 4'(DEPTH));
+  assign push = arrive && !(queue_empty && issue);
   assign overflow = t1_valid_q && (count_q == 4'(DEPTH));
 
   // ingress queue
@@ -78,15 +84,19 @@ module top_ingress (
     assign entry[i] = entry_q;
   end
 
+  // The issue comes last from admission, so the pointers and counts are found for both outcomes and it picks one.
+  assign count_stay = count_q + 4'(arrive);
+  assign count_issue = queue_empty ? count_q : count_q + 4'(arrive) - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
       write_q <= '0;
       count_q <= '0;
     end else begin
-      read_q <= read_q + 3'(issue && !queue_empty);
-      write_q <= write_q + 3'(push);
-      count_q <= count_q + 4'(push) - 4'(issue && !queue_empty);
+      read_q <= issue ? read_q + 3'(!queue_empty) : read_q;
+      write_q <= issue ? write_q + 3'(arrive && !queue_empty) : write_q + 3'(arrive);
+      count_q <= issue ? count_issue : count_stay;
     end
   end
 
@@ -96,6 +106,8 @@ module top_ingress (
 
   // ready and credits
   assign ready_next = port_enable && (ready_q || (queue_empty && !t1_valid_q));
+  assign owed_stay = owed_q - 4'(owed_q != 4'd0);
+  assign owed_issue = (owed_q == 4'd0) ? 4'd1 : owed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +124,7 @@ module top_ingress (
       owed_q <= 4'(DEPTH);
     end else begin
       credit_q <= owed_q != 4'd0;
-      owed_q <= owed_q - 4'(owed_q != 4'd0) + 4'(issue);
+      owed_q <= issue ? owed_issue : owed_stay;
     end
   end
 
