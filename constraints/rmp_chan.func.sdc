@@ -23,8 +23,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-# Bus outputs drive up to 290 um of M6 to the top's east register column.
-set_load 52 [get_ports {req_credit cpl*}]
+# Bus outputs drive up to 82 um of M6 (14.4 fF) to a repeater in the island west of the partition, or to the top's
+# east register column for the two near partitions.
+set_load 20 [get_ports {req_credit cpl*}]
 set_load 6 [get_ports {sch_ready sch_cmd_valid sch_cmd* scan_out*}]
 
 source /opt/signoff/sdc.tcl
@@ -40,17 +41,18 @@ set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl*}]
 
 # scheduler
 # The top's ports reach these pins through one buffer, and their data may change at the top's mean register clock.
-# That is where the top's tree delivers this partition's clock pin, about 100 ps (fast corner) ahead of the registers
-# here, so the partition holds its south inputs for those 100 ps itself.
+# The clock feed puts this partition's registers up to 15 ps after that mean at FF, and the port buffer and its wire
+# give at least 8 ps, so the partition holds these inputs about 7 ps past its own clock. A minimum of -40 ps covers
+# that with 25 ps for the spread of its own registers and the wire estimates.
 set_input_delay {*}$outside -max 400 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
-set_input_delay {*}$outside -min -100 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
+set_input_delay {*}$outside -min -40 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
 set_output_delay {*}$outside -max 370 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 
 # scan chains
-# The scan inputs come from the top's south ports as well.
+# The scan inputs come from the top's south ports as well, with the same hold budget.
 set_input_delay {*}$outside -max 300 [get_ports scan_in*]
-set_input_delay {*}$outside -min -100 [get_ports scan_in*]
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

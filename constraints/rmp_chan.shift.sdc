@@ -21,16 +21,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 52 [get_ports {req_credit cpl*}]
+set_load 20 [get_ports {req_credit cpl*}]
 set_load 6 [get_ports {sch_ready sch_cmd_valid sch_cmd* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
-# The scan inputs come from the top's south ports, which may change 100 ps ahead of the registers here.
+# The scan inputs come from the top's south ports, which may change up to 15 ps before the registers here at FF.
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min -100 [get_ports scan_in*]
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
@@ -39,7 +39,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 4000 [get_ports {rst_n req_valid req_data* cfg_valid cfg_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n req_valid req_data* cfg_valid cfg_data*}]
 set_input_delay {*}$outside -max 4000 [get_ports sch_crd_*]
-set_input_delay {*}$outside -min -100 [get_ports sch_crd_*]
+set_input_delay {*}$outside -min -40 [get_ports sch_crd_*]
 set_output_delay {*}$outside -max 4000 [get_ports {req_credit cpl* sch_ready sch_cmd_valid sch_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl* sch_ready sch_cmd_valid sch_cmd*}]
 

@@ -36,42 +36,43 @@ modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 
-# credit and completion bus back to the top, over 290 um of M6 at most (51 fF)
+# credit and completion bus back to the top: 82 um of M6 at most (14.4 fF) and a repeater's input
 [[timing.port]]
 name = "req_credit"
 output_ns = [0.0, 0.300]
-load_ff = 52.0
+load_ff = 20.0
 
 [[timing.port]]
 name = "cpl*"
 output_ns = [0.0, 0.300]
-load_ff = 52.0
+load_ff = 20.0
 
 # scheduler: the top's locked sch* budgets, plus the short wire and the skew between the levels' trees
-# The south inputs come through one buffer from the top's ports, whose data may change 100 ps before this
-# partition's registers see the clock, so their minimum budget is below zero and the partition holds them itself.
+# The south inputs come through one buffer from the top's ports, whose data may change up to 15 ps before this
+# partition's registers see the clock at FF (the clock feed's window), so their minimum budget is below zero and the
+# partition holds them itself.
 [[timing.port]]
 name = "sch_crd_*"
 modes = ["func"]
-input_ns = [-0.100, 0.400]
+input_ns = [-0.040, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sch_crd_*"
 modes = ["shift"]
-input_ns = [-0.100, 4.0]
+input_ns = [-0.040, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.100, 0.300]
+input_ns = [-0.040, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.100, 4.0]
+input_ns = [-0.040, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
