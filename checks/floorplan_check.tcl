@@ -146,6 +146,29 @@ if {[info exists band_bottom]} {
   expect {abs(($band_top - $band_bottom) / [um [[$block getDieArea] dy]] - 1.0 / 3) < 0.005} "the band is not a third of the height"
 }
 
+# island cells: the clock feed, the bus repeaters, the islands' taps and fill, each inside an island's fence
+# The feed and the repeaters must also be members of that island's group, so that the placer keeps them there.
+set island_boxes [dict create]
+foreach region [$block getRegions] {
+  if {[string match island* [$region getName]]} { dict set island_boxes [$region getName] [lindex [$region getBoundaries] 0] }
+}
+proc island_cell {inst} {
+  global island_boxes
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict for {island fence} $island_boxes {
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] ||
+        [$box yMax] > [$fence yMax]} continue
+    set group [$inst getGroup]
+    set member [expr {$group ne "NULL" && [$group getName] eq $island}]
+    if {[regexp {^(clock_feed_|bus_repeater_)} $name]} { return $member }
+    if {[string match ${island}_tap_* $name] || [regexp {^(FILLER|DECAP)} $master]} { return 1 }
+    return 0
+  }
+  return 0
+}
+
 # macros: orientation, place and keep-out
 foreach rule $macro_rules {
   lassign $rule master orients
@@ -168,7 +191,7 @@ foreach inst [$block getInsts] {
 }
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [island_cell $inst]} continue
   set box [$inst getBBox]
   foreach zone $keep_out {
     lassign $zone x1 y1 x2 y2 name
@@ -198,6 +221,28 @@ if {$level eq "rmp_chan"} {
   set partitions [macros_of $block rmp_chan]
   set names [lmap inst $partitions { $inst getName }]
   expect {$names eq {u_chan0 u_chan1 u_chan2 u_chan3}} "partitions west to east are $names"
+
+  # one island in each channel, every row of it with a tap at its west end
+  expect {[dict size $island_boxes] == [llength $partitions] - 1} "[dict size $island_boxes] islands for [llength $partitions] partitions"
+  set taps [dict create]
+  foreach tap [$block getInsts] {
+    if {[string match island*_tap_* [$tap getName]]} { dict set taps [$tap getLocation] 1 }
+  }
+  dict for {island fence} $island_boxes {
+    set rows 0
+    set tapped 0
+    foreach row [$block getRows] {
+      if {![string match ${island}_row_* [$row getName]]} continue
+      incr rows
+      set row_box [$row getBBox]
+      expect {[$row_box xMin] >= [$fence xMin] && [$row_box xMax] <= [$fence xMax] && [$row_box yMin] >= [$fence yMin] &&
+        [$row_box yMax] <= [$fence yMax]} "[$row getName] lies outside the fence of $island"
+      if {[dict exists $taps [list [$row_box xMin] [$row_box yMin]]]} { incr tapped }
+    }
+    puts [format "floorplan check: %s from %.3f to %.3f um, %d rows, %d with a tap at the west end" $island \
+      [um [$fence xMin]] [um [$fence xMax]] $rows $tapped]
+    expect {$rows > 0 && $tapped == $rows} "$island has [expr {$rows - $tapped}] rows of $rows without a tap at the west end"
+  }
   set previous ""
   foreach inst $partitions {
     set box [$inst getBBox]
@@ -207,12 +252,21 @@ if {$level eq "rmp_chan"} {
       puts [format "floorplan check: channel west of %s %.3f um" [$inst getName] $channel]
       expect {$channel >= 10.0 && $channel <= 12.0} "channel west of [$inst getName] is $channel um"
       set crowd 0
+      set island_cells 0
       foreach cell [$block getInsts] {
         if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
         set cbox [$cell getBBox]
-        if {[$cbox xMax] > [$previous xMax] && [$cbox xMin] < [$box xMin] && [$cbox yMax] > [$box yMin]} { incr crowd }
+        if {[$cbox xMax] > [$previous xMax] && [$cbox xMin] < [$box xMin] && [$cbox yMax] > [$box yMin]} {
+          if {[island_cell $cell]} {
+            incr island_cells
+            continue
+          }
+          incr crowd
+          if {$crowd <= 5} { puts "floorplan check: [$cell getName] lies in the channel west of [$inst getName]" }
+        }
       }
-      expect {$crowd == 0} "$crowd cells in the channel west of [$inst getName]"
+      puts "floorplan check: $island_cells island cells in the channel west of [$inst getName]"
+      expect {$crowd == 0} "$crowd cells in the channel west of [$inst getName] outside an island or not of it"
     }
     set previous $box
   }

@@ -3,7 +3,10 @@
 source flow/stage.tcl
 
 # write the abstract once, with the slow corner
-if {$corner eq "SS"} { write_abstract_lef $build_dir/$level.lef }
+# Its obstructions are the block's own shapes, not grown and merged: a merged shape can end one spacing short of a pin,
+# which the level above then reports as a spacing fault at that pin (12 faults at three pins of every partition in
+# run top-k1).
+if {$corner eq "SS"} { write_abstract_lef -bloat_factor 0 $build_dir/$level.lef }
 
 # time the views without the ports' driving cells, which the top supplies itself
 set views_sdc $build_dir/views.sdc

@@ -105,7 +105,7 @@ foreach name $partitions {
 puts "floorplan: $placed south pins placed under the partitions"
 
 # clear the row of partitions and its channels of rows and cells, down to the south edge
-# The top places no cell over, between or under the partitions, because the buses to them run unrepeated. A placement
+# The top places no cell over or under the partitions, and in the channels only the islands' cells below. A placement
 # blockage alone would leave the rows, and taps would land there, so the rows are cut as well.
 set dbu [$block getDbUnitsPerMicron]
 set cut [expr {round($west_end_east * $dbu)}]
@@ -147,8 +147,26 @@ foreach name $partitions {
   lappend pockets [list [expr {$west / double($dbu)}] [expr {($west + $sites * $width) / double($dbu)}]]
 }
 
-# block placement everywhere east of the west end but in the pockets
-create_blockage -region [list $west_end_east $port_strip_top $die_width $die_height]
+# find an island of whole sites in each channel, clear of both partitions
+set islands {}
+foreach west_name [lrange $partitions 0 end-1] east_name [lrange $partitions 1 end] {
+  set west [expr {[[[$block findInst $west_name] getBBox] xMax] + round($island_clearance * $dbu)}]
+  set west [expr {(($west + $width - 1) / $width) * $width}]
+  set east [expr {[[[$block findInst $east_name] getBBox] xMin] - round($island_clearance * $dbu)}]
+  set east [expr {$west + (($east - $west) / $width) * $width}]
+  lappend islands [list $west $east]
+}
+
+# block placement everywhere east of the west end but in the pockets and the islands
+set x $west_end_east
+foreach island $islands {
+  lassign [lmap edge $island { expr {$edge / double($dbu)} }] west east
+  create_blockage -region [list $x $port_strip_top $west $die_height]
+  create_blockage -region [list $west $port_strip_top $east $island_bottom]
+  create_blockage -region [list $west $island_top $east $die_height]
+  set x $east
+}
+create_blockage -region [list $x $port_strip_top $die_width $die_height]
 set x $west_end_east
 foreach pocket $pockets {
   lassign $pocket west east
@@ -160,5 +178,35 @@ create_blockage -region [list $x 0 $die_width $port_strip_top]
 # keep rows clear of the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo
+
+# give each island its rows, a tap at the west end of each row, and a fence of its own
+# The rows come after the tap command, which would cut them to the macro halo and drop them as too short for a tap.
+# The fence admits only the clock feed and the bus repeaters, so that no repair buffer lands in a channel.
+set orients [dict create]
+foreach row [$block getRows] { dict set orients [lindex [$row getOrigin] 1] [$row getOrient] }
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set bottom [expr {round($island_bottom * $dbu)}]
+set top [expr {round($island_top * $dbu)}]
+set index 0
+foreach island $islands {
+  incr index
+  lassign $island west east
+  set rows 0
+  for {set y $bottom} {$y + [$site getHeight] <= $top} {incr y [$site getHeight]} {
+    set orient [dict get $orients $y]
+    odb::dbRow_create $block island${index}_row_$rows $site $west $y $orient HORIZONTAL [expr {($east - $west) / $width}] $width
+    set tap [odb::dbInst_create $block $tap_master island${index}_tap_$rows]
+    $tap setOrient $orient
+    $tap setLocation $west $y
+    $tap setPlacementStatus FIRM
+    incr rows
+  }
+  set region [odb::dbRegion_create $block island$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $west $bottom $east $top
+  odb::dbGroup_create $region island$index
+  puts [format "floorplan: island%d from %.3f to %.3f um, %d rows with taps" $index [expr {$west / double($dbu)}] \
+    [expr {$east / double($dbu)}] $rows]
+}
 
 save_stage floorplan

@@ -9,6 +9,16 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# keep the core's rails off the islands, which get their grid in the second pass
+# Rails of the core on the islands' rows would reach no M5 strap under the obstructions below, and the grid
+# generator stops on such channels (PDN-0179).
+set islands {}
+foreach region [$block getRegions] {
+  if {![string match island* [$region getName]]} continue
+  set_voltage_domain -name [$region getName] -region [$region getName] -power VDD -ground VSS
+  lappend islands [$region getName]
+}
+
 # keep the core's M5, M6 and M7 straps to the west end and the strip of port buffer pockets under the partitions
 # The core grid has no region of its own, so temporary obstructions over the partitions and channels stop these
 # layers there. They are removed once the core grid is built.
@@ -51,7 +61,20 @@ lassign $partition_m7_strap width spacing pitch offset
 add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
+
+# rails and M5 straps in each island, joined by stacked vias to the M8 mesh that crosses it
+# An island has no M6 or M7 strap of its own, which would cut the bus tracks that turn down through the channel.
+foreach island $islands { set_voltage_domain -name $island -region $island -power VDD -ground VSS }
+define_pdn_grid -name islands -voltage_domains $islands
+add_pdn_stripe -grid islands -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid islands -layer M2 -width $rail_width -followpins
+lassign $m5_strap width spacing pitch offset
+add_pdn_stripe -grid islands -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid islands -layers {M1 M2}
+add_pdn_connect -grid islands -layers {M2 M5}
+add_pdn_connect -grid islands -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2 -max_columns 1
 pdngen -dont_add_pins
+puts "power: [llength $islands] islands with their own rails and M5 straps"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -24,6 +24,11 @@ set port_pocket_east 39.96
 set port_pocket_y 1.08
 set channel_width 10.08
 
+# floorplan: an island of rows in each channel, on the band's whole rows, for the clock feed and the bus repeaters
+set island_bottom 57.24
+set island_top 89.10
+set island_clearance 0.54
+
 # floorplan: the top's own logic at the west end, SRAMs stacked and facing east to the migration logic
 set west_end_east 131.76
 set bitmap_srams {
@@ -74,18 +79,26 @@ set scan_stripe 5.0
 set bus_layers M6-M7
 set place_density 0.70
 set max_fanout 24
+set reset_delay_cell BUFx2_ASAP7_75t_L
 
 # clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 0
+# partition clock feed: the partitions' registers are aimed this far after the top's mean at SS (ps)
+# A partition's offset at FF came out within 2 ps of its offset at SS (runs top-k3 and top-k4), so the aim sits in the
+# middle of the 0 to 15 ps that keeps it in both windows.
+set feed_aim 7.5
+# A BUFx4 ahead of a leaf adds 28 ps at SS and a BUFx12f 17 ps, so BUFx12f steps round a partition to within 9 ps.
+set feed_step_cell BUFx12f_ASAP7_75t_L
+set feed_leaf_layers M4-M7
 
 # routing
 set routing_adjustment 0.25
 # Hold is repaired with 10 ps to spare after routing: the chip times the ports from the mean clock of every register,
-# the partitions' included, which the balance stage leaves up to 22 ps earlier than the top's own at SS, and input
-# ports missed hold by 1.8 ps in flat timing of run rel1.
+# the partitions' included, which the clock feed leaves up to 15 ps from the top's own, and input ports missed hold by
+# 1.8 ps in flat timing of run rel1.
 set route_hold_margin 10
 set fill_cells {}
 foreach flavour {L SL} {
@@ -96,14 +109,11 @@ foreach flavour {L SL} {
 set top_routing_layer M7
 set macro_rules {{fakeram_256x64 {MY MY}} {rmp_chan {R0 R0 R0 R0}}}
 
-# partition clock balance on the routed layout
-set balance_rounds 3
-set balance_window 12
-set balance_driver BUFx12f_ASAP7_75t_L
-set balance_buffer BUFx2_ASAP7_75t_L
-# layers, width and spacing of the wires from those drivers, a width of the layers' width tables, in um
-set balance_wire {M6:M7 0.16 0.072}
+# partition clock trim on the routed layout: each partition's window at SS and FF (ps), and the most steps it may
+# add or remove
+set trim_window_ss {-15 15}
+set trim_window_ff {0 15}
+set trim_steps 2
 
-# bus slew repair: partition inputs slower than this at SS are routed again on wide wires (layers, width, spacing)
-set bus_slew_aim 290
-set bus_wire {M6:M7 0.16 0.072}
+# bus nets must reach their far pins within this transition at SS, 20% under the partitions' pin limit (ps)
+set bus_slew_limit 256
