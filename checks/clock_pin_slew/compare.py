@@ -26,10 +26,16 @@ def clock_ranges(lib_path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: compare.py SLEWS.txt VIEW.lib [SLEWS.txt VIEW.lib ...]")
+    # --limit CORNER PS holds that corner's transitions to a limit besides the view's tables
+    args = sys.argv[1:]
+    limits = {}
+    while args[:1] == ["--limit"] and len(args) >= 3:
+        limits[args[1].upper()] = float(args[2])
+        args = args[3:]
+    if len(args) < 2 or len(args) % 2:
+        sys.exit("usage: compare.py [--limit CORNER PS ...] SLEWS.txt VIEW.lib [SLEWS.txt VIEW.lib ...]")
     failed = False
-    pairs = list(zip(sys.argv[1::2], sys.argv[2::2]))
+    pairs = list(zip(args[0::2], args[1::2]))
     for slews_path, lib_path in pairs:
         ranges = clock_ranges(lib_path)
         if not ranges:
@@ -52,6 +58,16 @@ def main():
                   f"points {below:g} and {above:g}" if inside else
                   f"clock pin slew: {pin} at {corner} {slew:.1f} ps, outside {low:g} to {high:g} ps of {lib_path}")
             failed |= not inside
+            limit = limits.get(corner.upper())
+            if limit is not None:
+                print(f"clock pin slew: {pin} at {corner} {slew:.1f} ps, limit {limit:g} ps"
+                      + ("" if slew <= limit else ", over the limit"))
+                failed |= slew > limit
+    for corner in limits:
+        if not any(line.split()[1].upper() == corner for path, _ in pairs
+                   for line in Path(path).read_text().splitlines() if len(line.split()) == 3):
+            print(f"clock pin slew: no transition at {corner} to hold to its limit")
+            failed = True
     print("clock pin slew: FAIL" if failed else "clock pin slew: PASS")
     sys.exit(1 if failed else 0)
 

@@ -1,13 +1,7 @@
-# Partition clock balance
-# Routed wires into the partitions run 50 to 80 ps slower than the tree builder foretells them at SS, so each
-# partition's clock pin is delayed here, on the extracted layout, until its registers meet the top's mean. The long
-# wires take the same time at every corner while cells speed up at FF, so a partition balanced at SS alone comes late
-# at FF (+39 ps on u_chan3 in run top-g4). Each round therefore measures both corners, FF in a session of its own,
-# and delays a partition by the amount that centres its SS and FF offsets on the top's mean.
+# Partition clock trim
 source flow/stage.tcl
 source flow/rmp_top/clock_offsets.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
@@ -16,98 +10,119 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 define_process_corner -ext_model_index 0 nominal
 
-# wide wires for the partitions' own clock drivers
-# The unrepeated wire into a far partition takes the same time at both corners, while the top's tree speeds up at FF
-# with its cells, so the wire's delay spreads the partition's SS and FF offsets apart.
-lassign $balance_wire layers width spacing
-create_ndr -name partition_clock -width [list $layers $width] -spacing [list $layers $spacing]
+# measure the routed offsets
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+lassign [report_offsets clock_balance] slow fast
 
-# measure the offsets at FF on a copy of the layout as it stands
-proc fast_offsets {} {
-  global build_dir level
-  write_db $build_dir/clock_balance_measure.odb
-  set output [exec env LEVEL=$level PREVIOUS=clock_balance_measure CORNERS=FF {*}$::env(LAYOUT_TOOL) \
-    -exit flow/rmp_top/clock_measure.tcl 2>@1]
-  set offsets {}
-  foreach line [split $output "\n"] {
-    if {[regexp {^clock offsets: \d+ top registers, mean arrival ([-\d.]+) ps} $line -> mean]} {
-      dict set offsets mean $mean
-    }
-    if {[regexp {^clock offsets: (\S+)/clk pin .* registers ([-+\d.]+) ps from the top} $line -> name offset]} {
-      dict set offsets $name $offset
-      puts "clock balance: at FF $line"
-    }
+# a partition's own delay steps, from the trunk to its leaf
+proc own_steps {k} {
+  global block
+  set steps {}
+  set driver [[[[$block findInst clock_feed_leaf$k] findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clock_feed_delay${k}_* [[$driver getInst] getName]]} {
+    set steps [linsert $steps 0 [[$driver getInst] getName]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  if {[dict size $offsets] != 5} { error "clock balance: no offsets at FF from the measuring session" }
-  return $offsets
+  return $steps
 }
 
-# mean arrival at the top's registers, as partition_offsets printed it last
-proc slow_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {$cell eq "rmp_chan" || [string match fakeram* $cell]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+# time one delay step at SS as the time between two steps of a partition's own chain, and at FF by the ratio of the
+# top's means
+set gaps {}
+foreach k {0 1 2 3} {
+  set chain [concat [own_steps $k] clock_feed_leaf$k]
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    lappend gaps [expr {[get_property [get_pins [lindex $chain $i]/A] arrival_max_rise] \
+      - [get_property [get_pins [lindex $chain [expr {$i - 1}]]/A] arrival_max_rise]}]
   }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+if {![llength $gaps]} { error "clock balance: no partition has two steps to time one by" }
+set slow_step [lindex [lsort -real $gaps] [expr {[llength $gaps] / 2}]]
+set fast_step [expr {$slow_step * [dict get $fast mean] / [dict get $slow mean]}]
+puts [format "clock balance: one step %.1f ps at SS, about %.1f ps at FF" $slow_step $fast_step]
+
+# how far an offset lies outside its window
+proc excess {offset window} {
+  lassign $window low high
+  return [expr {max(0.0, $low - $offset, $offset - $high)}]
 }
 
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  # time the routed layout
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  set offsets [partition_offsets]
-  set fast [fast_offsets]
-  set ratio [expr {[dict get $fast mean] / [slow_mean]}]
-
-  # the delay at SS that puts a partition's SS and FF offsets the same distance either side of the top's mean
-  set early {}
-  dict for {name offset} $offsets {
-    set shift [expr {-($offset + [dict get $fast $name]) / (1.0 + $ratio)}]
-    if {$shift > $balance_window} { dict set early $name $shift }
+# choose each partition's trim: none inside both windows, else the fewest steps that fit or come nearest
+# The feed's steps were set on estimated wires. A partition that needs more than the steps allowed here points to a
+# fault of the feed or its estimate, which is mended there and not here.
+set trims [dict create]
+foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+  set best 0
+  set least [expr {[excess [dict get $slow $name] $trim_window_ss] + [excess [dict get $fast $name] $trim_window_ff]}]
+  foreach steps {1 -1 2 -2} {
+    if {abs($steps) > $trim_steps} continue
+    set miss [expr {[excess [expr {[dict get $slow $name] + $steps * $slow_step}] $trim_window_ss] \
+      + [excess [expr {[dict get $fast $name] + $steps * $fast_step}] $trim_window_ff]}]
+    if {$miss < $least - 0.05} {
+      set least $miss
+      set best $steps
+    }
   }
-  if {![dict size $early]} break
+  if {$best != 0} { dict set trims $name $best }
+  puts [format "clock balance: %s %+.1f ps at SS, %+.1f ps at FF, trim %+d steps%s" $name [dict get $slow $name] \
+    [dict get $fast $name] $best [expr {$least > 0 ? [format ", %.1f ps outside its windows" $least] : ""}]]
+}
 
+if {[dict size $trims]} {
   # open the routing for edits and free the rows
   global_route -start_incremental
   remove_fillers
 
-  dict for {name shift} $early {
-    set offset [dict get $offsets $name]
-    set pin [[$block findInst $name] findITerm clk]
-    set driver [[[$pin getNet] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict for {name steps} $trims {
+    set k [string index $name end]
+    set leaf [get_cells clock_feed_leaf$k]
+    set own [own_steps $k]
+    lassign [[$block findInst clock_feed_leaf$k] getLocation] x y
+    set location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
+    set group [[$block findInst clock_feed_leaf$k] getGroup]
 
-    # give the partition a strong driver of its own first, so that delay buffers ahead of it see no wire
-    if {![string match ${name}_clock_driver* [$driver getName]]} {
-      set own [insert_buffer -buffer_cell $balance_driver -load_pins [list $name/clk] -location $location \
-        -buffer_name ${name}_clock_driver -net_name ${name}_clock_driver_net]
-      assign_ndr -ndr partition_clock -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $own]/Y]]]
-      puts [format "clock balance: round %d, %s %+.1f ps, own driver %s" $round $name $offset $balance_driver]
-      continue
+    # add steps ahead of the leaf
+    unset_dont_touch $leaf
+    unset_dont_touch [get_nets -of_objects [get_pins clock_feed_leaf$k/A]]
+    for {set i 0} {$i < $steps} {incr i} {
+      set index [expr {[llength $own] + $i}]
+      set cell [insert_buffer -buffer_cell $feed_step_cell -load_pins [list clock_feed_leaf$k/A] -location $location \
+        -buffer_name clock_feed_delay${k}_$index -net_name clock_feed_delay${k}_${index}_net]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$group ne "NULL"} { $group addInst $inst }
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+      assign_ndr -ndr clock_feed -net [get_full_name $net]
+      set_dont_touch $cell
+      set_dont_touch $net
     }
 
-    set own_driver [[[$pin getNet] getFirstOutput] getInst]
-
-    # measure one delay buffer ahead of that driver, then add as many as the offset needs
-    set index [llength [get_cells -quiet ${name}_clock_delay*]]
-    set first [insert_buffer -buffer_cell $balance_buffer -load_pins [list [$own_driver getName]/A] \
-      -location $location -buffer_name ${name}_clock_delay$index -net_name ${name}_clock_delay_net$index]
-    set first_name [get_name $first]
-    set step [expr {[get_property [get_pins $first_name/Y] arrival_max_rise] \
-      - [get_property [get_pins $first_name/A] arrival_max_rise]}]
-    set count [expr {max(1, round($shift / $step))}]
-    for {set more 1} {$more < $count} {incr more} {
-      incr index
-      insert_buffer -buffer_cell $balance_buffer -load_pins [list $first_name/A] -location $location \
-        -buffer_name ${name}_clock_delay$index -net_name ${name}_clock_delay_net$index
+    # or take the partition's own steps out, last first
+    for {set i 0} {$i < -$steps} {incr i} {
+      if {$i >= [llength $own]} {
+        puts "clock balance: $name has no more steps of its own to remove"
+        break
+      }
+      set inst [$block findInst [lindex $own end-$i]]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach object [list $inst $input $output] { $object setDoNotTouch 0 }
+      foreach term [$output getITerms] {
+        if {[$term getInst] eq $inst} continue
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+      $input setDoNotTouch 1
     }
-    puts [format "clock balance: round %d, %s %+.1f ps at SS, %+.1f ps at FF, %d x %s of %.1f ps" $round $name \
-      $offset [dict get $fast $name] $count $balance_buffer $step]
+    set_dont_touch $leaf
+    set_dont_touch [get_nets -of_objects [get_pins clock_feed_leaf$k/A]]
+    puts [format "clock balance: %s trimmed by %+d steps" $name $steps]
   }
 
-  # place the new buffers and route their nets
+  # place the new steps and route the changed nets
+  source flow/rmp_top/nets.tcl
   detailed_placement
   filler_placement $fill_cells
   check_placement -verbose
@@ -115,17 +130,36 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/clock_balance_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $top_routing_layer -verbose 0
+
+  # measure again on the routed wires
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  lassign [report_offsets clock_balance] slow fast
 }
 
-# time the result on the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set offsets [partition_offsets]
-set fast [fast_offsets]
-file delete $build_dir/clock_balance_measure.odb
-dict for {name offset} $offsets {
-  puts [format "clock balance: %s ends %+.1f ps from the top at SS and %+.1f ps at FF" $name $offset \
+foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
+  puts [format "clock balance: %s ends %+.1f ps from the top at SS and %+.1f ps at FF" $name [dict get $slow $name] \
     [dict get $fast $name]]
 }
+
+# report the bus nets' transitions at their far pins
+set bus_nets [dict create]
+foreach pin [get_pins -of_objects [get_cells u_chan*]] {
+  if {[regexp {/(req_|cfg_|cpl)} [get_full_name $pin]]} { dict set bus_nets [get_full_name [get_nets -of_objects $pin]] 1 }
+}
+foreach pin [get_pins -quiet bus_repeater_*/A] { dict set bus_nets [get_full_name [get_nets -of_objects $pin]] 1 }
+set worst {0 none}
+set over 0
+foreach name [dict keys $bus_nets] {
+  set far {0 none}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $far 0]} { set far [list $slew [get_full_name $pin]] }
+  }
+  if {[lindex $far 0] > $bus_slew_limit} { incr over }
+  if {[lindex $far 0] > [lindex $worst 0]} { set worst $far }
+}
+puts [format "clock balance: %d bus nets, worst transition %.1f ps at %s, %d over %g ps" [dict size $bus_nets] \
+  {*}$worst $over $bus_slew_limit]
 report_stage clock_balance
 report_worst_slack -min -digits 1 >> $build_dir/clock_balance.timing.rpt
 puts "stage: clock_balance worst hold slack [format %.1f [sta::worst_slack -min]] ps"
