@@ -5,9 +5,9 @@
 KIT_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 
 # layout stages in flow order: each check takes the latest one saved, or CHECK_STAGE when given
-ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance bus_repair final
-CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance bus_repair final
-TREE_STAGES := clock_tree route clock_balance bus_repair final
+ALL_STAGES := floorplan power scan_swap global_place scan_stitch detail_place clock_tree route clock_balance final
+CHECK_STAGES := scan_stitch detail_place clock_tree route clock_balance final
+TREE_STAGES := clock_tree route clock_balance final
 latest_stage = $$(if [ -n "$(CHECK_STAGE)" ]; then echo $(CHECK_STAGE); else \
   for each in $(1); do if [ -f build/$$level/$$each.odb ]; then echo $$each; fi; done | tail -n 1; fi)
 
@@ -148,21 +148,45 @@ check-views-selftest: handoff
 
 .PHONY: check-clock-pin-slew check-clock-pin-slew-selftest
 
-# transition at each partition's clock pin of the finished top, at SS and FF, within the partition views' tables
+# transition at each partition's clock pin of the finished top, at SS, TT and FF, within the partition views' tables
+# and at most 60 ps at TT, the kit's limit for register clock pins
+CLOCK_PIN_SLEW_LIMIT := --limit TT 60
 check-clock-pin-slew: $(TOP)/final.gds $(CHAN_VIEWS)
-	@failed=0; mkdir -p build/checks/clock_pin_slew; \
-	for corner in SS FF; do \
+	@failed=0; mkdir -p build/checks/clock_pin_slew; rm -f build/checks/clock_pin_slew/*.txt; \
+	for corner in SS TT FF; do \
 	  log=build/checks/clock_pin_slew/$$corner.log; \
 	  CORNERS=$$corner $(call pnr_cmd,rmp_top,final,checks/clock_pin_slew/measure.tcl) > $$log 2>&1 \
 	    || { tail -5 $$log; failed=1; }; \
 	done; \
-	[ $$failed -eq 0 ] && python3 checks/clock_pin_slew/compare.py build/checks/clock_pin_slew/ss.txt $(CHAN)/rmp_chan_ss.lib \
+	[ $$failed -eq 0 ] && python3 checks/clock_pin_slew/compare.py $(CLOCK_PIN_SLEW_LIMIT) \
+	  build/checks/clock_pin_slew/ss.txt $(CHAN)/rmp_chan_ss.lib build/checks/clock_pin_slew/tt.txt $(CHAN)/rmp_chan_tt.lib \
 	  build/checks/clock_pin_slew/ff.txt $(CHAN)/rmp_chan_ff.lib || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "check-clock-pin-slew: PASS"; else echo "check-clock-pin-slew: FAIL"; exit 1; fi
 
-# the same against a view whose tables end at 100 ps, which must fail
-check-clock-pin-slew-selftest: build/checks/clock_pin_slew/ff.txt
+# the same against a view whose tables end at 100 ps, and with one pin at 60.5 ps at TT, each of which must fail
+check-clock-pin-slew-selftest: build/checks/clock_pin_slew/ff.txt build/checks/clock_pin_slew/tt.txt
 	@mkdir -p build/checks/clock_pin_slew/selftest; bad=build/checks/clock_pin_slew/selftest/rmp_chan_ff.lib; \
 	sed -E 's/index_1\("([^"]*),[0-9.]+,[0-9.]+"\)/index_1("\1,100")/' $(CHAN)/rmp_chan_ff.lib > $$bad; \
 	if python3 checks/clock_pin_slew/compare.py build/checks/clock_pin_slew/ff.txt $$bad; then \
-	  echo "check-clock-pin-slew-selftest: FAIL"; exit 1; else echo "check-clock-pin-slew-selftest: PASS"; fi
+	  echo "check-clock-pin-slew-selftest: FAIL on the short view"; exit 1; fi; \
+	slow=build/checks/clock_pin_slew/selftest/tt.txt; \
+	awk 'NR == 1 { $$3 = "60.5" } { print }' build/checks/clock_pin_slew/tt.txt > $$slow; \
+	if python3 checks/clock_pin_slew/compare.py $(CLOCK_PIN_SLEW_LIMIT) $$slow $(CHAN)/rmp_chan_tt.lib; then \
+	  echo "check-clock-pin-slew-selftest: FAIL on the slow pin at TT"; exit 1; fi; \
+	echo "check-clock-pin-slew-selftest: PASS"
+
+.PHONY: floorplan-check-selftest
+
+# the floorplan check on the placed top with a west end buffer moved into island 1 and a bus repeater moved out of
+# its fence into the channel, which must fail on both
+floorplan-check-selftest: $(TOP)/detail_place.odb
+	@mkdir -p build/checks/floorplan; log=build/checks/floorplan/selftest.log; \
+	$(call pnr_cmd,rmp_top,detail_place,checks/floorplan_selftest.tcl) > build/checks/floorplan/selftest_make.log 2>&1 \
+	  || { tail -5 build/checks/floorplan/selftest_make.log; echo "floorplan-check-selftest: FAIL"; exit 1; }; \
+	grep "^floorplan selftest:" build/checks/floorplan/selftest_make.log; \
+	$(call pnr_cmd,rmp_top,../checks/floorplan/selftest,checks/floorplan_check.tcl) > $$log 2>&1; \
+	grep "floorplan check: FAIL\|lies in the channel\|island cells" $$log || true; \
+	if grep -q "FAIL 2 cells in the channel west of u_chan1 outside an island or not of it" $$log && \
+	  ! grep -q "floorplan check: pass" $$log; then echo "floorplan-check-selftest: PASS"; \
+	else echo "floorplan-check-selftest: FAIL"; exit 1; fi
+

@@ -61,7 +61,8 @@ build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	@echo "flow: $(1) $(2)"
 	CORNERS="$(or $(6),SS)" LAYOUT_TOOL="$(PNR) -threads $(PNR_THREADS)" $$(call pnr_cmd,$(1),$(3),$(4)) \
 	  > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
-	@grep -h "^stage:\|^scan \|^detail place:\|^clock balance:\|^clock offsets:\|^bus repair:" build/$(1)/$(2).log || true
+	@grep -h "^stage:\|^scan \|^detail place:\|^clock balance:\|^clock offsets:\|^clock feed:\|^bus repeaters:" \
+	  build/$(1)/$(2).log || true
 endef
 
 $(eval $(call stage_rules,rmp_chan,floorplan,,flow/rmp_chan/floorplan.tcl))
@@ -117,11 +118,10 @@ $(eval $(call stage_rules,rmp_top,scan_stitch,global_place,flow/scan_stitch.tcl)
 $(eval $(call stage_rules,rmp_top,detail_place,scan_stitch,flow/detail_place.tcl))
 $(eval $(call stage_rules,rmp_top,clock_tree,detail_place,flow/clock_tree.tcl,,SS FF))
 $(eval $(call stage_rules,rmp_top,route,clock_tree,flow/route.tcl,,SS FF))
-# The top delays each partition's clock pin on the routed, extracted layout until its registers meet the top's mean,
-# then routes again on wide wires any bus net that comes near the slew limit of its partition pin.
+# The clock feed sets the partitions' offsets in the tree stage. The balance stage measures them on the routed,
+# extracted layout and trims a partition that ends outside its window by at most two delay steps.
 $(eval $(call stage_rules,rmp_top,clock_balance,route,flow/rmp_top/clock_balance.tcl))
-$(eval $(call stage_rules,rmp_top,bus_repair,clock_balance,flow/rmp_top/bus_repair.tcl))
-$(eval $(call finish_rules,rmp_top,rmp_chan,bus_repair))
+$(eval $(call finish_rules,rmp_top,rmp_chan,clock_balance))
 
 synth-chan: $(CHAN)/synth.v
 place-chan: $(CHAN)/detail_place.odb

@@ -3,13 +3,13 @@
 # corner loaded. Clocks are propagated once the stage has a tree.
 source flow/stage.tcl
 
-set tree_stages {clock_tree route clock_balance bus_repair clock_feed final}
+set tree_stages {clock_tree route clock_balance final}
 if {$::env(PREVIOUS) in $tree_stages} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }
-if {$::env(PREVIOUS) in {route clock_balance bus_repair final}} {
+if {$::env(PREVIOUS) in {route clock_balance final}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement

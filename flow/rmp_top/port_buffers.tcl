@@ -22,3 +22,17 @@ foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
   }
 }
 puts "port buffers: $moved moved into the pockets"
+
+# delay rst_n into the reset bypass
+# In mode shift rst_n reaches the D pins of the registers through the bypass, and is held there only by the flow's
+# func-mode hold repair, which does not see these paths. With the partitions' registers among those that set the
+# ports' reference clock, flat timing put rst_n 1.8 ps short of hold at FF in run top-k4; two steps give it about
+# 27 ps more. In mode func the bypass is closed and rst_n feeds only the synchronizer's first stage.
+set reset_steps {}
+foreach i {0 1} {
+  set step [insert_buffer -buffer_cell $reset_delay_cell -load_pins [list u_clk_reset/bypass/A2] \
+    -buffer_name reset_bypass_delay_$i -net_name reset_bypass_delay_${i}_net]
+  lappend reset_steps [get_full_name $step]
+}
+set_dont_touch [get_cells $reset_steps]
+puts "port buffers: rst_n delayed by [llength $reset_steps] x $reset_delay_cell into the reset bypass"
