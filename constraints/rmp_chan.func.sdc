@@ -44,9 +44,12 @@ set_output_delay {*}$outside -min 0 [get_ports {req_credit cpl*}]
 # The clock feed puts this partition's registers up to 15 ps after that mean at FF, and the port buffer and its wire
 # give at least 8 ps, so the partition holds these inputs about 7 ps past its own clock. A minimum of -40 ps covers
 # that with 25 ps for the spread of its own registers and the wire estimates.
-set_input_delay {*}$outside -max 400 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
+# The maximum is the top's 360 ps at its port, 25 ps for the port buffer and its wire, the 15 ps window and 15 ps for
+# the derate on the partition's feed, which the top counts and this level does not; the outputs take the top's 330 ps
+# with the same allowances.
+set_input_delay {*}$outside -max 415 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
 set_input_delay {*}$outside -min -40 [get_ports {sch_crd_valid sch_crd_copy sch_crd_fail sch_crd_id*}]
-set_output_delay {*}$outside -max 370 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
+set_output_delay {*}$outside -max 385 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_ready sch_cmd_valid sch_cmd*}]
 
 # scan chains

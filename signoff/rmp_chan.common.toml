@@ -47,14 +47,15 @@ name = "cpl*"
 output_ns = [0.0, 0.300]
 load_ff = 20.0
 
-# scheduler: the top's locked sch* budgets, plus the short wire and the skew between the levels' trees
+# scheduler: the top's locked sch* budgets (360 ps in, 330 ps out), plus the port buffer and its wire (25 ps), the
+# clock feed's 15 ps window and 15 ps for the derate on the partition's feed
 # The south inputs come through one buffer from the top's ports, whose data may change up to 15 ps before this
 # partition's registers see the clock at FF (the clock feed's window), so their minimum budget is below zero and the
 # partition holds them itself.
 [[timing.port]]
 name = "sch_crd_*"
 modes = ["func"]
-input_ns = [-0.040, 0.400]
+input_ns = [-0.040, 0.415]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -78,13 +79,13 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "sch_ready"
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.385]
 load_ff = 6.0
 
 [[timing.port]]
 name = "sch_cmd*"
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.385]
 load_ff = 6.0
 
 # scan
