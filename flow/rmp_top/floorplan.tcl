@@ -5,44 +5,6 @@ source flow/stage.tcl
 read_verilog $build_dir/synth.v
 link_design $level
 
-# rebuild the reset synchronizers' bypass as a plain AND-OR
-# Synthesis may map the bypass multiplexer with its consensus term, (test_mode | sync) & (!test_mode | rst) &
-# (rst | sync). That term keeps a structural path from the raw reset past the synchronizer even with test_mode held at
-# 0, and sign-off's crossing check then finds the raw reset on every register behind it.
-set block [ord::get_db_block]
-set db [ord::get_db]
-foreach sync {u_clk_reset u_pclk_reset} {
-  set gate [$block findInst $sync/_08_]
-  if {$gate eq "NULL" || ![string match OA222* [[$gate getMaster] getName]]} continue
-  set test [[$gate findITerm B1] getNet]
-  set raw [[$gate findITerm A2] getNet]
-  set output [[$gate findITerm Y] getNet]
-  set flop [$block findInst "$sync/sync_q\$_DFF_P_"]
-  set sync_low [[$flop findITerm QN] getNet]
-  odb::dbInst_destroy $gate
-  set nor [odb::dbInst_create $block [$db findMaster NOR2x1_ASAP7_75t_L] $sync/bypass_off]
-  set held [odb::dbNet_create $block $sync/bypass_held]
-  [$nor findITerm A] connect $test
-  [$nor findITerm B] connect $sync_low
-  [$nor findITerm Y] connect $held
-  set or [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] $sync/bypass]
-  [$or findITerm A1] connect $test
-  [$or findITerm A2] connect $raw
-  [$or findITerm B] connect $held
-  [$or findITerm Y] connect $output
-
-  # remove the inverters that fed only the old gate
-  foreach name {_06_ _07_} {
-    set inverter [$block findInst $sync/$name]
-    if {$inverter eq "NULL"} continue
-    set out [[$inverter findITerm Y] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] == 1} {
-      odb::dbInst_destroy $inverter
-      odb::dbNet_destroy $out
-    }
-  }
-  puts "floorplan: $sync bypass rebuilt as NOR2 and AO21"
-}
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
