@@ -7,7 +7,7 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level (release run rel4, which the ECO of release 1.2 changes only in 27 cells at the west end): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level of the first 2.0 build at 833.33 ps (run grade-b1): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
 **Status: release 1.2 signed off at 1.125 GHz; release 2.0, the 1.2 GHz speed grade, is being built.** Release 1.2
 (commit `803bdc7`, release run rel6) added the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`, `ID`
@@ -15,6 +15,9 @@ as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 the pause is part of `rtl/`, and both levels are laid out again from the RTL. The figures below are release 1.2's
 until the release run of 2.0 replaces them. Release 2.0 adds the sign-off configurations of the 1.2 GHz grade
 (`signoff/rmp_chan_1200.limits.toml`, `signoff/rmp_top_1200.limits.toml`) beside those of the 1.125 GHz part.
+The first 2.0 build at 833.33 ps (run grade-b1, `runs/grade-b1.rst`) reaches +23.3 ps setup and +5.5 ps hold in flat
+timing of both levels, with clock transitions of 8.5 ps at most at the partitions' `clk` pins at TT; its flat timing
+check still fails on one partition's clock offset at FF (below), and no configuration has been signed off on it.
 
 ## Targets and results
 
@@ -80,11 +83,26 @@ changes.
 
 ## Open items
 
-Nothing is open in sign-off. What the project leaves to the chip or could not judge:
+Nothing is open in release 1.2's sign-off. Release 2.0 is not signed off: neither grade's configurations have been
+run on its layout (run grade-b1), and its hand-off views, scan, skew, SLVT and floorplan checks have not been run
+on it. Open in release 2.0:
+
+- Flat timing (`make check-flat-timing`) fails on run grade-b1: `u_chan0`'s registers are clocked 0.6 ps ahead of
+  the top's mean at FF, outside the clock plan's 0 to +15 ps window, while the flow's own measure of the same layout
+  put them +1.8 ps after it. All flat slacks are met (+5.5 ps hold at FF). The plan's leaf sizing, which would
+  set each partition within about 4.5 ps of the +7.5 ps aim, and its two own steps kept on every partition, are not
+  built; the feed's delay step is 17 ps at SS.
+- The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
+  islands' M5 straps join the M8 mesh by stacked vias across the band.
+- The locked bench script `tb/run.sh` (`make sim`) lists no models of kit cells beside `tb/models`, and cannot build
+  the RTL now that the reset synchronizer instantiates the bypass's NOR2x1 and AO21x1; sign-off's bench, which takes
+  kit cells without models, and the four-state reset simulation, which is given their logic, run it.
+
+In release 1.2 (and what the project leaves to the chip or could not judge):
 
 - The far partitions' clock pins see transitions up to 198.6 ps at SS (Megapode-RMP integration, Clocks and resets),
-  from wires without repeaters. The views cover them, between their tables' last two points. Release 1.2 did not
-  change the clock distribution; repeating those wires is a candidate for the next rebuild.
+  from wires without repeaters. The views cover them, between their tables' last two points. Release 2.0's clock
+  feed drives every pin from a leaf within 3 um (11.7 ps at SS in run grade-b1).
 - Of the pause, the bench does not test a pause set in DONE, a pause set in DRAIN that reaches the WALK of a next
   region, a `MIG_CTRL` write in flight at a reset, or `enable` set again during ABORT with another channel; it
   cannot see the exact cycle in which a write takes effect (Megapode-RMP verification, Not covered). The bench's
