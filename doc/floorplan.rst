@@ -434,7 +434,7 @@ the tree builder has built the top's tree without the partitions.
    * - ``clock_feed_leaf0`` to ``clock_feed_leaf3``
      - at the east edge of the west end for ``u_chan0``, in island k for ``u_chan{k}``
      - the partition's ``clk`` pin, within 3.5 um, on the NDR below
-   * - ``clock_feed_common{i}``
+   * - ``clock_feed_delay_junction_{i}``
      - west end, ahead of the junction
      - delay steps that all four partitions share
    * - ``clock_feed_delay{k}_{i}``
@@ -442,24 +442,26 @@ the tree builder has built the top's tree without the partitions.
      - delay steps of one partition
 
 The root's input joins the ``clk`` port's net beside the root buffer of the top's tree, so both start at the port. Every
-stage is LVT: the root, the west buffer, the junction and the trunk buffers are BUFx12f_ASAP7_75t_L, the delay steps
-BUFx4_ASAP7_75t_L, and each leaf is one of BUFx12f, BUFx8, BUFx6f or BUFx4, which the feed script picks. No wire between
-two feed cells is longer than 78 um, and the feed's nets are routed on M6 and M7 (the trunk) or M4 to M7 (the leaves)
-with the double width and spacing of the tree's non-default rule. The feed is therefore made of cells that speed up at
-FF as the top's tree does, and the wire's share of its delay, which does not scale with the corner, is small.
+stage is LVT: the root, the west buffer, the junction, the trunk buffers and the leaves are BUFx12f_ASAP7_75t_L, and
+so are the delay steps, except the step that drives a leaf, which is one of BUFx12f, BUFx8, BUFx6f or BUFx4. No wire
+between two feed cells is longer than 78 um, and the feed's nets are routed on M6 and M7 (the trunk) or M4 to M7 (the
+leaves) with double spacing. The feed is therefore made of cells that speed up at FF as the top's tree does, and the
+wire's share of its delay, which does not scale with the corner, is small; it is largest on the path to ``u_chan3``.
 
-The delays are derived, not trimmed. The path to ``u_chan3`` passes seven buffers (root, west, junction, three
-trunk buffers, leaf) and the path to ``u_chan0`` four. Right after the tree is built, the feed script times the layout
-at SS with the wires estimated from the extraction rules, as the tree stage already does, and computes for each
-partition the arrival at its registers: the arrival at its clock pin plus the insertion delay of its timing view at
-that pin's slew. It then places as many delay steps ahead of each leaf as bring those arrivals nearest to the top's
-mean clock arrival plus 7.5 ps, and chooses the leaf's size, whose steps are about 4 ps apart at SS, to come nearer
-still, so that every partition ends within 4.5 ps of that aim. Whole steps (about 18 ps at SS) alone would leave up
-to 9 ps either side, which the window below cannot take. The steps that all four partitions need, less two, stand
-ahead of the junction, so that every partition keeps at least two steps of its own that the trim below can take out.
-The script prints each partition's step count, leaf size and predicted offset at SS and, scaled by the ratio of the
-top's mean at FF to that at SS, at FF. The same cells serve every corner, because the feed's delay scales with the
-corner as the top's tree does.
+The delays are derived on the layout. The path to ``u_chan3`` passes seven buffers besides its steps (root, west,
+junction, three trunk buffers, leaf) and the path to ``u_chan0`` four. Right after the tree is built, the feed script
+times the layout at SS on global routes and computes for each partition the arrival at its registers: the arrival at
+its clock pin plus the insertion delay of its timing view at that pin's slew, less the view's bias. The view's clock
+tree path lies later than the mean arrival at the partition's registers, which flat timing measures, by 1.3 ps at SS
+and 2.5 ps at FF (run grade-b1, view against flat means); with the bias taken off, the flow's offsets and flat
+timing's agreed within 0.1 ps at every partition and corner in run grade-b2. The script delays the top's tree behind
+the port by whole steps until even the latest partition needs a step of its own, then places as many steps ahead of
+each leaf as bring it nearest the aim, and finally sizes the step that drives each leaf: each size's change is
+measured with all four partitions' steps swapped at once, and each partition takes the size, and one step more or
+fewer, that lands nearest the aim. Whole steps are about 17 ps at SS; the sizes lie 3 to 11 ps above a BUFx12f step,
+so the feed foretells each partition within a few ps (within 0.6 ps of what the next timing measured in run grade-b2).
+The steps that all four partitions need, less two, stand ahead of the junction, so that every partition keeps at
+least two steps of its own where it needs two or more (design review, Release 2.0 review, H2).
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +470,7 @@ corner as the top's tree does.
      - SS
      - FF
      - Why
-   * - Window, before any trim
+   * - Window, checked by flat timing
      - -15 to +15 ps
      - 0 to +15 ps
      - Port budgets carry 15 ps for the clock offset. At FF a partition clocked early moves every port's hold the
@@ -476,18 +478,28 @@ corner as the top's tree does.
        12,980, so a partition offset of d moves the ports' hold by about 0.59 d. Release 1.1's worst FF hold, +7.0 ps
        on ``ing0_req[64]``, came with the partitions 8.4 ps late, and with them 15 ps early it would be about -6.9
        ps. No partition may therefore be early at FF.
-   * - Aim of the feed
-     - +7.5 ps, within 4.5 ps
-     - +4.4 ps (the SS aim scaled by the corner), within 2.6 ps
-     - A partition is early at FF only where it is early at SS, since the feed and the top's tree scale alike, so
-       the window that both corners leave at SS is 0 to +15 ps, and the aim is its middle.
+   * - Aim of the feed, on the feed stage's global routes
+     - +14 ps
+     - not aimed
+     - How a partition's FF offset follows its SS offset depends on its feed: the far partition, with the most wire,
+       came 5.6 ps later at FF than at SS in run grade-b1, and ``u_chan0`` with a BUFx4 step 7.3 ps earlier in run
+       grade-b2, so no single aim at SS holds every partition in both windows. The routed feed landed 5.3 to 7.9 ps
+       earlier than foretold in grade-b1 and 1.9 to 3.4 ps earlier in grade-b2; +14 ps on the estimate puts the
+       partitions near +9 ps at SS once routed, and the balance stage trims what ends outside.
+   * - Trim window of the balance stage
+     - -14 to +14 ps
+     - +1 to +14 ps
+     - 1 ps inside flat timing's windows, for what the flow's measure and flat timing may still differ.
 
 After routing, the clock balance stage (``flow/rmp_top/clock_balance.tcl``) measures the offsets on the extracted
-layout at SS and FF, each in its own session. It is kept only as a trim for a partition that ends outside the window,
-because the routed tree can differ from the estimate the feed was sized on. On each partition it may add or remove at
-most two delay steps (about 36 ps at SS) and change the leaf's size, and it reports the offsets that it leaves,
-whether it changed anything or not. A trim larger than that points to a fault in the feed or its estimate and must be
-mended there.
+layout at SS and FF, each in its own session. It is kept as a trim for a partition that ends outside its trim window,
+because the routed feed differs from the estimate it was sized on by a few ps from build to build. For such a
+partition it measures, on the routed wires, each size of the step that drives the leaf (all four partitions swapped at
+once, each size timed at SS and FF), and takes the size and at most two steps more or fewer (about 35 ps at SS) that
+leave it deepest inside both windows, the fewest changes first. A partition may lose all its own steps only with the
+cell next to its leaf kept. The changed cells are placed and their nets routed again, the offsets are measured once
+more and reported, whether anything changed or not. A trim larger than that points to a fault in the feed or its
+estimate and must be mended there.
 
 Each partition's clock pin must see a transition of at most 60 ps at TT (the kit's rule for register clock pins),
 which the leaf within 3.5 um gives with a wide margin. ``make check-clock-pin-slew`` measures it at SS, TT and FF on
@@ -500,6 +512,14 @@ branches part near the root, that costs about 0.1 x 400 = 40 ps of each SS cycle
 and a partition, whose clocks share only the port, about the same. The feed keeps a partition's insertion, its own tree
 included, equal to the top's, so the partitions pay no more than the top's own far registers, and a shorter top tree
 would give back about a tenth of what it saves.
+
+The same lack of shared clock path reaches the top's ports. The chip times them against the register whose clock
+arrival lies nearest the mean of all registers, and when that register lies in a partition, a port path of the top
+gets none of the credit for the top's tree that the top's own timing gives it: in run grade-b2, ``scan_out[3]`` had
++52.3 ps of hold at SS in the top's timing, 30.7 ps of it credit, and -5.1 ps in flat timing against a register of
+``u_chan2``. The route stage therefore repairs the hold of every port timed against ``clk`` with 40 ps more margin
+(``flow/rmp_top/port_hold.tcl``: the 30.7 ps of credit and the partitions' pull on the mean), by a second, tighter
+minimum delay on each port that only that stage reads.
 
 Port budgets
 ------------

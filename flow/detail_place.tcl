@@ -63,6 +63,7 @@ if {[file exists flow/$level/bus_drivers.tcl]} {
   if {[file exists flow/$level/bus_repeaters.tcl]} { source flow/$level/bus_repeaters.tcl }
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0
+  source flow/$level/bus_drivers.tcl
 }
 
 # legalize

@@ -7,6 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# a level may repair its ports' hold against more than its own constraints (its port_hold.tcl says why)
+if {[file exists flow/$level/port_hold.tcl]} { source flow/$level/port_hold.tcl }
 
 # route signals on M2 up to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer

@@ -41,31 +41,87 @@ set slow_step [lindex [lsort -real $gaps] [expr {[llength $gaps] / 2}]]
 set fast_step [expr {$slow_step * [dict get $fast mean] / [dict get $slow mean]}]
 puts [format "clock balance: one step %.1f ps at SS, about %.1f ps at FF" $slow_step $fast_step]
 
-# how far an offset lies outside its window
+# how far an offset lies outside its window, and how far inside the nearest edge
 proc excess {offset window} {
   lassign $window low high
   return [expr {max(0.0, $low - $offset, $offset - $high)}]
 }
+proc inside {offset window} {
+  lassign $window low high
+  return [expr {min($offset - $low, $high - $offset)}]
+}
 
-# choose each partition's trim: none inside both windows, else the fewest steps that fit or come nearest
-# The feed's steps were set on estimated wires. A partition that needs more than the steps allowed here points to a
-# fault of the feed or its estimate, which is mended there and not here.
-set trims [dict create]
+# the cell that drives a partition's leaf, and a cell's master changed with its wires taken up for routing again
+proc last_step {k} {
+  global block
+  return [[[[[$block findInst clock_feed_leaf$k] findITerm A] getNet] getFirstOutput] getInst]
+}
+proc resize {inst master {reroute 1}} {
+  global db
+  if {[[$inst getMaster] getName] eq $master} return
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $master]
+  $inst setDoNotTouch 1
+  if {!$reroute} return
+  foreach term {A Y} {
+    set net [[$inst findITerm $term] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+# the partitions outside their windows
+set outside {}
 foreach name {u_chan0 u_chan1 u_chan2 u_chan3} {
-  set best 0
-  set least [expr {[excess [dict get $slow $name] $trim_window_ss] + [excess [dict get $fast $name] $trim_window_ff]}]
-  foreach steps {1 -1 2 -2} {
-    if {abs($steps) > $trim_steps} continue
-    set miss [expr {[excess [expr {[dict get $slow $name] + $steps * $slow_step}] $trim_window_ss] \
-      + [excess [expr {[dict get $fast $name] + $steps * $fast_step}] $trim_window_ff]}]
-    if {$miss < $least - 0.05} {
-      set least $miss
-      set best $steps
+  set miss [expr {[excess [dict get $slow $name] $trim_window_ss] + [excess [dict get $fast $name] $trim_window_ff]}]
+  puts [format "clock balance: %s %+.1f ps at SS, %+.1f ps at FF%s" $name [dict get $slow $name] [dict get $fast $name] \
+    [expr {$miss > 0 ? [format ", %.1f ps outside its windows" $miss] : ""}]]
+  if {$miss > 0} { lappend outside $name }
+}
+
+# measure, for an outside partition, each size of the cell next to its leaf on the routed wires
+# The feed sized that cell on estimated wires; the sizes lie about 3 to 11 ps apart at SS where a whole step is about
+# 17, so a trim by size and steps lands within a few ps (Megapode-RMP design review, Release 2.0 review, H1 and H2).
+# All four partitions' cells take each size at once, since each measures its own path.
+set db [ord::get_db]
+set sizes [dict create]
+if {[llength $outside]} {
+  set kept [dict create]
+  foreach k {0 1 2 3} { dict set kept $k [[[last_step $k] getMaster] getName] }
+  foreach master [concat $feed_step_cell $feed_step_sizes] {
+    foreach k {0 1 2 3} {
+      if {[string match clock_feed_delay${k}_* [[last_step $k] getName]]} { resize [last_step $k] $master 0 }
+    }
+    dict set sizes $master [report_offsets clock_balance_[lindex [split $master _] 0]]
+  }
+  foreach k {0 1 2 3} { resize [last_step $k] [dict get $kept $k] 0 }
+}
+
+# choose each outside partition's trim: the size and the steps, at most $trim_steps, that leave it deepest inside both
+# windows, the fewest changes first
+# The feed's steps were set on estimated wires. A partition that needs more than this points to a fault of the feed or
+# its estimate, which is mended there and not here. A partition may lose all its own steps only with the cell next to
+# the leaf kept as it is, since the trunk then drives the leaf.
+set trims [dict create]
+foreach name $outside {
+  set k [string index $name end]
+  set own [llength [own_steps $k]]
+  set keep [dict get $kept $k]
+  set best {}
+  foreach master [concat $keep [lsearch -all -inline -not -exact [concat $feed_step_cell $feed_step_sizes] $keep]] {
+    lassign [dict get $sizes $master] slow_size fast_size
+    foreach steps {0 1 -1 2 -2} {
+      if {abs($steps) > $trim_steps || $own + $steps < 0 || ($own + $steps == 0 && $master ne $keep)} continue
+      set ss [expr {[dict get $slow_size $name] + $steps * $slow_step}]
+      set ff [expr {[dict get $fast_size $name] + $steps * $fast_step}]
+      set score [expr {-1000.0 * ([excess $ss $trim_window_ss] + [excess $ff $trim_window_ff]) \
+        + min([inside $ss $trim_window_ss], [inside $ff $trim_window_ff])}]
+      if {$best eq "" || $score > [lindex $best 0] + 0.5} { set best [list $score $steps $master $ss $ff] }
     }
   }
-  if {$best != 0} { dict set trims $name $best }
-  puts [format "clock balance: %s %+.1f ps at SS, %+.1f ps at FF, trim %+d steps%s" $name [dict get $slow $name] \
-    [dict get $fast $name] $best [expr {$least > 0 ? [format ", %.1f ps outside its windows" $least] : ""}]]
+  lassign $best score steps master ss ff
+  dict set trims $name [list $steps $master]
+  puts [format "clock balance: %s trim %+d steps, %s next to the leaf, foretold %+.1f ps at SS and %+.1f ps at FF" \
+    $name $steps $master $ss $ff]
 }
 
 if {[dict size $trims]} {
@@ -73,7 +129,8 @@ if {[dict size $trims]} {
   global_route -start_incremental
   remove_fillers
 
-  dict for {name steps} $trims {
+  dict for {name trim} $trims {
+    lassign $trim steps master
     set k [string index $name end]
     set leaf [get_cells clock_feed_leaf$k]
     set own [own_steps $k]
@@ -81,9 +138,10 @@ if {[dict size $trims]} {
     set location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]]
     set group [[$block findInst clock_feed_leaf$k] getGroup]
 
-    # add steps ahead of the leaf
+    # add steps ahead of the leaf, the cell that drove it back at the step's size
     unset_dont_touch $leaf
     unset_dont_touch [get_nets -of_objects [get_pins clock_feed_leaf$k/A]]
+    if {$steps > 0 && [llength $own]} { resize [$block findInst [lindex $own end]] $feed_step_cell }
     for {set i 0} {$i < $steps} {incr i} {
       set index [expr {[llength $own] + $i}]
       set cell [insert_buffer -buffer_cell $feed_step_cell -load_pins [list clock_feed_leaf$k/A] -location $location \
@@ -98,10 +156,6 @@ if {[dict size $trims]} {
 
     # or take the partition's own steps out, last first
     for {set i 0} {$i < -$steps} {incr i} {
-      if {$i >= [llength $own]} {
-        puts "clock balance: $name has no more steps of its own to remove"
-        break
-      }
       set inst [$block findInst [lindex $own end-$i]]
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm Y] getNet]
@@ -116,11 +170,13 @@ if {[dict size $trims]} {
       if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
       $input setDoNotTouch 1
     }
+
+    # size the cell next to the leaf
+    if {[string match clock_feed_delay${k}_* [[last_step $k] getName]]} { resize [last_step $k] $master }
     set_dont_touch $leaf
     set_dont_touch [get_nets -of_objects [get_pins clock_feed_leaf$k/A]]
-    puts [format "clock balance: %s trimmed by %+d steps" $name $steps]
+    puts [format "clock balance: %s trimmed by %+d steps, %s next to the leaf" $name $steps $master]
   }
-
   # place the new steps and route the changed nets
   source flow/rmp_top/nets.tcl
   detailed_placement

@@ -131,6 +131,25 @@ proc add_step {name loads location {island ""}} {
   return $inst
 }
 
+# where a partition's own steps stand: west end's east edge for u_chan0, its island's west side for the others
+proc step_location {k} {
+  global west_end_east trunk_width feed_y island_box
+  if {$k == 0} { return [list [expr {$west_end_east - 2 * $trunk_width}] $feed_y ""] }
+  return [list [expr {[lindex [dict get $island_box $k] 0] + $trunk_width + 1.0}] $feed_y island$k]
+}
+
+# a partition's own delay steps, from the trunk to its leaf
+proc own_steps {k} {
+  global block
+  set steps {}
+  set driver [[[[$block findInst clock_feed_leaf$k] findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clock_feed_delay${k}_* [[$driver getInst] getName]]} {
+    set steps [linsert $steps 0 [[$driver getInst] getName]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $steps
+}
+
 # measure one step and a second one ahead of a leaf by the change they make, then take them out again by hand
 # The first step's change depends on where it stands on the trunk (12 to 17 ps in runs top-k4 and top-k5), while each
 # further step adds the same, so the steps are counted with the second one's change. remove_buffers strips every
@@ -183,31 +202,86 @@ while {[tcl::mathfunc::max {*}[dict values $offsets]] > $feed_aim - $leaf_step /
 puts [format "clock feed: %d steps ahead of the tree, top's mean %.1f ps" $tree_count [lindex [top_mean] 0]]
 
 # count the steps that bring each partition nearest the aim
-# Steps shared by all partitions stand ahead of the junction, and the rest ahead of each leaf, at least one.
+# Steps shared by all partitions stand ahead of the junction, two fewer than the fewest any partition needs, so that
+# every partition keeps two of its own that the sizing below and the balance stage may change (Megapode-RMP design
+# review, Release 2.0 review, H2). The rest stand ahead of each leaf, at least one.
 set counts [dict create]
 dict for {name offset} $offsets {
   dict set counts $name [expr {max(1, round(($feed_aim - $offset) / $leaf_step))}]
 }
-set shared [expr {[tcl::mathfunc::min {*}[dict values $counts]] - 1}]
+set shared [expr {max(0, [tcl::mathfunc::min {*}[dict values $counts]] - 2)}]
 for {set i 0} {$i < $shared} {incr i} {
   add_step clock_feed_delay_junction_$i [list clock_feed_junction/A] \
     [list [expr {$west_end_east - 3 * $trunk_width}] $feed_y]
 }
 foreach name $partitions {
   set k [string index $name end]
-  if {$k == 0} {
-    set location [list [expr {$west_end_east - 2 * $trunk_width}] $feed_y]
-    set island ""
-  } else {
-    set location [list [expr {[lindex [dict get $island_box $k] 0] + $trunk_width + 1.0}] $feed_y]
-    set island island$k
-  }
+  lassign [step_location $k] x y island
+  set location [list $x $y]
   for {set i 0} {$i < [dict get $counts $name] - $shared} {incr i} {
     add_step clock_feed_delay${k}_$i [list clock_feed_leaf$k/A] $location $island
   }
   puts [format "clock feed: %s %+.1f ps behind the delayed tree, %d steps (%d shared), foretold %+.1f ps" $name \
     [dict get $offsets $name] [dict get $counts $name] $shared \
     [expr {[dict get $offsets $name] + [dict get $counts $name] * $leaf_step}]]
+}
+
+# size the step next to each leaf to land nearer the aim than whole steps can
+# Whole steps of about 17 ps at SS leave a partition up to 8.5 ps from the aim, more than the FF window allows (u_chan0
+# at -0.6 ps at FF in flat timing of run grade-b1). A smaller cell in the step that drives the leaf adds a few ps, and
+# one step more or fewer moves by a whole one, so each partition takes the pair that comes nearest the aim. Each size's
+# change is measured with the steps of all partitions swapped at once, since a step's delay depends on its own cell
+# and the leaf it drives, which are alike in every partition.
+proc last_step {k} {
+  global block
+  set driver [[[[$block findInst clock_feed_leaf$k] findITerm A] getNet] getFirstOutput]
+  return [$driver getInst]
+}
+proc swap_last_steps {master} {
+  global db
+  foreach k {0 1 2 3} { [last_step $k] swapMaster [$db findMaster $master] }
+}
+detailed_placement
+time_feed
+set base [partition_offsets 1]
+set sizes [dict create $step_cell $base]
+foreach master $feed_step_sizes {
+  swap_last_steps $master
+  time_feed
+  dict set sizes $master [partition_offsets 1]
+}
+swap_last_steps $step_cell
+foreach name $partitions {
+  set k [string index $name end]
+  set best {}
+  foreach change {0 1 -1} {
+    if {[llength [own_steps $k]] + $change < 1} continue
+    dict for {master offsets} $sizes {
+      set foretold [expr {[dict get $offsets $name] + $change * $leaf_step}]
+      if {$best eq "" || abs($foretold - $feed_aim) < abs([lindex $best 2] - $feed_aim) - 0.05} {
+        set best [list $change $master $foretold]
+      }
+    }
+  }
+  lassign $best change master foretold
+  if {$change > 0} {
+    add_step clock_feed_delay${k}_[llength [own_steps $k]] [list clock_feed_leaf$k/A] \
+      [lrange [step_location $k] 0 1] [lindex [step_location $k] 2]
+  } elseif {$change < 0} {
+    set inst [last_step $k]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $inst} continue
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  [last_step $k] swapMaster [$db findMaster $master]
+  puts [format "clock feed: %s %+.1f ps with whole steps, %+d step and %s next to the leaf, foretold %+.1f ps" $name \
+    [dict get $base $name] $change $master $foretold]
 }
 
 # keep the feed from repair, legalize it and time the result

@@ -43,7 +43,7 @@ proc partition_offsets {{quiet 0}} {
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
     set insertion [view_insertion build/rmp_chan/rmp_chan_[string tolower $corner].lib $slew]
-    set offset [expr {$arrival + $insertion - $top_mean}]
+    set offset [expr {$arrival + $insertion - [dict get $::view_clock_bias $corner] - $top_mean}]
     if {!$quiet} {
       puts [format "clock offsets: %s pin %.1f ps, slew %.1f ps, insertion %.1f ps, registers %+.1f ps from the top" \
         [get_full_name $pin] $arrival $slew $insertion $offset]

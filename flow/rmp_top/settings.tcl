@@ -86,12 +86,23 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 0
-# partition clock feed: the partitions' registers are aimed this far after the top's mean at SS (ps)
-# A partition's offset at FF came out within 2 ps of its offset at SS (runs top-k3 and top-k4), so the aim sits in the
-# middle of the 0 to 15 ps that keeps it in both windows.
-set feed_aim 7.5
+# partition clock feed: the partitions' registers are aimed this far after the top's mean at SS (ps), on the feed
+# stage's global routes
+# Flat timing wants every partition within -15 to +15 ps at SS and 0 to +15 ps at FF. How a partition's offset at FF
+# follows its offset at SS depends on its feed: in run grade-b1 the far partition came 5.6 ps later at FF than at SS
+# and the others up to 2.3 ps earlier; in run grade-b2, with a BUFx4 next to u_chan0's leaf, u_chan0 came 7.3 ps
+# earlier. The routed feed landed 5.3 to 7.9 ps earlier than this stage foretold in grade-b1 and 1.9 to 3.4 ps earlier
+# in grade-b2. The aim of +14 ps on the estimate puts the partitions near +9 ps at SS once routed, and the balance
+# stage trims each partition that ends outside its windows by size and steps on the routed wires.
+set feed_aim 14.0
+# the partition's view gives a clock tree path later than the mean arrival at its registers, which flat timing
+# measures: by 1.3 ps at SS and 2.5 ps at FF in run grade-b1 (view insertion against flat means at each partition),
+# taken off every offset the flow measures
+set view_clock_bias {SS 1.3 FF 2.5}
 # A BUFx4 ahead of a leaf adds 28 ps at SS and a BUFx12f 17 ps, so BUFx12f steps round a partition to within 9 ps.
 set feed_step_cell BUFx12f_ASAP7_75t_L
+# smaller cells that the step next to a leaf may take, each a few ps slower than a BUFx12f ahead of that leaf
+set feed_step_sizes {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set feed_leaf_layers M4-M7
 
 # routing
@@ -100,6 +111,9 @@ set routing_adjustment 0.25
 # the partitions' included, which the clock feed leaves up to 15 ps from the top's own, and input ports missed hold by
 # 1.8 ps in flat timing of run rel1.
 set route_hold_margin 10
+# the ports' hold is repaired with this much more (flow/rmp_top/port_hold.tcl): 30.7 ps of reconvergence credit that
+# the chip's timing may not give, and the partitions' pull on the mean clock, about 6 ps at SS in run grade-b2
+set port_hold_margin 40
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
@@ -111,8 +125,9 @@ set macro_rules {{fakeram_256x64 {MY MY}} {rmp_chan {R0 R0 R0 R0}}}
 
 # partition clock trim on the routed layout: each partition's window at SS and FF (ps), and the most steps it may
 # add or remove
-set trim_window_ss {-15 15}
-set trim_window_ff {0 15}
+# The windows keep 1 ps inside flat timing's, for what the flow's measure and flat timing still differ.
+set trim_window_ss {-14 14}
+set trim_window_ff {1 14}
 set trim_steps 2
 
 # bus nets must reach their far pins within this transition at SS, 20% under the partitions' pin limit (ps)
