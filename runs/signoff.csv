@@ -5,19 +5,38 @@ rmp_chan,bench_latency_spread_cycles,0
 rmp_chan,bench_requests_per_cycle,2
 rmp_chan,bench_workload_end_ns,9586
 rmp_chan,bench_workload_start_ns,2482
-rmp_chan,cell_area_um2,1988.95
+rmp_chan,cell_area_um2,2004.12
 rmp_chan,core_area_um2,6088.61
 rmp_chan,die_area_um2,6394.67
 rmp_chan,excepted_endpoints,5
 rmp_chan,exceptions,7
-rmp_chan,hold_slack_ns,0.007268
+rmp_chan,hold_slack_ns,0.005061
 rmp_chan,max_delays_ns,0.88889
 rmp_chan,period_ns,0.88889
-rmp_chan,power_mw,25.3846
-rmp_chan,setup_slack_ns,0.103296
-rmp_chan,synth_cells,7598
+rmp_chan,power_mw,25.3105
+rmp_chan,setup_slack_ns,0.182183
+rmp_chan,synth_cells,7640
 rmp_chan,timed_endpoints,13773
-rmp_chan,wire_length_um,69365.6
+rmp_chan,wire_length_um,72104.2
+rmp_chan_1200,bench_cycles,11061
+rmp_chan_1200,bench_latency_cycles,12
+rmp_chan_1200,bench_latency_spread_cycles,0
+rmp_chan_1200,bench_requests_per_cycle,2
+rmp_chan_1200,bench_workload_end_ns,9127
+rmp_chan_1200,bench_workload_start_ns,2455
+rmp_chan_1200,cell_area_um2,2004.12
+rmp_chan_1200,core_area_um2,6088.61
+rmp_chan_1200,die_area_um2,6394.67
+rmp_chan_1200,excepted_endpoints,5
+rmp_chan_1200,exceptions,7
+rmp_chan_1200,hold_slack_ns,0.005061
+rmp_chan_1200,max_delays_ns,0.83333
+rmp_chan_1200,period_ns,0.83333
+rmp_chan_1200,power_mw,26.909
+rmp_chan_1200,setup_slack_ns,0.126623
+rmp_chan_1200,synth_cells,7640
+rmp_chan_1200,timed_endpoints,13773
+rmp_chan_1200,wire_length_um,72104.2
 rmp_top,bench_cycles,10907
 rmp_top,bench_latency_cycles,12
 rmp_top,bench_latency_spread_cycles,0
@@ -37,22 +56,3 @@ rmp_top,setup_slack_ns,0.026577
 rmp_top,synth_cells,27865
 rmp_top,timed_endpoints,38032
 rmp_top,wire_length_um,366936
-rmp_top_eco,bench_cycles,10907
-rmp_top_eco,bench_latency_cycles,12
-rmp_top_eco,bench_latency_spread_cycles,0
-rmp_top_eco,bench_requests_per_cycle,2
-rmp_top_eco,bench_workload_end_ns,9586
-rmp_top_eco,bench_workload_start_ns,2482
-rmp_top_eco,cell_area_um2,7004.55
-rmp_top_eco,core_area_um2,40026.2
-rmp_top_eco,die_area_um2,43768.9
-rmp_top_eco,excepted_endpoints,326
-rmp_top_eco,exceptions,16
-rmp_top_eco,hold_slack_ns,0.006787
-rmp_top_eco,max_delays_ns,0.88889
-rmp_top_eco,period_ns,0.88889
-rmp_top_eco,power_mw,122.975
-rmp_top_eco,setup_slack_ns,0.026548
-rmp_top_eco,synth_cells,28037
-rmp_top_eco,timed_endpoints,38036
-rmp_top_eco,wire_length_um,367332
