@@ -462,17 +462,21 @@ on the first outline of the grade, rows H1 to H10 on the plan as written. Each f
        alike, FF at or above 0 needs SS at or above 0, which leaves 0 to +15 ps at SS, narrower than one step: a
        routed +16.5 ps at SS cannot be mended by whole steps without going early at FF.
      - high
-     - The aim is +7.5 ps at SS, the middle of what both corners leave, and the feed picks the leaf's size (about 4
-       ps apart) as well as the step count, so that each partition ends within 4.5 ps of the aim. The feed prints the
-       predicted offset at SS and FF.
-     - clock tree stage log (steps, leaf, predicted offsets), ``make check-flat-timing`` window at SS and FF
+     - Planned: an aim of +7.5 ps at SS and the leaf's size picked with the step count. Built: the feed sizes the step
+       that drives each leaf (BUFx12f, BUFx8, BUFx6f or BUFx4, measured by swapping them) with one step more or fewer,
+       and the balance stage does the same on the routed wires for a partition outside its windows; the aim is +14 ps
+       on the feed stage's estimate, since the routed feed lands a few ps earlier (Megapode-RMP floorplan, Clock plan).
+       Run grade-b4: every partition inside both windows without a trim (+9.5 to +13.7 ps at SS, +6.9 to +10.9 ps at
+       FF in flat timing).
+     - clock tree stage log (steps, sizes, foretold offsets), ``make check-flat-timing`` window at SS and FF
    * - H2
      - The steps shared by all partitions stood ahead of the junction, as many as the partition with the fewest
        needed, so that partition had none of its own. A trim limited to adding or removing steps on one partition
        cannot then bring it earlier: ``u_chan3`` routed at +17 ps at SS stays outside the window.
      - medium
-     - The shared steps are two fewer than the fewest any partition needs, so every partition keeps at least two
-       steps of its own. The trim may act on every partition, by up to two steps and the leaf's size each.
+     - The shared steps are two fewer than the fewest any partition needs, so every partition that needs two or more
+       keeps at least two of its own. The trim may act on every partition, by up to two steps and the size of the step
+       next to its leaf. Built; in run grade-b3 it trimmed ``u_chan2`` by size alone and ``u_chan3`` by one step.
      - clock balance stage log (offsets before and after, steps changed)
    * - H3
      - Stacked vias from the islands' M5 straps to M8 inside the band would fill each M5 and M8 crossing on M6 and M7.
@@ -525,3 +529,53 @@ on the first outline of the grade, rows H1 to H10 on the plan as written. Each f
      - low
      - Both grades' periods are given.
      - none (wording)
+
+Release 2.0 build findings
+--------------------------
+
+These were found on the builds of the grade by the project's own checks, a sign-off run or a probe of the layout,
+not by a review. Each row gives the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Row
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The flow aimed each partition by its view's clock tree path, which lies 1.3 ps (SS) and 2.5 ps (FF) later than
+       the mean arrival at its registers that flat timing measures, so a partition the flow placed at +1.8 ps at FF
+       was at -0.6 ps in flat timing (run grade-b1), outside the FF window.
+     - high
+     - The flow takes the bias off every offset it measures; flow and flat timing then agreed within 0.1 ps at every
+       partition and corner (run grade-b2).
+     - ``make check-flat-timing`` windows, clock balance stage log
+   * - K2
+     - The chip times the top's ports against the register nearest the mean of all registers. When that register
+       lies in a partition, a port path gets none of the reconvergence credit for the top's tree that the top's own
+       timing gives it: ``scan_out[3]`` had +52.3 ps of hold at SS in the top's timing and -5.1 ps in flat timing
+       (run grade-b2).
+     - high
+     - The route stage repairs the hold of every port timed against ``clk`` with 40 ps more margin
+       (``flow/rmp_top/port_hold.tcl``). Run grade-b4: flat hold +19.8 ps at SS; at FF the worst port hold is +0.8 ps
+       on ``ing1_credit``, which passes with little to spare.
+     - ``make check-flat-timing`` hold at SS and FF
+   * - K3
+     - The repair after the bus repeaters left a BUFx2 on the 149 um from the west end to ``u_chan3``'s repeater of a
+       ``cfg_data`` bit: 267.0 ps at the far pin, over the bus plan's 256 ps (run grade-b3).
+     - medium
+     - The bus end drivers are sized to BUFx16f again after that repair, on the wires into partitions and into bus
+       repeaters (10 sized in run grade-b4, worst bus transition 170.6 ps).
+     - clock balance stage log (bus transitions), flat timing bus lines
+   * - K4
+     - The partition's west pins on M4 are 0.084 um long. The top's via stack lands on the pin and the partition's own
+       wire may take a V4 just past the pin's end: in run grade-b2 the two cuts stood 24 nm apart at
+       ``u_chan0`` (rule V4.S.1-2-3, 33 nm), one marker in sign-off ``drc`` of ``rmp_top_1200``. The top's router reads
+       no cut of the partition's abstract. The build repeats exactly, so a build without the marker stays without it.
+     - medium
+     - Not built. Planned: keep the partition's V4 and V5 cuts at least 0.2 um from its west edge by obstructions in
+       its route stage, as its south pins' wires are kept off their pins' tracks.
+     - sign-off ``drc`` of both top configurations

@@ -224,10 +224,11 @@ so you must not take the TT figure for the SS power.
 Clocks and resets
 -----------------
 
-``clk`` (888.89 ps in ``func``, 10 ns in ``shift``) clocks everything but the APB slave, which runs on ``pclk``
-(10 ns). The two are asynchronous. The insertion delay below runs from the clock pin, driven with an ideal edge, to
-the clock pins of the registers and SRAMs, from flat timing of both levels of rel6 with extracted parasitics and 5%
-derates (``make check-flat-timing``, which writes them to ``build/checks/flat_timing/insertion.func.CORNER.txt``).
+``clk`` (833.33 ps in ``func`` for the 1.2 GHz grade, 888.89 ps for the 1.125 GHz part, 10 ns in ``shift``) clocks
+everything but the APB slave, which runs on ``pclk`` (10 ns). The two are asynchronous. Both grades are the same
+layout. The insertion delay below runs from the clock pin, driven with an ideal edge, to the clock pins of the
+registers and SRAMs, from flat timing of both levels of release 2.0's layout (run grade-b4) with extracted parasitics
+and 5% derates (``make check-flat-timing``, which writes them to ``build/checks/flat_timing/insertion.func.CORNER.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -238,58 +239,64 @@ derates (``make check-flat-timing``, which writes them to ``build/checks/flat_ti
      - FF, late (ps)
      - FF, early (ps)
    * - ``clk``, top (8,907)
-     - 416.5 to 458.7, mean 431.0
-     - 362.4 to 397.6
-     - 237.4 to 265.1, mean 245.9
-     - 207.3 to 231.6
+     - 385.8 to 412.8, mean 399.0
+     - 329.2 to 353.4
+     - 232.1 to 251.1, mean 239.5
+     - 200.9 to 217.5
    * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
-     - 405.1 to 432.0, means 415.7, 423.1, 413.7, 412.9
-     - 348.7 to 370.7
-     - 237.1 to 271.0, means 242.7, 256.1, 256.2, 262.3
-     - 205.9 to 236.5
+     - 396.1 to 421.9, means 412.6, 409.0, 410.1, 408.4
+     - 338.9 to 361.7
+     - 237.1 to 257.5, means 247.0, 246.4, 249.4, 250.4
+     - 205.6 to 222.6
    * - ``pclk`` (86)
-     - 64.4 to 65.6
-     - 54.6 to 55.4
-     - 37.2 to 39.0
-     - 32.0 to 33.3
+     - 65.1 to 68.9
+     - 55.5 to 57.8
+     - 37.4 to 40.5
+     - 32.1 to 34.6
 
-The skew of ``clk`` across the whole block is 53.6 ps at SS and 33.9 ps at FF (late arrivals). Within the top's own
-sinks it is 42.2 ps at SS and 27.7 ps at FF. Against the top's mean, the partitions' registers are clocked 7.9 to
-18.1 ps early at SS, and from 3.2 ps early to 16.4 ps late at FF, within the 30 ps that the partitions' port budgets
-allow.
+The skew of ``clk`` across the whole block is 36.1 ps at SS and 25.4 ps at FF (late arrivals). Within the top's own
+sinks it is 27.0 ps at SS and 19.0 ps at FF. Against the top's mean, the partitions' registers are clocked 9.5 to
+13.7 ps late at SS and 6.9 to 10.9 ps late at FF, inside the layout's window of -15 to +15 ps at SS and 0 to +15 ps
+at FF, which the partitions' port budgets carry.
 
-Each partition's clock pin is driven by a BUFx12f of its own over a 0.16 um wide wire on M6 and M7, with BUFx2 delay
-buffers ahead of it (two, one, one and two for ``u_chan0`` to ``u_chan3`` in rel4 and rel6). The unrepeated wire to a far
-partition takes the same time at both corners while the cells speed up at FF, so the layout's clock balance stage
-measures both corners on the extracted layout and chooses the delays against both at once.
+Each partition's clock pin is driven by a BUFx12f leaf of its own, 0.8 to 2.7 um from the pin, at the end of a
+repeated feed of BUFx12f cells that starts at the ``clk`` port beside the top's tree and runs east through repeater
+islands in the channels between the partitions. Delay steps ahead of each leaf (7, 5, 3 and 1 for ``u_chan0`` to
+``u_chan3``, the last one sized) set each partition's offset, and 11 steps ahead of the top's tree delay it to match
+the partitions' own insertion (Megapode-RMP floorplan, Clock plan). Every stage is a cell, so the feed speeds up at FF
+as the top's tree does.
 
-The transition at each partition's clock pin is slow for the far partitions, since their wires are not repeated.
-It was taken from the finished top with its extracted wires and the partitions' views (``make
-check-clock-pin-slew``, run rel6):
+The transition at each partition's clock pin was taken from the finished top with its extracted wires and the
+partitions' views (``make check-clock-pin-slew``, run grade-b4):
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - SS (ps)
+     - TT (ps)
      - FF (ps)
    * - ``u_chan0/clk``
-     - 15.3
-     - 9.2
+     - 11.7
+     - 8.4
+     - 6.9
    * - ``u_chan1/clk``
-     - 79.4
-     - 73.5
+     - 11.3
+     - 8.1
+     - 6.6
    * - ``u_chan2/clk``
-     - 135.2
-     - 125.5
+     - 11.2
+     - 8.1
+     - 6.6
    * - ``u_chan3/clk``
-     - 198.6
-     - 183.8
+     - 11.3
+     - 8.1
+     - 6.6
 
-The partition's views were characterized for clock transitions from 0 to 308.9 ps at SS and to 307.9 ps at FF, at
-0, 5, 10, 20, 40, 80 and 160 ps and the last point, in every table of the clock pin's arcs. Every pin lies inside
-them, and the check fails when one does not. ``u_chan3`` lies between the last two points, where a view
-interpolates over a wide step, so its timing there is less exact than the others'.
+The kit's rule for register clock pins is 60 ps at TT. The partition's views were characterized for clock
+transitions from 0 to 315.4 ps at SS and to 314.9 ps at FF; every pin lies between their first points, and the check
+fails when one lies outside a view's tables. Release 1.2's far partitions saw up to 198.6 ps at SS from unrepeated
+wires.
 
 Each reset passes a plain two-stage synchronizer in every domain it reaches.
 
