@@ -184,10 +184,11 @@ check-clock-pin-slew: $(TOP)/final.gds $(CHAN_VIEWS)
 	  build/checks/clock_pin_slew/ff.txt $(CHAN)/rmp_chan_ff.lib || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "check-clock-pin-slew: PASS"; else echo "check-clock-pin-slew: FAIL"; exit 1; fi
 
-# the same against a view whose tables end at 100 ps, and with one pin at 60.5 ps at TT, each of which must fail
+# the same against a view whose tables end at 1 ps, below any pin, and with one pin at 60.5 ps at TT, each of which
+# must fail (a view cut at 100 ps no longer failed once the repeated feed brought the pins to 7 to 12 ps, run rel7)
 check-clock-pin-slew-selftest: build/checks/clock_pin_slew/ff.txt build/checks/clock_pin_slew/tt.txt
 	@mkdir -p build/checks/clock_pin_slew/selftest; bad=build/checks/clock_pin_slew/selftest/rmp_chan_ff.lib; \
-	sed -E 's/index_1\("([^"]*),[0-9.]+,[0-9.]+"\)/index_1("\1,100")/' $(CHAN)/rmp_chan_ff.lib > $$bad; \
+	sed -E 's/index_1\("[^"]*"\)/index_1("0,1")/' $(CHAN)/rmp_chan_ff.lib > $$bad; \
 	if python3 checks/clock_pin_slew/compare.py build/checks/clock_pin_slew/ff.txt $$bad; then \
 	  echo "check-clock-pin-slew-selftest: FAIL on the short view"; exit 1; fi; \
 	slow=build/checks/clock_pin_slew/selftest/tt.txt; \
