@@ -579,3 +579,16 @@ not by a review. Each row gives the run that showed it.
      - Not built. Planned: keep the partition's V4 and V5 cuts at least 0.2 um from its west edge by obstructions in
        its route stage, as its south pins' wires are kept off their pins' tracks.
      - sign-off ``drc`` of both top configurations
+   * - K5
+     - The partition's abstract is written with its own shapes unmerged (bloat 0, since merged shapes ended one
+       spacing short of pins in run top-k1), and holds 480,186 rectangles (19.3 MB). Sign-off's ``routing`` check of
+       the top did not finish its second strip, which holds ``u_chan0``, within its time-out (``patience`` 2) in the
+       release run rel7, for ``rmp_top_1200`` and ``rmp_top`` alike; every other check of those runs passed. With the hand-off's
+       abstract (M1 to M5 blocked whole, 704 rectangles) in its place the check ran in about two minutes but found
+       1,240 shorts, since the top was routed over the partitions against the detailed abstract, M6 outside the band
+       included.
+     - high
+     - Not built. Planned: an abstract that blocks the partition's layers whole except the band and a cut-out of one
+       spacing around each pin, written before the top is routed, so that the top routes against what sign-off and
+       the chip read; the top is then laid out again.
+     - sign-off ``routing`` of both top configurations

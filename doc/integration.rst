@@ -13,6 +13,10 @@ interface, Migration, Pausing a walk) added by an ECO of 27 cells. Its outline, 
 release 1.1's with one new register, so its abstract is release 1.1's, and its netlist, SPEF, GDS and timing views
 differ only by the new cells and the 75 nets routed again. ``ID`` tells the two apart (0x524D5002 for release 1.2, 0x524D5001 for release 1.1).
 
+Release 2.0, the 1.2 GHz grade, is laid out again and not released: its top has not signed off (README, Open items).
+The section Clocks and resets below already gives release 2.0's clock distribution and figures, from run grade-b4,
+whose layout the release run rel7 rebuilt; the other sections remain release 1.2's until release 2.0 signs off.
+
 Views
 -----
 

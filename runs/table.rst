@@ -702,9 +702,19 @@ and macros aside) and the core's area.
      - not measured
      - 0 router violations; worst bus transition 170.6 ps
      - top 46,952 cells without taps and fill, SLVT 4.36%
+   * - rel7
+     - first release run of 2.0: ``make signoff`` from a clean clone of commit 3aa8cd4, the layout of grade-b4
+       rebuilt identically; hand-off and view checks on the same build
+     - partition +126.6 at 833.33 ps, +182.2 at 888.89 ps; top +26.7 at 833.33 ps (sign-off)
+     - 0
+     - partition +5.1, top +6.8 (sign-off)
+     - partition 26.9 and 25.3 mW, block 131.0 mW at 1.2 GHz (sign-off, TT)
+     - ``rmp_chan_1200`` and ``rmp_chan`` SIGNOFF PASS; ``rmp_top_1200`` fails ``routing`` alone, whose check did not
+       finish within its time-out; drc passed
+     - partition 2,004.1 in 6,088.6, top 7,339.6 in 40,026.2 (sign-off)
 
-The latest run is grade-b4, the build of release 2.0 at 833.33 ps whose partition clock feed lands inside both
-windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
+The latest run is rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
+ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
 partition and the ECO'd top), after rel5 and the ECO's runs eco-t1 to eco-t3 and eco-s1 to eco-s3; before them, the
 release run rel4 for both levels, after chan-f5 and top-g8 on the way; before those, the release run rel3, after
 chan-s4, chan-f4 and top-s7, top-f5 and top-g1 to top-g7. A finish run (``-f``) covers detailed placement to GDS; its
@@ -718,7 +728,7 @@ Records: ``chan-outline.rst``, ``chan-early.rst``, ``chan-route.rst``, ``reset-b
 ``floorplan-check-bad-input.rst``, ``chan-signoff.rst``, ``top-clock-taps.rst``, ``top-signoff.rst``,
 ``flat-timing-bad-input.rst``, ``tb-cases.rst``, ``handoff-views.rst``, ``top-power-grid.rst``,
 ``top-clock-balance.rst``, ``partition-south-pins.rst``, ``release-1.rst``, ``eco-pause.rst``, ``release-1-2.rst``,
-``grade-base.rst``, ``grade-b1.rst`` and ``grade-b4.rst`` (runs grade-b2 to grade-b4).
+``grade-base.rst``, ``grade-b1.rst``, ``grade-b4.rst`` (runs grade-b2 to grade-b4) and ``release-2-0.rst``.
 
 The picture ``rmp_top_routed.png`` is of run grade-b4, and ``rmp_chan_routed.png`` of run grade-b1, whose partition
 grade-b4 keeps. ``rmp_chan_placed.png`` and

@@ -7,42 +7,41 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level of the first 2.0 build at 833.33 ps (run grade-b1): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level of release 2.0's build at 833.33 ps (run grade-b4, rebuilt unchanged by the release run rel7): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: release 1.2 signed off at 1.125 GHz; release 2.0, the 1.2 GHz speed grade, is being built.** Release 1.2
-(commit `803bdc7`, release run rel6) added the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`, `ID`
-0x524D5002) to release 1.1's finished top as an ECO of 27 cells and gave SIGNOFF PASS on both levels. For release 2.0
-the pause is part of `rtl/`, and both levels are laid out again from the RTL. The figures below are release 1.2's
-until the release run of 2.0 replaces them. Release 2.0 adds the sign-off configurations of the 1.2 GHz grade
-(`signoff/rmp_chan_1200.limits.toml`, `signoff/rmp_top_1200.limits.toml`) beside those of the 1.125 GHz part.
-The first 2.0 build at 833.33 ps (run grade-b1, `runs/grade-b1.rst`) reaches +23.3 ps setup and +5.5 ps hold in flat
-timing of both levels, with clock transitions of 8.5 ps at most at the partitions' `clk` pins at TT; its flat timing
-check still fails on one partition's clock offset at FF (below), and no configuration has been signed off on it.
+**Status: release 1.2 signed off at 1.125 GHz; release 2.0, the 1.2 GHz speed grade, is built and its partition
+signed off at both grades, but its top is not signed off.** Release 1.2 (commit `803bdc7`, release run rel6) added
+the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`, `ID` 0x524D5002) to release 1.1's finished top as an ECO of
+27 cells and gave SIGNOFF PASS on both levels. For release 2.0 the pause is part of `rtl/`, and both levels are laid
+out again from the RTL at 833.33 ps; the 1.125 GHz configurations sign off the same layouts. The release run rel7
+(`make signoff` from a clean clone of commit `3aa8cd4`, record `runs/release-2-0.rst`) gave SIGNOFF PASS on
+`rmp_chan_1200` and `rmp_chan`; `rmp_top_1200` and `rmp_top` passed every check but `routing`, which did not finish
+within its time-out on the partition's abstract of 480,186 shapes (Open items). Every own check passed on that build at
+833.33 ps.
 
 ## Targets and results
 
-Every figure comes from the release run rel6: one `make signoff` from a clean checkout of commit `803bdc7`, which
-built release 1.1's levels to GDS, made the ECO of release 1.2 on the finished top, signed off the partition and the
-ECO'd top and ran the project's own checks in 5,400 s (record Release 1.2, in `runs/`). "Top" below is the top of
-release 1.2.
+Figures of release 2.0 come from the release run rel7 (commit `3aa8cd4`, one build, signed off at both grades where
+a configuration finished), flat timing and the own checks from the same layout (run grade-b4, which rel7 rebuilt
+identically in its final DEF and netlists). Release 1.2's figures (run rel6, at 1.125 GHz) stand beside them; the
+before-and-after table of every figure is in `runs/release-2-0.rst`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 888.89 ps, WNS >= 0 | partition +103.3 ps, top +26.5 ps (sign-off); flat +16.6 ps | sign-off, `make check-flat-timing` |
-| Hold at SS and FF | >= 0 | partition +7.3 ps, top +6.8 ps (sign-off); flat +13.7 ps at SS, +7.0 ps at FF | sign-off, `make check-flat-timing` |
-| Partition clocks against the top's mean | within 30 ps (port budgets) | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF | `make check-flat-timing` |
-| Static IR drop | top 2%, partition 1% (3% in all) | top 0.95% VDD, 1.23% VSS, partition 0.67% VDD, 0.66% VSS | sign-off `ir` |
-| Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | bench `test=workload` |
-| Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | bench `test=latency` |
-| Partition utilization | 52% | 52.0% planned | floorplan check |
-| Channels between partitions | <= 12 um | 10.08 um | floorplan check |
-| SLVT share | <= 25% of cells | partition 1.7%, top 4.1% | `make check-slvt` |
-| Partition cells | about 24,000 (estimate), at most 16,000 (limit) | 7,598 at 48 tracker entries | sign-off `size` |
-| Top cells | about 15,000 (estimate), at most 57,000 (limit) | 28,037 at synthesis of the patched RTL | sign-off `size` |
-| Outline | partition 6,400 um2, top 43,800 um2 | 6,394.7 um2 (66.528 x 96.12 um), 43,768.9 um2 (431.136 x 101.52 um) | sign-off `goals` |
-| Power at TT, sustained workload | | partition 25.4 mW, block 123.0 mW | sign-off `power` |
-| Partition routes on reserved M6 tracks | none | none | floorplan check |
-| ECO of release 1.2 against release 1.1's top | own goals: no cell moved, removed or resized, at most 27 added, at most 92 nets rerouted | 0 moved, removed or resized, 27 added, 75 nets rerouted; ports, pins, outline, placement and clock tree kept | sign-off `frozen`, `goals` |
+| Target | Limit | Release 2.0 at 1.2 GHz (833.33 ps) | Release 2.0 at 1.125 GHz (888.89 ps), same layout | Release 1.2 at 1.125 GHz | Source |
+|---|---|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | partition +126.6 ps, top +26.7 ps (sign-off); flat +22.8 ps | partition +182.2 ps, top +82.3 ps (sign-off) | partition +103.3 ps, top +26.5 ps; flat +16.6 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at SS and FF | >= 0 | partition +5.1 ps, top +6.8 ps (sign-off); flat +19.8 ps at SS, +0.8 ps at FF | partition +5.1 ps, top +6.8 ps (sign-off) | partition +7.3 ps, top +6.8 ps; flat +13.7 ps at SS, +7.0 ps at FF | sign-off `slack`, `make check-flat-timing` |
+| Partition clocks against the top's mean | -15 to +15 ps at SS, 0 to +15 ps at FF | +9.5 to +13.7 ps at SS, +6.9 to +10.9 ps at FF | same layout | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF (window then 30 ps) | `make check-flat-timing` |
+| Clock transition at the partitions' `clk` pins | 60 ps at TT | 8.1 to 8.4 ps at TT, 11.2 to 11.7 ps at SS | same layout | up to 198.6 ps at SS | `make check-clock-pin-slew` |
+| Bus far-pin transition | 256 ps at SS (20% under the pins' 320 ps) | 170.6 ps | same layout | mended by a repair stage, not recorded | clock balance stage |
+| Static IR drop | top 2%, partition 1% (3% in all) | top 1.30%, partition 0.71% | top 1.22%, partition 0.67% | top 0.95% VDD, 1.23% VSS, partition 0.67%, 0.66% | sign-off `ir` |
+| Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | 2.000 | 2.000 | bench `test=workload` |
+| Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | 12, spread 0 | 12, spread 0 | bench `test=latency` |
+| Channels between partitions | <= 12 um | 10.08 um, repeater islands fenced in them | same | 10.08 um | floorplan check |
+| SLVT share | <= 25% of cells | partition 2.2%, top 4.4% | same | partition 1.7%, top 4.1% | `make check-slvt` |
+| Partition cells | at most 16,000 | 7,640 at synthesis | same | 7,598 | sign-off `size` |
+| Top cells | at most 57,000 | 28,692 at synthesis, 46,952 placed without taps and fill | same | 28,037 | sign-off `size` |
+| Outline | partition 6,400 um2, top 43,800 um2 | 6,394.7 um2, 43,768.9 um2 | same | same | sign-off `goals` |
+| Power at TT, sustained workload | | partition 26.9 mW, block 131.0 mW | partition 25.3 mW, block 123.3 mW | partition 25.4 mW, block 123.0 mW | sign-off `power` |
 
 ## Using it
 
@@ -83,20 +82,31 @@ changes.
 
 ## Open items
 
-Nothing is open in release 1.2's sign-off. Release 2.0 is not signed off: neither grade's configurations have been
-run on its layout (run grade-b1), and its hand-off views, scan, skew, SLVT and floorplan checks have not been run
-on it. Open in release 2.0:
+Nothing is open in release 1.2's sign-off. Release 2.0 is not released. Open in release 2.0:
 
-- Flat timing (`make check-flat-timing`) fails on run grade-b1: `u_chan0`'s registers are clocked 0.6 ps ahead of
-  the top's mean at FF, outside the clock plan's 0 to +15 ps window, while the flow's own measure of the same layout
-  put them +1.8 ps after it. All flat slacks are met (+5.5 ps hold at FF). The plan's leaf sizing, which would
-  set each partition within about 4.5 ps of the +7.5 ps aim, and its two own steps kept on every partition, are not
-  built; the feed's delay step is 17 ps at SS.
+- The top is not signed off at either grade. In the release run rel7, `rmp_top_1200` and `rmp_top` each passed 28
+  checks and failed `routing`: sign-off's router check did not finish its strip over `u_chan0` within its time-out (4,077 s with
+  `patience` = 2). The partition's abstract, which the top is routed against, holds its own shapes unmerged (480,186
+  rectangles), since merged shapes ended one spacing short of pins in an earlier build. The compact hand-off
+  abstract does not stand in for it: with it the check ran in about two minutes and found 1,240 shorts, because the
+  top's wires use the partition's free tracks, M6 outside the band included (design review, Release 2.0 build
+  findings, K5). The fix planned is a compact abstract with a cut-out around each pin that the top is routed
+  against, and a new layout of the top; then the release run again. No SIGNOFF PASS exists yet for release 2.0's
+  top, and release 1.2 stays the signed-off release. `signoff run --release` was not run on any configuration.
+- The router's own check of the top's routing (0 violations at the route and balance stages) and sign-off `drc` of
+  the merged GDS (PASS in rel7) are what stand for the routing check meanwhile; neither replaces it.
+- Flat hold at FF is +0.8 ps on `ing1_credit` (run grade-b4): met, with little to spare, after the route stage's
+  port hold margin (K2).
+- The partition's west pins are 0.084 um long, and a V4 of the top on a pin and one of the partition just past it
+  stood 24 nm apart in run grade-b2 (one `drc` marker, K4). The release layout has none, and the build repeats
+  exactly, but the fix (the partition's cuts kept 0.2 um from its west edge) is not built.
 - The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
   islands' M5 straps join the M8 mesh by stacked vias across the band.
 - The locked bench script `tb/run.sh` (`make sim`) lists no models of kit cells beside `tb/models`, and cannot build
   the RTL now that the reset synchronizer instantiates the bypass's NOR2x1 and AO21x1; sign-off's bench, which takes
   kit cells without models, and the four-state reset simulation, which is given their logic, run it.
+- The integration guide (`doc/integration.rst`) gives release 2.0's clocks; its power, drop, port slack and scan
+  figures are still release 1.2's (rel6).
 
 In release 1.2 (and what the project leaves to the chip or could not judge):
 
@@ -113,6 +123,21 @@ In release 1.2 (and what the project leaves to the chip or could not judge):
   estimates (see Megapode-RMP integration, section Caveats).
 
 ## Releases
+
+Release 2.0 (the 1.2 GHz grade) is not released. Its release run rel7 was made on a clean clone of commit `3aa8cd4`
+(record `runs/release-2-0.rst`): `make signoff` built both levels in 6 minutes, identical in their final DEF and
+netlists to run grade-b4, and signed off:
+
+| Configuration | Sign-off of rel7 |
+|---|---|
+| `rmp_chan_1200` | SIGNOFF PASS (28 checks) |
+| `rmp_top_1200` | SIGNOFF FAIL: 28 passed, `routing` did not finish within its time-out |
+| `rmp_chan` | SIGNOFF PASS (28 checks) |
+| `rmp_top` | SIGNOFF FAIL: 28 passed, `routing` did not finish within its time-out |
+
+On the same build `make handoff`, `make check-handoff-sdc` and `make check-views` passed, and the self-tests of the
+own checks failed on their bad inputs as they should. `signoff run --release` was not run.
+
 
 Release 1.2 is commit `803bdc7`, on which the release run rel6 was made: `make signoff` from a clean checkout
 (5,400 s), then `make check-clock-pin-slew`, `make handoff`, `make check-handoff-sdc`, `make check-views`, the
