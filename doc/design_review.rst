@@ -586,7 +586,11 @@ not by a review. Each row gives the run that showed it.
        release run rel7, for ``rmp_top_1200`` and ``rmp_top`` alike; every other check of those runs passed. With the hand-off's
        abstract (M1 to M5 blocked whole, 704 rectangles) in its place the check ran in about two minutes but found
        1,240 shorts, since the top was routed over the partitions against the detailed abstract, M6 outside the band
-       included.
+       included. With only the M1 shapes (349,343 of the rectangles, the cells' own) merged into one rectangle, which
+       the top's router never reads since it routes from M2, the strip over ``u_chan0`` finished in 38 minutes and
+       left 972 markers for the check's later passes, 953 of them end-of-line keep-out on M4 and M5 near the
+       partitions' pins; that routing-only run (a copy of the configuration, not committed) had not ended when this
+       was written.
      - high
      - Not built. Planned: an abstract that blocks the partition's layers whole except the band and a cut-out of one
        spacing around each pin, written before the top is routed, so that the top routes against what sign-off and

@@ -64,7 +64,11 @@ pins in run top-k1). A routing-only run with the hand-off's abstract in its plac
 whole, a configuration copy that was not committed) finished in about two minutes and failed on 1,240 shorts
 (36 on M4, 289 on M5, 915 on M6), the top's wires on tracks that the detailed abstract leaves free over the
 partitions, M6 outside the band included. So the top as routed cannot be judged against a compact abstract, and the
-detailed one is too large for the check's time. Design review, Release 2.0 build findings, K5 gives the fix planned.
+detailed one is too large for the check's time. A second routing-only run read a copy of the abstract with its
+349,343 M1 rectangles (the cells' own; the top routes from M2) merged into one: the strip over ``u_chan0`` then
+finished in 38 minutes and left 972 markers for the check's later passes, 953 of them end-of-line keep-out on M4
+and M5 near the partitions' pins, and the next strip was still running when this record was written. Neither copy
+is committed. Design review, Release 2.0 build findings, K5 gives the fix planned.
 
 Hand-off and own checks on the same build
 -----------------------------------------
