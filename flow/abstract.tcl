@@ -5,8 +5,8 @@ source flow/stage.tcl
 # write the abstract once, with the slow corner
 # Its obstructions are the block's own shapes, not grown and merged: a merged shape can end one spacing short of a pin,
 # which the level above then reports as a spacing fault at that pin (12 faults at three pins of every partition in
-# run top-k1).
-if {$corner eq "SS"} { write_abstract_lef -bloat_factor 0 $build_dir/$level.lef }
+# run top-k1). flow/abstract_compact.py then keeps them as written near the edges and merges the interior below M6.
+if {$corner eq "SS"} { write_abstract_lef -bloat_factor 0 $build_dir/$level.detailed.lef }
 
 # time the views without the ports' driving cells, which the top supplies itself
 set views_sdc $build_dir/views.sdc

@@ -99,8 +99,15 @@ $(eval $(call finish_rules,rmp_chan,,route))
 CHAN_VIEWS := $(CHAN)/rmp_chan.lef $(CHAN)/rmp_chan_ss.lib $(CHAN)/rmp_chan_tt.lib $(CHAN)/rmp_chan_ff.lib
 # The views come from the finished partition, timed on its own extracted SPEF, one corner a session.
 $(CHAN)/views.sum: FORCE $(CHAN)/final.gds
-	$(call content_stamp,$(CHAN)/final.odb $(CHAN)/final.spef flow/abstract.tcl $(FLOW_COMMON) \
-	  flow/rmp_chan/settings.tcl constraints/rmp_chan.func.sdc)
+	$(call content_stamp,$(CHAN)/final.odb $(CHAN)/final.def $(CHAN)/final.spef flow/abstract.tcl \
+	  flow/abstract_compact.py $(FLOW_COMMON) flow/rmp_chan/settings.tcl constraints/rmp_chan.func.sdc)
+
+# The top reads the partition's obstructions as written within 2 um of its edges, where it reaches the pins, and merged
+# below M6 elsewhere, without the partition's own wire on a pin (design review K5), and the partition's via cuts
+# within 2 um of its edges (K4): 10,195 rectangles in place of 479,728 in run grade-c3.
+TECH_LEF := /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CHAN_ABSTRACT_COMPACT := --merge M1 --ring 2.0 --interior M2 M3 M4 M5 --pin-clear 0.072 --vertical M1 M3 M5 M7 M9 \
+  --def $(CHAN)/final.def --tech-lef $(TECH_LEF) --cut-layers V3 V4 V5
 
 $(CHAN_VIEWS) &: $(CHAN)/views.sum
 	@set -e
@@ -109,6 +116,9 @@ $(CHAN_VIEWS) &: $(CHAN)/views.sum
 	  CORNERS=$$corner $(call pnr_cmd,rmp_chan,final,flow/abstract.tcl) > $(CHAN)/views_$$corner.log 2>&1 \
 	    || (tail -20 $(CHAN)/views_$$corner.log; exit 1) || exit 1; \
 	done
+	python3 flow/abstract_compact.py $(CHAN)/rmp_chan.detailed.lef $(CHAN)/rmp_chan.lef $(CHAN_ABSTRACT_COMPACT) \
+	  > $(CHAN)/abstract_compact.log || (cat $(CHAN)/abstract_compact.log; exit 1)
+	tail -1 $(CHAN)/abstract_compact.log
 
 $(eval $(call stage_rules,rmp_top,floorplan,,flow/rmp_top/floorplan.tcl,$(CHAN_VIEWS)))
 $(eval $(call stage_rules,rmp_top,power,floorplan,flow/rmp_top/power.tcl))
