@@ -212,3 +212,26 @@ floorplan-check-selftest: $(TOP)/detail_place.odb
 	  ! grep -q "floorplan check: pass" $$log; then echo "floorplan-check-selftest: PASS"; \
 	else echo "floorplan-check-selftest: FAIL"; exit 1; fi
 
+
+.PHONY: check-edge-cuts check-edge-cuts-selftest
+
+# the top's via cuts against the partitions' own cuts near their edges, at the kit's deck's cut spacing: sign-off's
+# drc draws a sample of the top's windows, and missed three V4 faults of this kind in run rel7 (design review K4)
+TECH_LEF ?= /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
+check-edge-cuts: $(TOP)/final.gds
+	@mkdir -p build/checks/edge_cuts; \
+	if python3 checks/edge_cuts.py $(TOP)/final.def $(CHAN)/final.def rmp_chan --tech-lef $(TECH_LEF) \
+	  > build/checks/edge_cuts/check.log 2>&1; then cat build/checks/edge_cuts/check.log; echo "check-edge-cuts: PASS"; \
+	else cat build/checks/edge_cuts/check.log; echo "check-edge-cuts: FAIL"; exit 1; fi
+
+# the same on a copy of the top's DEF with one V4 cut planted 24 nm from a partition's cut, which must fail
+check-edge-cuts-selftest: $(TOP)/final.gds
+	@mkdir -p build/checks/edge_cuts/selftest; bad=build/checks/edge_cuts/selftest/rmp_top.def; \
+	log=build/checks/edge_cuts/selftest/check.log; \
+	python3 checks/edge_cuts.py $(TOP)/final.def $(CHAN)/final.def rmp_chan --tech-lef $(TECH_LEF) --plant $$bad \
+	  || { echo "check-edge-cuts-selftest: FAIL, nothing planted"; exit 1; }; \
+	python3 checks/edge_cuts.py $$bad $(CHAN)/final.def rmp_chan --tech-lef $(TECH_LEF) > $$log 2>&1; status=$$?; \
+	grep "under\|lies" $$log || true; \
+	if [ $$status -ne 0 ] && grep -q "^edge cuts: V4 cut of the top at .* lies 24.0 nm from a cut of u_chan0" $$log && \
+	  grep -q "^edge cuts: FAIL" $$log; then echo "check-edge-cuts-selftest: PASS"; \
+	else echo "check-edge-cuts-selftest: FAIL"; exit 1; fi

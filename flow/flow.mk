@@ -217,7 +217,8 @@ signoff: $(CHAN)/final.gds $(CHAN_VIEWS) $(TOP)/final.gds
 	  tail -1 build/signoff_$$level.log; \
 	  tail -1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed=1; \
 	done; \
-	$(MAKE) -k check-scan check-skew check-slvt check-reset-x check-flat-timing check-clock-pin-slew floorplan-check || failed=1; \
+	$(MAKE) -k check-scan check-skew check-slvt check-reset-x check-flat-timing check-clock-pin-slew check-edge-cuts \
+	  floorplan-check || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: not signed off"; exit 1; fi
 
 flow-clean:
