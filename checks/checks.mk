@@ -236,3 +236,14 @@ check-edge-cuts-selftest: $(TOP)/final.gds
 	if [ $$status -ne 0 ] && grep -q "^edge cuts: V4 cut of the top at .* lies 24.0 nm from a cut of u_chan0" $$log && \
 	  grep -q "^edge cuts: FAIL" $$log; then echo "check-edge-cuts-selftest: PASS"; \
 	else echo "check-edge-cuts-selftest: FAIL"; exit 1; fi
+
+.PHONY: report-clock-sinks
+
+# where the top's clock arrivals spread, by branch and clock gate, on the finished top at SS and FF (a report only)
+report-clock-sinks: $(TOP)/final.gds
+	@mkdir -p build/reports; \
+	for corner in SS FF; do \
+	  CORNERS=$$corner $(call pnr_cmd,rmp_top,final,flow/clock_sinks.tcl) > build/reports/clock_sinks.$$corner.log 2>&1 \
+	    || { tail -5 build/reports/clock_sinks.$$corner.log; exit 1; }; \
+	  grep "^clock sinks:" build/reports/clock_sinks.$$corner.log | grep -v "^clock sinks:  " | head -30; \
+	done
