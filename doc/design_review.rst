@@ -572,27 +572,37 @@ not by a review. Each row gives the run that showed it.
      - clock balance stage log (bus transitions), flat timing bus lines
    * - K4
      - The partition's west pins on M4 are 0.084 um long. The top's via stack lands on the pin and the partition's own
-       wire may take a V4 just past the pin's end: in run grade-b2 the two cuts stood 24 nm apart at
-       ``u_chan0`` (rule V4.S.1-2-3, 33 nm), one marker in sign-off ``drc`` of ``rmp_top_1200``. The top's router reads
-       no cut of the partition's abstract. The build repeats exactly, so a build without the marker stays without it.
+       wire may take a V4 on the pin or just past its end: in run grade-b2 the two cuts stood 24 nm apart at
+       ``u_chan0`` (rule V4.S.1-2-3, 33 nm), one marker in sign-off ``drc`` of ``rmp_top_1200``; in run grade-c2, six.
+       The top's router reads no cut of the partition's abstract. Sign-off's ``drc`` runs the deck on a sample of the
+       top's windows (97 of 484), so it can miss them: the release run rel7's layout (grade-b4), whose ``drc``
+       passed, has three such pairs at 24.0 nm (``u_chan1`` to ``u_chan3``, y = 81.600 um), found afterwards by
+       ``make check-edge-cuts`` on that layout.
      - medium
-     - Not built. Planned: keep the partition's V4 and V5 cuts at least 0.2 um from its west edge by obstructions in
-       its route stage, as its south pins' wires are kept off their pins' tracks.
-     - sign-off ``drc`` of both top configurations
+     - The compact abstract (K5) carries the partition's V3, V4 and V5 cuts within 2 um of its edges as obstructions,
+       read from its DEF (4,069 cuts), so the top's router keeps its cuts clear of them. ``make check-edge-cuts``
+       measures every top cut against those cuts at the deck's spacing, on the whole die. Run grade-c3: closest
+       72.0 nm on V4, PASS; sign-off ``drc`` of ``rmp_top_1200`` PASS.
+     - ``make check-edge-cuts`` (and its self-test), sign-off ``drc`` of both top configurations (both PASS in
+       release runs rel8 and rel9)
    * - K5
      - The partition's abstract is written with its own shapes unmerged (bloat 0, since merged shapes ended one
        spacing short of pins in run top-k1), and holds 480,186 rectangles (19.3 MB). Sign-off's ``routing`` check of
        the top did not finish its second strip, which holds ``u_chan0``, within its time-out (``patience`` 2) in the
-       release run rel7, for ``rmp_top_1200`` and ``rmp_top`` alike; every other check of those runs passed. With the hand-off's
-       abstract (M1 to M5 blocked whole, 704 rectangles) in its place the check ran in about two minutes but found
-       1,240 shorts, since the top was routed over the partitions against the detailed abstract, M6 outside the band
-       included. With only the M1 shapes (349,343 of the rectangles, the cells' own) merged into one rectangle, which
-       the top's router never reads since it routes from M2, the strip over ``u_chan0`` finished in 38 minutes and
-       left 972 markers for the check's later passes, 953 of them end-of-line keep-out on M4 and M5 near the
-       partitions' pins; that routing-only run (a copy of the configuration, not committed) had not ended when this
-       was written.
+       release run rel7, for ``rmp_top_1200`` and ``rmp_top`` alike; every other check of those runs passed. With the
+       hand-off's abstract (M1 to M5 blocked whole, 704 rectangles, its shapes grown) in its place the check ran in
+       about two minutes but found 1,240 shorts, since the top was routed over the partitions against the detailed
+       abstract. With only the M1 shapes merged, the strip over ``u_chan0`` took 38 minutes and left 953 end-of-line
+       keep-out markers on M4 and M5 at the partitions' pins.
      - high
-     - Not built. Planned: an abstract that blocks the partition's layers whole except the band and a cut-out of one
-       spacing around each pin, written before the top is routed, so that the top routes against what sign-off and
-       the chip read; the top is then laid out again.
-     - sign-off ``routing`` of both top configurations
+     - The top is routed against a compact abstract (``flow/abstract_compact.py``, run from the partition's views
+       rule): M1 merged into one rectangle; M2 to M5 kept as written within 2 um of the edges, where the top reaches
+       the pins, and one rectangle over the rest; M6 as written; the partition's cuts near its edges (K4). The
+       markers at the pins came from the abstract itself: it writes the partition's own wire on a pin, the pin's
+       net, as an obstruction of no net (138 of 218 pin shapes had one exactly on them, 74 more ran on inwards), and
+       the top's wire into the pin then has that obstruction's corners in its keep-out (948 markers in run
+       grade-c1, with the compact abstract alone). The obstructions are now cleared from each pin and 0.072 um past
+       its ends, where no other net can be. Run grade-c3: 10,195 rectangles in place of 479,728; sign-off
+       ``routing`` of ``rmp_top_1200`` PASS in 185 s.
+     - sign-off ``routing`` of both top configurations (PASS in release runs rel8 and rel9, with and without
+       ``--release``)

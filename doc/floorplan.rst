@@ -198,8 +198,8 @@ loaded, a view takes the slow corner's clock-to-output, which hides hold misses 
      - File under ``build/rmp_chan``
      - Written by
    * - Abstract
-     - ``rmp_chan.lef``
-     - ``flow/abstract.tcl``, slow corner session
+     - ``rmp_chan.lef`` (compact), ``rmp_chan.detailed.lef``
+     - ``flow/abstract.tcl``, slow corner session, then ``flow/abstract_compact.py``
    * - Timing, by corner
      - ``rmp_chan_ss.lib``, ``rmp_chan_tt.lib``, ``rmp_chan_ff.lib``
      - ``flow/abstract.tcl``, one session a corner
@@ -209,6 +209,34 @@ loaded, a view takes the slow corner's clock-to-output, which hides hold misses 
    * - Layout
      - ``final.def``, ``final.gds``
      - ``flow/finish.tcl``, ``flow/gds_merge.py``
+
+The abstract is written with the partition's own shapes, unmerged, and then made compact, because sign-off's
+routing check of the top did not finish within its time-out on all 480,000 of them (design review K5). The top's
+wires reach a partition only near its edges below M6, so the compact abstract keeps the shapes as written where the
+top can come, and merges the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the compact abstract
+   * - M1
+     - One rectangle over all the cells' shapes
+   * - M2 to M5
+     - Shapes within 2 um of an edge as written, one rectangle over the rest
+   * - M4 and M5 at the pins
+     - The partition's own wire on a signal pin left out, from the pin to 0.072 um past its ends, since it is the
+       pin's net and would otherwise put an obstruction's corners inside the end-of-line keep-out (0.048 um) of the
+       top's wire into the pin
+   * - M6
+     - Shapes as written, with the band free
+   * - V3 to V5
+     - The partition's cuts within 2 um of an edge, read from its DEF, so that the top's router keeps its own cuts
+       33 nm from them (design review K4)
+
+In run grade-c3 that is 10,195 rectangles in place of 479,728. Every merged rectangle covers the shapes it replaces,
+so the top routed against it keeps clear of the partition's wires, and ``drc`` and ``make check-edge-cuts`` read
+the real shapes. The chip's own abstract of the partition, in the hand-off, blocks M1 to M5 whole.
 
 The GDS is merged from the final DEF, read with the platform's LEFs and layer map, and the kit's cell GDS read where
 it lies. Cells stay instances, pins go to the layer map's pin datatype (251) with their labels, and the SRAMs, which
@@ -647,6 +675,41 @@ and leaves it on nearly the same track. The bus repeaters are inserted by ``flow
 detailed placement stage and kept from later repairs, and every bus net is held to M6 and M7. The wide-wire repair
 stage of releases 1.1 and 1.2 is retired: in the baseline it found no net above its 290 ps aim, and the measured
 transitions are now checked by ``make check-flat-timing`` against 256 ps.
+
+Flat timing of release 2.0's layout (release run rel9, 833.33 ps, mode ``func``) gives each bus this worst setup
+slack at SS, hold slack at FF and transition at its far pins at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ``u_chan0``: setup, hold, transition (ps)
+     - ``u_chan1``
+     - ``u_chan2``
+     - ``u_chan3``
+   * - ``req_valid``, ``req_data``
+     - 461.6, 48.5, 19.1
+     - 355.6, 66.1, 146.7
+     - 344.0, 86.6, 104.1
+     - 353.0, 101.0, 116.6
+   * - ``cfg_valid``, ``cfg_data``
+     - 242.9, 69.7, 26.6
+     - 204.8, 93.9, 114.2
+     - 157.6, 105.2, 32.6
+     - 119.9, 136.9, 35.1
+   * - ``req_credit``
+     - 523.3, 49.9, 105.0
+     - 428.3, 95.4, 175.0
+     - 408.2, 105.4, 81.5
+     - 406.9, 121.0, 80.3
+   * - ``cpl``
+     - 511.8, 40.5, 92.2
+     - 402.6, 78.5, 143.9
+     - 350.7, 109.7, 108.0
+     - 332.6, 123.2, 86.8
+
+The worst transition, 175.0 ps on ``u_chan1``'s ``req_credit``, is 81 ps inside the 256 ps bound. ``cfg`` has the
+least setup slack, 119.9 ps to ``u_chan3``.
 
 Flat timing
 -----------

@@ -6,16 +6,11 @@ hard block ``rmp_top``, three times on the chip. Inside it, four copies of the c
 a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
 clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
 
-The figures come from the finished layouts of the release run rel6 (release 1.2), each level signed off there:
-sign-off of the partition and of the top, the project's own checks, ``make handoff`` and the checks of the views, all
-on that one build. The top of release 1.2 is release 1.1's finished top with the migration pause (Megapode-RMP
-interface, Migration, Pausing a walk) added by an ECO of 27 cells. Its outline, pins, placement and clock tree are
-release 1.1's with one new register, so its abstract is release 1.1's, and its netlist, SPEF, GDS and timing views
-differ only by the new cells and the 75 nets routed again. ``ID`` tells the two apart (0x524D5002 for release 1.2, 0x524D5001 for release 1.1).
-
-Release 2.0, the 1.2 GHz grade, is laid out again and not released: its top has not signed off (README, Open items).
-The section Clocks and resets below already gives release 2.0's clock distribution and figures, from run grade-b4,
-whose layout the release run rel7 rebuilt; the other sections remain release 1.2's until release 2.0 signs off.
+The figures come from the finished layouts of release 2.0, built and signed off in the release run rel9: sign-off of
+the partition and of the top at 1.2 GHz (833.33 ps) and at 1.125 GHz (888.89 ps), the project's own checks,
+``make handoff`` and the checks of the views, all on that one build. Both grades are the same layout, and the SDC's
+period sets the grade. Release 2.0 holds the migration pause (Megapode-RMP interface, Migration, Pausing a walk) in
+its RTL, and ``ID`` reads 0x524D5002 as in release 1.2.
 
 Views
 -----
@@ -191,7 +186,7 @@ The block's static drop was computed with your bumps modelled as follows, and yo
    * - Feed model
      - Each bump is a 16 um pad on the one strap of its net under it, fed as five points 4 um apart along the strap
    * - Current per bump
-     - About 4.4 mA on each net: 123.0 mW at 0.7 V over 40 bumps (power of the top's sign-off in rel6)
+     - About 4.7 mA on each net: 130.5 mW at 0.7 V over 40 bumps (power of the top's sign-off at 1.2 GHz in rel9)
 
 .. list-table::
    :header-rows: 1
@@ -200,26 +195,27 @@ The block's static drop was computed with your bumps modelled as follows, and yo
      - Limit
      - Result
      - Run
-   * - Static drop of the top
+   * - Static drop of the top, 1.2 GHz
      - 2%
-     - 0.95% (VDD, at ``u_chan2``), 1.23% (VSS, at ``u_chan0``)
-     - sign-off of rel6
-   * - Static drop of the top with half the bumps (the rows at an eighth and five eighths of the height)
+     - 1.01% (VDD, at ``u_chan2``), 1.30% (VSS, at ``u_chan0``)
+     - sign-off of ``rmp_top_1200`` in rel9
+   * - Static drop of the top, 1.125 GHz
      - 2%
-     - 1.43% (VDD, at ``u_chan1``), 1.83% (VSS, at ``u_chan3``)
-     - sign-off ``ir`` of rel6 with ``-D bumps=half_bumps``
-   * - Static drop of the partition, from its M6 pins
+     - 0.95% (VDD), 1.22% (VSS), at the same places
+     - sign-off of ``rmp_top`` in rel9
+   * - Static drop of the partition, from its M6 pins, 1.2 GHz
      - 1%
-     - 0.67% (VDD), 0.66% (VSS), at the device remap SRAM
-     - sign-off of rel6, fed at the 144 points on each net where the top's M7 pairs cross its M6 pins
+     - 0.71% (VDD), 0.70% (VSS), at the device remap SRAM
+     - sign-off of ``rmp_chan_1200`` in rel9, fed at the 144 points on each net where the top's M7 pairs cross its
+       M6 pins
    * - Power of the block, sustained workload (``test=workload``), TT
      -
-     - 123.0 mW, of which 112.9 mW in the partitions and SRAMs
-     - sign-off of rel6
+     - 130.5 mW at 1.2 GHz, of which 119.7 mW in the partitions and SRAMs; 122.8 mW at 1.125 GHz
+     - sign-off of ``rmp_top_1200`` and ``rmp_top`` in rel9
    * - Power of one partition, same workload, TT
      -
-     - 25.4 mW
-     - sign-off of rel6
+     - 26.9 mW at 1.2 GHz, 25.3 mW at 1.125 GHz
+     - sign-off of ``rmp_chan_1200`` and ``rmp_chan`` in rel9
 
 The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
 sign-off report gives the power at SS. Leakage there is several times that at TT,
@@ -231,7 +227,7 @@ Clocks and resets
 ``clk`` (833.33 ps in ``func`` for the 1.2 GHz grade, 888.89 ps for the 1.125 GHz part, 10 ns in ``shift``) clocks
 everything but the APB slave, which runs on ``pclk`` (10 ns). The two are asynchronous. Both grades are the same
 layout. The insertion delay below runs from the clock pin, driven with an ideal edge, to the clock pins of the
-registers and SRAMs, from flat timing of both levels of release 2.0's layout (run grade-b4) with extracted parasitics
+registers and SRAMs, from flat timing of both levels of release 2.0's layout (run rel9) with extracted parasitics
 and 5% derates (``make check-flat-timing``, which writes them to ``build/checks/flat_timing/insertion.func.CORNER.txt``).
 
 .. list-table::
@@ -243,35 +239,40 @@ and 5% derates (``make check-flat-timing``, which writes them to ``build/checks/
      - FF, late (ps)
      - FF, early (ps)
    * - ``clk``, top (8,907)
-     - 385.8 to 412.8, mean 399.0
-     - 329.2 to 353.4
-     - 232.1 to 251.1, mean 239.5
-     - 200.9 to 217.5
+     - 374.8 to 420.1, mean 387.5
+     - 320.1 to 358.6
+     - 225.5 to 262.1, mean 233.2
+     - 195.0 to 226.5
    * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
-     - 396.1 to 421.9, means 412.6, 409.0, 410.1, 408.4
-     - 338.9 to 361.7
-     - 237.1 to 257.5, means 247.0, 246.4, 249.4, 250.4
-     - 205.6 to 222.6
+     - 384.4 to 410.7, means 400.5, 401.4, 399.8, 396.7
+     - 328.1 to 351.1
+     - 229.7 to 249.6, means 239.0, 240.9, 240.6, 242.5
+     - 199.4 to 215.4
    * - ``pclk`` (86)
-     - 65.1 to 68.9
-     - 55.5 to 57.8
-     - 37.4 to 40.5
-     - 32.1 to 34.6
+     - 65.1 to 66.7
+     - 54.9 to 56.2
+     - 36.8 to 38.7
+     - 31.5 to 33.0
 
-The skew of ``clk`` across the whole block is 36.1 ps at SS and 25.4 ps at FF (late arrivals). Within the top's own
-sinks it is 27.0 ps at SS and 19.0 ps at FF. Against the top's mean, the partitions' registers are clocked 9.5 to
-13.7 ps late at SS and 6.9 to 10.9 ps late at FF, inside the layout's window of -15 to +15 ps at SS and 0 to +15 ps
-at FF, which the partitions' port budgets carry.
+The skew of ``clk`` across the whole block is 45.4 ps at SS and 36.6 ps at FF (late arrivals), all of it within the
+top's own sinks. Of the top's 8,905 flops on ``clk``, 8,422 are clocked within 380 to 400 ps at SS and 166 later. The five
+latest leaf buffers (means 404.7 to 419.6 ps) serve the upper entry bits of three clock-gated queue entries
+(``g_port[0].u_ingress.g_entry[1]``, ``u_migrate``'s hold entries 2 and 3), placed up to 66 um (Manhattan) from their clock
+gate: the gate's subtree drives those leaf buffers, at x = 82 to 94 um, straight from its own buffer beside the gate,
+and that one stage takes 65.5 ps, against 38.3 ps for the last stage of the earliest flops (``make
+report-clock-sinks``, run rel9). Against the top's mean, the partitions' registers are clocked 9.2 to 13.9 ps late at SS and 5.8 to
+9.3 ps late at FF, inside the layout's window of -15 to +15 ps at SS and 0 to +15 ps at FF, which the partitions'
+port budgets carry.
 
 Each partition's clock pin is driven by a BUFx12f leaf of its own, 0.8 to 2.7 um from the pin, at the end of a
 repeated feed of BUFx12f cells that starts at the ``clk`` port beside the top's tree and runs east through repeater
-islands in the channels between the partitions. Delay steps ahead of each leaf (7, 5, 3 and 1 for ``u_chan0`` to
-``u_chan3``, the last one sized) set each partition's offset, and 11 steps ahead of the top's tree delay it to match
-the partitions' own insertion (Megapode-RMP floorplan, Clock plan). Every stage is a cell, so the feed speeds up at FF
+islands in the channels between the partitions. Delay steps ahead of each leaf (6, 4, 2 and 1 for ``u_chan0`` to
+``u_chan3``, the one next to the leaf sized to BUFx4 or BUFx6f) set each partition's offset, and 10 steps ahead of the
+top's tree delay it to match the partitions' own insertion (Megapode-RMP floorplan, Clock plan). Every stage is a cell, so the feed speeds up at FF
 as the top's tree does.
 
 The transition at each partition's clock pin was taken from the finished top with its extracted wires and the
-partitions' views (``make check-clock-pin-slew``, run grade-b4):
+partitions' views (``make check-clock-pin-slew``, run rel9):
 
 .. list-table::
    :header-rows: 1
@@ -281,16 +282,16 @@ partitions' views (``make check-clock-pin-slew``, run grade-b4):
      - TT (ps)
      - FF (ps)
    * - ``u_chan0/clk``
-     - 11.7
-     - 8.4
-     - 6.9
+     - 11.9
+     - 8.6
+     - 7.1
    * - ``u_chan1/clk``
-     - 11.3
-     - 8.1
+     - 11.5
+     - 8.2
      - 6.6
    * - ``u_chan2/clk``
-     - 11.2
-     - 8.1
+     - 11.5
+     - 8.2
      - 6.6
    * - ``u_chan3/clk``
      - 11.3
@@ -328,7 +329,8 @@ Each reset passes a plain two-stage synchronizer in every domain it reaches.
      - An APB access in the first ``pclk`` cycle after ``presetn`` has taken effect completes normally.
 
 ``rst_n`` acts on the top two ``clk`` cycles after the pin and on the partitions two cycles later. Both resets are
-timed as asynchronous inputs, bounded to 888.89 ps from the pin to the first synchronizer stage, with no hold check.
+timed as asynchronous inputs, bounded to one ``clk`` period (833.33 ps at 1.2 GHz, 888.89 ps at 1.125 GHz) from the
+pin to the first synchronizer stage, with no hold check.
 The timing views cannot express that bound (it ignores the clock's insertion delay), so you must keep your reset
 paths to the block within it yourself.
 
@@ -374,19 +376,19 @@ by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
      - the same
    * - ``rst_n``, ``presetn``
      - none
-     - at most 888.89 to the first synchronizer stage
+     - at most one ``clk`` period to the first synchronizer stage
      -
 
-Paths between ``clk`` and ``pclk`` are bounded to 888.89 ps without hold checks, because every word that crosses is
+Paths between ``clk`` and ``pclk`` are bounded to one ``clk`` period without hold checks, because every word that crosses is
 held stable for two cycles of the receiving clock behind a synchronized handshake.
 
 The hand-off SDC gives the same budgets as plain numbers from the ideal clock edge at the clock pin, so it needs no
 script of the sign-off installation. Each input delay is the budget plus the clock arrival at the register nearest the
-mean (``clk`` at SS in rel6: 435.0 ps late and 377.9 ps early, so ``ing0_valid`` gets 905.0 and 377.9 ps). Each output delay
+mean (``clk`` at SS in rel9: 386.8 ps late and 330.1 ps early, so ``ing0_valid`` gets 856.8 and 330.1 ps). Each output delay
 is the budget less that arrival, moved further by the clock reconvergence credit that the timer gives an output
 against a register's clock, port by port. The numbers therefore differ from corner to corner. ``make
 check-handoff-sdc`` shows that every port's setup and hold slack under the hand-off SDC is within 0.5 ps of the
-project's SDC, in both modes and at all three corners. In rel6 the largest difference was 0.001 ps.
+project's SDC, in both modes and at all three corners. In rel9 the largest difference was 0.001 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -397,8 +399,7 @@ hold the block's derates, and their clock-to-output arcs take yours. Load the ``
 
 ``make check-views`` puts each level's SS and FF views of both modes in a netlist of their own and compares every data
 port's setup and hold slack with flat timing of the finished layout, with the same constraints. The limit is 2 ps.
-In rel6 the top's ``func`` views were checked alone, and the largest difference was 0.89 ps at SS and 0.71 ps at FF,
-over 1,150 port slacks. The build of commit ``167f3c1`` at 833.33 ps gave these results:
+Release run rel9 gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -409,30 +410,29 @@ over 1,150 port slacks. The build of commit ``167f3c1`` at 833.33 ps gave these 
      - Largest difference, FF (ps)
    * - ``rmp_top``, ``func``
      - 1,150
-     - 0.90
-     - 0.71
+     - 0.51
+     - 0.61
    * - ``rmp_top``, ``shift``
      - 1,152
-     - 0.90
-     - 0.71
+     - 0.51
+     - 0.61
    * - ``rmp_chan``, ``func``
      - 412
-     - 0.52
-     - 0.28
+     - 0.49
+     - 0.24
    * - ``rmp_chan``, ``shift``
      - 413
-     - 0.52
-     - 0.28
+     - 0.49
+     - 0.24
 
 In ``func``, ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets. In ``shift``
 they are plain inputs timed like the scan data, and their setup slack is compared. The two kinds of view differ only
-at these ports: timed in mode ``shift``, the top's ``func`` view at SS agreed with flat timing within 0.90 ps at every
-other data port.
+at these ports.
 
 The shift views give ``rst_n`` and ``presetn`` a hold check at the first stage of their synchronizers (``meta_q``),
 which the shift constraints exclude because nothing reads that stage during shift. A Liberty view cannot carry an
-exception to an inner pin, so its hold slack at these ports is smaller than the block's. In the build of commit
-``167f3c1`` the differences were:
+exception to an inner pin, so its hold slack at these ports is smaller than the block's. In rel9 the differences
+were:
 
 .. list-table::
    :header-rows: 1
@@ -441,14 +441,14 @@ exception to an inner pin, so its hold slack at these ports is smaller than the 
      - SS (ps)
      - FF (ps)
    * - ``rst_n`` of ``rmp_top``
-     - 97.5
-     - 47.2
+     - 151.8
+     - 80.1
    * - ``presetn`` of ``rmp_top``
-     - 38.1
-     - 21.1
+     - 85.9
+     - 43.8
    * - ``rst_n`` of ``rmp_chan``
-     - 146.8
-     - 76.7
+     - 98.0
+     - 41.5
 
 The error is on the safe side, and ``make check-views`` only requires that the view's hold slack of a reset does not
 exceed flat timing's by more than 2 ps. If meeting it would cost you delay on the reset in shift, time that path with the hand-off
@@ -462,10 +462,12 @@ Bus plan and partitions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every bus between the top and a partition is one stage, from a register on one level to a register on the other,
-unrepeated over the partitions and driven by strong buffers at both ends. The top registers ``cpl`` and
-``req_credit`` where they arrive. Slacks are from flat timing of run rel6 in mode ``func``, setup at SS and the
-lesser hold slack of SS and FF, the worst of the four partitions. Over the whole block, flat timing of rel6 meets
-setup by 16.6 ps at SS and hold by 13.7 ps at SS and 7.0 ps at FF, in both modes.
+driven by strong buffers at both ends. The return buses of ``u_chan2`` and ``u_chan3`` are repeated once, in the
+repeater islands between the partitions, and every bus reaches its far pins in at most 175.0 ps at SS (Megapode-RMP
+floorplan, Bus plan). The top registers ``cpl`` and ``req_credit`` where they arrive. Slacks are from flat timing of
+run rel9 at 833.33 ps in mode ``func``, setup at SS and the lesser hold slack of SS and FF, the worst of the four
+partitions. Over the whole block, flat timing of rel9 meets setup by 25.9 ps at SS and hold by 15.8 ps at SS and
+6.7 ps at FF, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -476,20 +478,20 @@ setup by 16.6 ps at SS and hold by 13.7 ps at SS and 7.0 ps at FF, in both modes
      - Hold slack (ps)
    * - ``req_valid``, ``req_data``
      - M6, M7
-     - 210.2
-     - 61.4
+     - 344.0
+     - 48.5
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
-     - 130.5
-     - 77.1
+     - 119.9
+     - 69.7
    * - ``req_credit``
      - M6, M7
-     - 315.4
-     - 100.3
+     - 406.9
+     - 49.9
    * - ``cpl``
      - M6, M7
-     - 303.9
-     - 98.8
+     - 332.6
+     - 40.5
    * - ``sch{k}_*``
      - M5, from the partition's south pins straight down to the block's ports through one port buffer
      - in the block's sign-off
@@ -504,14 +506,14 @@ The partition's budgets count from the mean clock arrival at its own registers.
      - Max, min (ps)
    * - ``req_valid``, ``req_data``, ``cfg_valid``, ``cfg_data`` in
      - 300, 0
-   * - ``req_credit``, ``cpl`` out (52 fF)
+   * - ``req_credit``, ``cpl`` out (20 fF)
      - 300, 0
    * - ``sch_crd_*`` in
-     - 400, -100
+     - 415, -40
    * - ``sch_ready``, ``sch_cmd_valid``, ``sch_cmd`` out (6 fF)
-     - 370, 0
+     - 385, 0
    * - ``scan_in``
-     - 300 in ``func``, 4,000 in ``shift``; -100
+     - 300 in ``func``, 4,000 in ``shift``; -40
    * - ``scan_out``
      - 300 in ``func``, 4,000 in ``shift``; 0
 
@@ -526,8 +528,8 @@ Test
 ``test_mode`` and ``scan_en`` are both 0 in function and both 1 during shift. ``test_mode`` takes the reset
 synchronizers out of the reset path so that ``rst_n`` and ``presetn`` reach the registers directly. ``scan_en``
 selects the scan input of every scan flop and opens every clock gate. Shift runs at 100 MHz (10 ns) on both clocks.
-Each partition buffers both inputs next to its pins, which load the top's wires with 0.68 fF (``scan_en``) and
-2.0 fF (``test_mode``) in its SS view.
+Each partition buffers both inputs next to its pins, which load the top's wires with 0.66 fF (``scan_en``) and
+1.9 fF (``test_mode``) in its SS view (run rel9).
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +541,7 @@ Each partition buffers both inputs next to its pins, which load the top's wires 
    * - 0 to 3
      - ``clk``
      - ``scan_in[3:0]``, ``scan_out[3:0]`` (west)
-     - 2,226, 2,226, 2,227, 2,224 (chain 2 holds the pause register of release 1.2, ahead of ``mig_ctrl_q[5]``)
+     - 2,226, 2,226, 2,226, 2,225
    * - 4
      - ``pclk``
      - ``scan_in[4]``, ``scan_out[4]`` (west)
@@ -552,19 +554,16 @@ Each partition buffers both inputs next to its pins, which load the top's wires 
 That is 21 chains and 21,942 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
 odd. The reset synchronizers' first stages are on no chain.
 
-``make check-scan`` traced every chain of the finished partition and of the top of release 1.2 in rel6 and simulated a pseudo-random sequence
-through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
+``make check-scan`` traced every chain of the finished partition and of the top in rel9 and simulated a
+pseudo-random sequence through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
 many cycles as it has flops, and the 128 bits after that equalled its input.
 
 Caveats
 -------
 
-* The static drop assumes the bump model under Power. With half the bumps, the rows at an eighth and five eighths
-  of the height only, sign-off's ``ir`` check gave the top 1.43% on VDD (at ``u_chan1``) and 1.83% on VSS (at ``u_chan3``) against its 2%, at the same 123.0 mW (``signoff/rmp_top_eco.toml`` with ``-D
-  bumps=half_bumps``, run rel6).
-* The partitions' clock pins see slow transitions (see Clocks and resets). The views were characterized over them,
-  but the far partitions fall between the tables' last two points. The clock distribution was not changed in
-  release 1.2, and repeating the wires to the far partitions is a candidate for the next rebuild.
+* The static drop assumes the bump model under Power. Release 1.2 was also judged with half the bumps (the rows at
+  an eighth and five eighths of the height only): 1.43% on VDD and 1.83% on VSS against the top's 2%, at 123.0 mW
+  (run rel6). That case was not run for release 2.0, whose top draws 130.5 mW at 1.2 GHz.
 * Over the block, M8 is free only in 2.8 um gaps (see Layers).
 * Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
 * The power figures are at TT. None is given at SS.

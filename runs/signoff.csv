@@ -43,35 +43,35 @@ rmp_top,bench_latency_spread_cycles,0
 rmp_top,bench_requests_per_cycle,2
 rmp_top,bench_workload_end_ns,9586
 rmp_top,bench_workload_start_ns,2482
-rmp_top,cell_area_um2,7339.62
+rmp_top,cell_area_um2,6932.24
 rmp_top,core_area_um2,40026.2
 rmp_top,die_area_um2,43768.9
 rmp_top,excepted_endpoints,326
 rmp_top,exceptions,16
-rmp_top,hold_slack_ns,0.006818
+rmp_top,hold_slack_ns,0.006701
 rmp_top,max_delays_ns,0.88889
 rmp_top,period_ns,0.88889
-rmp_top,power_mw,123.317
-rmp_top,setup_slack_ns,0.08226
+rmp_top,power_mw,122.775
+rmp_top,setup_slack_ns,0.083255
 rmp_top,synth_cells,28692
 rmp_top,timed_endpoints,38036
-rmp_top,wire_length_um,361563
+rmp_top,wire_length_um,362155
 rmp_top_1200,bench_cycles,11061
 rmp_top_1200,bench_latency_cycles,12
 rmp_top_1200,bench_latency_spread_cycles,0
 rmp_top_1200,bench_requests_per_cycle,2
 rmp_top_1200,bench_workload_end_ns,9127
 rmp_top_1200,bench_workload_start_ns,2455
-rmp_top_1200,cell_area_um2,7339.62
+rmp_top_1200,cell_area_um2,6932.24
 rmp_top_1200,core_area_um2,40026.2
 rmp_top_1200,die_area_um2,43768.9
 rmp_top_1200,excepted_endpoints,326
 rmp_top_1200,exceptions,16
-rmp_top_1200,hold_slack_ns,0.006818
+rmp_top_1200,hold_slack_ns,0.006701
 rmp_top_1200,max_delays_ns,0.83333
 rmp_top_1200,period_ns,0.83333
-rmp_top_1200,power_mw,131.048
-rmp_top_1200,setup_slack_ns,0.0267
+rmp_top_1200,power_mw,130.478
+rmp_top_1200,setup_slack_ns,0.027695
 rmp_top_1200,synth_cells,28692
 rmp_top_1200,timed_endpoints,38036
-rmp_top_1200,wire_length_um,361563
+rmp_top_1200,wire_length_um,362155

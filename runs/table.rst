@@ -712,8 +712,62 @@ and macros aside) and the core's area.
      - ``rmp_chan_1200`` and ``rmp_chan`` SIGNOFF PASS; ``rmp_top_1200`` fails ``routing`` alone, whose check did not
        finish within its time-out; drc passed
      - partition 2,004.1 in 6,088.6, top 7,339.6 in 40,026.2 (sign-off)
+   * - grade-c1
+     - the top against a compact partition abstract (6,285 rectangles in place of 480,186); own checks; sign-off
+       ``routing`` and ``macros`` of ``rmp_top_1200`` alone
+     - top +27.7 (finish); flat +13.0
+     - 0
+     - top +16.2 (finish); flat +16.2 at SS, +1.0 at FF
+     - not measured
+     - 0 router violations; sign-off ``routing`` ran in 228 s and found 948 end-of-line keep-out markers at the
+       partitions' pins
+     - not measured
+   * - grade-c2
+     - the abstract's obstructions on the partition's pins cleared 0.072 um past their ends (the pin clearing of commit f713ece's script)
+     - top +27.9 (finish); flat +12.5
+     - 0
+     - top +15.8 (finish); flat +15.8 at SS, +5.8 at FF
+     - not measured
+     - sign-off ``routing`` PASS (226 s); ``drc`` six V4 spacing markers at the partitions' west pins (K4)
+     - not measured
+   * - grade-c3
+     - the partition's cuts near its edges in the abstract, and ``make check-edge-cuts`` (commits f713ece and 8394a50)
+     - top +27.9 (finish); flat +25.9
+     - 0
+     - top +15.8 (finish); flat +15.8 at SS, +6.7 at FF
+     - not measured
+     - 0 router violations; sign-off ``routing`` (185 s), ``macros`` and ``drc`` PASS; edge cuts 72.0 nm at the
+       closest on V4
+     - not measured
+   * - rel8
+     - second release run of release 2.0: ``make signoff`` from a clean clone of a commit whose design, flow and
+       checks equal commit 8394a50's (that commit is not in the history), the layout of grade-c3 rebuilt identically;
+       ``--release`` on all four configurations, hand-off and view checks on the same build; the view check's
+       self-test failed (its cut of 150 ps)
+     - partition +126.6 at 833.33 ps, +182.2 at 888.89 ps; top +27.7 at 833.33 ps, +83.3 at 888.89 ps (sign-off);
+       flat +25.9
+     - 0
+     - partition +5.1, top +6.7 (sign-off); flat +15.8 at SS, +6.7 at FF
+     - partition 26.9 and 25.3 mW, block 130.5 and 122.8 mW (sign-off, TT)
+     - SIGNOFF PASS on ``rmp_chan_1200``, ``rmp_top_1200``, ``rmp_chan`` and ``rmp_top``, with and without
+       ``--release``
+     - partition 2,004.1 in 6,088.6, top 6,932.2 in 40,026.2 (sign-off)
+   * - rel9
+     - release run of release 2.0: ``make signoff`` from a clean clone of commit cac190e, the layout of grade-c3 and
+       rel8 rebuilt identically; ``--release`` on all four configurations, hand-off, view checks and every self-test
+       on the same build
+     - partition +126.6 at 833.33 ps, +182.2 at 888.89 ps; top +27.7 at 833.33 ps, +83.3 at 888.89 ps (sign-off);
+       flat +25.9
+     - 0
+     - partition +5.1, top +6.7 (sign-off); flat +15.8 at SS, +6.7 at FF
+     - partition 26.9 and 25.3 mW, block 130.5 and 122.8 mW (sign-off, TT)
+     - SIGNOFF PASS on ``rmp_chan_1200``, ``rmp_top_1200``, ``rmp_chan`` and ``rmp_top``, with and without
+       ``--release``
+     - partition 2,004.1 in 6,088.6, top 6,932.2 in 40,026.2 (sign-off)
 
-The latest run is rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
+The latest run is rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
+view self-test failed, after grade-c1 to grade-c3,
+which lay the top out against a compact partition abstract (record ``grade-c.rst``), after rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
 ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
 partition and the ECO'd top), after rel5 and the ECO's runs eco-t1 to eco-t3 and eco-s1 to eco-s3; before them, the
 release run rel4 for both levels, after chan-f5 and top-g8 on the way; before those, the release run rel3, after
@@ -728,10 +782,12 @@ Records: ``chan-outline.rst``, ``chan-early.rst``, ``chan-route.rst``, ``reset-b
 ``floorplan-check-bad-input.rst``, ``chan-signoff.rst``, ``top-clock-taps.rst``, ``top-signoff.rst``,
 ``flat-timing-bad-input.rst``, ``tb-cases.rst``, ``handoff-views.rst``, ``top-power-grid.rst``,
 ``top-clock-balance.rst``, ``partition-south-pins.rst``, ``release-1.rst``, ``eco-pause.rst``, ``release-1-2.rst``,
-``grade-base.rst``, ``grade-b1.rst``, ``grade-b4.rst`` (runs grade-b2 to grade-b4) and ``release-2-0.rst``.
+``grade-base.rst``, ``grade-b1.rst``, ``grade-b4.rst`` (runs grade-b2 to grade-b4), ``release-2-0.rst`` and
+``grade-c.rst`` (runs grade-c1 to grade-c3).
 
-The picture ``rmp_top_routed.png`` is of run grade-b4, and ``rmp_chan_routed.png`` of run grade-b1, whose partition
-grade-b4 keeps. ``rmp_chan_placed.png`` and
+The picture ``rmp_top_routed.png`` is of run grade-c3; drawn again from rel9's layout (``make pictures-routed``) it
+is the same, byte for byte, as is
+``rmp_chan_routed.png``, of run grade-b1, whose partition grade-b4, grade-c3 and rel9 keep. ``rmp_chan_placed.png`` and
 ``rmp_top_placed.png`` are of the release layout of release 1.1 (run rel4), which rel6 rebuilt unchanged, generated by
 ``flow/picture.tcl`` through ``make pictures`` and ``make pictures-routed``. ``rmp_top_eco_placed.png`` shows the ECO's
 new cells as placed (runs eco-t3 and rel6), generated by ``eco/pause/picture.tcl`` through ``make picture-eco`` of

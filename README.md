@@ -7,41 +7,37 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level of release 2.0's build at 833.33 ps (run grade-b4, rebuilt unchanged by the release run rel7): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level of release 2.0 at 833.33 ps (run grade-c3, drawn again unchanged from the release run rel9): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: release 1.2 signed off at 1.125 GHz; release 2.0, the 1.2 GHz speed grade, is built and its partition
-signed off at both grades, but its top is not signed off.** Release 1.2 (commit `803bdc7`, release run rel6) added
-the migration pause (`MIG_CTRL.pause`, `MIG_STATE.QUIET`, `ID` 0x524D5002) to release 1.1's finished top as an ECO of
-27 cells and gave SIGNOFF PASS on both levels. For release 2.0 the pause is part of `rtl/`, and both levels are laid
-out again from the RTL at 833.33 ps; the 1.125 GHz configurations sign off the same layouts. The release run rel7
-(`make signoff` from a clean clone of commit `3aa8cd4`, record `runs/release-2-0.rst`) gave SIGNOFF PASS on
-`rmp_chan_1200` and `rmp_chan`; `rmp_top_1200` and `rmp_top` passed every check but `routing`, which did not finish
-within its time-out on the partition's abstract of 480,186 shapes (Open items). Every own check passed on that build at
-833.33 ps.
+**Status: release 2.0, the 1.2 GHz speed grade, is signed off at 1.2 GHz and at 1.125 GHz on both levels.** The
+release run rel9 (`make signoff` from a clean clone of commit `cac190e`, record `runs/release-2-0.rst`) gave SIGNOFF
+PASS on `rmp_chan_1200`, `rmp_top_1200`, `rmp_chan` and `rmp_top`, every own check passed on that build at 833.33
+ps, and `signoff run --release` gave SIGNOFF PASS on all four as well. Both grades are one layout, built from the RTL
+at 833.33 ps; the SDC's period sets the grade. The migration pause, added to release 1.1's top by ECO in release 1.2 (commit `803bdc7`),
+is part of `rtl/`.
 
 ## Targets and results
 
-Figures of release 2.0 come from the release run rel7 (commit `3aa8cd4`, one build, signed off at both grades where
-a configuration finished), flat timing and the own checks from the same layout (run grade-b4, which rel7 rebuilt
-identically in its final DEF and netlists). Release 1.2's figures (run rel6, at 1.125 GHz) stand beside them; the
-before-and-after table of every figure is in `runs/release-2-0.rst`.
+Figures of release 2.0 come from the release run rel9 (commit `cac190e`, one build signed off at both grades, with
+flat timing and the own checks on the same build). Release 1.2's figures (run rel6, at 1.125 GHz) stand beside them;
+the before-and-after table of every figure is in `runs/release-2-0.rst`.
 
 | Target | Limit | Release 2.0 at 1.2 GHz (833.33 ps) | Release 2.0 at 1.125 GHz (888.89 ps), same layout | Release 1.2 at 1.125 GHz | Source |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | partition +126.6 ps, top +26.7 ps (sign-off); flat +22.8 ps | partition +182.2 ps, top +82.3 ps (sign-off) | partition +103.3 ps, top +26.5 ps; flat +16.6 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at SS and FF | >= 0 | partition +5.1 ps, top +6.8 ps (sign-off); flat +19.8 ps at SS, +0.8 ps at FF | partition +5.1 ps, top +6.8 ps (sign-off) | partition +7.3 ps, top +6.8 ps; flat +13.7 ps at SS, +7.0 ps at FF | sign-off `slack`, `make check-flat-timing` |
-| Partition clocks against the top's mean | -15 to +15 ps at SS, 0 to +15 ps at FF | +9.5 to +13.7 ps at SS, +6.9 to +10.9 ps at FF | same layout | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF (window then 30 ps) | `make check-flat-timing` |
-| Clock transition at the partitions' `clk` pins | 60 ps at TT | 8.1 to 8.4 ps at TT, 11.2 to 11.7 ps at SS | same layout | up to 198.6 ps at SS | `make check-clock-pin-slew` |
-| Bus far-pin transition | 256 ps at SS (20% under the pins' 320 ps) | 170.6 ps | same layout | mended by a repair stage, not recorded | clock balance stage |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | partition +126.6 ps, top +27.7 ps (sign-off); flat +25.9 ps | partition +182.2 ps, top +83.3 ps (sign-off) | partition +103.3 ps, top +26.5 ps; flat +16.6 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at SS and FF | >= 0 | partition +5.1 ps, top +6.7 ps (sign-off); flat +15.8 ps at SS, +6.7 ps at FF | partition +5.1 ps, top +6.7 ps (sign-off) | partition +7.3 ps, top +6.8 ps; flat +13.7 ps at SS, +7.0 ps at FF | sign-off `slack`, `make check-flat-timing` |
+| Partition clocks against the top's mean | -15 to +15 ps at SS, 0 to +15 ps at FF | +9.2 to +13.9 ps at SS, +5.8 to +9.3 ps at FF | same layout | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF (window then 30 ps) | `make check-flat-timing` |
+| Clock transition at the partitions' `clk` pins | 60 ps at TT | 8.1 to 8.6 ps at TT, 11.3 to 11.9 ps at SS | same layout | up to 198.6 ps at SS | `make check-clock-pin-slew` |
+| Bus far-pin transition | 256 ps at SS (20% under the pins' 320 ps) | 175.0 ps | same layout | mended by a repair stage, not recorded | `make check-flat-timing` |
 | Static IR drop | top 2%, partition 1% (3% in all) | top 1.30%, partition 0.71% | top 1.22%, partition 0.67% | top 0.95% VDD, 1.23% VSS, partition 0.67%, 0.66% | sign-off `ir` |
 | Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | 2.000 | 2.000 | bench `test=workload` |
 | Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | 12, spread 0 | 12, spread 0 | bench `test=latency` |
 | Channels between partitions | <= 12 um | 10.08 um, repeater islands fenced in them | same | 10.08 um | floorplan check |
-| SLVT share | <= 25% of cells | partition 2.2%, top 4.4% | same | partition 1.7%, top 4.1% | `make check-slvt` |
+| SLVT share | <= 25% of cells | partition 2.2%, top 2.5% | same | partition 1.7%, top 4.1% | `make check-slvt` |
 | Partition cells | at most 16,000 | 7,640 at synthesis | same | 7,598 | sign-off `size` |
-| Top cells | at most 57,000 | 28,692 at synthesis, 46,952 placed without taps and fill | same | 28,037 | sign-off `size` |
+| Top cells | at most 57,000 | 28,692 at synthesis, 41,892 placed without taps and fill | same | 28,037 | sign-off `size` |
 | Outline | partition 6,400 um2, top 43,800 um2 | 6,394.7 um2, 43,768.9 um2 | same | same | sign-off `goals` |
-| Power at TT, sustained workload | | partition 26.9 mW, block 131.0 mW | partition 25.3 mW, block 123.3 mW | partition 25.4 mW, block 123.0 mW | sign-off `power` |
+| Power at TT, sustained workload | | partition 26.9 mW, block 130.5 mW | partition 25.3 mW, block 122.8 mW | partition 25.4 mW, block 123.0 mW | sign-off `power` |
 
 ## Using it
 
@@ -64,6 +60,7 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 | `make check-scan`, `make check-skew`, `make check-slvt` | The project's own layout checks on the latest stage of each level |
 | `make check-flat-timing` | Flat timing of both levels with extracted parasitics, SS and FF, both modes, with the partitions' clock offsets |
 | `make check-handoff-sdc`, `make check-views` | The hand-off SDC against the project's, port slack for port slack, and each level's Liberty views of both modes against flat timing |
+| `make report-clock-sinks` | Where the finished top's clock arrivals spread, by tree depth, clock gate and leaf buffer, at SS and FF (a report; it judges nothing) |
 | `make pictures`, `make pictures-routed` | Pictures of the placed and the finished levels, under `runs/` |
 
 `build/` holds every result and can be a link to a cache folder. Each stage is redone when the content of its inputs
@@ -82,37 +79,27 @@ changes.
 
 ## Open items
 
-Nothing is open in release 1.2's sign-off. Release 2.0 is not released. Open in release 2.0:
+Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the chip:
 
-- The top is not signed off at either grade. In the release run rel7, `rmp_top_1200` and `rmp_top` each passed 28
-  checks and failed `routing`: sign-off's router check did not finish its strip over `u_chan0` within its time-out (4,077 s with
-  `patience` = 2). The partition's abstract, which the top is routed against, holds its own shapes unmerged (480,186
-  rectangles), since merged shapes ended one spacing short of pins in an earlier build. The compact hand-off
-  abstract does not stand in for it: with it the check ran in about two minutes and found 1,240 shorts, because the
-  top's wires use the partition's free tracks, M6 outside the band included (design review, Release 2.0 build
-  findings, K5). The fix planned is a compact abstract with a cut-out around each pin that the top is routed
-  against, and a new layout of the top; then the release run again. No SIGNOFF PASS exists yet for release 2.0's
-  top, and release 1.2 stays the signed-off release. `signoff run --release` was not run on any configuration.
-- The router's own check of the top's routing (0 violations at the route and balance stages) and sign-off `drc` of
-  the merged GDS (PASS in rel7) are what stand for the routing check meanwhile; neither replaces it.
-- Flat hold at FF is +0.8 ps on `ing1_credit` (run grade-b4): met, with little to spare, after the route stage's
-  port hold margin (K2).
-- The partition's west pins are 0.084 um long, and a V4 of the top on a pin and one of the partition just past it
-  stood 24 nm apart in run grade-b2 (one `drc` marker, K4). The release layout has none, and the build repeats
-  exactly, but the fix (the partition's cuts kept 0.2 um from its west edge) is not built.
+- Sign-off's `drc` runs the kit's deck on 97 of the top's 484 windows at its default seed. Release 2.0's first
+  release run (rel7) passed it with three V4 cut spacing faults at the partitions' west pins outside the windows
+  drawn (design review K4). The top's router now sees the partitions' cuts, and `make check-edge-cuts` measures the
+  cut spacing between the levels on the whole die (closest 72.0 nm on V4 in rel9). Three more draws of 97 windows
+  (`--seed` 2 to 4, run rel9) passed too; their overlap was not counted, and other rules in windows that no draw
+  took are not judged.
+- The shift views' hold checks of `rst_n` and `presetn` are pessimistic by up to 151.8 ps at SS (Megapode-RMP
+  integration, Timing views).
+- The top's own clock skew is 45.4 ps at SS (late arrivals), against 27.0 ps in rel7's layout. Every timing check
+  passed with it. Its late end is traced (Megapode-RMP integration, Clocks and resets): the upper entry bits of three
+  clock-gated queue entries lie up to 66 um (Manhattan) from their gate, and their gate's subtree reaches them in one stage of
+  65.5 ps. Moving those gates' leaf buffers into a second level, or placing the entries' flops nearer their gates, is
+  not built; why rel7's layout placed them otherwise was not traced.
 - The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
   islands' M5 straps join the M8 mesh by stacked vias across the band.
 - The locked bench script `tb/run.sh` (`make sim`) lists no models of kit cells beside `tb/models`, and cannot build
   the RTL now that the reset synchronizer instantiates the bypass's NOR2x1 and AO21x1; sign-off's bench, which takes
   kit cells without models, and the four-state reset simulation, which is given their logic, run it.
-- The integration guide (`doc/integration.rst`) gives release 2.0's clocks; its power, drop, port slack and scan
-  figures are still release 1.2's (rel6).
-
-In release 1.2 (and what the project leaves to the chip or could not judge):
-
-- The far partitions' clock pins see transitions up to 198.6 ps at SS (Megapode-RMP integration, Clocks and resets),
-  from wires without repeaters. The views cover them, between their tables' last two points. Release 2.0's clock
-  feed drives every pin from a leaf within 3 um (11.7 ps at SS in run grade-b1).
+- The top's drop with half the bumps was judged for release 1.2 only (1.83% at 123.0 mW, run rel6).
 - Of the pause, the bench does not test a pause set in DONE, a pause set in DRAIN that reaches the WALK of a next
   region, a `MIG_CTRL` write in flight at a reset, or `enable` set again during ABORT with another channel; it
   cannot see the exact cycle in which a write takes effect (Megapode-RMP verification, Not covered). The bench's
@@ -124,20 +111,28 @@ In release 1.2 (and what the project leaves to the chip or could not judge):
 
 ## Releases
 
-Release 2.0 (the 1.2 GHz grade) is not released. Its release run rel7 was made on a clean clone of commit `3aa8cd4`
-(record `runs/release-2-0.rst`): `make signoff` built both levels in 6 minutes, identical in their final DEF and
-netlists to run grade-b4, and signed off:
+Release 2.0 (the 1.2 GHz grade, and the 1.125 GHz part on the same layout) is commit `cac190e`, on which the
+release run rel9 was made (record `runs/release-2-0.rst`): `make -j3 finish-top views-chan` built both levels in 7
+minutes, then `make signoff` signed them off and ran the own checks, and `signoff run --release` ran on each
+configuration, beside `make handoff`, `make check-handoff-sdc`, `make check-views` and the self-tests of all ten own
+checks, all on that build.
 
-| Configuration | Sign-off of rel7 |
-|---|---|
-| `rmp_chan_1200` | SIGNOFF PASS (28 checks) |
-| `rmp_top_1200` | SIGNOFF FAIL: 28 passed, `routing` did not finish within its time-out |
-| `rmp_chan` | SIGNOFF PASS (28 checks) |
-| `rmp_top` | SIGNOFF FAIL: 28 passed, `routing` did not finish within its time-out |
+| Configuration | `make signoff` of rel9 | `--release` |
+|---|---|---|
+| `rmp_chan_1200` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
+| `rmp_top_1200` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `rmp_chan` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
+| `rmp_top` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
 
-On the same build `make handoff`, `make check-handoff-sdc` and `make check-views` passed, and the self-tests of the
-own checks failed on their bad inputs as they should. `signoff run --release` was not run.
+Every own check passed. `make check-handoff-sdc` (0.001 ps at most) and `make check-views` (0.61 ps at most) passed,
+and every self-test failed on its bad input as it should. Later commits add the clock sink report (`make
+report-clock-sinks`, a report that changes no layout) and change documents and run records. The release run before
+it, rel8, on a commit with the same design, flow and checks but the view self-test's old cut, gave the same sign-off
+and figures, and its view self-test failed; the first release run of 2.0, rel7 on commit `3aa8cd4`, failed the
+top's `routing` check by its time-out on the partition's detailed abstract (design review K5). Both are recorded in
+the same file.
 
+To build release 1.2, check out commit `803bdc7` and run `make signoff` there.
 
 Release 1.2 is commit `803bdc7`, on which the release run rel6 was made: `make signoff` from a clean checkout
 (5,400 s), then `make check-clock-pin-slew`, `make handoff`, `make check-handoff-sdc`, `make check-views`, the
