@@ -13,8 +13,8 @@ Release 2.0 is the 1.2 GHz grade, signed off in the release run rel9. Run rel9 i
    in that order, then the own checks (``check-scan``, ``check-skew``, ``check-slvt``, ``check-reset-x``,
    ``check-flat-timing``, ``check-clock-pin-slew``, ``check-edge-cuts``, ``floorplan-check``), 02:58 to 04:57 UTC.
 3. After step 2, on the same build and side by side: ``signoff run --release`` on each of the four configurations,
-   one at a time, and ``make handoff``, ``make check-handoff-sdc``, ``make check-views`` and the self-tests of all
-   ten own checks.
+   one at a time (04:57 to 06:48 UTC), and ``make handoff``, ``make check-handoff-sdc``, ``make check-views`` and the
+   self-tests of all ten own checks (04:57 to 05:04 UTC).
 
 Beside steps 2 and 3, on the same build, sign-off's ``drc`` alone (``--only drc``, each with its own output folder)
 ran on ``rmp_top_1200`` with ``--seed`` 2, 3 and 4, which draw other windows than the default.
