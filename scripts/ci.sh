@@ -30,9 +30,22 @@ for config in rmp_chan rmp_top; do
   step "$config lock" signoff run signoff/$config.toml --only lock --out $out/$config.lock
 done
 
-# function checks of both levels, with the bench at the 1.2 GHz grade's period
+# function checks of both levels, with the bench at the 1.2 GHz grade's period, side by side (their mutants take most
+# of the time); each step waits for its run and prints its log
+wait_for() {
+  local pid=$1 log=$2 rc=0
+  wait "$pid" || rc=$?
+  cat "$log"
+  return $rc
+}
+declare -A function_pid
 for config in rmp_chan_1200 rmp_top_1200; do
-  step "$config function" signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 8 --out $out/$config.function
+  signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j 7 --out $out/$config.function \
+    > $out/$config.function.log 2>&1 &
+  function_pid[$config]=$!
+done
+for config in rmp_chan_1200 rmp_top_1200; do
+  step "$config function (run side by side, waited for)" wait_for "${function_pid[$config]}" $out/$config.function.log
 done
 
 # partition through placement, with equivalence of its netlist
