@@ -20,8 +20,10 @@ include flow/handoff.mk
 include checks/checks.mk
 
 # testbench runs in the simulator
+PERIOD_NS ?= 0.83333
+
 sim:
-	bash tb/run.sh
+	PERIOD_NS=$(PERIOD_NS) bash tb/run.sh
 
 # migration ordering models (outside CI)
 model:

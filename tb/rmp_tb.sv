@@ -289,7 +289,7 @@ module rmp_tb;
 
   // clocks
   initial begin
-    period_ns = 0.88889;
+    period_ns = 0.83333;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;

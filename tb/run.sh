@@ -41,6 +41,10 @@ else
 RUNS
 fi
 
+# the 1.2 GHz grade's period unless PERIOD_NS asks for another (0.88889 for 1.125 GHz)
+period_ns=${PERIOD_NS:-0.83333}
+echo "clk period $period_ns ns"
+
 passed=0
 failed=0
 start=$(date +%s)
@@ -51,7 +55,7 @@ while read -r args; do
   echo "running $args"
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vrmp_tb" $args +period_ns=0.88889 > "$log" 2>&1
+  "$build/obj/Vrmp_tb" $args +period_ns="$period_ns" > "$log" 2>&1
   t1=$(date +%s.%N)
   seconds=$(awk "BEGIN { printf \"%.1f\", $t1 - $t0 }")
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -34,7 +34,7 @@ if [ $mode = selftest ]; then
   rtl=$(echo "$rtl" | sed "s|$rtl_dir/chan_cmd_out.sv|$mutant|")
 fi
 
-printf '%s\n' $rtl tb/models/*.v checks/reset_x/kit_cells.v checks/reset_x/reset_x_tb.sv > "$work/files.f"
+printf '%s\n' $rtl tb/models/*.v checks/reset_x/reset_x_tb.sv > "$work/files.f"
 
 # run the bench, four-state
 echo "reset x: simulating rmp_top of $rtl_dir from $work/files.f"
