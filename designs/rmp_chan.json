@@ -57,7 +57,8 @@
       "tb/rmp_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "data": [],
     "seconds": 40,

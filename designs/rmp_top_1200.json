@@ -68,7 +68,9 @@
       "tb/rmp_scoreboard.sv",
       "tb/rmp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

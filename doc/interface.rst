@@ -773,12 +773,13 @@ sees the new ``enable`` and ``pause`` together. These are the outcomes where the
      - The walk goes on from the pointer. Channel and rank bits of the write are ignored, as in any walk.
    * - ``rst_n`` while paused
      - Cold reset: ``pause`` and ``QUIET`` read 0, the walker is in IDLE and the migration is aborted as for any
-       ``rst_n``. A ``MIG_CTRL`` write in flight at the reset takes effect once after it (see Resets), and if it sets
-       ``enable`` it starts a new walk, paused if it sets ``pause``.
+       ``rst_n``. A ``MIG_CTRL`` write in flight at the reset takes effect once after it, unless its ``apb_pready``
+       was already on its way (see Resets), and if it sets ``enable`` it starts a new walk, paused if it sets
+       ``pause``.
    * - ``presetn`` while paused
      - ``MIG_CTRL`` is in the ``clk`` domain, so ``pause`` stays 1, the walk stays paused and ``QUIET`` keeps its
-       meaning. A ``MIG_CTRL`` write in flight at the reset may or may not have taken effect (see Resets), so read
-       ``MIG_CTRL`` back after it. An APB access in the first cycle after ``presetn`` completes normally and can read
+       meaning. A ``MIG_CTRL`` write in flight at the reset takes effect once if the slave sampled its ``apb_psel``
+       before the reset, and not at all otherwise (see Resets), so read ``MIG_CTRL`` back after it. An APB access in the first cycle after ``presetn`` completes normally and can read
        or clear the bit.
 
 Registers
@@ -893,14 +894,28 @@ in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
 Resets
 ------
 
+Both resets are synchronized by two plain stages: the ``clk`` domain enters reset at the second rising ``clk`` edge
+after ``rst_n`` falls and leaves it at the second after ``rst_n`` rises, and the APB slave does the same with
+``presetn`` on ``pclk``.
+
 ``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
-``apb_pready``. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's acknowledge low. On the ``clk`` side the access is either finished or discarded, never done twice. The ``clk`` domain,
-its ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect
-completes normally.
+``apb_pready``. A transfer whose ``apb_psel`` the slave sampled high at a rising ``pclk`` edge, while idle and out of
+reset, has already been passed to the ``clk`` side and takes effect there exactly once. A transfer that the slave
+never sampled has no effect. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's
+acknowledge low, so the ``clk`` side finishes or discards the access and never does it twice. The ``clk`` domain, its
+ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect completes
+normally.
 
 ``rst_n`` is a cold reset of the ``clk`` domain at both levels. It clears every register, queue and credit, aborts a
 migration, clears the remap tables (the partitions report the end of the clear on ``cpl``) and sets
 ``STATUS.RESET``. The ingress ports and ``sch_ready`` stay low until software has programmed the block again and set
-the enables, so a request in the first cycle after ``rst_n`` is released is not taken. An APB access in flight when
-``rst_n`` is asserted waits and completes after the reset. A write that reaches the ``clk`` side then takes effect
-once, in the freshly reset block.
+the enables, so a request in the first cycle after ``rst_n`` is released is not taken.
+
+An APB access in flight when the ``clk`` domain enters reset waits and completes after the reset. ``apb_pready`` does
+not rise while the ``clk`` domain is in reset, and a write takes effect once, in the freshly reset block. One case
+differs. Once the ``pclk`` side has sampled the acknowledge of the ``clk`` side, the access completes as usual, with
+``apb_pready`` two ``pclk`` edges later, and a reset that begins in those two ``pclk`` cycles clears what the access
+wrote. ``apb_pready`` may then rise while the ``clk`` domain is in reset. The slave cannot withdraw it, because the
+reset reaches the ``pclk`` side only through a synchronizer, later than the acknowledge that is already on its way.
+So an access whose ``apb_pready`` rises no more than two ``pclk`` periods after the ``clk`` domain entered reset took
+effect before the reset, and any other access in flight at the reset took effect after it.

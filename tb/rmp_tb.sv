@@ -3329,6 +3329,14 @@ module rmp_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // Steps of the runs kept in files of their own
+
+  `include "cases/apb_resets.svh"
+  `include "cases/scheduler.svh"
+  `include "cases/migration.svh"
+  `include "cases/kills.svh"
+
+  // ---------------------------------------------------------------------------------------------------------------
   // Run control
 
   // Collect errors, print the verdict and stop

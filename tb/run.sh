@@ -14,7 +14,7 @@ printf '%s\n' $rtl tb/models/*.v $bench > "$build/files.f"
 
 # build once
 echo "building the testbench in $build/obj"
-if ! verilator --binary --timing -Wno-fatal -j 4 -Irtl --top-module rmp_tb -Mdir "$build/obj" \
+if ! verilator --binary --timing -Wno-fatal -j 4 -Irtl -Itb --top-module rmp_tb -Mdir "$build/obj" \
     $rtl tb/models/*.v $bench > "$build/build.log" 2>&1; then
   grep -E "%Error|error:" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"

@@ -1,0 +1,1 @@
+// APB accesses across the resets

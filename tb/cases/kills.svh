@@ -1,0 +1,1 @@
+// Steps that kill mutants

@@ -1,0 +1,1 @@
+// Migration walk, pause and range steps

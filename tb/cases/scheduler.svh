@@ -1,0 +1,1 @@
+// Scheduler credit grants and copy reports
