@@ -48,6 +48,9 @@ for config in rmp_chan_1200 rmp_top_1200; do
   step "$config function (run side by side, waited for)" wait_for "${function_pid[$config]}" $out/$config.function.log
 done
 
+# the bench on the RTL, as make sim runs it
+step "bench runs (make sim)" make sim
+
 # partition through placement, with equivalence of its netlist
 step "rmp_chan flow through global placement and equivalence" make ci-flow
 step "rmp_chan floorplan and scan" make ci-floorplan-check
