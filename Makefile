@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 LEVELS := rmp_chan rmp_top
 
-.PHONY: all sim model ci ci-floorplan-check check-lock signoff clean
+.PHONY: all sim sim-four-state model ci ci-floorplan-check check-lock signoff clean
 
 all: ci
 
@@ -24,6 +24,10 @@ PERIOD_NS ?= 0.83333
 
 sim:
 	PERIOD_NS=$(PERIOD_NS) bash tb/run.sh
+
+# the same runs in the project's four-state simulator
+sim-four-state:
+	PERIOD_NS=$(PERIOD_NS) SIM_CMD='$(SIM_CMD)' sh tb/run_four_state.sh
 
 # migration ordering models (outside CI)
 model:
