@@ -84,7 +84,7 @@ view_files = $(foreach corner,$(HANDOFF_VIEW_CORNERS_$(2)),$(HANDOFF)/$(1)/$(if 
 define handoff_view_rules
 $(HANDOFF)/$(1)/views.$(2).sum: FORCE
 	$$(call content_stamp,$(HANDOFF_FLAT_$(1)) flow/handoff_view.tcl flow/libs.tcl flow/handoff.mk \
-	  tools/tools.mk constraints/$(1).$(2).sdc /opt/signoff/sdc.tcl)
+	  tools/tools.mk constraints/$(1).$(2).sdc $(wildcard constraints/$(1).$(2).view.sdc) /opt/signoff/sdc.tcl)
 
 $(call view_files,$(1),$(2)) &: $(HANDOFF)/$(1)/views.$(2).sum
 	@set -e

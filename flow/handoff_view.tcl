@@ -11,11 +11,18 @@ set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_t
 set level_dir [expr {$level eq "rmp_top" ? $top_dir : "build/$level"}]
 
 # time the view without the ports' driving cells, which the chip supplies itself
+# A mode's view file gives its hold exceptions to inner pins again in a form that the view writer keeps (it leaves out
+# exceptions given with -to), so those lines of the mode's constraints are replaced by it.
 set views_sdc $out_dir/work/views.$mode.sdc
+set view_only constraints/$level.$mode.view.sdc
+set replace [file exists $view_only]
 set out [open $views_sdc w]
 foreach line [split [read [open constraints/$level.$mode.sdc]] "\n"] {
-  if {![string match "set_driving_cell*" $line]} { puts $out $line }
+  if {[string match "set_driving_cell*" $line]} continue
+  if {$replace && [string match {set_false_path -hold * -to \[get_pins *} $line]} continue
+  puts $out $line
 }
+if {$replace} { puts $out [read [open $view_only]] }
 close $out
 
 # read the finished partition alone, or both levels' netlists with the hierarchy kept
