@@ -138,11 +138,12 @@ check-views: handoff
 	if [ $$failed -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
 
 # the same on broken views, each of which must fail on the port named
-# A view is broken by making the port's clock-to-output tables 20 ps longer, by making its hold tables 400 ps shorter
-# (more than the shift views' pessimism at the resets, which reached 151.8 ps for rst_n at SS in run rel8 and made a cut
-# of 150 ps pass), or by giving the func view of the same corner as the shift view.
+# A view is broken by making the port's clock-to-output tables 20 ps longer, by making its hold tables 20 ps shorter or
+# longer, or by giving the func view of the same corner as the shift view. Longer hold tables at a reset are the fault
+# that a check judging the resets' hold on the safe side only would pass.
 VIEW_SELFTESTS := rmp_top:func:SS:sch0_cmd_valid:longer rmp_top:shift:FF:scan_out[0]:longer \
-  rmp_chan:shift:SS:scan_out[0]:longer rmp_top:shift:SS:rst_n:hold rmp_top:shift:SS:rst_n:func
+  rmp_chan:shift:SS:scan_out[0]:longer rmp_top:shift:SS:rst_n:shorter_hold rmp_top:shift:FF:presetn:longer_hold \
+  rmp_chan:shift:SS:rst_n:longer_hold rmp_top:shift:SS:rst_n:func
 check-views-selftest: handoff
 	@failed=0; mkdir -p build/checks/views/selftest; \
 	for case in $(VIEW_SELFTESTS); do \
@@ -155,7 +156,7 @@ check-views-selftest: handoff
 	    if [ $$mode = func ]; then view=build/handoff/$$level/$${level}_$$corner_name.lib; \
 	    else view=build/handoff/$$level/$$level.$${mode}_$$corner_name.lib; fi; \
 	    bad=build/checks/views/selftest/$$(basename $$view); \
-	    if [ $$fault = hold ]; then change="400 hold"; else change=20; fi; \
+	    case $$fault in shorter_hold) change="20 hold";; longer_hold) change="-20 hold";; *) change=20;; esac; \
 	    python3 checks/view_selftest.py $$view $$bad "$$port" $$change || { failed=1; continue; }; \
 	  fi; \
 	  SIDE=flat MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.flat.log 2>&1; \

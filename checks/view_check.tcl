@@ -15,15 +15,13 @@ set tolerance 2.0
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/rmp_top"}]
 set level_dir [expr {$level eq "rmp_top" ? $top_dir : "build/$level"}]
 
-# ports left out of the comparison, or judged on one side
+# ports left out of the comparison
 # The clock ports carry no port timing of their own. In func the resets are bounded by set_max_delay
 # -ignore_clock_latency, which a view's arc against the clock cannot express, so they are left out. In shift they are
-# plain inputs, but the view keeps the hold check of the first synchronizer stage, whose exception names an inner
-# pin. Their hold slack may therefore only be smaller in the view than flat.
+# plain inputs, judged on both sides like the scan data.
 set unjudged {clk pclk}
 set resets [expr {$level eq "rmp_top" ? {rst_n presetn} : {rst_n}}]
-set hold_bound {}
-if {$mode eq "func"} { lappend unjudged {*}$resets } else { set hold_bound $resets }
+if {$mode eq "func"} { lappend unjudged {*}$resets }
 
 proc finish {verdict} {
   global level mode corner_name
@@ -148,14 +146,13 @@ foreach line [port_slacks] {
     puts "view check: not judged: $port setup slack $late ps in the view, $flat_late ps flat"
     continue
   }
+  if {$port in $resets} {
+    puts [format "view check: %s setup %.1f ps in the view, %.1f ps flat; hold %.1f ps in the view, %.1f ps flat" \
+      $port $late $flat_late $early $flat_early]
+  }
   foreach got [list $late $early] want [list $flat_late $flat_early] name {setup hold} {
     if {$got eq "INF" || $want eq "INF"} {
       if {$got ne $want} { lappend misses "$port $name slack $got in the view, $want flat" }
-      continue
-    }
-    if {$name eq "hold" && $port in $hold_bound} {
-      puts [format "view check: hold judged one-sided: %s %.1f ps in the view, %.1f ps flat" $port $got $want]
-      if {$got > $want + $tolerance} { lappend misses [format "%s hold slack %.1f ps in the view, over %.1f ps flat" $port $got $want] }
       continue
     }
     set gap [expr {abs($got - $want)}]

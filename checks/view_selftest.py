@@ -57,17 +57,17 @@ def main():
     end = block_end(text, found.start())
     body = text[found.start():end]
 
-    # shorten the hold checks, or lengthen every clock-to-output table of the pin
+    # shorten the hold checks (lengthen them for a negative time), or lengthen every clock-to-output table of the pin
     if hold:
         changed, count = shorten_hold(body, extra)
-        what = "hold tables", "shorter"
+        what = "hold tables", "shorter" if extra > 0 else "longer"
     else:
         changed, count = shift_values(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)", body, extra)
         what = "clock-to-output tables", "longer"
     if count == 0:
         sys.exit(f"view selftest: {pin} has no {what[0]}")
     open(out, "w").write(text[:found.start()] + changed + text[end:])
-    print(f"view selftest: {count} {what[0]} of {pin} made {extra:g} ps {what[1]} in {out}")
+    print(f"view selftest: {count} {what[0]} of {pin} made {abs(extra):g} ps {what[1]} in {out}")
 
 
 if __name__ == "__main__":
