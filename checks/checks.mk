@@ -248,3 +248,19 @@ report-clock-sinks: $(TOP)/final.gds
 	    || { tail -5 build/reports/clock_sinks.$$corner.log; exit 1; }; \
 	  grep "^clock sinks:" build/reports/clock_sinks.$$corner.log | grep -v "^clock sinks:  " | head -30; \
 	done
+
+.PHONY: ir-half-bumps
+
+# the finished top's static drop fed at two of its four bump rows (an eighth and five eighths of the height), by
+# sign-off's ir alone on a copy of the 1.2 GHz configuration with those feed points, written under build/; the top
+# reads the partition's power from the partition's own sign-off report, as in make signoff
+IR_HALF_BUMPS := build/ir_half_bumps
+ir-half-bumps: $(TOP)/final.gds build/signoff/rmp_chan_1200/report.json
+	@python3 flow/supply_variant.py signoff/rmp_top_1200.toml $(TOP)/final.def 0,2 $(IR_HALF_BUMPS) || exit 1; \
+	echo "ir half bumps: signoff run $(IR_HALF_BUMPS)/rmp_top_1200.toml --only ir"; \
+	$(SIGNOFF) run $(IR_HALF_BUMPS)/rmp_top_1200.toml --only ir -v -j 4 --out $(IR_HALF_BUMPS)/run \
+	  > $(IR_HALF_BUMPS)/run.log 2>&1; \
+	grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^ +(pass|fail) |^SIGNOFF" $(IR_HALF_BUMPS)/run.log || true; \
+	if grep -Eq "^PASS +ir " $(IR_HALF_BUMPS)/run.log; then echo "ir-half-bumps: PASS"; \
+	else echo "ir-half-bumps: FAIL"; exit 1; fi
+
