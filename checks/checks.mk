@@ -264,3 +264,20 @@ ir-half-bumps: $(TOP)/final.gds build/signoff/rmp_chan_1200/report.json
 	if grep -Eq "^PASS +ir " $(IR_HALF_BUMPS)/run.log; then echo "ir-half-bumps: PASS"; \
 	else echo "ir-half-bumps: FAIL"; exit 1; fi
 
+.PHONY: report-drc-windows report-drc-windows-selftest
+
+# which of the top's windows sign-off's drc draws judged, each draw and all together, and the share of the die they
+# cover (a report; it fails when a draw's report or window files are incomplete or judged another layout)
+# The release run keeps make signoff's draw, the --release draw and the extra seeds' draws in these folders.
+DRC_RUNS ?= $(wildcard build/signoff/rmp_top_1200 build/release/rmp_top_1200 build/drc_seed*)
+report-drc-windows:
+	@mkdir -p build/reports; log=build/reports/drc_windows.log; \
+	python3 checks/drc_windows.py --def $(TOP)/final.def --jobs 2 $(DRC_RUNS) > $$log 2>&1; status=$$?; \
+	cat $$log; exit $$status
+
+# the same on copies of the first draw without one window's GDS, and with one window's GDS given for another, each
+# of which must fail
+report-drc-windows-selftest:
+	@python3 checks/drc_windows.py --def $(TOP)/final.def --jobs 2 --selftest build/checks/drc_windows/selftest \
+	  $(firstword $(DRC_RUNS)) && echo "report-drc-windows-selftest: PASS" \
+	  || { echo "report-drc-windows-selftest: FAIL"; exit 1; }
