@@ -399,7 +399,7 @@ hold the block's derates, and their clock-to-output arcs take yours. Load the ``
 
 ``make check-views`` puts each level's SS and FF views of both modes in a netlist of their own and compares every data
 port's setup and hold slack with flat timing of the finished layout, with the same constraints. The limit is 2 ps.
-Release run rel9 gave these results:
+Run handoff-2-1, on the layout of release run rel9, gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ Release run rel9 gave these results:
      - 0.51
      - 0.61
    * - ``rmp_top``, ``shift``
-     - 1,152
+     - 1,154
      - 0.51
      - 0.61
    * - ``rmp_chan``, ``func``
@@ -421,38 +421,25 @@ Release run rel9 gave these results:
      - 0.49
      - 0.24
    * - ``rmp_chan``, ``shift``
-     - 413
+     - 414
      - 0.49
      - 0.24
 
 In ``func``, ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets. In ``shift``
-they are plain inputs timed like the scan data, and their setup slack is compared. The two kinds of view differ only
-at these ports.
+they are plain inputs timed like the scan data, and both their setup and their hold slack are compared. The two kinds
+of view differ only at these ports.
 
-The shift views give ``rst_n`` and ``presetn`` a hold check at the first stage of their synchronizers (``meta_q``),
-which the shift constraints exclude because nothing reads that stage during shift. A Liberty view cannot carry an
-exception to an inner pin, so its hold slack at these ports is smaller than the block's. In rel9 the differences
-were:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - SS (ps)
-     - FF (ps)
-   * - ``rst_n`` of ``rmp_top``
-     - 151.8
-     - 80.1
-   * - ``presetn`` of ``rmp_top``
-     - 85.9
-     - 43.8
-   * - ``rst_n`` of ``rmp_chan``
-     - 98.0
-     - 41.5
-
-The error is on the safe side, and ``make check-views`` only requires that the view's hold slack of a reset does not
-exceed flat timing's by more than 2 ps. If meeting it would cost you delay on the reset in shift, time that path with the hand-off
-SDC of mode ``shift`` and the netlists, which keep the exception.
+The shift constraints exclude the hold check of each reset at the first stage of its synchronizer (``meta_q``), because
+nothing reads that stage while ``test_mode`` is 1. The view writer leaves out exceptions given with ``-to``, so each
+level's shift views are written with a view-only SDC (``constraints/rmp_top.shift.view.sdc`` and
+``constraints/rmp_chan.shift.view.sdc``) that disables the check arcs of ``meta_q`` in place of that exception.
+Sign-off reads the shift SDCs alone, and they are unchanged. The view-only SDC also drops the setup check at
+``meta_q``, which is right in shift for the same reason and never set a reset's setup slack. At SS the top's first
+stages have 6,240.3 ps (``rst_n``) and 5,990.7 ps (``presetn``) of setup slack against the ports' 5,223.3 and 5,800.2
+ps, and the partition's has 6,084.5 ps against 5,649.8 ps, counted from the ideal clock edge as ``make check-views``
+counts them. The shift views' setup and hold slacks of both resets equal flat timing's within 0.01 ps at SS and FF, at
+both levels. The shift views of release run rel9 kept the hold check, and their hold slack at these ports was up to
+151.8 ps smaller than the block's.
 
 The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
 have a typical view only, so every figure that runs through them is an estimate. They carry a 10% derate at every
