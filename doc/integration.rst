@@ -203,6 +203,11 @@ The block's static drop was computed with your bumps modelled as follows, and yo
      - 2%
      - 0.95% (VDD), 1.22% (VSS), at the same places
      - sign-off of ``rmp_top`` in rel9
+   * - Static drop of the top with half the bumps, 1.2 GHz
+     - 2%
+     - 1.52% (VDD, at ``u_chan1``), 1.94% (VSS, at ``u_chan3``)
+     - sign-off's ``ir`` alone on rel9's layout, fed at the rows at an eighth and five eighths of the height only
+       (``make ir-half-bumps``, run handoff-2-1)
    * - Static drop of the partition, from its M6 pins, 1.2 GHz
      - 1%
      - 0.71% (VDD), 0.70% (VSS), at the device remap SRAM
@@ -216,6 +221,10 @@ The block's static drop was computed with your bumps modelled as follows, and yo
      -
      - 26.9 mW at 1.2 GHz, 25.3 mW at 1.125 GHz
      - sign-off of ``rmp_chan_1200`` and ``rmp_chan`` in rel9
+
+With half the bumps (the rows at an eighth and five eighths of the height, 20 on each net at about 9.3 mA) the top
+still meets its 2%, with 0.06% to spare on VSS, at the same 130.5 mW. Any other plan with fewer bumps must be judged
+again.
 
 The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
 sign-off report gives the power at SS. Leakage there is several times that at TT,
