@@ -138,11 +138,12 @@ check-views: handoff
 	if [ $$failed -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
 
 # the same on broken views, each of which must fail on the port named
-# A view is broken by making the port's clock-to-output tables 20 ps longer, by making its hold tables 400 ps shorter
-# (more than the shift views' pessimism at the resets, which reached 151.8 ps for rst_n at SS in run rel8 and made a cut
-# of 150 ps pass), or by giving the func view of the same corner as the shift view.
+# A view is broken by making the port's clock-to-output tables 20 ps longer, by making its hold tables 20 ps shorter or
+# longer, or by giving the func view of the same corner as the shift view. Longer hold tables at a reset are the fault
+# that a check judging the resets' hold on the safe side only would pass.
 VIEW_SELFTESTS := rmp_top:func:SS:sch0_cmd_valid:longer rmp_top:shift:FF:scan_out[0]:longer \
-  rmp_chan:shift:SS:scan_out[0]:longer rmp_top:shift:SS:rst_n:hold rmp_top:shift:SS:rst_n:func
+  rmp_chan:shift:SS:scan_out[0]:longer rmp_top:shift:SS:rst_n:shorter_hold rmp_top:shift:FF:presetn:longer_hold \
+  rmp_chan:shift:SS:rst_n:longer_hold rmp_top:shift:SS:rst_n:func
 check-views-selftest: handoff
 	@failed=0; mkdir -p build/checks/views/selftest; \
 	for case in $(VIEW_SELFTESTS); do \
@@ -155,7 +156,7 @@ check-views-selftest: handoff
 	    if [ $$mode = func ]; then view=build/handoff/$$level/$${level}_$$corner_name.lib; \
 	    else view=build/handoff/$$level/$$level.$${mode}_$$corner_name.lib; fi; \
 	    bad=build/checks/views/selftest/$$(basename $$view); \
-	    if [ $$fault = hold ]; then change="400 hold"; else change=20; fi; \
+	    case $$fault in shorter_hold) change="20 hold";; longer_hold) change="-20 hold";; *) change=20;; esac; \
 	    python3 checks/view_selftest.py $$view $$bad "$$port" $$change || { failed=1; continue; }; \
 	  fi; \
 	  SIDE=flat MODE=$$mode CORNERS=$$corner $(call pnr_cmd,$$level,,checks/view_check.tcl) > $$log.flat.log 2>&1; \
@@ -247,3 +248,36 @@ report-clock-sinks: $(TOP)/final.gds
 	    || { tail -5 build/reports/clock_sinks.$$corner.log; exit 1; }; \
 	  grep "^clock sinks:" build/reports/clock_sinks.$$corner.log | grep -v "^clock sinks:  " | head -30; \
 	done
+
+.PHONY: ir-half-bumps
+
+# the finished top's static drop fed at two of its four bump rows (an eighth and five eighths of the height), by
+# sign-off's ir alone on a copy of the 1.2 GHz configuration with those feed points, written under build/; the top
+# reads the partition's power from the partition's own sign-off report, as in make signoff
+IR_HALF_BUMPS := build/ir_half_bumps
+ir-half-bumps: $(TOP)/final.gds build/signoff/rmp_chan_1200/report.json
+	@python3 flow/supply_variant.py signoff/rmp_top_1200.toml $(TOP)/final.def 0,2 $(IR_HALF_BUMPS) || exit 1; \
+	echo "ir half bumps: signoff run $(IR_HALF_BUMPS)/rmp_top_1200.toml --only ir"; \
+	$(SIGNOFF) run $(IR_HALF_BUMPS)/rmp_top_1200.toml --only ir -v -j 4 --out $(IR_HALF_BUMPS)/run \
+	  > $(IR_HALF_BUMPS)/run.log 2>&1; \
+	grep -E "^(PASS|FAIL|ERROR) +(power|ir) |^ +(pass|fail) |^SIGNOFF" $(IR_HALF_BUMPS)/run.log || true; \
+	if grep -Eq "^PASS +ir " $(IR_HALF_BUMPS)/run.log; then echo "ir-half-bumps: PASS"; \
+	else echo "ir-half-bumps: FAIL"; exit 1; fi
+
+.PHONY: report-drc-windows report-drc-windows-selftest
+
+# which of the top's windows sign-off's drc draws judged, each draw and all together, and the share of the die they
+# cover (a report; it fails when a draw's report or window files are incomplete or judged another layout)
+# The release run keeps make signoff's draw, the --release draw and the extra seeds' draws in these folders.
+DRC_RUNS ?= $(wildcard build/signoff/rmp_top_1200 build/release/rmp_top_1200 build/drc_seed*)
+report-drc-windows:
+	@mkdir -p build/reports; log=build/reports/drc_windows.log; \
+	python3 checks/drc_windows.py --def $(TOP)/final.def --jobs 2 $(DRC_RUNS) > $$log 2>&1; status=$$?; \
+	cat $$log; exit $$status
+
+# the same on copies of the first draw without one window's GDS, and with one window's GDS given for another, each
+# of which must fail
+report-drc-windows-selftest:
+	@python3 checks/drc_windows.py --def $(TOP)/final.def --jobs 2 --selftest build/checks/drc_windows/selftest \
+	  $(firstword $(DRC_RUNS)) && echo "report-drc-windows-selftest: PASS" \
+	  || { echo "report-drc-windows-selftest: FAIL"; exit 1; }
