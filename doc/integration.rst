@@ -557,12 +557,10 @@ many cycles as it has flops, and the 128 bits after that equalled its input.
 Caveats
 -------
 
-* The static drop assumes the bump model under Power. Release 1.2 was also judged with half the bumps (the rows at
-  an eighth and five eighths of the height only): 1.43% on VDD and 1.83% on VSS against the top's 2%, at 123.0 mW
-  (run rel6). That case was not run for release 2.0, whose top draws 130.5 mW at 1.2 GHz.
+* The static drop assumes the bump model under Power. With half the bumps the top meets its 2% at 1.2 GHz with 0.06%
+  to spare on VSS (see Power).
 * Over the block, M8 is free only in 2.8 um gaps (see Layers).
 * Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
 * The power figures are at TT. None is given at SS.
 * The hand-off views were not read by a chip-level placement, route or timing run, and no LVS of the merged GDS was
   run, because the flow's LVS does not run as installed.
-* The shift views' hold checks of ``rst_n`` and ``presetn`` are tighter than the block needs (see Timing views).

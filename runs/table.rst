@@ -764,8 +764,17 @@ and macros aside) and the core's area.
      - SIGNOFF PASS on ``rmp_chan_1200``, ``rmp_top_1200``, ``rmp_chan`` and ``rmp_top``, with and without
        ``--release``
      - partition 2,004.1 in 6,088.6, top 6,932.2 in 40,026.2 (sign-off)
+   * - handoff-2-1
+     - hand-off, view checks and sign-off's ``ir`` alone on a copy of rel9's build: shift views that keep the resets'
+       first-stage exception, the top's drop with half the bumps, rel9's drc draws counted
+     -
+     -
+     -
+     - block 130.5 mW (rel9's sign-off power, TT)
+     - ``ir`` PASS with half the bumps: 1.52% VDD, 1.94% VSS
+     -
 
-The latest run is rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
+The latest run is handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
 view self-test failed, after grade-c1 to grade-c3,
 which lay the top out against a compact partition abstract (record ``grade-c.rst``), after rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
 ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
@@ -783,7 +792,7 @@ Records: ``chan-outline.rst``, ``chan-early.rst``, ``chan-route.rst``, ``reset-b
 ``flat-timing-bad-input.rst``, ``tb-cases.rst``, ``handoff-views.rst``, ``top-power-grid.rst``,
 ``top-clock-balance.rst``, ``partition-south-pins.rst``, ``release-1.rst``, ``eco-pause.rst``, ``release-1-2.rst``,
 ``grade-base.rst``, ``grade-b1.rst``, ``grade-b4.rst`` (runs grade-b2 to grade-b4), ``release-2-0.rst`` and
-``grade-c.rst`` (runs grade-c1 to grade-c3).
+``grade-c.rst`` (runs grade-c1 to grade-c3) and ``handoff-2-1.rst``.
 
 The picture ``rmp_top_routed.png`` is of run grade-c3; drawn again from rel9's layout (``make pictures-routed``) it
 is the same, byte for byte, as is

@@ -81,14 +81,13 @@ changes.
 
 Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the chip:
 
-- Sign-off's `drc` runs the kit's deck on 97 of the top's 484 windows at its default seed. Release 2.0's first
-  release run (rel7) passed it with three V4 cut spacing faults at the partitions' west pins outside the windows
-  drawn (design review K4). The top's router now sees the partitions' cuts, and `make check-edge-cuts` measures the
-  cut spacing between the levels on the whole die (closest 72.0 nm on V4 in rel9). Three more draws of 97 windows
-  (`--seed` 2 to 4, run rel9) passed too; their overlap was not counted, and other rules in windows that no draw
-  took are not judged.
-- The shift views' hold checks of `rst_n` and `presetn` are pessimistic by up to 151.8 ps at SS (Megapode-RMP
-  integration, Timing views).
+- Sign-off's `drc` runs the kit's deck on 97 of the top's 484 windows in a draw, favouring windows with many signal
+  wires. Release 2.0's first release run (rel7) passed it with three V4 cut spacing faults at the partitions' west
+  pins outside the windows drawn (design review K4). The top's router now sees the partitions' cuts, and
+  `make check-edge-cuts` measures the cut spacing between the levels on the whole die (closest 72.0 nm on V4 in
+  rel9). Rel9's drc runs are four distinct draws, which together judged 179 of the 484 windows, 37.0% of the die:
+  134 of the 154 over the top's own logic and 45 of the 330 over the partitions and channels
+  (`make report-drc-windows`, run handoff-2-1). Other rules in the 305 windows that no draw took are not judged.
 - The top's own clock skew is 45.4 ps at SS (late arrivals), against 27.0 ps in rel7's layout. Every timing check
   passed with it. Its late end is traced (Megapode-RMP integration, Clocks and resets): the upper entry bits of three
   clock-gated queue entries lie up to 66 um (Manhattan) from their gate, and their gate's subtree reaches them in one stage of
@@ -96,10 +95,8 @@ Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the c
   not built; why rel7's layout placed them otherwise was not traced.
 - The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
   islands' M5 straps join the M8 mesh by stacked vias across the band.
-- The locked bench script `tb/run.sh` (`make sim`) lists no models of kit cells beside `tb/models`, and cannot build
-  the RTL now that the reset synchronizer instantiates the bypass's NOR2x1 and AO21x1; sign-off's bench, which takes
-  kit cells without models, and the four-state reset simulation, which is given their logic, run it.
-- The top's drop with half the bumps was judged for release 1.2 only (1.83% at 123.0 mW, run rel6).
+- With half the bumps the top's drop at 1.2 GHz is 1.52% on VDD and 1.94% on VSS against its 2%, at 130.5 mW
+  (`make ir-half-bumps`, run handoff-2-1). The 1.125 GHz part was not run with half the bumps.
 - Of the pause, the bench does not test a pause set in DONE, a pause set in DRAIN that reaches the WALK of a next
   region, a `MIG_CTRL` write in flight at a reset, or `enable` set again during ABORT with another channel; it
   cannot see the exact cycle in which a write takes effect (Megapode-RMP verification, Not covered). The bench's
