@@ -1636,9 +1636,7 @@ module rmp_tb;
       @(posedge clk);
     if (side_dropped)
       tb_error("APB write in flight at rst_n never completed");
-    reg_read(IRQ_EN_ADDR, data);
-    if (data != 0 && data != 32'h7e)
-      tb_error($sformatf("IRQ_EN reads %08h after a write across rst_n", data));
+    rst_cut_expect("reset_clk", IRQ_EN_ADDR, 32'h7e, 32'h0, data);
     irq_en_value = data;
 
     // nothing may move before software opens the block
@@ -1724,6 +1722,7 @@ module rmp_tb;
     longint      t_beat;
     int          set;
     int          index;
+    bit          beat_sampled;
 
     standard_ranges(1, 1);
     ranges_cfg[3] = '{31'd20480, 31'd24576, range_control(1, 0, 0, 8'd1), 19'((1 << 16) + 4096)};
@@ -1741,9 +1740,10 @@ module rmp_tb;
     line_b2 = line_of(1, 6, 2, ((set + 1) ^ {3'd1, 2'd2, 3'd6}) | (73 << 8), 8, 1);
     entry_b = {1'b1, 3'd1, 3'd6, 2'd2, 10'd73, 13'h0b0b};
 
-    // presetn during the data beat for entry A
+    // presetn during the data beat for entry A, started with the slave idle
     $display("reset_apb: presetn during a transfer at cycle %0d", cycle);
     cfg_target(4'h2, 1, index);
+    repeat (4) @(posedge pclk);
     side_transfer(CFG_DATA_ADDR, entry_a);
     repeat (3) @(posedge pclk);
     presetn <= 1'b0;
@@ -1753,12 +1753,13 @@ module rmp_tb;
       @(posedge pclk);
     if (!side_dropped)
       $display("reset_apb: the transfer finished count_before presetn");
+    beat_sampled = presetn_sampled();
     @(posedge pclk);
 
     // the first access after presetn: the beat for entry B
     reg_write(CFG_DATA_ADDR, entry_b);
 
-    // probe both outcomes; the beat for A is done at most once
+    // the beat for A is done once if the slave sampled its psel, else not at all
     repeat (200) @(posedge clk);
     probe[0] = make_request(line_address(3, 1, line_a), 0, 0);
     probe[1] = make_request(line_address(3, 1, line_b1), 0, 0);
@@ -1780,13 +1781,10 @@ module rmp_tb;
         remapped[i] = u_sb.custom_cmd[tag][23:11] != line[25:13];
       end
     end
-    if (remapped[0] && !remapped[1] && remapped[2])
-      $display("reset_apb: the interrupted beat took effect once");
-    else if (!remapped[0] && remapped[1] && !remapped[2])
-      $display("reset_apb: the interrupted beat was discarded");
-    else
-      tb_error($sformatf("beats across presetn: entry A %0d, B at set %0d %0d", remapped[0], remapped[1],
-                         remapped[2]));
+    if (beat_sampled ? !(remapped[0] && !remapped[1] && remapped[2]) : !(!remapped[0] && remapped[1] && !remapped[2]))
+      tb_error($sformatf("beats across presetn, psel sampled %0d: entry A %0d, B at set %0d %0d", beat_sampled,
+                         remapped[0], remapped[1], remapped[2]));
+    $display("reset_apb: the interrupted beat %s", beat_sampled ? "took effect once" : "was discarded");
 
     // presetn while idle, then a write in its first cycle
     $display("reset_apb: presetn while idle at cycle %0d", cycle);
@@ -1841,11 +1839,16 @@ module rmp_tb;
       @(posedge pclk);
     $display("reset_apb: the access ended %0d cycles after rst_n (dropped %0d)", cycle - t_beat, side_dropped);
     @(posedge pclk);
+    reg_expect(CFG_TARGET_ADDR, presetn_sampled() ? {6'd0, 10'd5, 10'd0, 2'd0, 4'hf} : 32'h0);
     bring_up();
     traffic(1, 80);
     repeat (1500) @(posedge clk);
     drain();
     check_credits_home("reset_apb");
+    check_status("reset_apb");
+    presetn_cut_steps();
+    abort_reenable();
+    rst_cut_steps();
     check_status("reset_apb");
   endtask
 
