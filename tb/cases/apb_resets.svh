@@ -55,7 +55,7 @@
     cut_walk = WALK_NONE;
     cut_open = 0;
     cut_kinds = 3;
-    cut_offsets = 5;
+    cut_offsets = 6;
   end
 
   // Time both clocks
@@ -479,6 +479,7 @@
     bit          sampled;
     bit          ready_due;
     bit          taken;
+    bit          early;
     realtime     enter;
     int          rises;
     int          lag_edges;
@@ -495,15 +496,23 @@
 
     // psel rises at the second pclk edge after the access is queued
     lag_edges = psel_lag_ns > 0.0 ? 1 : 0;
-    repeat (3) @(posedge pclk);
+    early = edge_offset + lag_edges < -2;
+    repeat (2) @(posedge pclk);
+    if (early) begin
+      @(negedge pclk);
+      presetn <= 1'b0;
+    end
+    @(posedge pclk);
     #1;
     rises = pready_rises;
     side_access(kind != CUT_READ, address, data);
     for (int e = -1; e <= edge_offset + lag_edges; e++)
       @(posedge pclk);
-    @(negedge pclk);
-    presetn <= 1'b0;
-    repeat (2) @(posedge pclk);
+    if (!early) begin
+      @(negedge pclk);
+      presetn <= 1'b0;
+    end
+    repeat (early ? 1 : 2) @(posedge pclk);
     commands = sch_received(0) + sch_received(1) + sch_received(2) + sch_received(3);
     repeat (3) @(posedge pclk);
     commands_after = sch_received(0) + sch_received(1) + sch_received(2) + sch_received(3);
@@ -561,8 +570,8 @@
     end
   endtask
 
-  // Accesses cut by presetn entering the slave from the psel sample to one edge after apb_pready, under traffic and
-  // a walk
+  // Accesses cut by presetn entering the slave from one edge before the psel sample to one edge after apb_pready,
+  // under traffic and a walk
   task automatic presetn_cut_steps();
     int kind;
     $display("apb_resets: accesses cut by presetn at cycle %0d", cycle);
@@ -577,7 +586,7 @@
       kind = i % cut_kinds == 0 ? CUT_WALKING : (i % cut_kinds == 1 ? CUT_PAUSED : CUT_READ);
       if (kind != CUT_READ)
         cut_walk_ready(kind == CUT_PAUSED);
-      presetn_cut(kind, i / cut_kinds - 2);
+      presetn_cut(kind, i / cut_kinds - 3);
     end
     cut_walk_ready(0);
     drain();
