@@ -30,6 +30,7 @@
   // state of the reset steps
   realtime cut_span_ns;
   realtime cut_closest_ns;
+  int      cut_either;
   int      cut_walk;
   bit      cut_open;
   int      cut_region;
@@ -52,6 +53,7 @@
     pready_rise_ns = 0.0;
     pready_rises = 0;
     cut_closest_ns = NOT_YET;
+    cut_either = 0;
     cut_walk = WALK_NONE;
     cut_open = 0;
     cut_kinds = 3;
@@ -149,9 +151,10 @@
       phase = pclk_period_seen - phase;
     if (phase < cut_closest_ns)
       cut_closest_ns = phase;
-    if (offset < 0.0005 && offset > -0.0005)
+    if (offset < 0.0005 && offset > -0.0005) begin
       outcome = CUT_EITHER;
-    else
+      cut_either++;
+    end else
       outcome = ready <= clk_enter_ns + 2.0 * pclk_period_seen ? CUT_BEFORE : CUT_AFTER;
     if (outcome == CUT_AFTER && ready >= clk_enter_ns && ready <= clk_leave_ns)
       tb_error($sformatf("%s: apb_pready rose %.3f ns after the clk domain entered reset, and %.3f ns before it left",
@@ -316,6 +319,7 @@
     realtime     s;
     realtime     c1;
     int          rises;
+    int          resolved;
     bit          taken;
 
     // the access
@@ -368,9 +372,10 @@
 
     // a write is cleared by the reset, or taken once in the fresh block
     reg_read(MIG_CTRL_ADDR, value);
+    resolved = outcome;
     if (outcome == CUT_EITHER)
-      outcome = value == data ? CUT_AFTER : CUT_BEFORE;
-    expected = outcome == CUT_BEFORE ? 32'h0 : data;
+      resolved = value == data ? CUT_AFTER : CUT_BEFORE;
+    expected = resolved == CUT_BEFORE ? 32'h0 : data;
     if (value != expected)
       tb_error($sformatf("apb_resets: %s cut by rst_n (%s) leaves MIG_CTRL %08h, expected %08h", name, phase, value,
                          expected));
@@ -384,7 +389,7 @@
         u_sb.pause_hold(0, 0);
     end
     mig_state_read(state);
-    if (outcome == CUT_BEFORE ? state != 0 : (state[2:0] != 3'(MIG_CLEAR) && state[2:0] != 3'(MIG_WALK)))
+    if (resolved == CUT_BEFORE ? state != 0 : (state[2:0] != 3'(MIG_CLEAR) && state[2:0] != 3'(MIG_WALK)))
       tb_error($sformatf("apb_resets: %s cut by rst_n (%s), MIG_STATE %08h", name, phase, state));
 
     // one walk starts, paused if the write sets pause
@@ -430,13 +435,16 @@
         time_access(1, MIG_CTRL_ADDR, mig_ctrl_value);
       end
 
-      // falls of rst_n, in ns after the psel sample
+      // Place the falls of rst_n in ns after the psel sample. A fall at the first falling clk edge after
+      // sampled - (m + 1.5) Tclk enters reset between m - 1 and m clk cycles before pclk samples the acknowledge, so
+      // stepping m moves the entry one clk cycle at a time whatever the phase of the two clocks.
       sampled = cut_span_ns - 2.0 * pclk_period_seen;
       offsets.delete();
       if (!walks) begin
-        steps = int'($ceil(sampled / clk_period_seen)) + 3;
-        for (int j = 0; j < steps; j++)
-          offsets.push_back(j * clk_period_seen);
+        steps = int'($floor(sampled / clk_period_seen - 1.5));
+        offsets.push_back(0.0);
+        for (int m = steps; m >= -2; m--)
+          offsets.push_back(sampled - (m + 1.5) * clk_period_seen);
         offsets.push_back(sampled + 0.5 * pclk_period_seen);
         offsets.push_back(sampled + 1.5 * pclk_period_seen);
         offsets.push_back(cut_span_ns);
@@ -460,7 +468,8 @@
       $display("apb_resets: rst_n %0d cycles, %0d %s, outcomes by step (a after, b before the reset): %s", low,
                offsets.size(), what, record);
     end
-    $display("apb_resets: closest pclk edge to the clk edge of reset entry %.3f ns", cut_closest_ns);
+    $display("apb_resets: closest pclk edge to the clk edge of reset entry %.3f ns, %0d steps with the two on one edge",
+             cut_closest_ns, cut_either);
     cut_walk_ready(0);
     mig_ctrl(0, 0);
     wait_mig_state(MIG_IDLE, 3000, 20);
