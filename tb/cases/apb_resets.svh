@@ -208,8 +208,6 @@
 
   // Bring the walk of mig_chan, mig_rank to WALK, paused or walking
   task automatic cut_walk_ready(bit paused);
-    if (!paused)
-      cut_channel();
     if (cut_walk == WALK_NONE) begin
       mig_ctrl(1, paused);
       if (paused) begin
@@ -217,9 +215,11 @@
         cut_region = 0;
         cut_index = 0;
       end else begin
+        cut_channel();
         cut_copies("apb_resets walk start", 16);
       end
     end else if (cut_walk == WALK_PAUSED && !paused) begin
+      cut_channel();
       mig_ctrl(1, 0);
       cut_copies("apb_resets resume", 16);
     end else if (cut_walk == WALK_ON && paused) begin
