@@ -24,8 +24,9 @@ Clocks, resets and modes
      - APB clock, 10 ns, asynchronous to ``clk``. Only the top has it.
    * - ``rst_n``
      - Active-low reset of the ``clk`` domain at both levels. It is synchronized inside the block by a plain
-       two-stage synchronizer, so it acts on the second rising edge of ``clk`` after it changes. It must be held low
-       for at least 8 ``clk`` cycles with ``clk`` running.
+       two-stage synchronizer, whose output changes at the second rising edge of ``clk`` after the pin, so the
+       registers behind it act on the third (see Resets). It must be held low for at least 8 ``clk`` cycles with
+       ``clk`` running.
    * - ``presetn``
      - Active-low reset of the ``pclk`` domain, synchronized the same way on ``pclk``. It must be held low for at least
        4 ``pclk`` cycles with ``pclk`` running.
@@ -894,9 +895,10 @@ in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
 Resets
 ------
 
-Both resets are synchronized by two plain stages: the ``clk`` domain enters reset at the second rising ``clk`` edge
-after ``rst_n`` falls and leaves it at the second after ``rst_n`` rises, and the APB slave does the same with
-``presetn`` on ``pclk``.
+Both resets are synchronized by two plain stages, whose output changes at the second rising edge after the pin. The
+``clk`` domain is therefore in reset from the third rising ``clk`` edge after ``rst_n`` falls, at which its registers
+take their reset values, up to the third after ``rst_n`` rises, the first edge at which they run again. The APB slave
+does the same with ``presetn`` on ``pclk``. In the partitions a second synchronizer adds two more edges.
 
 ``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
 ``apb_pready``. A transfer whose ``apb_psel`` the slave sampled high at a rising ``pclk`` edge, while idle and out of
@@ -919,3 +921,9 @@ wrote. ``apb_pready`` may then rise while the ``clk`` domain is in reset. The sl
 reset reaches the ``pclk`` side only through a synchronizer, later than the acknowledge that is already on its way.
 So an access whose ``apb_pready`` rises no more than two ``pclk`` periods after the ``clk`` domain entered reset took
 effect before the reset, and any other access in flight at the reset took effect after it.
+
+To keep the first kind from running a second time after a short reset, the ``clk`` side of the crossing takes no
+request in its first 32 ``clk`` cycles out of reset. The ``pclk`` side takes its request down at ``apb_pready``,
+which is at most two ``pclk`` periods after the entry into reset, and that has crossed by then. An access still
+waiting at the end of the 32 cycles starts in the 33rd, so its ``apb_pready`` follows the reset by those cycles, the
+synchronizers and the register access.

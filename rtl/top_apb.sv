@@ -60,6 +60,7 @@ module top_apb (
   logic [31:0] response_rdata_q;
   logic        response_error_q;
   logic        request_sync;
+  logic [5:0]  holdoff_q;
 
   // synchronizers
   sync_cell #(
@@ -137,6 +138,17 @@ module top_apb (
     end
   end
 
+  // Hold off 32 cycles after rst_n before taking a request. A request whose acknowledge pclk had already sampled
+  // when the reset cleared it falls within two pclk periods plus the synchronizer, so it is gone by then and is not
+  // run a second time; a request still up after the hold-off never saw its acknowledge and is run after the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff_q <= 6'd0;
+    end else if (!holdoff_q[5]) begin
+      holdoff_q <= holdoff_q + 6'd1;
+    end
+  end
+
   // clk side: run the access once, answer while the request is up
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +160,7 @@ module top_apb (
       access_valid_q <= 1'b0;
       case (clk_state_q)
         C_IDLE: begin
-          if (request_sync) begin
+          if (request_sync && holdoff_q[5]) begin
             access_valid_q <= 1'b1;
             abandoned_q <= 1'b0;
             clk_state_q <= C_BUSY;
@@ -178,7 +190,7 @@ module top_apb (
   end
 
   always_ff @(posedge clk) begin
-    if ((clk_state_q == C_IDLE) && request_sync) begin
+    if ((clk_state_q == C_IDLE) && request_sync && holdoff_q[5]) begin
       access_address_q <= hold_address_q;
       access_write_q <= hold_write_q;
       access_wdata_q <= hold_wdata_q;
