@@ -52,16 +52,16 @@ module rmp_sch_bfm #(
   report_t reports [$];
   int      owed;
   bit      ready_q;
-  bit      grant_q;
-  int      mirror;
-  int      mirror_low;
+  int      count;
   longint  last_pulse;
   longint  last_report;
   int      errors;
   longint  received;
   longint  granted;
   longint  ignored_grants;
+  longint  full_command_grants;
   longint  reports_not_ready;
+  longint  grant_cycle;
 
   initial begin
     depth = POOL;
@@ -79,16 +79,16 @@ module rmp_sch_bfm #(
     extra_grants = 0;
     owed = 0;
     ready_q = 0;
-    grant_q = 0;
-    mirror = 0;
-    mirror_low = 0;
+    count = 0;
     last_pulse = -100;
     last_report = -100;
     errors = 0;
     received = 0;
     granted = 0;
     ignored_grants = 0;
+    full_command_grants = 0;
     reports_not_ready = 0;
+    grant_cycle = -1;
     crd_valid = 1'b0;
     crd_copy = 1'b0;
     crd_fail = 1'b0;
@@ -137,38 +137,35 @@ module rmp_sch_bfm #(
       held_at.delete();
       held_id.delete();
       owed = 0;
-      mirror = 0;
-      mirror_low = 0;
+      count = 0;
       ready_q = 0;
-      grant_q = 0;
       crd_valid <= 1'b0;
       crd_copy <= 1'b0;
       crd_fail <= 1'b0;
       crd_id <= '0;
     end else begin
-      // Mirror the partition's credit count. A grant may serve a command launched at the edge that samples it.
-      // A grant at a full pool in the cycle of a command may be counted or ignored, so the count is a range.
-      if (!ready_q) begin
-        mirror = 0;
-        mirror_low = 0;
-      end else if (grant_q) begin
-        if (mirror_low == POOL)
-          ignored_grants++;
-        mirror_low = mirror_low < POOL ? mirror_low + 1 : POOL;
-      end
+      // Keep the partition's credit count from the sch_ready, grant and command of the cycle that ends at this
+      // edge. A command may use a grant of the cycle before it, and a grant in the cycle of a command is counted
+      // even at 64.
       if (cmd_valid) begin
         received++;
-        if (mirror == 0 && !(ready_q && grant_q))
+        if (count == 0)
           error($sformatf("command with no credit: %s", rmp_model::cmd_text(cmd)));
-        if (mirror_low > 0)
-          mirror_low--;
       end
-      if (ready_q) begin
-        mirror = mirror + int'(grant_q) - int'(cmd_valid);
-        if (mirror > POOL)
-          mirror = POOL;
-        if (mirror < 0)
-          mirror = 0;
+      if (!sch_ready) begin
+        count = 0;
+      end else begin
+        if (crd_valid && count == POOL) begin
+          if (cmd_valid)
+            full_command_grants++;
+          else
+            ignored_grants++;
+        end
+        count = count + int'(crd_valid) - int'(cmd_valid);
+        if (count > POOL)
+          count = POOL;
+        if (count < 0)
+          count = 0;
       end
 
       // schedule the credit of each command
@@ -224,6 +221,8 @@ module rmp_sch_bfm #(
           pulse = 1;
         end
       end
+      if (!pulse && cycle == grant_cycle)
+        pulse = 1;
       if (!pulse && extra_grants > 0) begin
         extra_grants--;
         pulse = 1;
@@ -237,8 +236,6 @@ module rmp_sch_bfm #(
           reports_not_ready++;
       end
 
-      // keep what the partition samples at this edge for the next mirror step
-      grant_q = crd_valid;
       ready_q = sch_ready;
       crd_valid <= pulse;
       crd_copy <= copy;

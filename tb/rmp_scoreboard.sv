@@ -754,6 +754,13 @@ module rmp_scoreboard
     return copies[key].t_read;
   endfunction
 
+  // Cycle at which a request in flight was taken, or -1
+  function automatic longint taken_at(int tag);
+    if (!pending.exists(tag))
+      return -1;
+    return pending[tag].t_taken;
+  endfunction
+
   // Count requests still owed a command
   function automatic int open_requests();
     return pending.size();

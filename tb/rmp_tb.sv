@@ -2350,6 +2350,9 @@ module rmp_tb;
     if (apb_irq !== 1'b0)
       tb_error("apb_irq high after STATUS was cleared");
     reg_write(IRQ_EN_ADDR, 32'h0);
+
+    // scheduler protocol at its limits
+    full_pool_grant(0);
     check_credits_home("errors");
     check_status("errors");
   endtask
