@@ -125,6 +125,28 @@ module rmp_sch_bfm #(
     hold_keys.delete(key);
   endfunction
 
+  // Release the held report of one tracker entry's copy-read or copy-write now
+  function automatic void release_report(logic [5:0] id, bit write);
+    foreach (reports[i])
+      if (reports[i].id == id && reports[i].write == write && !reports[i].released) begin
+        reports[i].released = 1;
+        reports[i].due = cycle;
+        return;
+      end
+    error($sformatf("no held report of entry %0d to release", id));
+  endfunction
+
+  // Send a copy report of any identifier now, ahead of the others
+  function automatic void send_report(logic [5:0] id, bit fail, bit write);
+    report_t r;
+    r.due = cycle;
+    r.id = id;
+    r.fail = fail;
+    r.write = write;
+    r.released = 1;
+    reports.push_front(r);
+  endfunction
+
   always @(posedge clk) begin
     bit      pulse;
     bit      copy;

@@ -99,6 +99,7 @@ module rmp_scoreboard
   longint copy_reads [4];
   longint copy_writes [4];
   longint copy_reports [4];
+  longint ignored_reports [4];
   longint dropped;
   longint routed_source;
   longint routed_spare;
@@ -140,6 +141,9 @@ module rmp_scoreboard
   longint   copy_write_wait;
   longint   last_copy_write;
 
+  // Reports for entries that wait for none, sent on purpose, are ignored rather than flagged.
+  bit       strays;
+
   // migration pause: while set, no copy-read may reach the held pointer
   bit       pause_hold_on;
   int       pause_region;
@@ -165,6 +169,7 @@ module rmp_scoreboard
       copy_reads[k] = 0;
       copy_writes[k] = 0;
       copy_reports[k] = 0;
+      ignored_reports[k] = 0;
       sch_must_low[k] = 1;
       sch_must_high[k] = 0;
     end
@@ -176,6 +181,7 @@ module rmp_scoreboard
     moved_old = 0;
     moved_new = 0;
     copy_write_bound = 0;
+    strays = 0;
     quiet_from = -1;
     quiet_until = -1;
     copy_write_wait = 0;
@@ -710,10 +716,17 @@ module rmp_scoreboard
 
     copy_reports[chan]++;
     if (!mig_on || chan != mig_chan || entry_key[entry] < 0) begin
-      error($sformatf("channel %0d copy report for idle entry %0d", chan, entry));
+      if (strays)
+        ignored_reports[chan]++;
+      else
+        error($sformatf("channel %0d copy report for idle entry %0d", chan, entry));
       return;
     end
     key = entry_key[entry];
+    if (strays && copies[key].state == COPY_READ_DONE) begin
+      ignored_reports[chan]++;
+      return;
+    end
     case (copies[key].state)
       COPY_READ_SEEN: begin
         copies[key].state = COPY_READ_DONE;
@@ -740,6 +753,13 @@ module rmp_scoreboard
     endcase
   endfunction
 
+  // Copy state of a tracker entry, 0 when it is idle
+  function automatic int entry_state(int entry);
+    if (entry_key[entry] < 0)
+      return 0;
+    return copies[entry_key[entry]].state;
+  endfunction
+
   // Whether the copy of a line of the walk has completed
   function automatic bit copy_complete(int key);
     if (!copies.exists(key))
@@ -752,6 +772,13 @@ module rmp_scoreboard
     if (!copies.exists(key))
       return -1;
     return copies[key].t_read;
+  endfunction
+
+  // Cycle of the copy-write of a line of the walk, or -1
+  function automatic longint copy_write_time(int key);
+    if (!copies.exists(key))
+      return -1;
+    return copies[key].t_write;
   endfunction
 
   // Cycle at which a request in flight was taken, or -1

@@ -2353,6 +2353,8 @@ module rmp_tb;
 
     // scheduler protocol at its limits
     full_pool_grant(0);
+    for (int k = 0; k < channel_count; k++)
+      stray_reports(k, 1);
     check_credits_home("errors");
     check_status("errors");
   endtask

@@ -30,6 +30,35 @@
     endcase
   endfunction
 
+  // Release the held copy-read or copy-write report of one tracker entry
+  function automatic void sch_release_report(int k, int id, bit write);
+    case (k)
+      0: u_sch0.release_report(6'(id), write);
+      1: u_sch1.release_report(6'(id), write);
+      2: u_sch2.release_report(6'(id), write);
+      default: u_sch3.release_report(6'(id), write);
+    endcase
+  endfunction
+
+  // Send a copy report of any identifier
+  function automatic void sch_send_report(int k, int id, bit fail, bit write);
+    case (k)
+      0: u_sch0.send_report(6'(id), fail, write);
+      1: u_sch1.send_report(6'(id), fail, write);
+      2: u_sch2.send_report(6'(id), fail, write);
+      default: u_sch3.send_report(6'(id), fail, write);
+    endcase
+  endfunction
+
+  // Compare the outstanding copies of MIG_STATE with the copy-reads and reports seen
+  task automatic expect_outstanding(string where);
+    logic [31:0] state;
+    mig_state_read(state);
+    if (int'(state[13:8]) != u_sb.outstanding)
+      tb_error($sformatf("%s: MIG_STATE shows %0d copies outstanding, %0d copy-reads unreported at the ports", where,
+                         state[13:8], u_sb.outstanding));
+  endtask
+
   // Fill a channel's pool to 64, grant in the cycle of one command, then withhold every grant
   task automatic full_pool_grant(int k);
     logic [79:0] request;
@@ -88,5 +117,105 @@
                          k, sch_received(k) - received_before - 1));
     sch_grant_at(k, -1);
     sch_policy(k, 1, 1, 1, 0);
+    drain();
+  endtask
+
+  // Repeated copy reports and identifiers of N and more on one channel, with every tracker entry in use
+  task automatic stray_reports(int k, int rank);
+    longint t_wait;
+    longint writes_before;
+    longint done_before;
+    longint ignored_before;
+    longint t_previous;
+
+    $display("errors: repeated copy reports on channel %0d at cycle %0d", k, cycle);
+    sch_reports(k, 1, 0, 0);
+    start_migration(k, rank, 0);
+    t_wait = cycle;
+    while (u_sb.outstanding < rmp_pkg::COPY_ENTRIES && cycle - t_wait < 4000)
+      @(posedge clk);
+    repeat (64) @(posedge clk);
+    expect_outstanding("tracker full");
+
+    // The first copies take the entries in line order.
+    for (int e = 0; e < rmp_pkg::COPY_ENTRIES; e++)
+      if (u_sb.entry_key[e] != e || u_sb.entry_state(e) != u_sb.COPY_READ_SEEN)
+        tb_error($sformatf("channel %0d: line %0d has no copy-read waiting in tracker entry %0d", k, e, e));
+
+    // Close the channel and fill its command buffer, so that each copy-write waits for a slot.
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h0);
+    for (int i = 0; i < 8; i++)
+      ing_push(i % 2, make_request(line_address(0, k, {3'd0, 31'($urandom % (1 << 25))}), 0, 0), 0);
+    repeat (100) @(posedge clk);
+    u_sb.strays = 1;
+    ignored_before = u_sb.ignored_reports[k];
+
+    // identifiers of N and more while every entry waits for its copy-read report
+    for (int id = rmp_pkg::COPY_ENTRIES; id < 64; id++)
+      sch_send_report(k, id, id % 2, id % 3 == 0);
+    repeat (40) @(posedge clk);
+
+    // each copy-read report, then the same report again, failed on odd entries
+    for (int e = 0; e < rmp_pkg::COPY_ENTRIES; e++) begin
+      sch_release_report(k, e, 0);
+      repeat (4) @(posedge clk);
+      sch_send_report(k, e, e % 2, 0);
+      repeat (4) @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    expect_outstanding("repeated copy-read reports while the copy-writes wait");
+
+    // open the channel: one copy-write for each copy, in the order of the reports
+    writes_before = u_sb.copy_writes[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h1);
+    t_wait = cycle;
+    while (u_sb.copy_writes[k] - writes_before < rmp_pkg::COPY_ENTRIES && cycle - t_wait < 3000)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (u_sb.copy_writes[k] - writes_before != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("channel %0d: %0d copy-writes for %0d copies", k, u_sb.copy_writes[k] - writes_before,
+                         rmp_pkg::COPY_ENTRIES));
+    t_previous = -1;
+    for (int e = 0; e < rmp_pkg::COPY_ENTRIES; e++) begin
+      if (u_sb.copy_write_time(e) <= t_previous)
+        tb_error($sformatf("channel %0d: copy-write of entry %0d out of the order of its report", k, e));
+      t_previous = u_sb.copy_write_time(e);
+    end
+    expect_outstanding("copy-writes sent");
+
+    // A report for an entry whose copy-write has gone is its write report, whatever the scheduler meant by it,
+    // so the write report that follows finds the entry idle. Each must come before the walker can refill the
+    // entry, which takes a completion through the top and a new copy-read through T6 to T11.
+    done_before = u_sb.copies_done;
+    sch_send_report(k, 0, 0, 0);
+    repeat (2) @(posedge clk);
+    sch_release_report(k, 0, 1);
+    repeat (2) @(posedge clk);
+    sch_release_report(k, 1, 1);
+    repeat (2) @(posedge clk);
+    sch_send_report(k, 1, 1, 1);
+    repeat (200) @(posedge clk);
+    if (u_sb.copies_done != done_before + 2)
+      tb_error($sformatf("channel %0d: %0d copies done on the reports of two, expected 2", k,
+                         u_sb.copies_done - done_before));
+    if (u_sb.ignored_reports[k] - ignored_before != 66)
+      tb_error($sformatf("channel %0d: %0d reports ignored, expected 66", k, u_sb.ignored_reports[k] - ignored_before));
+    for (int e = 0; e < 2; e++)
+      if (u_sb.entry_key[e] != rmp_pkg::COPY_ENTRIES + e || u_sb.entry_state(e) != u_sb.COPY_READ_SEEN)
+        tb_error($sformatf("channel %0d: the copy of line %0d did not take the freed tracker entry %0d", k,
+                           rmp_pkg::COPY_ENTRIES + e, e));
+    expect_outstanding("repeated reports after the copy-writes");
+    u_sb.strays = 0;
+    $display("errors: channel %0d ignored %0d reports and sent %0d copy-writes for %0d copies", k,
+             u_sb.ignored_reports[k] - ignored_before, u_sb.copy_writes[k] - writes_before, rmp_pkg::COPY_ENTRIES);
+
+    // let the copies finish, abort the walk and check that no failure was counted
+    sch_reports(k, 0, 0, 0);
+    repeat (200) @(posedge clk);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 20);
+    reg_expect(MIG_FAILS_ADDR, 32'h0);
     drain();
   endtask
