@@ -2353,6 +2353,11 @@ module rmp_tb;
     if (apb_irq !== 1'b0)
       tb_error("apb_irq high after STATUS was cleared");
     reg_write(IRQ_EN_ADDR, 32'h0);
+
+    // scheduler protocol at its limits
+    full_pool_grant(0);
+    for (int k = 0; k < channel_count; k++)
+      stray_reports(k, 1);
     check_credits_home("errors");
     check_status("errors");
   endtask
