@@ -331,4 +331,26 @@ module top_config (
   assign cfg_data = cfg_beat_q;
   assign irq = irq_q;
 
+  // MIG_CTRL checks
+  // A check that looks back compares registers with what their logic loaded at the previous edge out of reset,
+  // so it also holds after a random start.
+  always @(posedge clk) begin
+    // a write is loaded at the edge that ends its access cycle, and MIG_CTRL changes at no other edge
+    if ($past(rst_n) && $past(write && (access_address == A_MIG_CTRL))) begin
+      assert (mig_ctrl_q == $past(access_wdata[6:0]));
+    end
+    if ($past(rst_n) && !$past(write && (access_address == A_MIG_CTRL))) begin
+      assert (mig_ctrl_q == $past(mig_ctrl_q));
+    end
+
+    // a write that takes effect in DONE: clearing enable sets no MIG_DONE, setting pause changes nothing
+    if ($past(rst_n) && $past(write && (access_address == A_MIG_CTRL)) && (mig_state == 3'd4) && !mig_enable) begin
+      assert (!mig_done);
+    end
+    if ($past(rst_n) && $past(write && (access_address == A_MIG_CTRL)) && (mig_state == 3'd4) && mig_enable
+        && mig_pause) begin
+      assert (mig_done == (mig_region == mig_last_q));
+    end
+  end
+
 endmodule

@@ -213,4 +213,32 @@ module top_walker (
   assign t6_inject_data = {1'b0, 4'd0, 5'd0, t6_inject_index_q, rank_q, region_q, t6_inject_index_q,
                            rmp_pkg::OP_COPY};
 
+  // walker checks
+  // A check that looks back compares registers with what their logic loaded at the previous edge out of reset,
+  // so it also holds after a random start.
+  always @(posedge clk) begin
+    // DONE with enable clear: ABORT, and no MIG_DONE
+    if (rst_n && (state_q == S_DONE) && !mig_enable) begin
+      assert (!mig_done);
+    end
+    if ($past(rst_n) && $past((state_q == S_DONE) && !mig_enable)) begin
+      assert (state_q == S_ABORT);
+    end
+
+    // pause in DONE: no effect, so CLEAR of the next region or FINISHED follows as usual
+    if (rst_n && (state_q == S_DONE) && mig_enable && mig_pause) begin
+      assert (mig_done == (region_q == mig_last));
+    end
+    if ($past(rst_n) && $past((state_q == S_DONE) && mig_enable && mig_pause)) begin
+      assert (($past(region_q == mig_last) && (state_q == S_FINISHED))
+              || (!$past(region_q == mig_last) && (state_q == S_CLEAR) && (region_q == $past(region_q) + 16'd1)
+                  && (pointer_q == 16'd0)));
+    end
+
+    // pause in WALK: no pointer step
+    if (rst_n && (state_q == S_WALK) && mig_pause) begin
+      assert (!inject);
+    end
+  end
+
 endmodule
