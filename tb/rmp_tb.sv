@@ -1450,11 +1450,15 @@ module rmp_tb;
     end
     if (checked_status == 0)
       tb_error("MIG_STATUS never read during WALK");
+    range_write_held();
+    pause_into_next_region(0);
     region_end(0);
+    resume_walk(1);
     for (int offset = -race_reach / 2; offset <= race_reach / 2; offset++)
       completion_race(offset, (offset + 6) % 2);
     bank_pairs(100, 0);
     traffic(1, 15);
+    pause_at_done(1);
     region_end(1);
 
     $display("migration: waiting for FINISHED at cycle %0d", cycle);
@@ -2515,6 +2519,8 @@ module rmp_tb;
     check_status("range_write");
     check_credits_home("range_write");
     u_sb.range_moves = 0;
+    range_order_ports();
+    error_pair();
   endtask
 
   // Abort a walk with the ports open while requests to the lines being migrated are held, then start a new walk of
@@ -2658,6 +2664,7 @@ module rmp_tb;
     reg_expect(MIG_FAILS_ADDR, 32'd1, 32'hffff);
     check_status("abort_open");
     check_credits_home("abort_open");
+    abort_at_done();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
