@@ -606,3 +606,61 @@ not by a review. Each row gives the run that showed it.
        ``routing`` of ``rmp_top_1200`` PASS in 185 s.
      - sign-off ``routing`` of both top configurations (PASS in release runs rel8 and rel9, with and without
        ``--release``)
+
+Release 2.1 review
+------------------
+
+The verification plan of release 2.1 was read against Megapode-RMP interface, section by section, for cases that
+the bench accepts in more than one way or does not reach. Each row gives the run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - W1
+     - An APB access in flight at ``rst_n`` was accepted with either outcome, although Resets promised that it
+       completes after the reset and takes effect once. The promise cannot hold once the ``pclk`` side has sampled
+       the acknowledge, because ``apb_pready`` then follows two ``pclk`` edges later and the reset reaches
+       ``pclk`` only through a synchronizer. The new steps also showed an RTL fault: after an ``rst_n`` of 8 or 12
+       cycles the request was still up, so the ``clk`` side ran an access a second time whose ``apb_pready`` was
+       already on its way (the write stood, the read returned the fresh value).
+     - high
+     - Resets now gives the edges of both resets and one outcome for every step: an access whose ``apb_pready``
+       rises within two ``pclk`` periods of the entry into reset took effect before the reset, every other one
+       after it, once. The crossing's ``clk`` side takes no request in its first 32 cycles out of reset, by which
+       time such a request has fallen (``rtl/top_apb.sv``).
+     - ``+test=reset_apb`` (rst_n steps across the whole access, 8 and 30 cycles, reads and ``MIG_CTRL`` writes
+       while walking and paused; presetn steps), ``+test=reset_clk`` (``IRQ_EN`` across ``rst_n``)
+   * - W2
+     - The scheduler model kept a range for the command credit count, so a grant given in the cycle of a command
+       with the count at 64 was accepted whether or not it was counted.
+     - medium
+     - The model counts exactly, cycle by cycle at the ports, as Scheduler flow control says (the grant is counted
+       and the count stays at 64).
+     - ``+test=errors`` (64 commands after the grant in its command's cycle, no 65th), every run's credit check
+   * - W3
+     - A scheduler that reports one copy command twice was not tested, and the copy tracker's READ to WRITE_WAIT
+       move survived the mutant draws for want of it.
+     - medium
+     - Scheduler flow control already says that a report for an entry that is not waiting for one is ignored. The
+       bench now sends such reports.
+     - ``+test=errors`` (repeated copy-read reports while the copy-write waits, identifiers 48 to 63)
+   * - W4
+     - An abort in DONE, ``pause`` set in DONE and the cycle at which a ``MIG_CTRL`` write is loaded cannot be told
+       at the ports from the same write one cycle later.
+     - medium
+     - Assertions in ``top_walker`` and ``top_config`` check them, reached by writes timed into DONE
+       (``+done_offset``). They run in RTL simulation only; the netlist case stays in Not covered of Megapode-RMP
+       verification.
+     - ``+test=migration``, ``+test=open_writes``, line coverage of the abort from DONE
+   * - W5
+     - A survivor whose kill needs a walk beyond the bench's time (region bit 6 of a tracker entry's line) had no
+       run at all.
+     - low
+     - A long run outside the sign-off list walks 65 regions of one channel.
+     - ``make sim-long`` (``+test=region_walk``)
