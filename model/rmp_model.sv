@@ -305,7 +305,8 @@ package rmp_model;
     logic [1:0]  insert;
     int          g;
     int          w;
-    int          ways [$];
+    int          ways [4];
+    int          way_count;
     int          way;
     bit          hit;
     int          hit_range;
@@ -315,12 +316,15 @@ package rmp_model;
     ok = 0;
     g = 8 + int'(range_ctrl[range][5:3]);
     w = (range_ctrl[range][2:1] == 2'd3) ? 0 : int'(range_ctrl[range][2:1]);
+    way_count = 0;
     for (int v = 0; v < (1 << w); v++)
-      if (range_ctrl[range][6 + 2 * v +: 2] == chan)
-        ways.push_back(v);
-    if (ways.size() == 0)
+      if (range_ctrl[range][6 + 2 * v +: 2] == chan) begin
+        ways[way_count] = v;
+        way_count++;
+      end
+    if (way_count == 0)
       return '0;
-    way = ways[(way_pick < 0 ? 0 : way_pick) % ways.size()];
+    way = ways[(way_pick < 0 ? 0 : way_pick) % way_count];
 
     local_address = {24'd0, line, byte_offset};
     squeezed = (local_address - (64'(range_local[range]) << 21)) & ((64'd1 << 40) - 64'd1);

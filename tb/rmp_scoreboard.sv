@@ -93,6 +93,11 @@ module rmp_scoreboard
   longint      moved_old;
   longint      moved_new;
 
+  // Scratch lists of table and range states. They are module variables because the simulator constructs
+  // every local of every function inlined into sample() at each clock edge.
+  int          match_states [$];
+  int          range_states [$];
+
   // statistics
   longint taken [2];
   longint commands [4];
@@ -128,6 +133,7 @@ module rmp_scoreboard
   int       next_index;
   int       read_ordinal;
   copy_t    copies [int];
+  copy_t    flight [64];
   int       entry_key [64];
   int       outstanding;
   int       max_outstanding;
@@ -324,17 +330,16 @@ module rmp_scoreboard
   // Take a request while range writes may be in flight: it is dropped if no range state it may see hits
   function automatic void take_moved(int port, logic [79:0] req, int tag);
     request_t    r;
-    int          prefixes [$];
     int          hits;
     bit          hit;
     int          range;
     logic [1:0]  chan;
     logic [33:0] line;
 
-    range_prefixes(cycle, cycle, prefixes);
+    range_prefixes(cycle, cycle, range_states);
     hits = 0;
-    foreach (prefixes[i]) begin
-      decode_at(req[51:0], prefixes[i], hit, range, chan, line);
+    foreach (range_states[i]) begin
+      decode_at(req[51:0], range_states[i], hit, range, chan, line);
       hits += int'(hit);
     end
     if (hits == 0) begin
@@ -342,7 +347,7 @@ module rmp_scoreboard
       dropped++;
       return;
     end
-    if (hits != prefixes.size())
+    if (hits != range_states.size())
       error($sformatf("tag %05h address %013h hits a range only in some range states (the bench keeps a fallback range)",
                       tag, req[51:0]));
     r.port = port;
@@ -362,7 +367,6 @@ module rmp_scoreboard
   // under one range state the request may have seen, one port's requests to one line keep their order, and the
   // range states that explain the commands must be in the order the port sent the requests.
   function automatic void check_moved(int chan, logic [63:0] seen, request_t r, int tag);
-    int          prefixes [$];
     int          low;
     int          high;
     int          routes;
@@ -377,14 +381,14 @@ module rmp_scoreboard
     longint      key;
     seen_range_t s;
 
-    range_prefixes(r.t_taken, cycle, prefixes);
+    range_prefixes(r.t_taken, cycle, range_states);
     low = -1;
     high = -1;
     routes = 0;
     newest_chan = -1;
     newest_line = '0;
-    foreach (prefixes[i]) begin
-      decode_at(r.address, prefixes[i], hit, range, hit_chan, hit_line);
+    foreach (range_states[i]) begin
+      decode_at(r.address, range_states[i], hit, range, hit_chan, hit_line);
       if (!hit)
         continue;
       newest_chan = int'(hit_chan);
@@ -394,21 +398,21 @@ module rmp_scoreboard
       if (!match_any(chan, r.op, hit_line, 0, 20'(tag), r.prio, r.t_taken, seen, expected))
         continue;
       if (low < 0)
-        low = prefixes[i];
-      high = prefixes[i];
+        low = range_states[i];
+      high = range_states[i];
       line = hit_line;
       routes++;
     end
     moved_checked++;
-    if (prefixes.size() > 1)
+    if (range_states.size() > 1)
       moved_ambiguous++;
-    if (low >= 0 && high < prefixes[prefixes.size() - 1])
+    if (low >= 0 && high < range_states[range_states.size() - 1])
       moved_old++;
-    if (low > prefixes[0])
+    if (low > range_states[0])
       moved_new++;
     if (low < 0) begin
       error($sformatf("tag %05h address %013h on channel %0d fits none of the %0d range states it may have seen (newest: channel %0d line %09h)\n    seen     %s",
-                      tag, r.address, chan, prefixes.size(), newest_chan, newest_line, cmd_text(seen)));
+                      tag, r.address, chan, range_states.size(), newest_chan, newest_line, cmd_text(seen)));
       return;
     end
 
@@ -457,17 +461,16 @@ module rmp_scoreboard
   // Whether a command matches the model under any allowed table state
   function automatic bit match_any(int chan, logic [1:0] op, logic [33:0] line, bit spare, logic [19:0] tag,
                                    logic [1:0] prio, longint t_low, logic [63:0] seen, output logic [63:0] expected);
-    int prefixes [$];
-    cfg_prefixes(chan, t_low, cycle, prefixes);
-    expected = make_cmd(chan, op, line, spare, tag, prio, cfg_seq);
-    foreach (prefixes[i]) begin
+    cfg_prefixes(chan, t_low, cycle, match_states);
+    foreach (match_states[i]) begin
       logic [63:0] candidate;
-      candidate = make_cmd(chan, op, line, spare, tag, prio, prefixes[i]);
+      candidate = make_cmd(chan, op, line, spare, tag, prio, match_states[i]);
       if (candidate == seen) begin
         expected = candidate;
         return 1;
       end
     end
+    expected = make_cmd(chan, op, line, spare, tag, prio, cfg_seq);
     return 0;
   endfunction
 
@@ -635,6 +638,7 @@ module rmp_scoreboard
       error($sformatf("copy-read %0d of region %0d\n    seen     %s\n    expected %s", next_index, next_region,
                       cmd_text(seen), cmd_text(expected)));
     copies[key] = c;
+    flight[entry] = c;
     entry_key[entry] = key;
     outstanding++;
     if (outstanding > max_outstanding)
@@ -651,7 +655,6 @@ module rmp_scoreboard
   function automatic void check_copy_write(int chan, logic [63:0] seen);
     longint      wait_start;
     int          entry;
-    int          key;
     logic [63:0] expected;
 
     copy_writes[chan]++;
@@ -660,75 +663,69 @@ module rmp_scoreboard
       error($sformatf("channel %0d copy-write with no copy in flight: %s", chan, cmd_text(seen)));
       return;
     end
-    key = entry_key[entry];
-    if (copies[key].state != COPY_READ_DONE) begin
+    if (flight[entry].state != COPY_READ_DONE) begin
       error($sformatf("copy-write of entry %0d before its copy-read was reported: %s", entry, cmd_text(seen)));
       return;
     end
-    if (!match_any(chan, 2'd3, copies[key].line, 1, 20'({copies[key].read_fail, 6'(entry)}), 2'd0,
-                   copies[key].t_read_done, seen, expected))
-      error($sformatf("copy-write of line %09h\n    seen     %s\n    expected %s", copies[key].line,
+    if (!match_any(chan, 2'd3, flight[entry].line, 1, 20'({flight[entry].read_fail, 6'(entry)}), 2'd0,
+                   flight[entry].t_read_done, seen, expected))
+      error($sformatf("copy-write of line %09h\n    seen     %s\n    expected %s", flight[entry].line,
                       cmd_text(seen), cmd_text(expected)));
-    copies[key].state = COPY_WRITE_SEEN;
-    copies[key].t_write = cycle;
+    flight[entry].state = COPY_WRITE_SEEN;
+    flight[entry].t_write = cycle;
 
     // A waiting copy-write takes a slot within a few cycles, so copy-writes keep coming while any is owed.
     // Only a pause in the credits delays them further.
-    wait_start = copies[key].t_read_done > last_copy_write ? copies[key].t_read_done : last_copy_write;
+    wait_start = flight[entry].t_read_done > last_copy_write ? flight[entry].t_read_done : last_copy_write;
     if (copy_write_bound > 0 && !(wait_start <= quiet_until && cycle >= quiet_from)) begin
       if (cycle - wait_start > copy_write_wait)
         copy_write_wait = cycle - wait_start;
       if (cycle - wait_start > copy_write_bound)
         error($sformatf("copy-write of line %09h %0d cycles after its copy-read report or the previous copy-write, bound %0d",
-                        copies[key].line, cycle - wait_start, copy_write_bound));
+                        flight[entry].line, cycle - wait_start, copy_write_bound));
     end
     last_copy_write = cycle;
   endfunction
 
   // Flag a copy-write owed for longer than the bound
   function automatic void check_owed();
-    int     key;
     longint wait_start;
     for (int e = 0; e < 64; e++) begin
-      if (entry_key[e] < 0)
+      if (entry_key[e] < 0 || flight[e].state != COPY_READ_DONE || flight[e].late)
         continue;
-      key = entry_key[e];
-      if (copies[key].state != COPY_READ_DONE || copies[key].late)
-        continue;
-      wait_start = copies[key].t_read_done > last_copy_write ? copies[key].t_read_done : last_copy_write;
+      wait_start = flight[e].t_read_done > last_copy_write ? flight[e].t_read_done : last_copy_write;
       if (!(wait_start <= quiet_until && cycle >= quiet_from) && cycle - wait_start > copy_write_bound) begin
         error($sformatf("copy-write of line %09h still missing %0d cycles after its copy-read report or the previous copy-write, bound %0d",
-                        copies[key].line, cycle - wait_start, copy_write_bound));
-        copies[key].late = 1;
+                        flight[e].line, cycle - wait_start, copy_write_bound));
+        flight[e].late = 1;
       end
     end
   endfunction
 
-  // Take one copy report of the scheduler
+  // Take one copy report of the scheduler. The entry's state lives in flight until the copy completes, and
+  // copies keeps the line's state for the route checks.
   function automatic void copy_report(int chan, int entry, bit fail);
-    int key;
-
     copy_reports[chan]++;
     if (!mig_on || chan != mig_chan || entry_key[entry] < 0) begin
       error($sformatf("channel %0d copy report for idle entry %0d", chan, entry));
       return;
     end
-    key = entry_key[entry];
-    case (copies[key].state)
+    case (flight[entry].state)
       COPY_READ_SEEN: begin
-        copies[key].state = COPY_READ_DONE;
-        copies[key].read_fail = fail;
-        copies[key].t_read_done = cycle;
+        flight[entry].state = COPY_READ_DONE;
+        flight[entry].read_fail = fail;
+        flight[entry].t_read_done = cycle;
       end
       COPY_WRITE_SEEN: begin
-        copies[key].state = COPY_DONE;
-        copies[key].write_fail = fail;
-        copies[key].t_done = cycle;
+        flight[entry].state = COPY_DONE;
+        flight[entry].write_fail = fail;
+        flight[entry].t_done = cycle;
+        copies[entry_key[entry]] = flight[entry];
         entry_key[entry] = -1;
         outstanding--;
         copies_done++;
         done_times.push_back(cycle);
-        if (fail || copies[key].read_fail) begin
+        if (fail || flight[entry].read_fail) begin
           copy_failures++;
           status_events[5] = 1'b1;
         end
@@ -783,10 +780,10 @@ module rmp_scoreboard
     end
     for (int e = 0; e < 64; e++)
       if (entry_key[e] >= 0) begin
-        if (copies[entry_key[e]].t_low < oldest)
-          oldest = copies[entry_key[e]].t_low;
-        if (copies[entry_key[e]].t_read_done < oldest)
-          oldest = copies[entry_key[e]].t_read_done;
+        if (flight[e].t_low < oldest)
+          oldest = flight[e].t_low;
+        if (flight[e].t_read_done < oldest)
+          oldest = flight[e].t_read_done;
       end
     return oldest;
   endfunction
