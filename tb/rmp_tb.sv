@@ -77,10 +77,13 @@ module rmp_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        apb_irq;
-  logic        scan_en;
-  logic        test_mode;
-  logic [20:0] scan_in;
   logic [20:0] scan_out;
+
+  // Test ports are constants, so the simulator can fold scan_en and test_mode out of the clock gates and
+  // reset muxes it inlines.
+  wire         scan_en = 1'b0;
+  wire         test_mode = 1'b0;
+  wire  [20:0] scan_in = '0;
 
   // port groups for the scoreboard
   logic [1:0]  ing_valid;
@@ -3415,9 +3418,6 @@ module rmp_tb;
       spare_rank_cfg[k] = 3'd7;
       spare_row_base_cfg[k] = 5'd0;
     end
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
     rst_n = 1'b0;
     presetn = 1'b0;
 
