@@ -25,6 +25,12 @@ PERIOD_NS ?= 0.83333
 sim:
 	PERIOD_NS=$(PERIOD_NS) bash tb/run.sh
 
+.PHONY: sim-long
+
+# runs longer than the sign-off bench allows (outside CI): a walk of 65 regions, about 4.3 million cycles
+sim-long:
+	PERIOD_NS=$(PERIOD_NS) bash tb/run.sh "+test=region_walk +watchdog_ns=8000000"
+
 # migration ordering models (outside CI)
 model:
 	bash model/murphi/run.sh

@@ -3439,7 +3439,7 @@ module rmp_tb;
     case (test)
       "workload", "latency", "migration", "reset_clk", "reset_apb", "starved", "decode", "tables", "errors", "random",
       "range_write", "abort_open", "open_writes", "pause_walk", "pause_states", "pause_resets",
-      "pause": ;
+      "pause", "region_walk": ;
       default: begin
         tb_error($sformatf("unknown test %s", test));
         finish_run();
@@ -3463,6 +3463,7 @@ module rmp_tb;
   initial begin wait (started); if (test == "pause_walk") begin run_pause_walk(); finish_run(); end end
   initial begin wait (started); if (test == "pause_states") begin run_pause_states(); finish_run(); end end
   initial begin wait (started); if (test == "pause_resets") begin run_pause_resets(); finish_run(); end end
+  initial begin wait (started); if (test == "region_walk") begin run_region_walk(); finish_run(); end end
   initial begin
     wait (started);
     if (test == "pause") begin
