@@ -5,10 +5,10 @@
   // in DRAIN from 23 on.
   localparam int DONE_OFFSET = 22;
 
-  realtime clk_edge_ns;
+  realtime timed_clk_edge_ns;
 
   always @(posedge clk)
-    clk_edge_ns = $realtime;
+    timed_clk_edge_ns = $realtime;
 
   // Wait for a pclk edge 0.3 to 0.6 of a clk period after a clk edge. An APB access started there crosses into
   // the clk domain in a fixed number of cycles, so a write can be placed on one clk cycle.
@@ -16,7 +16,7 @@
     real phase;
     for (int i = 0; i < 1000; i++) begin
       @(posedge pclk);
-      phase = ($realtime - clk_edge_ns) / period_ns;
+      phase = ($realtime - timed_clk_edge_ns) / period_ns;
       if (phase > 0.3 && phase < 0.6)
         return;
     end
