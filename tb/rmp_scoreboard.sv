@@ -754,7 +754,15 @@ module rmp_scoreboard
   function automatic int entry_state(int entry);
     if (entry_key[entry] < 0)
       return 0;
-    return copies[entry_key[entry]].state;
+    return flight[entry].state;
+  endfunction
+
+  // Tracker entry of a copy still in flight, or -1
+  function automatic int flight_entry(int key);
+    foreach (entry_key[entry])
+      if (entry_key[entry] == key)
+        return entry;
+    return -1;
   endfunction
 
   // Whether the copy of a line of the walk has completed
@@ -766,16 +774,20 @@ module rmp_scoreboard
 
   // Cycle of the copy-read of a line of the walk, or -1
   function automatic longint copy_read_time(int key);
+    int entry;
     if (!copies.exists(key))
       return -1;
-    return copies[key].t_read;
+    entry = flight_entry(key);
+    return entry < 0 ? copies[key].t_read : flight[entry].t_read;
   endfunction
 
   // Cycle of the copy-write of a line of the walk, or -1
   function automatic longint copy_write_time(int key);
+    int entry;
     if (!copies.exists(key))
       return -1;
-    return copies[key].t_write;
+    entry = flight_entry(key);
+    return entry < 0 ? copies[key].t_write : flight[entry].t_write;
   endfunction
 
   // Cycle at which a request in flight was taken, or -1
