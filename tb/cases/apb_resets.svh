@@ -19,8 +19,11 @@
   realtime pclk_period_seen;
   realtime rst_fall_ns;
   realtime clk_enter_ns;
+  realtime clk_enter_early_ns;
   realtime clk_leave_ns;
+  realtime clk_leave_early_ns;
   realtime apb_enter_ns;
+  realtime apb_enter_early_ns;
   realtime psel_rise_ns;
   realtime psel_lag_ns;
   realtime psel_sample_ns;
@@ -45,8 +48,11 @@
     pclk_period_seen = 0.0;
     rst_fall_ns = NOT_YET;
     clk_enter_ns = NOT_YET;
+    clk_enter_early_ns = NOT_YET;
     clk_leave_ns = NOT_YET;
+    clk_leave_early_ns = NOT_YET;
     apb_enter_ns = NOT_YET;
+    apb_enter_early_ns = NOT_YET;
     psel_rise_ns = 0.0;
     psel_lag_ns = 0.0;
     psel_sample_ns = 0.0;
@@ -73,24 +79,81 @@
     pclk_edge_ns = $realtime;
   end
 
-  // Time the resets: each domain enters and leaves reset at the second rising edge of its clock
+  // Whether a time falls on a rising edge of a clock, from any earlier edge and the period
+  function automatic bit on_edge(realtime at_ns, realtime edge_ns, realtime period);
+    realtime phase;
+    if (period <= 0.0)
+      return 0;
+    phase = at_ns - edge_ns;
+    phase = phase - period * $floor(phase / period + 0.5);
+    return phase < 0.0005 && phase > -0.0005;
+  endfunction
+
+  // Time the resets. Each domain enters and leaves reset at the third rising edge of its clock after the pin. A pin
+  // that changes on a rising edge may be taken by the first stage at that edge, so the second edge after it is then
+  // also recorded as a possible one.
   always @(negedge rst_n) begin
-    rst_fall_ns = $realtime;
+    realtime fall;
+    bit      at_edge;
+    int      count;
+    fall = $realtime;
+    at_edge = on_edge(fall, clk_edge_ns, clk_period_seen);
+    rst_fall_ns = fall;
     clk_enter_ns = NOT_YET;
+    clk_enter_early_ns = NOT_YET;
     clk_leave_ns = NOT_YET;
-    repeat (2) @(posedge clk);
+    clk_leave_early_ns = NOT_YET;
+    count = 0;
+    while (count < 3) begin
+      @(posedge clk);
+      if ($realtime > fall + 0.0005)
+        count++;
+      if (count == 2 && at_edge)
+        clk_enter_early_ns = $realtime;
+    end
     clk_enter_ns = $realtime;
+    if (!at_edge)
+      clk_enter_early_ns = clk_enter_ns;
   end
 
   always @(posedge rst_n) begin
-    repeat (2) @(posedge clk);
+    realtime rise;
+    bit      at_edge;
+    int      count;
+    rise = $realtime;
+    at_edge = on_edge(rise, clk_edge_ns, clk_period_seen);
+    count = 0;
+    while (count < 3) begin
+      @(posedge clk);
+      if ($realtime > rise + 0.0005)
+        count++;
+      if (count == 2 && at_edge)
+        clk_leave_early_ns = $realtime;
+    end
     clk_leave_ns = $realtime;
+    if (!at_edge)
+      clk_leave_early_ns = clk_leave_ns;
   end
 
   always @(negedge presetn) begin
+    realtime fall;
+    bit      at_edge;
+    int      count;
+    fall = $realtime;
+    at_edge = on_edge(fall, pclk_edge_ns, pclk_period_seen);
     apb_enter_ns = NOT_YET;
-    repeat (2) @(posedge pclk);
+    apb_enter_early_ns = NOT_YET;
+    count = 0;
+    while (count < 3) begin
+      @(posedge pclk);
+      if ($realtime > fall + 0.0005)
+        count++;
+      if (count == 2 && at_edge)
+        apb_enter_early_ns = $realtime;
+    end
     apb_enter_ns = $realtime;
+    if (!at_edge)
+      apb_enter_early_ns = apb_enter_ns;
   end
 
   // Time psel, and every rise of pready. The master raises psel at a pclk edge, and the edge that samples it is
@@ -135,15 +198,26 @@
     side_id = apb_issued;
   endfunction
 
+  // Outcome of the access whose apb_pready rose last against one entry edge: before the reset if pclk sampled the
+  // acknowledge (two pclk edges before apb_pready) before that edge, either if on it
+  function automatic int entry_outcome(realtime ready, realtime enter);
+    realtime offset;
+    offset = ready - 2.0 * pclk_period_seen - enter;
+    if (offset < 0.0005 && offset > -0.0005)
+      return CUT_EITHER;
+    return offset < 0.0 ? CUT_BEFORE : CUT_AFTER;
+  endfunction
+
   // Outcome of the access whose apb_pready rose last, cut by the latest rst_n. It took effect before the reset
   // only if apb_pready rose no more than two pclk periods after the clk domain entered reset, and apb_pready never
   // rises in reset otherwise. Either outcome is accepted only when the pclk edge that sampled the acknowledge falls
-  // on the clk edge of entry, because the order of the two edges is then a matter of the simulator.
+  // on the clk edge of entry, or when rst_n fell on a clk edge and the two possible entry edges disagree.
   function automatic int rst_outcome(string where);
     realtime ready;
     realtime offset;
     realtime phase;
     int      outcome;
+    int      early;
     ready = pready_rise_ns;
     offset = ready - 2.0 * pclk_period_seen - clk_enter_ns;
     phase = offset - pclk_period_seen * $floor(offset / pclk_period_seen);
@@ -151,14 +225,15 @@
       phase = pclk_period_seen - phase;
     if (phase < cut_closest_ns)
       cut_closest_ns = phase;
-    if (offset < 0.0005 && offset > -0.0005) begin
+    outcome = entry_outcome(ready, clk_enter_ns);
+    early = entry_outcome(ready, clk_enter_early_ns);
+    if (early != outcome)
       outcome = CUT_EITHER;
+    if (outcome == CUT_EITHER)
       cut_either++;
-    end else
-      outcome = ready <= clk_enter_ns + 2.0 * pclk_period_seen ? CUT_BEFORE : CUT_AFTER;
-    if (outcome == CUT_AFTER && ready >= clk_enter_ns && ready <= clk_leave_ns)
+    if (outcome == CUT_AFTER && ready >= clk_enter_ns && ready <= clk_leave_early_ns)
       tb_error($sformatf("%s: apb_pready rose %.3f ns after the clk domain entered reset, and %.3f ns before it left",
-                         where, ready - clk_enter_ns, clk_leave_ns - ready));
+                         where, ready - clk_enter_ns, clk_leave_early_ns - ready));
     return outcome;
   endfunction
 
@@ -179,8 +254,12 @@
              ready, cut_outcome_name(outcome));
   endtask
 
-  // Whether the slave sampled the psel of the latest access before the latest presetn reached it
+  // Whether the slave sampled the psel of the latest access before the latest presetn reached it. A presetn that fell
+  // on a pclk edge leaves the sample on the second edge after it undecided, which no caller can judge.
   function automatic bit presetn_sampled();
+    if (psel_sample_ns > apb_enter_early_ns - 0.0005 && psel_sample_ns < apb_enter_ns - 0.0005)
+      tb_error($sformatf("apb_resets: psel sampled %.3f ns after presetn fell on a pclk edge, at a possible entry edge",
+                         psel_sample_ns - apb_enter_ns + 3.0 * pclk_period_seen));
     return psel_sample_ns < apb_enter_ns - 0.0005;
   endfunction
 
@@ -286,22 +365,23 @@
     rst_n <= 1'b1;
   endtask
 
-  // Name the step of the access in which rst_n fell, from the psel sample s: the request crosses two clk stages, the
-  // clk side answers, and pclk samples the acknowledge two edges before apb_pready
+  // Name the step of the access at which the clk domain entered reset, from the psel sample s and the first clk edge
+  // c1 after it: the clk side takes the request at the third clk edge, answers, and pclk samples the acknowledge two
+  // edges before apb_pready
   function automatic string cut_phase(realtime s, realtime c1);
-    realtime fall;
+    realtime enter;
     realtime sampled;
-    fall = rst_fall_ns;
+    enter = clk_enter_ns;
     sampled = s + cut_span_ns - 2.0 * pclk_period_seen;
-    if (fall <= s + 0.0005)
+    if (rst_fall_ns <= s + 0.0005)
       return "psel sampled";
-    if (fall < c1 + clk_period_seen)
+    if (enter <= c1 + 2.0 * clk_period_seen + 0.0005)
       return "request in the clk synchronizer";
-    if (fall < sampled)
+    if (enter < sampled)
       return "clk side busy or acknowledged";
-    if (fall < sampled + pclk_period_seen)
+    if (enter < sampled + pclk_period_seen)
       return "acknowledge in pclk stage 1";
-    if (fall < s + cut_span_ns)
+    if (enter < s + cut_span_ns)
       return "acknowledge in pclk stage 2";
     return "apb_pready";
   endfunction
@@ -354,8 +434,8 @@
       tb_error($sformatf("apb_resets: %s cut by rst_n never completed", name));
     outcome = rst_outcome($sformatf("apb_resets: %s", name));
     phase = cut_phase(s, c1);
-    $display("apb_resets: rst_n %0d cycles, %s, falls %.3f ns after psel is sampled (%s), enters %.3f, pready %.3f: %s",
-             low_cycles, name, rst_fall_ns - s, phase, clk_enter_ns - s, pready_rise_ns - s,
+    $display("apb_resets: rst_n %0d cycles, %s, falls %.3f ns after psel is sampled (%s), enters %.3f, leaves %.3f, pready %.3f: %s",
+             low_cycles, name, rst_fall_ns - s, phase, clk_enter_ns - s, clk_leave_ns - s, pready_rise_ns - s,
              cut_outcome_name(outcome));
 
     // a read returns the register before or after the reset
@@ -436,21 +516,21 @@
       end
 
       // Place the falls of rst_n in ns after the psel sample. A fall at the first falling clk edge after
-      // sampled - (m + 1.5) Tclk enters reset between m - 1 and m clk cycles before pclk samples the acknowledge, so
+      // sampled - (m + 2.5) Tclk enters reset between m - 1 and m clk cycles before pclk samples the acknowledge, so
       // stepping m moves the entry one clk cycle at a time whatever the phase of the two clocks.
       sampled = cut_span_ns - 2.0 * pclk_period_seen;
       offsets.delete();
       if (!walks) begin
-        steps = int'($floor(sampled / clk_period_seen - 1.5));
+        steps = int'($floor(sampled / clk_period_seen - 2.5));
         offsets.push_back(0.0);
         for (int m = steps; m >= -2; m--)
-          offsets.push_back(sampled - (m + 1.5) * clk_period_seen);
+          offsets.push_back(sampled - (m + 2.5) * clk_period_seen);
         offsets.push_back(sampled + 0.5 * pclk_period_seen);
         offsets.push_back(sampled + 1.5 * pclk_period_seen);
         offsets.push_back(cut_span_ns);
       end else begin
-        offsets = {0.0, 0.001, 3.0 * clk_period_seen, sampled - 2.5 * clk_period_seen,
-                   sampled - 1.5 * clk_period_seen, sampled + 0.5 * pclk_period_seen,
+        offsets = {0.0, 0.001, 3.0 * clk_period_seen, sampled - 3.5 * clk_period_seen,
+                   sampled - 2.5 * clk_period_seen, sampled + 0.5 * pclk_period_seen,
                    sampled + 1.5 * pclk_period_seen, cut_span_ns};
       end
 
@@ -476,7 +556,7 @@
   endtask
 
   // One access cut by presetn, which falls between the pclk edges edge_offset and edge_offset + 1 from the psel
-  // sample, so that the slave enters reset at edge edge_offset + 2
+  // sample, so that the slave enters reset at edge edge_offset + 3
   task automatic presetn_cut(int kind, int edge_offset);
     logic [11:0] address;
     logic [31:0] data;
@@ -488,10 +568,10 @@
     bit          sampled;
     bit          ready_due;
     bit          taken;
-    bit          early;
     realtime     enter;
     int          rises;
     int          lag_edges;
+    int          lead;
     longint      commands;
     longint      commands_after;
 
@@ -503,13 +583,14 @@
     if (kind == CUT_PAUSED)
       u_sb.pause_release();
 
-    // psel rises at the second pclk edge after the access is queued
+    // psel rises at the second pclk edge after the access is queued, and presetn falls lead edges before that one
     lag_edges = psel_lag_ns > 0.0 ? 1 : 0;
-    early = edge_offset + lag_edges < -2;
+    lead = -(edge_offset + lag_edges + 2);
     repeat (2) @(posedge pclk);
-    if (early) begin
+    if (lead > 0) begin
       @(negedge pclk);
       presetn <= 1'b0;
+      repeat (lead - 1) @(posedge pclk);
     end
     @(posedge pclk);
     #1;
@@ -517,11 +598,11 @@
     side_access(kind != CUT_READ, address, data);
     for (int e = -1; e <= edge_offset + lag_edges; e++)
       @(posedge pclk);
-    if (!early) begin
+    if (lead <= 0) begin
       @(negedge pclk);
       presetn <= 1'b0;
     end
-    repeat (early ? 1 : 2) @(posedge pclk);
+    repeat (lead > 0 ? 1 : 2) @(posedge pclk);
     commands = sch_received(0) + sch_received(1) + sch_received(2) + sch_received(3);
     repeat (3) @(posedge pclk);
     commands_after = sch_received(0) + sch_received(1) + sch_received(2) + sch_received(3);
@@ -541,9 +622,10 @@
     ready_due = apb_enter_ns > psel_sample_ns + cut_span_ns + 0.0005;
     $display("apb_resets: presetn enters %.3f ns after the psel sample, %s: sampled %0d, apb_pready %0d", enter, name,
              sampled, rises);
-    if (enter < (edge_offset + 2) * pclk_period_seen - 0.0005 || enter > (edge_offset + 2) * pclk_period_seen + 0.0005)
-      tb_error($sformatf("apb_resets: presetn reached the slave %.3f ns after the psel sample, planned %0d pclk periods",
-                         enter, edge_offset + 2));
+    if (enter < (edge_offset + 3) * pclk_period_seen - 0.0005 || enter > (edge_offset + 3) * pclk_period_seen + 0.0005 ||
+        apb_enter_early_ns != apb_enter_ns)
+      tb_error($sformatf("apb_resets: presetn reached the slave %.3f ns after the psel sample (%.3f ns if it fell on a pclk edge), planned %0d pclk periods",
+                         enter, apb_enter_early_ns - psel_sample_ns, edge_offset + 3));
     if (rises != int'(ready_due))
       tb_error($sformatf("apb_resets: %s cut by presetn %.3f ns after its psel sample gave %0d apb_pready pulses, expected %0d",
                          name, enter, rises, ready_due));
@@ -595,7 +677,7 @@
       kind = i % cut_kinds == 0 ? CUT_WALKING : (i % cut_kinds == 1 ? CUT_PAUSED : CUT_READ);
       if (kind != CUT_READ)
         cut_walk_ready(kind == CUT_PAUSED);
-      presetn_cut(kind, i / cut_kinds - 3);
+      presetn_cut(kind, i / cut_kinds - 4);
     end
     cut_walk_ready(0);
     drain();
