@@ -11,6 +11,9 @@
   localparam int WALK_ON = 2;
   localparam realtime NOT_YET = 1.0e15;
   localparam logic [31:0] CUT_LAST = 32'h0000_5a3c;
+  localparam logic [31:0] HELD_LAST = 32'h0000_3c5a;
+  localparam int HOLDOFF_CYCLES = 32;
+  localparam real SLOW_PERIOD_NS = 10.746;
 
   // port timing, in ns
   realtime clk_edge_ns;
@@ -29,6 +32,13 @@
   realtime psel_sample_ns;
   realtime pready_rise_ns;
   int      pready_rises;
+  bit      edge_logging;
+  realtime clk_edges [$];
+
+  // register access times in clk cycles, by {write, address}
+  int      access_cycles [int];
+  int      held_checked;
+  int      held_ties;
 
   // state of the reset steps
   realtime cut_span_ns;
@@ -58,6 +68,9 @@
     psel_sample_ns = 0.0;
     pready_rise_ns = 0.0;
     pready_rises = 0;
+    edge_logging = 0;
+    held_checked = 0;
+    held_ties = 0;
     cut_closest_ns = NOT_YET;
     cut_either = 0;
     cut_walk = WALK_NONE;
@@ -71,6 +84,8 @@
     if (clk_edge_ns > 0.0)
       clk_period_seen = $realtime - clk_edge_ns;
     clk_edge_ns = $realtime;
+    if (edge_logging)
+      clk_edges.push_back($realtime);
   end
 
   always @(posedge pclk) begin
@@ -87,6 +102,28 @@
     phase = at_ns - edge_ns;
     phase = phase - period * $floor(phase / period + 0.5);
     return phase < 0.0005 && phase > -0.0005;
+  endfunction
+
+  // First rising pclk edge strictly after a time
+  function automatic realtime pclk_after(realtime at_ns);
+    realtime next;
+    next = pclk_edge_ns + pclk_period_seen * $floor((at_ns - pclk_edge_ns) / pclk_period_seen);
+    while (next <= at_ns + 0.0005)
+      next += pclk_period_seen;
+    while (next - pclk_period_seen > at_ns + 0.0005)
+      next -= pclk_period_seen;
+    return next;
+  endfunction
+
+  // First rising clk edge strictly after a time
+  function automatic realtime clk_after(realtime at_ns);
+    realtime next;
+    next = clk_edge_ns + clk_period_seen * $floor((at_ns - clk_edge_ns) / clk_period_seen);
+    while (next <= at_ns + 0.0005)
+      next += clk_period_seen;
+    while (next - clk_period_seen > at_ns + 0.0005)
+      next -= clk_period_seen;
+    return next;
   endfunction
 
   // Time the resets. Each domain enters and leaves reset at the third rising edge of its clock after the pin. A pin
@@ -237,6 +274,49 @@
     return outcome;
   endfunction
 
+  // apb_pready of an access that waited for the end of rst_n. The clk side takes it at the 33rd rising clk edge at
+  // which the domain runs (32 cycles after the exit edge), acknowledges it the access's own cycles later, and pclk
+  // samples the acknowledge at its next rising edge and raises apb_pready two edges after that. When the acknowledge
+  // falls on a pclk edge, or rst_n rose on a clk edge, every apb_pready that these allow is accepted.
+  function automatic void held_expect(string where, realtime leave, realtime leave_early, int cycles);
+    realtime ack;
+    realtime ready;
+    realtime expected [$];
+    realtime leaves [2];
+    bit      match;
+    bit      fresh;
+    string   text;
+    leaves[0] = leave;
+    leaves[1] = leave_early;
+    for (int i = 0; i < 2; i++) begin
+      ack = leaves[i] + (HOLDOFF_CYCLES + cycles) * clk_period_seen;
+      for (int sooner = 0; sooner < 2; sooner++) begin
+        if (sooner == 1 && !on_edge(ack, pclk_edge_ns, pclk_period_seen))
+          break;
+        ready = pclk_after(ack) + (2.0 - sooner) * pclk_period_seen;
+        fresh = 1;
+        foreach (expected[j])
+          if (ready > expected[j] - 0.0005 && ready < expected[j] + 0.0005)
+            fresh = 0;
+        if (fresh)
+          expected.push_back(ready);
+      end
+    end
+    match = 0;
+    text = "";
+    foreach (expected[i]) begin
+      if (pready_rise_ns > expected[i] - 0.0005 && pready_rise_ns < expected[i] + 0.0005)
+        match = 1;
+      text = {text, $sformatf(" %.3f", expected[i] - leave)};
+    end
+    held_checked++;
+    if (expected.size() > 1)
+      held_ties++;
+    if (!match)
+      tb_error($sformatf("%s: apb_pready %.3f ns after the clk domain left reset, expected%s ns (%0d cycles of hold-off and %0d of access)",
+                         where, pready_rise_ns - leave, text, HOLDOFF_CYCLES, cycles));
+  endfunction
+
   // Read a register written by an access cut by rst_n: the written value if the access took effect after the reset,
   // the reset value if before
   task automatic rst_cut_expect(string where, logic [11:0] address, logic [31:0] written, logic [31:0] reset_value,
@@ -331,6 +411,84 @@
              rise_to_ready, psel_lag_ns, clk_period_seen, pclk_period_seen);
   endtask
 
+  // Key of a register access in access_cycles
+  function automatic int access_key(bit write, logic [11:0] address);
+    return (write ? 4096 : 0) + int'(address);
+  endfunction
+
+  // Cycles of a register access, from the clk edge that takes the request to the acknowledge
+  function automatic int held_cycles(bit write, logic [11:0] address);
+    if (access_cycles.exists(access_key(write, address)))
+      return access_cycles[access_key(write, address)];
+    tb_error($sformatf("apb_resets: no access time measured for the %s of %03h", write ? "write" : "read", address));
+    return 0;
+  endfunction
+
+  // Measure the cycles of an access that nothing cuts, from the third rising clk edge after its psel sample, where
+  // the clk side takes the request, to the acknowledge, the clk edge in the pclk period before the edge that samples
+  // it. At the specified periods that pclk period holds 11 or 12 clk edges, and pclk samples at the first edge after
+  // the psel sample for any access of up to 8 cycles, so the ports cannot tell the cycles apart. clk is therefore
+  // slowed to 10.746 ns for the access, outside the specified periods, which leaves at most one clk edge in a pclk
+  // period. Its rising edges fall on odd picoseconds and those of pclk on even ones, so the two never meet.
+  task automatic access_time(bit write, logic [11:0] address, logic [31:0] data);
+    realtime saved;
+    realtime low;
+    realtime start;
+    realtime ack;
+    int      after;
+    int      found;
+    int      cycles;
+    string   what;
+
+    what = write ? "write" : "read";
+    saved = period_ns;
+    @(posedge clk);
+    period_ns = SLOW_PERIOD_NS;
+    repeat (3) @(posedge clk);
+    clk_edges.delete();
+    edge_logging = 1;
+    repeat (2) @(posedge pclk);
+    #1;
+    side_access(write, address, data);
+    while (!side_done())
+      @(posedge pclk);
+    apb_results.delete(side_id);
+    @(posedge clk);
+    edge_logging = 0;
+
+    // the request's start edge, and the one clk edge in the pclk period before the acknowledge sample
+    low = pready_rise_ns - 3.0 * pclk_period_seen;
+    start = NOT_YET;
+    ack = NOT_YET;
+    after = 0;
+    found = 0;
+    foreach (clk_edges[i]) begin
+      if (on_edge(clk_edges[i], pclk_edge_ns, pclk_period_seen))
+        tb_error($sformatf("apb_resets: clk edge at %.3f ns on a pclk edge while timing an access", clk_edges[i]));
+      if (clk_edges[i] > psel_sample_ns + 0.0005) begin
+        after++;
+        if (after == 3)
+          start = clk_edges[i];
+      end
+      if (clk_edges[i] > low + 0.0005 && clk_edges[i] < low + pclk_period_seen - 0.0005) begin
+        ack = clk_edges[i];
+        found++;
+      end
+    end
+    cycles = int'((ack - start) / SLOW_PERIOD_NS);
+    if (found != 1 || start == NOT_YET || ack < start) begin
+      tb_error($sformatf("apb_resets: %s of %03h at clk %.3f ns: %0d clk edges before the acknowledge sample, start %.3f ns",
+                         what, address, SLOW_PERIOD_NS, found, start - psel_sample_ns));
+      cycles = 0;
+    end
+    access_cycles[access_key(write, address)] = cycles;
+    @(posedge clk);
+    period_ns = saved;
+    repeat (4) @(posedge clk);
+    $display("apb_resets: %s of %03h acknowledged %0d clk cycles after the clk side takes it (clk %.3f ns, pready %.3f ns after the psel sample)",
+             what, address, cycles, SLOW_PERIOD_NS, pready_rise_ns - psel_sample_ns);
+  endtask
+
   // Wait for the first falling clk edge at or after a time. The resets fall and rise between rising edges, because
   // the simulator lets a process that wakes on an edge change an input that the same edge then samples.
   task automatic clk_fall_at(realtime at_ns);
@@ -338,15 +496,16 @@
       @(negedge clk);
   endtask
 
-  // Pulse rst_n from now for low_cycles clk cycles
-  task automatic cut_reset(int low_cycles);
+  // Drive rst_n low
+  function automatic void cut_reset_start();
     traffic(0);
     for (int k = 0; k < channel_count; k++)
       u_sb.sch_must_high[k] = 0;
     rst_n <= 1'b0;
-    repeat (8) @(posedge clk);
+  endfunction
 
-    // the block is in reset now, so nothing in flight can still arrive
+  // Clear the bench's view of the clk domain, once the block is in reset and nothing in flight can still arrive
+  function automatic void cut_reset_clear();
     u_sb.clk_reset();
     for (int p = 0; p < port_count; p++)
       u_sb.ing_must_low[p] = 1;
@@ -360,6 +519,13 @@
     mig_ctrl_value = 0;
     mig_last_value = 0;
     cut_open = 0;
+  endfunction
+
+  // Pulse rst_n from now for low_cycles clk cycles
+  task automatic cut_reset(int low_cycles);
+    cut_reset_start();
+    repeat (8) @(posedge clk);
+    cut_reset_clear();
     repeat (low_cycles - 8) @(posedge clk);
     @(negedge clk);
     rst_n <= 1'b1;
@@ -438,6 +604,11 @@
              low_cycles, name, rst_fall_ns - s, phase, clk_enter_ns - s, clk_leave_ns - s, pready_rise_ns - s,
              cut_outcome_name(outcome));
 
+    // an access taken after the reset waits out the hold-off
+    if (outcome == CUT_AFTER)
+      held_expect($sformatf("apb_resets: %s cut by rst_n (%s)", name, phase), clk_leave_ns, clk_leave_early_ns,
+                  held_cycles(kind != CUT_READ, address));
+
     // a read returns the register before or after the reset
     if (kind == CUT_READ) begin
       value = apb_results[side_id];
@@ -488,6 +659,128 @@
     end
   endtask
 
+  // One access whose psel rises during a pulse of rst_n, or after it while the clk side holds off, with the pulse
+  // placed so that the acknowledge after the hold-off falls on the last clk edge before a pclk edge or, when late,
+  // on the first one after it. One cycle more or less of hold-off then moves apb_pready by a pclk period.
+  task automatic held_cut(bit during, bit late);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    string       name;
+    realtime     period;
+    realtime     span;
+    realtime     queue_at;
+    realtime     rise_at;
+    realtime     leave;
+    realtime     boundary;
+    realtime     ack;
+    realtime     up_at;
+    realtime     fall_at;
+    realtime     now;
+    int          low;
+    int          cycles;
+    int          rises;
+    bit          queued;
+    bit          fallen;
+    bit          cleared;
+    bit          risen;
+    string       placed;
+
+    address = MIG_LAST_ADDR;
+    placed = late ? "just after" : "just before";
+    data = during ? HELD_LAST : 32'h0;
+    name = during ? "MIG_LAST write, psel rising in rst_n" : "MIG_LAST read, psel rising after rst_n";
+    cycles = held_cycles(during, address);
+    period = clk_period_seen;
+    span = (HOLDOFF_CYCLES + cycles) * period;
+    low = during ? 24 : 8;
+
+    // Plan from a pclk edge: the access is queued after the second edge from here, and psel rises two edges later.
+    // The clk domain leaves reset about 6 cycles after psel rises, or about 20 before the psel sample, and then moves
+    // to put the acknowledge beside a pclk edge.
+    @(posedge pclk);
+    queue_at = $realtime + 2.0 * pclk_period_seen;
+    rise_at = queue_at + 2.0 * pclk_period_seen;
+    leave = during ? rise_at + 6.0 * period : rise_at + psel_lag_ns - 20.0 * period;
+    boundary = pclk_after(leave + span - 0.001);
+    ack = clk_after(boundary);
+    if (!late) begin
+      ack -= period;
+      if (ack > boundary - 0.0005)
+        ack -= period;
+    end
+    leave = ack - span;
+    up_at = leave - 2.5 * period;
+    fall_at = up_at - low * period;
+
+    // rst_n and the access on their planned clk edges
+    rises = pready_rises;
+    queued = 0;
+    fallen = 0;
+    cleared = 0;
+    risen = 0;
+    while (!risen || !queued) begin
+      @(negedge clk);
+      now = $realtime;
+      if (!fallen && now > fall_at - 0.0005) begin
+        cut_reset_start();
+        fallen = 1;
+      end
+      if (fallen && !cleared && now > fall_at + 8.0 * period - 0.0005) begin
+        cut_reset_clear();
+        cleared = 1;
+      end
+      if (cleared && !risen && now > up_at - 0.0005) begin
+        rst_n <= 1'b1;
+        risen = 1;
+      end
+      if (!queued && now > queue_at + 0.0005) begin
+        side_access(during, address, data);
+        queued = 1;
+      end
+    end
+    while (!side_done())
+      @(posedge pclk);
+    repeat (3) @(posedge pclk);
+    rises = pready_rises - rises;
+    if (rises != 1 || side_dropped)
+      tb_error($sformatf("apb_resets: %s gave %0d apb_pready pulses (dropped %0d)", name, rises, side_dropped));
+
+    // the plan held
+    if (psel_rise_ns < rise_at - 0.0005 || psel_rise_ns > rise_at + 0.0005 || clk_leave_ns < leave - 0.0005 ||
+        clk_leave_ns > leave + 0.0005 || rst_fall_ns < fall_at - 0.0005 || rst_fall_ns > fall_at + 0.0005)
+      tb_error($sformatf("apb_resets: %s: psel rose at %.3f ns, rst_n fell at %.3f ns and the clk domain left reset at %.3f ns, planned %.3f, %.3f and %.3f",
+                         name, psel_rise_ns, rst_fall_ns, clk_leave_ns, rise_at, fall_at, leave));
+    if (psel_rise_ns < clk_enter_ns || (during && psel_rise_ns > clk_leave_ns) ||
+        psel_sample_ns + 3.0 * period > clk_leave_ns + HOLDOFF_CYCLES * period)
+      tb_error($sformatf("apb_resets: %s: psel rose %.3f ns after the clk domain entered reset and %.3f ns after it left",
+                         name, psel_rise_ns - clk_enter_ns, psel_rise_ns - clk_leave_ns));
+
+    // apb_pready after the hold-off, and the access done once in the fresh block
+    held_expect($sformatf("apb_resets: %s", name), clk_leave_ns, clk_leave_early_ns, cycles);
+    $display("apb_resets: %s, rst_n %0d cycles, psel rises %.3f ns after the clk domain left reset, apb_pready %.3f ns after it, acknowledge planned %s a pclk edge",
+             name, low, psel_rise_ns - clk_leave_ns, pready_rise_ns - clk_leave_ns, placed);
+    value = apb_results[side_id];
+    apb_results.delete(side_id);
+    if (during) begin
+      reg_read(address, value);
+      mig_last_value = value;
+    end
+    if (value != data)
+      tb_error($sformatf("apb_resets: %s leaves %03h %08h, expected %08h", name, address, value, data));
+  endtask
+
+  // Register access times, then accesses held off after rst_n
+  task automatic held_steps();
+    $display("apb_resets: accesses held off after rst_n at cycle %0d", cycle);
+    time_access(0, MIG_LAST_ADDR, 32'h0);
+    access_time(0, MIG_LAST_ADDR, 32'h0);
+    access_time(1, MIG_LAST_ADDR, mig_last_value);
+    access_time(1, MIG_CTRL_ADDR, mig_ctrl_value);
+    for (int i = 0; i < 4; i++)
+      held_cut(i < 2, i % 2 == 1);
+  endtask
+
   // Accesses cut by rst_n, 8 and 30 cycles low: a register read stepped one clk cycle at a time across the access,
   // and MIG_CTRL writes while a walk is walking and while it is paused, at one step or more in each phase and on
   // both sides of the pclk edge that samples the acknowledge
@@ -501,8 +794,9 @@
     int      steps;
     bit      walks;
 
-    $display("apb_resets: accesses cut by rst_n at cycle %0d", cycle);
     traffic(0);
+    held_steps();
+    $display("apb_resets: accesses cut by rst_n at cycle %0d", cycle);
     mig_chan = 2;
     mig_rank = 1;
     for (int series = 0; series < 4; series++) begin
@@ -550,6 +844,8 @@
     end
     $display("apb_resets: closest pclk edge to the clk edge of reset entry %.3f ns, %0d steps with the two on one edge",
              cut_closest_ns, cut_either);
+    $display("apb_resets: %0d accesses after rst_n timed against the hold-off, %0d of them with two possible edges",
+             held_checked, held_ties);
     cut_walk_ready(0);
     mig_ctrl(0, 0);
     wait_mig_state(MIG_IDLE, 3000, 20);
