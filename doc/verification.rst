@@ -45,9 +45,9 @@ Each request carries a unique tag, and the scoreboard matches each command to it
    * - Order
      - The commands of one port to one line keep the order in which the port sent the requests.
    * - Command credits
-     - A command is sent only while the partition holds a credit. The bench keeps the partition's count from the
-       grants seen while ``sch{k}_ready`` was high, up to 64. A grant may serve a command launched at the edge that
-       samples it.
+     - The bench keeps the partition's count exactly, cycle by cycle, from ``sch{k}_ready``, the grant and the
+       command at the ports. A grant in the cycle of a command at 64 is counted, so the count stays at 64. A
+       command may use a grant given in the cycle before it, and no command may leave with the count at zero.
    * - Ready levels
      - ``ing{p}_ready`` and ``sch{k}_ready`` stay low in reset and until software sets the enable.
        ``sch{k}_ready`` is high from the completion of the write that sets ``CHAN_CTRL.enable`` until a write
@@ -86,7 +86,7 @@ Each request carries a unique tag, and the scoreboard matches each command to it
 Runs
 ----
 
-Each run is named by its plusargs. All runs take ``+period_ns``, and the clk period is 0.88889 ns unless it is
+Each run is named by its plusargs. All runs take ``+period_ns``, and the clk period is 0.83333 ns unless it is
 given.
 
 .. list-table::
@@ -120,11 +120,22 @@ given.
        copy is held, because the walker waits for it at the next group boundary), sends 300 pairs from both ports
        into one bitmap bank (different words, then one word), holds every copy report until the walker stops,
        streams into the active region while each region ends, and fails a copy-read and a copy-write in each
-       region. It reads ``MIG_STATUS`` during the walk. After ``FINISHED`` it clears the enable.
+       region. It reads ``MIG_STATUS`` during the walk. Before region 0 ends, each port parks a request on each of
+       two lines whose copy-write reports are held, and ``RANGE_CTRL[1].valid`` is cleared, range 1 is moved to
+       channel 3 and rank 4, the copies are released and the range is restored. The copy-write reports of the last
+       4 lines of region 0 are held and ``MIG_CTRL.pause`` is set in DRAIN, and cleared at line 0 of region 1. At
+       the end of region 1 the report of line 32,767 is held, and ``pause`` is set by a write timed into the DONE
+       cycle (``+done_offset``). After ``FINISHED`` it clears the enable.
      - The lines in flight are held until their own copy-write report. The walker stops at exactly 48 outstanding
        copies, so every tracker entry is used. ``MIG_STATUS`` shows a pointer at or ahead of the copy-reads seen.
        65,536 copies complete, ``MIG_FAILS`` = 4, ``STATUS.COPY_FAIL`` and ``STATUS.MIG_DONE`` are set, the walker
-       returns to IDLE.
+       returns to IDLE. The parked requests stay parked across the range writes and reach channel 1 on the spare
+       rank with their first decode. ``STATUS.DECODE_ERR`` comes only from new requests sent while range 1 is
+       cleared, and new requests after the move reach channel 3. With ``pause`` set in DRAIN, ``MIG_STATE`` reads
+       DRAIN with the 4 held copies and ``QUIET`` 0. Once they complete, the walker reads WALK at line 0 of region 1
+       with ``QUIET`` 1, no copy outstanding and ``STATUS.MIG_DONE`` clear, and no copy command appears for 1,500
+       cycles of traffic. Clearing the pause gives 300 copy-reads of region 1 within 5,000 cycles. The pause
+       written in DONE of region 1 leaves FINISHED with ``MIG_DONE`` set.
    * - ``+test=reset_clk``
      - ``rst_n`` alone during traffic, with an APB write to ``IRQ_EN`` in flight. Then, on each channel in turn, a
        walk of rank 1 in these steps: every copy report held until the walker stops (every copy-read of this
@@ -136,7 +147,8 @@ given.
        two table writes, and every report held again. Then ``rst_n`` with
        48 copies in flight, an ingress request in the first cycle after release, a row remap write on all four
        partitions in the first ``pclk`` cycle, and a walk of the same channel with every report held.
-     - The APB write completes, and ``IRQ_EN`` holds either the reset value or the written one. The walker stops at
+     - The APB write completes, and ``IRQ_EN`` holds the value that the timing of its ``apb_pready`` gives
+       (Megapode-RMP interface, section Resets). The walker stops at
        exactly 48 outstanding copies in each of the three fills, with no tracker entry used twice. Every single
        request beside the copy-writes takes exactly 12 cycles. Behind a parked head, at most 3 of the port's single
        requests in each window of 160 cycles take longer, because the head replays only on its 64-cycle time-out.
@@ -146,11 +158,22 @@ given.
        command leaves while the block is closed, and every channel takes commands again after software opens it.
    * - ``+test=reset_apb``
      - ``presetn`` alone during a configuration data beat and during traffic, then during idle, then from 1 to 6
-       ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and last during a beat that
-       follows a ``rst_n``. The first access after each release is a write.
-     - The interrupted beat takes effect once or not at all (three probe requests tell which), the first write
-       after each release completes and takes effect, a beat completes while credits are withheld,
-       ``STATUS.RESET`` stays clear, and traffic runs unharmed.
+       ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and during a beat that follows
+       a ``rst_n``. Then, under traffic and a walk, ``presetn`` reaching the slave from one edge before the
+       ``psel`` sample to one edge after ``apb_pready`` of a ``MIG_CTRL`` write while walking, one while paused and
+       a ``MIG_LAST`` read. Then ``enable`` written in ABORT with channel 3 and rank 2 while 4 copies of channel 1
+       are held. Last, ``rst_n`` alone, 8 and 30 cycles low: a ``MIG_LAST`` read cut with the entry into reset
+       stepped one ``clk`` cycle at a time up to two cycles past the acknowledge sample and once in each ``pclk``
+       stage, and ``MIG_CTRL`` writes while walking and while paused cut in each phase of the access.
+     - A beat cut by ``presetn`` takes effect once if the slave sampled its ``psel`` and not at all otherwise
+       (three probe requests tell which). A cut access gives no ``apb_pready`` once the slave is in reset, commands
+       keep flowing, and the first access after the release completes and reads the written value only if ``psel``
+       was sampled. In ABORT the walker keeps the held copies outstanding, sends no copy-read on channel 3, and
+       starts the new walk from line 0 once they complete. An access cut by ``rst_n`` gives one ``apb_pready``, none
+       in reset unless it comes within two ``pclk`` periods of the entry. It then took effect before the reset and
+       was cleared, and otherwise took effect once in the fresh block, where one walk starts (paused if ``pause``
+       was written), with its ``apb_pready`` at the time the 32-cycle hold-off of the crossing gives. Every step
+       prints its outcome.
    * - ``+test=starved``
      - Channel 2 takes 65% of the traffic from both ports at full rate while its scheduler grants at most one credit
        every two cycles and pauses for 450 cycles (400 ns) in every 3,000. A walk of rank 3 of channel 2 runs, and
@@ -187,7 +210,15 @@ given.
        Interrupt enables and clears.
      - ``STATUS.ING_OVERFLOW`` of each port, no command for the dropped request. No command on the grants given
        while ``sch_ready`` was low, and exactly 64 commands on the 90 grants. ``pslverr`` on the unmapped addresses,
-       read-only registers unchanged, ``apb_irq`` following ``STATUS & IRQ_EN``.
+       read-only registers unchanged, ``apb_irq`` following ``STATUS & IRQ_EN``. Then channel 0's pool is filled
+       to 64, one grant lands in the cycle of a lone request's command and every further grant is withheld: exactly
+       64 commands follow. Last, on each channel in turn, a walk whose 48 tracker entries wait for their copy-read
+       reports, with the channel closed and its command buffer full, gets reports with identifiers 48 to 63, each
+       copy-read report repeated while its copy-write waits for a slot, a copy-read report repeated after its
+       copy-write was sent, and a repeated copy-write report. The repeats and the identifiers of 48 and more are
+       ignored: 48 copy-writes in report order with the right poison flags, ``MIG_STATE`` keeps 48 copies
+       outstanding and ``MIG_FAILS`` reads 0. A copy-read report repeated after its copy-write was sent is taken as
+       that entry's write report, as the interface's rule makes it, and the write report after it is ignored.
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random ranges, scheduler rates and copy delays, and 40 random actions: row and device remap writes to random
        partition masks, port disables, channel disables, walks of random length and aborts.
@@ -212,7 +243,16 @@ given.
        has its command within 612 cycles of the write's completion, on the source rank.
        ``MIG_STATE`` shows ABORT with exactly the 4 held copies outstanding, and DRAIN with 4 before the second
        abort; the walker returns to IDLE once they complete. ``MIG_FAILS`` = 1 and ``STATUS.COPY_FAIL`` is set. The
-       walk aborted in CLEAR returns to IDLE and sends no copy-read.
+       walk aborted in CLEAR returns to IDLE and sends no copy-read. The range part ends with both ports sending one
+       request a cycle for 800 cycles while ``RANGE_CTRL[0]`` is cleared and set twice, with range 1 behind it at
+       another local base: every request fits one range state, among the requests that took 12 cycles the states
+       never go back in the order of the edges that took them, and both ports' requests taken at one edge saw the
+       same state. Requests with an opcode error and a decode error together set ``STATUS`` bits 1 and 2, each fault
+       alone sets only its own bit, none gives a command and every credit returns. The abort part ends with a walk
+       of one region aborted by a write clearing ``enable`` and setting ``pause``, timed into DONE
+       (``+done_offset``): the walker returns to IDLE, ``MIG_CTRL`` reads ``pause`` 1 and ``enable`` 0, and 32,768
+       copies completed. The ports cannot tell this from an abort in the last DRAIN cycle, so the run prints whether
+       ``MIG_DONE`` was set and the RTL's assertions judge it.
    * - ``+test=pause``
      - The migration pause of release 1.2, in three parts with ``rst_n`` between, which also run alone as
        ``+test=pause_states``, ``+test=pause_resets`` and ``+test=pause_walk``. In the sign-off bench the three
@@ -299,9 +339,14 @@ Where the specification leaves a choice
 The bench accepts either outcome in these cases.
 
 - A table write and the requests in flight when it is written (see Checks on every command).
-- A grant that arrives when the partition already holds 64 credits, in the cycle of a command.
-- An APB write in flight when ``rst_n`` is asserted may or may not have taken effect before the reset cleared it.
-- A configuration beat interrupted by ``presetn`` may take effect once or not at all.
+- The cycles between a grant on ``sch{k}_crd_valid`` and the count (Scheduler flow control gives none). The bench
+  counts at the ports. The RTL also counts a grant given one or two cycles before a command at 64, which no run
+  gives.
+- When a tracker entry starts to wait for its copy-write's report. The bench repeats copy-read reports only while
+  the copy-write waits for its slot, and the RTL takes one that arrives once the copy-write is in the command
+  buffer as the write report.
+- Which idle tracker entry a copy-read takes when an entry was freed shortly before, or while the copy-read waited
+  in the command buffer. Only the steps of ``+test=errors`` check the lowest idle entry exactly.
 - Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
   ``FINISHED``.
 - A request in flight during a range write may be decoded with the range registers before or after it, within the
@@ -310,7 +355,10 @@ The bench accepts either outcome in these cases.
   until the write completes if its copy completed before that.
 - A ``MIG_CTRL`` write that sets ``pause`` near the last injection of a region (``+test=pause_walk``) may land before
   it, and the walk then pauses at line 32,767, or in its cycle or after it, and the line is injected and the walker
-  enters DRAIN. The bench cannot see in which ``clk`` cycle the write takes effect, nor the injection.
+  enters DRAIN. The bench cannot see in which ``clk`` cycle the write takes effect, nor the injection. The RTL's
+  assertions check the cycle in which every ``MIG_CTRL`` write is loaded (see Results).
+- An abort timed into DONE (``+test=open_writes``) shows at the ports only as ``MIG_DONE`` clear or set, which an
+  abort in the last DRAIN cycle or after DONE also gives. The assertions judge DONE itself.
 
 The bench also takes these readings, which a different design could dispute.
 
@@ -570,17 +618,13 @@ review V3), and the survivor that sat in entry 2 went with them.
 Not covered
 -----------
 
-- An abort in DONE, which lasts one cycle. ``+test=open_writes`` aborts with the ports open in CLEAR, WALK and
-  DRAIN.
-- A range write while a request to the range is held (a held request keeps its first decode, which the range rule
-  accepts but does not single out), and the order in which the two ports see range writes against each other.
 - Mode ``shift`` and the scan chains.
-- A request that is both an opcode error and a decode error.
-- A scheduler that reports one copy command twice, which Megapode-RMP interface does not define.
-- The migration pause: ``pause`` set in DONE (one cycle), and a walk paused in DRAIN that reaches WALK of a next
-  region (``+test=pause`` walks one region, so the pause set in DRAIN is checked only to let the walker finish
-  DRAIN and reach FINISHED; CLEAR to WALK with ``pause`` set is checked in the first region). The exact ``clk`` cycle
-  in which a ``MIG_CTRL`` write takes effect cannot be seen at the ports: ``+pause_offset`` = 9 puts the write in
-  the cycle of the last injection only by the sweep described in the bench's notes (``tb/README.rst`` of the patched
-  copy). A ``MIG_CTRL`` write in flight at ``rst_n`` or ``presetn`` while paused, and ``enable`` written to 1 during
-  ABORT with another channel (design review, finding P4), are not tested.
+- The cases that the RTL's assertions judge (an abort in DONE, ``pause`` in DONE, the cycle in which a ``MIG_CTRL``
+  write is loaded) on the netlist: the assertions run in RTL simulation only, and the ports cannot tell these
+  cycles apart. A ``pause`` first set by a write that lands in DONE of a region other than the last is not reached.
+  ``+done_offset`` places writes in DONE only at 833.33 ps, and its sweep must be repeated after a change of
+  pipeline or crossing latency.
+- A repeated copy-read report while its copy-write sits in the command buffer, and grants one or two cycles before
+  a command at a full pool (see Where the specification leaves a choice).
+- The effect of the ``presetn`` beats to a credit-starved partition (``+test=reset_apb``), and a ``MIG_CTRL`` write
+  repeated with its own value, which the ports cannot tell from one write.
