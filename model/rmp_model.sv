@@ -305,6 +305,8 @@ package rmp_model;
     logic [1:0]  insert;
     int          g;
     int          w;
+    // A fixed array rather than a queue, which every clocked process that inlines this function would build
+    // at each edge.
     int          ways [4];
     int          way_count;
     int          way;
