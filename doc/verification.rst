@@ -158,22 +158,22 @@ given.
        command leaves while the block is closed, and every channel takes commands again after software opens it.
    * - ``+test=reset_apb``
      - ``presetn`` alone during a configuration data beat and during traffic, then during idle, then from 1 to 6
-       ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and during a beat that follows
-       a ``rst_n``. Then, under traffic and a walk, ``presetn`` reaching the slave from one edge before the
-       ``psel`` sample to one edge after ``apb_pready`` of a ``MIG_CTRL`` write while walking, one while paused and
-       a ``MIG_LAST`` read. Then ``enable`` written in ABORT with channel 3 and rank 2 while 4 copies of channel 1
-       are held. Last, ``rst_n`` alone, 8 and 30 cycles low: a ``MIG_LAST`` read cut with the entry into reset
-       stepped one ``clk`` cycle at a time up to two cycles past the acknowledge sample and once in each ``pclk``
-       stage, and ``MIG_CTRL`` writes while walking and while paused cut in each phase of the access.
-     - A beat cut by ``presetn`` takes effect once if the slave sampled its ``psel`` and not at all otherwise
-       (three probe requests tell which). A cut access gives no ``apb_pready`` once the slave is in reset, commands
-       keep flowing, and the first access after the release completes and reads the written value only if ``psel``
-       was sampled. In ABORT the walker keeps the held copies outstanding, sends no copy-read on channel 3, and
-       starts the new walk from line 0 once they complete. An access cut by ``rst_n`` gives one ``apb_pready``, none
-       in reset unless it comes within two ``pclk`` periods of the entry. It then took effect before the reset and
-       was cleared, and otherwise took effect once in the fresh block, where one walk starts (paused if ``pause``
-       was written), with its ``apb_pready`` at the time the 32-cycle hold-off of the crossing gives. Every step
-       prints its outcome.
+       ``pclk`` cycles into beats to a partition whose scheduler withholds credits, and during a beat that follows a
+       ``rst_n``. Under traffic and a walk, ``MIG_CTRL`` writes and ``MIG_LAST`` reads cut by ``presetn`` entering
+       the slave from one ``pclk`` edge before the ``psel`` sample to one after ``apb_pready``, and ``enable``
+       written in ABORT with channel 3 and rank 2 while 4 copies of channel 1 are held. Then ``MIG_LAST`` reads and
+       ``MIG_CTRL`` writes (while walking and while paused) cut by ``rst_n`` of 8 and 30 cycles, the entry stepped
+       one ``clk`` cycle at a time across the access, and four accesses whose ``psel`` rises during a 24-cycle
+       ``rst_n`` or just after an 8-cycle one, each placed so that the acknowledge falls just before or just after
+       a ``pclk`` edge.
+     - Both resets act at the third rising edge of their clock after the pin. An access cut by ``presetn`` takes
+       effect once if the slave sampled its ``psel`` before it entered reset and not at all otherwise, and gives
+       ``apb_pready`` only before that entry, while commands keep flowing. In ABORT the walker keeps the held copies
+       outstanding, sends no copy-read on channel 3, and starts the new walk from line 0 once they complete. An
+       access cut by ``rst_n`` took effect before the reset exactly when ``pclk`` sampled its acknowledge before the
+       entry, and is then not run again. Any other access takes effect once after the reset (one walk starts,
+       paused if ``pause`` was written), and its ``apb_pready`` comes at the third ``pclk`` edge after an
+       acknowledge 32 cycles plus the access's own cycles after the exit edge. Every step prints its outcome.
    * - ``+test=starved``
      - Channel 2 takes 65% of the traffic from both ports at full rate while its scheduler grants at most one credit
        every two cycles and pauses for 450 cycles (400 ns) in every 3,000. A walk of rank 3 of channel 2 runs, and
@@ -380,6 +380,83 @@ The bench also takes these readings, which a different design could dispute.
 
 Results
 -------
+
+Release 2.1: all twelve runs pass on the RTL with the APB crossing's hold-off in Verilator (``tb/run.sh``, 54 s at a
+load average near 10, run bench-21a) and in the project's four-state simulator (``make sim-four-state``, 70 s). Sign-off's
+bench check timed them at 58 s at the top and 56 s at the partition (run ci-21a, both levels side by side on 14
+cores), over its 40 s guide. The twelve runs spend most of their time in the design itself: every clock edge
+re-evaluates about 560 gated-clock triggers, and an idle bench costs 34 us per cycle, about 26 s over the runs. The
+scoreboard's clocked process used to build 15 queues at every edge, because the simulator constructs the locals of
+all inlined functions there. It now uses shared lists and keeps copies in flight by tracker entry, and the test
+ports are tied to constants, which cut the instructions of release 2.0's runs from 93.1e9 to 83.0e9 with unchanged
+logs and figures. The new steps then added about 120,000 cycles.
+
+``+test=reset_apb`` and ``+test=reset_clk`` failed on the RTL of release 2.0: after an ``rst_n`` of 8 or 12 cycles
+an access whose acknowledge ``pclk`` had sampled ran a second time in the fresh block (first error
+``reset_clk: 00c reads 0000007e after a write across rst_n, expected 00000000``). The crossing now holds off requests
+for 32 cycles after the reset (Megapode-RMP design review, W1). ``+test=reset_apb`` times 40 accesses that wait out
+``rst_n``, each at the ``pclk`` edge that the hold-off gives. The access time (2 ``clk`` cycles) cannot be seen at the
+ports at the specified periods, so the run measures it with ``clk`` slowed to 10.746 ns for three accesses. Copies
+of the crossing with a hold-off of 16, 31, 33 and 48 cycles fail the run, and a copy without it fails its 8-cycle
+steps.
+
+The walker and the register block carry assertions that the ports cannot replace. DONE with ``enable`` clear goes
+to ABORT without ``MIG_DONE``. ``pause`` has no effect in DONE and stops the pointer in WALK. A ``MIG_CTRL`` write is
+loaded at the edge that ends its access cycle and at no other. A write that takes effect in DONE raises ``MIG_DONE``
+only with ``enable`` set on region ``MIG_LAST``. Each assertion failed on an altered copy of the RTL. A sweep of
+``+done_offset`` from 0 to 32 at 833.33 ps put the write after DONE up to 21, in DONE at 22 and in DRAIN from 23 on,
+and 22 is the default. With these steps the sign-off coverage of ``rmp_top`` reaches 904 of 904 lines and 400 of
+401 branches (run ci-21a), and the abort from DONE is reached. The branch missed at both levels is the hold of an
+aged table write that is not granted (``rtl/chan_addr_map.sv`` line 128), which needs an aged copy-write to take the
+address-map slot in the same cycle. No run makes that coincidence.
+
+The new steps were seen to fail on these altered copies of the RTL, one change at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - First complaint
+   * - APB crossing without the hold-off, or with 16, 31, 33 or 48 cycles
+     - ``+test=reset_apb``
+     - ``apb_pready`` time after the reset, or a write whose acknowledge was sampled standing after an 8-cycle
+       ``rst_n``
+   * - Grant in the cycle of a command at 64 dropped
+     - ``+test=errors``
+     - 63 commands sent, expected 64
+   * - A new copy takes the highest idle tracker entry
+     - ``+test=errors``
+     - line 0 has no copy-read waiting in tracker entry 0
+   * - READ to WRITE_WAIT move lost, one entry or all
+     - ``+test=errors``
+     - 49 copy-writes for 48 copies
+   * - Channel and rank of ``MIG_CTRL`` taken in ABORT
+     - ``+test=reset_apb``
+     - the new walk never starts
+   * - ABORT left as soon as ``enable`` is written
+     - ``+test=reset_apb``
+     - ``MIG_STATE`` not ABORT with 4 outstanding, copy-reads on channel 3
+   * - DONE with ``enable`` clear goes to IDLE, or raises ``MIG_DONE``
+     - ``+test=open_writes``
+     - walker assertion
+   * - ``MIG_CTRL`` loaded one cycle late
+     - ``+test=migration``
+     - both load assertions
+   * - Injection ignores ``pause`` outside region 0
+     - ``+test=migration``
+     - walker assertion, then a copy-read of region 1 while paused
+   * - Replays dropped while their range is invalid
+     - ``+test=migration``
+     - parked requests without a command
+   * - Decode error masked by an opcode error
+     - ``+test=open_writes``
+     - ``STATUS`` after a request with both faults
+   * - Port 1's decode sees ``RANGE_CTRL`` one cycle late
+     - ``+test=open_writes``
+     - requests of both ports taken at one edge saw different range states
+
+Release 2.0 and before:
 
 All twelve runs pass against the RTL with the walker's two-group window and the 2-entry word buffer in Verilator
 (``tb/run.sh``). Together they took 29 to 34 s on a machine with 15 cores at load averages from 3 to 20, after

@@ -773,8 +773,34 @@ and macros aside) and the core's area.
      - block 130.5 mW (rel9's sign-off power, TT)
      - ``ir`` PASS with half the bumps: 1.52% VDD, 1.94% VSS
      -
+   * - base-21
+     - sign-off's ``bench``, ``coverage`` and ``mutants`` of both levels at 833.33 ps on the bench and RTL of release 2.0
+     -
+     -
+     -
+     -
+     - top 28 of 30 and 18 of 20 mutants, partition 29 of 30 and 19 of 20
+     -
+   * - holdoff-t1
+     - the top built again from the RTL with the APB hold-off, with release 2.0's partitions; sign-off's ``slack``,
+       ``clocks``, ``electrical`` and ``crossings`` of ``rmp_top_1200`` and flat timing on it
+     - top +36.2 (sign-off), flat +22.5
+     - 0
+     - top +6.6 (sign-off); flat +10.4 at SS, +6.1 at FF
+     -
+     - worst bus transition 158.4 ps
+     - top 28,739 cells, 6,233.4 at synthesis
+   * - ci-21a
+     - CI dry run of commit ``c50ccb2`` from a clean clone, empty ``HOME``: function checks of both levels with the
+       release 2.1 bench, ``make sim`` and the rest of CI
+     -
+     -
+     -
+     -
+     - top 28 of 30 and 20 of 20 mutants, partition 29 of 30 and 20 of 20; bench 58 and 56 s
+     -
 
-The latest run is handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
+The latest runs are ci-21a, holdoff-t1 and base-21 (record ``verification-2-1.rst``), after handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
 view self-test failed, after grade-c1 to grade-c3,
 which lay the top out against a compact partition abstract (record ``grade-c.rst``), after rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
 ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
@@ -792,7 +818,7 @@ Records: ``chan-outline.rst``, ``chan-early.rst``, ``chan-route.rst``, ``reset-b
 ``flat-timing-bad-input.rst``, ``tb-cases.rst``, ``handoff-views.rst``, ``top-power-grid.rst``,
 ``top-clock-balance.rst``, ``partition-south-pins.rst``, ``release-1.rst``, ``eco-pause.rst``, ``release-1-2.rst``,
 ``grade-base.rst``, ``grade-b1.rst``, ``grade-b4.rst`` (runs grade-b2 to grade-b4), ``release-2-0.rst`` and
-``grade-c.rst`` (runs grade-c1 to grade-c3) and ``handoff-2-1.rst``.
+``grade-c.rst`` (runs grade-c1 to grade-c3), ``handoff-2-1.rst`` and ``verification-2-1.rst``.
 
 The picture ``rmp_top_routed.png`` is of run grade-c3; drawn again from rel9's layout (``make pictures-routed``) it
 is the same, byte for byte, as is

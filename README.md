@@ -7,7 +7,7 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level of release 2.0 at 833.33 ps (run grade-c3, drawn again unchanged from the release run rel9): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level at 833.33 ps with the APB hold-off of release 2.1 (run holdoff-t1, placed and routed again from the changed netlist with the partitions of release 2.0): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
 **Status: release 2.0, the 1.2 GHz speed grade, is signed off at 1.2 GHz and at 1.125 GHz on both levels.** The
 release run rel9 (`make signoff` from a clean clone of commit `cac190e`, record `runs/release-2-0.rst`) gave SIGNOFF
@@ -15,6 +15,13 @@ PASS on `rmp_chan_1200`, `rmp_top_1200`, `rmp_chan` and `rmp_top`, every own che
 ps, and `signoff run --release` gave SIGNOFF PASS on all four as well. Both grades are one layout, built from the RTL
 at 833.33 ps; the SDC's period sets the grade. The migration pause, added to release 1.1's top by ECO in release 1.2 (commit `803bdc7`),
 is part of `rtl/`.
+
+**Release 2.1 is in preparation on the main branch and is not signed off yet.** Its bench checks every case of the
+interface that release 2.0's bench accepted either way or left out, and one of its new runs found an RTL fault in the
+APB crossing at `rst_n` (design review W1), fixed in commit `5a5b57d`. The top was built again with the fix (run
+holdoff-t1, record `runs/verification-2-1.rst`): sign-off's `slack`, `clocks`, `electrical` and `crossings` of
+`rmp_top_1200` pass on it, as does `make check-flat-timing`, but the release run of both grades on that build has
+not been made. The figures below are release 2.0's.
 
 ## Targets and results
 
@@ -47,11 +54,15 @@ layout, simulation and equivalence tools, their versions and the steps each one 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that run on every landing (function checks with coverage and mutants of both levels, the partition through placement with equivalence, early sign-off of both levels, the floorplan check, the four-state reset simulation) |
+| `make ci` | The test command: the checks that run on every landing (function checks with coverage and mutants of both levels, the bench's runs as `make sim` gives them, the partition through placement with equivalence, early sign-off of both levels, the floorplan check, the four-state reset simulation) |
 | `make signoff` | Both levels from a clean checkout to GDS, sign-off of both, then the project's own checks (outside CI) |
 | `make handoff` | The chip's views of both finished levels under `build/handoff/`: GDS, abstract, Liberty of mode `func` at SS, TT and FF and of mode `shift` at SS and FF (the top's from flat timing of both levels), netlist, SPEF and a stand-alone SDC of each mode and corner |
 | `make check-clock-pin-slew` | The transition at each partition's clock pin of the finished top at SS and FF, against the partition views' tables |
-| `make sim` | The testbench's runs in the simulator |
+| `make sim` | The testbench's twelve runs in the simulator at 833.33 ps (`PERIOD_NS=0.88889` for the 1.125 GHz part) |
+| `make sim-four-state` | The same runs in the project's four-state simulator |
+| `make sim-long` | The long walk of 65 regions, outside the sign-off runs |
+| `scripts/release.sh NAME COMMIT` | A whole release run of a commit from a clean clone, with every step's status in a log folder |
+| `make ir-half-bumps`, `make report-drc-windows` | The top's drop with half the bumps, and the count of the windows that sign-off's drc draws judged |
 | `make model` | The migration ordering models (outside CI, about four minutes) |
 | `make place-chan`, `make place-top` | Synthesis and placement of a level |
 | `make cts-chan`, `make route-chan`, `make route-top` | Later layout stages |
@@ -97,10 +108,11 @@ Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the c
   islands' M5 straps join the M8 mesh by stacked vias across the band.
 - With half the bumps the top's drop at 1.2 GHz is 1.52% on VDD and 1.94% on VSS against its 2%, at 130.5 mW
   (`make ir-half-bumps`, run handoff-2-1). The 1.125 GHz part was not run with half the bumps.
-- Of the pause, the bench does not test a pause set in DONE, a pause set in DRAIN that reaches the WALK of a next
-  region, a `MIG_CTRL` write in flight at a reset, or `enable` set again during ABORT with another channel; it
-  cannot see the exact cycle in which a write takes effect (Megapode-RMP verification, Not covered). The bench's
-  runs take 42 s, over sign-off's 40 s guide, which slows gate-level simulation and mutants.
+- The bench's runs took 56 to 58 s in sign-off's bench check on a loaded machine (run ci-21a), over sign-off's 40 s
+  guide, which slows gate-level simulation and mutants. The runs gained about 120,000 cycles of new steps, and the
+  bench's own speed-up (a scoreboard without per-cycle queues) did not make up for them.
+- The cycles that the ports cannot show (an abort in DONE, `pause` in DONE, the edge at which `MIG_CTRL` is loaded)
+  are judged by assertions in the RTL, which run in RTL simulation only (Megapode-RMP verification, Not covered).
 - The partition's cell count is far below the statement of work's estimate, with the copy tracker at its largest
   allowed size. Nothing was padded.
 - The SRAMs have typical-only models, so their timing carries a doubled derate and figures that rest on them are
@@ -168,7 +180,10 @@ end-of-line keep-out markers at four south pins of each partition. Release 1.1 m
 
 The RTL was frozen at commit `ab44237`. One change followed, with its reason in its commit and in the run record
 Range writes, open aborts and the word buffer: the bitmap word buffer of `top_bitmap` went from four entries to the two that the copy window
-allows, because no legal sequence used the other two (commit `f96cf40`). An RTL change needs a reason from a report,
+allows, because no legal sequence used the other two (commit `f96cf40`). For release 2.1 the APB crossing's `clk`
+side takes no request in its first 32 cycles out of `rst_n` (commit `5a5b57d`), because `+test=reset_apb` and
+`+test=reset_clk` showed an access run a second time after a short reset (design review W1). Assertions were added
+to `top_walker` and `top_config`, which synthesis leaves out. An RTL change needs a reason from a report,
 a review or a failing test, named in its commit message and its run record. The functional change of release 1.2,
 the migration pause, was made as the ECO patch `eco/pause/rtl.patch` of commit `803bdc7`, reviewed against the
 interface before it was written (design review, Release 1.2 review), and is taken into `rtl/` for release 2.0.
