@@ -61,7 +61,7 @@ echo "mutant_equiv: $name: reference of the original $top"
 gatesyn ref --top "$top" $lib_args -o "$work/check/in/golden.v" $golden_files > "$work/golden_ref.log" 2>&1
 echo "mutant_equiv: $name: netlist of the mutant"
 # shellcheck disable=SC2086
-gatesyn --top "$top" $lib_args --same-polarity --threads 4 -o "$work/check/in/mutant.v" $mutant_files \
+gatesyn --top "$top" $lib_args --same-polarity --registers keep --threads 4 -o "$work/check/in/mutant.v" $mutant_files \
   > "$work/mutant_synth.log" 2>&1
 grep -E "PROOF-001|FLOW-040" "$work/mutant_synth.log" | sed 's/^/  /' || true
 # shellcheck disable=SC2086
