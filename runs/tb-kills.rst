@@ -1,13 +1,13 @@
 Mutant survivors, the long walk and the pause mutants
 =====================================================
 
-Runs made: the sign-off draws ``base_rmp_top_1200`` and ``base_rmp_chan_1200`` (``signoff run
-signoff/LEVEL.toml --only bench,coverage,mutants -j 7``, the bench before this work), ``tb/run.sh`` (all twelve
-runs, before and after the work), ``make sim-long`` on the RTL and on two altered copies, sixteen altered copies of
-the RTL with the twelve runs each in a scratch build (``build/hand``, not committed), a probe bench with duplicate
-copy-read reports built against the draws' own mutated netlists (``build/probe``, not committed), the proofs of
-``make mutant-proofs``, ``mutant-proofs-selftest`` and ``mutant-proofs-open``, and the draws ``mut_top`` and
-``mut_chan`` with the final bench (``-j 4``).
+Runs made: the sign-off draws ``base_rmp_top_1200`` and ``base_rmp_chan_1200`` (``signoff run signoff/LEVEL.toml
+--only bench,coverage,mutants -j 7``, the bench before this work), ``tb/run.sh`` (all twelve runs, before and after
+the work), ``make sim-long`` on the RTL and on two altered copies, fifteen changes in one scratch copy of the RTL
+with the twelve runs each, and the copy without a change (a scratch build in ``build/hand``, not committed), a probe
+bench with duplicate copy-read reports built against the draws' own mutated netlists (``build/probe``, not
+committed), the proofs of ``make mutant-proofs``, ``mutant-proofs-selftest`` and ``mutant-proofs-open``, and the
+draws ``mut_top`` and ``mut_chan`` with the final bench (``-j 4``).
 
 Survivors
 ---------
