@@ -638,41 +638,36 @@ of 296 lines and 126 of 127 branches, missing only the ``test_mode`` bypass.
 Mutants that survive
 --------------------
 
-These survivors of the sign-off check are judged out of reach of any test that keeps the interface rules. None of
-them was proved equivalent by the check itself.
+The draws of run ci-21a (final bench and RTL, default seed) leave three survivors. None is reached by a run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - Why no port shows it
+     - Kill or proof
+   * - ``rmp_chan``
+     - ``u_addr_map.copy_wait_q[1]`` stuck at 0 in the compare with 4 (survivor 24)
+     - Proved equivalent from reset by the equivalence checker (``make mutant-proofs``): the counter stops at 4 and
+       never holds 6. The self-test (bit 2 stuck at 0) is found different.
    * - ``rmp_top``
      - ``u_chan3.u_copy_engine``, the write report of one tracker entry stuck at 0 as the condition that returns the
-       entry to IDLE
-     - The mutant only removes the priority of the write report over a copy-write grant of the same entry in the
-       same cycle. The entry is offered once for each copy, and its write report can only follow that grant, so
-       the two never meet.
+       entry to IDLE (survivor 28)
+     - Open. It only takes away the write report's priority over a copy-write grant of the same entry in the same
+       cycle. A grant needs the entry in WRITE_WAIT and a write report needs it in WRITE, and a probe that sends
+       every copy-read report twice did not reach it. The proof on the copy tracker ended undecided after 622 s and
+       1,085 s (``make mutant-proofs-open``).
    * - ``rmp_top``
-     - ``u_chan1.u_copy_engine``, the move of one entry from READ to WRITE_WAIT on its read report (listed as
-       ``rst_n`` stuck at 0)
-     - The copy-write is still queued and offered, and the entry moves to WRITE at its grant. Only a second report
-       of the same copy-read, which a scheduler that keeps the protocol never sends, would find the entry in the
-       wrong state.
-   * - ``rmp_top``
-     - Reset value of the registered request-bus credit of channel 0 inverted
-     - The extra credit seen in the first cycle after reset is dropped when the partition returns its 8, because
-       the pool saturates at 8 and nothing is launched before software opens the ports.
-   * - ``rmp_chan``
-     - ``u_copy_engine``, the same READ to WRITE_WAIT move of one entry (``read_done`` stuck at 0)
-     - As for the top.
-   * - ``rmp_chan``
-     - ``u_addr_map.copy_wait_q[1]`` stuck at 0 in the compare with 4
-     - The counter stops at 4, so the compare differs only at 6, which the counter never holds.
-   * - ``rmp_chan``
-     - ``u_copy_engine.g_entry[38].line_q[21]`` stuck at 0 (drawn only in the run with the previous bench)
-     - This is bit 6 of the region, set only in regions 64 and above. A walk reaches region 64 after 64 times
-       32,768 copies, about 4 million cycles, far beyond the time allowed for the runs.
+     - Reset value of the registered request-bus credit of channel 0 inverted (survivor 17)
+     - Open. The extra credit is absorbed when the partition returns its 8, and nothing reaches channel 0 before
+       three register writes. Proofs of the whole top ended undecided after up to 1,541 s.
+
+The READ to WRITE_WAIT move of release 2.0's list is killed by the repeated copy reports of ``+test=errors``.
+Tracker line bit 21 (region 64 and above) is killed by ``+test=region_walk`` (``make sim-long``, 4.28 million
+cycles, 238 s), which is not a sign-off run: entry 38 with the bit stuck at 0 fails it at cycle 4,215,693. The
+fourteen altered copies of earlier lists were tried again on this bench (run record Mutant kills): all are caught,
+among them the lost bitmap lookup, ``sch_ready`` out of the send condition and the eleven pause mutants, but for the
+tracker entry that keeps READ until its copy-write grant, which only a repeated report catches.
 
 Word buffer overflow
 --------------------

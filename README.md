@@ -111,6 +111,9 @@ Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the c
 - The bench's runs took 56 to 58 s in sign-off's bench check on a loaded machine (run ci-21a), over sign-off's 40 s
   guide, which slows gate-level simulation and mutants. The runs gained about 120,000 cycles of new steps, and the
   bench's own speed-up (a scoreboard without per-cycle queues) did not make up for them.
+- Two mutant survivors of the top stay without a kill or a proof: a copy tracker entry's write report priority and
+  the reset value of channel 0's request-bus credit; their equivalence proofs ended undecided (Megapode-RMP
+  verification, Mutants that survive).
 - The cycles that the ports cannot show (an abort in DONE, `pause` in DONE, the edge at which `MIG_CTRL` is loaded)
   are judged by assertions in the RTL, which run in RTL simulation only (Megapode-RMP verification, Not covered).
 - The partition's cell count is far below the statement of work's estimate, with the copy tracker at its largest
