@@ -665,7 +665,7 @@ The draws of run ci-21a (final bench and RTL, default seed) leave three survivor
 The READ to WRITE_WAIT move of release 2.0's list is killed by the repeated copy reports of ``+test=errors``.
 Tracker line bit 21 (region 64 and above) is killed by ``+test=region_walk`` (``make sim-long``, 4.28 million
 cycles, 238 s), which is not a sign-off run: entry 38 with the bit stuck at 0 fails it at cycle 4,215,693. The
-fourteen altered copies of earlier lists were tried again on this bench (run record Mutant kills): all are caught,
+fourteen altered copies of earlier lists were tried again on this bench (run record Mutant survivors, the long walk and the pause mutants): all are caught,
 among them the lost bitmap lookup, ``sch_ready`` out of the send condition and the eleven pause mutants, but for the
 tracker entry that keeps READ until its copy-write grant, which only a repeated report catches.
 
