@@ -15,6 +15,9 @@ module chan_copy_engine
   input  logic                     sch_crd_fail,
   input  logic [COPY_ID_WIDTH-1:0] sch_crd_id,
 
+  input  logic                     sent_valid,
+  input  logic [COPY_ID_WIDTH-1:0] sent_entry,
+
   output logic                     copy_write_valid,
   output logic [COPY_ID_WIDTH-1:0] copy_write_entry,
   output logic [30:0]              copy_write_line,
@@ -50,6 +53,10 @@ module chan_copy_engine
   logic [30:0]              offer_line_q;
   logic                     offer_poison_q;
 
+  logic [ENTRIES-1:0]       waiting_q;
+  logic                     sent_q;
+  logic [COPY_ID_WIDTH-1:0] sent_entry_q;
+
   logic                     report_q;
   logic                     report_fail_q;
   logic [COPY_ID_WIDTH-1:0] report_id_q;
@@ -58,6 +65,7 @@ module chan_copy_engine
   logic [INDEX_WIDTH-1:0]   report_index;
   logic                     report_known;
   entry_state_t             report_state;
+  logic                     report_waiting;
   logic                     read_done;
   logic                     write_done;
   logic [INDEX_WIDTH-1:0]   head_index;
@@ -93,24 +101,52 @@ module chan_copy_engine
     report_id_q <= sch_crd_id;
   end
 
-  // A report on an idle or unknown entry is a scheduler fault and is dropped.
+  // An entry waits for its report from the cycle after its command is on sch_cmd_valid. The report is judged one
+  // cycle after the scheduler gives it, so the command seen on the port is registered once more before it counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= sent_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_entry_q <= sent_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!rst_n) begin
+        waiting_q[entry] <= 1'b0;
+      end else if (sent_q && sent_entry_q == COPY_ID_WIDTH'(entry)) begin
+        waiting_q[entry] <= 1'b1;
+      end else if ((read_done || write_done) && report_index == INDEX_WIDTH'(entry)) begin
+        waiting_q[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // A report on an idle, unsent or unknown entry is a scheduler fault and is dropped.
   assign report_index = report_id_q[INDEX_WIDTH-1:0];
   assign report_known = report_q && 32'(report_id_q) < 32'(ENTRIES);
   // Select by comparison, so that an index past the last entry reads a defined value.
   always_comb begin
     report_state = IDLE;
+    report_waiting = 1'b0;
     report_poison = 1'b0;
     report_line = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (report_index == INDEX_WIDTH'(entry)) begin
         report_state = state_q[entry];
+        report_waiting = waiting_q[entry];
         report_poison = poison_q[entry];
         report_line = line[entry][14:0];
       end
     end
   end
-  assign read_done = report_known && report_state == READ;
-  assign write_done = report_known && report_state == WRITE;
+  assign read_done = report_known && report_waiting && report_state == READ;
+  assign write_done = report_known && report_waiting && report_state == WRITE;
 
   // entry state
   always_ff @(posedge clk) begin

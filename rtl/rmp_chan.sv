@@ -214,6 +214,9 @@ module rmp_chan
     .sch_crd_copy(sch_crd_copy),
     .sch_crd_fail(sch_crd_fail),
     .sch_crd_id(sch_crd_id),
+    // copy commands on the port: op bit 1, tracker entry in tag bits 5:0
+    .sent_valid(sch_cmd_valid && sch_cmd[1]),
+    .sent_entry(sch_cmd[36 +: COPY_ID_WIDTH]),
     .copy_write_valid(copy_write_valid),
     .copy_write_entry(copy_write_entry),
     .copy_write_line(copy_write_line),

@@ -152,7 +152,7 @@ module top_bitmap (
         if (wb_phase_q[b] == WB_WRITE) begin
           bank_address[b] = buf_word_q[wb_entry_q[b]];
           bank_write_data[b] = wb_word_q[b] | buf_mask_q[wb_entry_q[b]]
-                               | (merge_match[wb_entry_q[b]] ? merge_mask : 64'd0);
+                               | ((merge_valid && merge_match[wb_entry_q[b]]) ? merge_mask : 64'd0);
         end else begin
           bank_address[b] = buf_word_q[candidate_entry[b]];
         end

@@ -206,7 +206,7 @@ module top_migrate (
     for (int l = 0; l < 2; l++) begin
       spare[l] = 1'b0;
       migrate_hold[l] = 1'b0;
-      if (t5_mig_hit_q[l] && ((t5_state_q == S_FINISHED) || t5_region_below_q[l])) begin
+      if (t5_mig_hit_q[l] && (t5_region_below_q[l] || (t5_region_equal_q[l] && (t5_state_q == S_FINISHED)))) begin
         spare[l] = 1'b1;
       end else if (t5_mig_hit_q[l] && t5_region_equal_q[l] && (t5_state_q == S_DONE)) begin
         spare[l] = 1'b1;
