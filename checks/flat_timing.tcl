@@ -239,6 +239,29 @@ if {$all_clk ne "" && $top_clk ne ""} {
 }
 close $insertion_file
 
+# hold of the clk-timed ports against the route stage's margin
+# The top's route stage repairs these ports' hold with this much more than the SDC asks (flow/rmp_top/port_hold.tcl),
+# for the reconvergence credit that the chip's timing may not give, so flat timing must show it.
+if {$mode eq "func"} {
+  source flow/rmp_top/settings.tcl
+  source flow/rmp_top/clk_ports.tcl
+  foreach {group direction ports} [list outputs -to $clk_outputs inputs -from $clk_inputs] {
+    set paths [find_timing_paths $direction $ports -path_delay min -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      fail "no hold path $direction the clk-timed $group"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set port [get_full_name [get_property $path [expr {$group eq "outputs" ? "endpoint" : "startpoint"}]]]
+    puts [format "flat timing: port hold %s %s %.1f ps against a margin of %g ps (%s)" $corner $group $slack \
+      $port_hold_margin $port]
+    if {$slack < $port_hold_margin} {
+      fail [format "%s %s have %.1f ps of hold, under the margin of %g ps" $group $port $slack $port_hold_margin]
+    }
+  }
+}
+
 if {[llength $failures]} {
   puts "flat timing: rmp_top $mode $corner FAIL"
   exit 1
