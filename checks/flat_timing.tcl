@@ -239,9 +239,10 @@ if {$all_clk ne "" && $top_clk ne ""} {
 }
 close $insertion_file
 
-# hold of the clk-timed ports against the route stage's margin
-# The top's route stage repairs these ports' hold with this much more than the SDC asks (flow/rmp_top/port_hold.tcl),
-# for the reconvergence credit that the chip's timing may not give, so flat timing must show it.
+# hold of the clk-timed ports
+# The top's route stage repairs their hold with a margin more than the SDC asks (flow/rmp_top/port_hold.tcl), for the
+# reconvergence credit that its own timing gives and the chip's does not. Flat timing gives none, so what is left of
+# the margin shows here, and a port must not miss.
 if {$mode eq "func"} {
   source flow/rmp_top/settings.tcl
   source flow/rmp_top/clk_ports.tcl
@@ -254,11 +255,9 @@ if {$mode eq "func"} {
     set path [lindex $paths 0]
     set slack [get_property $path slack]
     set port [get_full_name [get_property $path [expr {$group eq "outputs" ? "endpoint" : "startpoint"}]]]
-    puts [format "flat timing: port hold %s %s %.1f ps against a margin of %g ps (%s)" $corner $group $slack \
-      $port_hold_margin $port]
-    if {$slack < $port_hold_margin} {
-      fail [format "%s %s have %.1f ps of hold, under the margin of %g ps" $group $port $slack $port_hold_margin]
-    }
+    puts [format "flat timing: port hold %s %s %.1f ps, repaired at the route stage with %g ps more (%s)" $corner \
+      $group $slack $port_hold_margin $port]
+    if {$slack < 0} { fail [format "%s %s miss hold by %.1f ps" $group $port [expr {-$slack}]] }
   }
 }
 

@@ -31,13 +31,15 @@ set outside [at_mean_arrival clk]
 set apb_side [at_mean_arrival pclk]
 
 # ingress ports
-set_input_delay {*}$outside -max 470 [get_ports {ing0_valid ing1_valid ing0_req* ing1_req*}]
+set ingress_input_budget 470
+set_input_delay {*}$outside -max $ingress_input_budget [get_ports {ing0_valid ing1_valid ing0_req* ing1_req*}]
 set_input_delay {*}$outside -min 0 [get_ports {ing0_valid ing1_valid ing0_req* ing1_req*}]
 set_output_delay {*}$outside -max 450 [get_ports {ing0_ready ing1_ready ing0_credit ing1_credit}]
 set_output_delay {*}$outside -min 0 [get_ports {ing0_ready ing1_ready ing0_credit ing1_credit}]
 
 # schedulers
-set_input_delay {*}$outside -max 360 [get_ports {sch*_crd_*}]
+set scheduler_input_budget 360
+set_input_delay {*}$outside -max $scheduler_input_budget [get_ports {sch*_crd_*}]
 set_input_delay {*}$outside -min 0 [get_ports {sch*_crd_*}]
 set_output_delay {*}$outside -max 330 [get_ports {sch*_ready sch*_cmd_valid sch*_cmd*}]
 set_output_delay {*}$outside -min 0 [get_ports {sch*_ready sch*_cmd_valid sch*_cmd*}]
@@ -53,7 +55,8 @@ set clk_chains {}
 for {set bit 0} {$bit < 21} {incr bit} { if {$bit != 4} { lappend clk_chains $bit } }
 set clk_scan_in [get_ports [lmap bit $clk_chains {string cat scan_in\[ $bit \]}]]
 set clk_scan_out [get_ports [lmap bit $clk_chains {string cat scan_out\[ $bit \]}]]
-set_input_delay {*}$outside -max 300 $clk_scan_in
+set scan_input_budget 300
+set_input_delay {*}$outside -max $scan_input_budget $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
 set_output_delay {*}$outside -max 300 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out

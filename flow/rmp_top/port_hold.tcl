@@ -13,5 +13,15 @@ set port_reference [at_mean_arrival clk]
 source flow/rmp_top/clk_ports.tcl
 set_output_delay {*}$port_reference -min [expr {-$port_hold_margin}] -add_delay $clk_outputs
 set_input_delay {*}$port_reference -min [expr {-$port_hold_margin}] -add_delay $clk_inputs
+
+# The partitions' registers also pull the chip's reference later for the inputs' setup, which the top's own timing
+# cannot see either. The budgets are the SDC's.
+set_input_delay {*}$port_reference -max [expr {$ingress_input_budget + $port_setup_margin}] -add_delay \
+  [get_ports {ing0_valid ing1_valid ing0_req* ing1_req*}]
+set_input_delay {*}$port_reference -max [expr {$scheduler_input_budget + $port_setup_margin}] -add_delay \
+  [get_ports {sch*_crd_*}]
+set_input_delay {*}$port_reference -max [expr {$scan_input_budget + $port_setup_margin}] -add_delay \
+  $clk_scan_in
+puts [format "port setup: %d inputs repaired with %g ps more setup margin" [llength $clk_inputs] $port_setup_margin]
 puts [format "port hold: %d outputs and %d inputs repaired with %g ps more hold margin" [llength $clk_outputs] \
   [llength $clk_inputs] $port_hold_margin]

@@ -114,6 +114,10 @@ set route_hold_margin 10
 # the ports' hold is repaired with this much more (flow/rmp_top/port_hold.tcl): 30.7 ps of reconvergence credit that
 # the chip's timing may not give, and the partitions' pull on the mean clock, about 6 ps at SS in run grade-b2
 set port_hold_margin 40
+# and the inputs' setup with this much more: the chip times them from the register nearest the mean of all
+# registers, which shares no clock path with the top's, and flat timing read their setup at SS 25.5 ps worse than the
+# top's own route stage in run b22b
+set port_setup_margin 30
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
