@@ -559,9 +559,11 @@ not by a review. Each row gives the run that showed it.
        timing gives it: ``scan_out[3]`` had +52.3 ps of hold at SS in the top's timing and -5.1 ps in flat timing
        (run grade-b2).
      - high
-     - The route stage repairs the hold of every port timed against ``clk`` with 40 ps more margin
-       (``flow/rmp_top/port_hold.tcl``). Run grade-b4: flat hold +19.8 ps at SS; at FF the worst port hold is +0.8 ps
-       on ``ing1_credit``, which passes with little to spare.
+     - The route stage repairs the hold of every port timed against ``clk`` with 40 ps more margin, by a second,
+       negative minimum delay on each input and output (``flow/rmp_top/port_hold.tcl``), and the inputs' setup with
+       30 ps more, which flat timing reads worse than the top's own timing for the same reason. Run b22c: in flat
+       timing the outputs have +68.9 ps of hold at SS and +27.9 ps at FF, the inputs +109.2 and +56.5 ps, and setup is
+       +3.7 ps at SS.
      - ``make check-flat-timing`` hold at SS and FF
    * - K3
      - The repair after the bus repeaters left a BUFx2 on the 149 um from the west end to ``u_chan3``'s repeater of a

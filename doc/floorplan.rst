@@ -546,8 +546,11 @@ arrival lies nearest the mean of all registers, and when that register lies in a
 gets none of the credit for the top's tree that the top's own timing gives it: in run grade-b2, ``scan_out[3]`` had
 +52.3 ps of hold at SS in the top's timing, 30.7 ps of it credit, and -5.1 ps in flat timing against a register of
 ``u_chan2``. The route stage therefore repairs the hold of every port timed against ``clk`` with 40 ps more margin
-(``flow/rmp_top/port_hold.tcl``: the 30.7 ps of credit and the partitions' pull on the mean), by a second, tighter
-minimum delay on each port that only that stage reads.
+(``flow/rmp_top/port_hold.tcl``: the 30.7 ps of credit and the partitions' pull on the mean), by a second, negative
+minimum delay on each port that only that stage reads. The same lack of shared path costs the inputs setup, which
+flat timing read 25.5 ps worse than the route stage in run b22b, so that stage also repairs the inputs' setup with
+30 ps more, by a second maximum delay over the SDC's budget. In flat timing of run b22c the outputs keep +27.9 ps of
+hold at FF and +68.9 ps at SS.
 
 Port budgets
 ------------
