@@ -47,6 +47,16 @@ module rmp_sch_bfm #(
   longint held_at [longint];
   logic [5:0] held_id [longint];
 
+  // Contents of watched addresses, in the order of the commands: the tag of the last write, the data a copy
+  // carried, or NEVER_WRITTEN plus the address. A copy-read of an address not watched carries UNKNOWN_DATA.
+  localparam longint NEVER_WRITTEN = longint'(1) << 40;
+  localparam longint UNKNOWN_DATA = -1;
+  localparam longint NOT_READ = -2;
+  bit     watch_keys [longint];
+  longint contents [longint];
+  longint copy_data [64];
+  longint read_data [int];
+
   // state
   longint  plain_due [$];
   report_t reports [$];
@@ -93,6 +103,8 @@ module rmp_sch_bfm #(
     crd_copy = 1'b0;
     crd_fail = 1'b0;
     crd_id = '0;
+    foreach (copy_data[e])
+      copy_data[e] = UNKNOWN_DATA;
   end
 
   // Report one credit fault of the design
@@ -134,6 +146,54 @@ module rmp_sch_bfm #(
         return;
       end
     error($sformatf("no held report of entry %0d to release", id));
+  endfunction
+
+  // Stop following the data of every address
+  function automatic void unwatch();
+    watch_keys.delete();
+    contents.delete();
+    read_data.delete();
+    foreach (copy_data[e])
+      copy_data[e] = UNKNOWN_DATA;
+  endfunction
+
+  // Data at a watched address
+  function automatic longint data_at(longint key);
+    if (contents.exists(key))
+      return contents[key];
+    return NEVER_WRITTEN + key;
+  endfunction
+
+  // Data returned to the read with this tag, or NOT_READ
+  function automatic longint read_value(int tag);
+    if (!read_data.exists(tag))
+      return NOT_READ;
+    return read_data[tag];
+  endfunction
+
+  // Describe one data value
+  function automatic string data_text(longint value);
+    if (value == NOT_READ)
+      return "no read of a watched address";
+    if (value == UNKNOWN_DATA)
+      return "data of an address not watched";
+    if (value >= NEVER_WRITTEN)
+      return $sformatf("the old data of address %09h", value - NEVER_WRITTEN);
+    return $sformatf("the data of write %05h", value);
+  endfunction
+
+  // Follow the data of the watched addresses through one command
+  function automatic void track_data(logic [63:0] command);
+    longint key;
+    bit     watched;
+    key = longint'(command[35:2]);
+    watched = watch_keys.exists(key);
+    case (command[1:0])
+      2'd0: if (watched) read_data[int'(command[55:36])] = data_at(key);
+      2'd1: if (watched) contents[key] = longint'(command[55:36]);
+      2'd2: copy_data[command[41:36]] = watched ? data_at(key) : UNKNOWN_DATA;
+      default: if (watched) contents[key] = copy_data[command[41:36]];
+    endcase
   endfunction
 
   // Send a copy report of any identifier now, ahead of the others
@@ -191,6 +251,8 @@ module rmp_sch_bfm #(
       end
 
       // schedule the credit of each command
+      if (cmd_valid && watch_keys.size() > 0)
+        track_data(cmd);
       if (cmd_valid) begin
         if (cmd[1]) begin
           key = longint'(cmd[35:2]);

@@ -797,6 +797,13 @@ module rmp_scoreboard
     return pending[tag].t_taken;
   endfunction
 
+  // Cycle of the command of a request, or -1 while it has none
+  function automatic longint issued_at(int tag);
+    if (!issued.exists(tag))
+      return -1;
+    return issued[tag];
+  endfunction
+
   // Count requests still owed a command
   function automatic int open_requests();
     return pending.size();

@@ -50,6 +50,46 @@
     endcase
   endfunction
 
+  // Follow the data of one address on a channel
+  function automatic void sch_watch(int k, longint key);
+    case (k)
+      0: u_sch0.watch_keys[key] = 1;
+      1: u_sch1.watch_keys[key] = 1;
+      2: u_sch2.watch_keys[key] = 1;
+      default: u_sch3.watch_keys[key] = 1;
+    endcase
+  endfunction
+
+  // Stop following data on a channel
+  function automatic void sch_unwatch(int k);
+    case (k)
+      0: u_sch0.unwatch();
+      1: u_sch1.unwatch();
+      2: u_sch2.unwatch();
+      default: u_sch3.unwatch();
+    endcase
+  endfunction
+
+  // Data a channel holds at a watched address
+  function automatic longint sch_data_at(int k, longint key);
+    case (k)
+      0: return u_sch0.data_at(key);
+      1: return u_sch1.data_at(key);
+      2: return u_sch2.data_at(key);
+      default: return u_sch3.data_at(key);
+    endcase
+  endfunction
+
+  // Data a channel returned to the read with this tag
+  function automatic longint sch_read_data(int k, int tag);
+    case (k)
+      0: return u_sch0.read_value(tag);
+      1: return u_sch1.read_value(tag);
+      2: return u_sch2.read_value(tag);
+      default: return u_sch3.read_value(tag);
+    endcase
+  endfunction
+
   // Compare the outstanding copies of MIG_STATE with the copy-reads and reports seen
   task automatic expect_outstanding(string where);
     logic [31:0] state;
