@@ -128,8 +128,6 @@ module rmp_scoreboard
   longint   mig_enable_time;
   longint   mig_disable_start;
   longint   mig_disable_done;
-  longint   walk_done_time;
-  longint   finished_seen;
   int       next_region;
   int       next_index;
   int       read_ordinal;
@@ -214,8 +212,6 @@ module rmp_scoreboard
     mig_enable_time = NEVER;
     mig_disable_start = NEVER;
     mig_disable_done = NEVER;
-    walk_done_time = NEVER;
-    finished_seen = NEVER;
     next_region = 0;
     next_index = 0;
     read_ordinal = 0;
@@ -270,11 +266,6 @@ module rmp_scoreboard
     order_issue.delete();
     order_next.delete();
     mig_reset();
-  endfunction
-
-  // Copies expected in the whole walk
-  function automatic longint walk_copies();
-    return longint'(mig_last + 1) * REGION_LINES;
   endfunction
 
   // Take one ingress request
@@ -499,8 +490,6 @@ module rmp_scoreboard
         return;
       if (copies.exists(key))
         error($sformatf("tag %05h line %09h sent to source rank after its copy-read", tag, r.line));
-      else if (region > mig_last && r.t_taken > finished_seen)
-        error($sformatf("tag %05h line %09h sent to source rank after the walk finished", tag, r.line));
       return;
     end
     if (!mig_on || cycle <= mig_enable_time) begin
@@ -517,9 +506,7 @@ module rmp_scoreboard
       else if (copies[key].t_done >= mig_disable_done)
         error($sformatf("tag %05h line %09h sent to spare rank by a copy that completed after the abort", tag, r.line));
     end else if (region > mig_last) begin
-      if (walk_done_time >= cycle)
-        error($sformatf("tag %05h line %09h above the last region sent to spare rank before the walk ended",
-                        tag, r.line));
+      error($sformatf("tag %05h line %09h of a region above MIG_LAST sent to spare rank", tag, r.line));
     end else begin
       error($sformatf("tag %05h line %09h sent to spare rank with no copy", tag, r.line));
     end
@@ -742,8 +729,6 @@ module rmp_scoreboard
           copy_failures++;
           status_events[5] = 1'b1;
         end
-        if (copies_done == walk_copies())
-          walk_done_time = cycle;
       end
       default:
         error($sformatf("channel %0d copy report for entry %0d with no command outstanding", chan, entry));

@@ -794,11 +794,11 @@ module rmp_tb;
       end
       if (region > int'(mig_last_value) + 1)
         region = int'(mig_last_value) + 1;
-      line = {3'(mig_rank), 16'(region), 15'(index)};
+      line = unreserved({3'(mig_rank), 16'(region), 15'(index)});
       return make_request(line_address(1, mig_chan, line), int'($urandom % 2), int'($urandom % 16));
     end
     if (pick < 58) begin
-      line = {3'(mig_rank), 16'($urandom % 16), 15'($urandom)};
+      line = unreserved({3'(mig_rank), 16'($urandom % 16), 15'($urandom)});
       return make_request(line_address(1, mig_chan, line), int'($urandom % 2), int'($urandom % 16));
     end
     if (pick < 70)
@@ -822,8 +822,8 @@ module rmp_tb;
     end
     if (region < 0)
       region = 0;
-    return make_request(line_address(1, mig_chan, {3'(mig_rank), 16'(region), 15'(index)}), int'($urandom % 2),
-                        int'($urandom % 16));
+    return make_request(line_address(1, mig_chan, unreserved({3'(mig_rank), 16'(region), 15'(index)})),
+                        int'($urandom % 2), int'($urandom % 16));
   endfunction
 
   // Compare MIG_STATUS with the copy-reads seen so far, during a walk
@@ -1466,7 +1466,6 @@ module rmp_tb;
 
     $display("migration: waiting for FINISHED at cycle %0d", cycle);
     wait_mig_state(MIG_FINISHED, 400000, 2000);
-    u_sb.finished_seen = cycle;
     u_sb.status_events[6] = 1'b1;
     repeat (3000) @(posedge clk);
     drain();
@@ -1935,12 +1934,15 @@ module rmp_tb;
     $display("starved: copy-writes came at most %0d cycles apart while owed, outside the pauses",
              u_sb.copy_write_wait);
 
+    // lines of region 1 written during the walk and read in FINISHED
+    above_last_write(2, 3, 12, 6);
+
     // let the walk finish at full rate
     sch_policy(2, 1, 1, 3, 0);
     traffic(1, 15);
     wait_mig_state(MIG_FINISHED, 200000, 2000);
-    u_sb.finished_seen = cycle;
     u_sb.status_events[6] = 1'b1;
+    above_last_read(2);
     $display("starved: copy-writes came at most %0d cycles apart while owed, outside the pauses, to the end",
              u_sb.copy_write_wait);
     drain();
@@ -3020,10 +3022,9 @@ module rmp_tb;
       @(posedge clk);
     end
     wait_mig_state(MIG_FINISHED, 4000, 20);
-    u_sb.finished_seen = cycle;
     u_sb.status_events[6] = 1'b1;
 
-    // pause cleared and set again in FINISHED: no effect, every line goes to the spare rank
+    // pause cleared and set again in FINISHED: no effect, region 0 goes to the spare rank and the rest to the source
     $display("pause_walk: pause in FINISHED at cycle %0d", cycle);
     mig_ctrl(1, 0);
     mig_ctrl(1, 1);

@@ -43,7 +43,6 @@
     end
 
     wait_mig_state(MIG_FINISHED, 200000, 2000);
-    u_sb.finished_seen = cycle;
     u_sb.status_events[6] = 1'b1;
     reg_read(MIG_STATUS_ADDR, data);
     if (data[15:0] != 16'(last))

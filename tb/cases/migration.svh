@@ -248,6 +248,107 @@
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // +test=starved
+
+  // lines of region 1 and the tags of the writes to the first of them
+  logic [33:0] above_lines [$];
+  int          above_tags [$];
+  int          above_written;
+  bit          reserved_lines [longint];
+
+  // Move background traffic off the lines that a step reserves. Those have an even index, so the line next to one
+  // is free.
+  function automatic logic [33:0] unreserved(logic [33:0] line);
+    if (reserved_lines.exists(longint'(line)))
+      line[0] = ~line[0];
+    return line;
+  endfunction
+
+  // Wait until each request of a list has its command
+  task automatic wait_commands(string where, int tags [$], longint t_push, int timeout_cycles);
+    longint t_wait;
+    bit     waiting;
+    t_wait = cycle;
+    forever begin
+      waiting = 0;
+      foreach (tags[i])
+        if (u_sb.issued_at(tags[i]) <= t_push)
+          waiting = 1;
+      if (!waiting)
+        break;
+      if (cycle - t_wait > timeout_cycles) begin
+        tb_error($sformatf("%s: requests without a command after %0d cycles", where, timeout_cycles));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Write lines of the region above MIG_LAST = 0 during the walk: they go to the source rank
+  task automatic above_last_write(int k, int rank, int lines, int written);
+    logic [33:0] line;
+    logic [79:0] request;
+    longint      t_push;
+
+    $display("starved: writes to %0d lines of region 1 during the walk at cycle %0d", written, cycle);
+    above_lines.delete();
+    above_tags.delete();
+    above_written = written;
+    for (int i = 0; i < lines; i++) begin
+      line = {3'(rank), 16'd1, 15'(i * (32768 / lines) + 2 * int'($urandom % (16384 / lines)))};
+      above_lines.push_back(line);
+      reserved_lines[longint'(line)] = 1;
+      sch_watch(k, copy_key(k, 2, line));
+      sch_watch(k, copy_key(k, 3, line));
+    end
+    t_push = cycle;
+    for (int i = 0; i < written; i++) begin
+      request = make_request(line_address(1, k, above_lines[i]), 1, 0);
+      above_tags.push_back(int'(request[71:52]));
+      ing_push(i % 2, request, 0);
+    end
+    wait_commands("starved, writes to region 1", above_tags, t_push, 5000);
+    foreach (above_tags[i])
+      if (sch_data_at(k, copy_key(k, 2, above_lines[i])) != longint'(above_tags[i]))
+        tb_error($sformatf("starved: write %05h to line %09h of region 1 did not reach the source rank during the walk",
+                           above_tags[i], above_lines[i]));
+  endtask
+
+  // Read the lines of region 1 in FINISHED. They stay on the source rank, so each returns its write's data or the
+  // source's old data.
+  task automatic above_last_read(int k);
+    logic [79:0] request;
+    int          tags [$];
+    longint      expected;
+    longint      value;
+    longint      t_push;
+    int          wrong;
+
+    $display("starved: reads of %0d lines of region 1 in FINISHED at cycle %0d", above_lines.size(), cycle);
+    t_push = cycle;
+    foreach (above_lines[i]) begin
+      request = make_request(line_address(1, k, above_lines[i]), 0, 0);
+      tags.push_back(int'(request[71:52]));
+      ing_push(i % 2, request, 0);
+    end
+    wait_commands("starved, reads of region 1", tags, t_push, 5000);
+    wrong = 0;
+    foreach (above_lines[i]) begin
+      expected = i < above_written ? longint'(above_tags[i]) : sch_data_at(k, copy_key(k, 2, above_lines[i]));
+      value = sch_read_data(k, tags[i]);
+      if (value != expected) begin
+        wrong++;
+        tb_error($sformatf("starved: read %05h of line %09h in FINISHED returned %s, expected %s from the source rank: regions above MIG_LAST stay on the source rank",
+                           tags[i], above_lines[i], u_sch0.data_text(value), u_sch0.data_text(expected)));
+      end
+    end
+    $display("starved: %0d of %0d reads of region 1 in FINISHED returned the source rank's data", tags.size() - wrong,
+             tags.size());
+    sch_unwatch(k);
+    reserved_lines.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // +test=abort_open
 
   // A walk of one region aborted by a write placed in its DONE cycle, which also sets pause. DONE then goes to
