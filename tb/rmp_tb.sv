@@ -1404,6 +1404,9 @@ module rmp_tb;
       sch_copy_delay(k, 2, 6);
     end
 
+    // a short walk, aborted: line 0 held against the other lines of its bitmap word
+    line_zero_held(1, 2);
+
     // failed copies: a copy-read and a copy-write in each region
     failures = 0;
     for (int region = 0; region < port_count; region++) begin

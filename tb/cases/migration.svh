@@ -63,6 +63,98 @@
   // ---------------------------------------------------------------------------------------------------------------
   // +test=migration
 
+  // Finish the copy of the line in one tracker entry while every other report stays held
+  task automatic finish_entry(string where, int k, int entry);
+    longint t_wait;
+    sch_release_report(k, entry, 0);
+    t_wait = cycle;
+    while (u_sb.entry_state(entry) != u_sb.COPY_WRITE_SEEN && cycle - t_wait < 200)
+      @(posedge clk);
+    if (u_sb.entry_state(entry) != u_sb.COPY_WRITE_SEEN) begin
+      tb_error($sformatf("%s: no copy-write of tracker entry %0d", where, entry));
+      return;
+    end
+    repeat (2) @(posedge clk);
+    sch_release_report(k, entry, 1);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Hold line 0 while its own copy is outstanding and other lines of its bitmap word complete. A write to line 0
+  // waits on its copy-read report and a read behind it on its copy-write report. Both must reach the spare rank
+  // after that report, and the read must return the write's data.
+  task automatic line_zero_held(int k, int rank);
+    string       where;
+    logic [33:0] line;
+    logic [79:0] request;
+    int          write_tag;
+    int          read_tag;
+    longint      t_push;
+    longint      t_release;
+    longint      t_wait;
+    longint      value;
+
+    where = "migration, line 0";
+    $display("migration: line 0 held while lines 1 and 2 complete, at cycle %0d", cycle);
+    line = {3'(rank), 16'd0, 15'd0};
+    sch_watch(k, copy_key(k, 2, line));
+    sch_watch(k, copy_key(k, 3, line));
+    sch_reports(k, 1, 0, 0);
+    start_migration(k, rank, 0);
+    tracker_fill(k, where);
+
+    // line 1 completes before the copy-read report of line 0, then a write to line 0
+    finish_entry(where, k, 1);
+    request = make_request(line_address(1, k, line), 1, 0);
+    write_tag = int'(request[71:52]);
+    t_push = cycle;
+    ing_push(0, request, 0);
+    repeat (150) @(posedge clk);
+    if (u_sb.issued_at(write_tag) > t_push)
+      tb_error($sformatf("%s: write %05h sent at cycle %0d with the copy-read of line 0 unreported: a line below the pointer whose bit is clear must be held",
+                         where, write_tag, u_sb.issued_at(write_tag)));
+
+    // line 0's copy-write is sent and its report held, line 2 completes, then a read of line 0 behind the write
+    sch_release_report(k, 0, 0);
+    t_wait = cycle;
+    while (u_sb.entry_state(0) != u_sb.COPY_WRITE_SEEN && cycle - t_wait < 200)
+      @(posedge clk);
+    if (u_sb.entry_state(0) != u_sb.COPY_WRITE_SEEN)
+      tb_error($sformatf("%s: no copy-write of line 0 after its copy-read report", where));
+    finish_entry(where, k, 2);
+    request = make_request(line_address(1, k, line), 0, 0);
+    read_tag = int'(request[71:52]);
+    ing_push(0, request, 0);
+    repeat (150) @(posedge clk);
+    if (u_sb.issued_at(read_tag) > t_push)
+      tb_error($sformatf("%s: read %05h sent at cycle %0d with the copy-write of line 0 unreported: a line below the pointer whose bit is clear must be held",
+                         where, read_tag, u_sb.issued_at(read_tag)));
+
+    // the copy-write report of line 0 releases both
+    t_release = cycle;
+    sch_release_report(k, 0, 1);
+    t_wait = cycle;
+    while ((u_sb.issued_at(write_tag) <= t_push || u_sb.issued_at(read_tag) <= t_push) && cycle - t_wait < 400)
+      @(posedge clk);
+    if (u_sb.issued_at(write_tag) <= t_release || u_sb.issued_at(read_tag) <= t_release)
+      tb_error($sformatf("%s: write %05h at cycle %0d and read %05h at cycle %0d, expected both after the copy-write report at %0d",
+                         where, write_tag, u_sb.issued_at(write_tag), read_tag, u_sb.issued_at(read_tag), t_release));
+    value = sch_read_data(k, read_tag);
+    if (value != longint'(write_tag))
+      tb_error($sformatf("%s: the read after the copy returned %s, expected %s", where, u_sch0.data_text(value),
+                         u_sch0.data_text(longint'(write_tag))));
+    else
+      $display("migration: line 0 released %0d and %0d cycles after its copy-write report, the read with the write's data",
+               u_sb.issued_at(write_tag) - t_release, u_sb.issued_at(read_tag) - t_release);
+
+    // let the copies finish and abort the walk
+    sch_reports(k, 0, 0, 0);
+    repeat (200) @(posedge clk);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 20);
+    sch_unwatch(k);
+    drain();
+  endtask
+
   // Range writes while requests to the range are parked in the hold queues. A held request keeps its first decode:
   // its replays reach the old channel and line after range 1 is cleared, then moved to channel 3 and rank 4.
   task automatic range_write_held();
