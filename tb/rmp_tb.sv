@@ -2370,6 +2370,8 @@ module rmp_tb;
     full_pool_grant(0);
     for (int k = 0; k < channel_count; k++)
       stray_reports(k, 1);
+    // range 1 reaches rank 1 on channel 1 only
+    unsent_reports(1, 1);
     check_credits_home("errors");
     check_status("errors");
   endtask

@@ -259,3 +259,123 @@
     reg_expect(MIG_FAILS_ADDR, 32'h0);
     drain();
   endtask
+
+  // Send copy reports for tracker entries whose copy-read or copy-write waits in the command buffer of the closed
+  // channel. Neither may be taken, because an entry waits for its report only from the cycle after its command is
+  // on sch_cmd_valid.
+  task automatic unsent_reports(int k, int rank);
+    logic [79:0] request;
+    logic [31:0] data;
+    int          tag;
+    longint      ignored_before;
+    longint      writes_before;
+    longint      reads_before;
+    longint      t_push;
+    longint      t_release;
+    longint      t_wait;
+
+    $display("errors: reports for copy commands in channel %0d's command buffer at cycle %0d", k, cycle);
+    sch_reports(k, 1, 0, 0);
+    u_sb.strays = 1;
+    ignored_before = u_sb.ignored_reports[k];
+    reads_before = u_sb.copy_reads[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h0);
+    start_migration(k, rank, 0);
+    repeat (600) @(posedge clk);
+
+    // a copy-read report for entries 0 to 3 while their copy-reads wait in the buffer
+    if (u_sb.copy_reads[k] != reads_before)
+      tb_error($sformatf("channel %0d sent %0d copy-reads while closed", k, u_sb.copy_reads[k] - reads_before));
+    for (int e = 0; e < 4; e++) begin
+      sch_send_report(k, e, 0, 0);
+      repeat (4) @(posedge clk);
+    end
+    repeat (40) @(posedge clk);
+
+    // open the channel with every report held: the copy-reads leave and no copy-write follows
+    writes_before = u_sb.copy_writes[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h1);
+    t_wait = cycle;
+    while (u_sb.outstanding < rmp_pkg::COPY_ENTRIES && cycle - t_wait < 4000)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    $display("errors: channel %0d open, %0d copy-reads and %0d copy-writes sent with every report held", k,
+             u_sb.copy_reads[k] - reads_before, u_sb.copy_writes[k] - writes_before);
+    if (u_sb.copy_writes[k] != writes_before)
+      tb_error($sformatf("channel %0d sent %0d copy-writes with every copy-read report held: a report for an entry whose copy-read was still in the command buffer was taken",
+                         k, u_sb.copy_writes[k] - writes_before));
+    expect_outstanding("copy-reads sent after reports for them in the command buffer");
+
+    // close it again and report the copy-reads of entries 4 to 7, whose copy-writes then fill the buffer
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h0);
+    for (int e = 4; e < 8; e++) begin
+      sch_release_report(k, e, 0);
+      repeat (2) @(posedge clk);
+    end
+    repeat (60) @(posedge clk);
+
+    // a copy-write report for each of them while the copy-write waits in the buffer
+    for (int e = 4; e < 8; e++) begin
+      sch_send_report(k, e, 0, 1);
+      repeat (4) @(posedge clk);
+    end
+    repeat (60) @(posedge clk);
+    reg_read(MIG_STATUS_ADDR, data);
+    if (int'(data[30:16]) != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("channel %0d: MIG_STATUS pointer %0d after copy-write reports for entries in the command buffer, expected %0d: the walker took a completion",
+                         k, data[30:16], rmp_pkg::COPY_ENTRIES));
+
+    // a request to line 4, held until the real report of its copy-write
+    request = make_request(line_address(1, k, {3'(rank), 16'd0, 15'd4}), 0, 0);
+    tag = int'(request[71:52]);
+    t_push = cycle;
+    ing_push(0, request, 0);
+    repeat (100) @(posedge clk);
+    writes_before = u_sb.copy_writes[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h1);
+    t_wait = cycle;
+    while (u_sb.copy_writes[k] - writes_before < 4 && cycle - t_wait < 1000)
+      @(posedge clk);
+    repeat (150) @(posedge clk);
+    if (u_sb.copy_writes[k] - writes_before != 4)
+      tb_error($sformatf("channel %0d: %0d copy-writes after the channel opened, expected 4", k,
+                         u_sb.copy_writes[k] - writes_before));
+    if (u_sb.issued_at(tag) > t_push)
+      tb_error($sformatf("channel %0d: request %05h to line 4 sent at cycle %0d, before the report of its copy-write: a report for an entry whose copy-write was still in the command buffer was taken",
+                         k, tag, u_sb.issued_at(tag)));
+    if (u_sb.copies_done != 0)
+      tb_error($sformatf("channel %0d: %0d copies done before any copy-write report", k, u_sb.copies_done));
+
+    // the real reports complete the copies and release the request to the spare rank
+    t_release = cycle;
+    for (int e = 4; e < 8; e++) begin
+      sch_release_report(k, e, 1);
+      repeat (2) @(posedge clk);
+    end
+    t_wait = cycle;
+    while (u_sb.issued_at(tag) <= t_push && cycle - t_wait < 600)
+      @(posedge clk);
+    if (u_sb.issued_at(tag) <= t_push)
+      tb_error($sformatf("channel %0d: request %05h to line 4 without a command after the copy-write reports", k, tag));
+    else if (u_sb.issued_at(tag) > t_release)
+      $display("errors: channel %0d request to line 4 released %0d cycles after the copy-write reports", k,
+               u_sb.issued_at(tag) - t_release);
+    if (u_sb.copies_done != 4)
+      tb_error($sformatf("channel %0d: %0d copies done on the reports of 4", k, u_sb.copies_done));
+    if (u_sb.ignored_reports[k] - ignored_before != 8)
+      tb_error($sformatf("channel %0d: %0d reports ignored, expected 8", k, u_sb.ignored_reports[k] - ignored_before));
+    expect_outstanding("reports for copy commands in the command buffer");
+    u_sb.strays = 0;
+
+    // let the copies finish and abort the walk
+    sch_reports(k, 0, 0, 0);
+    repeat (200) @(posedge clk);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 20);
+    reg_expect(MIG_FAILS_ADDR, 32'h0);
+    drain();
+  endtask
