@@ -111,10 +111,13 @@ given.
        the largest less the smallest). In each pair port 0's command comes first and port 1's one cycle later.
        Every request sent beside the table writes also takes exactly 12 cycles.
    * - ``+test=migration``
-     - A walk of rank 2 of channel 1 with ``MIG_LAST`` = 1 (two regions of 32,768 lines). It starts by holding the
-       copy-write reports of lines in the two bitmap words of the walker's window, one in each bank, releases them
-       in pairs in consecutive cycles, one for each word, and sends four lines still in flight in the second word
-       of each pair, from port 0 and port 1 in turn. Then it runs under traffic from both ports near the pointer,
+     - A walk of rank 2 of channel 1 with ``MIG_LAST`` = 1 (two regions of 32,768 lines). Ahead of it a short walk
+       with every copy report held finishes the copy of line 1 while line 0 waits for its copy-read report, and port
+       0 sends a write to line 0. Then line 0's copy-read is reported, line 2 finishes and port 0 sends a read of
+       line 0 while line 0's copy-write report is held, and the short walk is aborted. The walk itself starts by
+       holding the copy-write reports of lines in the two bitmap words of the walker's window, one in each bank,
+       releases them in pairs in consecutive cycles, one for each word, and sends four lines still in flight in the
+       second word of each pair, from port 0 and port 1 in turn. Then it runs under traffic from both ports near the pointer,
        elsewhere in the rank and on the other channels. It places copy-write reports from 10 cycles before to 10
        cycles after the edge that takes a request to the same line (with both ports' traffic stopped while the
        copy is held, because the walker waits for it at the next group boundary), sends 300 pairs from both ports
@@ -126,7 +129,9 @@ given.
        4 lines of region 0 are held and ``MIG_CTRL.pause`` is set in DRAIN, and cleared at line 0 of region 1. At
        the end of region 1 the report of line 32,767 is held, and ``pause`` is set by a write timed into the DONE
        cycle (``+done_offset``). After ``FINISHED`` it clears the enable.
-     - The lines in flight are held until their own copy-write report. The walker stops at exactly 48 outstanding
+     - The write and the read of line 0 are held until line 0's copy-write report and then reach the spare rank in
+       order, and the read returns the write's data (the scheduler model follows the data of line 0 on both ranks).
+       The lines in flight are held until their own copy-write report. The walker stops at exactly 48 outstanding
        copies, so every tracker entry is used. ``MIG_STATUS`` shows a pointer at or ahead of the copy-reads seen.
        65,536 copies complete, ``MIG_FAILS`` = 4, ``STATUS.COPY_FAIL`` and ``STATUS.MIG_DONE`` are set, the walker
        returns to IDLE. The parked requests stay parked across the range writes and reach channel 1 on the spare
@@ -135,7 +140,8 @@ given.
        DRAIN with the 4 held copies and ``QUIET`` 0. Once they complete, the walker reads WALK at line 0 of region 1
        with ``QUIET`` 1, no copy outstanding and ``STATUS.MIG_DONE`` clear, and no copy command appears for 1,500
        cycles of traffic. Clearing the pause gives 300 copy-reads of region 1 within 5,000 cycles. The pause
-       written in DONE of region 1 leaves FINISHED with ``MIG_DONE`` set.
+       written in DONE of region 1 leaves FINISHED with ``MIG_DONE`` set. In FINISHED, requests to regions above 1
+       go to the source rank.
    * - ``+test=reset_clk``
      - ``rst_n`` alone during traffic, with an APB write to ``IRQ_EN`` in flight. Then, on each channel in turn, a
        walk of rank 1 in these steps: every copy report held until the walker stops (every copy-read of this
@@ -177,10 +183,13 @@ given.
    * - ``+test=starved``
      - Channel 2 takes 65% of the traffic from both ports at full rate while its scheduler grants at most one credit
        every two cycles and pauses for 450 cycles (400 ns) in every 3,000. A walk of rank 3 of channel 2 runs, and
-       row and device remap writes arrive every 200 cycles, during the pauses too. After 24,000 cycles the
-       scheduler returns to full rate and the walk finishes.
+       row and device remap writes arrive every 200 cycles, during the pauses too. After 24,000 cycles each port
+       writes 3 of 12 lines of region 1, which lies above ``MIG_LAST`` = 0, the scheduler returns to full rate and
+       the walk finishes. In FINISHED all 12 lines are read.
      - In every 3,000-cycle window channel 2 takes a command, a copy completes and each port takes a request. Each
-       table write completes within 3,000 cycles and takes effect. All 32,768 copies complete.
+       table write completes within 3,000 cycles and takes effect. All 32,768 copies complete. The writes to region
+       1 reach the source rank, and so do the reads in FINISHED: each returns its write's data or the source's old
+       data (the scheduler model follows the data of those lines).
    * - ``+test=decode``
      - The ranges of the plan's aliasing example (two 4-way ranges at 0 and at 4 TB on one channel set) with 2-way,
        1-way and ``ways`` = 3 ranges, an overlapping pair, a disabled range and holes. Then eight configurations
@@ -218,7 +227,14 @@ given.
        copy-write was sent, and a repeated copy-write report. The repeats and the identifiers of 48 and more are
        ignored: 48 copy-writes in report order with the right poison flags, ``MIG_STATE`` keeps 48 copies
        outstanding and ``MIG_FAILS`` reads 0. A copy-read report repeated after its copy-write was sent is taken as
-       that entry's write report, as the interface's rule makes it, and the write report after it is ignored.
+       that entry's write report, as the interface's rule makes it, and the write report after it is ignored. Last,
+       a walk of rank 1 of channel 1 starts with the channel closed and every report held. Entries 0 to 3, whose
+       copy-reads wait in the command buffer, each get a copy-read report, and the channel is opened until the
+       tracker is full. Then, with the channel closed again, the copy-reads of entries 4 to 7 are reported, each
+       gets a copy-write report while its copy-write waits in the buffer, and port 0 sends a read of line 4. These 8
+       reports are ignored: no copy-write is sent before its copy-read report, ``MIG_STATUS`` keeps the pointer at
+       48, and the read of line 4 is held until the real copy-write reports after the channel opens, and then goes
+       to the spare rank.
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random ranges, scheduler rates and copy delays, and 40 random actions: row and device remap writes to random
        partition masks, port disables, channel disables, walks of random length and aborts.
@@ -288,8 +304,8 @@ given.
        ``MIG_CTRL``, ``MIG_STATE``, ``MIG_STATUS`` and ``MIG_FAILS`` read 0 and the next walk is not paused. The
        pointer waits at line 32,767 with 48 copies outstanding; whichever of the two outcomes the write near the
        last injection gives, the walker ends DRAIN with ``pause`` set, stays in FINISHED with ``pause`` set while
-       every line goes to the spare rank, 32,768 copies complete with ``MIG_FAILS`` = 1, and clearing ``enable`` in
-       FINISHED gives IDLE at the next read.
+       the lines of region 0 go to the spare rank and those above it to the source rank, 32,768 copies complete with
+       ``MIG_FAILS`` = 1, and clearing ``enable`` in FINISHED gives IDLE at the next read.
 
 Review cases
 ------------
