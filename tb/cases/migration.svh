@@ -63,6 +63,98 @@
   // ---------------------------------------------------------------------------------------------------------------
   // +test=migration
 
+  // Finish the copy of the line in one tracker entry while every other report stays held
+  task automatic finish_entry(string where, int k, int entry);
+    longint t_wait;
+    sch_release_report(k, entry, 0);
+    t_wait = cycle;
+    while (u_sb.entry_state(entry) != u_sb.COPY_WRITE_SEEN && cycle - t_wait < 200)
+      @(posedge clk);
+    if (u_sb.entry_state(entry) != u_sb.COPY_WRITE_SEEN) begin
+      tb_error($sformatf("%s: no copy-write of tracker entry %0d", where, entry));
+      return;
+    end
+    repeat (2) @(posedge clk);
+    sch_release_report(k, entry, 1);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Hold line 0 while its own copy is outstanding and other lines of its bitmap word complete. A write to line 0
+  // waits on its copy-read report and a read behind it on its copy-write report. Both must reach the spare rank
+  // after that report, and the read must return the write's data.
+  task automatic line_zero_held(int k, int rank);
+    string       where;
+    logic [33:0] line;
+    logic [79:0] request;
+    int          write_tag;
+    int          read_tag;
+    longint      t_push;
+    longint      t_release;
+    longint      t_wait;
+    longint      value;
+
+    where = "migration, line 0";
+    $display("migration: line 0 held while lines 1 and 2 complete, at cycle %0d", cycle);
+    line = {3'(rank), 16'd0, 15'd0};
+    sch_watch(k, copy_key(k, 2, line));
+    sch_watch(k, copy_key(k, 3, line));
+    sch_reports(k, 1, 0, 0);
+    start_migration(k, rank, 0);
+    tracker_fill(k, where);
+
+    // line 1 completes before the copy-read report of line 0, then a write to line 0
+    finish_entry(where, k, 1);
+    request = make_request(line_address(1, k, line), 1, 0);
+    write_tag = int'(request[71:52]);
+    t_push = cycle;
+    ing_push(0, request, 0);
+    repeat (150) @(posedge clk);
+    if (u_sb.issued_at(write_tag) > t_push)
+      tb_error($sformatf("%s: write %05h sent at cycle %0d with the copy-read of line 0 unreported: a line below the pointer whose bit is clear must be held",
+                         where, write_tag, u_sb.issued_at(write_tag)));
+
+    // line 0's copy-write is sent and its report held, line 2 completes, then a read of line 0 behind the write
+    sch_release_report(k, 0, 0);
+    t_wait = cycle;
+    while (u_sb.entry_state(0) != u_sb.COPY_WRITE_SEEN && cycle - t_wait < 200)
+      @(posedge clk);
+    if (u_sb.entry_state(0) != u_sb.COPY_WRITE_SEEN)
+      tb_error($sformatf("%s: no copy-write of line 0 after its copy-read report", where));
+    finish_entry(where, k, 2);
+    request = make_request(line_address(1, k, line), 0, 0);
+    read_tag = int'(request[71:52]);
+    ing_push(0, request, 0);
+    repeat (150) @(posedge clk);
+    if (u_sb.issued_at(read_tag) > t_push)
+      tb_error($sformatf("%s: read %05h sent at cycle %0d with the copy-write of line 0 unreported: a line below the pointer whose bit is clear must be held",
+                         where, read_tag, u_sb.issued_at(read_tag)));
+
+    // the copy-write report of line 0 releases both
+    t_release = cycle;
+    sch_release_report(k, 0, 1);
+    t_wait = cycle;
+    while ((u_sb.issued_at(write_tag) <= t_push || u_sb.issued_at(read_tag) <= t_push) && cycle - t_wait < 400)
+      @(posedge clk);
+    if (u_sb.issued_at(write_tag) <= t_release || u_sb.issued_at(read_tag) <= t_release)
+      tb_error($sformatf("%s: write %05h at cycle %0d and read %05h at cycle %0d, expected both after the copy-write report at %0d",
+                         where, write_tag, u_sb.issued_at(write_tag), read_tag, u_sb.issued_at(read_tag), t_release));
+    value = sch_read_data(k, read_tag);
+    if (value != longint'(write_tag))
+      tb_error($sformatf("%s: the read after the copy returned %s, expected %s", where, u_sch0.data_text(value),
+                         u_sch0.data_text(longint'(write_tag))));
+    else
+      $display("migration: line 0 released %0d and %0d cycles after its copy-write report, the read with the write's data",
+               u_sb.issued_at(write_tag) - t_release, u_sb.issued_at(read_tag) - t_release);
+
+    // let the copies finish and abort the walk
+    sch_reports(k, 0, 0, 0);
+    repeat (200) @(posedge clk);
+    reg_write(MIG_CTRL_ADDR, 32'h0);
+    wait_mig_state(MIG_IDLE, 4000, 20);
+    sch_unwatch(k);
+    drain();
+  endtask
+
   // Range writes while requests to the range are parked in the hold queues. A held request keeps its first decode:
   // its replays reach the old channel and line after range 1 is cleared, then moved to channel 3 and rank 4.
   task automatic range_write_held();
@@ -245,6 +337,107 @@
       tb_error($sformatf("migration: STATUS %03h in FINISHED with pause set at the end of the walk, expected MIG_DONE",
                          data));
     reg_expect(MIG_CTRL_ADDR, mig_ctrl_value, MIG_CTRL_BITS);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // +test=starved
+
+  // lines of region 1 and the tags of the writes to the first of them
+  logic [33:0] above_lines [$];
+  int          above_tags [$];
+  int          above_written;
+  bit          reserved_lines [longint];
+
+  // Move background traffic off the lines that a step reserves. Those have an even index, so the line next to one
+  // is free.
+  function automatic logic [33:0] unreserved(logic [33:0] line);
+    if (reserved_lines.exists(longint'(line)))
+      line[0] = ~line[0];
+    return line;
+  endfunction
+
+  // Wait until each request of a list has its command
+  task automatic wait_commands(string where, int tags [$], longint t_push, int timeout_cycles);
+    longint t_wait;
+    bit     waiting;
+    t_wait = cycle;
+    forever begin
+      waiting = 0;
+      foreach (tags[i])
+        if (u_sb.issued_at(tags[i]) <= t_push)
+          waiting = 1;
+      if (!waiting)
+        break;
+      if (cycle - t_wait > timeout_cycles) begin
+        tb_error($sformatf("%s: requests without a command after %0d cycles", where, timeout_cycles));
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Write lines of the region above MIG_LAST = 0 during the walk: they go to the source rank
+  task automatic above_last_write(int k, int rank, int lines, int written);
+    logic [33:0] line;
+    logic [79:0] request;
+    longint      t_push;
+
+    $display("starved: writes to %0d lines of region 1 during the walk at cycle %0d", written, cycle);
+    above_lines.delete();
+    above_tags.delete();
+    above_written = written;
+    for (int i = 0; i < lines; i++) begin
+      line = {3'(rank), 16'd1, 15'(i * (32768 / lines) + 2 * int'($urandom % (16384 / lines)))};
+      above_lines.push_back(line);
+      reserved_lines[longint'(line)] = 1;
+      sch_watch(k, copy_key(k, 2, line));
+      sch_watch(k, copy_key(k, 3, line));
+    end
+    t_push = cycle;
+    for (int i = 0; i < written; i++) begin
+      request = make_request(line_address(1, k, above_lines[i]), 1, 0);
+      above_tags.push_back(int'(request[71:52]));
+      ing_push(i % 2, request, 0);
+    end
+    wait_commands("starved, writes to region 1", above_tags, t_push, 5000);
+    foreach (above_tags[i])
+      if (sch_data_at(k, copy_key(k, 2, above_lines[i])) != longint'(above_tags[i]))
+        tb_error($sformatf("starved: write %05h to line %09h of region 1 did not reach the source rank during the walk",
+                           above_tags[i], above_lines[i]));
+  endtask
+
+  // Read the lines of region 1 in FINISHED. They stay on the source rank, so each returns its write's data or the
+  // source's old data.
+  task automatic above_last_read(int k);
+    logic [79:0] request;
+    int          tags [$];
+    longint      expected;
+    longint      value;
+    longint      t_push;
+    int          wrong;
+
+    $display("starved: reads of %0d lines of region 1 in FINISHED at cycle %0d", above_lines.size(), cycle);
+    t_push = cycle;
+    foreach (above_lines[i]) begin
+      request = make_request(line_address(1, k, above_lines[i]), 0, 0);
+      tags.push_back(int'(request[71:52]));
+      ing_push(i % 2, request, 0);
+    end
+    wait_commands("starved, reads of region 1", tags, t_push, 5000);
+    wrong = 0;
+    foreach (above_lines[i]) begin
+      expected = i < above_written ? longint'(above_tags[i]) : sch_data_at(k, copy_key(k, 2, above_lines[i]));
+      value = sch_read_data(k, tags[i]);
+      if (value != expected) begin
+        wrong++;
+        tb_error($sformatf("starved: read %05h of line %09h in FINISHED returned %s, expected %s from the source rank: regions above MIG_LAST stay on the source rank",
+                           tags[i], above_lines[i], u_sch0.data_text(value), u_sch0.data_text(expected)));
+      end
+    end
+    $display("starved: %0d of %0d reads of region 1 in FINISHED returned the source rank's data", tags.size() - wrong,
+             tags.size());
+    sch_unwatch(k);
+    reserved_lines.delete();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
