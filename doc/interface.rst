@@ -512,8 +512,8 @@ Pipeline and latency
 
 A request passes 12 register stages, so that, with no contention, the scheduler samples its command exactly 12
 rising edges after the edge that took the request at the ingress port, on every channel. One cycle of the 13 allowed is
-kept as margin for the bus plan. When both ports send a request for one channel in one cycle, port 1's command comes
-exactly one cycle after port 0's.
+kept as margin for the bus plan. When both ports send a request for one channel in one cycle with no contention,
+port 1's command comes exactly one cycle after port 0's.
 
 The T9 slot goes, in this order of priority, to a copy-write that has waited 4 cycles, a table write that has waited 4
 cycles, the request at the head of T8, a copy-write, and a table write. Requests and copy-writes take a slot only when
@@ -568,16 +568,17 @@ Ordering
 --------
 
 The block keeps the order of the requests of one port to one line. Requests to different lines, and requests of
-different ports, may be reordered by holds and bank conflicts. Where requests meet, the outcome is:
+different ports, may be reordered by the ingress queues, holds and bank conflicts. Where requests meet, the outcome
+is:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Both ports send a request for one channel in one cycle
+   * - Both ports send a request for one channel in one cycle, with no contention
      - Both are taken. Port 0's request enters the channel queue first and leaves a cycle before port 1's.
-   * - Both ports send a request for one line in one cycle
+   * - Both ports send a request for one line in one cycle, with no contention
      - As above: port 0's command comes first.
    * - A request and a copy of its line
      - A request checked at T5 before the line was injected goes to the source rank ahead of the copy-read. One checked
