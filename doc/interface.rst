@@ -518,8 +518,10 @@ port 1's command comes exactly one cycle after port 0's.
 The T9 slot goes, in this order of priority, to a copy-write that has waited 4 cycles, a table write that has waited 4
 cycles, the request at the head of T8, a copy-write, and a table write. Requests and copy-writes take a slot only when
 the partition's 4-deep command buffer has room for every command between T9 and T11, so nothing after T9 ever stalls.
-Copy-writes are sent in the order of their copy-read reports, and a new copy takes the lowest idle tracker entry. Contention is anything that delays a request: a queue that is not empty ahead of it,
-a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
+Copy-writes are sent in the order of their copy-read reports. A new copy-read takes the lowest tracker entry that is
+idle in its T11 cycle, and may then wait in the command buffer. An entry is idle from the rising edge after the one
+that samples its copy-write's report. Contention is anything that delays a request: a queue that is not empty ahead
+of it, a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
 
 .. list-table::
    :header-rows: 1

@@ -345,8 +345,6 @@ The bench accepts either outcome in these cases.
 - When a tracker entry starts to wait for its copy-write's report. The bench repeats copy-read reports only while
   the copy-write waits for its slot, and the RTL takes one that arrives once the copy-write is in the command
   buffer as the write report.
-- Which idle tracker entry a copy-read takes when an entry was freed shortly before, or while the copy-read waited
-  in the command buffer. Only the steps of ``+test=errors`` check the lowest idle entry exactly.
 - Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
   ``FINISHED``.
 - A request in flight during a range write may be decoded with the range registers before or after it, within the
@@ -698,5 +696,8 @@ Not covered
   pipeline or crossing latency.
 - A repeated copy-read report while its copy-write sits in the command buffer, and grants one or two cycles before
   a command at a full pool (see Where the specification leaves a choice).
+- The lowest idle tracker entry of a copy-read (Megapode-RMP interface, section Pipeline and latency) outside the
+  steps of ``+test=errors``. Elsewhere the bench checks only that the entry is not in use, because it does not model
+  the copy-read's T11 cycle, which the ports do not show once the copy-read has waited in the command buffer.
 - The effect of the ``presetn`` beats to a credit-starved partition (``+test=reset_apb``), and a ``MIG_CTRL`` write
   repeated with its own value, which the ports cannot tell from one write.
