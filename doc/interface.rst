@@ -630,8 +630,9 @@ For each region the walker passes through these states:
      - The source rank.
    * - WALK
      - Injects a copy request for the line at the issue pointer into channel c's queue, then adds 1 to the pointer,
-       while fewer than N copies are outstanding (N = 48, the size of each partition's copy tracker) and every
-       outstanding copy lies in the pointer's 64-line group or the group below it, and ``MIG_CTRL.pause`` is 0. It
+       while fewer than N copies are outstanding (N = 48, the size of each partition's copy tracker), every
+       outstanding copy lies in the pointer's 64-line group or the group below it and, at the last line of a group,
+       the group below has no copy outstanding and no entry in the word buffer, and ``MIG_CTRL.pause`` is 0. It
        stops when the pointer reaches 32,768.
      - The spare rank if the line's migrated bit is set, held if the bit is clear below the pointer, the source rank
        at or above the pointer.

@@ -371,10 +371,6 @@ The bench also takes these readings, which a different design could dispute.
   With no completion and no bank conflict it replays once in each 64-cycle time-out, and each replay takes its
   port's slot at T1 for one cycle.
 - The read data of an access to an unmapped address is not checked, because the specification gives none.
-- With copies outstanding in a 64-line group, the pointer waits at the last line of the group above (``+test=pause``
-  expects line 64g + 127 when group g is held): the pointer leaves a group only when the group below has no copy
-  outstanding (Megapode-RMP interface, section Migration), and the pause table says the pointer waits "at the end of
-  a 64-line group". The WALK row of the state table alone would also allow the injection of that last line.
 
 Results
 -------
