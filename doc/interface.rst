@@ -501,11 +501,13 @@ Scheduler flow control
 credits only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts
 them (up to 64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for
 each command. While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must
-grant its initial credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the cycle it was given. A
-grant in the cycle of a command, with the count at 64, is counted, so the count stays at 64. Copy reports
-(``crd_copy``) are taken whatever ``sch_ready`` is. A report for a tracker entry that is not waiting for one, or with
-an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while ``sch_cmd_valid`` is low, and is
-undefined after reset until the first command. The scheduler shares ``rst_n`` and keeps the order of commands to one address.
+grant its initial credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the
+cycle it was given. A grant counts in the cycle after the edge that samples it, and a command in the cycle before it
+is on ``sch_cmd_valid``. A grant that meets the count at 64 in the cycle in which a command counts is kept, so the
+count stays at 64. Copy reports (``crd_copy``) are taken whatever ``sch_ready`` is. A report for a tracker entry that
+is not waiting for one, or with an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while
+``sch_cmd_valid`` is low, and is undefined after reset until the first command. The scheduler shares ``rst_n`` and
+keeps the order of commands to one address.
 
 Pipeline and latency
 --------------------

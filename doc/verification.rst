@@ -45,8 +45,8 @@ Each request carries a unique tag, and the scoreboard matches each command to it
    * - Order
      - The commands of one port to one line keep the order in which the port sent the requests.
    * - Command credits
-     - The bench keeps the partition's count exactly, cycle by cycle, from ``sch{k}_ready``, the grant and the
-       command at the ports. A grant in the cycle of a command at 64 is counted, so the count stays at 64. A
+     - The bench keeps the partition's count cycle by cycle from ``sch{k}_ready``, the grant and the command at
+       the ports. A grant in the cycle of a command at 64 is counted, so the count stays at 64. A
        command may use a grant given in the cycle before it, and no command may leave with the count at zero.
    * - Ready levels
      - ``ing{p}_ready`` and ``sch{k}_ready`` stay low in reset and until software sets the enable.
@@ -339,9 +339,6 @@ Where the specification leaves a choice
 The bench accepts either outcome in these cases.
 
 - A table write and the requests in flight when it is written (see Checks on every command).
-- The cycles between a grant on ``sch{k}_crd_valid`` and the count (Scheduler flow control gives none). The bench
-  counts at the ports. The RTL also counts a grant given one or two cycles before a command at 64, which no run
-  gives.
 - When a tracker entry starts to wait for its copy-write's report. The bench repeats copy-read reports only while
   the copy-write waits for its slot, and the RTL takes one that arrives once the copy-write is in the command
   buffer as the write report.
@@ -690,8 +687,13 @@ Not covered
   cycles apart. A ``pause`` first set by a write that lands in DONE of a region other than the last is not reached.
   ``+done_offset`` places writes in DONE only at 833.33 ps, and its sweep must be repeated after a change of
   pipeline or crossing latency.
-- A repeated copy-read report while its copy-write sits in the command buffer, and grants one or two cycles before
-  a command at a full pool (see Where the specification leaves a choice).
+- A repeated copy-read report while its copy-write sits in the command buffer (see Where the specification leaves a
+  choice).
+- The cycles in which grants and commands count (Megapode-RMP interface, section Scheduler flow control). The bench
+  counts each grant and command in its own port cycle. It lets a command use a grant given in the cycle before it,
+  although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after it. At
+  64 it keeps only a grant given in the cycle of a command, although the design also keeps one given one or two
+  cycles before the command, and no run gives such a grant.
 - The lowest idle tracker entry of a copy-read (Megapode-RMP interface, section Pipeline and latency) outside the
   steps of ``+test=errors``. Elsewhere the bench checks only that the entry is not in use, because it does not model
   the copy-read's T11 cycle, which the ports do not show once the copy-read has waited in the command buffer.
