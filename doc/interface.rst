@@ -895,8 +895,9 @@ write with an empty mask completes without a beat, and the address beat of a ``C
 table clear of every partition in the mask. The APB slave starts the crossing in the setup phase and holds
 ``apb_pready`` high for one ``pclk`` cycle.
 
-``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set. It is computed
-in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
+``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set, and low while
+the ``clk`` domain is in reset. It is computed in the ``clk`` domain and passed to ``pclk`` through a two-stage
+synchronizer.
 
 Resets
 ------
