@@ -698,11 +698,12 @@ A held request parks in its port's hold queue (8 entries) and replays from the h
 taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived
 since it parked, when it parked because of a bank conflict, or when 64 cycles have passed since its last try. It is
 released by the outcome of its new lookup, never by the completion alone, and parks again at the head if the bit is
-still clear. An entry stays in its hold queue until its replay passes T5, and a port has at most one replay in
-flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also parks
-behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
-64-cycle time-out restarts when an entry becomes the head. The winner of a bank conflict alternates between the
-ports, so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
+still clear. With no contention, a woken head's command reaches the scheduler 15 rising edges after the edge that
+samples its copy-write's report. An entry stays in its hold queue until its replay passes T5, and a port has at most one
+replay in flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also
+parks behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
+64-cycle time-out restarts when an entry becomes the head. The winner of a bank conflict alternates between the ports,
+so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
 of that port between T1 and T5 plus the one admitted.
 
 A held request keeps its first decode. Its replay carries the stored channel and line through T2 and T3 without a
