@@ -259,9 +259,10 @@ code 3 acts as 0).
 - ``local = squeezed + (RANGE_LOCAL[n] << 21)``, taken modulo 2^40.
 - The channel-local line address is ``local[39:6]`` (34 bits).
 
-Software must give each range a local base so that no two ranges on one channel overlap in local addresses, and
-must keep every local address below 2^40. With the hash taken from the physical address bits above the removed ones,
-two different lines of one range never reach the same local line on one channel.
+Software must give each range a local base so that no two ranges on one channel overlap in local addresses, must keep
+every local address below 2^40, and must give the ways that a range uses different channels. With the hash taken from
+the physical address bits above the removed ones, two different lines of one range never reach the same local line on
+one channel.
 
 Channel-local line address
 --------------------------
