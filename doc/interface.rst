@@ -863,7 +863,7 @@ domain and are reset by ``rst_n``.
      - RW
      - 0
      - Bits 3:0 partition mask, bits 5:4 space, bits 25:16 index. A write sends an address beat to every partition in
-       the mask.
+       the mask. Reads return the value written.
    * - 0x044
      - ``CFG_DATA``
      - RW
