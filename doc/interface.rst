@@ -617,8 +617,9 @@ Migration
 
 Software starts a migration of source rank r of channel c by programming the partition's ``SPARE_RANK`` over the
 configuration bus and then writing ``MIG_CTRL`` with ``enable`` set. The top walks the regions of the rank in order,
-from region 0 to region ``MIG_LAST``. Only requests to channel c with rank r (before any spare substitution) take
-part. Every other request goes to its own rank.
+from region 0 to region ``MIG_LAST``. Write ``MIG_LAST``, and the ``SPARE_RANK`` of channel c, only while the walker is
+in IDLE. Only requests to channel c with rank r (before any spare substitution) take part. Every other request goes to
+its own rank.
 
 For each region the walker passes through these states:
 
@@ -841,7 +842,7 @@ domain and are reset by ``rst_n``.
      - ``MIG_LAST``
      - RW
      - 0
-     - Bits 15:0, the last region of the walk.
+     - Bits 15:0, the last region of the walk, compared at every DONE. See Migration for when it may be written.
    * - 0x028
      - ``MIG_STATUS``
      - RO
