@@ -498,17 +498,18 @@ Command format
 Scheduler flow control
 ----------------------
 
-``sch_ready`` is high when the partition is out of reset and ``CHAN_CTRL.enable`` is set. The scheduler grants
-credits only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts
-them (up to 64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for
-each command. While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must
-grant its initial credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the
-cycle it was given. A grant counts in the cycle after the edge that samples it, and a command in the cycle before it
-is on ``sch_cmd_valid``. A grant that meets the count at 64 in the cycle in which a command counts is kept, so the
-count stays at 64. Copy reports (``crd_copy``) are taken whatever ``sch_ready`` is. A report for a tracker entry that
-is not waiting for one, or with an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while
-``sch_cmd_valid`` is low, and is undefined after reset until the first command. The scheduler shares ``rst_n`` and
-keeps the order of commands to one address.
+``sch_ready`` is high when the partition is out of reset and ``CHAN_CTRL.enable`` is set. The scheduler grants credits
+only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts them (up to
+64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for each command.
+While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must grant its initial
+credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the cycle it was given. A
+grant counts in the cycle after the edge that samples it, and a command in the cycle before it is on ``sch_cmd_valid``.
+A grant that meets the count at 64 in the cycle in which a command counts is kept, so the count stays at 64. Copy
+reports (``crd_copy``) are taken whatever ``sch_ready`` is. A tracker entry waits for the report of its copy-read or
+copy-write from the cycle after that command is on ``sch_cmd_valid``. A report for a tracker entry that is not waiting
+for one, or with an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while ``sch_cmd_valid`` is
+low, and is undefined after reset until the first command. The scheduler shares ``rst_n`` and keeps the order of
+commands to one address.
 
 Pipeline and latency
 --------------------

@@ -339,9 +339,6 @@ Where the specification leaves a choice
 The bench accepts either outcome in these cases.
 
 - A table write and the requests in flight when it is written (see Checks on every command).
-- When a tracker entry starts to wait for its copy-write's report. The bench repeats copy-read reports only while
-  the copy-write waits for its slot, and the RTL takes one that arrives once the copy-write is in the command
-  buffer as the write report.
 - Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
   ``FINISHED``.
 - A request in flight during a range write may be decoded with the range registers before or after it, within the
@@ -687,8 +684,9 @@ Not covered
   cycles apart. A ``pause`` first set by a write that lands in DONE of a region other than the last is not reached.
   ``+done_offset`` places writes in DONE only at 833.33 ps, and its sweep must be repeated after a change of
   pipeline or crossing latency.
-- A repeated copy-read report while its copy-write sits in the command buffer (see Where the specification leaves a
-  choice).
+- A repeated copy-read report from the copy-write's T9 slot to the cycle in which the copy-write is on
+  ``sch_cmd_valid``, which the design ignores (Megapode-RMP interface, section Scheduler flow control). The bench
+  repeats copy-read reports only while the copy-write waits for its slot and after it was sent.
 - The cycles in which grants and commands count (Megapode-RMP interface, section Scheduler flow control). The bench
   counts each grant and command in its own port cycle. It lets a command use a grant given in the cycle before it,
   although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after it. At
