@@ -649,11 +649,11 @@ For each region the walker passes through these states:
        enters CLEAR for the next region, or FINISHED after region ``MIG_LAST``.
      - The spare rank, whatever the bitmap holds.
 
-Regions below the active one go to the spare rank, and regions above it to the source rank. In FINISHED every line
-of the rank goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block. Clearing
-``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding, and
-from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale data
-from the source rank, so software should abort only with the ports disabled. With the ports open the outcome is
+Regions below the active one go to the spare rank, and regions above it to the source rank. In FINISHED every line of
+regions 0 to ``MIG_LAST`` goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block.
+Clearing ``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding,
+and from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale
+data from the source rank, so software should abort only with the ports disabled. With the ports open the outcome is
 still defined:
 
 - The write takes effect after its transfer starts and before ``apb_pready``. A request decided at T5 before that

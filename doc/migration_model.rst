@@ -197,6 +197,8 @@ pipeline model with both ports reading and writing and a time-out of 2 cycles ha
   That sequence is not modelled.
 - Copy-write failures, abort (clearing ``MIG_CTRL.enable``), other channels and ranks, credits and table writes are
   not modelled. In the pipeline model no copy fails.
+- Both models walk every region of the rank, so no region lies above ``MIG_LAST`` and every line goes to the spare
+  rank in FINISHED.
 - Rumur liveness asks that a good state can be reached, not that it is reached under fair scheduling. A port starved
   by endless bank conflicts is not found (see below).
 - The end of the walk is not checked in the pause run (see Pausing a walk). A state reached through a pause that is

@@ -70,10 +70,10 @@ Each request carries a unique tag, and the scoreboard matches each command to it
    * - Migration route
      - A request to the migrating channel and rank goes to the source rank only if its command comes before the
        copy-read of its line. It goes to the spare rank only after the scheduler reported the copy-write of its line,
-       or, for regions above ``MIG_LAST``, after the last copy of the walk. Once software has seen ``FINISHED``
-       every line goes to the spare rank, and after the write that clears ``MIG_CTRL.enable`` every new request goes
-       to the source rank. From the start of that write any request may go to the source rank, and none goes to the
-       spare rank on a copy-write reported after the write completed.
+       so a line of a region above ``MIG_LAST`` always goes to the source rank. Once software has seen ``FINISHED``
+       every line of regions 0 to ``MIG_LAST`` goes to the spare rank, and after the write that clears
+       ``MIG_CTRL.enable`` every new request goes to the source rank. From the start of that write any request may
+       go to the source rank, and none goes to the spare rank on a copy-write reported after the write completed.
    * - Range writes
      - In ``+test=open_writes`` (and ``+test=range_write``) the model keeps every range register write with the
        cycles at which its APB transfer started and completed. A command must equal the model's command under one
@@ -339,8 +339,6 @@ Where the specification leaves a choice
 The bench accepts either outcome in these cases.
 
 - A table write and the requests in flight when it is written (see Checks on every command).
-- Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
-  ``FINISHED``.
 - A request in flight during a range write may be decoded with the range registers before or after it, within the
   rule of Range writes.
 - A request in flight during an abort may go to the source rank from the start of the write, and to the spare rank
