@@ -687,9 +687,11 @@ Not covered
   repeats copy-read reports only while the copy-write waits for its slot and after it was sent.
 - The cycles in which grants and commands count (Megapode-RMP interface, section Scheduler flow control). The bench
   counts each grant and command in its own port cycle. It lets a command use a grant given in the cycle before it,
-  although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after it. At
-  64 it keeps only a grant given in the cycle of a command, although the design also keeps one given one or two
-  cycles before the command, and no run gives such a grant.
+  although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after the
+  grant's cycle. At 64 it keeps only a grant given in the cycle of a command, although the design also keeps one
+  given one or two cycles before the command, and no run gives such a grant.
+- The 15 rising edges from the edge that samples a copy-write's report to the scheduler's sample of a woken head's
+  command (Megapode-RMP interface, section Migration). No run measures them.
 - The lowest idle tracker entry of a copy-read (Megapode-RMP interface, section Pipeline and latency) outside the
   steps of ``+test=errors``. Elsewhere the bench checks only that the entry is not in use, because it does not model
   the copy-read's T11 cycle, which the ports do not show once the copy-read has waited in the command buffer.
