@@ -913,8 +913,10 @@ does the same with ``presetn`` on ``pclk``. In the partitions a second synchroni
 
 ``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
 ``apb_pready``. A transfer whose ``apb_psel`` the slave sampled high at a rising ``pclk`` edge, while idle and out of
-reset, has already been passed to the ``clk`` side and takes effect there exactly once. A transfer that the slave
-never sampled has no effect. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's
+reset, has already been passed to the ``clk`` side and takes effect there exactly once. The exception is a
+``presetn`` that comes while the ``clk`` domain is in reset or in its first 32 cycles out of it (see below), before
+the ``clk`` side has taken the transfer, which is then dropped as well. A transfer that the slave never sampled has
+no effect. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's
 acknowledge low, so the ``clk`` side finishes or discards the access and never does it twice. The ``clk`` domain, its
 ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect completes
 normally.
