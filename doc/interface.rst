@@ -259,9 +259,10 @@ code 3 acts as 0).
 - ``local = squeezed + (RANGE_LOCAL[n] << 21)``, taken modulo 2^40.
 - The channel-local line address is ``local[39:6]`` (34 bits).
 
-Software must give each range a local base so that no two ranges on one channel overlap in local addresses, and
-must keep every local address below 2^40. With the hash taken from the physical address bits above the removed ones,
-two different lines of one range never reach the same local line on one channel.
+Software must give each range a local base so that no two ranges on one channel overlap in local addresses, must keep
+every local address below 2^40, and must give the ways that a range uses different channels. With the hash taken from
+the physical address bits above the removed ones, two different lines of one range never reach the same local line on
+one channel.
 
 Channel-local line address
 --------------------------
@@ -497,29 +498,34 @@ Command format
 Scheduler flow control
 ----------------------
 
-``sch_ready`` is high when the partition is out of reset and ``CHAN_CTRL.enable`` is set. The scheduler grants
-credits only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts
-them (up to 64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for
-each command. While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must
-grant its initial credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the cycle it was given. A
-grant in the cycle of a command, with the count at 64, is counted, so the count stays at 64. Copy reports
-(``crd_copy``) are taken whatever ``sch_ready`` is. A report for a tracker entry that is not waiting for one, or with
-an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while ``sch_cmd_valid`` is low, and is
-undefined after reset until the first command. The scheduler shares ``rst_n`` and keeps the order of commands to one address.
+``sch_ready`` is high when the partition is out of reset and ``CHAN_CTRL.enable`` is set. The scheduler grants credits
+only while it sees ``sch_ready`` high, one for each cycle with ``sch_crd_valid`` high. The partition counts them (up to
+64; further grants are ignored), sends a command only while its count is above zero, and subtracts one for each command.
+While ``sch_ready`` is low the count is held at zero and grants are not counted, so the scheduler must grant its initial
+credits again after ``sch_ready`` rises. A grant is counted only if ``sch_ready`` was high in the cycle it was given. A
+grant counts in the cycle after the edge that samples it, and a command in the cycle before it is on ``sch_cmd_valid``.
+A grant that meets the count at 64 in the cycle in which a command counts is kept, so the count stays at 64. Copy
+reports (``crd_copy``) are taken whatever ``sch_ready`` is. A tracker entry waits for the report of its copy-read or
+copy-write from the cycle after that command is on ``sch_cmd_valid``. A report for a tracker entry that is not waiting
+for one, or with an identifier of N or more, is ignored. ``sch_cmd`` holds the last command while ``sch_cmd_valid`` is
+low, and is undefined after reset until the first command. The scheduler shares ``rst_n`` and keeps the order of
+commands to one address.
 
 Pipeline and latency
 --------------------
 
 A request passes 12 register stages, so that, with no contention, the scheduler samples its command exactly 12
 rising edges after the edge that took the request at the ingress port, on every channel. One cycle of the 13 allowed is
-kept as margin for the bus plan. When both ports send a request for one channel in one cycle, port 1's command comes
-exactly one cycle after port 0's.
+kept as margin for the bus plan. When both ports send a request for one channel in one cycle with no contention,
+port 1's command comes exactly one cycle after port 0's.
 
 The T9 slot goes, in this order of priority, to a copy-write that has waited 4 cycles, a table write that has waited 4
 cycles, the request at the head of T8, a copy-write, and a table write. Requests and copy-writes take a slot only when
 the partition's 4-deep command buffer has room for every command between T9 and T11, so nothing after T9 ever stalls.
-Copy-writes are sent in the order of their copy-read reports, and a new copy takes the lowest idle tracker entry. Contention is anything that delays a request: a queue that is not empty ahead of it,
-a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
+Copy-writes are sent in the order of their copy-read reports. A new copy-read takes the lowest tracker entry that is
+idle in its T11 cycle, and may then wait in the command buffer. An entry is idle from the rising edge after the one
+that samples its copy-write's report. Contention is anything that delays a request: a queue that is not empty ahead
+of it, a missing credit, a bank conflict, a hold, or a table write or copy-write that takes the address-map slot.
 
 .. list-table::
    :header-rows: 1
@@ -568,16 +574,17 @@ Ordering
 --------
 
 The block keeps the order of the requests of one port to one line. Requests to different lines, and requests of
-different ports, may be reordered by holds and bank conflicts. Where requests meet, the outcome is:
+different ports, may be reordered by the ingress queues, holds and bank conflicts. Where requests meet, the outcome
+is:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Both ports send a request for one channel in one cycle
+   * - Both ports send a request for one channel in one cycle, with no contention
      - Both are taken. Port 0's request enters the channel queue first and leaves a cycle before port 1's.
-   * - Both ports send a request for one line in one cycle
+   * - Both ports send a request for one line in one cycle, with no contention
      - As above: port 0's command comes first.
    * - A request and a copy of its line
      - A request checked at T5 before the line was injected goes to the source rank ahead of the copy-read. One checked
@@ -611,8 +618,9 @@ Migration
 
 Software starts a migration of source rank r of channel c by programming the partition's ``SPARE_RANK`` over the
 configuration bus and then writing ``MIG_CTRL`` with ``enable`` set. The top walks the regions of the rank in order,
-from region 0 to region ``MIG_LAST``. Only requests to channel c with rank r (before any spare substitution) take
-part. Every other request goes to its own rank.
+from region 0 to region ``MIG_LAST``. Write ``MIG_LAST``, and the ``SPARE_RANK`` of channel c, only while the walker is
+in IDLE. Only requests to channel c with rank r (before any spare substitution) take part. Every other request goes to
+its own rank.
 
 For each region the walker passes through these states:
 
@@ -627,8 +635,9 @@ For each region the walker passes through these states:
      - The source rank.
    * - WALK
      - Injects a copy request for the line at the issue pointer into channel c's queue, then adds 1 to the pointer,
-       while fewer than N copies are outstanding (N = 48, the size of each partition's copy tracker) and every
-       outstanding copy lies in the pointer's 64-line group or the group below it, and ``MIG_CTRL.pause`` is 0. It
+       while fewer than N copies are outstanding (N = 48, the size of each partition's copy tracker), every
+       outstanding copy lies in the pointer's 64-line group or the group below it and, at the last line of a group,
+       the group below has no copy outstanding and no entry in the word buffer, and ``MIG_CTRL.pause`` is 0. It
        stops when the pointer reaches 32,768.
      - The spare rank if the line's migrated bit is set, held if the bit is clear below the pointer, the source rank
        at or above the pointer.
@@ -640,11 +649,11 @@ For each region the walker passes through these states:
        enters CLEAR for the next region, or FINISHED after region ``MIG_LAST``.
      - The spare rank, whatever the bitmap holds.
 
-Regions below the active one go to the spare rank, and regions above it to the source rank. In FINISHED every line
-of the rank goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block. Clearing
-``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding, and
-from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale data
-from the source rank, so software should abort only with the ports disabled. With the ports open the outcome is
+Regions below the active one go to the spare rank, and regions above it to the source rank. In FINISHED every line of
+regions 0 to ``MIG_LAST`` goes to the spare rank until ``MIG_CTRL.enable`` is cleared or ``rst_n`` resets the block.
+Clearing ``enable`` during a walk aborts it: the walker stops injecting and returns to IDLE once no copy is outstanding,
+and from the cycle the write takes effect every line goes to the source rank. Lines already migrated then read stale
+data from the source rank, so software should abort only with the ports disabled. With the ports open the outcome is
 still defined:
 
 - The write takes effect after its transfer starts and before ``apb_pready``. A request decided at T5 before that
@@ -692,11 +701,12 @@ A held request parks in its port's hold queue (8 entries) and replays from the h
 taking its port's slot at T1 ahead of the ingress queue. The head replays when a completion for its word has arrived
 since it parked, when it parked because of a bank conflict, or when 64 cycles have passed since its last try. It is
 released by the outcome of its new lookup, never by the completion alone, and parks again at the head if the bit is
-still clear. An entry stays in its hold queue until its replay passes T5, and a port has at most one replay in
-flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also parks
-behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
-64-cycle time-out restarts when an entry becomes the head. The winner of a bank conflict alternates between the
-ports, so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
+still clear. With no contention, a woken head's command reaches the scheduler 15 rising edges after the edge that
+samples its copy-write's report. An entry stays in its hold queue until its replay passes T5, and a port has at most one
+replay in flight. A later request of the same port to a line that is parked, or whose replay is between T2 and T5, also
+parks behind it. A completion wakes every held entry on its word, and the wake is kept until that entry replays. The
+64-cycle time-out restarts when an entry becomes the head. The winner of a bank conflict alternates between the ports,
+so that no port is starved by conflicts. A port admits a request at T1 only if its hold queue has room for every request
 of that port between T1 and T5 plus the one admitted.
 
 A held request keeps its first decode. Its replay carries the stored channel and line through T2 and T3 without a
@@ -833,7 +843,7 @@ domain and are reset by ``rst_n``.
      - ``MIG_LAST``
      - RW
      - 0
-     - Bits 15:0, the last region of the walk.
+     - Bits 15:0, the last region of the walk, compared at every DONE. See Migration for when it may be written.
    * - 0x028
      - ``MIG_STATUS``
      - RO
@@ -855,7 +865,7 @@ domain and are reset by ``rst_n``.
      - RW
      - 0
      - Bits 3:0 partition mask, bits 5:4 space, bits 25:16 index. A write sends an address beat to every partition in
-       the mask.
+       the mask. Reads return the value written.
    * - 0x044
      - ``CFG_DATA``
      - RW
@@ -889,8 +899,9 @@ write with an empty mask completes without a beat, and the address beat of a ``C
 table clear of every partition in the mask. The APB slave starts the crossing in the setup phase and holds
 ``apb_pready`` high for one ``pclk`` cycle.
 
-``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set. It is computed
-in the ``clk`` domain and passed to ``pclk`` through a two-stage synchronizer.
+``apb_irq`` is high while ``STATUS.RESET`` is set or any bit of ``STATUS[6:1] & IRQ_EN[6:1]`` is set, and low while
+the ``clk`` domain is in reset. It is computed in the ``clk`` domain and passed to ``pclk`` through a two-stage
+synchronizer.
 
 Resets
 ------
@@ -902,8 +913,10 @@ does the same with ``presetn`` on ``pclk``. In the partitions a second synchroni
 
 ``presetn`` alone resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
 ``apb_pready``. A transfer whose ``apb_psel`` the slave sampled high at a rising ``pclk`` edge, while idle and out of
-reset, has already been passed to the ``clk`` side and takes effect there exactly once. A transfer that the slave
-never sampled has no effect. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's
+reset, has already been passed to the ``clk`` side and takes effect there exactly once. The exception is a
+``presetn`` that comes while the ``clk`` domain is in reset or in its first 32 cycles out of it (see below), before
+the ``clk`` side has taken the transfer, which is then dropped as well. A transfer that the slave never sampled has
+no effect. After ``presetn`` the slave starts no new crossing until it sees the ``clk`` side's
 acknowledge low, so the ``clk`` side finishes or discards the access and never does it twice. The ``clk`` domain, its
 ports and its traffic keep running, and an APB access in the first cycle after ``presetn`` has taken effect completes
 normally.

@@ -45,8 +45,8 @@ Each request carries a unique tag, and the scoreboard matches each command to it
    * - Order
      - The commands of one port to one line keep the order in which the port sent the requests.
    * - Command credits
-     - The bench keeps the partition's count exactly, cycle by cycle, from ``sch{k}_ready``, the grant and the
-       command at the ports. A grant in the cycle of a command at 64 is counted, so the count stays at 64. A
+     - The bench keeps the partition's count cycle by cycle from ``sch{k}_ready``, the grant and the command at
+       the ports. A grant in the cycle of a command at 64 is counted, so the count stays at 64. A
        command may use a grant given in the cycle before it, and no command may leave with the count at zero.
    * - Ready levels
      - ``ing{p}_ready`` and ``sch{k}_ready`` stay low in reset and until software sets the enable.
@@ -70,10 +70,10 @@ Each request carries a unique tag, and the scoreboard matches each command to it
    * - Migration route
      - A request to the migrating channel and rank goes to the source rank only if its command comes before the
        copy-read of its line. It goes to the spare rank only after the scheduler reported the copy-write of its line,
-       or, for regions above ``MIG_LAST``, after the last copy of the walk. Once software has seen ``FINISHED``
-       every line goes to the spare rank, and after the write that clears ``MIG_CTRL.enable`` every new request goes
-       to the source rank. From the start of that write any request may go to the source rank, and none goes to the
-       spare rank on a copy-write reported after the write completed.
+       so a line of a region above ``MIG_LAST`` always goes to the source rank. Once software has seen ``FINISHED``
+       every line of regions 0 to ``MIG_LAST`` goes to the spare rank, and after the write that clears
+       ``MIG_CTRL.enable`` every new request goes to the source rank. From the start of that write any request may
+       go to the source rank, and none goes to the spare rank on a copy-write reported after the write completed.
    * - Range writes
      - In ``+test=open_writes`` (and ``+test=range_write``) the model keeps every range register write with the
        cycles at which its APB transfer started and completed. A command must equal the model's command under one
@@ -355,16 +355,6 @@ Where the specification leaves a choice
 The bench accepts either outcome in these cases.
 
 - A table write and the requests in flight when it is written (see Checks on every command).
-- The cycles between a grant on ``sch{k}_crd_valid`` and the count (Scheduler flow control gives none). The bench
-  counts at the ports. The RTL also counts a grant given one or two cycles before a command at 64, which no run
-  gives.
-- When a tracker entry starts to wait for its copy-write's report. The bench repeats copy-read reports only while
-  the copy-write waits for its slot, and the RTL takes one that arrives once the copy-write is in the command
-  buffer as the write report.
-- Which idle tracker entry a copy-read takes when an entry was freed shortly before, or while the copy-read waited
-  in the command buffer. Only the steps of ``+test=errors`` check the lowest idle entry exactly.
-- Requests to regions above ``MIG_LAST`` may go to either rank between the last copy and the moment software sees
-  ``FINISHED``.
 - A request in flight during a range write may be decoded with the range registers before or after it, within the
   rule of Range writes.
 - A request in flight during an abort may go to the source rank from the start of the write, and to the spare rank
@@ -389,10 +379,6 @@ The bench also takes these readings, which a different design could dispute.
   With no completion and no bank conflict it replays once in each 64-cycle time-out, and each replay takes its
   port's slot at T1 for one cycle.
 - The read data of an access to an unmapped address is not checked, because the specification gives none.
-- With copies outstanding in a 64-line group, the pointer waits at the last line of the group above (``+test=pause``
-  expects line 64g + 127 when group g is held): the pointer leaves a group only when the group below has no copy
-  outstanding (Megapode-RMP interface, section Migration), and the pause table says the pointer waits "at the end of
-  a 64-line group". The WALK row of the state table alone would also allow the injection of that last line.
 
 Results
 -------
@@ -712,7 +698,18 @@ Not covered
   cycles apart. A ``pause`` first set by a write that lands in DONE of a region other than the last is not reached.
   ``+done_offset`` places writes in DONE only at 833.33 ps, and its sweep must be repeated after a change of
   pipeline or crossing latency.
-- A repeated copy-read report while its copy-write sits in the command buffer, and grants one or two cycles before
-  a command at a full pool (see Where the specification leaves a choice).
+- A repeated copy-read report from the copy-write's T9 slot to the cycle in which the copy-write is on
+  ``sch_cmd_valid``, which the design ignores (Megapode-RMP interface, section Scheduler flow control). The bench
+  repeats copy-read reports only while the copy-write waits for its slot and after it was sent.
+- The cycles in which grants and commands count (Megapode-RMP interface, section Scheduler flow control). The bench
+  counts each grant and command in its own port cycle. It lets a command use a grant given in the cycle before it,
+  although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after the
+  grant's cycle. At 64 it keeps only a grant given in the cycle of a command, although the design also keeps one
+  given one or two cycles before the command, and no run gives such a grant.
+- The 15 rising edges from the edge that samples a copy-write's report to the scheduler's sample of a woken head's
+  command (Megapode-RMP interface, section Migration). No run measures them.
+- The lowest idle tracker entry of a copy-read (Megapode-RMP interface, section Pipeline and latency) outside the
+  steps of ``+test=errors``. Elsewhere the bench checks only that the entry is not in use, because it does not model
+  the copy-read's T11 cycle, which the ports do not show once the copy-read has waited in the command buffer.
 - The effect of the ``presetn`` beats to a credit-starved partition (``+test=reset_apb``), and a ``MIG_CTRL`` write
   repeated with its own value, which the ports cannot tell from one write.
