@@ -642,8 +642,9 @@ the bench accepts in more than one way or does not reach. Each row gives the run
      - The scheduler model kept a range for the command credit count, so a grant given in the cycle of a command
        with the count at 64 was accepted whether or not it was counted.
      - medium
-     - The model counts exactly, cycle by cycle at the ports, as Scheduler flow control says (the grant is counted
-       and the count stays at 64).
+     - The model counts grants and commands in their port cycles and keeps a grant given in the cycle of a command
+       at 64, so the count stays at 64. It is looser than the partition's own cycles in two cases, listed in
+       Megapode-RMP verification, Not covered.
      - ``+test=errors`` (64 commands after the grant in its command's cycle, no 65th), every run's credit check
    * - W3
      - A scheduler that reports one copy command twice was not tested, and the copy tracker's READ to WRITE_WAIT

@@ -368,6 +368,14 @@ The bench accepts either outcome in these cases.
 
 The bench also takes these readings, which a different design could dispute.
 
+- A copy completion that reaches the top in the first cycle with ``MIG_CTRL.enable`` clear is still merged into the
+  bitmap, because the walker is still in WALK or DRAIN in that cycle. Its only effect at the ports is that a request
+  to that line whose T4 cycle came before the write, and whose copy-write was reported, goes to the spare rank, which
+  Migration allows. The sentence "No completion is merged into the bitmap once the abort has taken effect" is read
+  as starting at ABORT.
+- The random channel maps of ``+test=decode`` and ``+test=random`` may give two ways of a range one channel, which
+  the software rules of Address decode forbid. The model squeezes such lines to one local line as the design does,
+  so the runs still judge every command.
 - A copy-write carries the tracker entry of its copy-read.
 - Both remaps apply to copy commands, with the source rank for the copy-read and the spare rank for the copy-write.
 - The first access after ``presetn`` starts its setup phase in the second ``pclk`` cycle after the pin rises, so the
@@ -698,9 +706,11 @@ Not covered
   cycles apart. A ``pause`` first set by a write that lands in DONE of a region other than the last is not reached.
   ``+done_offset`` places writes in DONE only at 833.33 ps, and its sweep must be repeated after a change of
   pipeline or crossing latency.
-- A repeated copy-read report from the copy-write's T9 slot to the cycle in which the copy-write is on
-  ``sch_cmd_valid``, which the design ignores (Megapode-RMP interface, section Scheduler flow control). The bench
-  repeats copy-read reports only while the copy-write waits for its slot and after it was sent.
+- A repeated report in the three cycles from a copy-write's T9 slot to its arrival in the command buffer, which the
+  design ignores (Megapode-RMP interface, section Scheduler flow control). The bench repeats reports while the
+  copy-write waits for its slot, while it waits in the command buffer and after it was sent.
+- A ``presetn`` while the ``clk`` domain is in reset or in its first 32 cycles out of it, which drops a transfer that
+  the ``clk`` side has not yet taken (Megapode-RMP interface, section Resets). No run overlaps the two resets so.
 - The cycles in which grants and commands count (Megapode-RMP interface, section Scheduler flow control). The bench
   counts each grant and command in its own port cycle. It lets a command use a grant given in the cycle before it,
   although the design can use a grant at the earliest for a command on ``sch_cmd_valid`` three cycles after the
