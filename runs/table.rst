@@ -799,8 +799,41 @@ and macros aside) and the core's area.
      -
      - top 28 of 30 and 20 of 20 mutants, partition 29 of 30 and 20 of 20; bench 58 and 56 s
      -
+   * - base22
+     - both levels from an empty folder at commit cfbd011 on this machine, and flat timing with the port hold lines
+     - top finish +35.4, flat +22.5
+     - 0
+     - flat +10.4 at SS, +6.1 at FF; outputs +10.4 / +27.8
+     -
+     -
+     - top 28,739 cells at synthesis
+   * - b22a
+     - both levels with the RTL repairs and the outputs' hold margin, flat timing (record ``ports-2-1.rst``)
+     - route -24.2, finish +16.1, flat -5.1
+     - route -63.4, flat -35.0
+     - flat +14.6 at SS, +2.2 at FF; outputs +68.9 / +27.7
+     -
+     - 0 router violations
+     - partition 7,911 cells, top 29,009 cells at synthesis
+   * - b22b
+     - b22a with a 20 ps setup margin on the clk-timed inputs at the route stage
+     - route +1.2 with the margin, finish +18.1, flat -4.3
+     - flat -56.2
+     - flat +14.1 at SS, +3.8 at FF; outputs +68.5 / +27.4
+     -
+     - 0 router violations
+     - as b22a
+   * - b22c
+     - b22a with a 30 ps input setup margin; sign-off's ``slack``, ``clocks``, ``electrical``, ``crossings`` of
+       ``rmp_top_1200``
+     - top +16.4 (sign-off), finish +24.9, flat +3.7
+     - 0
+     - top +4.7 (sign-off); flat +12.8 at SS, +4.3 at FF; outputs +68.9 / +27.9
+     -
+     - 0 router violations
+     - as b22a
 
-The latest runs are ci-21a, holdoff-t1 and base-21 (record ``verification-2-1.rst``), after handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
+The latest runs are b22a to b22c (record ``ports-2-1.rst``), after base22, ci-21a, holdoff-t1 and base-21 (record ``verification-2-1.rst``), after handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
 view self-test failed, after grade-c1 to grade-c3,
 which lay the top out against a compact partition abstract (record ``grade-c.rst``), after rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
 ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
