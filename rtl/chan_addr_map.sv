@@ -233,4 +233,19 @@ module chan_addr_map
     t10_priority_q <= t9_priority_q;
   end
 
+  // request bus checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && request_grant) begin
+      assert (request_opcode <= OP_COPY);
+      assert (!request_copy || request_tag == {5'b0, request_line[14:0]});
+    end
+  end
+
 endmodule

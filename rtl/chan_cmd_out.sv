@@ -203,4 +203,20 @@ module chan_cmd_out
   assign sch_cmd_valid = t12_valid_q;
   assign sch_cmd = t12_cmd_q;
 
+  // buffer and credit checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (buffer_count_q <= 3'(BUFFER_DEPTH));
+      assert (!(push && !pop && buffer_count_q == 3'(BUFFER_DEPTH)));
+      assert (credit_count_q <= 7'(CREDIT_LIMIT));
+    end
+  end
+
 endmodule

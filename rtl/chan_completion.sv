@@ -51,4 +51,19 @@ module chan_completion
 
   assign cpl = cpl_q;
 
+  // lost completion checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!(config_done && config_pending_q));
+      assert (!(clear_done && clear_pending_q));
+    end
+  end
+
 endmodule

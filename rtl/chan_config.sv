@@ -104,4 +104,18 @@ module chan_config
   // at the edge that ends its T9 cycle, so both answer one cycle later.
   assign config_done = register_write || table_write_done;
 
+  // one-beat checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!(data_beat && pending_q));
+    end
+  end
+
 endmodule

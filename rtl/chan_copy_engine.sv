@@ -281,4 +281,20 @@ module chan_copy_engine
   assign done_line = report_line;
   assign done_entry = report_id_q;
 
+  // tracker checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!allocate || state_q[free_index] == IDLE);
+      assert (32'(queue_count_q) <= 32'(ENTRIES));
+      assert (!copy_write_grant || copy_write_valid);
+    end
+  end
+
 endmodule

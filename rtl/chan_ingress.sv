@@ -99,4 +99,20 @@ module chan_ingress
 
   assign req_credit = req_credit_q;
 
+  // queue and credit checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (count_q <= (POINTER_WIDTH + 1)'(DEPTH));
+      assert (credits_owed_q <= (POINTER_WIDTH + 1)'(DEPTH));
+      assert (!head_grant || head_valid);
+    end
+  end
+
 endmodule

@@ -262,4 +262,19 @@ module top_bitmap (
     end
   end
 
+  // word buffer checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    // a completion that finds the buffer full is lost
+    if (reset_seen && rst_n && !clear_active) begin
+      assert (!(merge_valid && !merge_hit && (free_onehot == '0)));
+    end
+  end
+
 endmodule

@@ -98,4 +98,19 @@ module top_chanq (
   assign req_data = {req_data_q[60:2], 2'd0, req_data_q[1:0]};
   assign occupancy = count_q;
 
+  // queue checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (count_q <= 5'(DEPTH));
+      assert (!(write_valid[1] && !write_valid[0]));
+    end
+  end
+
 endmodule

@@ -20,6 +20,16 @@ module top_dispatch (
   output logic [4:0]  occupancy [4]
 );
 
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_chan
     logic        port0_here;
     logic        port1_here;
@@ -48,6 +58,13 @@ module top_dispatch (
       .req_data(req_data[c]),
       .occupancy(occupancy[c])
     );
+
+    // at most two writes for one channel queue
+    always @(posedge clk) begin
+      if (reset_seen && rst_n) begin
+        assert (!(port0_here && port1_here && inject_here));
+      end
+    end
   end
 
 endmodule

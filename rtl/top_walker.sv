@@ -215,8 +215,15 @@ module top_walker (
 
   // walker checks
   // A check that looks back compares registers with what their logic loaded at the previous edge out of reset,
-  // so it also holds after a random start.
+  // so it also holds after a random start. A bound on a register waits for an edge with rst_n low, because
+  // registers hold no known value before it. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+
     // DONE with enable clear: ABORT, and no MIG_DONE
     if (rst_n && (state_q == S_DONE) && !mig_enable) begin
       assert (!mig_done);
@@ -238,6 +245,11 @@ module top_walker (
     // pause in WALK: no pointer step
     if (rst_n && (state_q == S_WALK) && mig_pause) begin
       assert (!inject);
+    end
+
+    // no more copies outstanding than tracker entries
+    if (reset_seen && rst_n) begin
+      assert (outstanding_q <= 6'(rmp_pkg::COPY_ENTRIES));
     end
   end
 
