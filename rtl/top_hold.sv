@@ -139,4 +139,19 @@ module top_hold (
   assign head_eligible = valid_q[head_q] && retry_q[head_q] && !replaying_q;
   assign {head_write, head_qos, head_tag, head_chan, head_line} = entry[head_q];
 
+  // hold queue checks
+  // Registers hold no known value before an edge with rst_n low, which comes some cycles after the reset pin, so
+  // the checks wait for that edge. Only the assertions read the flag, so synthesis leaves it out.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (count_q <= 4'(DEPTH));
+      assert (!(append_valid && !remove_head && count_q == 4'(DEPTH)));
+    end
+  end
+
 endmodule
