@@ -85,7 +85,7 @@ module top_walker (
 
   // Keep every outstanding copy within the pointer's 64-line group and the one below it, so that completions
   // touch at most two bitmap words. The pointer leaves a group only when the group below has no copy outstanding
-  // and no word left in the buffer, which bounds the word buffer at two entries for each of those two words.
+  // and no word left in the buffer, which bounds the word buffer at one entry for each of those two words.
   assign group = pointer_q[14:6];
   assign trailing_group = group - 9'd1;
   assign retire_group = copy_retire && (copy_cpl_line[14:6] == group);
