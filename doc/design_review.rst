@@ -667,3 +667,49 @@ the bench accepts in more than one way or does not reach. Each row gives the run
      - low
      - A long run outside the sign-off list walks 65 regions of one channel.
      - ``make sim-long`` (``+test=region_walk``)
+
+Release 2.1 repairs
+-------------------
+
+Three RTL faults, found against Megapode-RMP interface, and a constraint that did not do what K2 says, were mended in
+one build of both levels. Each fault has a bench step that fails on the RTL before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - X1
+     - Line 0 of every region was marked migrated by another line's completion. The word buffer's write-back ORed the
+       completion bus's mask into its word whenever the entry matched the bus, valid or not, and the idle bus reads as
+       line 0. A request to line 0 then went to the spare rank before its copy (lost writes, stale reads).
+     - high
+     - The merge is qualified by its valid (``rtl/top_bitmap.sv``). Every other use of a bus or payload field in
+       ``rtl/`` was read for the same fault and found qualified, or used only under its valid further on.
+     - ``+test=migration`` (line 0 held while another line of its group completes, then read back)
+   * - X2
+     - A copy report for a tracker entry whose copy-read or copy-write still waited in the command buffer was taken,
+       so a repeated report released a line before its copy-write was sent, and the real report later landed on the
+       next copy of that entry.
+     - high
+     - An entry waits for a report from the cycle after its command is on ``sch_cmd_valid``
+       (``rtl/chan_copy_engine.sv``), as Scheduler flow control now says.
+     - ``+test=errors`` (reports for entries 0 to 7 while their commands wait in a closed channel's buffer)
+   * - X3
+     - In FINISHED every line of the migrating rank went to the spare rank, also those of regions above
+       ``MIG_LAST``, which were never copied.
+     - high
+     - Only regions 0 to ``MIG_LAST`` go to the spare rank in FINISHED (``rtl/top_migrate.sv``).
+     - ``+test=starved`` (writes to region 1 during a walk of region 0, read back in FINISHED), the scoreboard's
+       route check
+   * - X4
+     - The top's outputs got no hold margin at the route stage (K2): a positive minimum output delay relaxes the
+       check, and the SDC's ``-min 0`` stood.
+     - medium
+     - The outputs get a negative minimum delay like the inputs. The margin's hold buffers on the ingress inputs
+       then cost setup in flat timing, which the route stage now also repairs with 30 ps more on the inputs.
+     - ``make check-flat-timing`` (record Port margins of the top in release 2.1)
