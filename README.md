@@ -185,8 +185,12 @@ The RTL was frozen at commit `ab44237`. One change followed, with its reason in 
 Range writes, open aborts and the word buffer: the bitmap word buffer of `top_bitmap` went from four entries to the two that the copy window
 allows, because no legal sequence used the other two (commit `f96cf40`). For release 2.1 the APB crossing's `clk`
 side takes no request in its first 32 cycles out of `rst_n` (commit `5a5b57d`), because `+test=reset_apb` and
-`+test=reset_clk` showed an access run a second time after a short reset (design review W1). Assertions were added
-to `top_walker` and `top_config`, which synthesis leaves out. An RTL change needs a reason from a report,
+`+test=reset_clk` showed an access run a second time after a short reset (design review W1). Three faults found
+against the interface were mended in commit `c752a3a` (design review X1 to X3): the word buffer merged the idle
+completion bus as line 0, a copy report was taken for a command still in the partition's command buffer, and regions
+above `MIG_LAST` went to the spare rank in FINISHED. Assertions were added to `top_walker` and `top_config`, and the
+state-bound assertions of ten more files are back with a guard that holds from a random start (merged in commit
+`670ad39`); synthesis leaves them out. An RTL change needs a reason from a report,
 a review or a failing test, named in its commit message and its run record. The functional change of release 1.2,
 the migration pause, was made as the ECO patch `eco/pause/rtl.patch` of commit `803bdc7`, reviewed against the
 interface before it was written (design review, Release 1.2 review), and is taken into `rtl/` for release 2.0.
