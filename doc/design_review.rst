@@ -165,7 +165,9 @@ Design work
      - medium
      - The admission rule keeps room for one injection, and an injection waits for a cycle with at most one request for
        the migrating channel at T6.
-     - ``test=starved`` (every request taken must give exactly one command)
+     - ``test=starved`` (every request taken must give exactly one command), and the assertions of ``top_dispatch``
+       (at most two writes for one channel queue in a cycle) and ``top_chanq`` (at most 16 entries, and a second
+       write only beside a first)
    * - D3
      - Port 1 read A of a line whose copy is in flight parks, and read C of the same line follows 4 cycles later. The
        completion arrives while A replays, so C finds the bit set at T5 before A gets there and reaches the spare rank
@@ -179,8 +181,9 @@ Design work
        parks into a full queue, because admission counted only T2 to T5.
      - medium
      - Admission counts every request of the port between T1 and T5 plus the one admitted.
-     - ``test=migration`` and ``test=starved`` (every request taken must give exactly one command); the models are too
-       small to reach it
+     - ``test=migration`` and ``test=starved`` (every request taken must give exactly one command), and the
+       assertions of ``top_hold`` (at most 8 entries, and no request parked into a full queue unless its head leaves
+       in the same cycle); the models are too small to reach it
    * - D5
      - Port 0 streams new requests into one bitmap bank, and port 1's replays of other words in that bank lose every
        conflict, so port 1 never makes progress.

@@ -400,6 +400,42 @@ ports at the specified periods, so the run measures it with ``clk`` slowed to 10
 of the crossing with a hold-off of 16, 31, 33 and 48 cycles fail the run, and a copy without it fails its 8-cycle
 steps.
 
+Eleven modules check their own state with the assertions below. A check runs only after an edge with ``rst_n``
+low, because the registers hold no known value before it and ``rst_n`` falls two ``clk`` edges after the reset pin of
+its level, so the checks also hold from a random start. Synthesis leaves them out, and the netlists of both levels
+are the same with and without them (run assert-21g). Each fired on an altered copy of the RTL (run record Release 2.1
+state-bound assertions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Checks
+   * - ``chan_addr_map``
+     - A granted request has an opcode of at most ``OP_COPY``, and the tag of a copy is the low 15 bits of its line.
+   * - ``chan_cmd_out``
+     - The command buffer holds at most 4 and takes no command while full unless one leaves, and at most 64 credits
+       are counted.
+   * - ``chan_completion``
+     - No clear or configuration completion arrives while one of its kind waits.
+   * - ``chan_config``
+     - No data beat arrives while one waits to be written.
+   * - ``chan_copy_engine``
+     - A copy-read takes an idle tracker entry, the copy-write queue holds at most 48, and a copy-write is granted
+       only while offered.
+   * - ``chan_ingress``
+     - The input queue holds at most 8, at most 8 credits are owed, and the head is granted only while valid.
+   * - ``top_bitmap``
+     - No completion finds the word buffer full outside a clear.
+   * - ``top_chanq``
+     - A channel queue holds at most 16, and a second write comes only with a first.
+   * - ``top_dispatch``
+     - At most two writes go to one channel queue in a cycle.
+   * - ``top_hold``
+     - A hold queue holds at most 8, and takes no request while full unless its head leaves.
+   * - ``top_walker``
+     - At most 48 copies are outstanding.
+
 The walker and the register block carry assertions that the ports cannot replace. DONE with ``enable`` clear goes
 to ABORT without ``MIG_DONE``. ``pause`` has no effect in DONE and stops the pointer in WALK. A ``MIG_CTRL`` write is
 loaded at the edge that ends its access cycle and at no other. A write that takes effect in DONE raises ``MIG_DONE``
