@@ -260,6 +260,96 @@
     drain();
   endtask
 
+  // Finish the copy of one tracker entry while every other entry waits for a held report, so that the walker gives
+  // that entry the next line while the channel is closed, and report the entry while its new copy-read waits in the
+  // command buffer. The last command on sch_cmd before the channel closes is a read whose tag bits 5:0 name the
+  // entry. The report must be ignored, because the entry waits again only after its new copy-read is sent.
+  task automatic reused_entry_report(int k);
+    int          entry;
+    int          tag;
+    logic [79:0] request;
+    logic [31:0] state;
+    longint      t_push;
+    longint      t_wait;
+    longint      done_before;
+    longint      reads_before;
+    longint      writes_before;
+    longint      ignored_before;
+
+    entry = 40;
+    $display("errors: report for reused tracker entry %0d with its copy-read in channel %0d's command buffer at cycle %0d",
+             entry, k, cycle);
+
+    // report the entry's copy-read with the channel closed, then let its copy-write out
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h0);
+    sch_release_report(k, entry, 0);
+    repeat (60) @(posedge clk);
+    writes_before = u_sb.copy_writes[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h1);
+    t_wait = cycle;
+    while (u_sb.copy_writes[k] == writes_before && cycle - t_wait < 1000)
+      @(posedge clk);
+    if (u_sb.copy_writes[k] != writes_before + 1 || u_sb.entry_state(entry) != u_sb.COPY_WRITE_SEEN)
+      tb_error($sformatf("channel %0d: no copy-write of entry %0d after its copy-read report", k, entry));
+
+    // send a read whose tag bits 5:0 equal the entry, then close the channel behind it
+    next_tag = ((next_tag + 64) & 20'hfffc0) | entry;
+    request = make_request(line_address(0, k, {3'd0, 31'($urandom % (1 << 25))}), 0, 0);
+    tag = int'(request[71:52]);
+    if (tag % 64 != entry)
+      tb_error($sformatf("read tag %05h does not name entry %0d", tag, entry));
+    t_push = cycle;
+    ing_push(0, request, 0);
+    t_wait = cycle;
+    while (u_sb.issued_at(tag) <= t_push && cycle - t_wait < 400)
+      @(posedge clk);
+    if (u_sb.issued_at(tag) <= t_push)
+      tb_error($sformatf("channel %0d: read %05h never sent", k, tag));
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h0);
+
+    // the write report frees the entry, the only idle one, and the walker gives it the next line
+    done_before = u_sb.copies_done;
+    sch_release_report(k, entry, 1);
+    t_wait = cycle;
+    while (u_sb.copies_done == done_before && cycle - t_wait < 200)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    mig_state_read(state);
+    if (int'(state[13:8]) != rmp_pkg::COPY_ENTRIES)
+      tb_error($sformatf("channel %0d: MIG_STATE shows %0d copies outstanding after the copy of entry %0d, expected %0d with the next copy-read in the command buffer",
+                         k, state[13:8], entry, rmp_pkg::COPY_ENTRIES));
+
+    // a copy-read report for the entry while its new copy-read waits in the buffer
+    ignored_before = u_sb.ignored_reports[k];
+    sch_send_report(k, entry, 0, 0);
+    repeat (40) @(posedge clk);
+
+    // open the channel with every report held: the copy-read leaves and no copy-write follows
+    reads_before = u_sb.copy_reads[k];
+    writes_before = u_sb.copy_writes[k];
+    cfg_target(4'(1 << k), 0, 0);
+    cfg_data(32'h1);
+    t_wait = cycle;
+    while (u_sb.copy_reads[k] == reads_before && cycle - t_wait < 1000)
+      @(posedge clk);
+    repeat (150) @(posedge clk);
+    if (u_sb.copy_reads[k] != reads_before + 1 || u_sb.entry_state(entry) != u_sb.COPY_READ_SEEN)
+      tb_error($sformatf("channel %0d: %0d copy-reads after the channel opened, expected 1 in entry %0d", k,
+                         u_sb.copy_reads[k] - reads_before, entry));
+    if (u_sb.copy_writes[k] != writes_before)
+      tb_error($sformatf("channel %0d sent %0d copy-writes with the copy-read report of reused entry %0d held: a report for an entry whose new copy-read was still in the command buffer was taken",
+                         k, u_sb.copy_writes[k] - writes_before, entry));
+    if (u_sb.ignored_reports[k] - ignored_before != 1)
+      tb_error($sformatf("channel %0d: %0d reports ignored for reused entry %0d, expected 1", k,
+                         u_sb.ignored_reports[k] - ignored_before, entry));
+    expect_outstanding("report for a reused entry with its copy-read in the command buffer");
+    $display("errors: channel %0d ignored the report for reused entry %0d, %0d copy-read and %0d copy-writes sent after it",
+             k, entry, u_sb.copy_reads[k] - reads_before, u_sb.copy_writes[k] - writes_before);
+  endtask
+
   // Send copy reports for tracker entries whose copy-read or copy-write waits in the command buffer of the closed
   // channel. Neither may be taken, because an entry waits for its report only from the cycle after its command is
   // on sch_cmd_valid.
@@ -369,6 +459,7 @@
     if (u_sb.ignored_reports[k] - ignored_before != 8)
       tb_error($sformatf("channel %0d: %0d reports ignored, expected 8", k, u_sb.ignored_reports[k] - ignored_before));
     expect_outstanding("reports for copy commands in the command buffer");
+    reused_entry_report(k);
     u_sb.strays = 0;
 
     // let the copies finish and abort the walk
