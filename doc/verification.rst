@@ -234,7 +234,11 @@ given.
        gets a copy-write report while its copy-write waits in the buffer, and port 0 sends a read of line 4. These 8
        reports are ignored: no copy-write is sent before its copy-read report, ``MIG_STATUS`` keeps the pointer at
        48, and the read of line 4 is held until the real copy-write reports after the channel opens, and then goes
-       to the spare rank.
+       to the spare rank. Then entry 40 finishes its copy while the other 47 entries wait for held reports. Port 0
+       sends a read whose tag bits 5:0 are 40 after entry 40's copy-write, the channel is closed behind it, and the
+       write report lets the walker give entry 40 the next line, whose copy-read waits in the closed buffer
+       (``MIG_STATE`` shows 48 outstanding). A copy-read report for entry 40 then is ignored: after the channel
+       opens, the copy-read leaves and no copy-write follows while its real report is held.
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random ranges, scheduler rates and copy delays, and 40 random actions: row and device remap writes to random
        partition masks, port disables, channel disables, walks of random length and aborts.
