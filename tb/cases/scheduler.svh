@@ -307,6 +307,9 @@
       @(posedge clk);
     if (u_sb.issued_at(tag) <= t_push)
       tb_error($sformatf("channel %0d: read %05h never sent", k, tag));
+    else
+      $display("errors: channel %0d read %05h sent at cycle %0d, last command before the channel closes", k, tag,
+               u_sb.issued_at(tag));
     cfg_target(4'(1 << k), 0, 0);
     cfg_data(32'h0);
 
