@@ -395,6 +395,16 @@ The bench also takes these readings, which a different design could dispute.
 Results
 -------
 
+Release 2.1 as released (run rel10, record Release 2.1): all twelve runs pass in sign-off's bench check of every
+configuration, on the RTL and on both netlists, from random and all-ones starts. The simulator's own time for the
+twelve runs was 35.1 s at the top and 29.3 s at the partition. Coverage is 997 of 997 lines and 450 of 451 branches
+at the top, 356 of 356 and 154 of 155 at the partition. The mutant draws caught 28 of 30 and 18 of 20 at the top, 28
+of 30 and 19 of 20 at the partition (see Mutants that survive). The steps for the three repairs of release 2.1
+(Megapode-RMP design review, X1 to X3) each fail on the RTL before the repairs and pass after them (run record Bench
+steps for the release 2.1 repairs): line 0 held while another line of its group completes (``+test=migration``),
+reports for tracker entries whose commands wait in a closed channel's buffer (``+test=errors``), and region 1 read
+back in FINISHED after a walk of region 0 (``+test=starved``).
+
 Release 2.1: all twelve runs pass on the RTL with the APB crossing's hold-off in Verilator (``tb/run.sh``, 54 s at a
 load average near 10, run bench-21a) and in the project's four-state simulator (``make sim-four-state``, 70 s). Sign-off's
 bench check timed them at 58 s at the top and 56 s at the partition (run ci-21a, both levels side by side on 14
@@ -688,7 +698,8 @@ of 296 lines and 126 of 127 branches, missing only the ``test_mode`` bypass.
 Mutants that survive
 --------------------
 
-The draws of run ci-21a (final bench and RTL, default seed) leave three survivors. None is reached by a run.
+The draws of the release run rel10 (RTL and bench of commit ``23cc21a``, default seed) leave seven survivors, the
+same as in run ci-22a. Two were killed by a later bench step, and by the reasoning below four cannot change what the ports see, which no proof confirms.
 
 .. list-table::
    :header-rows: 1
@@ -697,20 +708,30 @@ The draws of run ci-21a (final bench and RTL, default seed) leave three survivor
      - Mutant
      - Kill or proof
    * - ``rmp_chan``
-     - ``u_addr_map.copy_wait_q[1]`` stuck at 0 in the compare with 4 (survivor 24)
-     - Proved equivalent from reset by the equivalence checker (``make mutant-proofs``): the counter stops at 4 and
-       never holds 6. The self-test (bit 2 stuck at 0) is found different.
+     - ``sent_valid`` stuck at 1, so the entry named by tag bits 5:0 of whatever ``sch_cmd`` holds counts as sent
+       (survivor 11), and one entry's waiting flag never cleared (survivor 31)
+     - Killed by the reused-entry step of ``+test=errors`` (run record Copy tracker survivors of run ci-22a):
+       the partition's draw then catches 30 of 30. The release run's bench did not have the step.
+   * - ``rmp_chan``
+     - The read report's step from READ to WRITE_WAIT stuck at 0, so the entry keeps READ until its copy-write grant
+       (survivor 107; at the top, survivors 96 and 110 give ``u_chan1``'s entries the same change)
+     - Open, not reachable from the ports. A report counts only while the entry waits, the copy-read report ends
+       the wait, and only a copy command of that entry on ``sch_cmd_valid`` starts it again. Between the copy-read
+       report and the copy-write grant no such command can leave, so the two states take the same reports. No proof
+       was made: the proof harness of the copy tracker predates the report flags.
    * - ``rmp_top``
      - ``u_chan3.u_copy_engine``, the write report of one tracker entry stuck at 0 as the condition that returns the
-       entry to IDLE (survivor 28)
+       entry to IDLE (survivor 29)
      - Open. It only takes away the write report's priority over a copy-write grant of the same entry in the same
-       cycle. A grant needs the entry in WRITE_WAIT and a write report needs it in WRITE, and a probe that sends
-       every copy-read report twice did not reach it. The proof on the copy tracker ended undecided after 622 s and
-       1,085 s (``make mutant-proofs-open``).
+       cycle, and a grant needs the entry in WRITE_WAIT while a write report needs it in WRITE. Earlier proofs on the
+       copy tracker ended undecided after 622 s and 1,085 s (``make mutant-proofs-open``).
    * - ``rmp_top``
      - Reset value of the registered request-bus credit of channel 0 inverted (survivor 17)
      - Open. The extra credit is absorbed when the partition returns its 8, and nothing reaches channel 0 before
        three register writes. Proofs of the whole top ended undecided after up to 1,541 s.
+
+The partition's ``u_addr_map.copy_wait_q[1]`` compare, a survivor of earlier draws, is proved equivalent from reset
+(``make mutant-proofs``).
 
 The READ to WRITE_WAIT move of release 2.0's list is killed by the repeated copy reports of ``+test=errors``.
 Tracker line bit 21 (region 64 and above) is killed by ``+test=region_walk`` (``make sim-long``, 4.28 million

@@ -7,44 +7,37 @@ tables, and sends a 64-bit command to the channel's scheduler. While traffic run
 rank and steers every request to the rank that holds the newest data of its line. It is built in ASAP7 at 1.125 GHz
 as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 
-![Finished top level at 833.33 ps with the APB hold-off of release 2.1 (run holdoff-t1, placed and routed again from the changed netlist with the partitions of release 2.0): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
+![Finished top level at 833.33 ps of release 2.1 (release run rel10): the top's logic and bitmap SRAMs in the west end, the four partitions along the south edge with the repeater islands in the channels between them, under the M8 and M9 mesh](runs/rmp_top_routed.png)
 
-**Status: release 2.0, the 1.2 GHz speed grade, is signed off at 1.2 GHz and at 1.125 GHz on both levels.** The
-release run rel9 (`make signoff` from a clean clone of commit `cac190e`, record `runs/release-2-0.rst`) gave SIGNOFF
-PASS on `rmp_chan_1200`, `rmp_top_1200`, `rmp_chan` and `rmp_top`, every own check passed on that build at 833.33
-ps, and `signoff run --release` gave SIGNOFF PASS on all four as well. Both grades are one layout, built from the RTL
-at 833.33 ps; the SDC's period sets the grade. The migration pause, added to release 1.1's top by ECO in release 1.2 (commit `803bdc7`),
-is part of `rtl/`.
-
-**Release 2.1 is in preparation on the main branch and is not signed off yet.** Its bench checks every case of the
-interface that release 2.0's bench accepted either way or left out, and one of its new runs found an RTL fault in the
-APB crossing at `rst_n` (design review W1), fixed in commit `5a5b57d`. The top was built again with the fix (run
-holdoff-t1, record `runs/verification-2-1.rst`): sign-off's `slack`, `clocks`, `electrical` and `crossings` of
-`rmp_top_1200` pass on it, as does `make check-flat-timing`, but the release run of both grades on that build has
-not been made. The figures below are release 2.0's.
+**Status: release 2.1, the 1.2 GHz speed grade, is signed off at 1.2 GHz and at 1.125 GHz on both levels.** The
+release run rel10 (`scripts/release.sh` on a clean clone of commit `23cc21a`, record `runs/release-2-1.rst`) gave
+SIGNOFF PASS on `rmp_chan_1200`, `rmp_top_1200`, `rmp_chan` and `rmp_top` in `make signoff`, every own check passed
+on that build at 833.33 ps, and `signoff run --release` gave RELEASE_SUMMARY. Both grades are one layout, built
+from the RTL at 833.33 ps; the SDC's period sets the grade. Release 2.1 mends three RTL faults (design review X1 to
+X3), gives the top's outputs their hold margin (X4) and restores the RTL's state-bound assertions.
 
 ## Targets and results
 
-Figures of release 2.0 come from the release run rel9 (commit `cac190e`, one build signed off at both grades, with
-flat timing and the own checks on the same build). Release 1.2's figures (run rel6, at 1.125 GHz) stand beside them;
-the before-and-after table of every figure is in `runs/release-2-0.rst`.
+Figures of release 2.1 come from the release run rel10 (commit `23cc21a`, one build signed off at both grades, with
+flat timing and the own checks on the same build). Release 2.0's figures (run rel9) stand beside them; the
+before-and-after table of every figure is in `runs/release-2-1.rst`.
 
-| Target | Limit | Release 2.0 at 1.2 GHz (833.33 ps) | Release 2.0 at 1.125 GHz (888.89 ps), same layout | Release 1.2 at 1.125 GHz | Source |
+| Target | Limit | Release 2.1 at 1.2 GHz (833.33 ps) | Release 2.1 at 1.125 GHz (888.89 ps), same layout | Release 2.0 at 1.2 GHz | Source |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | partition +126.6 ps, top +27.7 ps (sign-off); flat +25.9 ps | partition +182.2 ps, top +83.3 ps (sign-off) | partition +103.3 ps, top +26.5 ps; flat +16.6 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at SS and FF | >= 0 | partition +5.1 ps, top +6.7 ps (sign-off); flat +15.8 ps at SS, +6.7 ps at FF | partition +5.1 ps, top +6.7 ps (sign-off) | partition +7.3 ps, top +6.8 ps; flat +13.7 ps at SS, +7.0 ps at FF | sign-off `slack`, `make check-flat-timing` |
-| Partition clocks against the top's mean | -15 to +15 ps at SS, 0 to +15 ps at FF | +9.2 to +13.9 ps at SS, +5.8 to +9.3 ps at FF | same layout | -18.1 to -7.9 ps at SS, -3.2 to +16.4 ps at FF (window then 30 ps) | `make check-flat-timing` |
-| Clock transition at the partitions' `clk` pins | 60 ps at TT | 8.1 to 8.6 ps at TT, 11.3 to 11.9 ps at SS | same layout | up to 198.6 ps at SS | `make check-clock-pin-slew` |
-| Bus far-pin transition | 256 ps at SS (20% under the pins' 320 ps) | 175.0 ps | same layout | mended by a repair stage, not recorded | `make check-flat-timing` |
-| Static IR drop | top 2%, partition 1% (3% in all) | top 1.30%, partition 0.71% | top 1.22%, partition 0.67% | top 0.95% VDD, 1.23% VSS, partition 0.67%, 0.66% | sign-off `ir` |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | WNS >= 0 | partition +113.6 ps, top +16.4 ps (sign-off); flat +3.7 ps | partition +169.1 ps, top +72.0 ps (sign-off) | partition +126.6 ps, top +27.7 ps; flat +25.9 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at SS and FF | >= 0 | partition +8.1 ps, top +4.7 ps (sign-off); flat +12.8 ps at SS, +4.3 ps at FF | partition +8.1 ps, top +4.7 ps (sign-off) | partition +5.1 ps, top +6.7 ps; flat +15.8 ps at SS, +6.7 ps at FF | sign-off `slack`, `make check-flat-timing` |
+| Partition clocks against the top's mean | -15 to +15 ps at SS, 0 to +15 ps at FF | -1.2 to +10.0 ps at SS, +5.1 to +8.0 ps at FF | same layout | +9.2 to +13.9 ps at SS, +5.8 to +9.3 ps at FF | `make check-flat-timing` |
+| Clock transition at the partitions' `clk` pins | 60 ps at TT | 6.9 to 7.2 ps at TT, 9.5 to 9.9 ps at SS | same layout | 8.1 to 8.6 ps at TT | `make check-clock-pin-slew` |
+| Bus far-pin transition | 256 ps at SS (20% under the pins' 320 ps) | 152.6 ps | same layout | 175.0 ps | `make check-flat-timing` |
+| Static IR drop | top 2%, partition 1% (3% in all) | top 1.30%, partition 0.71% | top 1.23%, partition 0.67% | top 1.30%, partition 0.71% | sign-off `ir` |
 | Sustained throughput, no migration | >= 1.9 requests per cycle | 2.000 | 2.000 | 2.000 | bench `test=workload` |
 | Latency, ingress to scheduler, no contention | <= 13 cycles, same on all channels | 12 cycles, spread 0 | 12, spread 0 | 12, spread 0 | bench `test=latency` |
 | Channels between partitions | <= 12 um | 10.08 um, repeater islands fenced in them | same | 10.08 um | floorplan check |
-| SLVT share | <= 25% of cells | partition 2.2%, top 2.5% | same | partition 1.7%, top 4.1% | `make check-slvt` |
-| Partition cells | at most 16,000 | 7,640 at synthesis | same | 7,598 | sign-off `size` |
-| Top cells | at most 57,000 | 28,692 at synthesis, 41,892 placed without taps and fill | same | 28,037 | sign-off `size` |
+| SLVT share | <= 25% of cells | partition 2.3%, top 4.0% | same | partition 2.2%, top 2.5% | `make check-slvt` |
+| Partition cells | at most 16,000 | 7,906 at synthesis | same | 7,640 | sign-off `size` |
+| Top cells | at most 57,000 | 29,003 at synthesis, 48,571 placed without taps and fill | same | 28,692 | sign-off `size` |
 | Outline | partition 6,400 um2, top 43,800 um2 | 6,394.7 um2, 43,768.9 um2 | same | same | sign-off `goals` |
-| Power at TT, sustained workload | | partition 26.9 mW, block 130.5 mW | partition 25.3 mW, block 122.8 mW | partition 25.4 mW, block 123.0 mW | sign-off `power` |
+| Power at TT, sustained workload | | partition 26.9 mW, block 131.0 mW | partition 25.3 mW, block 123.2 mW | partition 26.9 mW, block 130.5 mW | sign-off `power` |
 
 ## Using it
 
@@ -90,38 +83,60 @@ changes.
 
 ## Open items
 
-Nothing is open in release 2.0's sign-off. Open in release 2.0, or left to the chip:
+Nothing is open in release 2.1's sign-off. Open in release 2.1, or left to the chip:
 
 - Sign-off's `drc` runs the kit's deck on 97 of the top's 484 windows in a draw, favouring windows with many signal
-  wires. Release 2.0's first release run (rel7) passed it with three V4 cut spacing faults at the partitions' west
-  pins outside the windows drawn (design review K4). The top's router now sees the partitions' cuts, and
-  `make check-edge-cuts` measures the cut spacing between the levels on the whole die (closest 72.0 nm on V4 in
-  rel9). Rel9's drc runs are four distinct draws, which together judged 179 of the 484 windows, 37.0% of the die:
-  134 of the 154 over the top's own logic and 45 of the 330 over the partitions and channels
-  (`make report-drc-windows`, run handoff-2-1). Other rules in the 305 windows that no draw took are not judged.
-- The top's own clock skew is 45.4 ps at SS (late arrivals), against 27.0 ps in rel7's layout. Every timing check
-  passed with it. Its late end is traced (Megapode-RMP integration, Clocks and resets): the upper entry bits of three
-  clock-gated queue entries lie up to 66 um (Manhattan) from their gate, and their gate's subtree reaches them in one stage of
-  65.5 ps. Moving those gates' leaf buffers into a second level, or placing the entries' flops nearer their gates, is
-  not built; why rel7's layout placed them otherwise was not traced.
+  wires. Rel10's drc runs are four distinct draws, which together judged DRC_WINDOWS (`make report-drc-windows`).
+  Other rules in the windows that no draw took are not judged. `make check-edge-cuts` measures the cut spacing
+  between the levels on the whole die (closest 72.0 nm on V4 in rel10).
+- The top's ports are timed by the chip from the register nearest the mean of all registers, which shares no clock
+  path with the top's. The route stage therefore repairs the clk-timed ports' hold with 40 ps and the inputs' setup
+  with 30 ps more than the SDC asks (design review K2 and X4). In flat timing of rel10 the outputs keep +27.9 ps of
+  hold at FF, and setup at SS is +3.7 ps on the `ing0_req` inputs, whose hold buffers the margin asks for.
+- A `presetn` while the `clk` domain is in reset or in its first 32 cycles out of it drops an APB transfer that the
+  `clk` side has not yet taken (Megapode-RMP interface, Resets). No bench run overlaps the two resets so.
+- A copy completion in the first cycle with `MIG_CTRL.enable` clear is still merged into the bitmap. Its only effect
+  at the ports is allowed by Migration, and the bench reads the interface's sentence on merges after an abort as
+  starting at ABORT (Megapode-RMP verification, Readings).
+- Five mutant survivors of rel10's draws stay without a kill or a proof: four altered copy tracker conditions that, by
+  reasoning, no port sequence can reach since copy reports count only after the command has left, and the reset
+  value of channel 0's request-bus credit (Megapode-RMP verification, Mutants that survive). Two more survivors of
+  those draws are killed by a bench step added after the release run.
+- The cycles that the ports cannot show (an abort in DONE, `pause` in DONE, the edge at which `MIG_CTRL` is loaded)
+  and the RTL's state-bound limits are judged by assertions in the RTL, which run in RTL simulation and around a
+  partition netlist only (Megapode-RMP verification, Not covered).
+- With half the bumps the top's drop at 1.2 GHz is HALF_BUMPS (`make ir-half-bumps`, run rel10). The 1.125 GHz part
+  was not run with half the bumps.
 - The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
   islands' M5 straps join the M8 mesh by stacked vias across the band.
-- With half the bumps the top's drop at 1.2 GHz is 1.52% on VDD and 1.94% on VSS against its 2%, at 130.5 mW
-  (`make ir-half-bumps`, run handoff-2-1). The 1.125 GHz part was not run with half the bumps.
-- The bench's runs took 56 to 58 s in sign-off's bench check on a loaded machine (run ci-21a), over sign-off's 40 s
-  guide, which slows gate-level simulation and mutants. The runs gained about 120,000 cycles of new steps, and the
-  bench's own speed-up (a scoreboard without per-cycle queues) did not make up for them.
-- Two mutant survivors of the top stay without a kill or a proof: a copy tracker entry's write report priority and
-  the reset value of channel 0's request-bus credit; their equivalence proofs ended undecided (Megapode-RMP
-  verification, Mutants that survive).
-- The cycles that the ports cannot show (an abort in DONE, `pause` in DONE, the edge at which `MIG_CTRL` is loaded)
-  are judged by assertions in the RTL, which run in RTL simulation only (Megapode-RMP verification, Not covered).
+- The bench's twelve runs took 35.1 s (top) and 29.3 s (partition) of simulator time in rel10's sign-off, under
+  sign-off's 40 s guide, on a machine shared with three drc runs. Release 2.1's CI run ci-21a, with both function
+  checks side by side, timed them at 58 and 56 s.
 - The partition's cell count is far below the statement of work's estimate, with the copy tracker at its largest
   allowed size. Nothing was padded.
 - The SRAMs have typical-only models, so their timing carries a doubled derate and figures that rest on them are
   estimates (see Megapode-RMP integration, section Caveats).
 
 ## Releases
+
+Release 2.1 (the 1.2 GHz grade, and the 1.125 GHz part on the same layout) is commit `23cc21a`, on which the release
+run rel10 was made with `scripts/release.sh rel10 23cc21a` (record `runs/release-2-1.rst`): `make -j3 finish-top
+views-chan` built both levels in 5 minutes, `make signoff` signed them off and ran the own checks, and `signoff run
+--release` ran on each configuration, then `make handoff`, `make check-handoff-sdc`, `make check-views`, the
+self-tests of all eleven own checks and both simulators' bench runs, all on that build, with three more drc draws of
+the top beside `make signoff`.
+
+| Configuration | `make signoff` of rel10 | `--release` |
+|---|---|---|
+| `rmp_chan_1200` | SIGNOFF PASS (28 checks) | REL_CHAN_1200 |
+| `rmp_top_1200` | SIGNOFF PASS (29 checks) | REL_TOP_1200 |
+| `rmp_chan` | SIGNOFF PASS (28 checks) | REL_CHAN |
+| `rmp_top` | SIGNOFF PASS (29 checks) | REL_TOP |
+
+HANDOFF_SENTENCE Later commits change documents, run records and pictures, and add bench steps (see Megapode-RMP
+verification); none changes the RTL, constraints or flow.
+
+To build release 2.0, check out commit `cac190e` and run `make signoff` there.
 
 Release 2.0 (the 1.2 GHz grade, and the 1.125 GHz part on the same layout) is commit `cac190e`, on which the
 release run rel9 was made (record `runs/release-2-0.rst`): `make -j3 finish-top views-chan` built both levels in 7
