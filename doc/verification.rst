@@ -699,7 +699,8 @@ Mutants that survive
 --------------------
 
 The draws of the release run rel10 (RTL and bench of commit ``23cc21a``, default seed) leave seven survivors, the
-same as in run ci-22a. Two were killed by a later bench step, and by the reasoning below four cannot change what the ports see, which no proof confirms.
+same as in run ci-22a. Two were killed by a later bench step, and by the reasoning below four cannot change what the
+ports see, which no proof confirms.
 
 .. list-table::
    :header-rows: 1
