@@ -12,7 +12,7 @@ as a top level `rmp_top` with four hardened channel partitions `rmp_chan`.
 **Status: release 2.1, the 1.2 GHz speed grade, is signed off at 1.2 GHz and at 1.125 GHz on both levels.** The
 release run rel10 (`scripts/release.sh` on a clean clone of commit `23cc21a`, record `runs/release-2-1.rst`) gave
 SIGNOFF PASS on `rmp_chan_1200`, `rmp_top_1200`, `rmp_chan` and `rmp_top` in `make signoff`, every own check passed
-on that build at 833.33 ps, and `signoff run --release` gave RELEASE_SUMMARY. Both grades are one layout, built
+on that build at 833.33 ps, and `signoff run --release` gave SIGNOFF PASS on all four as well. Both grades are one layout, built
 from the RTL at 833.33 ps; the SDC's period sets the grade. Release 2.1 mends three RTL faults (design review X1 to
 X3), gives the top's outputs their hold margin (X4) and restores the RTL's state-bound assertions.
 
@@ -86,7 +86,8 @@ changes.
 Nothing is open in release 2.1's sign-off. Open in release 2.1, or left to the chip:
 
 - Sign-off's `drc` runs the kit's deck on 97 of the top's 484 windows in a draw, favouring windows with many signal
-  wires. Rel10's drc runs are four distinct draws, which together judged DRC_WINDOWS (`make report-drc-windows`).
+  wires. Rel10's drc runs are four distinct draws, which together judged 176 of the 484 windows, 36.4% of the die, and passed (`make report-drc-windows`, run
+  rel10).
   Other rules in the windows that no draw took are not judged. `make check-edge-cuts` measures the cut spacing
   between the levels on the whole die (closest 72.0 nm on V4 in rel10).
 - The top's ports are timed by the chip from the register nearest the mean of all registers, which shares no clock
@@ -105,7 +106,8 @@ Nothing is open in release 2.1's sign-off. Open in release 2.1, or left to the c
 - The cycles that the ports cannot show (an abort in DONE, `pause` in DONE, the edge at which `MIG_CTRL` is loaded)
   and the RTL's state-bound limits are judged by assertions in the RTL, which run in RTL simulation and around a
   partition netlist only (Megapode-RMP verification, Not covered).
-- With half the bumps the top's drop at 1.2 GHz is HALF_BUMPS (`make ir-half-bumps`, run rel10). The 1.125 GHz part
+- With half the bumps the top's drop at 1.2 GHz is 1.52% on VDD and 1.95% on VSS against its 2%, at 131.0 mW
+  (`make ir-half-bumps`, run rel10). The 1.125 GHz part
   was not run with half the bumps.
 - The island supply vias below the M6 band (Megapode-RMP design review, Release 2.0 review, H3) are not built; the
   islands' M5 straps join the M8 mesh by stacked vias across the band.
@@ -128,12 +130,14 @@ the top beside `make signoff`.
 
 | Configuration | `make signoff` of rel10 | `--release` |
 |---|---|---|
-| `rmp_chan_1200` | SIGNOFF PASS (28 checks) | REL_CHAN_1200 |
-| `rmp_top_1200` | SIGNOFF PASS (29 checks) | REL_TOP_1200 |
-| `rmp_chan` | SIGNOFF PASS (28 checks) | REL_CHAN |
-| `rmp_top` | SIGNOFF PASS (29 checks) | REL_TOP |
+| `rmp_chan_1200` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
+| `rmp_top_1200` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `rmp_chan` | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) |
+| `rmp_top` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
 
-HANDOFF_SENTENCE Later commits change documents, run records and pictures, and add bench steps (see Megapode-RMP
+Every own check passed. `make check-handoff-sdc` (0.001 ps at most) and `make check-views` (0.87 ps at most) passed,
+every self-test failed on its bad input as it should, and the twelve bench runs passed in both simulators.
+Later commits change documents, run records and pictures, and add bench steps (see Megapode-RMP
 verification); none changes the RTL, constraints or flow.
 
 To build release 2.0, check out commit `cac190e` and run `make signoff` there.
