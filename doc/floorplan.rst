@@ -679,7 +679,7 @@ detailed placement stage and kept from later repairs, and every bus net is held 
 stage of releases 1.1 and 1.2 is retired: in the baseline it found no net above its 290 ps aim, and the measured
 transitions are now checked by ``make check-flat-timing`` against 256 ps.
 
-Flat timing of release 2.0's layout (release run rel9, 833.33 ps, mode ``func``) gives each bus this worst setup
+Flat timing of release 2.1's layout (release run rel10, 833.33 ps, mode ``func``) gives each bus this worst setup
 slack at SS, hold slack at FF and transition at its far pins at SS:
 
 .. list-table::
@@ -691,28 +691,28 @@ slack at SS, hold slack at FF and transition at its far pins at SS:
      - ``u_chan2``
      - ``u_chan3``
    * - ``req_valid``, ``req_data``
-     - 461.6, 48.5, 19.1
-     - 355.6, 66.1, 146.7
-     - 344.0, 86.6, 104.1
-     - 353.0, 101.0, 116.6
+     - 452.6, 48.5, 21.1
+     - 298.6, 80.1, 133.2
+     - 236.1, 99.2, 69.0
+     - 282.8, 116.3, 152.6
    * - ``cfg_valid``, ``cfg_data``
-     - 242.9, 69.7, 26.6
-     - 204.8, 93.9, 114.2
-     - 157.6, 105.2, 32.6
-     - 119.9, 136.9, 35.1
+     - 260.7, 52.6, 61.1
+     - 190.4, 77.1, 141.2
+     - 135.9, 119.3, 33.5
+     - 67.7, 125.9, 29.7
    * - ``req_credit``
-     - 523.3, 49.9, 105.0
-     - 428.3, 95.4, 175.0
-     - 408.2, 105.4, 81.5
-     - 406.9, 121.0, 80.3
+     - 505.8, 56.0, 43.9
+     - 441.1, 86.2, 118.2
+     - 426.5, 100.5, 86.4
+     - 419.6, 114.8, 80.2
    * - ``cpl``
-     - 511.8, 40.5, 92.2
-     - 402.6, 78.5, 143.9
-     - 350.7, 109.7, 108.0
-     - 332.6, 123.2, 86.8
+     - 504.1, 38.4, 47.7
+     - 381.4, 84.9, 137.2
+     - 376.9, 104.7, 107.4
+     - 356.8, 117.1, 88.3
 
-The worst transition, 175.0 ps on ``u_chan1``'s ``req_credit``, is 81 ps inside the 256 ps bound. ``cfg`` has the
-least setup slack, 119.9 ps to ``u_chan3``.
+The worst transition, 152.6 ps on ``u_chan3``'s request bus, is 103 ps inside the 256 ps bound. ``cfg`` has the
+least setup slack, 67.7 ps to ``u_chan3``.
 
 Flat timing
 -----------

@@ -6,11 +6,13 @@ hard block ``rmp_top``, three times on the chip. Inside it, four copies of the c
 a row along its south edge, under the top's own logic at the west end. This guide gives what you need to place, power,
 clock, time and test the block. Ports, registers and bus formats are specified in the Megapode-RMP interface.
 
-The figures come from the finished layouts of release 2.0, built and signed off in the release run rel9: sign-off of
-the partition and of the top at 1.2 GHz (833.33 ps) and at 1.125 GHz (888.89 ps), the project's own checks,
-``make handoff`` and the checks of the views, all on that one build. Both grades are the same layout, and the SDC's
-period sets the grade. Release 2.0 holds the migration pause (Megapode-RMP interface, Migration, Pausing a walk) in
-its RTL, and ``ID`` reads 0x524D5002 as in release 1.2.
+The figures come from the finished layouts of release 2.1, built and signed off in the release run rel10: sign-off
+of the partition and of the top at 1.2 GHz (833.33 ps) and at 1.125 GHz (888.89 ps), the project's own checks,
+``make handoff``, the checks of the views and the top's drop with half the bumps, all on that one build. Both grades
+are the same layout, and the SDC's period sets the grade. Release 2.1 holds the migration pause (Megapode-RMP
+interface, Migration, Pausing a walk) in its RTL, with the repairs of three RTL faults (design review, Release 2.1
+repairs, X1 to X3) and the APB crossing's hold-off after ``rst_n`` (see Clocks and resets). The RTL's state-bound
+assertions are back, and synthesis leaves them out. ``ID`` reads 0x524D5002, unchanged since release 1.2.
 
 Views
 -----
@@ -186,7 +188,7 @@ The block's static drop was computed with your bumps modelled as follows, and yo
    * - Feed model
      - Each bump is a 16 um pad on the one strap of its net under it, fed as five points 4 um apart along the strap
    * - Current per bump
-     - About 4.7 mA on each net: 130.5 mW at 0.7 V over 40 bumps (power of the top's sign-off at 1.2 GHz in rel9)
+     - About 4.7 mA on each net: 131.0 mW at 0.7 V over 40 bumps (power of the top's sign-off at 1.2 GHz in rel10)
 
 .. list-table::
    :header-rows: 1
@@ -198,33 +200,33 @@ The block's static drop was computed with your bumps modelled as follows, and yo
    * - Static drop of the top, 1.2 GHz
      - 2%
      - 1.01% (VDD, at ``u_chan2``), 1.30% (VSS, at ``u_chan0``)
-     - sign-off of ``rmp_top_1200`` in rel9
+     - sign-off of ``rmp_top_1200`` in rel10
    * - Static drop of the top, 1.125 GHz
      - 2%
-     - 0.95% (VDD), 1.22% (VSS), at the same places
-     - sign-off of ``rmp_top`` in rel9
+     - 0.95% (VDD), 1.23% (VSS), at the same places
+     - sign-off of ``rmp_top`` in rel10
    * - Static drop of the top with half the bumps, 1.2 GHz
      - 2%
-     - 1.52% (VDD, at ``u_chan1``), 1.94% (VSS, at ``u_chan3``)
-     - sign-off's ``ir`` alone on rel9's layout, fed at the rows at an eighth and five eighths of the height only
-       (``make ir-half-bumps``, run handoff-2-1)
+     - 1.52% (VDD, at ``u_chan1``), 1.95% (VSS, at ``u_chan3``)
+     - sign-off's ``ir`` alone on rel10's layout, fed at the rows at an eighth and five eighths of the height only
+       (``make ir-half-bumps``, run rel10)
    * - Static drop of the partition, from its M6 pins, 1.2 GHz
      - 1%
      - 0.71% (VDD), 0.70% (VSS), at the device remap SRAM
-     - sign-off of ``rmp_chan_1200`` in rel9, fed at the 144 points on each net where the top's M7 pairs cross its
+     - sign-off of ``rmp_chan_1200`` in rel10, fed at the 144 points on each net where the top's M7 pairs cross its
        M6 pins
    * - Power of the block, sustained workload (``test=workload``), TT
      -
-     - 130.5 mW at 1.2 GHz, of which 119.7 mW in the partitions and SRAMs; 122.8 mW at 1.125 GHz
-     - sign-off of ``rmp_top_1200`` and ``rmp_top`` in rel9
+     - 131.0 mW at 1.2 GHz, of which 119.8 mW in the partitions and SRAMs; 123.2 mW at 1.125 GHz
+     - sign-off of ``rmp_top_1200`` and ``rmp_top`` in rel10
    * - Power of one partition, same workload, TT
      -
      - 26.9 mW at 1.2 GHz, 25.3 mW at 1.125 GHz
-     - sign-off of ``rmp_chan_1200`` and ``rmp_chan`` in rel9
+     - sign-off of ``rmp_chan_1200`` and ``rmp_chan`` in rel10
 
-With half the bumps (the rows at an eighth and five eighths of the height, 20 on each net at about 9.3 mA) the top
-still meets its 2%, with 0.06% to spare on VSS, at the same 130.5 mW. Any other plan with fewer bumps must be judged
-again.
+With half the bumps (the rows at an eighth and five eighths of the height, 20 on each net at about 9.4 mA) the top
+still meets its 2%, with 0.05% to spare on VSS, at the same 131.0 mW (run rel10). Any other plan with fewer bumps must
+be judged again.
 
 The 3% of static drop on each rail is shared as 2% for the top and 1% for each partition, because the two add. No
 sign-off report gives the power at SS. Leakage there is several times that at TT,
@@ -236,7 +238,7 @@ Clocks and resets
 ``clk`` (833.33 ps in ``func`` for the 1.2 GHz grade, 888.89 ps for the 1.125 GHz part, 10 ns in ``shift``) clocks
 everything but the APB slave, which runs on ``pclk`` (10 ns). The two are asynchronous. Both grades are the same
 layout. The insertion delay below runs from the clock pin, driven with an ideal edge, to the clock pins of the
-registers and SRAMs, from flat timing of both levels of release 2.0's layout (run rel9) with extracted parasitics
+registers and SRAMs, from flat timing of both levels of release 2.1's layout (run rel10) with extracted parasitics
 and 5% derates (``make check-flat-timing``, which writes them to ``build/checks/flat_timing/insertion.func.CORNER.txt``).
 
 .. list-table::
@@ -247,41 +249,39 @@ and 5% derates (``make check-flat-timing``, which writes them to ``build/checks/
      - SS, early (ps)
      - FF, late (ps)
      - FF, early (ps)
-   * - ``clk``, top (8,907)
-     - 374.8 to 420.1, mean 387.5
-     - 320.1 to 358.6
-     - 225.5 to 262.1, mean 233.2
-     - 195.0 to 226.5
-   * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,245 each)
-     - 384.4 to 410.7, means 400.5, 401.4, 399.8, 396.7
-     - 328.1 to 351.1
-     - 229.7 to 249.6, means 239.0, 240.9, 240.6, 242.5
-     - 199.4 to 215.4
+   * - ``clk``, top (8,912)
+     - 354.0 to 379.6, mean 365.5
+     - 299.8 to 321.0
+     - 206.5 to 231.7, mean 219.6
+     - 177.8 to 197.9
+   * - ``clk``, ``u_chan0`` to ``u_chan3`` (3,300 each)
+     - 348.5 to 385.0, means 375.5, 375.1, 374.5, 364.3
+     - 300.0 to 328.1
+     - 217.1 to 235.2, means 225.6, 226.5, 227.6, 224.7
+     - 187.0 to 201.5
    * - ``pclk`` (86)
-     - 65.1 to 66.7
-     - 54.9 to 56.2
-     - 36.8 to 38.7
-     - 31.5 to 33.0
+     - 59.1 to 60.9
+     - 49.2 to 50.5
+     - 34.2 to 36.2
+     - 29.2 to 30.7
 
-The skew of ``clk`` across the whole block is 45.4 ps at SS and 36.6 ps at FF (late arrivals), all of it within the
-top's own sinks. Of the top's 8,905 flops on ``clk``, 8,422 are clocked within 380 to 400 ps at SS and 166 later. The five
-latest leaf buffers (means 404.7 to 419.6 ps) serve the upper entry bits of three clock-gated queue entries
-(``g_port[0].u_ingress.g_entry[1]``, ``u_migrate``'s hold entries 2 and 3), placed up to 66 um (Manhattan) from their clock
-gate: the gate's subtree drives those leaf buffers, at x = 82 to 94 um, straight from its own buffer beside the gate,
-and that one stage takes 65.5 ps, against 38.3 ps for the last stage of the earliest flops (``make
-report-clock-sinks``, run rel9). Against the top's mean, the partitions' registers are clocked 9.2 to 13.9 ps late at SS and 5.8 to
-9.3 ps late at FF, inside the layout's window of -15 to +15 ps at SS and 0 to +15 ps at FF, which the partitions'
-port budgets carry.
+The skew of ``clk`` across the whole block is 36.5 ps at SS and 28.7 ps at FF (late arrivals, run rel10). At SS it
+lies between the earliest registers of ``u_chan3`` and the latest of ``u_chan0``, and at FF between the top's earliest
+and the latest of ``u_chan2``. Within the top's own sinks it is 25.6 ps at SS and 25.3 ps at FF. Against the top's
+mean, the partitions' registers are clocked from 1.2 ps early (``u_chan3``) to 10.0 ps late at SS and 5.1 to 8.0 ps
+late at FF, inside the layout's window of -15 to +15 ps at SS and 0 to +15 ps at FF, which the partitions' port
+budgets carry.
 
 Each partition's clock pin is driven by a BUFx12f leaf of its own, 0.8 to 2.7 um from the pin, at the end of a
 repeated feed of BUFx12f cells that starts at the ``clk`` port beside the top's tree and runs east through repeater
-islands in the channels between the partitions. Delay steps ahead of each leaf (6, 4, 2 and 1 for ``u_chan0`` to
-``u_chan3``, the one next to the leaf sized to BUFx4 or BUFx6f) set each partition's offset, and 10 steps ahead of the
-top's tree delay it to match the partitions' own insertion (Megapode-RMP floorplan, Clock plan). Every stage is a cell, so the feed speeds up at FF
-as the top's tree does.
+islands in the channels between the partitions. Delay steps ahead of each leaf set each partition's offset. ``u_chan0``
+to ``u_chan2`` have 6, 4 and 2, the one next to the leaf sized to BUFx6f. ``u_chan3`` has none, because the clock
+balance stage took out its one step, so its leaf is driven by the trunk buffer of its island. Nine steps ahead of the
+top's tree delay it to match the partitions' own insertion (Megapode-RMP floorplan, Clock plan, and the final netlist
+of rel10). Every stage is a cell, so the feed speeds up at FF as the top's tree does.
 
 The transition at each partition's clock pin was taken from the finished top with its extracted wires and the
-partitions' views (``make check-clock-pin-slew``, run rel9):
+partitions' views (``make check-clock-pin-slew``, run rel10):
 
 .. list-table::
    :header-rows: 1
@@ -291,26 +291,25 @@ partitions' views (``make check-clock-pin-slew``, run rel9):
      - TT (ps)
      - FF (ps)
    * - ``u_chan0/clk``
-     - 11.9
-     - 8.6
-     - 7.1
+     - 9.9
+     - 7.2
+     - 5.9
    * - ``u_chan1/clk``
-     - 11.5
-     - 8.2
-     - 6.6
+     - 9.5
+     - 6.9
+     - 5.6
    * - ``u_chan2/clk``
-     - 11.5
-     - 8.2
-     - 6.6
+     - 9.5
+     - 6.9
+     - 5.6
    * - ``u_chan3/clk``
-     - 11.3
-     - 8.1
-     - 6.6
+     - 9.5
+     - 6.9
+     - 5.6
 
-The kit's rule for register clock pins is 60 ps at TT. The partition's views were characterized for clock
-transitions from 0 to 315.4 ps at SS and to 314.9 ps at FF; every pin lies between their first points, and the check
-fails when one lies outside a view's tables. Release 1.2's far partitions saw up to 198.6 ps at SS from unrepeated
-wires.
+The kit's rule for register clock pins is 60 ps at TT. The partition's views of rel10 were characterized for clock
+transitions from 0 to 318.3 ps at SS and to 318.0 ps at FF. Every pin lies between their points at 5 and 10 ps, and
+the check fails when one lies outside a view's tables.
 
 Each reset passes a plain two-stage synchronizer in every domain it reaches.
 
@@ -327,14 +326,19 @@ Each reset passes a plain two-stage synchronizer in every domain it reaches.
      - 8 ``clk`` cycles, with ``clk`` running
      - Cold reset of the ``clk`` domain at both levels: every register, queue and credit is cleared, a migration is
        aborted, the remap tables are cleared and ``STATUS.RESET`` is set. The ``pclk`` side keeps running.
-     - APB accesses complete once the ``clk`` domain is out of reset, and one in flight waits for that. Requests are
+     - APB accesses complete once the ``clk`` domain is out of reset, and one in flight waits for that. The ``clk``
+       side of the APB crossing takes no request in its first 32 cycles out of reset, so that an access whose
+       ``apb_pready`` was already on its way is not run twice (Megapode-RMP interface, Resets). Requests are
        taken only after software has programmed the block and set the port enables in ``CTRL``, when ``ing{p}_ready``
        rises. Table writes wait until each partition has reported its table clear (256 cycles).
    * - ``presetn``
      - ``u_pclk_reset``
      - 4 ``pclk`` cycles, with ``pclk`` running
      - Resets the APB slave and the ``pclk`` side of its crossing. A transfer in flight is dropped without
-       ``apb_pready``. The ``clk`` domain and its traffic keep running.
+       ``apb_pready``. A transfer that the slave has sampled still takes effect once in the ``clk`` domain, except
+       when ``presetn`` comes while the ``clk`` domain is in reset or in its first 32 cycles out of it, before the
+       ``clk`` side has taken the transfer, which is then dropped as well. The ``clk`` domain and its traffic keep
+       running.
      - An APB access in the first ``pclk`` cycle after ``presetn`` has taken effect completes normally.
 
 ``rst_n`` acts on the top two ``clk`` cycles after the pin and on the partitions two cycles later. Both resets are
@@ -391,13 +395,19 @@ by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
 Paths between ``clk`` and ``pclk`` are bounded to one ``clk`` period without hold checks, because every word that crosses is
 held stable for two cycles of the receiving clock behind a synchronized handshake.
 
+The route stage repairs the hold of every port timed against ``clk`` with 40 ps more than the budgets above ask, and the
+inputs' setup with 30 ps more, because the chip times the ports from the register nearest the mean of all
+registers, which shares no clock path with the top's own (Megapode-RMP floorplan, Clock plan). In flat timing of
+rel10 the ``clk``-timed outputs keep +68.9 ps of hold at SS and +27.9 ps at FF, and the inputs keep +109.2 ps at SS
+and +56.5 ps at FF.
+
 The hand-off SDC gives the same budgets as plain numbers from the ideal clock edge at the clock pin, so it needs no
 script of the sign-off installation. Each input delay is the budget plus the clock arrival at the register nearest the
-mean (``clk`` at SS in rel9: 386.8 ps late and 330.1 ps early, so ``ing0_valid`` gets 856.8 and 330.1 ps). Each output delay
+mean (``clk`` at SS in rel10: 356.5 ps late and 301.7 ps early, so ``ing0_valid`` gets 826.5 and 301.7 ps). Each output delay
 is the budget less that arrival, moved further by the clock reconvergence credit that the timer gives an output
 against a register's clock, port by port. The numbers therefore differ from corner to corner. ``make
 check-handoff-sdc`` shows that every port's setup and hold slack under the hand-off SDC is within 0.5 ps of the
-project's SDC, in both modes and at all three corners. In rel9 the largest difference was 0.001 ps.
+project's SDC, in both modes and at all three corners. In rel10 the largest difference was 0.001 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -408,7 +418,7 @@ hold the block's derates, and their clock-to-output arcs take yours. Load the ``
 
 ``make check-views`` puts each level's SS and FF views of both modes in a netlist of their own and compares every data
 port's setup and hold slack with flat timing of the finished layout, with the same constraints. The limit is 2 ps.
-Run handoff-2-1, on the layout of release run rel9, gave these results:
+The release run rel10 gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -419,20 +429,20 @@ Run handoff-2-1, on the layout of release run rel9, gave these results:
      - Largest difference, FF (ps)
    * - ``rmp_top``, ``func``
      - 1,150
-     - 0.51
-     - 0.61
+     - 0.57
+     - 0.62
    * - ``rmp_top``, ``shift``
      - 1,154
-     - 0.51
-     - 0.61
+     - 0.57
+     - 0.62
    * - ``rmp_chan``, ``func``
      - 412
-     - 0.49
-     - 0.24
+     - 0.87
+     - 0.41
    * - ``rmp_chan``, ``shift``
      - 414
-     - 0.49
-     - 0.24
+     - 0.87
+     - 0.41
 
 In ``func``, ``rst_n`` and ``presetn`` are not compared, for the reason given under Clocks and resets. In ``shift``
 they are plain inputs timed like the scan data, and both their setup and their hold slack are compared. The two kinds
@@ -443,12 +453,11 @@ nothing reads that stage while ``test_mode`` is 1. The view writer leaves out ex
 level's shift views are written with a view-only SDC (``constraints/rmp_top.shift.view.sdc`` and
 ``constraints/rmp_chan.shift.view.sdc``) that disables the check arcs of ``meta_q`` in place of that exception.
 Sign-off reads the shift SDCs alone, and they are unchanged. The view-only SDC also drops the setup check at
-``meta_q``, which is right in shift for the same reason and never set a reset's setup slack. At SS the top's first
-stages have 6,240.3 ps (``rst_n``) and 5,990.7 ps (``presetn``) of setup slack against the ports' 5,223.3 and 5,800.2
-ps, and the partition's has 6,084.5 ps against 5,649.8 ps, counted from the ideal clock edge as ``make check-views``
-counts them. The shift views' setup and hold slacks of both resets equal flat timing's within 0.01 ps at SS and FF, at
-both levels. The shift views of release run rel9 kept the hold check, and their hold slack at these ports was up to
-151.8 ps smaller than the block's.
+``meta_q``, which is right in shift for the same reason. That check does not set a reset's setup slack, because flat
+timing keeps it and still gives the shift views' figures at SS in rel10: 5,166.3 ps (``rst_n``) and 5,843.1 ps
+(``presetn``) at the top and 5,656.4 ps at the partition, counted from the ideal clock edge as ``make check-views``
+counts them. The shift views' setup and hold slacks of both resets agree with flat timing's within 0.1 ps at SS and
+FF, at both levels (``make check-views``, run rel10).
 
 The SRAMs (two ``fakeram_256x64`` at the top, four ``fakeram7_256x32`` and one ``fakeram7_64x28`` in each partition)
 have a typical view only, so every figure that runs through them is an estimate. They carry a 10% derate at every
@@ -458,12 +467,13 @@ Bus plan and partitions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every bus between the top and a partition is one stage, from a register on one level to a register on the other,
-driven by strong buffers at both ends. The return buses of ``u_chan2`` and ``u_chan3`` are repeated once, in the
-repeater islands between the partitions, and every bus reaches its far pins in at most 175.0 ps at SS (Megapode-RMP
-floorplan, Bus plan). The top registers ``cpl`` and ``req_credit`` where they arrive. Slacks are from flat timing of
-run rel9 at 833.33 ps in mode ``func``, setup at SS and the lesser hold slack of SS and FF, the worst of the four
-partitions. Over the whole block, flat timing of rel9 meets setup by 25.9 ps at SS and hold by 15.8 ps at SS and
-6.7 ps at FF, in both modes.
+driven by strong buffers at both ends. The buses of ``u_chan2`` and ``u_chan3`` are repeated once, in the
+repeater islands between the partitions (BUFx12f towards the partition, BUFx8 back, in the final netlist of rel10),
+and every bus reaches its far pins in at most 152.6 ps at SS (Megapode-RMP floorplan, Bus plan). The top registers
+``cpl`` and ``req_credit`` where they arrive. Slacks are from flat timing of run rel10 at 833.33 ps in mode ``func``,
+setup at SS and the lesser hold slack of SS and FF, the worst of the four partitions. Over the whole block, flat
+timing of rel10 meets setup by 3.7 ps at SS (``ing0_req[42]``) and hold by 12.8 ps at SS and 4.3 ps at FF, in both
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -474,20 +484,20 @@ partitions. Over the whole block, flat timing of rel9 meets setup by 25.9 ps at 
      - Hold slack (ps)
    * - ``req_valid``, ``req_data``
      - M6, M7
-     - 344.0
+     - 236.1
      - 48.5
    * - ``cfg_valid``, ``cfg_data``
      - M6, M7
-     - 119.9
-     - 69.7
+     - 67.7
+     - 52.6
    * - ``req_credit``
      - M6, M7
-     - 406.9
-     - 49.9
+     - 419.6
+     - 56.0
    * - ``cpl``
      - M6, M7
-     - 332.6
-     - 40.5
+     - 356.8
+     - 38.4
    * - ``sch{k}_*``
      - M5, from the partition's south pins straight down to the block's ports through one port buffer
      - in the block's sign-off
@@ -524,8 +534,8 @@ Test
 ``test_mode`` and ``scan_en`` are both 0 in function and both 1 during shift. ``test_mode`` takes the reset
 synchronizers out of the reset path so that ``rst_n`` and ``presetn`` reach the registers directly. ``scan_en``
 selects the scan input of every scan flop and opens every clock gate. Shift runs at 100 MHz (10 ns) on both clocks.
-Each partition buffers both inputs next to its pins, which load the top's wires with 0.66 fF (``scan_en``) and
-1.9 fF (``test_mode``) in its SS view (run rel9).
+Each partition buffers both inputs next to its pins, which load the top's wires with 0.67 fF (``scan_en``) and
+1.9 fF (``test_mode``) in its SS view (run rel10).
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +547,7 @@ Each partition buffers both inputs next to its pins, which load the top's wires 
    * - 0 to 3
      - ``clk``
      - ``scan_in[3:0]``, ``scan_out[3:0]`` (west)
-     - 2,226, 2,226, 2,226, 2,225
+     - 2,227 each
    * - 4
      - ``pclk``
      - ``scan_in[4]``, ``scan_out[4]`` (west)
@@ -545,20 +555,21 @@ Each partition buffers both inputs next to its pins, which load the top's wires 
    * - 5 + 4k + j, through chain j of ``u_chan{k}``
      - ``clk``
      - ``scan_in[20:5]``, ``scan_out[20:5]`` (south)
-     - 810, 810, 810, 809 in each partition
+     - 824, 824, 824, 822 in each partition
 
-That is 21 chains and 21,942 scan flops. Every scan flop inverts, so a chain's output is inverted when its length is
-odd. The reset synchronizers' first stages are on no chain.
+That is 21 chains and 22,167 scan flops. Every scan flop inverts, and chain 2 of each partition has four more
+inversions (828 on its 824 flops), so a chain's output is inverted when its length is odd (run rel10). The reset
+synchronizers' first stages are on no chain.
 
-``make check-scan`` traced every chain of the finished partition and of the top in rel9 and simulated a
+``make check-scan`` traced every chain of the finished partition and of the top in rel10 and simulated a
 pseudo-random sequence through all 21 in mode ``shift`` in four states. Every chain passed: its first known output came after as
 many cycles as it has flops, and the 128 bits after that equalled its input.
 
 Caveats
 -------
 
-* The static drop assumes the bump model under Power. With half the bumps the top meets its 2% at 1.2 GHz with 0.06%
-  to spare on VSS (see Power).
+* The static drop assumes the bump model under Power. With half the bumps the top meets its 2% at 1.2 GHz with 0.05%
+  to spare on VSS (see Power). The 1.125 GHz part was not run with half the bumps.
 * Over the block, M8 is free only in 2.8 um gaps (see Layers).
 * Every figure that runs through an SRAM rests on its typical-only view and is an estimate.
 * The power figures are at TT. None is given at SS.
