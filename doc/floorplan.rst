@@ -756,7 +756,7 @@ not of the top's alone as in the top's own sign-off. That reference moves by 0.5
 offset, so with the partitions at the top of the window (+15 ps at SS) the top's ingress inputs lose about 9 ps of
 setup in flat timing against its own sign-off, and with them early they lose as much hold. The top's own sign-off
 must therefore leave at least 9 ps on its ingress ports, which flat timing checks (the baseline had +74.4 ps of setup
-there). The results of release 2.0 are in the README and its run record.
+there). The results of release 2.1 are in the README and its run record.
 
 Checks
 ------
