@@ -849,6 +849,15 @@ and macros aside) and the core's area.
      -
      -
      - top 28 of 30 and 18 of 20 mutants, partition 30 of 30 and 19 of 20
+   * - ci-22c
+     - CI dry run of commit b7428e7, the landing's code, bench and documents but this row, from a clean clone with
+       an empty HOME (11 of 11 steps, 782 s)
+     -
+     -
+     -
+     -
+     -
+     - as ci-22b
    * - rel10
      - release run of release 2.1, commit 23cc21a (record ``release-2-1.rst``): both levels from a clean clone to
        GDS, ``make signoff`` of all four configurations and the own checks, ``--release`` on each
@@ -859,7 +868,7 @@ and macros aside) and the core's area.
      - 0 router violations; sign-off ``drc`` passed on four draws
      - partition 7,906 and top 29,003 cells at synthesis; 11,292 and 48,571 placed without taps and fill
 
-The latest runs are rel10, the release run of release 2.1 (record ``release-2-1.rst``), ci-22a and ci-22b, after b22a to b22c (record ``ports-2-1.rst``), after base22, ci-21a, holdoff-t1 and base-21 (record ``verification-2-1.rst``), after handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
+The latest runs are rel10, the release run of release 2.1 (record ``release-2-1.rst``), ci-22a to ci-22c, after b22a to b22c (record ``ports-2-1.rst``), after base22, ci-21a, holdoff-t1 and base-21 (record ``verification-2-1.rst``), after handoff-2-1, on a copy of rel9's build (record ``handoff-2-1.rst``), after rel9, the release run of release 2.0 (record ``release-2-0.rst``), after rel8, a release run whose
 view self-test failed, after grade-c1 to grade-c3,
 which lay the top out against a compact partition abstract (record ``grade-c.rst``), after rel7, the first release run of release 2.0, after grade-b4, the build of release 2.0 at 833.33
 ps whose partition clock feed lands inside both windows, after grade-b1 to grade-b3 and the baseline grade-base of the 1.2 GHz grade. Before them came the release run rel6 of release 1.2 (the
